@@ -1,0 +1,71 @@
+# -----------------------------------------------------------------------------
+# sim.mk : testbench runs in the simulator and in Verilator
+# -----------------------------------------------------------------------------
+
+SIM_BUILD    := $(BUILD)/sim
+SIM_THREADS  ?= 2
+SIM_PERIOD   ?= 0.693
+SIM_CASES    ?= $(sort $(patsubst tests/cases/%/stim.hex,%,$(wildcard tests/cases/*/stim.hex)))
+SIM_SOURCES  := $(shell sed -e 's|//.*||' tb/files.f 2>/dev/null)
+
+# Verilator options as the sign-off command builds the bench
+VERILATOR    ?= verilator
+VL_BUILD     := $(SIM_BUILD)/verilator
+VL_BENCH     := $(VL_BUILD)/tkmu_tb
+VL_FLAGS     := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+                -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j $(SIM_THREADS)
+
+# Verdict of one run
+# A run passes when it exits cleanly and its last line, Verilator's own
+# report and the figures aside, is BENCH PASS.
+define sim_verdict
+status=$$?; \
+elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $(2) | tail -n 1); \
+figures=$$(sed -n 's/^FIGURE //p' $(2) | tr '\n' ' '); \
+if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(2); then \
+  printf '%-24s pass  %3d.%03d s  %s\n' $(1) $$((elapsed / 1000)) $$((elapsed % 1000)) "$$figures"; \
+else \
+  printf '%-24s FAIL  %s (see %s)\n' $(1) "$$(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(2) || echo "$$verdict")" $(2); \
+  exit 1; \
+fi
+endef
+
+define sim_total
+elapsed=$$(( ($$(date +%s%N) - total) / 1000000 )); \
+printf '%-24s pass  %3d.%03d s\n' "all runs" $$((elapsed / 1000)) $$((elapsed % 1000))
+endef
+
+# Simulator runs
+sim: tb/files.f $(SIM_SOURCES)
+	@test -n "$(SIM_CASES)" || { echo "no cases under tests/cases"; exit 1; }
+	@mkdir -p $(SIM_BUILD)/logs
+	@total=$$(date +%s%N); \
+	for test in $(SIM_CASES); do \
+	  log=$(SIM_BUILD)/logs/$$test.log; \
+	  start=$$(date +%s%N); \
+	  $(SIM_RUN) -f tb/files.f --top tkmu_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	    --cache $(SIM_BUILD)/cache +test=$$test +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  $(call sim_verdict,$$test,$$log); \
+	done; \
+	$(sim_total)
+
+# Verilator runs
+$(VL_BENCH): tb/files.f $(SIM_SOURCES)
+	@mkdir -p $(VL_BUILD)
+	$(VERILATOR) $(VL_FLAGS) --top-module tkmu_tb --Mdir $(VL_BUILD)/obj -o $(abspath $@) \
+	  -f tb/files.f > $(VL_BUILD)/build.log 2>&1 || { tail -n 20 $(VL_BUILD)/build.log; exit 1; }
+
+sim-verilator: $(VL_BENCH)
+	@test -n "$(SIM_CASES)" || { echo "no cases under tests/cases"; exit 1; }
+	@mkdir -p $(VL_BUILD)/logs
+	@total=$$(date +%s%N); \
+	for test in $(SIM_CASES); do \
+	  log=$(VL_BUILD)/logs/$$test.log; \
+	  start=$$(date +%s%N); \
+	  $(VL_BENCH) +test=$$test +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  $(call sim_verdict,$$test,$$log); \
+	done; \
+	$(sim_total)
+
+.PHONY: sim sim-verilator
