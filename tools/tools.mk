@@ -4,10 +4,14 @@
 
 # Synthesis
 SYNTH        ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+export SYNTH_EFFORT ?= medium
 
 # Place and route (takes OpenROAD's Tcl)
 PNR          ?= laypnr
 PNR_FLAGS    ?= -exit -no_init
+pnr_run       = $(PNR) $(PNR_FLAGS) -threads $(1)
 
 # Simulation
 SIM          ?= poppy
