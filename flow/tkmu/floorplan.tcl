@@ -1,0 +1,195 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl : strip, tile row, SRAMs, pins and power grid
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+flow::read_views
+read_macro_views
+flow::read_corner ss
+read_macro_timing
+read_verilog [flow::build_path synth.v]
+link_design $block
+read_sdc $func_sdc
+flow::bar_cells
+flow::tool_hook
+
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+# =============================================================================
+# Strip geometry
+# =============================================================================
+
+set site [flow::setting KIT_SITE]
+set tap_cell [flow::setting KIT_TAP_CELL]
+lassign [flow::site_size $site] site_width row_height
+
+set tiles         [lsort -command by_index [instances_of tkmu_tile]]
+set tile_count    [llength $tiles]
+set tile_master   [[lindex $tiles 0] getMaster]
+set tile_width    [microns [$tile_master getWidth]]
+set tile_height   [microns [$tile_master getHeight]]
+set tile_pitch    [snap_up [expr {$tile_width + $channel}] $track_step]
+set tile_x0       [snap_up $end_width $track_step]
+
+set south_height  [expr {$south_rows * $row_height}]
+set north_height  [expr {$north_rows * $row_height}]
+set tile_rows     [expr {round($tile_height / $row_height)}]
+if {abs($tile_rows * $row_height - $tile_height) > 1e-6} {
+    error "tile height $tile_height um is not a whole number of rows"
+}
+
+set row_end       [expr {$tile_x0 + ($tile_count - 1) * $tile_pitch + $tile_width}]
+set die_width     [snap_up [expr {$row_end + $end_width}] $site_width]
+set die_height    [expr {$south_height + $tile_height + $north_height}]
+set tile_y        $south_height
+set north_y       [expr {$south_height + $tile_height}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source [flow::setting KIT_TRACKS]
+
+puts [format "floorplan: die %.3f x %.3f um, tile pitch %.3f um, bands %.2f / %.2f / %.2f um" \
+    $die_width $die_height $tile_pitch $south_height $tile_height $north_height]
+
+# =============================================================================
+# Tile row
+# =============================================================================
+
+# u_tile_0 at the west end
+foreach tile $tiles {
+    set x [expr {$tile_x0 + [name_index $tile] * $tile_pitch}]
+    place_macro -macro_name [$tile getName] -location [list $x $tile_y] -orientation R0 -exact
+}
+
+# =============================================================================
+# Sector SRAMs
+# =============================================================================
+
+# SRAM s lies under tiles 2s and 2s + 1, flush with the south edge. Its pin
+# edge faces the centre, where R2 sits, so that the input registers and R1 of
+# the sector lie between the SRAM and the replay controller. The west half is
+# mirrored (MY) to turn its pins east.
+set srams         [instances_of fakeregfile_128x64]
+set sram_master   [[lindex $srams 0] getMaster]
+set sram_width    [microns [$sram_master getWidth]]
+set sram_height   [microns [$sram_master getHeight]]
+set sector_count  [llength $srams]
+
+foreach sram $srams {
+    set sector [name_index $sram]
+    set span_west [expr {$tile_x0 + 2 * $sector * $tile_pitch}]
+    set span_east [expr {$span_west + $tile_pitch + $tile_width}]
+    if {$sector < $sector_count / 2} {
+        set x      [snap_up $span_west $track_step]
+        set orient MY
+        set pin_x  [expr {$x + $sram_width}]
+    } else {
+        set x      [expr {floor(($span_east - $sram_width) / $track_step) * $track_step}]
+        set orient R0
+        set pin_x  $x
+    }
+    place_macro -macro_name [$sram getName] -location [list $x 0] -orientation $orient -exact
+    set sram_pin_x($sector) $pin_x
+}
+
+# =============================================================================
+# Rows, keep-outs and taps
+# =============================================================================
+
+# Row pieces under 5 um are dropped, so the channels between tiles hold no
+# row and top cells stay in the bands and at the two ends of the tile row.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 5.0
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# Spread ports evenly over one stretch of an edge, in the order given
+proc spread_pins {names layer edge from to} {
+    set step [expr {($to - $from) / [llength $names]}]
+    set along [expr {$from + $step / 2}]
+    foreach name $names {
+        switch $edge {
+            south { set location [list $along 0] }
+            north { set location [list $along $::die_height] }
+            west  { set location [list 0 $along] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set along [expr {$along + $step}]
+    }
+}
+
+# Sector lanes on the south edge, each beside the pin edge of its SRAM
+set lane_pin_span 36.0
+set lane_pin_gap  3.0
+for {set sector 0} {$sector < $sector_count} {incr sector} {
+    set names [concat [flow::port_names sec${sector}_valid] [flow::port_names sec${sector}_last] [flow::port_names sec${sector}_data*]]
+    if {$sector < $sector_count / 2} {
+        set from [expr {$sram_pin_x($sector) + $lane_pin_gap}]
+    } else {
+        set from [expr {$sram_pin_x($sector) - $lane_pin_gap - $lane_pin_span}]
+    }
+    spread_pins $names M5 south $from [expr {$from + $lane_pin_span}]
+}
+
+# Muon lane west of the centre, results and status east of it
+set centre [expr {$die_width / 2}]
+set muon_ports   [concat [flow::port_names mu_valid] [flow::port_names mu_last] [flow::port_names mu_data*]]
+set output_ports [concat [flow::port_names out_valid] [flow::port_names out_last] [flow::port_names out_data*]]
+set status_ports [concat [flow::port_names sts_ready] [flow::port_names sts_err*]]
+spread_pins $muon_ports   M5 north [expr {$centre - 76}] [expr {$centre - 4}]
+spread_pins $output_ports M5 north [expr {$centre + 4}]  [expr {$centre + 76}]
+spread_pins $status_ports M5 north [expr {$centre + 80}] [expr {$centre + 90}]
+
+# Clock, reset and scan enable at the top of the south band, where the clock
+# trunk runs east; the scan ports fill the west end of the tile row.
+place_pin -pin_name clk     -layer M4 -location [list 0 [expr {$south_height - 4.0}]] -force_to_die_boundary
+place_pin -pin_name rst_n   -layer M4 -location [list 0 [expr {$south_height - 6.0}]] -force_to_die_boundary
+place_pin -pin_name scan_en -layer M4 -location [list 0 [expr {$south_height - 8.0}]] -force_to_die_boundary
+
+set scan_ports {}
+foreach scan_in [flow::port_names scan_in*] scan_out [flow::port_names scan_out*] {
+    lappend scan_ports $scan_in $scan_out
+}
+spread_pins $scan_ports M4 west [expr {$tile_y + 2}] [expr {$north_y - 2}]
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+flow::connect_supplies
+set_voltage_domain -name CORE -power [flow::setting KIT_POWER] -ground [flow::setting KIT_GROUND]
+
+# Bands: M1 and M2 rails, M5 and M6 straps, M7 straps over the whole strip.
+# M7 carries the supply pins where the chip grid lands.
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pins
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.35
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 1.35 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# SRAMs: M5 straps reach the M4 supply pins, M6 straps reach M7
+define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.35
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# Tiles: their M6 supply pins join the M7 straps that cross them
+define_pdn_grid -name tile -macro -cells tkmu_tile -voltage_domains CORE -grid_over_pg_pins
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+pdngen
+
+flow::save_stage floorplan
