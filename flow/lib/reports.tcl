@@ -1,0 +1,79 @@
+# -----------------------------------------------------------------------------
+# reports.tcl : stage reports and figures
+# -----------------------------------------------------------------------------
+
+namespace eval flow {}
+
+# Counts and areas of the standard cells, in um2. Taps are counted apart
+# and fill is left out.
+proc flow::cell_figures {vt_pattern} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set figures [dict create cells 0 cell_area 0.0 taps 0 tap_area 0.0 flops 0 clock_gates 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set type [$master getType]
+        if {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            dict incr figures taps
+            dict set figures tap_area [expr {[dict get $figures tap_area] + $area}]
+            continue
+        }
+        if {$type eq "CORE_SPACER" || [$inst isBlock]} {
+            continue
+        }
+        set name [$master getName]
+        dict incr figures cells
+        dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
+        if {[regexp {^(S?DFF|SDF)} $name]} {
+            dict incr figures flops
+        }
+        if {[regexp {^ICG} $name]} {
+            dict incr figures clock_gates
+        }
+        if {[regexp $vt_pattern $name -> vt]} {
+            dict incr figures cells_$vt
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    dict set figures core_area $core_area
+    dict set figures utilization_pct [expr {100.0 * ([dict get $figures cell_area] + [dict get $figures tap_area]) / $core_area}]
+    return $figures
+}
+
+# Setup and hold figures of the loaded corner, in ps
+proc flow::timing_figures {} {
+    return [dict create \
+        wns_ps [expr {min(0.0, [worst_slack -max])}] \
+        worst_setup_ps [worst_slack -max] \
+        tns_ps [total_negative_slack -max] \
+        worst_hold_ps [worst_slack -min]]
+}
+
+# Reports of one stage under build/BLOCK/reports, and its figures as
+# name value lines in STAGE.figures
+proc flow::report_stage {stage vt_pattern} {
+    set folder [flow::build_path reports]
+    file mkdir $folder
+    set base [file join $folder $stage]
+
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $base.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $base.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.limits.rpt
+    report_design_area > $base.area.rpt
+
+    set figures [dict merge [flow::cell_figures $vt_pattern] [flow::timing_figures]]
+    set out [open $base.figures w]
+    dict for {name value} $figures {
+        if {[string is double -strict $value] && ![string is integer -strict $value]} {
+            set value [format %.2f $value]
+        }
+        puts $out [format "%-18s %s" $name $value]
+        puts [format "%s %-18s %s" $stage $name $value]
+    }
+    close $out
+    return $figures
+}
