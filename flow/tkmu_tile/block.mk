@@ -1,0 +1,107 @@
+# -----------------------------------------------------------------------------
+# block.mk : tile flow from synthesis to the abstract
+# -----------------------------------------------------------------------------
+
+FLOW_HOME        ?= /opt/orfs/flow
+include flow/lib/asap7.mk
+include flow/lib/stamp.mk
+
+TILE_BUILD       := $(BUILD)/tkmu_tile
+TILE_FLOW        := flow/tkmu_tile
+TILE_SLOTS       ?= 2
+
+# Six threads unless THREADS is given on the command line or in the
+# environment; the count is part of every stamp, since it can change
+# the layout.
+TILE_THREADS     := $(if $(filter command line environment,$(origin THREADS)),$(THREADS),6)
+
+TILE_SOURCES     := rtl/tkmu_pkg.sv rtl/tkmu_clock_gate.sv \
+                    $(sort $(wildcard rtl/tkmu_slot*.sv)) $(sort $(wildcard rtl/tkmu_tile*.sv))
+TILE_FUNC_SDC    := constraints/tkmu_tile.func.sdc
+TILE_SHIFT_SDC   := constraints/tkmu_tile.shift.sdc
+TILE_LIBRARY     := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk
+TILE_SETUP       := $(TILE_FLOW)/setup.tcl $(TILE_LIBRARY)
+TILE_KIT_WORDS   := $(ASAP7_VTS) $(KIT_DONT_USE) $(TILE_THREADS)
+
+# One layout stage: the script, its log, and a short tail on failure
+define tile_stage
+	@echo "tkmu_tile: $(1)"
+	@FLOW_BUILD=$(TILE_BUILD) FLOW_CORNER=$(2) $(call pnr_run,$(TILE_THREADS)) $(TILE_FLOW)/$(1).tcl \
+	    > $(TILE_BUILD)/$(1)$(if $(2),_$(2)).log 2>&1 \
+	    || { tail -n 40 $(TILE_BUILD)/$(1)$(if $(2),_$(2)).log; exit 1; }
+endef
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+$(TILE_BUILD)/synth.stamp: stamp-check
+	$(call content_stamp,$@,$(TILE_SOURCES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/lib/asap7.mk,\
+	    $(TILE_SLOTS) $(TILE_KIT_WORDS) $(SYNTH_EFFORT))
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.stamp
+	@echo "tkmu_tile: synth"
+	@SYNTH_TOP=tkmu_tile \
+	 SYNTH_SOURCES="$(TILE_SOURCES)" \
+	 SYNTH_PARAMETERS="SLOTS=$(TILE_SLOTS)" \
+	 SYNTH_SDC=$(TILE_FUNC_SDC) \
+	 SYNTH_SDC_DIR=/opt/signoff \
+	 SYNTH_LIBERTY="$(KIT_LIBS_SS)" \
+	 SYNTH_LEF="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" \
+	 SYNTH_RC=$(KIT_RC) \
+	 SYNTH_DONT_USE="$(KIT_SYNTH_DONT_USE)" \
+	 SYNTH_OUTPUT=$(TILE_BUILD) \
+	 SYNTH_THREADS=$(TILE_THREADS) \
+	 $(SYNTH_RUN) > $(TILE_BUILD)/synth.log 2>&1 \
+	 || { tail -n 40 $(TILE_BUILD)/synth.log; exit 1; }
+
+# =============================================================================
+# Floorplan, scan swap and placement
+# =============================================================================
+
+$(TILE_BUILD)/floorplan.stamp: stamp-check $(TILE_BUILD)/synth.v
+	$(call content_stamp,$@,$(TILE_BUILD)/synth.v $(TILE_FUNC_SDC) $(TILE_SETUP) $(TILE_FLOW)/floorplan.tcl,\
+	    $(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
+
+$(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.stamp
+	$(call tile_stage,floorplan)
+
+$(TILE_BUILD)/scan.stamp: stamp-check $(TILE_BUILD)/floorplan.odb
+	$(call content_stamp,$@,$(TILE_BUILD)/floorplan.odb $(TILE_SETUP) $(TILE_FLOW)/scan.tcl,\
+	    $(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
+
+$(TILE_BUILD)/scan.odb: $(TILE_BUILD)/scan.stamp
+	$(call tile_stage,scan)
+
+$(TILE_BUILD)/place.stamp: stamp-check $(TILE_BUILD)/scan.odb
+	$(call content_stamp,$@,$(TILE_BUILD)/scan.odb $(TILE_FUNC_SDC) $(TILE_SETUP) $(TILE_FLOW)/place.tcl,\
+	    $(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
+
+$(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp
+	$(call tile_stage,place)
+
+# =============================================================================
+# Abstract for the top: LEF and a timing model at each corner
+# =============================================================================
+
+$(TILE_BUILD)/abstract.stamp: stamp-check $(TILE_BUILD)/place.odb
+	$(call content_stamp,$@,$(TILE_BUILD)/place.odb $(TILE_FUNC_SDC) $(TILE_SETUP) $(TILE_FLOW)/abstract.tcl,\
+	    $(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
+
+$(TILE_BUILD)/tkmu_tile_%.lib: $(TILE_BUILD)/abstract.stamp
+	$(call tile_stage,abstract,$*)
+
+# The slow corner's session also writes the LEF.
+$(TILE_BUILD)/tkmu_tile.lef: $(TILE_BUILD)/tkmu_tile_ss.lib
+	@test -f $@ || { echo "tkmu_tile: $@ was not written"; exit 1; }
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+tile-synth: $(TILE_BUILD)/synth.v
+tile-floorplan: $(TILE_BUILD)/floorplan.odb
+tile-place: $(TILE_BUILD)/place.odb
+tile-abstract: $(TILE_BUILD)/tkmu_tile.lef $(TILE_BUILD)/tkmu_tile_ss.lib $(TILE_BUILD)/tkmu_tile_ff.lib
+
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract

@@ -1,0 +1,49 @@
+# -----------------------------------------------------------------------------
+# place.tcl : tile placement, scan chains and placed timing
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+flow::read_corner ss
+flow::load_stage scan
+read_sdc $func_sdc
+flow::set_wires $signal_layers $clock_layers
+flow::bar_cells
+flow::tool_hook
+
+# =============================================================================
+# Global placement and repair
+# =============================================================================
+
+global_placement -timing_driven -density $density
+estimate_parasitics -placement
+
+# scan_en is held constant in both modes, so repair would leave it as one
+# net to every scan flop. It is buffered here with the constant lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+set lengths [flow::stitch_scan_chains $scan_pattern SI QN scan_in scan_out]
+puts "place: scan chains of [join $lengths {, }] flops"
+foreach length $lengths {
+    if {$length >= 1500} {
+        error "place: a scan chain of $length flops"
+    }
+}
+
+# =============================================================================
+# Detailed placement and reports
+# =============================================================================
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+flow::report_stage place $vt_pattern
+
+flow::save_stage place

@@ -1,0 +1,66 @@
+# -----------------------------------------------------------------------------
+# setup.tcl : tile settings shared by every stage
+# -----------------------------------------------------------------------------
+
+set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
+foreach part {design floorplan grid scan reports} {
+    source [file join $flow_lib $part.tcl]
+}
+
+set block     tkmu_tile
+set func_sdc  constraints/tkmu_tile.func.sdc
+set shift_sdc constraints/tkmu_tile.shift.sdc
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# 360 rows of 0.27 um make the 97.2 um of the tile row. The width follows
+# from the scan netlist's area at the placed utilization, with room for
+# the buffers that placement adds.
+set rows             360
+set utilization      0.68
+set placement_growth 0.02
+set tap_distance     25
+
+# Pins by edge; clk sits alone at the centre of the south edge
+set south_pins  {grp_* adv rst_n scan_en scan_in* scan_out*}
+set north_pins  {ld_* res_*}
+set pin_layers  {M3 M5}
+set clock_layer M5
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set rail_layer M1
+set rail_width 0.018
+set grid_pins  M6
+
+#               layer  width  spacing  pitch  offset
+set straps {
+                {M5    0.120  0.072    5.40   0.300}
+                {M6    0.288  0.096    5.40   0.513}
+}
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set signal_layers M2-M6
+set clock_layers  M4-M6
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set flop_pattern  {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
+set scan_twin     {SDFH\1}
+set scan_pattern  {^SDFHx[0-9]+_ASAP7_75t_[A-Z]+$}
+
+# =============================================================================
+# Placement and reports
+# =============================================================================
+
+set density    0.72
+set vt_pattern {_ASAP7_75t_(SL|L|R)$}
