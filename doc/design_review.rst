@@ -1,0 +1,219 @@
+==========================
+SORACTE-TKMU design review
+==========================
+
+1. Architecture review
+======================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it, working concrete cases through it. The faults they showed, and the
+fix now in the SORACTE-TKMU specification, are given below. Bench runs are
+named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``adv`` low whenever no group was ready, the last match groups
+       stayed in the pipeline after the reads ended. Isolation then used a
+       matched track that was not final, and the last isolation groups
+       waited for the next event.
+     - high
+     - ``adv`` stays high through both passes and the drain, which sends
+       invalid groups until the results are registered.
+     - ``+test=edges`` (best match in the last group, cone tracks at
+       positions 61 to 63)
+   * - R2
+     - After an event with 32 muons, one with 3 replayed 29 stale muons, and
+       an event with no muon sent eight.
+     - high
+     - Each ``next`` register has a valid bit, set by a load and cleared by
+       the swap.
+     - ``+test=muon_counts`` (32, 3 and 0 muons)
+   * - R3
+     - A muon frame starting right after the last track beat overwrote
+       ``next`` before the previous event's swap.
+     - high
+     - New frames wait in the muon FIFO until ``next`` is free.
+     - ``+test=nogap``
+   * - R4
+     - At power-up the ``adv`` registers were 0, so gated tile registers
+       never saw the reset, and a marker left by a reset late in an
+       isolation pass gave a spurious result.
+     - high
+     - ``adv`` registers reset to 1, the load, swap and configuration gates
+       open during reset, and reset lasts at least 16 cycles.
+     - four-state simulation after reset, ``+test=reset_idle``,
+       ``+test=reset_isolation``
+   * - R5
+     - A reset in mid-traffic left the lanes out of step, and counting
+       frames paired the tracks of one event with the muons of the next.
+     - high
+     - Every word carries a 4-bit event tag, and frames are paired by tag.
+     - ``+test=reset_traffic``
+   * - R6
+     - A pT ratio test accepted a 40 GeV muon against a 100 GeV track and
+       rejected 4 against 10 GeV at the same ratio, and failed a charge
+       test inside the window.
+     - high
+     - The exact curvature test with S = 256 and W x pt_mu formed once.
+     - ``+test=edges`` (both sides at equal ratio, opposite charges inside)
+   * - R7
+     - A full event whose muon frame started after its last track beat gave
+       its first output beat after 321 cycles.
+     - high
+     - Rule L1 ends the muon frame at most 8 cycles after the last track
+       beat.
+     - ``+test=workload`` (latency with the muon frame at the L1 limit)
+   * - R8
+     - A merge tree of 64-bit words put over 768 wires across a cut of the
+       north band, against 714 to 880 usable tracks.
+     - high
+     - Only sort keys travel, in two insertion chains, and winners are read
+       over one result bus, about 380 wires at any cut.
+     - global routing of the top with no overflow in the north band
+   * - R9
+     - Isolation S2 squared and compared in one stage, about 465 to 595 ps
+       of cells against about 520 ps.
+     - medium
+     - One more stage, with squares and weighted sums in carry-save form.
+     - placed timing of the tile at SS
+   * - R10
+     - M5 and M7 are both vertical, so M5 straps over an SRAM never met the
+       M7 grid.
+     - medium
+     - M6 straps across the bands and over each SRAM join M5 to M7.
+     - grid and IR checks of the top's sign-off run
+
+2. Second review
+================
+
+A second reading of the plan found the six cases below, each of which held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Sector 3 lost its frame of event 5. Every later frame failed to
+       match tag 5, so events 6 to 20 were lost, and event 21 completed
+       event 5 with tracks of two events.
+     - high
+     - Both banks collect at once, and a newer complete event drops an older
+       incomplete one (rules C1 and C3).
+     - ``+test=lost_frame``
+   * - C2
+     - A new window W applied to event 6 while event 5 replayed, but W x
+       pt_mu was formed at load from the old configuration copy.
+     - high
+     - Each slot forms W x pt_mu after the swap from the updated
+       configuration copy.
+     - ``+test=config``
+   * - C3
+     - A dropped event's 32 muons stayed in ``next``, so the next event's
+       frame waited for a swap that never came, or met 22 stale muons in
+       the slots.
+     - high
+     - A drop clears every ``next`` valid bit before the next frame loads.
+     - ``+test=lost_frame``
+   * - C4
+     - A muon frame sent while the previous event's tracks still arrived
+       overflowed the 8-word FIFO, with no back pressure.
+     - high
+     - The FIFO holds one whole frame, 16 x ``SLOTS`` words, and
+       configuration words bypass it.
+     - ``+test=throughput`` (next event's muon frame early)
+   * - C5
+     - The balanced clock tree took most of the 322 ps that the output
+       budget leaves after the clock edge at the port.
+     - high
+     - Output registers take an early tap with at most 190 ps of insertion
+       at SS, behind a transfer register.
+     - timing check of the output registers' clock insertion at sign-off
+   * - C6
+     - After a reset in mid-frame, the rest of each frame looked like a
+       whole frame and was replayed with tracks missing.
+     - high
+     - A ``first`` bit marks the first beat, and each lane drops beats until
+       it sees one.
+     - ``+test=reset_traffic``
+
+3. Specification review
+=======================
+
+Working the plan's rules through while the specification was written found
+the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Event 5 was dropped when event 6 completed in an idle array, and the
+       replay of event 6 could start with only a few of its muons loaded.
+     - high
+     - A replay waits until the loader has sent every word of its frame
+       (rule C8).
+     - ``+test=lost_frame``
+   * - S2
+     - A bank restarted for event 7 while sector 3 was still sending event
+       5, and that frame's last beat marked sector 3 done for event 7.
+     - high
+     - A dropped event's open frames are discarded, and only frames the
+       bank took set done bits (rules C2 and C4).
+     - ``+test=lost_frame``
+   * - S3
+     - After a reset in mid-traffic, a lagging sector starting event 6 in
+       bank 0 replaced event 8, which could then never complete.
+     - medium
+     - A frame older than the collecting tag is dropped as stale (rule C1).
+     - ``+test=reset_traffic``
+   * - S4
+     - An early muon frame for a READY bank copied a new configuration into
+       that bank's snapshot, and the waiting event replayed with it.
+     - medium
+     - Only frames that their bank takes copy the shadow (specification,
+       section 5.3).
+     - ``+test=errors``
+   * - S5
+     - Muon frames of three events sent back to back while the sector lanes
+       lagged put two whole frames in the FIFO.
+     - medium
+     - A muon frame that meets a whole waiting frame is dropped as early
+       (rule C6).
+     - ``+test=errors``
+   * - S6
+     - A tile chain ending in tile 15 drove ``scan_out`` across 600 um
+       against the 350 ps output delay in ``func``.
+     - medium
+     - Every chain ends in top flops near the west edge.
+     - ``func`` timing of ``scan_out`` in the top's sign-off run
+   * - S7
+     - The latency plan left out the three configuration writes and the
+       load bus depth, so 290 cycles became 294, and 302 with a late muon
+       frame.
+     - low
+     - Budget rederived, still within 320.
+     - ``+test=workload``
+   * - S8
+     - At ``SLOTS`` = 3 a muon index reaches 47 and does not fit the 5-bit
+       output field.
+     - low
+     - The field widens to 6 bits if ``SLOTS`` is set to 3.
+     - applies only at ``SLOTS`` = 3

@@ -1,0 +1,893 @@
+==========================
+SORACTE-TKMU specification
+==========================
+
+1. Design
+=========
+
+SORACTE-TKMU is the track-isolated muon sorter of a Level-1 trigger
+correlator ASIC. For each bunch crossing it matches up to 32 muons,
+propagated to the tracker, against the tracks of eight sectors. It sums the
+pT of the tracks in a cone around each matched track and sends the best
+eight muons, with two isolation bits each, to the global trigger. The block
+runs on one clock, ``clk``, at 1.443 GHz (693 ps, 36 times the 40.08 MHz
+bunch clock) in ASAP7. Eighteen correlator ASICs take the crossings in turn,
+so the block receives one event every 648 cycles.
+
+Tracks arrive on eight sector lanes on the south edge and are written into
+eight two-port SRAMs, one per sector, each holding two events. A replay
+controller reads a stored event twice, four tracks a cycle, and broadcasts
+the groups to a row of sixteen identical tiles. Each tile holds ``SLOTS``
+muon slots. In the match pass every slot keeps its best matching track, and
+in the isolation pass it sums the pT of the other tracks around that track.
+Sort keys leave the tiles on their north edge, two insertion chains select
+the best eight, and the winners' words leave on the north edge as eight
+output beats.
+
+The scheme follows the reference documents with tracks in place of
+calorimeter sums. The absolute and relative isolation bits are those of
+The Upgraded Global Muon Trigger of CMS, section III.D, and the rank by pT
+and quality follows its section III.B. The cone around the muon corresponds
+to the isolation window of Isolated Muon Level 1 Trigger study, section 2.
+
+1.1 Levels
+----------
+
+The design is built at two levels. The tile is hardened once and placed
+sixteen times as a macro in the top.
+
+=============  ====================================  ===========================================
+Module         Instances                             Contents
+=============  ====================================  ===========================================
+``tkmu_tile``  16 (``u_tile_0`` to ``u_tile_15``)    ``SLOTS`` slots, group register R3,
+                                                     configuration copy, result words
+``tkmu``       1                                     sector lanes, eight SRAMs, event collection,
+                                                     replay controller, broadcast, muon FIFO and
+                                                     loader, insertion chains, output, status
+=============  ====================================  ===========================================
+
+The modes are ``func`` (693 ps) and ``shift`` (scan shift at 10 ns on the
+same ``clk`` port, with ``scan_en`` held at 1). The locked limits of both
+levels stand in ``signoff/tkmu.limits.toml`` and
+``signoff/tkmu_tile.limits.toml``.
+
+1.2 Parameters
+--------------
+
+The constants below are defined once in ``tkmu_pkg``. ``SLOTS`` is also a
+parameter of ``tkmu_tile``, and the top derives the muon count from it.
+
+=======================  =====  ============================================================
+Constant                 Value  Meaning
+=======================  =====  ============================================================
+``SLOTS``                2      muon slots per tile (accepted 1 to 3)
+``TILES``                16     tiles in the row
+``TILE_CHAINS``          2      scan chains per tile (3 if a tile has more than 2,900 flops)
+``TOP_CHAINS``           8      scan chains of the top's own flops
+``RESET_ACCEPT_CYCLE``   8      first cycle after reset in which a lane accepts a beat
+``TILE_R3_TO_LOOP``      6      cycles from R3 to the loop registers
+``TILE_LOOP_TO_RESULT``  2      cycles from the last loop update to the result word
+=======================  =====  ============================================================
+
+The muon count per event is 16 x ``SLOTS`` (32 at ``SLOTS`` = 2), and the
+muon FIFO holds the same number of words.
+
+1.3 Size
+--------
+
+The plan counts 18,000 cells for a tile at ``SLOTS`` = 2 and 30,000 cells
+for the top's own logic, plus eight SRAMs. Sixteen tiles and the top then
+come to 318,000 placed cells. A tile must stay under 2,900 flops so that two
+scan chains of under 1,500 flops serve it, and the top's flops must stay
+under 8 x 1,450. The first floorplan assumes 0.13 um\ :sup:`2` per placed
+cell.
+
+The first synthesis of each level sets ``SLOTS``, within 1 to 3, to the
+value whose total of placed cells comes nearest 318,000. The measured counts
+and the choice are recorded in the run records.
+
+2. Data formats
+===============
+
+Bit 0 is the least significant bit. Fields are unsigned unless stated.
+
+2.1 Units
+---------
+
+The fields use the units below. Eta and phi share one LSB so that the cone
+test of section 4.2 is round.
+
+==========  =====================  ====================================  ==========================
+Quantity    Format                 LSB                                   Range
+==========  =====================  ====================================  ==========================
+pT          14 bits                0.25 GeV                              0 to 4095.75 GeV
+phi         13 bits                2 pi / 8192 (0.767 mrad)              one turn, wraps
+eta         12 bits, signed        2 pi / 8192                           -1.571 to 1.570
+z0          10 bits, signed        0.3 mm                                -153.6 to 153.3 mm
+charge      1 bit                  0 is q = +1, 1 is q = -1
+quality     4 bits                                                       0 to 15, larger is better
+``curv_w``  4 bits                 1/64 per GeV on q/pT                  0 to 0.234 per GeV
+==========  =====================  ====================================  ==========================
+
+A sender must saturate an eta or z0 value beyond its range to the end of the
+range.
+
+2.2 Track word
+--------------
+
+Each beat of a sector lane carries one track in ``secS_data[63:0]``.
+
+=========  ===========  ==================================================
+Bits       Field        Description
+=========  ===========  ==================================================
+[13:0]     ``pt``       transverse momentum
+[14]       ``charge``   charge
+[27:15]    ``phi``      azimuth
+[39:28]    ``eta``      pseudorapidity, two's complement
+[49:40]    ``z0``       longitudinal impact parameter, two's complement
+[53:50]    ``quality``  track quality
+[57:54]    ``tag``      event tag (section 2.6)
+[58]       ``first``    1 on the first beat of a frame
+[59]       ``empty``    1 on the single beat of an empty frame
+[62:60]                 reserved, 0
+[63]       ``config``   0 on every sector lane
+=========  ===========  ==================================================
+
+2.3 Muon word
+-------------
+
+A muon word on ``mu_data[63:0]`` has ``config`` = 0 and the same field
+positions as a track word for ``pt``, ``charge``, ``phi``, ``eta``,
+``quality``, ``tag``, ``first`` and ``empty``. Bits [49:40] and [62:60] are
+reserved and 0.
+
+2.4 Configuration word and registers
+------------------------------------
+
+A configuration word on the muon lane has ``config`` = 1. Bits [53:52] hold
+the register address, bits [31:0] the value and bit [58] ``first``. Its
+other bits are 0. Each word writes one whole register. The registers are
+given below.
+
+=======  =============  ===========  ============  =============================================
+Address  Register       Bits         Field         Meaning
+=======  =============  ===========  ============  =============================================
+0        ``CFG_MATCH``  [8:0]        ``eta_win``   match window on abs(dEta)
+                        [17:9]       ``phi_win``   match window on abs(dPhi)
+                        [21:18]      ``w_eta``     cost weight of dEta squared
+                        [25:22]      ``w_phi``     cost weight of dPhi squared
+                        [29:26]      ``curv_w``    curvature window W
+1        ``CFG_ISO``    [18:0]       ``cone_r2``   cone radius squared, in LSB squared
+                        [28:19]      ``z0_win``    window on abs(dz0)
+2        ``CFG_THR``    [15:0]       ``iso_thr``   absolute isolation threshold, pT LSB
+                        [21:16]      ``iso_r``     relative isolation factor r, in 1/64
+3        reserved                                  written value ignored, no error
+=======  =============  ===========  ============  =============================================
+
+Value bits above a register's fields are ignored. Every register resets to
+0, so a block that has not been configured since reset matches only tracks
+with zero differences and equal q/pT.
+
+2.5 Output word
+---------------
+
+Each output beat carries one muon in ``out_data[63:0]``. The pT, charge,
+phi, eta and quality are the muon's own, not those of its matched track.
+
+=========  =============  =====================================================
+Bits       Field          Description
+=========  =============  =====================================================
+[13:0]     ``pt``         muon pT
+[14]       ``charge``     muon charge
+[27:15]    ``phi``        muon phi
+[39:28]    ``eta``        muon eta
+[44:40]    ``index``      position of the muon in its frame, 0 to 31
+[45]       ``matched``    1 when a track matched
+[46]       ``iso_abs``    absolute isolation bit
+[47]       ``iso_rel``    relative isolation bit
+[48]       ``present``    1 for a muon, 0 on an empty beat
+[49]                      0
+[53:50]    ``quality``    muon quality
+[57:54]    ``tag``        tag of the event
+[63:58]                   0
+=========  =============  =====================================================
+
+An empty beat has every field 0 except ``tag``. The layout holds for
+``SLOTS`` of 1 or 2. At ``SLOTS`` = 3 a muon index reaches 47, so ``index``
+widens to [45:40] and ``matched``, ``iso_abs``, ``iso_rel`` and ``present``
+move to bits 46 to 49.
+
+2.6 Event tag
+-------------
+
+The event tag is the event number modulo 16, and ``tag[0]`` selects the SRAM
+bank of the event. Every beat of a frame carries the tag of its event. The
+block takes a frame's tag from its first beat and ignores the tag field of
+its later beats. Tag ``a`` is older than tag ``b`` when (b - a) mod 16 lies
+in 1 to 7. The two events held in one bank differ by an even number, and a
+difference of 8 counts as newer.
+
+3. Framing
+==========
+
+3.1 Frames
+----------
+
+Each lane has ``valid`` and ``last`` beside its data. A beat is a cycle with
+``valid`` at 1. A frame is a run of beats from one with ``first`` set to the
+next one with ``last`` set. Cycles with ``valid`` low may stand inside a
+frame, and the data of such a cycle has no meaning.
+
+A sector frame holds 1 to 64 track beats. Its beats take positions 0 to 63
+in order of arrival, and a track's index is 64 x sector + position (9
+bits). A muon frame holds 1 to 16 x ``SLOTS`` muon beats. Muon ``j`` of the
+frame has index ``j`` and goes to tile ``j / SLOTS``, slot ``j mod SLOTS``.
+A configuration packet is a frame of one to three configuration words on the
+muon lane.
+
+A sector with no track, and an event with no muon, send an empty frame. That
+is one beat with ``first``, ``empty`` and ``last`` set and the event's tag.
+The block takes any beat with ``empty`` set as a whole frame and ignores its
+other fields.
+
+3.2 Lane rules
+--------------
+
+The senders keep the three rules below. The block checks each of them and
+reports a breach on ``sts_err`` (section 6).
+
+====  ======================================================================
+Rule  Statement
+====  ======================================================================
+L1    The muon frame of an event ends at most 8 cycles after the last beat
+      of the event's last sector frame.
+L2    A lane starts event k + 2 only after the first output beat of event k
+      has left the block.
+L3    Configuration packets stand between muon frames, never inside one.
+====  ======================================================================
+
+Rule L2 leaves more than 300 cycles of margin at the nominal rate. The block
+frees a bank earlier than L2 needs, in the cycle after the bank's last
+isolation read (section 5.5).
+
+4. Function
+===========
+
+All arithmetic is exact integer arithmetic on the fields of section 2. The
+differences below are taken from the reference (the muon in the match pass,
+the matched track in the isolation pass) to the track.
+
+- dEta = eta(track) - eta(reference), signed.
+- dPhi = (phi(track) - phi(reference)) mod 8192, read as a 13-bit two's
+  complement value (-4096 to 4095).
+- dz0 = z0(track) - z0(reference), signed.
+
+Every window is at most 511, so a difference whose magnitude exceeds 511
+never passes a window.
+
+4.1 Match pass
+--------------
+
+A valid track is a candidate for a muon when abs(dEta) <= ``eta_win``,
+abs(dPhi) <= ``phi_win`` and the curvature test holds. With q = +1 or -1 from
+the charge bit and W = ``curv_w``, the curvature test is::
+
+    abs(q_mu * pt_track - q_track * pt_mu) * 256  <=  W * pt_mu * pt_track
+
+The scale S = 256 and the pT LSB of 0.25 GeV give the test
+abs(q_mu / pT_mu - q_track / pT_track) <= W / 64 per GeV. The test is the
+same at every pT ratio, and it rejects a track of the wrong charge unless
+both pT values are large. For example, with W = 4 a 40 GeV muon and a 100
+GeV track of the same charge (``pt`` 160 and 400) pass with 61,440 <=
+256,000, a 4 GeV muon and a 10 GeV track (16 and 40) fail with 6,144 >
+2,560, and a 50 GeV muon and a 60 GeV track of opposite charge (200 and 240)
+pass with 112,640 <= 192,000.
+
+The cost of a candidate is ``w_eta`` x dEta\ :sup:`2` + ``w_phi`` x
+dPhi\ :sup:`2` (23 bits). The muon keeps the candidate with the smallest
+(cost, track index) pair, so equal costs go to the lower track index. A
+muon with no candidate is unmatched.
+
+4.2 Isolation pass
+------------------
+
+The isolation pass runs for a matched muon only. Its reference is the
+matched track. A valid track adds its ``pt`` to the muon's sum when all of
+the following hold:
+
+- its index differs from the matched track's index
+- abs(dEta) <= 511 and abs(dPhi) <= 511
+- dEta\ :sup:`2` + dPhi\ :sup:`2` <= ``cone_r2``
+- abs(dz0) <= ``z0_win``
+
+The sum saturates. After each group of four tracks the accumulator becomes
+min(acc + group sum, 65535).
+
+4.3 Isolation bits
+------------------
+
+For a matched muon with sum ``iso``:
+
+- ``iso_abs`` = 1 when ``iso`` <= ``iso_thr``
+- ``iso_rel`` = 1 when 64 x ``iso`` < ``iso_r`` x pt_mu, with the muon's
+  own pT
+
+An unmatched muon has ``matched``, ``iso_abs`` and ``iso_rel`` at 0 and
+still takes part in the rank with its own fields.
+
+4.4 Rank and output framing
+---------------------------
+
+Each muon has the key {``present``, pt_mu, quality}, and a larger key ranks
+higher. Equal keys go to the lower muon index. A slot with no muon of this
+event has ``present`` = 0 and ranks below every muon.
+
+Each event leaves as exactly eight beats on consecutive cycles, best first,
+with ``out_last`` on the eighth. An event with fewer than eight muons fills
+the remaining beats with empty beats, and an event with no muon sends eight
+empty beats. Every beat carries the event's tag. Events leave in the order
+of their replays. ``out_data`` has no meaning while ``out_valid`` is 0, and
+``out_last`` is then 0.
+
+5. Event flow
+=============
+
+5.1 Input and storage
+---------------------
+
+Each sector lane is registered at its pins. Its track words go into its own
+``fakeregfile_128x64`` (128 x 64, one read and one write port) through the
+wrapper ``tkmu_sram_2p``. An event with tag ``t`` uses bank ``t[0]``, and
+position ``p`` of its frame is written at address 64 x ``t[0]`` + ``p``. The
+bank records the number of tracks of each sector, and positions at or beyond
+that count are replayed as invalid tracks. Stale words beyond the count are
+therefore harmless.
+
+5.2 Event collection
+--------------------
+
+Each bank has the states FREE, COLLECT(t), READY(t) and REPLAY(t), and one
+done bit for each of the nine lanes. Every lane delivers its frames in event
+order. The rules are below, checked by the protocol model, see section 5.8.
+
+C1. The first beat of a frame with tag ``t`` selects bank ``b`` = ``t[0]``.
+
+    - FREE: the bank becomes COLLECT(t) and takes the frame.
+    - COLLECT(t): the bank takes the frame if the lane's done bit is clear.
+      Otherwise the frame is dropped and ``sts_err[7]`` is set.
+    - COLLECT(u) with ``t`` newer than ``u``: event ``u`` is dropped
+      (``sts_err[2]``), and the bank restarts as COLLECT(t) with its done
+      bits clear and takes the frame.
+    - COLLECT(u) with ``t`` older than ``u``: the frame is stale. It is
+      dropped and ``sts_err[3]`` is set.
+    - READY or REPLAY: the frame is early. It is dropped and ``sts_err[3]``
+      is set.
+
+C2. The last beat of a frame that its bank took sets the lane's done bit.
+
+C3. A bank whose nine done bits are set becomes READY(t). If the other bank
+    is then COLLECT(u) with ``u`` older than ``t``, event ``u`` is dropped
+    (``sts_err[2]``) and that bank becomes FREE. Because the lanes deliver
+    in order, such an event has lost a frame.
+
+C4. When an event is dropped, every lane whose open frame belongs to it
+    discards the rest of that frame up to its last beat, with no further
+    error.
+
+C5. Of two READY banks the older is replayed first. A bank becomes
+    REPLAY(t) when its replay starts and FREE in the cycle after its last
+    isolation read.
+
+C6. The muon FIFO holds 16 x ``SLOTS`` muon words. Configuration words
+    never enter it. A muon frame whose first beat arrives while the FIFO
+    holds a whole frame that the loader has not started is early. It is
+    dropped with ``sts_err[3]``, so neither legal nor illegal traffic can
+    overflow the FIFO.
+
+C7. The ``next`` registers belong to one event at a time. The loader takes a
+    frame from the FIFO only when ``next`` is free, which is when its
+    previous owner has been swapped or dropped. When the owner is dropped,
+    the loader sends ``ld_clr`` to every tile before the next load, and
+    words of a dropped event still in the FIFO are discarded.
+
+C8. A replay of event ``t`` starts only when its bank is READY(t), ``next``
+    belongs to ``t`` and the loader has sent every word of its frame, the
+    previous event's results are registered and the array is empty.
+
+5.3 Configuration
+-----------------
+
+Configuration words update a shadow copy of the three registers at the muon
+lane input as they arrive. A muon frame that its bank takes copies the
+shadow into that bank's snapshot at its first beat. A frame dropped as early
+or stale takes no snapshot, so it cannot change the configuration of an
+event that is waiting for its replay. A packet therefore applies to every
+event whose muon frame starts after the packet's last word.
+
+At the start of a replay the controller writes the bank's snapshot into the
+configuration copy of every tile (``ld_cfg``), while ``adv`` is 0 and the
+array is empty. After the swap each slot forms W x pt_mu from its active
+muon and the tile's configuration copy, before the first match group
+reaches S1.
+
+5.4 Muon loading
+----------------
+
+The loader moves one muon word a cycle from the FIFO onto the north load
+bus. Word ``j`` of a frame is written into the ``next`` register of tile
+``j / SLOTS``, slot ``j mod SLOTS``, with ``ld_we``, which also sets that
+register's valid bit. ``ld_swap`` copies every ``next`` register and its
+valid bit into the active register, clears the ``next`` valid bits and
+clears the loops. A slot whose ``next`` register was not loaded therefore
+holds no muon for the event and gives an empty result.
+
+The load bus is pipelined along the north band, and every tile receives its
+commands in the order sent. Tiles farther from the loader receive them
+later. The bus carries one command a cycle, and ``ld_we``, ``ld_cfg``,
+``ld_swap`` and ``ld_clr`` never reach a tile in the same cycle.
+
+5.5 Replay and advance enable
+-----------------------------
+
+One enable, ``adv``, moves the whole tile array. The controller computes it
+one cycle ahead into sixteen registers, one beside each tile's south edge,
+which reset to 1. ``adv(n)`` is the value at the tile pins in cycle ``n``,
+and every gated tile register updates at the end of cycle ``n`` only when
+``adv(n)`` is 1.
+
+A replay runs in the order below.
+
+1. The controller sends three ``ld_cfg`` writes (``CFG_MATCH``,
+   ``CFG_ISO``, ``CFG_THR``) and then ``ld_swap`` on consecutive load bus
+   cycles, with ``adv`` at 0.
+2. R3 captures the first match group at least two cycles after ``ld_swap``
+   is at the pins of the tile that receives it last. ``adv`` rises in the
+   cycle of that capture.
+3. The match pass reads 128 groups. Cycle 2p of the pass reads address p of
+   sectors 0 to 3 and cycle 2p + 1 reads address p of sectors 4 to 7, on
+   broadcast lanes 0 to 3.
+4. Five cycles of invalid groups follow, so that the first isolation group
+   reaches S1 in the cycle after the last match group has updated the loop.
+5. The isolation pass reads the same 128 groups with ``grp_pass`` = 1 and
+   ``grp_last`` = 1 on its last group.
+6. The drain follows, with invalid groups and ``grp_last`` = 0, until the
+   result words are registered. ``adv`` then falls unless the next replay
+   can start at once.
+
+``adv`` is 1 from step 2 to the end of step 6 in every cycle, and 0 on
+bubbles, during configuration writes and during the swap. A held array keeps
+all its state, so the loops need no other stall logic. Each broadcast lane
+carries {valid, index[8:0], track word [53:0]}, and an invalid lane has its
+valid bit at 0. Every tile sees a group exactly three registers after the
+SRAM read (R1 beside the SRAM, R2 at the centre of the south band, R3 in the
+tile).
+
+The timeline below counts from cycle ``m``, in which the first match read
+takes place.
+
+==============  ============================================================
+Cycle           Event
+==============  ============================================================
+m               first match read, address 0 of sectors 0 to 3
+m + 3           R3 captures the first match group
+m + 127         last match read
+m + 133         first isolation read
+m + 136         last match group updates the loop, first isolation group in R3
+m + 260         last isolation read, bank FREE from m + 261
+m + 263         R3 captures the last isolation group (``grp_last`` = 1)
+m + 271         result words registered, ``res_done`` is 1 in m + 272
+m + 285         first output beat
+==============  ============================================================
+
+5.6 Slot pipeline
+-----------------
+
+One set of subtractors and squarers serves both passes. The differences are
+compared with their windows first, so the squarers cover 9-bit magnitudes
+only. W x pt_mu is formed once after the swap, so each lane needs one 14 by
+18 bit product for the curvature test, spread over S1 and S2. The stages are
+given below.
+
+=======  =============================================  ============================================
+Stage    Match pass                                     Isolation pass
+=======  =============================================  ============================================
+R3       group register, four lanes                     group register, four lanes
+S1       dEta and dPhi, window flags, curvature         differences to the matched track, dz0
+         products
+S2       squares in carry-save form, curvature compare  squares in carry-save form, z0 test, self
+                                                        exclusion by index
+S3       weighted cost in carry-save form               cone sum
+S4       cost add                                       cone compare, masked pT of each lane
+S5       best of four by (cost, index)                  sum of four
+loop     keep the smaller (cost, index) and the         acc = min(acc + sum, 65535)
+         track's eta, phi, z0 and index
+T1                                                      absolute and relative compares
+result                                                  result word and ``res_done``
+=======  =============================================  ============================================
+
+Each loop is one register and one cycle of logic, gated by ``adv``, and
+updates only for valid groups. A group captured by R3 at the end of cycle
+``c`` reaches the loop register at the end of ``c + 6``. The result word is
+registered two cycles after the last isolation group's loop update.
+
+5.7 Merge and output
+--------------------
+
+A slot's result word stays in its tile, and only its sort key travels. The
+key is {``present``, pt, quality, muon index}, 24 bits. Two insertion chains
+run along the north band, one from each end towards the centre, with one
+stage beside each tile. A stage inserts its tile's ``SLOTS`` keys into the
+passing sorted list of eight. A final stage at the centre merges the two
+lists. The eight winners' words are then read by index over a pipelined
+64-bit result bus and leave through the output register. No cross-section
+of the band carries more than one list of keys, the result bus and the load
+bus, about 380 wires.
+
+5.8 Protocol model
+------------------
+
+The collection rules C1 to C8 are model-checked by the Murphi models in
+``formal/`` (``make model``) at the smallest size at which requests collide.
+The model's findings and any rule that it changes are folded into section
+5.2. Until then, rules C1 to C8 stand as written.
+
+6. Status
+=========
+
+``sts_ready`` is 1 when the lanes accept beats, from cycle 8 after reset.
+``sts_err[7:0]`` is sticky and is cleared only by reset. Its bits are given
+below.
+
+===  =========================  ================================================================
+Bit  Condition                  Outcome
+===  =========================  ================================================================
+0    overlong sector frame      beats past 64 dropped, frame kept
+1    overlong muon frame        muons past 16 x ``SLOTS`` dropped, frame kept
+2    dropped event              an incomplete event replaced or overtaken (rules C1, C3), no
+                                output for it
+3    early or stale frame       frame dropped (rules C1, C6)
+4    late muon frame            muon frame ended more than 8 cycles after the event's last
+                                track beat, event kept
+5    configuration word inside  word ignored, muon frame continues
+     a muon frame
+6    reserved                   always 0
+7    frame error                see below
+===  =========================  ================================================================
+
+Bit 7 is set in three cases:
+
+- A beat without ``first`` arrives where a frame must start. Beats are
+  dropped until the next ``first``.
+- A second frame of one lane arrives for the tag that its bank is
+  collecting. The frame is dropped.
+- A beat with ``first`` arrives while the lane's frame is open. The open
+  frame ends at its previous beat and is kept, and the new beat starts a
+  frame.
+
+After a reset, beats that a lane drops while waiting for its first ``first``
+set no bit.
+
+7. Reset
+========
+
+``rst_n`` is synchronous and active low, and must be held low for at least
+16 cycles. It is registered at the west end and pipelined through at most
+seven top registers to every unit and to the ``rst_n`` pin of each tile.
+Control registers reset (valid bits, pass markers, bank states, counters,
+``adv`` registers, status). Datapath registers have no reset. The ``adv``
+registers reset to 1, and the clock gates of the load, swap and
+configuration registers open while the tile's ``rst_n`` is low, so every
+gated register sees the reset.
+
+Cycle 0 is the first rising edge at which ``rst_n`` is sampled high. Every
+lane ignores beats in cycles 0 to 7 and accepts beats from cycle 8, and
+``sts_ready`` rises in cycle 8. A lane then drops beats until it sees one
+with ``first``, so a lane that was mid-frame waits for its next frame.
+
+A reset empties both banks, the FIFO, the ``next`` and active registers and
+the tiles, and sets every configuration register to 0. Events not yet sent
+give no output, and an event in the middle of its eight beats stops. The
+sender must send the configuration again after every reset. The block has
+one clock domain, so no reset of part of it exists.
+
+8. Clocks and scan
+==================
+
+8.1 Clock structure
+-------------------
+
+The clock enters at the west end. A designed trunk runs along the south band
+with balanced taps for the sixteen tile clock pins (centre of each tile's
+south edge) and for the top's register groups in both bands. The top
+balances its registers to the tile pin arrival plus the tile's own insertion
+delay. The output registers are the exception. They take an early tap so
+that the output budget is met (section 10.5), and a plain transfer register
+on the balanced tree feeds them. The SRAM clock pins hang on the register
+tree beside R1. All clock gates are ``tkmu_clock_gate`` on the ASAP7
+integrated clock gate, with ``scan_en`` on their test enable.
+
+The clock budgets at SS are given below.
+
+============================================  =========
+Quantity                                      Limit
+============================================  =========
+balanced insertion, tile and top registers    310 ps
+insertion at the output registers             190 ps
+skew across the hierarchy                     120 ps
+registers of one port group, from their mean  30 ps
+============================================  =========
+
+The difference between the balanced insertion and the output registers'
+insertion must stay within the 120 ps skew limit, which is what sets the
+310 ps limit on the balanced tree.
+
+8.2 Scan
+--------
+
+All flops are scan flops. Each tile has ``TILE_CHAINS`` chains and the top
+has ``TOP_CHAINS`` chains of its own, each under 1,500 flops and on its own
+``scan_in`` and ``scan_out`` port. Chains are stitched by location after
+placement. ``scan_in[c]`` for ``c`` < 16 x ``TILE_CHAINS`` enters tile
+``c / TILE_CHAINS``, chain ``c mod TILE_CHAINS``. The ports are given below.
+
+==============================  =====  ================================================
+Port                            Width  Use
+==============================  =====  ================================================
+``scan_en``                     1      shift enable, also the clock gates' test enable
+``scan_in[NSCAN-1:0]``          40     chain inputs, NSCAN = 16 x ``TILE_CHAINS`` + 8
+``scan_out[NSCAN-1:0]``         40     chain outputs
+==============================  =====  ================================================
+
+Every chain ends in top flops near the west edge, which drive ``scan_out``.
+A tile chain therefore continues from the tile's ``scan_out`` pin through a
+short tail of top flops, and the whole chain stays under 1,500 flops. This
+is needed because ``scan_out`` is timed as an output in ``func``, and a
+flop in tile 15 is 600 um from the west edge. The RTL ties ``scan_out`` to
+0, and the flow stitches the chains.
+
+9. Floorplan
+============
+
+9.1 Regions
+-----------
+
+The block is a 4:1 strip. The tracker link layer fixes its height on the
+south edge and the global-trigger interface on the north. The regions are
+given below.
+
+===================  ==============================  ================================================
+Region               Size (um)                       Contents
+===================  ==============================  ================================================
+die                  640 x 159.84 (592 rows)         whole strip
+south band           640 x 43.2 (160 rows)           sector pins and input registers, SRAMs, R1,
+                                                     collection and replay control, R2, ``adv``
+                                                     registers, broadcast spine
+tile row             97.2 high (360 rows)            16 tiles of 35.0 x 97.2 at a pitch of 39.0,
+                                                     4 um channels
+north band           640 x 19.44 (72 rows)           muon lane, FIFO, configuration shadow, load
+                                                     bus, insertion chains, result bus, output
+west and east ends   10 wide                         clock, reset and scan entry in the west
+===================  ==============================  ================================================
+
+The rows are 0.27 um high. The tile width of 35.0 um follows from 18,000
+cells at 0.13 um\ :sup:`2` and 68% utilization in 360 rows. The floorplan is
+resized once the first synthesis gives real areas, with the tile pitch kept
+at the tile width plus 4 um and channels of at most 12 um.
+
+9.2 Macro places
+----------------
+
+Tile ``k`` has its lower left corner at x = 10 + 39 k um, y = 43.2 um.
+SRAM ``s`` (8.36 x 33.6 um) sits under tiles 2s and 2s + 1, flush with the
+south edge, with its lower left corner at x = 49 + 78 s um. Its orientation
+is R0, so its pin edge (west, on M4) faces its sector's input registers and
+R1, which occupy the 37 um of band to its west. The SRAM pins need about
+50 ps of hold at every corner, so that space also holds their hold buffers.
+Every macro has a 2 um halo.
+
+9.3 Pins
+--------
+
+The pins are placed by interface and edge as given below.
+
+=====  ======================================================  ================
+Edge   Pins                                                    Layers
+=====  ======================================================  ================
+south  ``sec0_*`` to ``sec7_*``, west to east, each sector's   M5, M3
+       pins beside its input registers
+north  ``mu_*``, ``out_*`` and ``sts_*``, near the centre      M5, M3
+west   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,           M4, M6
+       ``scan_out``
+=====  ======================================================  ================
+
+Each tile has ``clk`` at the centre of its south edge, with ``grp_*``,
+``adv``, ``rst_n`` and its scan pins on the same edge. ``ld_*``,
+``res_word`` and ``res_done`` are on its north edge.
+
+9.4 Routing layers
+------------------
+
+Tiles route M1 to M6, and the top routes M1 to M7. M5 and M7 are vertical,
+so the top crosses a tile only on M7 and its east-west wires stay in the
+bands. The broadcast spine runs on M6 over the SRAMs and on M4 and M6 in the
+rows above them.
+
+9.5 Power grid
+--------------
+
+The grid is given below. The M6 straps over the south band are counted
+against the spine's tracks.
+
+=====  ===========  ==========  ============================================================
+Level  Layer        Direction   Use
+=====  ===========  ==========  ============================================================
+tile   M1, M2       horizontal  rails on every row
+tile   M5           vertical    straps at a 5.4 um pitch
+tile   M6           horizontal  straps at a 5.4 um pitch, the tile's supply pins
+top    M5           vertical    straps over each SRAM, reaching its M4 supply pins
+top    M6           horizontal  straps across both bands and over each SRAM
+top    M7           vertical    straps over the whole strip, joining the tiles' M6 pins,
+                                with feed points where the chip's grid lands
+=====  ===========  ==========  ============================================================
+
+The static IR limit of 3% per rail is split between the levels, because
+their drops add. The top takes 2.0% and the tile 1.0%, with each SRAM taken
+as 1.5 mW.
+
+10. Timing budgets
+==================
+
+Every register-to-register leg fits one 693 ps cycle at SS (0.63 V, 100 C).
+Hold is checked at SS and FF with 8 ps of uncertainty. At most 25% of the
+cells are SLVT.
+
+10.1 Stage budget
+-----------------
+
+The logic and wire of one stage are derived below for a scan flop at SS.
+
+===================================================  ========
+Item                                                 ps
+===================================================  ========
+period                                               693
+setup uncertainty                                    -21
+scan flop setup                                      -35
+scan flop clock to output, 80 ps with 5% derate      -84
+clock paths past their common point, 5% of 200 ps    -10
+left for logic and wire, derated                     543
+left for logic and wire, before the 5% derate        517
+===================================================  ========
+
+Each stage therefore holds about 520 ps of logic and wire.
+
+10.2 Broadcast legs
+-------------------
+
+The broadcast legs are given below. The SRAM has only a typical view, so its
+218 ps clock to output is taken as 240 ps with a 10% derate. The figures are
+logic and wire after the launching register's clock to output, at SS with
+the 5% derate.
+
+==============  ============================================  =======  ======
+Leg             Path                                          Planned  Budget
+==============  ============================================  =======  ======
+SRAM to R1      240 ps clock to output, 10 um of wire         250      627
+R1 to R2        lane select, at most 330 um of wire           230      543
+R2 to tile pin  at most 330 um of wire, 16-way fan-out        250      386
+==============  ============================================  =======  ======
+
+The SRAM leg has no flop clock to output, so its budget is the period less
+uncertainty, R1's setup and the clock derate. The last leg's budget is the
+tile's 500 ps port delay (10.6) less the clock to output of R2 and 30 ps of
+skew. All figures are in ps.
+
+10.3 Advance enable
+-------------------
+
+The ``adv`` leg has two parts. The first runs from the controller at the
+centre of the south band to the sixteen ``adv`` registers, at most 300 um
+and a 16-way fan-out, within the stage budget. The second runs from each
+``adv`` register through the tile's ``adv`` pin to the enables of every
+clock gate in the tile, with no register between. The clock gates see an
+earlier clock than the flops below them, so this part loses the leaf delay
+of the tree as well as the gate's setup. The tile's port budget (10.6)
+leaves it 522 ps.
+
+10.4 North band buses
+---------------------
+
+The load bus, the insertion chains and the result bus each keep every leg
+within 330 um of wire. The load bus has a register stage beside each tile or
+pair of tiles, and each insertion stage sits beside its tile.
+
+10.5 Output leg
+---------------
+
+The global-trigger interface samples the outputs on the chip's clock as it
+arrives at the ``clk`` pin. With 350 ps of output delay and 21 ps of
+uncertainty, data must reach the pin 322 ps after the clock edge at the
+port. The balanced tree gives about 300 ps of insertion at SS, which would
+leave nothing for the register and the output buffer. The output registers
+therefore take an early tap, and their budget is derived below.
+
+=========================================================  ========
+Item                                                       ps
+=========================================================  ========
+period less output delay and uncertainty                   322
+clock to output of the output register, derated            -84
+output buffer and wire to the pin, derated                 -26
+margin                                                     -22
+clock insertion at the output registers, derated           190
+=========================================================  ========
+
+The clock latency at every output register must therefore be at most 190
+ps at SS, including the 5% derate. The transfer register ahead of them is
+on the balanced tree, up to 120 ps later, and its leg to the output
+registers is short.
+
+10.6 Tile port budgets
+----------------------
+
+Each leg between a top register and a tile register gets one cycle less the
+setup uncertainty, 672 ps, counted from the mean clock arrival at the tile's
+registers. The tile's SDC gives the top's share as the port delay, and the
+tile keeps the rest. The top clocks every register that faces a tile pin
+within 30 ps of the tile's mean arrival, so the minimum delays are 0. The
+budgets are given below.
+
+===================================  ===================================  ============  ==========
+Pins                                 Top side of the leg                  Delay (ps)    Tile keeps
+===================================  ===================================  ============  ==========
+``grp_data``, ``grp_pass``,          R2, 330 um of wire, 16-way fan-out   input 500     172
+``grp_last``
+``adv``                              ``adv`` register beside the tile     input 150     522
+``rst_n``                            reset pipeline register              input 300     372
+``ld_*``                             load bus stage beside the tile       input 400     272
+``res_word``, ``res_done``           insertion stage beside the tile      output 400    272
+``scan_*``                           scan ports                           30% of the    
+                                                                          period
+===================================  ===================================  ============  ==========
+
+R3 sits at the tile's south edge, so the 172 ps of the ``grp_*`` leg cover a
+buffer and the flop's setup. The top's side of that leg needs about 365 ps
+with skew (10.2), which leaves about 135 ps of margin. The ``adv`` register's clock
+to output, its short wire and 30 ps of skew take about 130 ps of the 150.
+
+10.7 Hold
+---------
+
+Hold is met at SS and FF with 8 ps of uncertainty and the 5% derate. A
+tile closes its own hold with 6 ps of margin, because hold inside a block
+reads a few ps worse in flat timing than in the block alone. The top's
+registers that face tile pins are balanced to the tile's insertion delay,
+which keeps the top-to-tile hold fixes small at FF.
+
+11. Latency and throughput
+==========================
+
+The latency limit is 320 cycles from the last track beat of an event to its
+first output beat, with no stall. The planned budget is given below.
+
+=================================================================  ======
+Step                                                               Cycles
+=================================================================  ======
+lane register, SRAM write and bank READY                           3
+configuration writes, swap, load bus to the last tile, less the    6
+three-cycle read pipeline
+match pass and gap, to the first isolation read                    133
+isolation pass, to the registered results                          138
+key capture, eight chain stages, final merge, winner read and      14
+output register
+total                                                              294
+=================================================================  ======
+
+The second row assumes a load bus four stages deep. A muon frame that ends 8
+cycles after the last track beat, as rule L1 allows, adds 8 cycles, so the
+worst legal case is 302. The testbench measures the latency in its
+``workload`` run.
+
+The array is busy from the first configuration write to the registered
+results, about 280 cycles per event, against the 648 cycles between events.
+Two events can be held at once, one collecting while the other replays. The
+testbench measures the mean cycles per event with events offered back to
+back in its ``throughput`` run, against the limit of 648.
