@@ -1,0 +1,1053 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# gen_cases.py : writes the bench's stimulus and expected files
+# -----------------------------------------------------------------------------
+
+import argparse
+import pathlib
+import random
+import sys
+from dataclasses import dataclass, field
+
+import tkmu_model as tm
+
+MUON_LANE = tm.MUON_LANE
+LANE_RESET = 0xF0
+LANE_END = 0xFF
+EVENT_SPACING = 330
+WORKLOAD_SPACING = 648
+
+WORKLOAD_CONFIG = tm.Config(eta_win=40, phi_win=48, w_eta=3, w_phi=2, curv_w=4,
+                            cone_r2=22500, z0_win=10, iso_thr=24, iso_r=10)
+
+
+# -----------------------------------------------------------------------------
+# Stimulus records
+# -----------------------------------------------------------------------------
+class Stimulus:
+    def __init__(self):
+        self.beats = []
+        self.resets = []
+
+    def beat(self, cycle, lane, word, last=0):
+        self.beats.append(tm.Beat(cycle, lane, word, last))
+
+    def frame(self, lane, start, words, gaps=None):
+        gaps = gaps or {}
+        cycle = start
+        for position, word in enumerate(words):
+            cycle += gaps.get(position, 0)
+            self.beat(cycle, lane, word, int(position == len(words) - 1))
+            cycle += 1
+        return cycle - 1
+
+    def config(self, start, config, addresses=(0, 1, 2)):
+        words = [tm.config_word(address, config.register(address) if address < 3 else 0,
+                                first=int(position == 0))
+                 for position, address in enumerate(addresses)]
+        return self.frame(MUON_LANE, start, words)
+
+    def packet(self, start, pairs):
+        words = [tm.config_word(address, value, first=int(position == 0))
+                 for position, (address, value) in enumerate(pairs)]
+        return self.frame(MUON_LANE, start, words)
+
+    def reset(self, cycle, length=tm.MINIMUM_RESET):
+        self.resets.append(tm.Reset(cycle, length))
+        return cycle + length
+
+    def records(self):
+        return self.resets + self.beats
+
+
+# -----------------------------------------------------------------------------
+# Event contents
+# -----------------------------------------------------------------------------
+@dataclass
+class Content:
+    sectors: list
+    muons: list
+    config: tm.Config = None
+    checks: list = field(default_factory=list)
+
+    def track_words(self, tag):
+        return [[tm.with_tag(word, tag, 0) for word in sector] for sector in self.sectors]
+
+    def muon_words(self, tag):
+        return [tm.with_tag(word, tag, 0) for word in self.muons]
+
+    def output(self, tag, config=None):
+        return tm.event_output(self.track_words(tag), self.muon_words(tag),
+                               config or self.config, tag)
+
+
+def frame_words(words, tag):
+    if not words:
+        return [tm.empty_word(tag)]
+    return [tm.with_tag(word, tag, int(position == 0)) for position, word in enumerate(words)]
+
+
+def send_event(stim, tag, content, track_start, muon_start=None, sector_starts=None,
+               skip_sectors=(), gaps=None):
+    sector_starts = sector_starts or {}
+    gaps = gaps or {}
+    track_end = 0
+    for sector in range(tm.SECTORS):
+        if sector in skip_sectors:
+            continue
+        start = sector_starts.get(sector, track_start)
+        words = frame_words(content.sectors[sector], tag)
+        track_end = max(track_end, stim.frame(sector, start, words, gaps.get(sector)))
+    if muon_start is None:
+        muon_start = track_start
+    muon_end = stim.frame(MUON_LANE, muon_start, frame_words(content.muons, tag),
+                          gaps.get(MUON_LANE))
+    return track_end, muon_end
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def gev(value):
+    return clamp(round(4 * value), 1, 16383)
+
+
+# -----------------------------------------------------------------------------
+# Physics-like events
+# -----------------------------------------------------------------------------
+def physics_event(rng, muon_count=32, tracks_per_sector=64, muon_pt_scale=12.0):
+    vertex = clamp(round(rng.gauss(0, 60)), -400, 400)
+    sectors = [[] for _ in range(tm.SECTORS)]
+    muons = []
+
+    def vertex_z0(spread=2):
+        return clamp(vertex + round(rng.gauss(0, spread)), -511, 511)
+
+    def add(pt, charge, phi, eta, z0, quality):
+        phi %= tm.PHI_TURN
+        sector = phi // (tm.PHI_TURN // tm.SECTORS)
+        if len(sectors[sector]) >= tracks_per_sector:
+            return
+        sectors[sector].append(tm.track_word(pt=pt, charge=charge, phi=phi,
+                                             eta=clamp(eta, -2047, 2047), z0=z0, quality=quality))
+
+    # Muons, most of them with their own track and a few neighbours
+    for _ in range(muon_count):
+        if rng.random() < 0.7:
+            pt = gev(3 + rng.expovariate(1 / muon_pt_scale))
+            charge = rng.randint(0, 1)
+            phi = rng.randrange(tm.PHI_TURN)
+            eta = rng.randint(-1100, 1100)
+            add(pt, charge, phi, eta, vertex_z0(), rng.randint(0, 15))
+            muon_charge = charge if rng.random() > 0.03 else 1 - charge
+            muons.append(tm.muon_word(pt=clamp(round(pt * (1 + rng.gauss(0, 0.05))), 1, 16383),
+                                      charge=muon_charge,
+                                      phi=(phi + round(rng.gauss(0, 10))) % tm.PHI_TURN,
+                                      eta=clamp(eta + round(rng.gauss(0, 8)), -2047, 2047),
+                                      quality=rng.randint(8, 15)))
+            for _ in range(rng.choice((0, 0, 1, 2, 3, 4, 6))):
+                z0 = vertex_z0() if rng.random() < 0.7 else rng.randint(-450, 450)
+                add(gev(0.5 + rng.expovariate(1 / 2.0)), rng.randint(0, 1),
+                    phi + round(rng.gauss(0, 60)), eta + round(rng.gauss(0, 60)), z0,
+                    rng.randint(0, 15))
+        else:
+            muons.append(tm.muon_word(pt=gev(2 + rng.expovariate(1 / 5.0)),
+                                      charge=rng.randint(0, 1), phi=rng.randrange(tm.PHI_TURN),
+                                      eta=rng.randint(-1200, 1200), quality=rng.randint(0, 9)))
+
+    # Pile-up and soft tracks up to the sector's occupancy
+    width = tm.PHI_TURN // tm.SECTORS
+    for sector in range(tm.SECTORS):
+        while len(sectors[sector]) < tracks_per_sector:
+            z0 = vertex_z0() if rng.random() < 0.4 else rng.randint(-450, 450)
+            add(gev(0.5 + rng.expovariate(1 / 1.5)), rng.randint(0, 1),
+                sector * width + rng.randrange(width), rng.randint(-1200, 1200), z0,
+                rng.randint(0, 15))
+        rng.shuffle(sectors[sector])
+    return Content(sectors, muons)
+
+
+# -----------------------------------------------------------------------------
+# Directed events
+# -----------------------------------------------------------------------------
+def slot(row, column):
+    return (-1200 + 1200 * row, (744 * column) % tm.PHI_TURN)
+
+
+class EventBuilder:
+    def __init__(self, rng, config):
+        self.rng = rng
+        self.config = config
+        self.places = [dict() for _ in range(tm.SECTORS)]
+        self.muons = []
+        self.checks = []
+
+    def track(self, eta, phi, pt=40, charge=0, z0=0, quality=5, sector=None, position=None):
+        if sector is None:
+            sector = min(range(tm.SECTORS), key=lambda s: (len(self.places[s]), s))
+        if position is None:
+            position = 0
+            while position in self.places[sector]:
+                position += 1
+        if position in self.places[sector] or position >= tm.TRACKS_PER_SECTOR:
+            raise ValueError(f"sector {sector} position {position} is taken")
+        self.places[sector][position] = tm.track_word(pt=pt, charge=charge, phi=phi % tm.PHI_TURN,
+                                                      eta=eta, z0=z0, quality=quality)
+        return tm.TRACKS_PER_SECTOR * sector + position
+
+    def muon(self, eta, phi, pt, charge=0, quality=8, **expected):
+        self.muons.append(tm.muon_word(pt=pt, charge=charge, phi=phi % tm.PHI_TURN, eta=eta,
+                                       quality=quality))
+        index = len(self.muons) - 1
+        if expected:
+            self.checks.append((index, expected))
+        return index
+
+    def filler(self):
+        eta = self.rng.choice((-1, 1)) * self.rng.randint(1850, 2047)
+        return tm.track_word(pt=gev(0.5 + self.rng.expovariate(1 / 2.0)),
+                             charge=self.rng.randint(0, 1), phi=self.rng.randrange(tm.PHI_TURN),
+                             eta=eta, z0=self.rng.randint(-500, 500), quality=self.rng.randint(0, 15))
+
+    def build(self, occupancy=0):
+        sectors = []
+        for places in self.places:
+            count = max(occupancy, max(places) + 1 if places else 0)
+            sectors.append([places.get(position) or self.filler() for position in range(count)])
+        content = Content(sectors, list(self.muons), self.config, list(self.checks))
+        verify(content)
+        return content
+
+
+def verify(content, config=None):
+    results = tm.evaluate(content.sectors, content.muons, config or content.config)
+    for index, expected in content.checks:
+        result = results[index]
+        for name, value in expected.items():
+            got = getattr(result, name)
+            if got != value:
+                raise AssertionError(f"muon {index}: {name} is {got}, the scenario needs {value}")
+    return results
+
+
+def must_differ(content, tag, other_config, reason):
+    if content.output(tag) == content.output(tag, other_config):
+        raise AssertionError(f"tag {tag}: {reason} does not change the output")
+
+
+# -----------------------------------------------------------------------------
+# Case: workload
+# -----------------------------------------------------------------------------
+def case_workload(rng):
+    stim = Stimulus()
+    stim.config(8, WORKLOAD_CONFIG)
+    for number in range(10):
+        start = 40 + WORKLOAD_SPACING * number
+        content = physics_event(rng)
+        muon_start = start + 40 if number % 3 == 2 else start + (number % 3) * 16
+        send_event(stim, number % 16, content, start, muon_start)
+    return stim, list(range(10)), 0
+
+
+# -----------------------------------------------------------------------------
+# Case: throughput
+# -----------------------------------------------------------------------------
+def case_throughput(rng):
+    stim = Stimulus()
+    stim.config(8, WORKLOAD_CONFIG)
+    for number in range(14):
+        start = 40 + EVENT_SPACING * number
+        send_event(stim, number % 16, physics_event(rng), start, start + 16)
+    return stim, list(range(14)), 0
+
+
+# -----------------------------------------------------------------------------
+# Case: config
+# -----------------------------------------------------------------------------
+def curvature_scenes(builder, columns, pt_muon, pt_track, **expected):
+    for column in columns:
+        eta, phi = slot(1, column)
+        builder.track(eta + 4, phi - 6, pt=pt_track, z0=10)
+        builder.track(eta + 30, phi + 40, pt=gev(3), z0=12)
+        builder.muon(eta, phi, pt=pt_muon, quality=9, **expected)
+
+
+def case_config(rng):
+    stim = Stimulus()
+    narrow = tm.Config(eta_win=60, phi_win=60, w_eta=2, w_phi=1, curv_w=4,
+                       cone_r2=10000, z0_win=8, iso_thr=40, iso_r=16)
+    wide = tm.Config(**{**narrow.__dict__, "curv_w": 8})
+    stim.config(8, narrow)
+
+    # Curvature window changes between two back-to-back muon frames
+    def curvature_event(config):
+        builder = EventBuilder(rng, config)
+        between = config.curv_w == 8
+        curvature_scenes(builder, range(0, 5), pt_muon=32, pt_track=20, matched=int(between))
+        curvature_scenes(builder, range(5, 8), pt_muon=80, pt_track=88, matched=1)
+        return builder.build(occupancy=64)
+
+    first = curvature_event(narrow)
+    second = curvature_event(wide)
+    must_differ(first, 0, wide, "curv_w 8 on the first event")
+    must_differ(second, 1, narrow, "curv_w 4 on the second event")
+    start = 40
+    send_event(stim, 0, first, start, start)
+    stim.packet(start + 84, [(0, wide.register(0))])
+    send_event(stim, 1, second, start + 120, start + 90)
+
+    # Thresholds alone
+    thresholds = tm.Config(**{**wide.__dict__, "iso_thr": 200, "iso_r": 40})
+    third = physics_event(rng)
+    third.config = thresholds
+    must_differ(third, 2, wide, "the threshold packet")
+    start = 440
+    stim.packet(start - 20, [(2, thresholds.register(2))])
+    send_event(stim, 2, third, start, start)
+
+    # Cone and z0 window, then a reserved address with zeros
+    cone = tm.Config(**{**thresholds.__dict__, "cone_r2": 40000, "z0_win": 30})
+    fourth = physics_event(rng)
+    fourth.config = cone
+    must_differ(fourth, 3, thresholds, "the cone packet")
+    for zeroed in (0, 1, 2):
+        must_differ(fourth, 3, cone.written(zeroed, 0), f"a zero at address {zeroed}")
+    start = 440 + EVENT_SPACING
+    stim.packet(start - 20, [(1, cone.register(1)), (3, 0)])
+    send_event(stim, 3, fourth, start, start)
+
+    # A packet after the muon frame applies to the next event only
+    weights = tm.Config(**{**cone.__dict__, "w_eta": 0, "w_phi": 15, "eta_win": 200})
+
+    def weight_event(config):
+        builder = EventBuilder(rng, config)
+        for column in range(8):
+            eta, phi = slot(1 + column % 2, column)
+            near_in_phi = builder.track(eta + 40, phi + 2, pt=gev(40), z0=0)
+            near_in_eta = builder.track(eta + 3, phi + 12, pt=gev(30), z0=0)
+            builder.track(eta + 50, phi + 10, pt=gev(6), z0=4)
+            builder.track(eta - 20, phi + 22, pt=gev(9), z0=-3)
+            matched = near_in_phi if config.w_eta == 0 else near_in_eta
+            builder.muon(eta, phi, pt=gev(35 + column), quality=10, matched_index=matched)
+        return builder.build(occupancy=48)
+
+    fifth = weight_event(cone)
+    sixth = weight_event(weights)
+    must_differ(fifth, 4, weights, "the weight packet on the event it follows")
+    must_differ(sixth, 5, cone, "the weight packet")
+    start = 440 + 2 * EVENT_SPACING
+    send_event(stim, 4, fifth, start + 10, start)
+    stim.packet(start + 40, [(0, weights.register(0))])
+    start += EVENT_SPACING
+    send_event(stim, 5, sixth, start, start)
+    return stim, [0, 1, 2, 3, 4, 5], 0
+
+
+# -----------------------------------------------------------------------------
+# Case: reset_idle
+# -----------------------------------------------------------------------------
+def case_reset_idle(rng):
+    stim = Stimulus()
+    stim.config(8, WORKLOAD_CONFIG)
+    send_event(stim, 0, physics_event(rng), 40, 40)
+    stim.beat(120, 4, tm.track_word(pt=40, charge=0, phi=100, eta=0, tag=0))
+
+    # Idle reset, a stray beat in cycle 7 and an event at cycle 8 on the reset values
+    zero = tm.Config()
+    local_zero = stim.reset(600, 20)
+    builder = EventBuilder(rng, zero)
+    stray = None
+    for column in range(8):
+        eta, phi = slot(column % 3, column)
+        pt = gev(20 + 3 * column)
+        if column == 0:
+            stray = tm.track_word(pt=pt, charge=0, phi=phi, eta=eta, z0=5)
+            builder.track(eta, phi + 1, pt=pt, z0=5, sector=2)
+            builder.muon(eta, phi, pt=pt, quality=12, matched=0)
+        elif column in (1, 2):
+            first = builder.track(eta, phi, pt=pt, z0=-7)
+            builder.track(eta, phi, pt=pt, z0=-7)
+            builder.muon(eta, phi, pt=pt, quality=12, matched_index=first, iso_sum=pt, iso_abs=0)
+        elif column == 3:
+            builder.track(eta, phi, pt=pt, z0=3)
+            builder.track(eta, phi, pt=gev(2), z0=4)
+            builder.muon(eta, phi, pt=pt, quality=12, matched=1, iso_abs=1, iso_rel=0)
+        elif column == 4:
+            builder.track(eta, phi, pt=pt, charge=1, z0=3)
+            builder.muon(eta, phi, pt=pt, quality=12, matched=0)
+        else:
+            builder.track(eta, phi, pt=pt + 1, z0=3)
+            builder.track(eta, phi, pt=pt, z0=3)
+            builder.muon(eta, phi, pt=pt, quality=12, matched=1, iso_abs=0)
+    first_content = builder.build(occupancy=8)
+    stray_content = Content([list(sector) for sector in first_content.sectors],
+                            first_content.muons, zero)
+    stray_content.sectors[2] = [stray]
+    if first_content.output(1) == stray_content.output(1):
+        raise AssertionError("the stray beat in cycle 7 would not show")
+    stim.beat(local_zero + 7, 2, tm.with_tag(stray, 1, 1), last=1)
+    accept = local_zero + tm.RESET_ACCEPT_CYCLE
+    send_event(stim, 1, first_content, accept, accept)
+
+    # Configured again
+    stim.config(accept + 100, WORKLOAD_CONFIG)
+    send_event(stim, 2, physics_event(rng), accept + 120, accept + 120)
+    return stim, [0, 1, 2], 0
+
+
+# -----------------------------------------------------------------------------
+# Case: reset_traffic
+# -----------------------------------------------------------------------------
+def case_reset_traffic(rng):
+    stim = Stimulus()
+    stim.config(8, WORKLOAD_CONFIG)
+    send_event(stim, 0, physics_event(rng), 40, 40)
+
+    # Reset ends with every lane inside a frame of tag 1, each with a gap
+    # that spans the accept cycle
+    cut = physics_event(rng)
+    local_zero = stim.reset(520)
+    resume = local_zero + 10
+    for lane in range(tm.LANES):
+        words = frame_words(cut.muons if lane == MUON_LANE else cut.sectors[lane], 1)
+        before = 20 if lane == MUON_LANE else 40
+        pause = resume - (500 + before)
+        stim.frame(lane, 500, words, {before: pause})
+    stim.config(local_zero + 40, WORKLOAD_CONFIG)
+    send_event(stim, 2, physics_event(rng), 600, 600)
+
+    # Muons of tag 3 before the reset, its tracks after it, lanes out of step
+    early_muons = physics_event(rng, muon_pt_scale=200.0)
+    stim.frame(MUON_LANE, 1100, frame_words(early_muons.muons, 3))
+    local_zero = stim.reset(1150)
+    accept = local_zero + tm.RESET_ACCEPT_CYCLE
+    late_tracks = physics_event(rng)
+    for sector in range(tm.SECTORS):
+        stim.frame(sector, accept, frame_words(late_tracks.sectors[sector], 3))
+    stim.config(accept, WORKLOAD_CONFIG)
+
+    # Tag 4 with three muons, and a stray tag 4 beat in cycle 7
+    fourth = physics_event(rng, muon_count=3)
+    fourth.config = WORKLOAD_CONFIG
+    stray = decoys(fourth, 1)[0]
+    stim.beat(local_zero + 7, 5, tm.with_tag(stray, 4, 1), last=1)
+    if replaced(fourth, 5, [stray]).output(4) == fourth.output(4):
+        raise AssertionError("the stray beat in cycle 7 would not show")
+    must_differ(fourth, 4, tm.Config(), "configuration at cycle 8")
+    send_event(stim, 4, fourth, accept + 90, accept + 70)
+    return stim, [0, 2, 4], 1 << tm.ERR_EVENT_DROPPED
+
+
+# -----------------------------------------------------------------------------
+# Case: reset_isolation
+# -----------------------------------------------------------------------------
+def case_reset_isolation(rng):
+    stim = Stimulus()
+    cycle = 8
+    tags = []
+    for tag, offset in ((0, 244), (2, 252)):
+        stim.config(cycle, WORKLOAD_CONFIG)
+        start = cycle + 32
+        track_end, _ = send_event(stim, tag, physics_event(rng), start, start)
+        local_zero = stim.reset(track_end + offset)
+        cycle = local_zero + tm.RESET_ACCEPT_CYCLE
+        stim.config(cycle, WORKLOAD_CONFIG)
+        start = cycle + 32
+        send_event(stim, tag + 1, physics_event(rng), start, start)
+        tags.append(tag + 1)
+        cycle = start + 500
+    return stim, tags, 0
+
+
+# -----------------------------------------------------------------------------
+# Case: edges
+# -----------------------------------------------------------------------------
+EDGE_CONFIG = tm.Config(eta_win=100, phi_win=100, w_eta=1, w_phi=1, curv_w=15,
+                        cone_r2=10000, z0_win=20, iso_thr=100, iso_r=8)
+
+
+def edges_windows(rng):
+    builder = EventBuilder(rng, EDGE_CONFIG)
+
+    # Phi wrap in both directions, with a cone track across the wrap
+    eta, _ = slot(0, 0)
+    builder.track(eta, 5, pt=400)
+    builder.muon(eta, 8190, pt=800, matched=1, iso_sum=0, iso_abs=1, iso_rel=1)
+    eta, _ = slot(1, 0)
+    builder.track(eta + 2, 8185, pt=400)
+    builder.track(eta - 3, 20, pt=300)
+    builder.muon(eta, 3, pt=790, matched=1, iso_sum=300, iso_abs=0, iso_rel=0)
+
+    # Eta and phi windows at the limit and one past it
+    for column, (eta_offset, phi_offset, matched) in enumerate(
+            ((100, 0, 1), (-101, 0, 0), (0, -100, 1), (0, 101, 0)), start=1):
+        eta, phi = slot(0, column)
+        builder.track(eta + eta_offset, phi + phi_offset, pt=400)
+        builder.muon(eta, phi, pt=700 - 10 * column, matched=matched)
+
+    # Cone at the radius and one past it
+    eta, phi = slot(1, 1)
+    builder.track(eta, phi, pt=400)
+    builder.track(eta + 60, phi + 80, pt=300)
+    builder.muon(eta, phi, pt=600, matched=1, iso_sum=300, iso_abs=0)
+    eta, phi = slot(1, 2)
+    builder.track(eta, phi, pt=400)
+    builder.track(eta - 100, phi + 1, pt=300)
+    builder.muon(eta, phi, pt=590, matched=1, iso_sum=0, iso_abs=1)
+    return builder.build(occupancy=24)
+
+
+def edges_isolation(rng):
+    builder = EventBuilder(rng, EDGE_CONFIG)
+
+    # z0 window at the limit and one past it, negative z0 on the far side
+    eta, phi = slot(0, 0)
+    builder.track(eta, phi, pt=400, z0=-30)
+    builder.track(eta + 10, phi + 10, pt=300, z0=-10)
+    builder.muon(eta, phi, pt=900, matched=1, iso_sum=300, iso_abs=0)
+    eta, phi = slot(0, 1)
+    builder.track(eta, phi, pt=400, z0=15)
+    builder.track(eta + 10, phi + 10, pt=300, z0=-6)
+    builder.muon(eta, phi, pt=890, matched=1, iso_sum=0, iso_abs=1)
+
+    # Equal cost: the lower index comes later in replay order (70 after 260)
+    eta, phi = slot(0, 2)
+    lower = builder.track(eta + 3, phi + 4, pt=40, sector=1, position=6)
+    builder.track(eta - 3, phi - 4, pt=800, sector=4, position=4)
+    builder.muon(eta, phi, pt=400, matched_index=lower, cost=25, iso_sum=800, iso_abs=0)
+
+    # Equal cost: the lower index comes first (5 before 300)
+    eta, phi = slot(0, 3)
+    lower = builder.track(eta + 4, phi - 3, pt=40, sector=0, position=5)
+    builder.track(eta - 4, phi + 3, pt=800, sector=4, position=44)
+    builder.muon(eta, phi, pt=395, matched_index=lower, cost=25, iso_sum=800, iso_abs=0)
+
+    # Equal cost inside one group (sectors 1 and 2 at position 9)
+    eta, phi = slot(0, 4)
+    lower = builder.track(eta, phi + 5, pt=40, sector=1, position=9)
+    builder.track(eta, phi - 5, pt=800, sector=2, position=9)
+    builder.muon(eta, phi, pt=390, matched_index=lower, iso_sum=800, iso_abs=0)
+
+    # A copy of the matched track at another index counts in the sum
+    eta, phi = slot(0, 5)
+    builder.track(eta + 1, phi + 1, pt=120, z0=2)
+    builder.track(eta + 1, phi + 1, pt=120, z0=2)
+    builder.muon(eta, phi, pt=380, matched=1, iso_sum=120, iso_abs=0)
+
+    # No candidate: unmatched, so both isolation bits stay 0
+    eta, phi = slot(0, 6)
+    builder.track(eta + 150, phi, pt=400)
+    builder.muon(eta, phi, pt=370, matched=0, iso_abs=0, iso_rel=0)
+    return builder.build(occupancy=48)
+
+
+def edges_curvature(rng, pairs, relative=False):
+    config = tm.Config(**{**EDGE_CONFIG.__dict__, "curv_w": 4})
+    builder = EventBuilder(rng, config)
+    for column, (pt_muon, muon_charge, pt_track, track_charge, matched) in enumerate(pairs):
+        eta, phi = slot(column % 2, column)
+        builder.track(eta + 5, phi - 5, pt=pt_track, charge=track_charge)
+        builder.muon(eta, phi, pt=pt_muon, charge=muon_charge, quality=15 - column,
+                     matched=matched)
+
+    # Relative bit on the muon's pT, at 64 x sum = r x pT and one below
+    if relative:
+        for column, (cone_pt, iso_rel) in ((8, (45, 0)), (9, (44, 1))):
+            eta, phi = slot(2, column)
+            builder.track(eta, phi, pt=400)
+            builder.track(eta + 5, phi + 5, pt=cone_pt)
+            builder.muon(eta, phi, pt=360, matched=1, iso_sum=cone_pt, iso_rel=iso_rel)
+    return builder.build(occupancy=16)
+
+
+CURVATURE_FIRST = (
+    (160, 0, 400, 0, 1),
+    (16, 0, 40, 0, 0),
+    (200, 0, 240, 1, 1),
+    (40, 1, 48, 0, 0),
+    (64, 0, 32, 0, 1),
+    (64, 1, 31, 1, 0),
+    (32, 0, 64, 0, 1),
+    (32, 0, 65, 0, 0),
+)
+
+CURVATURE_SECOND = (
+    (128, 0, 128, 1, 1),
+    (128, 1, 127, 0, 0),
+    (160, 1, 400, 1, 1),
+    (16, 1, 40, 1, 0),
+)
+
+
+def edges_saturation(rng, threshold):
+    config = tm.Config(eta_win=511, phi_win=511, w_eta=1, w_phi=1, curv_w=15,
+                       cone_r2=(1 << 19) - 1, z0_win=1023, iso_thr=threshold, iso_r=63)
+    builder = EventBuilder(rng, config)
+
+    # Five full-scale tracks around the match: 81915 saturates at 65535
+    eta, phi = slot(0, 0)
+    builder.track(eta, phi, pt=16000)
+    for offset in range(5):
+        builder.track(eta + 10 * offset - 20, phi + 30, pt=16383, sector=4 + offset % 4)
+    builder.muon(eta, phi, pt=16000, quality=15, matched=1, iso_sum=65535,
+                 iso_abs=int(threshold >= 65535))
+
+    # Exactly 65535 without saturation
+    eta, phi = slot(0, 2)
+    builder.track(eta, phi, pt=16000)
+    for pt in (16383, 16383, 16383, 16383, 3):
+        builder.track(eta + 40, phi - 40, pt=pt)
+    builder.muon(eta, phi, pt=15000, quality=15, matched=1, iso_sum=65535,
+                 iso_abs=int(threshold >= 65535))
+
+    # Differences of 511 count and 512 do not, even inside the cone
+    eta, phi = slot(0, 4)
+    builder.track(eta, phi, pt=400)
+    builder.track(eta + 511, phi, pt=100)
+    builder.track(eta, phi - 512, pt=1000)
+    builder.muon(eta, phi, pt=1400, quality=3, matched=1, iso_sum=100)
+    eta, phi = slot(0, 6)
+    builder.track(eta + 512, phi, pt=400)
+    builder.track(eta, phi + 512, pt=400)
+    builder.muon(eta, phi, pt=1300, quality=3, matched=0)
+    eta, phi = slot(0, 8)
+    builder.track(eta - 511, phi + 3, pt=400)
+    builder.muon(eta, phi, pt=1200, quality=3, matched=1, cost=511 ** 2 + 9)
+    return builder.build(occupancy=16)
+
+
+def edges_rank(rng):
+    builder = EventBuilder(rng, EDGE_CONFIG)
+    keys = ((100, 5), (200, 5), (200, 5), (200, 7), (300, 0), (50, 15), (201, 0), (200, 5),
+            (200, 5), (199, 15), (300, 0), (200, 6))
+    for column, (pt, quality) in enumerate(keys):
+        eta, phi = slot(column % 3, column)
+        builder.track(eta, phi + 2, pt=pt)
+        builder.muon(eta, phi, pt=pt, quality=quality)
+    return builder.build(occupancy=4)
+
+
+def case_edges(rng):
+    stim = Stimulus()
+    events = [
+        edges_windows(rng),
+        edges_isolation(rng),
+        edges_curvature(rng, CURVATURE_FIRST),
+        edges_curvature(rng, CURVATURE_SECOND, relative=True),
+        edges_saturation(rng, 65535),
+        edges_saturation(rng, 65534),
+        edges_rank(rng),
+    ]
+    wrapping = tm.Config(**{**events[5].config.__dict__, "iso_thr": 65534})
+    if events[4].output(4, wrapping) == events[4].output(4):
+        raise AssertionError("the saturation threshold would not show")
+
+    start = 40
+    for tag, content in enumerate(events):
+        stim.config(start - 20, content.config)
+        send_event(stim, tag, content, start, start)
+        start += EVENT_SPACING
+    return stim, list(range(len(events))), 0
+
+
+# -----------------------------------------------------------------------------
+# Case: muon_counts
+# -----------------------------------------------------------------------------
+def case_muon_counts(rng):
+    stim = Stimulus()
+    stim.config(8, WORKLOAD_CONFIG)
+    events = []
+
+    # 32, 3 and 0 muons, the three-muon event with two empty sectors
+    events.append(physics_event(rng, muon_pt_scale=300.0))
+    three = physics_event(rng, muon_count=3, muon_pt_scale=4.0)
+    three.sectors[2] = []
+    three.sectors[5] = []
+    events.append(three)
+    events.append(physics_event(rng, muon_count=0))
+
+    # Every sector empty, then 32 muons again, then one track a sector
+    events.append(Content([[] for _ in range(tm.SECTORS)], physics_event(rng, muon_count=5).muons))
+    events.append(physics_event(rng, muon_pt_scale=300.0))
+    single = physics_event(rng, muon_count=1, tracks_per_sector=1)
+    events.append(single)
+
+    for tag, content in enumerate(events):
+        start = 40 + EVENT_SPACING * tag
+        send_event(stim, tag, content, start, start)
+    return stim, list(range(len(events))), 0
+
+
+# -----------------------------------------------------------------------------
+# Case: errors
+# -----------------------------------------------------------------------------
+def decoys(content, count):
+    tracks = {track.index: track for track in tm.decode_sectors(content.sectors)}
+    best = tm.ranked(tm.evaluate(content.sectors, content.muons, content.config))
+    best.sort(key=lambda result: result.matched and not result.iso_abs)
+    words = []
+    for result in best[:count]:
+        if result.matched:
+            track = tracks[result.matched_index]
+            words.append(tm.track_word(pt=4000, charge=0, phi=track.phi + 1, eta=track.eta + 1,
+                                       z0=track.z0, quality=3))
+        else:
+            muon = result.muon
+            words.append(tm.track_word(pt=muon.pt, charge=muon.charge, phi=muon.phi,
+                                       eta=muon.eta, z0=0, quality=3))
+    return words
+
+
+def replaced(content, sector, words):
+    sectors = [list(words_of_sector) for words_of_sector in content.sectors]
+    sectors[sector] = words
+    return Content(sectors, content.muons, content.config)
+
+
+def case_errors(rng):
+    stim = Stimulus()
+    stim.config(8, WORKLOAD_CONFIG)
+
+    # Overlong sector and muon frames
+    overlong = physics_event(rng)
+    overlong.config = WORKLOAD_CONFIG
+    extra_tracks = decoys(overlong, 2)
+    extra_muons = [tm.muon_word(pt=16000 - number, charge=0, phi=1000 * number, eta=0, quality=15)
+                   for number in range(2)]
+    if replaced(overlong, 2, overlong.sectors[2][:62] + extra_tracks).output(0) == overlong.output(0):
+        raise AssertionError("the beats past 64 would not show")
+    sectors = [list(sector) for sector in overlong.sectors]
+    sectors[2] = sectors[2] + extra_tracks
+    send_event(stim, 0, Content(sectors, overlong.muons + extra_muons), 40, 40)
+
+    # Configuration word inside a muon frame
+    inside = physics_event(rng)
+    inside.config = WORKLOAD_CONFIG
+    narrowed = tm.Config(**{**WORKLOAD_CONFIG.__dict__, "eta_win": 0})
+    must_differ(inside, 1, narrowed, "the configuration word inside the frame")
+    start = 440
+    for sector in range(tm.SECTORS):
+        stim.frame(sector, start, frame_words(inside.sectors[sector], 1))
+    muon_words = frame_words(inside.muons, 1)
+    for position, word in enumerate(muon_words):
+        stim.beat(start + position + int(position >= 10), MUON_LANE, word,
+                  int(position == len(muon_words) - 1))
+    stim.beat(start + 10, MUON_LANE, tm.config_word(0, narrowed.register(0)))
+
+    # Late muon frame, which also still runs on the old configuration
+    late = physics_event(rng)
+    late.config = WORKLOAD_CONFIG
+    must_differ(late, 2, narrowed, "the configuration word of the previous event")
+    track_end, muon_end = send_event(stim, 2, late, 840, 900)
+
+    # Every frame of tag 4 while bank 0 still holds tag 2
+    early = physics_event(rng)
+    for sector in range(tm.SECTORS):
+        early.sectors[sector] = decoys(late, 8) + early.sectors[sector][8:]
+    if replaced(late, 0, early.sectors[0]).output(2) == late.output(2):
+        raise AssertionError("tracks of the early frames would not show")
+    send_event(stim, 4, early, muon_end + 40, muon_end + 40)
+
+    # Beats without first, then a second frame on one lane for tag 3
+    errors = physics_event(rng)
+    errors.config = WORKLOAD_CONFIG
+    start = 1250
+    stim.frame(6, start - 10, [tm.with_tag(word, 3, 0) for word in decoys(errors, 3)])
+    short = replaced(errors, 1, errors.sectors[1][:10])
+    if replaced(short, 1, short.sectors[1] + decoys(errors, 8)).output(3) == short.output(3):
+        raise AssertionError("the second frame would not show")
+    send_event(stim, 3, short, start)
+    stim.frame(1, start + 12, frame_words(decoys(errors, 8), 3))
+
+    # Tag 5 left incomplete and replaced by tag 7 in the same bank
+    partial = physics_event(rng)
+    send_event(stim, 5, partial, 1650, 1650, skip_sectors=(4, 5, 6, 7))
+    send_event(stim, 7, physics_event(rng), 2000, 2000)
+
+    expected = 0
+    for bit in (tm.ERR_SECTOR_OVERLONG, tm.ERR_MUON_OVERLONG, tm.ERR_EVENT_DROPPED,
+                tm.ERR_EARLY_FRAME, tm.ERR_LATE_MUONS, tm.ERR_CONFIG_IN_FRAME, tm.ERR_FRAME):
+        expected |= 1 << bit
+    return stim, [0, 1, 2, 3, 7], expected
+
+
+# -----------------------------------------------------------------------------
+# Case: nogap
+# -----------------------------------------------------------------------------
+NOGAP_CONFIG = tm.Config(**{**WORKLOAD_CONFIG.__dict__, "iso_thr": 150, "iso_r": 12})
+
+
+def last_group_event(rng):
+    content = physics_event(rng)
+    content.config = NOGAP_CONFIG
+    eta, phi = 1700, 2000
+
+    def put(sector, position, **values):
+        content.sectors[sector][position] = tm.track_word(**values)
+        return tm.TRACKS_PER_SECTOR * sector + position
+
+    # Best match is track 511, an earlier candidate in group 0 costs more
+    put(0, 0, pt=gev(30), charge=0, phi=phi + 30, eta=eta + 20)
+    best = put(7, 63, pt=gev(200), charge=0, phi=phi - 2, eta=eta + 1)
+
+    # Cone tracks in the last groups only
+    for sector in (1, 2, 5):
+        for position in (61, 62, 63):
+            put(sector, position, pt=4, charge=0, phi=phi + 10 * sector - 30,
+                eta=eta + position - 50, z0=1)
+    content.muons[0] = tm.muon_word(pt=gev(200), charge=0, phi=phi, eta=eta, quality=15)
+    content.checks = [(0, dict(matched_index=best, iso_sum=120 + 36, iso_abs=0, iso_rel=0))]
+    verify(content)
+    ranked = tm.ranked(tm.evaluate(content.sectors, content.muons, content.config))
+    if ranked[0].muon.index != 0:
+        raise AssertionError("the last-group muon does not lead the output")
+
+    for missing in (120, 36):
+        total = 120 + 36 - missing
+        if total <= NOGAP_CONFIG.iso_thr and 64 * total < NOGAP_CONFIG.iso_r * gev(200):
+            continue
+        raise AssertionError("a partial isolation sum would not show")
+    return content
+
+
+def case_nogap(rng):
+    stim = Stimulus()
+    stim.config(8, NOGAP_CONFIG)
+
+    # Muons of the next event straight after a full frame of 32
+    start = 40
+    first = last_group_event(rng)
+    send_event(stim, 0, first, start, start)
+    send_event(stim, 1, physics_event(rng), start + 100, start + 32)
+
+    # Next muon frame in the cycle after the last track beat
+    start = 660
+    track_end, _ = send_event(stim, 2, last_group_event(rng), start, start + 20)
+    send_event(stim, 3, physics_event(rng), track_end + 100, track_end + 1)
+    return stim, [0, 1, 2, 3], 0
+
+
+# -----------------------------------------------------------------------------
+# Case: lost_frame
+# -----------------------------------------------------------------------------
+def case_lost_frame(rng):
+    stim = Stimulus()
+    stim.config(8, WORKLOAD_CONFIG)
+    tags = []
+    shift = 0
+    for number in range(4, 22):
+        start = 40 + EVENT_SPACING * (number - 4) + shift
+        tag = number % 16
+        if number == 5:
+            content = physics_event(rng, muon_pt_scale=400.0)
+            send_event(stim, tag, content, start, start, skip_sectors=(3,))
+            continue
+        if number == 6:
+            content = physics_event(rng, muon_count=10, muon_pt_scale=5.0)
+        else:
+            content = physics_event(rng)
+        if number == 8:
+            send_event(stim, tag, content, start, start, sector_starts={7: start + 300})
+        elif number == 9:
+            send_event(stim, tag, content, start, start, sector_starts={7: start + 40})
+        else:
+            send_event(stim, tag, content, start, start)
+        if number == 9:
+            shift = 80
+        tags.append(tag)
+    return stim, tags, 1 << tm.ERR_EVENT_DROPPED
+
+
+# -----------------------------------------------------------------------------
+# Case table
+# -----------------------------------------------------------------------------
+CASES = {
+    "workload": (case_workload, 101,
+                 "Ten full events one per 648 cycles, physics-like tracks and muons. Three "
+                 "muon frames end exactly 8 cycles after the last track beat."),
+    "throughput": (case_throughput, 102,
+                   "Fourteen full events at the 330-cycle spacing."),
+    "config": (case_config, 103,
+               "Packets of one, two and three words between events. curv_w rises between "
+               "two back-to-back muon frames with tracks between the two windows. A reserved "
+               "address, and a packet after a muon frame that applies to the next event."),
+    "reset_idle": (case_reset_idle, 104,
+                   "Reset while idle clears sts_err. A beat in cycle 7 is ignored, and the "
+                   "frames at cycle 8 run on the reset values of the configuration."),
+    "reset_traffic": (case_reset_traffic, 105,
+                      "Reset ends with all nine lanes inside frames that pause across the "
+                      "accept cycle. A second reset falls between the muon frame of an event "
+                      "and its track frames, which start at cycle 8 with a configuration packet."),
+    "reset_isolation": (case_reset_isolation, 106,
+                        "Resets 244 and 252 cycles after an event's last track beat, each "
+                        "followed by a new event (R4)."),
+    "edges": (case_edges, 107,
+              "Phi wrap, eta, phi and cone limits and one past them, z0 limit, ties in cost "
+              "and rank, saturation at 65535, the 511 difference limit, the curvature window "
+              "at equal pT ratio and with opposite charges (R6)."),
+    "muon_counts": (case_muon_counts, 108,
+                    "Events with 32, 3 and 0 muons in that order (R2), empty sectors, no "
+                    "tracks at all, and one track per sector."),
+    "errors": (case_errors, 109,
+               "Overlong sector and muon frames, a configuration word inside a muon frame, "
+               "a late muon frame, early frames, beats without first, a second frame for one "
+               "tag and a replaced incomplete event."),
+    "nogap": (case_nogap, 110,
+              "A muon frame in the cycle after the previous event's last track beat (R3) and "
+              "straight after a full muon frame, and the best match in track 511 with cone "
+              "tracks at positions 61 to 63 (R1)."),
+    "lost_frame": (case_lost_frame, 111,
+                   "Sector 3 loses the frame of a 32-muon event, and the next event has 10 "
+                   "muons. Tags run once round, and one lane starts an event while another "
+                   "finishes the previous one."),
+}
+
+
+def build_case(name):
+    builder, seed, _ = CASES[name]
+    stim, tags, sts = builder(random.Random(seed))
+    model = tm.PortModel().run(stim.records())
+    got_tags = [event.tag for event in model.events]
+    if got_tags != tags:
+        raise AssertionError(f"{name}: events {got_tags}, the case needs {tags}")
+    if model.sts_err != sts:
+        raise AssertionError(f"{name}: sts_err 0x{model.sts_err:02x}, the case needs 0x{sts:02x}")
+    return stim, model
+
+
+def write_case(folder, stim, model):
+    folder.mkdir(parents=True, exist_ok=True)
+    end = model.end_cycle()
+    lines = []
+    for record in sorted(stim.records(), key=lambda r: (r.cycle, isinstance(r, tm.Beat),
+                                                        getattr(r, "lane", 0))):
+        if isinstance(record, tm.Reset):
+            lines.append(f"{record.cycle:08x}{LANE_RESET:02x}00{record.length:016x}")
+        else:
+            lines.append(f"{record.cycle:08x}{record.lane:02x}{record.last:02x}{record.data:016x}")
+    lines.append(f"{end:08x}{LANE_END:02x}00{0:016x}")
+    (folder / "stim.hex").write_text("\n".join(lines) + "\n")
+    expect = [f"{kind:02x}{aux:08x}{data:016x}" for kind, aux, data in model.expect_records()]
+    (folder / "expect.hex").write_text("\n".join(expect) + "\n")
+    return end
+
+
+def summary(model):
+    present = matched = absolute = relative = 0
+    for event in model.events:
+        for word in event.words:
+            if tm.output_field(word, "present"):
+                present += 1
+                matched += tm.output_field(word, "matched")
+                absolute += tm.output_field(word, "iso_abs")
+                relative += tm.output_field(word, "iso_rel")
+    measured = sum(event.measured for event in model.events)
+    return (f"{len(model.events)} events ({measured} measured), {present} muons out, "
+            f"{matched} matched, {absolute} iso_abs, {relative} iso_rel, "
+            f"sts_err 0x{model.sts_err:02x}")
+
+
+README_HEAD = """\
+Test cases
+==========
+
+The stimulus and expected files in this folder are generated by model/gen_cases.py
+from the reference model in model/tkmu_model.py; do not edit. Regenerate them with
+``make cases``. ``make cases-check`` regenerates them into build/cases and fails when
+they differ from the committed files.
+
+1. Files
+--------
+
+Each case folder holds two files in the format of ``$readmemh``, one record a line.
+
+======================  ================================================================
+File                    Record
+======================  ================================================================
+``stim.hex``            cycle[31:0], lane[7:0], flags[7:0], data[63:0], sorted by cycle
+``expect.hex``          kind[7:0], aux[31:0], data[63:0]
+======================  ================================================================
+
+Cycle 0 is the first rising edge at which ``rst_n`` is sampled high after the bench's
+initial reset. Lanes 0 to 7 are the sector lanes and lane 8 the muon lane, with flags[0]
+as ``last``. Lane 0xF0 holds ``rst_n`` low for ``data`` cycles from ``cycle``, and lane
+0xFF ends the run. In ``expect.hex`` kind 1 is an output beat (aux[0] is ``out_last``),
+kind 2 marks the start of an event (aux is its last track beat, data[3:0] its tag and
+data[8] set when its latency is measured) and kind 3 is the final value of ``sts_err``.
+
+2. Timing margins
+-----------------
+
+The model does not know the cycle in which the block starts a replay or frees a bank.
+The cases keep every frame, reset and end of run clear of the window in which the
+outcome would depend on it, assuming the bounds below. The generator stops with an
+error when a case comes inside one of these windows.
+
+==================================================  ========
+Bound, in cycles after an event's ninth frame ends  Cycles
+==================================================  ========
+bank still held (reading for the isolation pass)    256
+first output beat not before                        260
+bank free again at the latest                       300
+first output beat at the latest                     320
+==================================================  ========
+
+Where the previous replay may still run, the later two bounds count from its latest
+end instead. A reset removes an event whose first output beat cannot come within 8
+cycles of the reset, and keeps one whose last beat has certainly left. Throughput
+events are 330 cycles apart, so that event k + 2 starts after event k's first output
+beat and each replay ends before the next event is complete. The latency of an event
+is measured only when its muon frame keeps the 8-cycle rule and no replay can still
+be running when the event is complete.
+
+3. Cases
+--------
+
+The table lists each case with its length and what it covers.
+
+"""
+
+
+def write_readme(out, lengths):
+    rows = [(name, str(lengths[name]), CASES[name][2]) for name in CASES]
+    name_width = max(len(row[0]) for row in rows) + 4
+    cycles_width = 8
+    text_width = 72
+    rule = f"{'=' * name_width}  {'=' * cycles_width}  {'=' * text_width}"
+    lines = [rule, f"{'Case':{name_width}}  {'Cycles':{cycles_width}}  Covers", rule]
+    for name, cycles, covers in rows:
+        words = covers.split()
+        chunks = []
+        line = ""
+        for word in words:
+            if line and len(line) + 1 + len(word) > text_width:
+                chunks.append(line)
+                line = word
+            else:
+                line = f"{line} {word}".strip()
+        chunks.append(line)
+        lines.append(f"{'``' + name + '``':{name_width}}  {cycles:{cycles_width}}  {chunks[0]}")
+        for chunk in chunks[1:]:
+            lines.append(f"{'':{name_width}}  {'':{cycles_width}}  {chunk}")
+    lines.append(rule)
+    (out / "README.rst").write_text(README_HEAD + "\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    arguments = parser.parse_args()
+    out = pathlib.Path(arguments.out)
+    lengths = {}
+    for name in CASES:
+        stim, model = build_case(name)
+        lengths[name] = write_case(out / name, stim, model)
+        print(f"{name:16s} {lengths[name]:6d} cycles  {summary(model)}")
+    write_readme(out, lengths)
+    print(f"total            {sum(lengths.values()):6d} cycles")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
