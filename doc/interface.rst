@@ -101,12 +101,9 @@ Cycle      Beats                                                       Note
 4. Output
 =========
 
-An event leaves as eight beats in consecutive cycles with ``out_valid`` at
-1, best muon first, and ``out_last`` at 1 on the eighth. Missing muons give
-empty beats, which carry only the tag. An event that was dropped gives no
-beats. ``out_last`` is 0 whenever ``out_valid`` is 0, and ``out_data`` then
-has no meaning. Events leave in the order of their replays, which is tag
-order.
+Every replayed event leaves as eight beats framed as in the specification,
+section 4.4. A dropped event gives no beats. Events leave in the order of
+their replays, which is tag order.
 
 5. Status
 =========
@@ -160,7 +157,7 @@ array is empty. R3 captures the first match group at least two cycles after
 ``ld_swap``. A group captured by R3 at the end of cycle ``c`` reaches the
 loop registers at the end of ``c + 6``. The result words change two cycles
 after the last isolation group's loop update, and ``res_done`` is 1 in the
-cycle after. The result words then hold until the next event's results
+first cycle in which the new words are seen. The result words then hold until the next event's results
 replace them.
 
 8. Registers

@@ -227,8 +227,8 @@ muon lane.
 
 A sector with no track, and an event with no muon, send an empty frame. That
 is one beat with ``first``, ``empty`` and ``last`` set and the event's tag.
-The block takes any beat with ``empty`` set as a whole frame and ignores its
-other fields.
+The block takes any beat with ``empty`` set as a whole frame of its tag and
+ignores its other fields.
 
 3.2 Lane rules
 --------------
@@ -246,9 +246,11 @@ L2    A lane starts event k + 2 only after the first output beat of event k
 L3    Configuration packets stand between muon frames, never inside one.
 ====  ======================================================================
 
-Rule L2 leaves more than 300 cycles of margin at the nominal rate. The block
-frees a bank earlier than L2 needs, in the cycle after the bank's last
-isolation read (section 5.5).
+Rule L2 leaves more than 300 cycles of margin at the nominal rate. A sender
+that does not watch the output keeps it by sending events at least 648
+cycles apart. The block frees a bank earlier than L2 needs, in the cycle
+after the bank's last isolation read (section 5.5), and at once when the
+bank's event is dropped.
 
 4. Function
 ===========
@@ -350,7 +352,8 @@ Each bank has the states FREE, COLLECT(t), READY(t) and REPLAY(t), and one
 done bit for each of the nine lanes. Every lane delivers its frames in event
 order. The rules are below, checked by the protocol model, see section 5.8.
 
-C1. The first beat of a frame with tag ``t`` selects bank ``b`` = ``t[0]``.
+C1. The first beat of a sector or muon frame with tag ``t`` selects bank
+    ``b`` = ``t[0]``. Configuration packets select no bank.
 
     - FREE: the bank becomes COLLECT(t) and takes the frame.
     - COLLECT(t): the bank takes the frame if the lane's done bit is clear.
@@ -381,8 +384,8 @@ C5. Of two READY banks the older is replayed first. A bank becomes
 C6. The muon FIFO holds 16 x ``SLOTS`` muon words. Configuration words
     never enter it. A muon frame whose first beat arrives while the FIFO
     holds a whole frame that the loader has not started is early. It is
-    dropped with ``sts_err[3]``, so neither legal nor illegal traffic can
-    overflow the FIFO.
+    dropped with ``sts_err[3]`` and leaves its bank unchanged, so neither
+    legal nor illegal traffic can overflow the FIFO.
 
 C7. The ``next`` registers belong to one event at a time. The loader takes a
     frame from the FIFO only when ``next`` is free, which is when its
@@ -451,8 +454,8 @@ A replay runs in the order below.
 5. The isolation pass reads the same 128 groups with ``grp_pass`` = 1 and
    ``grp_last`` = 1 on its last group.
 6. The drain follows, with invalid groups and ``grp_last`` = 0, until the
-   result words are registered. ``adv`` then falls unless the next replay
-   can start at once.
+   result words are registered. ``adv`` then falls and stays 0 until the
+   next replay's first match group.
 
 ``adv`` is 1 from step 2 to the end of step 6 in every cycle, and 0 on
 bubbles, during configuration writes and during the swap. A held array keeps
@@ -548,8 +551,8 @@ Bit  Condition                  Outcome
 3    early or stale frame       frame dropped (rules C1, C6)
 4    late muon frame            muon frame ended more than 8 cycles after the event's last
                                 track beat, event kept
-5    configuration word inside  word ignored, muon frame continues
-     a muon frame
+5    configuration word inside  word ignored whatever its ``first`` and ``last``, muon frame
+     a muon frame               continues
 6    reserved                   always 0
 7    frame error                see below
 ===  =========================  ================================================================
@@ -574,10 +577,12 @@ set no bit.
 16 cycles. It is registered at the west end and pipelined through at most
 seven top registers to every unit and to the ``rst_n`` pin of each tile.
 Control registers reset (valid bits, pass markers, bank states, counters,
-``adv`` registers, status). Datapath registers have no reset. The ``adv``
-registers reset to 1, and the clock gates of the load, swap and
-configuration registers open while the tile's ``rst_n`` is low, so every
-gated register sees the reset.
+``adv`` registers, status). Datapath registers have no reset. The lane valid
+bits and markers of R1, R2 and R3 are control bits and reset to 0. The array
+keeps moving during reset with ``adv`` at 1, so it fills with invalid groups
+and holds no marker when the reset ends. The clock gates of the load, swap
+and configuration registers also open while the tile's ``rst_n`` is low, so
+every gated register sees the reset.
 
 Cycle 0 is the first rising edge at which ``rst_n`` is sampled high. Every
 lane ignores beats in cycles 0 to 7 and accepts beats from cycle 8, and
@@ -601,7 +606,7 @@ with balanced taps for the sixteen tile clock pins (centre of each tile's
 south edge) and for the top's register groups in both bands. The top
 balances its registers to the tile pin arrival plus the tile's own insertion
 delay. The output registers are the exception. They take an early tap so
-that the output budget is met (section 10.5), and a plain transfer register
+that the output budget is met (section 10.4), and a plain transfer register
 on the balanced tree feeds them. The SRAM clock pins hang on the register
 tree beside R1. All clock gates are ``tkmu_clock_gate`` on the ASAP7
 integrated clock gate, with ``scan_en`` on their test enable.
@@ -681,7 +686,7 @@ Tile ``k`` has its lower left corner at x = 10 + 39 k um, y = 43.2 um.
 SRAM ``s`` (8.36 x 33.6 um) sits under tiles 2s and 2s + 1, flush with the
 south edge, with its lower left corner at x = 49 + 78 s um. Its orientation
 is R0, so its pin edge (west, on M4) faces its sector's input registers and
-R1, which occupy the 37 um of band to its west. The SRAM pins need about
+R1, which occupy the 39 um of band to its west. The SRAM pins need about
 50 ps of hold at every corner, so that space also holds their hold buffers.
 Every macro has a 2 um halo.
 
@@ -737,9 +742,12 @@ as 1.5 mW.
 10. Timing budgets
 ==================
 
-Every register-to-register leg fits one 693 ps cycle at SS (0.63 V, 100 C).
-Hold is checked at SS and FF with 8 ps of uncertainty. At most 25% of the
-cells are SLVT.
+Every register-to-register leg fits one 693 ps cycle at SS (0.63 V, 100 C),
+and every leg of the broadcast, ``adv``, load bus, insertion chains and
+result bus stays within 330 um of wire. Hold is met at SS and FF with 8 ps of
+uncertainty and the 5% derate. A tile closes its own hold with 6 ps of
+margin, because hold inside a block reads a few ps worse in flat timing than
+in the block alone. At most 25% of the cells are SLVT.
 
 10.1 Stage budget
 -----------------
@@ -778,7 +786,7 @@ R2 to tile pin  at most 330 um of wire, 16-way fan-out        250      386
 
 The SRAM leg has no flop clock to output, so its budget is the period less
 uncertainty, R1's setup and the clock derate. The last leg's budget is the
-tile's 500 ps port delay (10.6) less the clock to output of R2 and 30 ps of
+tile's 500 ps port delay (10.5) less the clock to output of R2 and 30 ps of
 skew. All figures are in ps.
 
 10.3 Advance enable
@@ -790,17 +798,10 @@ and a 16-way fan-out, within the stage budget. The second runs from each
 ``adv`` register through the tile's ``adv`` pin to the enables of every
 clock gate in the tile, with no register between. The clock gates see an
 earlier clock than the flops below them, so this part loses the leaf delay
-of the tree as well as the gate's setup. The tile's port budget (10.6)
+of the tree as well as the gate's setup. The tile's port budget (10.5)
 leaves it 522 ps.
 
-10.4 North band buses
----------------------
-
-The load bus, the insertion chains and the result bus each keep every leg
-within 330 um of wire. The load bus has a register stage beside each tile or
-pair of tiles, and each insertion stage sits beside its tile.
-
-10.5 Output leg
+10.4 Output leg
 ---------------
 
 The global-trigger interface samples the outputs on the chip's clock as it
@@ -825,7 +826,7 @@ ps at SS, including the 5% derate. The transfer register ahead of them is
 on the balanced tree, up to 120 ps later, and its leg to the output
 registers is short.
 
-10.6 Tile port budgets
+10.5 Tile port budgets
 ----------------------
 
 Each leg between a top register and a tile register gets one cycle less the
@@ -844,23 +845,15 @@ Pins                                 Top side of the leg                  Delay 
 ``rst_n``                            reset pipeline register              input 300     372
 ``ld_*``                             load bus stage beside the tile       input 400     272
 ``res_word``, ``res_done``           insertion stage beside the tile      output 400    272
-``scan_*``                           scan ports                           30% of the    
+``scan_*``                           scan ports                           30% of the
                                                                           period
 ===================================  ===================================  ============  ==========
 
 R3 sits at the tile's south edge, so the 172 ps of the ``grp_*`` leg cover a
 buffer and the flop's setup. The top's side of that leg needs about 365 ps
-with skew (10.2), which leaves about 135 ps of margin. The ``adv`` register's clock
-to output, its short wire and 30 ps of skew take about 130 ps of the 150.
-
-10.7 Hold
----------
-
-Hold is met at SS and FF with 8 ps of uncertainty and the 5% derate. A
-tile closes its own hold with 6 ps of margin, because hold inside a block
-reads a few ps worse in flat timing than in the block alone. The top's
-registers that face tile pins are balanced to the tile's insertion delay,
-which keeps the top-to-tile hold fixes small at FF.
+with skew (10.2), which leaves about 135 ps of margin. The ``adv``
+register's clock to output, its short wire and 30 ps of skew take about 130
+ps of the 150.
 
 11. Latency and throughput
 ==========================
