@@ -1,0 +1,87 @@
+{
+  "top": "tkmu_tile",
+  "files": [
+    "rtl/tkmu_pkg.sv",
+    "rtl/tkmu_clock_gate.sv",
+    "rtl/tkmu_slot_lane.sv",
+    "rtl/tkmu_slot.sv",
+    "rtl/tkmu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.693,
+      "target_ns": 0.693
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tkmu_tb",
+    "files": [
+      "rtl/tkmu_broadcast.sv",
+      "rtl/tkmu_collect.sv",
+      "rtl/tkmu_config_store.sv",
+      "rtl/tkmu_insert_stage.sv",
+      "rtl/tkmu_load_stage.sv",
+      "rtl/tkmu_merge.sv",
+      "rtl/tkmu_muon_fifo.sv",
+      "rtl/tkmu_muon_lane.sv",
+      "rtl/tkmu_muon_loader.sv",
+      "rtl/tkmu_output.sv",
+      "rtl/tkmu_replay.sv",
+      "rtl/tkmu_reset_pipe.sv",
+      "rtl/tkmu_result_bus.sv",
+      "rtl/tkmu_sector_lane.sv",
+      "rtl/tkmu_sram_2p.sv",
+      "rtl/tkmu_status.sv",
+      "tb/tkmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=config",
+      "+test=edges",
+      "+test=errors",
+      "+test=lost_frame",
+      "+test=muon_counts",
+      "+test=nogap",
+      "+test=reset_idle",
+      "+test=reset_isolation",
+      "+test=reset_traffic"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tkmu_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tkmu_tile/setup.tcl",
+    "sdc": [
+      "constraints/tkmu_tile.func.sdc",
+      "constraints/tkmu_tile.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The Upgraded Global Muon Trigger of CMS",
+      "Isolated Muon Level 1 Trigger study"
+    ]
+  }
+}
