@@ -14,7 +14,7 @@ module tkmu_tb;
   localparam int EVENT_DEPTH   = EXPECT_DEPTH / 8;
   localparam int RESET_CYCLES  = 20;
   localparam int ACCEPT_CYCLE  = 8;
-  localparam int RESET_SETTLE  = 4;
+  localparam int RESET_DEPTH   = 7;
   localparam int DRAIN_CYCLES  = 2000;
   localparam int REPORT_LIMIT  = 10;
 
@@ -110,6 +110,7 @@ module tkmu_tb;
   int          reset_last;
   int          release_cycle;
   int          low_run;
+  logic        reset_acted;
   logic [63:0] junk;
   int          received;
   int          last_beat_cycle;
@@ -301,6 +302,9 @@ module tkmu_tb;
     int event_index;
     int latency;
 
+    if (!reset_acted) begin
+      return;
+    end
     if ($isunknown({out_valid, out_last, sts_ready, sts_err})) begin
       report_error($sformatf("cycle %0d: unknown control output (out_valid %b out_last %b sts_ready %b sts_err %b)",
                       cycle, out_valid, out_last, sts_ready, sts_err));
@@ -351,6 +355,12 @@ module tkmu_tb;
       low_run = low_run + 1;
       release_cycle = -1;
     end
+    if (low_run > RESET_DEPTH) begin
+      reset_acted = 1'b1;
+    end
+    if (!reset_acted) begin
+      return;
+    end
 
     // Framing of the output
     assert (out_last !== 1'b1 || out_valid === 1'b1)
@@ -384,9 +394,10 @@ module tkmu_tb;
         assert (sts_ready === 1'b1)
           else report_error($sformatf("cycle %0d: sts_ready low %0d cycles after reset", cycle, cycle - release_cycle));
       end
-    end else if (low_run > RESET_SETTLE) begin
-      assert (sts_ready === 1'b0)
-        else report_error($sformatf("cycle %0d: sts_ready high in reset", cycle));
+    end else if (low_run > RESET_DEPTH) begin
+      assert ({out_valid, out_last, sts_ready, sts_err} === '0)
+        else report_error($sformatf("cycle %0d, %0d cycles into reset: out_valid %b out_last %b sts_ready %b sts_err %08b",
+                                    cycle, low_run, out_valid, out_last, sts_ready, sts_err));
     end
   endtask
 
@@ -423,6 +434,7 @@ module tkmu_tb;
     reset_last = -1;
     release_cycle = -1;
     low_run = 0;
+    reset_acted = 1'b0;
     junk = 64'h9e37_79b9_7f4a_7c15;
     received = 0;
     last_beat_cycle = -1;
@@ -449,11 +461,8 @@ module tkmu_tb;
       cycle = cycle + 1;
       drive_cycle();
       @(negedge clk);
-      if (cycle < 0) begin
-        continue;
-      end
-      check_stream();
       check_ports();
+      check_stream();
       if (cycle >= end_cycle && received >= beat_count) begin
         done = 1'b1;
       end else if (cycle >= end_cycle + DRAIN_CYCLES) begin
