@@ -32,12 +32,12 @@ class Stimulus:
     def beat(self, cycle, lane, word, last=0):
         self.beats.append(tm.Beat(cycle, lane, word, last))
 
-    def frame(self, lane, start, words, gaps=None):
+    def frame(self, lane, start, words, gaps=None, close=True):
         gaps = gaps or {}
         cycle = start
         for position, word in enumerate(words):
             cycle += gaps.get(position, 0)
-            self.beat(cycle, lane, word, int(position == len(words) - 1))
+            self.beat(cycle, lane, word, int(close and position == len(words) - 1))
             cycle += 1
         return cycle - 1
 
@@ -404,39 +404,39 @@ def case_reset_traffic(rng):
     stim.config(8, WORKLOAD_CONFIG)
     send_event(stim, 0, physics_event(rng), 40, 40)
 
-    # Reset ends with every lane inside a frame of tag 1, each with a gap
-    # that spans the accept cycle
-    cut = physics_event(rng)
-    local_zero = stim.reset(520)
-    resume = local_zero + 10
-    for lane in range(tm.LANES):
-        words = frame_words(cut.muons if lane == MUON_LANE else cut.sectors[lane], 1)
-        before = 20 if lane == MUON_LANE else 40
-        pause = resume - (500 + before)
-        stim.frame(lane, 500, words, {before: pause})
-    stim.config(local_zero + 40, WORKLOAD_CONFIG)
-    send_event(stim, 2, physics_event(rng), 600, 600)
-
-    # Muons of tag 3 before the reset, its tracks after it, lanes out of step
+    # Muons of tag 1 before the reset, its tracks after it from cycle 8
     early_muons = physics_event(rng, muon_pt_scale=200.0)
-    stim.frame(MUON_LANE, 1100, frame_words(early_muons.muons, 3))
-    local_zero = stim.reset(1150)
+    stim.frame(MUON_LANE, 500, frame_words(early_muons.muons, 1))
+    local_zero = stim.reset(550)
     accept = local_zero + tm.RESET_ACCEPT_CYCLE
     late_tracks = physics_event(rng)
     for sector in range(tm.SECTORS):
-        stim.frame(sector, accept, frame_words(late_tracks.sectors[sector], 3))
+        stim.frame(sector, accept, frame_words(late_tracks.sectors[sector], 1))
     stim.config(accept, WORKLOAD_CONFIG)
 
-    # Tag 4 with three muons, and a stray tag 4 beat in cycle 7
-    fourth = physics_event(rng, muon_count=3)
-    fourth.config = WORKLOAD_CONFIG
-    stray = decoys(fourth, 1)[0]
-    stim.beat(local_zero + 7, 5, tm.with_tag(stray, 4, 1), last=1)
-    if replaced(fourth, 5, [stray]).output(4) == fourth.output(4):
+    # Tag 2 with three muons, and a stray tag 2 beat in cycle 7
+    second = physics_event(rng, muon_count=3)
+    second.config = WORKLOAD_CONFIG
+    stray = decoys(second, 1)[0]
+    stim.beat(local_zero + 7, 5, tm.with_tag(stray, 2, 1), last=1)
+    if replaced(second, 5, [stray]).output(2) == second.output(2):
         raise AssertionError("the stray beat in cycle 7 would not show")
-    must_differ(fourth, 4, tm.Config(), "configuration at cycle 8")
-    send_event(stim, 4, fourth, accept + 90, accept + 70)
-    return stim, [0, 2, 4], 1 << tm.ERR_EVENT_DROPPED
+    must_differ(second, 2, tm.Config(), "configuration at cycle 8")
+    send_event(stim, 2, second, accept + 90, accept + 70)
+
+    # Reset ends with every lane inside a frame of tag 3, each with a gap
+    # that spans the accept cycle
+    cut = physics_event(rng)
+    begin = 1100
+    local_zero = stim.reset(begin + 20)
+    resume = local_zero + 10
+    for lane in range(tm.LANES):
+        words = frame_words(cut.muons if lane == MUON_LANE else cut.sectors[lane], 3)
+        before = 20 if lane == MUON_LANE else 40
+        stim.frame(lane, begin, words, {before: resume - (begin + before)})
+    stim.config(local_zero + 40, WORKLOAD_CONFIG)
+    send_event(stim, 4, physics_event(rng), local_zero + 64, local_zero + 64)
+    return stim, [0, 2, 4], 0
 
 
 # -----------------------------------------------------------------------------
@@ -577,6 +577,8 @@ CURVATURE_SECOND = (
     (128, 1, 127, 0, 0),
     (160, 1, 400, 1, 1),
     (16, 1, 40, 1, 0),
+    (25, 0, 41, 0, 1),
+    (37, 0, 88, 0, 0),
 )
 
 
@@ -733,7 +735,7 @@ def case_errors(rng):
     for position, word in enumerate(muon_words):
         stim.beat(start + position + int(position >= 10), MUON_LANE, word,
                   int(position == len(muon_words) - 1))
-    stim.beat(start + 10, MUON_LANE, tm.config_word(0, narrowed.register(0)))
+    stim.beat(start + 10, MUON_LANE, tm.config_word(0, narrowed.register(0), first=1), last=1)
 
     # Late muon frame, which also still runs on the old configuration
     late = physics_event(rng)
@@ -763,13 +765,18 @@ def case_errors(rng):
     # Tag 5 left incomplete and replaced by tag 7 in the same bank
     partial = physics_event(rng)
     send_event(stim, 5, partial, 1650, 1650, skip_sectors=(4, 5, 6, 7))
-    send_event(stim, 7, physics_event(rng), 2000, 2000)
+    seventh = physics_event(rng)
+    send_event(stim, 7, seventh, 2000, 2000, skip_sectors=(4,))
+
+    # Sector 4 of tag 7 has no last beat, and the first beat of tag 8 closes it
+    stim.frame(4, 2000, frame_words(seventh.sectors[4], 7), close=False)
+    send_event(stim, 8, physics_event(rng), 2400, 2400)
 
     expected = 0
     for bit in (tm.ERR_SECTOR_OVERLONG, tm.ERR_MUON_OVERLONG, tm.ERR_EVENT_DROPPED,
                 tm.ERR_EARLY_FRAME, tm.ERR_LATE_MUONS, tm.ERR_CONFIG_IN_FRAME, tm.ERR_FRAME):
         expected |= 1 << bit
-    return stim, [0, 1, 2, 3, 7], expected
+    return stim, [0, 1, 2, 3, 7, 8], expected
 
 
 # -----------------------------------------------------------------------------
@@ -876,9 +883,10 @@ CASES = {
                    "Reset while idle clears sts_err. A beat in cycle 7 is ignored, and the "
                    "frames at cycle 8 run on the reset values of the configuration."),
     "reset_traffic": (case_reset_traffic, 105,
-                      "Reset ends with all nine lanes inside frames that pause across the "
-                      "accept cycle. A second reset falls between the muon frame of an event "
-                      "and its track frames, which start at cycle 8 with a configuration packet."),
+                      "A reset falls between the muon frame of an event and its track frames, "
+                      "which start at cycle 8 with a configuration packet (R5). A second reset "
+                      "ends with all nine lanes inside frames that pause across the accept "
+                      "cycle, and the dropped rest of those frames sets no status bit."),
     "reset_isolation": (case_reset_isolation, 106,
                         "Resets 244 and 252 cycles after an event's last track beat, each "
                         "followed by a new event (R4)."),
@@ -892,7 +900,7 @@ CASES = {
     "errors": (case_errors, 109,
                "Overlong sector and muon frames, a configuration word inside a muon frame, "
                "a late muon frame, early frames, beats without first, a second frame for one "
-               "tag and a replaced incomplete event."),
+               "tag, a replaced incomplete event and a frame closed by the next first beat."),
     "nogap": (case_nogap, 110,
               "A muon frame in the cycle after the previous event's last track beat (R3) and "
               "straight after a full muon frame, and the best match in track 511 with cone "

@@ -36,6 +36,8 @@ FIRST_OUTPUT_MIN    = 260
 REPLAY_END_MAX      = 300
 FIRST_OUTPUT_MAX    = 320
 RESET_REACH         = 8
+SWAP_MARGIN         = 64
+LOAD_MARGIN         = 16
 
 # -----------------------------------------------------------------------------
 # Status bits
@@ -319,10 +321,6 @@ class MuonResult:
     iso_abs: int
     iso_rel: int
 
-    @property
-    def rank_key(self):
-        return (1, self.muon.pt, self.muon.quality)
-
 
 def evaluate(sectors, muons, config):
     if len(muons) > MUONS_PER_EVENT:
@@ -452,22 +450,21 @@ class Frame:
         self.kind = kind
         self.tag = tag
         self.start_cycle = cycle
+        self.last_cycle = cycle
         self.serial = serial
         self.words = []
         self.beats = 0
-        self.empty = False
+
+
+def older(tag, than):
+    return 1 <= (than - tag) % TAG_COUNT <= 7
 
 
 # -----------------------------------------------------------------------------
 # Port-level collection model
 # -----------------------------------------------------------------------------
 class PortModel:
-    """Lanes, banks, configuration shadow and status of the top level.
-
-    post_reset_frame_error selects whether the beats that a lane drops after
-    reset, while it waits for a first beat, set the frame-error bit."""
-
-    def __init__(self, post_reset_frame_error=True):
+    def __init__(self, post_reset_frame_error=False):
         self.post_reset_frame_error = post_reset_frame_error
         self.events = []
         self.log = []
@@ -486,6 +483,11 @@ class PortModel:
         self.lane_state = ["waiting"] * LANES
         self.lane_frame = [None] * LANES
         self.replay_end_max = 0
+        self.owner = None
+        self.owner_free = None
+        self.waiting = None
+        self.release = {}
+        self.load_start = {}
 
     def note(self, cycle, text):
         self.log.append((cycle, text))
@@ -545,29 +547,41 @@ class PortModel:
         if beat.cycle < self.accept_cycle:
             self.note(beat.cycle, f"lane {beat.lane} beat ignored before the accept cycle")
             return
-        data = beat.data
-        first = unpack(TRACK_FIELDS, data, "first")
-        is_config = unpack(TRACK_FIELDS, data, "config")
+        first = unpack(TRACK_FIELDS, beat.data, "first")
+        empty = unpack(TRACK_FIELDS, beat.data, "empty")
+        is_config = unpack(TRACK_FIELDS, beat.data, "config")
+        if is_config and beat.lane != MUON_LANE:
+            raise ModelError(f"cycle {beat.cycle}: configuration word on sector lane {beat.lane}")
         state = self.lane_state[beat.lane]
 
+        # Open frame
         if state == "frame":
-            if first:
-                raise ModelError(f"cycle {beat.cycle}: lane {beat.lane} has a first beat inside a frame")
-            self.continue_frame(beat, is_config)
-            return
+            frame = self.lane_frame[beat.lane]
+            if frame.kind == "muon" and is_config:
+                self.error(ERR_CONFIG_IN_FRAME, beat.cycle, "configuration word inside a muon frame")
+                return
+            if empty:
+                raise ModelError(f"cycle {beat.cycle}: lane {beat.lane} empty beat inside a frame")
+            if not first:
+                self.continue_frame(beat, is_config)
+                return
+            self.error(ERR_FRAME, beat.cycle, f"lane {beat.lane} first beat inside an open frame")
+            self.end_frame(beat.lane, frame.last_cycle, beat.cycle)
 
-        if not first:
+        # Between frames
+        elif not first:
+            if empty:
+                raise ModelError(f"cycle {beat.cycle}: lane {beat.lane} empty beat without first")
             if state == "idle" or (state == "waiting" and self.post_reset_frame_error):
                 self.error(ERR_FRAME, beat.cycle, f"lane {beat.lane} beats without first")
-            self.lane_state[beat.lane] = "dropping"
+            if state == "idle":
+                self.lane_state[beat.lane] = "dropping"
             return
 
         if is_config:
-            if beat.lane != MUON_LANE:
-                raise ModelError(f"cycle {beat.cycle}: configuration word on sector lane {beat.lane}")
             self.start_packet(beat)
-            return
-        self.start_frame(beat)
+        else:
+            self.start_frame(beat, empty)
 
     # Configuration packets
     def start_packet(self, beat):
@@ -578,6 +592,7 @@ class PortModel:
 
     def apply_config(self, beat, frame):
         frame.beats += 1
+        frame.last_cycle = beat.cycle
         if frame.beats > 3:
             raise ModelError(f"cycle {beat.cycle}: configuration packet longer than three words")
         address = unpack(CONFIG_FIELDS, beat.data, "address")
@@ -589,7 +604,7 @@ class PortModel:
             self.lane_frame[MUON_LANE] = None
 
     # Frames
-    def start_frame(self, beat):
+    def start_frame(self, beat, empty):
         lane = beat.lane
         tag = field(beat.data, "tag")
         kind = "muon" if lane == MUON_LANE else "sector"
@@ -598,12 +613,15 @@ class PortModel:
         frame = Frame(kind, tag, beat.cycle, None)
 
         if state == "ready":
-            self.error(ERR_EARLY_FRAME, beat.cycle, f"lane {lane} frame tag {tag} while bank "
-                       f"{bank.number} holds tag {bank.event.tag}")
-            self.dropped_frames.append((beat.cycle, lane, tag, "early"))
+            self.drop_frame(ERR_EARLY_FRAME, beat.cycle, lane, tag,
+                            f"early, bank {bank.number} holds tag {bank.event.tag}")
         elif state == "collect" and bank.tag == tag and bank.done[lane]:
-            self.error(ERR_FRAME, beat.cycle, f"lane {lane} second frame for tag {tag}")
-            self.dropped_frames.append((beat.cycle, lane, tag, "second frame"))
+            self.drop_frame(ERR_FRAME, beat.cycle, lane, tag, "second frame")
+        elif state == "collect" and bank.tag != tag and older(tag, bank.tag):
+            self.drop_frame(ERR_EARLY_FRAME, beat.cycle, lane, tag,
+                            f"stale, bank {bank.number} collects tag {bank.tag}")
+        elif kind == "muon" and self.fifo_full(beat.cycle):
+            self.drop_frame(ERR_EARLY_FRAME, beat.cycle, lane, tag, "early, the muon FIFO is full")
         else:
             if state == "collect" and bank.tag != tag:
                 self.drop_event(bank, beat.cycle, f"replaced by tag {tag}")
@@ -613,15 +631,15 @@ class PortModel:
             frame.serial = bank.serial
             if kind == "muon":
                 bank.config = self.shadow
+                self.load(bank.serial, beat.cycle)
 
         self.lane_frame[lane] = frame
         self.lane_state[lane] = "frame"
-        if unpack(TRACK_FIELDS, beat.data, "empty"):
+        if empty:
+            frame.beats = 1
             if not beat.last:
                 raise ModelError(f"cycle {beat.cycle}: lane {lane} empty beat without last")
-            frame.empty = True
-            frame.beats = 1
-            self.end_frame(beat)
+            self.end_frame(lane, beat.cycle, beat.cycle)
             return
         self.continue_frame(beat, 0)
 
@@ -633,49 +651,83 @@ class PortModel:
                 raise ModelError(f"cycle {beat.cycle}: muon word inside a configuration packet")
             self.apply_config(beat, frame)
             return
-        if is_config:
-            if lane != MUON_LANE:
-                raise ModelError(f"cycle {beat.cycle}: configuration word on sector lane {lane}")
-            if beat.last:
-                raise ModelError(f"cycle {beat.cycle}: configuration word with last inside a muon frame")
-            self.error(ERR_CONFIG_IN_FRAME, beat.cycle, "configuration word inside a muon frame")
-            return
-        if unpack(TRACK_FIELDS, beat.data, "empty"):
-            raise ModelError(f"cycle {beat.cycle}: lane {lane} empty beat inside a frame")
-        if field(beat.data, "tag") != frame.tag:
-            raise ModelError(f"cycle {beat.cycle}: lane {lane} changes tag inside a frame")
 
         frame.beats += 1
+        frame.last_cycle = beat.cycle
         limit = MUONS_PER_EVENT if frame.kind == "muon" else TRACKS_PER_SECTOR
         if frame.beats > limit:
             bit = ERR_MUON_OVERLONG if frame.kind == "muon" else ERR_SECTOR_OVERLONG
             self.error(bit, beat.cycle, f"lane {lane} beat {frame.beats} dropped")
         else:
-            frame.words.append(beat.data)
+            frame.words.append(with_tag(beat.data, frame.tag, 0))
         if beat.last:
-            self.end_frame(beat)
+            self.end_frame(lane, beat.cycle, beat.cycle)
 
-    def end_frame(self, beat):
-        lane = beat.lane
+    def end_frame(self, lane, last_cycle, cycle):
         frame = self.lane_frame[lane]
         self.lane_frame[lane] = None
         self.lane_state[lane] = "idle"
-        if frame.serial is None:
+        if frame.kind == "config" or frame.serial is None:
             return
         bank = self.banks[frame.tag & 1]
         if bank.state != "collect" or bank.serial != frame.serial:
-            self.note(beat.cycle, f"lane {lane} frame tag {frame.tag} ends after its event was dropped")
+            self.note(cycle, f"lane {lane} frame tag {frame.tag} ends after its event was dropped")
             return
         bank.done[lane] = True
         bank.frames[lane] = frame
-        bank.end_cycles[lane] = beat.cycle
+        bank.end_cycles[lane] = last_cycle
         if all(bank.done):
-            self.event_ready(bank, beat.cycle)
+            self.event_ready(bank, cycle)
+
+    def drop_frame(self, bit, cycle, lane, tag, reason):
+        self.error(bit, cycle, f"lane {lane} frame tag {tag} dropped, {reason}")
+        self.dropped_frames.append((cycle, lane, tag, reason))
 
     def drop_event(self, bank, cycle, reason):
         self.error(ERR_EVENT_DROPPED, cycle, f"event tag {bank.tag} dropped, {reason}")
         self.dropped_events.append((cycle, bank.tag, reason))
+        self.free_next(bank.serial, cycle, cycle + SWAP_MARGIN, dropped=True)
         bank.clear()
+
+    # Muon FIFO and next registers
+    def settle(self, cycle):
+        while self.owner is not None and self.owner_free is not None:
+            free_min, free_max = self.owner_free
+            if cycle < free_min:
+                return "held"
+            if cycle < free_max:
+                return "unknown"
+            self.owner = self.waiting
+            self.waiting = None
+            self.owner_free = self.release.get(self.owner)
+            if self.owner is not None:
+                self.load_start[self.owner] = free_max
+        return "free" if self.owner is None else "held"
+
+    def fifo_full(self, cycle):
+        status = self.settle(cycle)
+        if self.waiting is None:
+            return False
+        if status == "unknown":
+            raise ModelError(f"cycle {cycle}: a muon frame waits and the loader may or may not "
+                             f"have started it; keep the next muon frame out of this window")
+        return True
+
+    def load(self, serial, cycle):
+        self.settle(cycle)
+        if self.owner is None:
+            self.owner = serial
+            self.owner_free = self.release.get(serial)
+            self.load_start[serial] = cycle
+        else:
+            self.waiting = serial
+
+    def free_next(self, serial, free_min, free_max, dropped=False):
+        self.release[serial] = (free_min, free_max)
+        if self.owner == serial:
+            self.owner_free = (free_min, free_max)
+        elif self.waiting == serial and dropped:
+            self.waiting = None
 
     # Ready events
     def event_ready(self, bank, cycle):
@@ -683,8 +735,8 @@ class PortModel:
         muon_end = bank.end_cycles[MUON_LANE]
         late = muon_end > last_track + MUON_FRAME_SLACK
         if late:
-            self.error(ERR_LATE_MUONS, cycle, f"muon frame of tag {bank.tag} ends {muon_end - last_track} "
-                       f"cycles after the last track beat")
+            self.error(ERR_LATE_MUONS, cycle, f"muon frame of tag {bank.tag} ends "
+                       f"{muon_end - last_track} cycles after the last track beat")
 
         sectors = [bank.frames[sector].words for sector in range(SECTORS)]
         muons = bank.frames[MUON_LANE].words
@@ -699,8 +751,15 @@ class PortModel:
         event.replay_end_max = start_max + REPLAY_END_MAX
         event.first_output_min = cycle + FIRST_OUTPUT_MIN
         event.first_output_max = start_max + FIRST_OUTPUT_MAX
-        event.measured = not late and start_max == cycle
         self.replay_end_max = event.replay_end_max
+        self.settle(cycle)
+        load_start = self.load_start.get(bank.serial)
+        loaded = (self.owner == bank.serial and load_start is not None
+                  and load_start <= max(bank.frames[MUON_LANE].start_cycle,
+                                        cycle - len(muons) - LOAD_MARGIN))
+        event.measured = (not late and start_max == cycle and loaded
+                          and cycle <= last_track + MUON_FRAME_SLACK)
+        self.free_next(bank.serial, cycle, start_max + SWAP_MARGIN)
 
         bank.state = "ready"
         bank.event = event
@@ -708,7 +767,7 @@ class PortModel:
         self.note(cycle, f"event tag {bank.tag} ready in bank {bank.number}")
 
         other = self.banks[1 - bank.number]
-        if other.state == "collect" and 1 <= (bank.tag - other.tag) % TAG_COUNT <= 7:
+        if other.state == "collect" and older(other.tag, bank.tag):
             self.drop_event(other, cycle, f"overtaken by tag {bank.tag}")
 
     # Expected stream
