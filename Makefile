@@ -18,6 +18,7 @@ include tools/tools.mk
 -include formal/model.mk
 -include flow/tkmu_tile/block.mk
 -include flow/tkmu/block.mk
+include tools/equiv.mk
 -include signoff/signoff.mk
 
 help:
