@@ -7,7 +7,7 @@ import argparse
 import pathlib
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import tkmu_model as tm
 
@@ -105,6 +105,29 @@ def send_event(stim, tag, content, track_start, muon_start=None, sector_starts=N
     return track_end, muon_end
 
 
+def decoys(content, count):
+    tracks = {track.index: track for track in tm.decode_sectors(content.sectors)}
+    best = tm.ranked(tm.evaluate(content.sectors, content.muons, content.config))
+    best.sort(key=lambda result: result.matched and not result.iso_abs)
+    words = []
+    for result in best[:count]:
+        if result.matched:
+            track = tracks[result.matched_index]
+            words.append(tm.track_word(pt=4000, charge=0, phi=track.phi + 1, eta=track.eta + 1,
+                                       z0=track.z0, quality=3))
+        else:
+            muon = result.muon
+            words.append(tm.track_word(pt=muon.pt, charge=muon.charge, phi=muon.phi,
+                                       eta=muon.eta, z0=0, quality=3))
+    return words
+
+
+def replaced(content, sector, words):
+    sectors = [list(words_of_sector) for words_of_sector in content.sectors]
+    sectors[sector] = words
+    return Content(sectors, content.muons, content.config)
+
+
 def clamp(value, low, high):
     return max(low, min(high, value))
 
@@ -132,7 +155,7 @@ def physics_event(rng, muon_count=32, tracks_per_sector=64, muon_pt_scale=12.0):
         sectors[sector].append(tm.track_word(pt=pt, charge=charge, phi=phi,
                                              eta=clamp(eta, -2047, 2047), z0=z0, quality=quality))
 
-    # Muons, most of them with their own track and a few neighbours
+    # Muons with their tracks and neighbours
     for _ in range(muon_count):
         if rng.random() < 0.7:
             pt = gev(3 + rng.expovariate(1 / muon_pt_scale))
@@ -156,7 +179,7 @@ def physics_event(rng, muon_count=32, tracks_per_sector=64, muon_pt_scale=12.0):
                                       charge=rng.randint(0, 1), phi=rng.randrange(tm.PHI_TURN),
                                       eta=rng.randint(-1200, 1200), quality=rng.randint(0, 9)))
 
-    # Pile-up and soft tracks up to the sector's occupancy
+    # Pile-up and soft tracks
     width = tm.PHI_TURN // tm.SECTORS
     for sector in range(tm.SECTORS):
         while len(sectors[sector]) < tracks_per_sector:
@@ -214,7 +237,8 @@ class EventBuilder:
         sectors = []
         for places in self.places:
             count = max(occupancy, max(places) + 1 if places else 0)
-            sectors.append([places.get(position) or self.filler() for position in range(count)])
+            sectors.append([places[position] if position in places else self.filler()
+                            for position in range(count)])
         content = Content(sectors, list(self.muons), self.config, list(self.checks))
         verify(content)
         return content
@@ -277,7 +301,7 @@ def case_config(rng):
     stim = Stimulus()
     narrow = tm.Config(eta_win=60, phi_win=60, w_eta=2, w_phi=1, curv_w=4,
                        cone_r2=10000, z0_win=8, iso_thr=40, iso_r=16)
-    wide = tm.Config(**{**narrow.__dict__, "curv_w": 8})
+    wide = replace(narrow, curv_w=8)
     stim.config(8, narrow)
 
     # Curvature window changes between two back-to-back muon frames
@@ -298,7 +322,7 @@ def case_config(rng):
     send_event(stim, 1, second, start + 120, start + 90)
 
     # Thresholds alone
-    thresholds = tm.Config(**{**wide.__dict__, "iso_thr": 200, "iso_r": 40})
+    thresholds = replace(wide, iso_thr=200, iso_r=40)
     third = physics_event(rng)
     third.config = thresholds
     must_differ(third, 2, wide, "the threshold packet")
@@ -307,7 +331,7 @@ def case_config(rng):
     send_event(stim, 2, third, start, start)
 
     # Cone and z0 window, then a reserved address with zeros
-    cone = tm.Config(**{**thresholds.__dict__, "cone_r2": 40000, "z0_win": 30})
+    cone = replace(thresholds, cone_r2=40000, z0_win=30)
     fourth = physics_event(rng)
     fourth.config = cone
     must_differ(fourth, 3, thresholds, "the cone packet")
@@ -318,7 +342,7 @@ def case_config(rng):
     send_event(stim, 3, fourth, start, start)
 
     # A packet after the muon frame applies to the next event only
-    weights = tm.Config(**{**cone.__dict__, "w_eta": 0, "w_phi": 15, "eta_win": 200})
+    weights = replace(cone, w_eta=0, w_phi=15, eta_win=200)
 
     def weight_event(config):
         builder = EventBuilder(rng, config)
@@ -353,7 +377,7 @@ def case_reset_idle(rng):
     send_event(stim, 0, physics_event(rng), 40, 40)
     stim.beat(120, 4, tm.track_word(pt=40, charge=0, phi=100, eta=0, tag=0))
 
-    # Idle reset, a stray beat in cycle 7 and an event at cycle 8 on the reset values
+    # Idle reset, then reset values
     zero = tm.Config()
     local_zero = stim.reset(600, 20)
     builder = EventBuilder(rng, zero)
@@ -381,10 +405,7 @@ def case_reset_idle(rng):
             builder.track(eta, phi, pt=pt, z0=3)
             builder.muon(eta, phi, pt=pt, quality=12, matched=1, iso_abs=0)
     first_content = builder.build(occupancy=8)
-    stray_content = Content([list(sector) for sector in first_content.sectors],
-                            first_content.muons, zero)
-    stray_content.sectors[2] = [stray]
-    if first_content.output(1) == stray_content.output(1):
+    if replaced(first_content, 2, [stray]).output(1) == first_content.output(1):
         raise AssertionError("the stray beat in cycle 7 would not show")
     stim.beat(local_zero + 7, 2, tm.with_tag(stray, 1, 1), last=1)
     accept = local_zero + tm.RESET_ACCEPT_CYCLE
@@ -543,7 +564,7 @@ def edges_isolation(rng):
 
 
 def edges_curvature(rng, pairs, relative=False):
-    config = tm.Config(**{**EDGE_CONFIG.__dict__, "curv_w": 4})
+    config = replace(EDGE_CONFIG, curv_w=4)
     builder = EventBuilder(rng, config)
     for column, (pt_muon, muon_charge, pt_track, track_charge, matched) in enumerate(pairs):
         eta, phi = slot(column % 2, column)
@@ -641,7 +662,7 @@ def case_edges(rng):
         edges_saturation(rng, 65534),
         edges_rank(rng),
     ]
-    wrapping = tm.Config(**{**events[5].config.__dict__, "iso_thr": 65534})
+    wrapping = replace(events[5].config, iso_thr=65534)
     if events[4].output(4, wrapping) == events[4].output(4):
         raise AssertionError("the saturation threshold would not show")
 
@@ -684,29 +705,6 @@ def case_muon_counts(rng):
 # -----------------------------------------------------------------------------
 # Case: errors
 # -----------------------------------------------------------------------------
-def decoys(content, count):
-    tracks = {track.index: track for track in tm.decode_sectors(content.sectors)}
-    best = tm.ranked(tm.evaluate(content.sectors, content.muons, content.config))
-    best.sort(key=lambda result: result.matched and not result.iso_abs)
-    words = []
-    for result in best[:count]:
-        if result.matched:
-            track = tracks[result.matched_index]
-            words.append(tm.track_word(pt=4000, charge=0, phi=track.phi + 1, eta=track.eta + 1,
-                                       z0=track.z0, quality=3))
-        else:
-            muon = result.muon
-            words.append(tm.track_word(pt=muon.pt, charge=muon.charge, phi=muon.phi,
-                                       eta=muon.eta, z0=0, quality=3))
-    return words
-
-
-def replaced(content, sector, words):
-    sectors = [list(words_of_sector) for words_of_sector in content.sectors]
-    sectors[sector] = words
-    return Content(sectors, content.muons, content.config)
-
-
 def case_errors(rng):
     stim = Stimulus()
     stim.config(8, WORKLOAD_CONFIG)
@@ -726,7 +724,7 @@ def case_errors(rng):
     # Configuration word inside a muon frame
     inside = physics_event(rng)
     inside.config = WORKLOAD_CONFIG
-    narrowed = tm.Config(**{**WORKLOAD_CONFIG.__dict__, "eta_win": 0})
+    narrowed = replace(WORKLOAD_CONFIG, eta_win=0)
     must_differ(inside, 1, narrowed, "the configuration word inside the frame")
     start = 440
     for sector in range(tm.SECTORS):
@@ -782,7 +780,7 @@ def case_errors(rng):
 # -----------------------------------------------------------------------------
 # Case: nogap
 # -----------------------------------------------------------------------------
-NOGAP_CONFIG = tm.Config(**{**WORKLOAD_CONFIG.__dict__, "iso_thr": 150, "iso_r": 12})
+NOGAP_CONFIG = replace(WORKLOAD_CONFIG, iso_thr=150, iso_r=12)
 
 
 def last_group_event(rng):
