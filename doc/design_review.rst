@@ -5,8 +5,8 @@ SORACTE-TKMU design review
 1. Architecture review
 ======================
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it, working concrete cases through it. The faults they showed, and the
+The plan was reviewed against the requirements by working concrete cases
+through it. The faults they showed, and the
 fix now in the SORACTE-TKMU specification, are given below. Bench runs are
 named by their ``+test=`` argument.
 
@@ -27,7 +27,7 @@ named by their ``+test=`` argument.
      - high
      - ``adv`` stays high through both passes and the drain, which sends
        invalid groups until the results are registered.
-     - ``+test=edges`` (best match in the last group, cone tracks at
+     - ``+test=nogap`` (best match in the last group, cone tracks at
        positions 61 to 63)
    * - R2
      - After an event with 32 muons, one with 3 replayed 29 stale muons, and
