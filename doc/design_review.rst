@@ -133,7 +133,7 @@ A second reading of the plan found the six cases below, each of which held.
      - high
      - The FIFO holds one whole frame, 16 x ``SLOTS`` words, and
        configuration words bypass it.
-     - ``+test=throughput`` (next event's muon frame early)
+     - ``+test=nogap`` (the next muon frame straight after a full one)
    * - C5
      - The balanced clock tree took most of the 322 ps that the output
        budget leaves after the clock edge at the port.
