@@ -332,6 +332,8 @@ module tkmu_tb;
       if (event_measured[event_index]) begin
         latency = cycle - event_track_end[event_index];
         measured_events = measured_events + 1;
+        $display("event %0d tag %0d: last track beat in cycle %0d, first output beat in cycle %0d, latency %0d",
+                 event_index, beat_data[beat][57:54], event_track_end[event_index], cycle, latency);
         if (latency > worst_latency) begin
           worst_latency = latency;
         end
@@ -487,7 +489,8 @@ module tkmu_tb;
                (event_first[event_count - 1] - event_first[0] + event_count - 2) / (event_count - 1));
     end
 
-    $display("cycle %0d: %0d of %0d beats, %0d measured events, %0d errors", cycle, received, beat_count, measured_events, errors);
+    $display("cycle %0d: %0d of %0d beats, %0d measured events, sts_err %08b, %0d errors",
+             cycle, received, beat_count, measured_events, sts_err, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
