@@ -88,7 +88,7 @@ def frame_words(words, tag):
 
 
 def send_event(stim, tag, content, track_start, muon_start=None, sector_starts=None,
-               skip_sectors=(), gaps=None):
+               skip_sectors=(), gaps=None, muons=True):
     sector_starts = sector_starts or {}
     gaps = gaps or {}
     track_end = 0
@@ -98,6 +98,8 @@ def send_event(stim, tag, content, track_start, muon_start=None, sector_starts=N
         start = sector_starts.get(sector, track_start)
         words = frame_words(content.sectors[sector], tag)
         track_end = max(track_end, stim.frame(sector, start, words, gaps.get(sector)))
+    if not muons:
+        return track_end, None
     if muon_start is None:
         muon_start = track_start
     muon_end = stim.frame(MUON_LANE, muon_start, frame_words(content.muons, tag),
@@ -445,19 +447,23 @@ def case_reset_traffic(rng):
     must_differ(second, 2, tm.Config(), "configuration at cycle 8")
     send_event(stim, 2, second, accept + 90, accept + 70)
 
-    # Reset ends with every lane inside a frame of tag 3, each with a gap
-    # that spans the accept cycle
+    # Reset ends with every lane inside a frame of tag 3. Sectors 0 to 3
+    # pause across the accept cycle and run on, the others start tag 4 at cycle 8.
     cut = physics_event(rng)
     begin = 1100
     local_zero = stim.reset(begin + 20)
-    resume = local_zero + 10
+    accept = local_zero + tm.RESET_ACCEPT_CYCLE
+    fourth = physics_event(rng)
+    remnant_end = 0
     for lane in range(tm.LANES):
         words = frame_words(cut.muons if lane == MUON_LANE else cut.sectors[lane], 3)
-        before = 20 if lane == MUON_LANE else 40
-        stim.frame(lane, begin, words, {before: resume - (begin + before)})
-    stim.config(local_zero + 40, WORKLOAD_CONFIG)
-    send_event(stim, 4, physics_event(rng), local_zero + 64, local_zero + 64)
-    return stim, [0, 2, 4], 0
+        if lane < 4:
+            remnant_end = stim.frame(lane, begin, words, {40: accept + 2 - (begin + 40)})
+        else:
+            stim.frame(lane, begin, words[:local_zero + 4 - begin], close=False)
+    stim.config(accept, WORKLOAD_CONFIG)
+    send_event(stim, 4, fourth, accept, accept + 3, sector_starts={lane: remnant_end + 1 for lane in range(4)})
+    return stim, [0, 2, 4], 1 << tm.ERR_FRAME
 
 
 # -----------------------------------------------------------------------------
@@ -733,7 +739,7 @@ def case_errors(rng):
     for position, word in enumerate(muon_words):
         stim.beat(start + position + int(position >= 10), MUON_LANE, word,
                   int(position == len(muon_words) - 1))
-    stim.beat(start + 10, MUON_LANE, tm.config_word(0, narrowed.register(0), first=1), last=1)
+    stim.beat(start + 10, MUON_LANE, tm.config_word(0, narrowed.register(0)))
 
     # Late muon frame, which also still runs on the old configuration
     late = physics_event(rng)
@@ -766,7 +772,7 @@ def case_errors(rng):
     seventh = physics_event(rng)
     send_event(stim, 7, seventh, 2000, 2000, skip_sectors=(4,))
 
-    # Sector 4 of tag 7 has no last beat, and the first beat of tag 8 closes it
+    # Sector 4 of tag 7 has no last beat, so tag 8 abandons it and drops tag 7
     stim.frame(4, 2000, frame_words(seventh.sectors[4], 7), close=False)
     send_event(stim, 8, physics_event(rng), 2400, 2400)
 
@@ -774,7 +780,7 @@ def case_errors(rng):
     for bit in (tm.ERR_SECTOR_OVERLONG, tm.ERR_MUON_OVERLONG, tm.ERR_EVENT_DROPPED,
                 tm.ERR_EARLY_FRAME, tm.ERR_LATE_MUONS, tm.ERR_CONFIG_IN_FRAME, tm.ERR_FRAME):
         expected |= 1 << bit
-    return stim, [0, 1, 2, 3, 7, 8], expected
+    return stim, [0, 1, 2, 3, 8], expected
 
 
 # -----------------------------------------------------------------------------
@@ -824,7 +830,7 @@ def case_nogap(rng):
     start = 40
     first = last_group_event(rng)
     send_event(stim, 0, first, start, start)
-    send_event(stim, 1, physics_event(rng), start + 100, start + 32)
+    send_event(stim, 1, physics_event(rng), start + 64, start + 32)
 
     # Next muon frame in the cycle after the last track beat
     start = 660
@@ -839,10 +845,18 @@ def case_nogap(rng):
 def case_lost_frame(rng):
     stim = Stimulus()
     stim.config(8, WORKLOAD_CONFIG)
-    tags = []
+
+    # Sector 0 sends tags 0 and 1 before the other lanes send tag 0
+    ahead = [physics_event(rng, muon_count=1, tracks_per_sector=1) for _ in range(2)]
+    for tag, cycle in ((0, 12), (1, 14)):
+        stim.frame(0, tag * 2 + 8 + 2, frame_words(ahead[tag].sectors[0], tag))
+        send_event(stim, tag, ahead[tag], cycle, cycle, skip_sectors=(0,))
+    tags = [0, 1]
+
+    # Sector 3 loses the frame of event 5, a 32-muon event, and event 6 has 10
     shift = 0
-    for number in range(4, 22):
-        start = 40 + EVENT_SPACING * (number - 4) + shift
+    for number in range(2, 22):
+        start = 660 + EVENT_SPACING * (number - 2) + shift
         tag = number % 16
         if number == 5:
             content = physics_event(rng, muon_pt_scale=400.0)
@@ -852,6 +866,8 @@ def case_lost_frame(rng):
             content = physics_event(rng, muon_count=10, muon_pt_scale=5.0)
         else:
             content = physics_event(rng)
+
+        # Event 9 starts while sector 7 still carries event 8
         if number == 8:
             send_event(stim, tag, content, start, start, sector_starts={7: start + 300})
         elif number == 9:
@@ -862,6 +878,47 @@ def case_lost_frame(rng):
             shift = 80
         tags.append(tag)
     return stim, tags, 1 << tm.ERR_EVENT_DROPPED
+
+
+# -----------------------------------------------------------------------------
+# Case: fifo_drops
+# -----------------------------------------------------------------------------
+def case_fifo_drops(rng):
+    stim = Stimulus()
+    small = [physics_event(rng, muon_count=count, tracks_per_sector=1, muon_pt_scale=scale)
+             for count, scale in ((1, 12.0), (32, 12.0), (32, 60.0), (32, 12.0))]
+
+    # Words of a dropped event stand behind a live frame in the FIFO
+    stim.config(8, WORKLOAD_CONFIG)
+    send_event(stim, 0, small[0], 12, 12, skip_sectors=(0,))
+    stim.frame(MUON_LANE, 14, frame_words(small[1].muons, 1))
+    stim.frame(MUON_LANE, 46, frame_words(small[2].muons, 2))
+    stim.frame(0, 54, frame_words(small[0].sectors[0], 0))
+    send_event(stim, 1, small[1], 104, muons=False)
+    for sector in range(tm.SECTORS):
+        stim.frame(sector, 200, frame_words(small[2].sectors[sector], 2))
+    send_event(stim, 3, small[3], 490, 460)
+
+    # A muon frame drops the owner of next while a whole frame waits
+    second = [physics_event(rng, muon_count=count, tracks_per_sector=1, muon_pt_scale=scale)
+              for count, scale in ((1, 12.0), (32, 12.0), (32, 60.0))]
+    local_zero = stim.reset(900)
+    base = local_zero
+    stim.config(base + 8, WORKLOAD_CONFIG)
+    stim.frame(MUON_LANE, base + 12, frame_words(second[0].muons, 0))
+    stim.frame(MUON_LANE, base + 14, frame_words(second[1].muons, 1))
+    stim.frame(MUON_LANE, base + 46, frame_words(second[2].muons, 2))
+    send_event(stim, 1, second[1], base + 104, muons=False)
+    send_event(stim, 2, second[2], base + 804, muons=False)
+
+    # A dropped event's muons are cleared from next
+    lost = physics_event(rng, tracks_per_sector=1, muon_pt_scale=400.0)
+    kept = physics_event(rng, muon_count=10, tracks_per_sector=1, muon_pt_scale=5.0)
+    local_zero = stim.reset(base + 1300)
+    stim.config(local_zero + 8, WORKLOAD_CONFIG)
+    send_event(stim, 5, lost, local_zero + 40, local_zero + 12, skip_sectors=(3,))
+    send_event(stim, 6, kept, local_zero + 70, local_zero + 64)
+    return stim, [1, 3, 1, 2, 6], 1 << tm.ERR_EVENT_DROPPED
 
 
 # -----------------------------------------------------------------------------
@@ -883,8 +940,9 @@ CASES = {
     "reset_traffic": (case_reset_traffic, 105,
                       "A reset falls between the muon frame of an event and its track frames, "
                       "which start at cycle 8 with a configuration packet (R5). A second reset "
-                      "ends with all nine lanes inside frames that pause across the accept "
-                      "cycle, and the dropped rest of those frames sets no status bit."),
+                      "ends with all nine lanes inside frames. Four of them run on past the "
+                      "accept cycle after a pause, and their dropped beats set the frame-error "
+                      "bit, while the other five start the next event at cycle 8."),
     "reset_isolation": (case_reset_isolation, 106,
                         "Resets 244 and 252 cycles after an event's last track beat, each "
                         "followed by a new event (R4)."),
@@ -898,13 +956,20 @@ CASES = {
     "errors": (case_errors, 109,
                "Overlong sector and muon frames, a configuration word inside a muon frame, "
                "a late muon frame, early frames, beats without first, a second frame for one "
-               "tag, a replaced incomplete event and a frame closed by the next first beat."),
+               "tag, a replaced incomplete event and a frame abandoned by the next first "
+               "beat."),
     "nogap": (case_nogap, 110,
               "A muon frame in the cycle after the previous event's last track beat (R3) and "
               "straight after a full muon frame, and the best match in track 511 with cone "
               "tracks at positions 61 to 63 (R1)."),
+    "fifo_drops": (case_fifo_drops, 112,
+                   "Muon frames whose events are dropped while another frame waits in the "
+                   "FIFO or owns next: words of a dropped event behind a live frame, a drop by "
+                   "a new muon frame while a whole frame waits, and a 32-muon event dropped "
+                   "before a 10-muon one, each with single-track sectors."),
     "lost_frame": (case_lost_frame, 111,
-                   "Sector 3 loses the frame of a 32-muon event, and the next event has 10 "
+                   "Sector 0 sends two events before the other lanes send the first. Then "
+                   "sector 3 loses the frame of a 32-muon event, and the next event has 10 "
                    "muons. Tags run once round, and one lane starts an event while another "
                    "finishes the previous one."),
 }

@@ -178,7 +178,7 @@ def test_lost_frame():
     assert model.sts_err == 1 << tm.ERR_EVENT_DROPPED
 
 
-def test_early_and_stale_frames():
+def test_early_frame_and_restart():
     records = packet(8, LOOSE)
     records += frames(2, 40, [track()], [muon()])
     records += frames(4, 100, [track()], [muon()])
@@ -188,10 +188,20 @@ def test_early_and_stale_frames():
 
     records = packet(8, LOOSE)
     records += frames(6, 40, [track()], [muon()], skip=(8,))
-    records += frames(4, 60, [track()], [muon()], skip=(8,))
+    records += frames(4, 60, [track()], [muon()])
     model = tm.PortModel().run(records)
-    assert model.events == []
-    assert model.sts_err == 1 << tm.ERR_EARLY_FRAME
+    assert [event.tag for event in model.events] == [4]
+    assert model.sts_err == 1 << tm.ERR_EVENT_DROPPED
+
+
+def test_first_beat_abandons_open_frame():
+    records = packet(8, LOOSE)
+    open_frame = frames(3, 40, [track(), track()], [muon()])
+    records += [beat for beat in open_frame if not (beat.lane == 0 and beat.last)]
+    records += frames(4, 400, [track()], [muon()])
+    model = tm.PortModel().run(records)
+    assert [event.tag for event in model.events] == [4]
+    assert model.sts_err == (1 << tm.ERR_FRAME) | (1 << tm.ERR_EVENT_DROPPED)
 
 
 def test_snapshot_at_muon_frame():
@@ -217,13 +227,12 @@ def test_reset_accept_cycle():
     assert model.sts_err == 0
 
 
-def test_remnants_after_reset_set_no_bit():
+def test_remnants_after_reset_set_frame_error():
     records = [tm.Beat(1040 + n, 3, tm.with_tag(track(), 1, 0), int(n == 3)) for n in range(4)]
     model = tm.PortModel().run([tm.Reset(1000, 16)] + records)
-    assert model.sts_err == 0
-    closed = [tm.Beat(1020, 3, tm.with_tag(track(), 0, 1), 1)]
-    model = tm.PortModel().run(closed + records)
     assert model.sts_err == 1 << tm.ERR_FRAME
+    model = tm.PortModel().run([tm.Reset(1000, 16)] + [tm.Beat(1020, 3, records[0].data, 0)])
+    assert model.sts_err == 0
 
 
 def test_uncertain_bank_is_refused():

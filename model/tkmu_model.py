@@ -464,8 +464,7 @@ def older(tag, than):
 # Port-level collection model
 # -----------------------------------------------------------------------------
 class PortModel:
-    def __init__(self, post_reset_frame_error=False):
-        self.post_reset_frame_error = post_reset_frame_error
+    def __init__(self):
         self.events = []
         self.log = []
         self.dropped_events = []
@@ -480,12 +479,12 @@ class PortModel:
         self.status_bits = 0
         self.shadow = Config()
         self.banks = [Bank(0), Bank(1)]
-        self.lane_state = ["waiting"] * LANES
+        self.lane_state = ["idle"] * LANES
         self.lane_frame = [None] * LANES
         self.replay_end_max = 0
         self.owner = None
         self.owner_free = None
-        self.waiting = None
+        self.waiting = []
         self.release = {}
         self.load_start = {}
 
@@ -558,6 +557,9 @@ class PortModel:
         if state == "frame":
             frame = self.lane_frame[beat.lane]
             if frame.kind == "muon" and is_config:
+                if first or beat.last:
+                    raise ModelError(f"cycle {beat.cycle}: configuration word with first or last "
+                                     f"inside a muon frame")
                 self.error(ERR_CONFIG_IN_FRAME, beat.cycle, "configuration word inside a muon frame")
                 return
             if empty:
@@ -565,16 +567,18 @@ class PortModel:
             if not first:
                 self.continue_frame(beat, is_config)
                 return
-            self.error(ERR_FRAME, beat.cycle, f"lane {beat.lane} first beat inside an open frame")
-            self.end_frame(beat.lane, frame.last_cycle, beat.cycle)
+            if frame.kind == "config":
+                raise ModelError(f"cycle {beat.cycle}: first beat inside a configuration packet")
+            self.error(ERR_FRAME, beat.cycle, f"lane {beat.lane} frame tag {frame.tag} abandoned "
+                       f"by a first beat")
+            self.lane_frame[beat.lane] = None
 
         # Between frames
         elif not first:
             if empty:
                 raise ModelError(f"cycle {beat.cycle}: lane {beat.lane} empty beat without first")
-            if state == "idle" or (state == "waiting" and self.post_reset_frame_error):
-                self.error(ERR_FRAME, beat.cycle, f"lane {beat.lane} beats without first")
             if state == "idle":
+                self.error(ERR_FRAME, beat.cycle, f"lane {beat.lane} beats without first")
                 self.lane_state[beat.lane] = "dropping"
             return
 
@@ -617,11 +621,6 @@ class PortModel:
                             f"early, bank {bank.number} holds tag {bank.event.tag}")
         elif state == "collect" and bank.tag == tag and bank.done[lane]:
             self.drop_frame(ERR_FRAME, beat.cycle, lane, tag, "second frame")
-        elif state == "collect" and bank.tag != tag and older(tag, bank.tag):
-            self.drop_frame(ERR_EARLY_FRAME, beat.cycle, lane, tag,
-                            f"stale, bank {bank.number} collects tag {bank.tag}")
-        elif kind == "muon" and self.fifo_full(beat.cycle):
-            self.drop_frame(ERR_EARLY_FRAME, beat.cycle, lane, tag, "early, the muon FIFO is full")
         else:
             if state == "collect" and bank.tag != tag:
                 self.drop_event(bank, beat.cycle, f"replaced by tag {tag}")
@@ -692,26 +691,13 @@ class PortModel:
     # Muon FIFO and next registers
     def settle(self, cycle):
         while self.owner is not None and self.owner_free is not None:
-            free_min, free_max = self.owner_free
-            if cycle < free_min:
-                return "held"
+            _, free_max = self.owner_free
             if cycle < free_max:
-                return "unknown"
-            self.owner = self.waiting
-            self.waiting = None
+                return
+            self.owner = self.waiting.pop(0) if self.waiting else None
             self.owner_free = self.release.get(self.owner)
             if self.owner is not None:
                 self.load_start[self.owner] = free_max
-        return "free" if self.owner is None else "held"
-
-    def fifo_full(self, cycle):
-        status = self.settle(cycle)
-        if self.waiting is None:
-            return False
-        if status == "unknown":
-            raise ModelError(f"cycle {cycle}: a muon frame waits and the loader may or may not "
-                             f"have started it; keep the next muon frame out of this window")
-        return True
 
     def load(self, serial, cycle):
         self.settle(cycle)
@@ -720,14 +706,14 @@ class PortModel:
             self.owner_free = self.release.get(serial)
             self.load_start[serial] = cycle
         else:
-            self.waiting = serial
+            self.waiting.append(serial)
 
     def free_next(self, serial, free_min, free_max, dropped=False):
         self.release[serial] = (free_min, free_max)
         if self.owner == serial:
             self.owner_free = (free_min, free_max)
-        elif self.waiting == serial and dropped:
-            self.waiting = None
+        elif dropped and serial in self.waiting:
+            self.waiting.remove(serial)
 
     # Ready events
     def event_ready(self, bank, cycle):
