@@ -1069,8 +1069,9 @@ end instead. A reset removes an event whose first output beat cannot come within
 cycles of the reset, and keeps one whose last beat has certainly left. Throughput
 events are 330 cycles apart, so that event k + 2 starts after event k's first output
 beat and each replay ends before the next event is complete. The latency of an event
-is measured only when its muon frame keeps the 8-cycle rule and no replay can still
-be running when the event is complete.
+is measured only when its muon frame keeps the 8-cycle rule, its muon words were
+loaded as they arrived, and no replay can still be running when the event is
+complete.
 
 3. Cases
 --------
