@@ -15,8 +15,9 @@ TILE_SLOTS       ?= 2
 # the layout.
 TILE_THREADS     := $(if $(filter command line environment,$(origin THREADS)),$(THREADS),6)
 
-TILE_SOURCES     := rtl/tkmu_pkg.sv rtl/tkmu_clock_gate.sv \
-                    $(sort $(wildcard rtl/tkmu_slot*.sv)) $(sort $(wildcard rtl/tkmu_tile*.sv))
+TILE_RTL         ?= rtl
+TILE_SOURCES     := $(TILE_RTL)/tkmu_pkg.sv $(TILE_RTL)/tkmu_clock_gate.sv \
+                    $(sort $(wildcard $(TILE_RTL)/tkmu_slot*.sv)) $(sort $(wildcard $(TILE_RTL)/tkmu_tile*.sv))
 TILE_FUNC_SDC    := constraints/tkmu_tile.func.sdc
 TILE_SHIFT_SDC   := constraints/tkmu_tile.shift.sdc
 TILE_LIBRARY     := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk
