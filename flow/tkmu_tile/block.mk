@@ -19,7 +19,6 @@ TILE_RTL         ?= rtl
 TILE_SOURCES     := $(TILE_RTL)/tkmu_pkg.sv $(TILE_RTL)/tkmu_clock_gate.sv \
                     $(sort $(wildcard $(TILE_RTL)/tkmu_slot*.sv)) $(sort $(wildcard $(TILE_RTL)/tkmu_tile*.sv))
 TILE_FUNC_SDC    := constraints/tkmu_tile.func.sdc
-TILE_SHIFT_SDC   := constraints/tkmu_tile.shift.sdc
 TILE_LIBRARY     := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk
 TILE_SETUP       := $(TILE_FLOW)/setup.tcl $(TILE_LIBRARY)
 TILE_KIT_WORDS   := $(ASAP7_VTS) $(KIT_DONT_USE) $(TILE_THREADS)
