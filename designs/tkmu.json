@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/tkmu/setup.tcl",
     "sdc": [
-      "constraints/tkmu.func.sdc",
-      "constraints/tkmu.shift.sdc"
+      "constraints/tkmu.func.sdc"
     ]
   },
   "goal": {

@@ -69,8 +69,7 @@
   "flow": {
     "config": "flow/tkmu_tile/setup.tcl",
     "sdc": [
-      "constraints/tkmu_tile.func.sdc",
-      "constraints/tkmu_tile.shift.sdc"
+      "constraints/tkmu_tile.func.sdc"
     ]
   },
   "goal": {

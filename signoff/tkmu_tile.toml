@@ -19,6 +19,66 @@ sdc  = ["constraints/tkmu_tile.func.sdc"]
 name = "shift"
 sdc  = ["constraints/tkmu_tile.shift.sdc"]
 
+# =============================================================================
+# Port budgets of the tile, derived from the top's legs
+# =============================================================================
+
+# Broadcast from R2 in the top: the tile keeps only a short path to R3
+[[timing.port]]
+name = ["grp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Advance enable from the top register beside the tile, straight to the clock gates
+[[timing.port]]
+name = ["adv"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Load bus and result words in the north band
+[[timing.port]]
+name = ["ld_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+load_ff = 5.0
+
+# Scan ports in functional mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.208]
+output_ns = [0.0, 0.208]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # The SRAM stands in the top's bench, which tests the tile where it stands.
 [[macro]]
 name  = "fakeregfile_128x64"
