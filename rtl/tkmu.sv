@@ -53,7 +53,7 @@ module tkmu
 );
 
   localparam int SLOT_WIDTH  = SLOTS > 1 ? $clog2(SLOTS) : 1;
-  localparam int QUEUE_WIDTH = 2 + TAG_WIDTH + QUALITY_WIDTH + ETA_LSB + ETA_WIDTH;
+  localparam int QUEUE_WIDTH = 3 + TAG_WIDTH + QUALITY_WIDTH + ETA_LSB + ETA_WIDTH;
   localparam int LIST        = 8;
   localparam int LIST_ENTRY  = 1 + PT_WIDTH + QUALITY_WIDTH + $clog2(TILES * SLOTS);
   localparam int PAIRS       = TILES / 2;
@@ -67,7 +67,7 @@ module tkmu
   logic [TILES-1:0] tile_rst_n;
   logic             south_accept;
   logic             north_accept;
-  logic             ready_early;
+  logic             ready;
 
   tkmu_reset_pipe u_reset (
     .clk          (clk),
@@ -77,7 +77,7 @@ module tkmu
     .tile_rst_n   (tile_rst_n),
     .south_accept (south_accept),
     .north_accept (north_accept),
-    .ready_early  (ready_early)
+    .ready        (ready)
   );
 
   // ------------------------------------------------------------------------
@@ -92,8 +92,6 @@ module tkmu
   assign sec_last  = {sec7_last, sec6_last, sec5_last, sec4_last, sec3_last, sec2_last, sec1_last, sec0_last};
   assign sec_data  = {sec7_data, sec6_data, sec5_data, sec4_data, sec3_data, sec2_data, sec1_data, sec0_data};
 
-  logic [8:0]                  event_close;
-  logic [8:0][6:0]             close_count;
   logic [8:0]                  event_start;
   logic [8:0]                  event_end;
   logic [8:0][TAG_WIDTH-1:0]   event_tag;
@@ -119,8 +117,6 @@ module tkmu
       .sec_valid      (sec_valid[sector]),
       .sec_last       (sec_last[sector]),
       .sec_data       (sec_data[sector]),
-      .event_close    (event_close[sector]),
-      .close_count    (close_count[sector]),
       .event_start    (event_start[sector]),
       .event_end      (event_end[sector]),
       .event_tag      (event_tag[sector]),
@@ -151,45 +147,37 @@ module tkmu
   logic [1:0]                  replay_start;
   logic [1:0]                  replay_free;
   logic [1:0]                  bank_ready;
-  logic [1:0]                  bank_live;
   logic [1:0][TAG_WIDTH-1:0]   bank_tag;
   logic [1:0][7:0][6:0]        sector_count;
-  logic [1:0][5:0]             muon_count;
-  logic [1:0]                  bank_dropped;
+  logic [1:0]                  drop;
+  logic [1:0][TAG_WIDTH-1:0]   drop_tag;
   logic                        error_dropped;
   logic                        error_early;
   logic                        error_late;
   logic                        error_repeat;
-  logic [1:0]                  fifo_unstarted;
   logic                        owner_valid;
-  logic                        owner_bank;
   logic [TAG_WIDTH-1:0]        owner_tag;
-  logic [5:0]                  owner_loaded;
+  logic                        owner_complete;
 
   tkmu_collect u_collect (
-    .clk            (clk),
-    .rst_n          (south_rst_n),
-    .event_close    (event_close),
-    .close_count    (close_count),
-    .event_start    (event_start),
-    .event_end      (event_end),
-    .event_tag      (event_tag),
-    .event_count    (event_count),
-    .write_ok       (write_ok),
-    .fifo_unstarted (fifo_unstarted),
-    .owner_valid    (owner_valid),
-    .replay_start   (replay_start),
-    .replay_free    (replay_free),
-    .bank_ready     (bank_ready),
-    .bank_live      (bank_live),
-    .bank_tag       (bank_tag),
-    .sector_count   (sector_count),
-    .muon_count     (muon_count),
-    .bank_dropped   (bank_dropped),
-    .error_dropped  (error_dropped),
-    .error_early    (error_early),
-    .error_late     (error_late),
-    .error_frame    (error_repeat)
+    .clk           (clk),
+    .rst_n         (south_rst_n),
+    .event_start   (event_start),
+    .event_end     (event_end),
+    .event_tag     (event_tag),
+    .event_count   (event_count),
+    .write_ok      (write_ok),
+    .replay_start  (replay_start),
+    .replay_free   (replay_free),
+    .bank_ready    (bank_ready),
+    .bank_tag      (bank_tag),
+    .sector_count  (sector_count),
+    .drop          (drop),
+    .drop_tag      (drop_tag),
+    .error_dropped (error_dropped),
+    .error_early   (error_early),
+    .error_late    (error_late),
+    .error_frame   (error_repeat)
   );
 
   // ------------------------------------------------------------------------
@@ -218,13 +206,11 @@ module tkmu
     .bank_ready      (bank_ready),
     .bank_tag        (bank_tag),
     .sector_count    (sector_count),
-    .muon_count      (muon_count),
     .replay_start    (replay_start),
     .replay_free     (replay_free),
     .owner_valid     (owner_valid),
-    .owner_bank      (owner_bank),
     .owner_tag       (owner_tag),
-    .owner_loaded    (owner_loaded),
+    .owner_complete  (owner_complete),
     .command_cfg     (command_cfg),
     .command_address (command_address),
     .command_swap    (command_swap),
@@ -277,6 +263,7 @@ module tkmu
   logic [CFG_MATCH_WIDTH-1:0]          command_value;
   logic                                fifo_pop;
   logic                                head_valid;
+  logic                                head_dead;
   logic [QUEUE_WIDTH-1:0]              head_entry;
 
   tkmu_muon_lane #(
@@ -288,8 +275,6 @@ module tkmu
     .mu_valid       (mu_valid),
     .mu_last        (mu_last),
     .mu_data        (mu_data),
-    .event_close    (event_close[8]),
-    .close_count    (close_count[8]),
     .event_start    (event_start[8]),
     .event_end      (event_end[8]),
     .event_tag      (event_tag[8]),
@@ -328,10 +313,12 @@ module tkmu
     .scan_en    (scan_en),
     .push       (fifo_push),
     .push_entry (fifo_entry),
+    .drop       (drop),
+    .drop_tag   (drop_tag),
     .pop        (fifo_pop),
     .head_valid (head_valid),
-    .head_entry (head_entry),
-    .unstarted  (fifo_unstarted)
+    .head_dead  (head_dead),
+    .head_entry (head_entry)
   );
 
   // ------------------------------------------------------------------------
@@ -353,19 +340,18 @@ module tkmu
     .clk             (clk),
     .rst_n           (north_rst_n),
     .head_valid      (head_valid),
+    .head_dead       (head_dead),
     .head_entry      (head_entry),
     .pop             (fifo_pop),
-    .bank_live       (bank_live),
-    .bank_tag        (bank_tag),
-    .bank_dropped    (bank_dropped),
+    .drop            (drop),
+    .drop_tag        (drop_tag),
     .command_cfg     (command_cfg),
     .command_address (command_address),
     .command_swap    (command_swap),
     .command_value   (command_value),
     .owner_valid     (owner_valid),
-    .owner_bank      (owner_bank),
     .owner_tag       (owner_tag),
-    .owner_loaded    (owner_loaded),
+    .owner_complete  (owner_complete),
     .bus_load        (bus_load),
     .bus_tile        (bus_tile),
     .bus_slot        (bus_slot),
@@ -830,9 +816,8 @@ module tkmu
 
   tkmu_status u_status (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .north_rst_n (north_rst_n),
-    .ready_early (ready_early),
+    .rst_n       (north_rst_n),
+    .ready       (ready),
     .south_error (south_error),
     .north_error (north_error),
     .sts_ready   (sts_ready),

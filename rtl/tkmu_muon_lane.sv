@@ -16,8 +16,6 @@ module tkmu_muon_lane
   input  logic [WORD_WIDTH-1:0]         mu_data,
 
   // Frame events to the collection controller
-  output logic                          event_close,
-  output logic [6:0]                    close_count,
   output logic                          event_start,
   output logic                          event_end,
   output logic [TAG_WIDTH-1:0]          event_tag,
@@ -70,7 +68,6 @@ module tkmu_muon_lane
   logic                 muon_beat;
   logic                 first;
   logic                 empty;
-  logic                 synced;
   logic                 in_frame;
   logic                 in_packet;
   logic [TAG_WIDTH-1:0] frame_tag;
@@ -99,13 +96,9 @@ module tkmu_muon_lane
   // Configuration words inside a muon frame are ignored and leave it open
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      synced    <= 1'b0;
       in_frame  <= 1'b0;
       in_packet <= 1'b0;
     end else begin
-      if (start || config_start) begin
-        synced <= 1'b1;
-      end
       if (start) begin
         in_frame <= ~(pin_last | empty);
       end else if (more & pin_last) begin
@@ -137,7 +130,6 @@ module tkmu_muon_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_close    <= 1'b0;
       event_start    <= 1'b0;
       event_end      <= 1'b0;
       event_push     <= 1'b0;
@@ -146,23 +138,25 @@ module tkmu_muon_lane
       error_config   <= 1'b0;
       cfg_write      <= 1'b0;
     end else begin
-      event_close    <= start & in_frame;
       event_start    <= start;
       event_end      <= (start & (pin_last | empty)) | (more & pin_last);
-      // An empty frame still pushes its first word, which hands the
-      // muon registers to its event
-      event_push     <= start | (more & ~overlong);
+      // An empty frame pushes a marker that claims the next registers for
+      // its event, and an overlong frame a marker that ends it
+      event_push     <= start | (more & (~overlong | pin_last));
       error_overlong <= overlong;
-      error_frame    <= (stray & synced) | ((start | config_start) & (in_frame | in_packet));
+      error_frame    <= stray | ((start | config_start) & (in_frame | in_packet));
       error_config   <= config_inside;
       cfg_write      <= config_start | config_more;
     end
   end
 
   always_ff @(posedge clk) begin
-    close_count <= position;
     event_tag   <= start ? pin_data[TAG_LSB +: TAG_WIDTH] : frame_tag;
-    event_entry <= {empty & start, start, pin_data[TAG_LSB +: TAG_WIDTH], pin_data[QUALITY_LSB +: QUALITY_WIDTH],
+    event_entry <= {pin_last | (start & empty),
+                    (start & empty) | overlong,
+                    start,
+                    start ? pin_data[TAG_LSB +: TAG_WIDTH] : frame_tag,
+                    pin_data[QUALITY_LSB +: QUALITY_WIDTH],
                     pin_data[MUON-1:0]};
     cfg_address <= pin_data[CFG_ADDRESS_LSB +: CFG_ADDRESS_WIDTH];
     cfg_value   <= pin_data[CFG_MATCH_WIDTH-1:0];

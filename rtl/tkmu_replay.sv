@@ -11,15 +11,13 @@ module tkmu_replay
   input  logic [1:0]                      bank_ready,
   input  logic [1:0][TAG_WIDTH-1:0]       bank_tag,
   input  logic [1:0][7:0][6:0]            sector_count,
-  input  logic [1:0][5:0]                 muon_count,
   output logic [1:0]                      replay_start,
   output logic [1:0]                      replay_free,
 
   // Owner of the next muon registers
   input  logic                            owner_valid,
-  input  logic                            owner_bank,
   input  logic [TAG_WIDTH-1:0]            owner_tag,
-  input  logic [5:0]                      owner_loaded,
+  input  logic                            owner_complete,
 
   output logic                            command_cfg,
   output logic [CFG_ADDRESS_WIDTH-1:0]    command_address,
@@ -67,15 +65,17 @@ module tkmu_replay
   // Start
   // ------------------------------------------------------------------------
 
-  // Muon frames are loaded in arrival order, so the bank that owns the
-  // next muon registers is also the older of two ready banks.
+  // Of two ready banks the older goes first, and only once the next
+  // registers hold its whole muon frame
   logic [1:0] can_start;
   logic       start;
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
-      can_start[index] = bank_ready[index] & owner_valid & (owner_bank == index[0]) &
-                         (owner_tag == bank_tag[index]) & (owner_loaded == muon_count[index]);
+      logic [TAG_WIDTH-1:0] distance;
+      distance         = bank_tag[index] - bank_tag[1 - index];
+      can_start[index] = bank_ready[index] & ~(bank_ready[1 - index] & (distance >= 4'd1) & (distance <= 4'd7)) &
+                         owner_valid & owner_complete & (owner_tag == bank_tag[index]);
     end
   end
 

@@ -13,7 +13,7 @@ module tkmu_reset_pipe
   output logic [TILES-1:0] tile_rst_n,
   output logic             south_accept,
   output logic             north_accept,
-  output logic             ready_early
+  output logic             ready
 );
 
   // Registers here carry the reset itself and have none of their own.
@@ -28,10 +28,8 @@ module tkmu_reset_pipe
 
   logic       pin_rst_n;
   logic [3:0] count;
-  logic       count_done;
+  logic       west_ready;
   logic       west_accept;
-
-  assign count_done = count >= 4'(ACCEPT_COUNT);
 
   always_ff @(posedge clk) begin
     pin_rst_n <= rst_n;
@@ -45,9 +43,11 @@ module tkmu_reset_pipe
     end
   end
 
+  // The ready flag runs one register ahead of the accept flag, because it
+  // has one more register to pass on its way to the pin
   always_ff @(posedge clk) begin
-    west_accept <= pin_rst_n & count_done;
-    ready_early <= pin_rst_n & count_done;
+    west_ready  <= pin_rst_n & (count >= 4'(ACCEPT_COUNT - 1));
+    west_accept <= west_ready;
   end
 
   // ------------------------------------------------------------------------
@@ -60,6 +60,7 @@ module tkmu_reset_pipe
   always_ff @(posedge clk) begin
     centre_rst_n  <= pin_rst_n;
     centre_accept <= west_accept;
+    ready         <= west_ready;
   end
 
   // ------------------------------------------------------------------------

@@ -14,8 +14,6 @@ module tkmu_sector_lane
   input  logic [WORD_WIDTH-1:0] sec_data,
 
   // Frame events to the collection controller
-  output logic                  event_close,
-  output logic [6:0]            close_count,
   output logic                  event_start,
   output logic                  event_end,
   output logic [TAG_WIDTH-1:0]  event_tag,
@@ -62,7 +60,6 @@ module tkmu_sector_lane
   logic                 beat;
   logic                 first;
   logic                 empty;
-  logic                 synced;
   logic                 in_frame;
   logic [TAG_WIDTH-1:0] frame_tag;
   logic [6:0]           position;
@@ -81,11 +78,9 @@ module tkmu_sector_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      synced   <= 1'b0;
       in_frame <= 1'b0;
     end else begin
       if (start) begin
-        synced   <= 1'b1;
         in_frame <= ~(pin_last | empty);
       end else if (more & pin_last) begin
         in_frame <= 1'b0;
@@ -110,28 +105,25 @@ module tkmu_sector_lane
   logic [5:0]        event_address;
   logic [FIELDS-1:0] event_fields;
 
-  // A first beat inside an open frame closes that frame at its previous
-  // beat, so both events can leave in one cycle
+  // A first beat inside an open frame abandons it. Beats left over from a
+  // frame cut by reset count as beats without first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_close    <= 1'b0;
       event_start    <= 1'b0;
       event_end      <= 1'b0;
       event_write    <= 1'b0;
       error_overlong <= 1'b0;
       error_frame    <= 1'b0;
     end else begin
-      event_close    <= start & in_frame;
       event_start    <= start;
       event_end      <= (start & (pin_last | empty)) | (more & pin_last);
       event_write    <= (start & ~empty) | (more & ~overlong);
       error_overlong <= overlong;
-      error_frame    <= (stray & synced) | (start & in_frame);
+      error_frame    <= stray | (start & in_frame);
     end
   end
 
   always_ff @(posedge clk) begin
-    close_count   <= position;
     event_tag     <= start ? pin_data[TAG_LSB +: TAG_WIDTH] : frame_tag;
     event_address <= start ? 6'd0 : position[5:0];
     event_fields  <= pin_data[FIELDS-1:0];

@@ -5,8 +5,7 @@
 module tkmu_status (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       north_rst_n,
-  input  logic       ready_early,
+  input  logic       ready,
 
   // One-cycle pulses, bit positions as on sts_err
   input  logic [7:0] south_error,
@@ -16,17 +15,15 @@ module tkmu_status (
   output logic [7:0] sts_err
 );
 
-  // Takes the pin directly, so the flag falls in the cycle after rst_n is
-  // first sampled low rather than after the reset pipeline
   always_ff @(posedge clk) begin
-    sts_ready <= rst_n & ready_early;
+    sts_ready <= ready;
   end
 
   // South pulses cross the band through one register
   logic [7:0] south_held;
 
   always_ff @(posedge clk) begin
-    if (!north_rst_n) begin
+    if (!rst_n) begin
       south_held <= '0;
       sts_err    <= '0;
     end else begin
