@@ -171,28 +171,42 @@ module tkmu_slot
     assign lane_key[lane] = {s3_cost[lane], s3_index[lane]};
   end
 
-  // Ties go to the lower key, and equal keys to the lower lane
-  logic                 pick_lane1;
-  logic                 pick_lane3;
-  logic                 pick_upper;
-  logic                 lower_near;
-  logic                 upper_near;
-  logic [KEY_WIDTH-1:0] lower_key;
-  logic [KEY_WIDTH-1:0] upper_key;
-  logic [1:0]           winner_lane;
-  logic                 winner_near;
-  logic [KEY_WIDTH-1:0] winner_key;
+  // All six pairs are compared at once and the winner is one-hot, so the
+  // field select fans out once instead of after two rounds. Equal keys go to
+  // the lower lane.
+  logic [LANES-1:0][LANES-1:0] beats;
+  logic [LANES-1:0]            winner;
+  logic                        winner_near;
+  logic [KEY_WIDTH-1:0]        winner_key;
+  logic [PHI_WIDTH-1:0]        winner_phi;
+  logic [ETA_WIDTH-1:0]        winner_eta;
+  logic [Z0_WIDTH-1:0]         winner_z0;
 
-  assign pick_lane1  = s3_near[1] & (~s3_near[0] | (lane_key[1] < lane_key[0]));
-  assign pick_lane3  = s3_near[3] & (~s3_near[2] | (lane_key[3] < lane_key[2]));
-  assign lower_near  = s3_near[0] | s3_near[1];
-  assign upper_near  = s3_near[2] | s3_near[3];
-  assign lower_key   = pick_lane1 ? lane_key[1] : lane_key[0];
-  assign upper_key   = pick_lane3 ? lane_key[3] : lane_key[2];
-  assign pick_upper  = upper_near & (~lower_near | (upper_key < lower_key));
-  assign winner_lane = pick_upper ? {1'b1, pick_lane3} : {1'b0, pick_lane1};
-  assign winner_near = lower_near | upper_near;
-  assign winner_key  = pick_upper ? upper_key : lower_key;
+  always_comb begin
+    beats = '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = lane + 1; other < LANES; other++) begin
+        beats[lane][other] = s3_near[lane] & (~s3_near[other] | (lane_key[lane] <= lane_key[other]));
+        beats[other][lane] = s3_near[other] & (~s3_near[lane] | (lane_key[lane] > lane_key[other]));
+      end
+    end
+  end
+
+  always_comb begin
+    winner_key = '0;
+    winner_phi = '0;
+    winner_eta = '0;
+    winner_z0  = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      winner[lane] = &beats[lane];
+      winner_key   = winner_key | ({KEY_WIDTH{winner[lane]}} & lane_key[lane]);
+      winner_phi   = winner_phi | ({PHI_WIDTH{winner[lane]}} & s3_phi[lane]);
+      winner_eta   = winner_eta | ({ETA_WIDTH{winner[lane]}} & s3_eta[lane]);
+      winner_z0    = winner_z0 | ({Z0_WIDTH{winner[lane]}} & s3_z0[lane]);
+    end
+  end
+
+  assign winner_near = |s3_near;
 
   logic [ISO_SUM_WIDTH-1:0] pt_sum;
 
@@ -223,9 +237,9 @@ module tkmu_slot
   always_ff @(posedge pipeline_clk) begin
     s4_value <= s3_pass ? COST_WIDTH'(pt_sum) : winner_key[KEY_WIDTH-1 -: COST_WIDTH];
     s4_index <= winner_key[INDEX_WIDTH-1:0];
-    s4_phi   <= s3_phi[winner_lane];
-    s4_eta   <= s3_eta[winner_lane];
-    s4_z0    <= s3_z0[winner_lane];
+    s4_phi   <= winner_phi;
+    s4_eta   <= winner_eta;
+    s4_z0    <= winner_z0;
   end
 
   // ------------------------------------------------------------------------

@@ -85,8 +85,7 @@ module tkmu_slot_lane
   // The test 256 * |q_mu * pt_t - q_t * pt_mu| <= weighted_pt * pt_t is split
   // at pt_t[7]. With D the charge term, it holds exactly when
   // 2 * D <= weighted_pt * pt_t[13:7] + (weighted_pt * pt_t[6:0]) / 128.
-  // 2 * D is below 2^16, so S1 keeps 16 bits of each product and a flag for
-  // a product that passes alone.
+  // 2 * D is below 2^16, so either product at or above 2^16 passes alone.
 
   logic [PT_WIDTH-1:0] pt_gap;
   logic [PT_WIDTH:0]   pt_sum;
@@ -100,13 +99,9 @@ module tkmu_slot_lane
   logic [24:0] product_low;
   // verilator lint_on UNUSEDSIGNAL
   logic [24:0] product_high;
-  logic [17:0] product_low_scaled;
-  logic        curvature_early;
 
-  assign product_low        = weighted_pt * track_pt[6:0];
-  assign product_high       = weighted_pt * track_pt[13:7];
-  assign product_low_scaled = product_low[24:7];
-  assign curvature_early    = (|product_high[24:16]) | (|product_low_scaled[17:16]);
+  assign product_low  = weighted_pt * track_pt[6:0];
+  assign product_high = weighted_pt * track_pt[13:7];
 
   // ------------------------------------------------------------------------
   // S1 registers
@@ -115,9 +110,8 @@ module tkmu_slot_lane
   logic [WINDOW_WIDTH-1:0] s1_eta_distance;
   logic [WINDOW_WIDTH-1:0] s1_phi_distance;
   logic                    s1_near;
-  logic                    s1_curvature_early;
-  logic [15:0]             s1_product_high;
-  logic [15:0]             s1_product_low;
+  logic [24:0]             s1_product_high;
+  logic [17:0]             s1_product_low;
   logic [PT_WIDTH:0]       s1_charge_term;
 
   always_ff @(posedge clk) begin
@@ -129,23 +123,24 @@ module tkmu_slot_lane
   end
 
   always_ff @(posedge clk) begin
-    s1_eta_distance    <= eta_distance[WINDOW_WIDTH-1:0];
-    s1_phi_distance    <= phi_distance[WINDOW_WIDTH-1:0];
-    s1_curvature_early <= curvature_early;
-    s1_product_high    <= product_high[15:0];
-    s1_product_low     <= product_low_scaled[15:0];
-    s1_charge_term     <= charge_term;
+    s1_eta_distance <= eta_distance[WINDOW_WIDTH-1:0];
+    s1_phi_distance <= phi_distance[WINDOW_WIDTH-1:0];
+    s1_product_high <= product_high;
+    s1_product_low  <= product_low[24:7];
+    s1_charge_term  <= charge_term;
   end
 
   // ------------------------------------------------------------------------
   // S2: squares and curvature compare
   // ------------------------------------------------------------------------
 
+  logic        curvature_early;
   logic [16:0] curvature_total;
   logic        curvature_inside;
 
-  assign curvature_total  = {1'b0, s1_product_high} + {1'b0, s1_product_low};
-  assign curvature_inside = s1_curvature_early | (curvature_total >= {1'b0, s1_charge_term, 1'b0});
+  assign curvature_early  = (|s1_product_high[24:16]) | (|s1_product_low[17:16]);
+  assign curvature_total  = {1'b0, s1_product_high[15:0]} + {1'b0, s1_product_low[15:0]};
+  assign curvature_inside = curvature_early | (curvature_total >= {1'b0, s1_charge_term, 1'b0});
 
   logic [17:0] s2_eta_square;
   logic [17:0] s2_phi_square;
@@ -168,14 +163,24 @@ module tkmu_slot_lane
   // S3: weighted cost and cone
   // ------------------------------------------------------------------------
 
+  // Each lane keeps its own copy of the weights, which hold during a pass,
+  // to keep their fan-out off the cost path.
+  logic [WEIGHT_WIDTH-1:0]  eta_weight;
+  logic [WEIGHT_WIDTH-1:0]  phi_weight;
+
+  always_ff @(posedge clk) begin
+    eta_weight <= w_eta;
+    phi_weight <= w_phi;
+  end
+
   logic [21:0]              eta_cost;
   logic [21:0]              phi_cost;
   logic [COST_WIDTH-1:0]    cost;
   logic [CONE_R2_WIDTH-1:0] cone_sum;
   logic                     cone_inside;
 
-  assign eta_cost    = w_eta * s2_eta_square;
-  assign phi_cost    = w_phi * s2_phi_square;
+  assign eta_cost    = eta_weight * s2_eta_square;
+  assign phi_cost    = phi_weight * s2_phi_square;
   assign cost        = {1'b0, eta_cost} + {1'b0, phi_cost};
   assign cone_sum    = {1'b0, s2_eta_square} + {1'b0, s2_phi_square};
   assign cone_inside = cone_sum <= cone_r2;
