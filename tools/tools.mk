@@ -22,3 +22,6 @@ EQUIV        ?= eqcheck
 
 # Pictures and timing outside the layout tool
 OPENROAD     ?= openroad
+
+# laypnr settings of the top's stages, sourced through FLOW_TOOL_HOOK
+TOP_TOOL_HOOK ?= tools/hooks/tkmu_top.tcl
