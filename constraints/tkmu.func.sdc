@@ -66,3 +66,15 @@ set_input_delay {*}$outside -min 0   $lane_ports
 
 set_output_delay {*}$outside -max 350 $output_ports
 set_output_delay {*}$outside -min 0   $output_ports
+
+# =============================================================================
+# Scan data
+# =============================================================================
+
+# scan_en is held at 0 in this mode, so every scan mux selects its functional
+# input and the scan data pins change no register. The chains run between the
+# tiles and the west edge, up to the length of the strip, and the tile's
+# timing model keeps the setup check of its scan inputs. These paths are cut
+# here and timed in the shift mode.
+set_false_path -to [get_pins */SI]
+set_false_path -to [get_pins u_tile_*/scan_in*]
