@@ -146,17 +146,18 @@ spread_pins $muon_ports   M5 north [expr {$centre - 76}] [expr {$centre - 4}]
 spread_pins $output_ports M5 north [expr {$centre + 4}]  [expr {$centre + 76}]
 spread_pins $status_ports M5 north [expr {$centre + 80}] [expr {$centre + 90}]
 
-# Clock, reset and scan enable at the top of the south band, where the clock
-# trunk runs east; the scan ports fill the west end of the tile row.
+# Clock and scan enable at the top of the south band, where the clock trunk
+# runs east. The reset pipeline starts at the west end of the tile row, so
+# rst_n enters between the bands, above the scan ports.
 place_pin -pin_name clk     -layer M4 -location [list 0 [expr {$south_height - 4.0}]] -force_to_die_boundary
-place_pin -pin_name rst_n   -layer M4 -location [list 0 [expr {$south_height - 6.0}]] -force_to_die_boundary
-place_pin -pin_name scan_en -layer M4 -location [list 0 [expr {$south_height - 8.0}]] -force_to_die_boundary
+place_pin -pin_name scan_en -layer M4 -location [list 0 [expr {$south_height - 6.0}]] -force_to_die_boundary
+place_pin -pin_name rst_n   -layer M4 -location [list 0 [expr {$north_y - 1.0}]] -force_to_die_boundary
 
 set scan_ports {}
 foreach scan_in [flow::port_names scan_in*] scan_out [flow::port_names scan_out*] {
     lappend scan_ports $scan_in $scan_out
 }
-spread_pins $scan_ports M4 west [expr {$tile_y + 2}] [expr {$north_y - 2}]
+spread_pins $scan_ports M4 west [expr {$tile_y + 2}] [expr {$north_y - 3}]
 
 # =============================================================================
 # Power grid

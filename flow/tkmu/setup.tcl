@@ -67,6 +67,12 @@ set tail_length   4
 # =============================================================================
 
 set density    0.60
+
+# Units kept in each band, by instance name. The reset pipeline and the
+# glue of the top module are free to sit at the west end.
+set south_units {g_sector*.u_lane.* g_sector*.u_sram.* u_collect.* u_replay.* u_broadcast.*}
+set north_units {u_muon_lane.* u_config.* u_fifo.* u_loader.* g_load*.u_stage.* g_chain*.u_stage.*
+                 u_merge.* u_result_bus.* u_output.* u_status.*}
 set vt_pattern {_ASAP7_75t_(SL|L|R)$}
 
 # =============================================================================

@@ -1,0 +1,121 @@
+# -----------------------------------------------------------------------------
+# block.mk : top flow from synthesis to placement
+# -----------------------------------------------------------------------------
+
+FLOW_HOME        ?= /opt/orfs/flow
+ifndef KIT_TECH_LEF
+include flow/lib/asap7.mk
+endif
+include flow/lib/stamp.mk
+
+TOP_BUILD        := $(BUILD)/tkmu
+TOP_FLOW         := flow/tkmu
+TOP_TILE_VIEWS   := $(BUILD)/tkmu_tile
+
+# Four threads unless THREADS is given on the command line or in the
+# environment; the count is part of every stamp.
+TOP_THREADS      := $(if $(filter command line environment,$(origin THREADS)),$(THREADS),4)
+
+# The tile is a black box here: its slots stay out, and its own module
+# gives the box its ports. TOP_RTL may name a snapshot of a committed RTL.
+TOP_RTL          ?= rtl
+TOP_SOURCES      := $(TOP_RTL)/tkmu_pkg.sv \
+                    $(filter-out $(TOP_RTL)/tkmu_pkg.sv $(TOP_RTL)/tkmu_slot%,$(sort $(wildcard $(TOP_RTL)/*.sv)))
+TOP_FUNC_SDC     := constraints/tkmu.func.sdc
+TOP_SHIFT_SDC    := constraints/tkmu.shift.sdc
+TOP_LIBRARY      := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk
+TOP_SETUP        := $(TOP_FLOW)/setup.tcl $(TOP_LIBRARY) $(TOP_TOOL_HOOK)
+TOP_KIT_WORDS    := $(ASAP7_VTS) $(KIT_DONT_USE) $(TOP_THREADS)
+
+# Macros: the sector SRAM from the kit and the tile's abstract
+TOP_SRAM_LEF     := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+TOP_SRAM_LIB     := $(ASAP7_NLDM)/fakeregfile_128x64.lib
+TOP_TILE_LEF     := $(TOP_TILE_VIEWS)/tkmu_tile.lef
+TOP_TILE_LIB     := $(TOP_TILE_VIEWS)/tkmu_tile_ss.lib
+TOP_MACROS       := $(TOP_SRAM_LEF) $(TOP_SRAM_LIB) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+
+export TKMU_MACRO_LEFS := $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
+export TKMU_MACRO_LIBS := $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
+
+# One layout stage: the script, its log, and a short tail on failure
+define top_stage
+	@echo "tkmu: $(1)"
+	@FLOW_BUILD=$(TOP_BUILD) FLOW_TOOL_HOOK=$(TOP_TOOL_HOOK) $(call pnr_run,$(TOP_THREADS)) $(TOP_FLOW)/$(1).tcl \
+	    > $(TOP_BUILD)/$(1).log 2>&1 \
+	    || { tail -n 40 $(TOP_BUILD)/$(1).log; exit 1; }
+endef
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+$(TOP_BUILD)/synth.stamp: stamp-check $(TOP_TILE_LIB)
+	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_FUNC_SDC) $(TOP_SRAM_LIB) $(TOP_TILE_LIB) \
+	    $(SYNTH_SCRIPT) tools/tools.mk flow/lib/asap7.mk,$(TOP_KIT_WORDS) $(SYNTH_EFFORT))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+	@echo "tkmu: synth"
+	@SYNTH_TOP=tkmu \
+	 SYNTH_SOURCES="$(TOP_SOURCES)" \
+	 SYNTH_SDC=$(TOP_FUNC_SDC) \
+	 SYNTH_SDC_DIR=/opt/signoff \
+	 SYNTH_LIBERTY="$(KIT_LIBS_SS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)" \
+	 SYNTH_LEF="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TKMU_MACRO_LEFS)" \
+	 SYNTH_RC=$(KIT_RC) \
+	 SYNTH_BLACKBOXES="tkmu_tile fakeregfile_128x64" \
+	 SYNTH_DONT_USE="$(KIT_SYNTH_DONT_USE)" \
+	 SYNTH_OUTPUT=$(TOP_BUILD) \
+	 SYNTH_THREADS=$(TOP_THREADS) \
+	 $(SYNTH_RUN) > $(TOP_BUILD)/synth.log 2>&1 \
+	 || { tail -n 40 $(TOP_BUILD)/synth.log; exit 1; }
+
+# =============================================================================
+# Floorplan, scan swap and placement
+# =============================================================================
+
+$(TOP_BUILD)/floorplan.stamp: stamp-check $(TOP_BUILD)/synth.v $(TOP_TILE_LEF)
+	$(call content_stamp,$@,$(TOP_BUILD)/synth.v $(TOP_FUNC_SDC) $(TOP_MACROS) $(TOP_SETUP) \
+	    $(TOP_FLOW)/floorplan.tcl,$(TOP_KIT_WORDS))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
+	$(call top_stage,floorplan)
+
+$(TOP_BUILD)/scan.stamp: stamp-check $(TOP_BUILD)/floorplan.odb
+	$(call content_stamp,$@,$(TOP_BUILD)/floorplan.odb $(TOP_MACROS) $(TOP_SETUP) $(TOP_FLOW)/scan.tcl,\
+	    $(TOP_KIT_WORDS))
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp
+	$(call top_stage,scan)
+
+$(TOP_BUILD)/place.stamp: stamp-check $(TOP_BUILD)/scan.odb
+	$(call content_stamp,$@,$(TOP_BUILD)/scan.odb $(TOP_FUNC_SDC) $(TOP_MACROS) $(TOP_SETUP) \
+	    $(TOP_FLOW)/place.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/scan_chains.tcl,\
+	    $(TOP_KIT_WORDS))
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
+	$(call top_stage,place)
+
+# Global route of the placement, for the congestion of each band
+$(TOP_BUILD)/reports/congestion.figures: $(TOP_BUILD)/place.odb $(TOP_FLOW)/congestion.tcl
+	$(call top_stage,congestion)
+
+# =============================================================================
+# Picture of the placed top
+# =============================================================================
+
+doc/tkmu_placed.png: $(TOP_BUILD)/place.odb scripts/tkmu_picture.py
+	@echo "tkmu: picture"
+	@klayout -zz -r scripts/tkmu_picture.py > $(TOP_BUILD)/picture.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/picture.log; exit 1; }
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/place.odb
+top-congestion: $(TOP_BUILD)/reports/congestion.figures
+top-picture: doc/tkmu_placed.png
+
+.PHONY: top-synth top-floorplan top-place top-congestion top-picture

@@ -1,0 +1,82 @@
+# -----------------------------------------------------------------------------
+# place.tcl : top placement, scan chains and placed timing
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] bands.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+flow::read_corner ss
+read_macro_timing
+flow::load_stage scan
+read_sdc $func_sdc
+flow::set_wires $signal_layers $clock_layers
+source [file join [file dirname [info script]] clock.tcl]
+flow::bar_cells
+flow::tool_hook
+
+# =============================================================================
+# Band guides
+# =============================================================================
+
+# Every cell is first placed in the band of its unit, split at the middle of
+# the tile row, so that the placer pulls no south unit north along the few
+# nets that cross the row.
+set tile_box [[lindex [instances_of tkmu_tile] 0] getBBox]
+set split_y [microns [expr {([$tile_box yMin] + [$tile_box yMax]) / 2}]]
+set bands [assign_bands $south_units $north_units $split_y 64]
+set south_count [llength [lsearch -all -exact $bands south]]
+set north_count [llength [lsearch -all -exact $bands north]]
+puts "place: $south_count cells guided to the south band, $north_count to the north band"
+set regions [guide_bands $bands $split_y]
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+# Regions close their rows to every other cell, and the buffers that timing
+# and repair add belong to none. The guided placement is therefore made
+# without timing, and the timing-driven pass starts from it once the
+# regions are gone.
+global_placement -density $density
+foreach region $regions {
+    odb::dbRegion_destroy $region
+}
+global_placement -timing_driven -incremental -density $density
+
+# Scan chains by place, ahead of repair so that their long hops get buffers
+set lengths [stitch_top_chains $tile_chains $top_chains $tail_length $split_y]
+puts "place: top scan chains of [join $lengths {, }] flops"
+foreach length $lengths {
+    if {$length >= 1500} {
+        error "place: a scan chain of $length top flops"
+    }
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+estimate_parasitics -placement
+
+# scan_en is held constant in both modes, so repair would leave it as one
+# net to every scan flop. It is buffered here with the constant lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# The band buses and the broadcast run up to 450 um between registers. The
+# slew buffers that repair_design leaves on them are too weak for 693 ps.
+repair_timing -setup
+
+# =============================================================================
+# Detailed placement and reports
+# =============================================================================
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+flow::report_stage place $vt_pattern
+
+flow::save_stage place

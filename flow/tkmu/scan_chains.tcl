@@ -1,0 +1,94 @@
+# -----------------------------------------------------------------------------
+# scan_chains.tcl : top scan chains and tile chain tails by place
+# -----------------------------------------------------------------------------
+
+# Join a list of placed scan flops {x y inst} into one chain from the net
+# given to the port named, and return the chain's length.
+proc chain_flops {entries from_net out_port} {
+    set block [ord::get_db_block]
+    set previous $from_net
+    foreach entry $entries {
+        set inst [lindex $entry 2]
+        set iterm [$inst findITerm SI]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $previous
+        set previous [flow::pin_net $inst QN]
+    }
+    set out [$block findBTerm $out_port]
+    set old [$out getNet]
+    if {$old ne "NULL"} {
+        $out disconnect
+        flow::drop_dead_net $old
+    }
+    $out connect $previous
+    return [llength $entries]
+}
+
+# Stitch the top's own flops. Every chain ends on flops near the west edge,
+# so that no functional path runs the strip to a scan output.
+#
+# Each tile chain (scan_in[c] into tile c / tile_chains, chain
+# c mod tile_chains) leaves its tile and passes through tail_length top
+# flops at the west end before scan_out[c]. The other top flops form
+# top_chains chains on the scan ports above the tiles' own. They are shared
+# out between the south and north bands by count, and each chain runs east
+# through one strip of its band and back west through the next.
+proc stitch_top_chains {tile_chains top_chains tail_length band_split_y} {
+    set tiles [lsort -command by_index [instances_of tkmu_tile]]
+    set tile_chain_count [expr {[llength $tiles] * $tile_chains}]
+
+    set placed {}
+    foreach inst [flow::flops {^SDFH}] {
+        lassign [flow::centre $inst] x y
+        lappend placed [list $x $y $inst]
+    }
+    set placed [lsort -integer -index 0 $placed]
+
+    # Tails at the west end, in y order
+    set tail_count [expr {$tile_chain_count * $tail_length}]
+    set tails [lsort -integer -index 1 [lrange $placed 0 [expr {$tail_count - 1}]]]
+    set rest  [lrange $placed $tail_count end]
+
+    set lengths {}
+    for {set chain 0} {$chain < $tile_chain_count} {incr chain} {
+        set tile [lindex $tiles [expr {$chain / $tile_chains}]]
+        set source [flow::pin_net $tile "scan_out\[[expr {$chain % $tile_chains}]\]"]
+        set entries [lrange $tails [expr {$chain * $tail_length}] [expr {($chain + 1) * $tail_length - 1}]]
+        lappend lengths [chain_flops $entries $source "scan_out\[$chain\]"]
+    }
+
+    # Bands by count
+    set split [ord::microns_to_dbu $band_split_y]
+    set south {}
+    set north {}
+    foreach entry $rest {
+        if {[lindex $entry 1] < $split} { lappend south $entry } else { lappend north $entry }
+    }
+    set north_chains [expr {max(1, round(double($top_chains) * [llength $north] / [llength $rest]))}]
+    set south_chains [expr {$top_chains - $north_chains}]
+
+    set chain $tile_chain_count
+    foreach band [list $south $north] band_chains [list $south_chains $north_chains] {
+        set band [lsort -integer -index 1 $band]
+        set strips [expr {2 * $band_chains}]
+        set total [llength $band]
+        for {set pair 0} {$pair < $band_chains} {incr pair} {
+            set order {}
+            foreach strip [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+                set first [expr {$strip * $total / $strips}]
+                set last  [expr {($strip + 1) * $total / $strips - 1}]
+                set part [lsort -integer -index 0 [lrange $band $first $last]]
+                if {$strip % 2} {
+                    set part [lreverse $part]
+                }
+                lappend order {*}$part
+            }
+            set source [flow::port_net "scan_in\[$chain\]"]
+            lappend lengths [chain_flops $order $source "scan_out\[$chain\]"]
+            incr chain
+        }
+    }
+    return $lengths
+}
