@@ -111,8 +111,10 @@ A second reading of the plan found the six cases below, each of which held.
        event 5 with tracks of two events.
      - high
      - Both banks collect at once, and a newer complete event drops an older
-       incomplete one (rules C1 and C3).
-     - ``+test=lost_frame``
+       incomplete one (rules C1 and C3). The protocol model confirmed the
+       fix and showed that one bank alone also drops a legal frame when a
+       lane runs an event ahead (specification, section 5.8, P3).
+     - ``+test=lost_frame`` (sector 0 one event ahead, then the lost frame)
    * - C2
      - A new window W applied to event 6 while event 5 replayed, but W x
        pt_mu was formed at load from the old configuration copy.
@@ -125,14 +127,17 @@ A second reading of the plan found the six cases below, each of which held.
        frame waited for a swap that never came, or met 22 stale muons in
        the slots.
      - high
-     - A drop clears every ``next`` valid bit before the next frame loads.
-     - ``+test=lost_frame``
+     - A drop of the event that owns ``next`` sends ``ld_clr`` before
+       ``next`` is free, and the event's FIFO words are marked dead wherever
+       they stand (rule C4). The protocol model found the same fault (P5).
+     - ``+test=lost_frame``, ``+test=fifo_drops``
    * - C4
      - A muon frame sent while the previous event's tracks still arrived
        overflowed the 8-word FIFO, with no back pressure.
      - high
-     - The FIFO holds one whole frame, 16 x ``SLOTS`` words, and
-       configuration words bypass it.
+     - The FIFO holds one whole frame and two words, 16 x ``SLOTS`` + 2, and
+       configuration words bypass it (rule C6). The two words were added
+       for case P2 of section 4.
      - ``+test=nogap`` (the next muon frame straight after a full one)
    * - C5
      - The balanced clock tree took most of the 322 ps that the output
@@ -145,8 +150,9 @@ A second reading of the plan found the six cases below, each of which held.
      - After a reset in mid-frame, the rest of each frame looked like a
        whole frame and was replayed with tracks missing.
      - high
-     - A ``first`` bit marks the first beat, and each lane drops beats until
-       it sees one.
+     - A ``first`` bit marks the first beat. Each lane input starts idle
+       after reset, drops beats until it sees one and sets ``sts_err[7]``
+       (rule C2).
      - ``+test=reset_traffic``
 
 3. Specification review
@@ -168,8 +174,8 @@ the faults below.
      - Event 5 was dropped when event 6 completed in an idle array, and the
        replay of event 6 could start with only a few of its muons loaded.
      - high
-     - A replay waits until the loader has sent every word of its frame
-       (rule C8).
+     - A replay waits until its tag owns ``next`` and the frame's last word
+       or marker has been loaded (rules C7 and C8).
      - ``+test=lost_frame``
    * - S2
      - A bank restarted for event 7 while sector 3 was still sending event
@@ -182,8 +188,12 @@ the faults below.
      - After a reset in mid-traffic, a lagging sector starting event 6 in
        bank 0 replaced event 8, which could then never complete.
      - medium
-     - A frame older than the collecting tag is dropped as stale (rule C1).
-     - ``+test=reset_traffic``
+     - Withdrawn. A frame older than the collecting tag was to be dropped
+       as stale, but the protocol model cannot check that rule with four
+       tags. Any other tag now replaces the collecting event (rule C1), so
+       this case drops event 8 with ``sts_err[2]``. The case breaks rule L2,
+       which the model's lanes keep.
+     - not covered by a bench case
    * - S4
      - An early muon frame for a READY bank copied a new configuration into
        that bank's snapshot, and the waiting event replayed with it.
@@ -195,9 +205,11 @@ the faults below.
      - Muon frames of three events sent back to back while the sector lanes
        lagged put two whole frames in the FIFO.
      - medium
-     - A muon frame that meets a whole waiting frame is dropped as early
-       (rule C6).
-     - ``+test=errors``
+     - The bank rules bound the FIFO. The third frame either drops the
+       first event, whose words are marked dead, or meets a READY or REPLAY
+       bank and is dropped as early (rules C1 and C4). The FIFO holds a
+       whole frame and two words (rule C6).
+     - ``+test=fifo_drops``, ``+test=errors``
    * - S6
      - A tile chain ending in tile 15 drove ``scan_out`` across 600 um
        against the 350 ps output delay in ``func``.
@@ -217,3 +229,48 @@ the faults below.
      - low
      - The field widens to 6 bits if ``SLOTS`` is set to 3.
      - applies only at ``SLOTS`` = 3
+
+4. Protocol model
+=================
+
+The protocol model ``formal/collect.m`` (``make model``) found the faults
+below in the collection rules, named as in the SORACTE-TKMU specification,
+section 5.8. Its other findings repeat cases of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Event 0 was dropped by the first beat of an early tag 2 muon frame,
+       whose words stood behind event 1's frame in the FIFO. A late sector
+       frame of tag 0 then dropped event 2, and marking only the FIFO head
+       left event 2's words live, so they later took ``next``.
+     - high
+     - A drop marks every FIFO word of its tag dead wherever it stands, and
+       the loader discards dead words (rule C4).
+     - ``+test=fifo_drops`` (event 1 replayed with its own 32 muons,
+       ``sts_err`` 0x04)
+   * - P2
+     - With a FIFO of exactly one frame, an early muon frame of tag 2 dropped
+       event 0, the owner of ``next``, while event 1's whole frame waited.
+       Words of the new frame arrived before the loader's first pop and
+       overflowed the FIFO.
+     - high
+     - The FIFO holds 16 x ``SLOTS`` + 2 words, with the loader popping in
+       the second cycle after the drop (rule C6).
+     - ``+test=fifo_drops`` (events 1 and 2 replayed with 32 muons each)
+   * - P5
+     - Event 5 lost a sector frame after its 32 muons were in ``next``. When
+       event 6 completed and dropped it, ``next`` was freed with the valid
+       bits still set, so event 6 found stale muons.
+     - high
+     - A drop of the owner sends ``ld_clr`` once, and ``next`` is free only
+       from the following cycle (rule C4).
+     - ``+test=fifo_drops`` (event 6 replayed with exactly its 10 muons),
+       ``+test=lost_frame``

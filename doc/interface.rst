@@ -80,8 +80,10 @@ tag at the next free position. A beat beyond position 63 is dropped and sets
 ``sts_err[0]``. The frame counts as done at its ``last`` beat.
 
 Muon lane. The lane carries muon frames and configuration packets in any
-order that keeps rule L3. A muon word goes to the FIFO, and a configuration
-word goes to the configuration shadow in the cycle after it is sampled. A
+order that keeps rule L3. A muon word of a frame that its bank takes goes to
+the FIFO, and an empty muon frame puts one marker word there. A
+configuration word goes to the configuration shadow in the cycle after it is
+sampled. A
 muon beyond 16 x ``SLOTS`` in a frame is dropped and sets ``sts_err[1]``. A
 configuration word inside an open muon frame is ignored and sets
 ``sts_err[5]``, and the muon frame continues.
@@ -128,7 +130,8 @@ r to r + 6         the reset travels down its pipeline, outputs may still change
 r + 7 and later    ``out_valid``, ``out_last``, ``sts_ready`` and ``sts_err`` are 0
 0 to 7             every lane ignores beats, ``sts_ready`` is 0
 8                  ``sts_ready`` is 1, and a beat with ``first`` starts a frame
-after 8            each lane drops beats until its first beat with ``first``
+after 8            each lane drops beats until its first beat with ``first``, and the
+                   first dropped beat sets ``sts_err[7]``
 =================  ===================================================================
 
 No beat is taken while any logic behind a lane is in reset. The
@@ -171,8 +174,11 @@ Register              Place                    Reset    Written by
 configuration shadow  muon lane input          0        configuration words
 bank snapshot         one per bank             0        first beat of a muon frame its bank takes
 configuration copy    every tile               0        ``ld_cfg`` at replay start
+lane input state      one per lane             IDLE     beats and event drops
 bank state            one per bank             FREE     collection rules
 frame done bits       nine per bank            0        last beats of frames the bank took
+``next`` owner        loader                   free     loader takes, ``ld_swap`` and ``ld_clr``
+                                                        free
 ``next`` valid bits   every slot               0        ``ld_we`` sets, ``ld_swap``, ``ld_clr``
                                                         clear
 active valid bits     every slot               0        ``ld_swap``
@@ -197,12 +203,25 @@ address or resource.
      - Different banks by construction, since a bank in REPLAY takes no
        frame. The same address is never written and read in one cycle.
    * - one bank
-     - frames of two tags of the same parity
-     - The newer tag replaces an incomplete older event, and a frame older
-       than the collecting tag is dropped as stale (specification, rule C1).
+     - a frame of tag t and an incomplete event u of the same parity
+     - Event u is dropped (``sts_err[2]``) and the bank collects t, whichever
+       tag is older (specification, rule C1).
+   * - one bank
+     - a frame and a READY or REPLAY event of the same parity
+     - The frame is dropped as early (``sts_err[3]``), and the waiting event
+       is kept.
+   * - two banks
+     - the ninth frame of event t and an incomplete older event u
+     - Event u is dropped in the cycle in which t becomes READY. An
+       incomplete newer event is kept.
+   * - lane input
+     - a beat with ``first`` and an open frame of the same lane
+     - The open frame is abandoned and its done bit stays clear (``sts_err[7]``),
+       and the beat starts a frame.
    * - bank state
      - a drop of event u and a beat of event u in one cycle
-     - The beat is discarded with the rest of its frame.
+     - The beat is discarded with the rest of its frame, with no further
+       status.
    * - tile configuration copy
      - ``ld_cfg`` and a replay
      - Written only between events, with ``adv`` at 0 and the array empty, so
@@ -216,16 +235,33 @@ address or resource.
      - The frame waits in the FIFO until ``next`` is free, and its loads
        follow the swap in load bus order.
    * - ``next`` registers
-     - ``ld_clr`` and ``ld_we``
-     - Never in one cycle. ``ld_clr`` follows the dropped event's last load
-       and precedes the first load of the next frame.
+     - a drop of the owner and a load
+     - The loader sends ``ld_clr`` once, and ``next`` is free from the
+       following cycle. ``ld_clr`` and ``ld_we`` are never driven in one
+       cycle.
+   * - ``next`` registers
+     - an event without muons and the next event's muon frame
+     - The empty frame's marker word takes ``next``, so the next frame
+       waits for the empty event's swap.
    * - load bus
      - muon loads, and configuration writes with the swap
-     - They never compete, because a replay starts only after its loads are
-       sent and the next frame waits for the swap. The order is free.
+     - They never compete, because a replay starts only when its tag owns
+       ``next`` with its frame complete, and the next frame waits for the
+       swap. The order is free.
    * - muon FIFO
      - a new muon frame and a whole frame waiting
-     - The new frame is dropped as early (``sts_err[3]``).
+     - The new frame queues behind it. If its first beat drops the owner of
+       ``next``, two of its words arrive before the loader's first pop, and
+       the FIFO holds 16 x ``SLOTS`` + 2 words for them.
+   * - muon FIFO
+     - a drop of event u and words of u anywhere in the FIFO
+     - Every word of u is marked dead in the cycle of the drop, also behind
+       a live frame, and the loader discards it at the head.
+   * - replay start
+     - a waiting replay and a drop or a load
+     - A READY bank is never dropped, and the loader does not write an owner
+       whose frame is complete, so the replay decision holds until the
+       swap.
    * - tile result words
      - new results of event k + 1 and winner reads of event k
      - At least 270 cycles apart, so they never meet.

@@ -69,8 +69,8 @@ Constant                 Value  Meaning
 ``TILE_LOOP_TO_RESULT``  2      cycles from the last loop update to the result word
 =======================  =====  ============================================================
 
-The muon count per event is 16 x ``SLOTS`` (32 at ``SLOTS`` = 2), and the
-muon FIFO holds the same number of words.
+The muon count per event is 16 x ``SLOTS`` (32 at ``SLOTS`` = 2). The muon
+FIFO holds two words more, 16 x ``SLOTS`` + 2 (section 5.2, rule C6).
 
 1.3 Size
 --------
@@ -204,8 +204,8 @@ The event tag is the event number modulo 16, and ``tag[0]`` selects the SRAM
 bank of the event. Every beat of a frame carries the tag of its event. The
 block takes a frame's tag from its first beat and ignores the tag field of
 its later beats. Tag ``a`` is older than tag ``b`` when (b - a) mod 16 lies
-in 1 to 7. The two events held in one bank differ by an even number, and a
-difference of 8 counts as newer.
+in 1 to 7. Tags are compared only between the two banks, whose tags differ
+by an odd number, so one of the two is always the older.
 
 3. Framing
 ==========
@@ -349,62 +349,114 @@ therefore harmless.
 --------------------
 
 Each bank has the states FREE, COLLECT(t), READY(t) and REPLAY(t), and one
-done bit for each of the nine lanes. Every lane delivers its frames in event
-order. The rules are below, checked by the protocol model, see section 5.8.
+done bit for each of the nine lanes. Each lane input is IDLE between frames,
+TAKE(t) while it stores a frame of tag ``t`` and DROP while it discards
+beats. After a reset both banks are FREE and every lane input is IDLE. Every
+lane delivers its frames in event order. The rules below are the ones
+checked by the protocol model of section 5.8.
 
 C1. The first beat of a sector or muon frame with tag ``t`` selects bank
-    ``b`` = ``t[0]``. Configuration packets select no bank.
+    ``b`` = ``t[0]``, in every state of the lane input. Configuration
+    packets select no bank. The bank responds as given in the table below. A
+    frame that the bank takes puts the lane input in TAKE(t), and a dropped
+    frame puts it in DROP.
 
-    - FREE: the bank becomes COLLECT(t) and takes the frame.
-    - COLLECT(t): the bank takes the frame if the lane's done bit is clear.
-      Otherwise the frame is dropped and ``sts_err[7]`` is set.
-    - COLLECT(u) with ``t`` newer than ``u``: event ``u`` is dropped
-      (``sts_err[2]``), and the bank restarts as COLLECT(t) with its done
-      bits clear and takes the frame.
-    - COLLECT(u) with ``t`` older than ``u``: the frame is stale. It is
-      dropped and ``sts_err[3]`` is set.
-    - READY or REPLAY: the frame is early. It is dropped and ``sts_err[3]``
-      is set.
+    ===============  ======================  ==============================  =====
+    Bank ``b``       Condition               Outcome                         Sets
+    ===============  ======================  ==============================  =====
+    FREE                                     becomes COLLECT(t) with its
+                                             done bits clear, takes the
+                                             frame
+    COLLECT(t)       lane's done bit clear   takes the frame
+    COLLECT(t)       lane's done bit set     drops the frame as a second     bit 7
+                                             frame
+    COLLECT(u)       ``u`` differs from      drops event ``u`` (rule C4),    bit 2
+                     ``t``                   becomes COLLECT(t), takes the
+                                             frame
+    READY or REPLAY                          drops the frame as early        bit 3
+    ===============  ======================  ==============================  =====
 
-C2. The last beat of a frame that its bank took sets the lane's done bit.
+    The ages of ``t`` and ``u`` are not compared, so a lane that resends an
+    old tag also drops the event being collected (section 5.8).
 
-C3. A bank whose nine done bits are set becomes READY(t). If the other bank
-    is then COLLECT(u) with ``u`` older than ``t``, event ``u`` is dropped
-    (``sts_err[2]``) and that bank becomes FREE. Because the lanes deliver
-    in order, such an event has lost a frame.
+C2. A lane input in TAKE(t) stores each beat without ``first`` under tag
+    ``t``. The frame's ``last`` beat sets the lane's done bit and returns
+    the input to IDLE. A beat with ``first`` that arrives in TAKE abandons
+    the open frame, whose done bit stays clear, sets ``sts_err[7]`` and
+    starts a frame by rule C1. In IDLE a beat without ``first`` is dropped,
+    sets ``sts_err[7]`` and moves the input to DROP. In DROP every beat
+    without ``first`` is dropped with no further status.
 
-C4. When an event is dropped, every lane whose open frame belongs to it
-    discards the rest of that frame up to its last beat, with no further
-    error.
+C3. A bank whose ninth done bit is set becomes READY(t). If the other bank
+    is COLLECT(u) in the same cycle with ``u`` older than ``t``, event ``u``
+    is dropped (rule C4). A collecting event with a newer tag is kept.
+    Because the lanes deliver in order, an overtaken event has lost a frame.
 
-C5. Of two READY banks the older is replayed first. A bank becomes
-    REPLAY(t) when its replay starts and FREE in the cycle after its last
-    isolation read.
+C4. An event is dropped only by rules C1 and C3, and a READY or REPLAY bank
+    is never dropped. A drop of tag ``t`` does the following in the cycle in
+    which it is decided:
 
-C6. The muon FIFO holds 16 x ``SLOTS`` muon words. Configuration words
-    never enter it. A muon frame whose first beat arrives while the FIFO
-    holds a whole frame that the loader has not started is early. It is
-    dropped with ``sts_err[3]`` and leaves its bank unchanged, so neither
-    legal nor illegal traffic can overflow the FIFO.
+    - the bank becomes FREE, or COLLECT of the new tag
+    - every lane input in TAKE(t) moves to DROP, so the rest of its frame
+      is discarded with no further status
+    - every muon FIFO word with tag ``t`` is marked dead wherever it stands,
+      and the loader discards dead words without loading them
+    - if ``t`` owns ``next``, the loader sends ``ld_clr`` once, and ``next``
+      is free from the following cycle
+    - ``sts_err[2]`` is set
 
-C7. The ``next`` registers belong to one event at a time. The loader takes a
-    frame from the FIFO only when ``next`` is free, which is when its
-    previous owner has been swapped or dropped. When the owner is dropped,
-    the loader sends ``ld_clr`` to every tile before the next load, and
-    words of a dropped event still in the FIFO are discarded.
+    Dead words can stand behind the frame of a live event, because an early
+    muon frame can wait behind it. Marking by tag is exact, because at the
+    time of a drop every live word with tag ``t`` belongs to the dropped
+    event.
 
-C8. A replay of event ``t`` starts only when its bank is READY(t), ``next``
-    belongs to ``t`` and the loader has sent every word of its frame, the
-    previous event's results are registered and the array is empty.
+C5. A bank becomes REPLAY(t) when its replay starts (rule C8) and FREE in
+    the cycle after the last SRAM read of its isolation pass. Early frames
+    are dropped until then, so the bank must not be freed before that read.
+    A READY or REPLAY bank leaves those states only by replay or reset.
+
+C6. The muon FIFO holds 16 x ``SLOTS`` + 2 words. The muon words of a frame
+    enter it as the bank takes them, and an empty muon frame enters as one
+    marker word. Configuration words never enter it. Each word carries its
+    tag, a marker flag, a last flag and a dead flag. One whole frame can
+    wait in the FIFO while ``next`` belongs to the previous event. The two
+    extra words arrive when the first beat of a new muon frame drops the
+    owner of ``next`` while a whole frame waits, between the drop and the
+    loader's first pop. This assumes that the loader pops in the second
+    cycle after the drop is decided, and every further cycle of latency
+    needs one more word. The RTL must assert that the FIFO never overflows.
+
+C7. The ``next`` registers belong to one tag at a time. They are free after
+    reset and in the cycle after ``ld_swap`` or ``ld_clr``. When ``next`` is
+    free and the FIFO head is live, the head's tag becomes the owner. The
+    loader then loads the owner's muon words as in section 5.4, and a
+    marker word loads nothing. The owner's frame is complete when its last
+    word, or its marker, has been loaded. Until then the loader takes only
+    words of the owner's tag, and words of any other tag wait. The marker
+    is needed because an event without muons must own ``next`` until its
+    swap, or the next event's muons would load early and replay with it.
+
+C8. A replay of bank ``b`` starts only when all of the following hold:
+
+    - bank ``b`` is READY(t)
+    - the other bank is not READY with a tag older than ``t``
+    - the previous event's results are registered and the array is empty
+    - ``t`` owns ``next`` and its frame is complete
+
+    The bank becomes REPLAY(t) at once, and the configuration writes and
+    ``ld_swap`` follow with ``adv`` at 0. Replays therefore run in tag
+    order, and no event is replayed twice. Neither the READY bank nor the
+    owner of ``next`` can change between the start and ``ld_swap``, so the
+    decision needs no second check.
 
 5.3 Configuration
 -----------------
 
 Configuration words update a shadow copy of the three registers at the muon
 lane input as they arrive. A muon frame that its bank takes copies the
-shadow into that bank's snapshot at its first beat. A frame dropped as early
-or stale takes no snapshot, so it cannot change the configuration of an
-event that is waiting for its replay. A packet therefore applies to every
+shadow into that bank's snapshot at its first beat. A frame that rule C1
+drops takes no snapshot, so it cannot change the configuration of an event
+that is waiting for its replay. A packet therefore applies to every
 event whose muon frame starts after the packet's last word.
 
 At the start of a replay the controller writes the bank's snapshot into the
@@ -529,10 +581,123 @@ bus, about 380 wires.
 5.8 Protocol model
 ------------------
 
-The collection rules C1 to C8 are model-checked by the Murphi models in
-``formal/`` (``make model``) at the smallest size at which requests collide.
-The model's findings and any rule that it changes are folded into section
-5.2. Until then, rules C1 to C8 stand as written.
+Rules C1 to C8 are checked by the Murphi model ``formal/collect.m``, which
+``make model`` runs. The model holds the lane inputs, the banks, every muon
+FIFO word and the owner and valid bits of ``next``, and it takes one beat,
+load, replay start or bank release at a time. It is checked at the smallest
+size at which requests collide, as given below.
+
+==========================  ===============================  ============================
+Parameter                   Model                            Chip
+==========================  ===============================  ============================
+sector lanes                2                                8
+tags                        4, bank = ``tag[0]``             16
+beats in a frame            1 or 2                           1 to 64 (32 muons)
+``next`` slots              2                                16 x ``SLOTS``
+muon FIFO                   3 words (a frame and one word)   16 x ``SLOTS`` + 2 words
+rule breaks in a run        one lost, cut, late or early     any
+                            frame
+resets in a run             one, at any step                 any
+==========================  ===============================  ============================
+
+The lanes of the model keep rule L2 as follows. A lane starts event k + 2
+only when no lane is still at event k or earlier and the bank of
+event k has left READY and REPLAY. The model checks the properties below,
+with and without the rule break and the reset.
+
+==========  ====================================================================
+Property    Check
+==========  ====================================================================
+data        A replayed event holds only complete frames of its own event, and
+            ``next`` holds exactly its muons, with as many valid bits as its
+            muon count.
+ownership   Every valid ``next`` slot belongs to the owner of ``next``, and the
+            owner's bank is COLLECT or READY with the owner's tag.
+order       Each replay is of a later event than the one before, so no event
+            is replayed twice.
+progress    No state deadlocks, and a replay can still occur from every state.
+recovery    After a rule break or a reset, no event whose frames were all sent
+            afterwards is dropped.
+status      ``sts_err`` bits 2, 3 and 7 stay clear on legal traffic, and the
+            FIFO never overflows.
+delivery    A beat is stored only into a bank that is collecting its tag.
+==========  ====================================================================
+
+The model found the counterexamples below, each of which a bench case
+replays. ``make model`` checks every earlier rule again in place of its fix,
+and passes only when the counterexample is found. P1 and P2 were found in
+the rules as first modelled. P3 to P6 were found in rules of the first plan,
+which the design review had already changed.
+
+===  ========================  =====================================  ================  =================
+ID   Earlier rule              Counterexample                         Fix               Bench case
+===  ========================  =====================================  ================  =================
+P1   a drop kills FIFO words   the words of a dropped event stood     C4, dead words    ``fifo_drops``
+     at the head only          behind a live frame and later owned    by tag anywhere
+                               ``next``
+P2   a FIFO of one frame       the first beat of a muon frame         C6, two extra     ``fifo_drops``
+                               dropped the owner of ``next`` while    words
+                               a whole frame waited, and the FIFO
+                               overflowed
+P3   one event collected at    a legal frame was dropped as soon as   C1, both banks    ``lost_frame``
+     a time                    one lane ran an event ahead            collect at once
+P4   a FIFO smaller than a     the next event's muon frame filled     C6, a whole       ``nogap``
+     frame                     the FIFO while ``next`` waited for     frame and more
+                               the swap of an event whose tracks
+                               were still arriving
+P5   a drop frees ``next``     the next owner found the dropped       C4, ``ld_clr``    ``fifo_drops``,
+     without clearing it       event's muons valid                    before ``next``   ``lost_frame``
+                                                                      is free
+P6   any beat after reset      the rest of a frame cut by the reset   C2, frames start  ``reset_traffic``
+     starts a frame            was taken as a whole frame, and the    only at
+                               event replayed with tracks missing     ``first``
+===  ========================  =====================================  ================  =================
+
+The runs of ``make model`` and one larger run are given below. The state
+counts of the failing runs are those of a single-thread search, which stops
+at the first error.
+
+=================================================  =========  =====================================
+Run                                                States     Result
+=================================================  =========  =====================================
+rules C1 to C8                                     1,443,904  no error
+rules C1 to C8, frames of 1 to 3 beats, 3 slots,   9,709,040  no error
+FIFO of 4 words
+P1, dead words at the FIFO head only               23,011     ``next`` owned by a dropped event
+P2, FIFO of one frame                              2,294      FIFO overflow
+P3, one bank collecting                            8          status error on legal traffic
+P4, FIFO smaller than a frame                      162        FIFO overflow
+P5, drop without ``ld_clr``                        974        ``next`` holds muons of two events
+P6, frames start without ``first``                 3,970      event replayed with a partial frame
+=================================================  =========  =====================================
+
+The larger run shows that a partial frame and a whole frame never wait in
+the FIFO together, so the margin of one frame and the drop latency does not
+grow with the length of a frame.
+
+Three decisions were taken in writing the model. First, the FIFO margin of
+rule C6 depends on the drop and pop latencies, which the model does not
+hold. Its FIFO therefore has one word beyond a frame, and the chip's second
+word follows from the latency assumed in rule C6. Second, a lane that
+resends an old tag drops the event being collected (rule C1). Comparing
+tag ages at the start of a frame would save that event, but such a rule
+cannot be checked with four tags, so it is left out. Third, the replay
+pipeline has no model of its own, because rules C8 and C7 cover the only
+state that it reads and writes cycles apart.
+
+The model leaves out the items below:
+
+- cycle timing, with rule L1 (``sts_err[4]``) and the exact drop and load
+  latencies
+- configuration words and the bank snapshot (section 5.3)
+- overlong frames (``sts_err[0]`` and ``sts_err[1]``)
+- the SRAM contents and the tiles
+- a lane that abandons a frame and then starts one with the same tag,
+  because a lane of the model that cuts a frame goes on with the next event
+
+The testbench cases cover the first four. The last is not covered. Note
+that an abandoned muon frame leaves live words without a last flag in the
+FIFO, and rules C4 and C7 do not remove them if the same tag starts again.
 
 6. Status
 =========
@@ -546,9 +711,9 @@ Bit  Condition                  Outcome
 ===  =========================  ================================================================
 0    overlong sector frame      beats past 64 dropped, frame kept
 1    overlong muon frame        muons past 16 x ``SLOTS`` dropped, frame kept
-2    dropped event              an incomplete event replaced or overtaken (rules C1, C3), no
-                                output for it
-3    early or stale frame       frame dropped (rules C1, C6)
+2    dropped event              an incomplete event replaced or overtaken (rules C1, C3, C4),
+                                no output for it
+3    early frame                frame dropped, its bank READY or REPLAY (rule C1)
 4    late muon frame            muon frame ended more than 8 cycles after the event's last
                                 track beat, event kept
 5    configuration word inside  word ignored whatever its ``first`` and ``last``, muon frame
@@ -559,16 +724,16 @@ Bit  Condition                  Outcome
 
 Bit 7 is set in three cases:
 
-- A beat without ``first`` arrives where a frame must start. Beats are
+- A beat without ``first`` arrives where a frame must start (rule C2). This
+  includes the rest of a frame that was open when a reset ended. Beats are
   dropped until the next ``first``.
 - A second frame of one lane arrives for the tag that its bank is
-  collecting. The frame is dropped.
-- A beat with ``first`` arrives while the lane's frame is open. The open
-  frame ends at its previous beat and is kept, and the new beat starts a
-  frame.
+  collecting (rule C1). The frame is dropped.
+- A beat with ``first`` arrives while the lane's frame is open (rule C2).
+  The open frame is abandoned and its done bit stays clear, and the new
+  beat starts a frame.
 
-After a reset, beats that a lane drops while waiting for its first ``first``
-set no bit.
+Beats in cycles 0 to 7 after a reset are ignored and set no bit.
 
 7. Reset
 ========
@@ -586,8 +751,9 @@ every gated register sees the reset.
 
 Cycle 0 is the first rising edge at which ``rst_n`` is sampled high. Every
 lane ignores beats in cycles 0 to 7 and accepts beats from cycle 8, and
-``sts_ready`` rises in cycle 8. A lane then drops beats until it sees one
-with ``first``, so a lane that was mid-frame waits for its next frame.
+``sts_ready`` rises in cycle 8. Every lane input starts in IDLE, so a lane
+that was mid-frame when the reset ended has the rest of that frame dropped,
+sets ``sts_err[7]`` and waits for its next ``first`` (rule C2).
 
 A reset empties both banks, the FIFO, the ``next`` and active registers and
 the tiles, and sets every configuration register to 0. Events not yet sent
