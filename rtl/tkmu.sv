@@ -62,14 +62,36 @@ module tkmu
   // Reset
   // ------------------------------------------------------------------------
 
-  logic             south_rst_n;
-  logic             north_rst_n;
-  logic [TILES-1:0] tile_rst_n;
+  // Reset copies: sector lanes, collection, replay, broadcast in the south;
+  // muon lane, configuration, queue, loader, merge, result bus, output,
+  // status and one for each tile pair in the north
+  localparam int SOUTH_LANE      = 0;
+  localparam int SOUTH_COLLECT   = 8;
+  localparam int SOUTH_REPLAY    = 9;
+  localparam int SOUTH_BROADCAST = 10;
+  localparam int SOUTH_COPIES    = 11;
+  localparam int NORTH_MUON      = 0;
+  localparam int NORTH_CONFIG    = 1;
+  localparam int NORTH_FIFO      = 2;
+  localparam int NORTH_LOADER    = 3;
+  localparam int NORTH_MERGE     = 4;
+  localparam int NORTH_RESULT    = 5;
+  localparam int NORTH_OUTPUT    = 6;
+  localparam int NORTH_STATUS    = 7;
+  localparam int NORTH_PAIR      = 8;
+  localparam int NORTH_COPIES    = NORTH_PAIR + PAIRS;
+
+  logic [SOUTH_COPIES-1:0] south_rst_n;
+  logic [NORTH_COPIES-1:0] north_rst_n;
+  logic [TILES-1:0]        tile_rst_n;
   logic             south_accept;
   logic             north_accept;
   logic             ready;
 
-  tkmu_reset_pipe u_reset (
+  tkmu_reset_pipe #(
+    .SOUTH_COPIES (SOUTH_COPIES),
+    .NORTH_COPIES (NORTH_COPIES)
+  ) u_reset (
     .clk          (clk),
     .rst_n        (rst_n),
     .south_rst_n  (south_rst_n),
@@ -112,7 +134,7 @@ module tkmu
 
     tkmu_sector_lane u_lane (
       .clk            (clk),
-      .rst_n          (south_rst_n),
+      .rst_n          (south_rst_n[SOUTH_LANE + sector]),
       .accept         (south_accept),
       .sec_valid      (sec_valid[sector]),
       .sec_last       (sec_last[sector]),
@@ -161,7 +183,7 @@ module tkmu
 
   tkmu_collect u_collect (
     .clk           (clk),
-    .rst_n         (south_rst_n),
+    .rst_n         (south_rst_n[SOUTH_COLLECT]),
     .event_start   (event_start),
     .event_end     (event_end),
     .event_tag     (event_tag),
@@ -202,7 +224,7 @@ module tkmu
 
   tkmu_replay u_replay (
     .clk             (clk),
-    .rst_n           (south_rst_n),
+    .rst_n           (south_rst_n[SOUTH_REPLAY]),
     .bank_ready      (bank_ready),
     .bank_tag        (bank_tag),
     .sector_count    (sector_count),
@@ -230,7 +252,7 @@ module tkmu
 
   tkmu_broadcast u_broadcast (
     .clk            (clk),
-    .rst_n          (south_rst_n),
+    .rst_n          (south_rst_n[SOUTH_BROADCAST]),
     .scan_en        (scan_en),
     .sram_rdata     (sram_rdata),
     .read_low       (read_low),
@@ -270,7 +292,7 @@ module tkmu
     .QUEUE_WIDTH (QUEUE_WIDTH)
   ) u_muon_lane (
     .clk            (clk),
-    .rst_n          (north_rst_n),
+    .rst_n          (north_rst_n[NORTH_MUON]),
     .accept         (north_accept),
     .mu_valid       (mu_valid),
     .mu_last        (mu_last),
@@ -294,7 +316,7 @@ module tkmu
 
   tkmu_config_store u_config (
     .clk           (clk),
-    .rst_n         (north_rst_n),
+    .rst_n         (north_rst_n[NORTH_CONFIG]),
     .cfg_write     (cfg_write),
     .cfg_address   (cfg_address),
     .cfg_value     (cfg_value),
@@ -309,7 +331,7 @@ module tkmu
     .QUEUE_WIDTH (QUEUE_WIDTH)
   ) u_fifo (
     .clk        (clk),
-    .rst_n      (north_rst_n),
+    .rst_n      (north_rst_n[NORTH_FIFO]),
     .scan_en    (scan_en),
     .push       (fifo_push),
     .push_entry (fifo_entry),
@@ -338,7 +360,7 @@ module tkmu
     .SLOT_WIDTH  (SLOT_WIDTH)
   ) u_loader (
     .clk             (clk),
-    .rst_n           (north_rst_n),
+    .rst_n           (north_rst_n[NORTH_LOADER]),
     .head_valid      (head_valid),
     .head_dead       (head_dead),
     .head_entry      (head_entry),
@@ -373,7 +395,7 @@ module tkmu
       .SLOT_WIDTH (SLOT_WIDTH)
     ) u_stage (
       .clk      (clk),
-      .rst_n    (north_rst_n),
+      .rst_n    (north_rst_n[NORTH_PAIR + pair]),
       .scan_en  (scan_en),
       .bus_load (bus_load),
       .bus_tile (bus_tile),
@@ -395,12 +417,9 @@ module tkmu
   // ------------------------------------------------------------------------
 
   logic [TILES-1:0][SLOTS*RESULT_WIDTH-1:0] res_word;
+  logic [TILES-1:0]                         res_done;
   // verilator lint_off UNUSEDSIGNAL
   logic [TILES-1:0][TILE_CHAINS-1:0]        tile_scan_out;
-  // verilator lint_on UNUSEDSIGNAL
-  // Every tile finishes in the same cycle, so only the chain ends use it
-  // verilator lint_off UNUSEDSIGNAL
-  logic [TILES-1:0]                         res_done;
   // verilator lint_on UNUSEDSIGNAL
 
   tkmu_tile u_tile_0 (
@@ -713,36 +732,38 @@ module tkmu
 
   logic [TILES-1:0]                             chain_mark;
   logic [TILES-1:0][LIST-1:0][LIST_ENTRY-1:0]   chain_list;
+  logic [TILES-1:0][SLOTS-1:0][LIST-1:0]        chain_wins;
+  logic [TILES-1:0][SLOTS-1:0][LIST_ENTRY-1:0]  chain_keys;
 
+  // Each chain runs from its end tile towards the centre
   for (genvar tile = 0; tile < TILES; tile++) begin : g_chain
     localparam bit WEST = tile < TILES / 2;
-    localparam int FROM = WEST ? tile - 1 : tile + 1;
-
-    logic                              mark_in;
-    logic [LIST-1:0][LIST_ENTRY-1:0]   list_in;
-
-    if (tile == 0 || tile == TILES - 1) begin : g_end
-      assign mark_in = res_done[tile];
-      assign list_in = '0;
-    end else begin : g_link
-      assign mark_in = chain_mark[FROM];
-      assign list_in = chain_list[FROM];
-    end
+    localparam bit END  = tile == 0 || tile == TILES - 1;
+    localparam bit LAST = tile == TILES / 2 - 1 || tile == TILES / 2;
+    localparam int FROM = END ? tile : (WEST ? tile - 1 : tile + 1);
+    localparam int NEXT = LAST ? tile : (WEST ? tile + 1 : tile - 1);
 
     tkmu_insert_stage #(
       .TILE        (tile),
       .LIST_BEFORE (WEST),
+      .CHAIN_END   (END),
+      .CHAIN_LAST  (LAST),
       .ENTRY_WIDTH (LIST_ENTRY),
       .LIST        (LIST)
     ) u_stage (
-      .clk      (clk),
-      .rst_n    (north_rst_n),
-      .scan_en  (scan_en),
-      .mark_in  (mark_in),
-      .list_in  (list_in),
-      .res_word (res_word[tile]),
-      .mark_out (chain_mark[tile]),
-      .list_out (chain_list[tile])
+      .clk       (clk),
+      .rst_n     (north_rst_n[NORTH_PAIR + tile / 2]),
+      .scan_en   (scan_en),
+      .mark_in   (END ? res_done[tile] : chain_mark[FROM]),
+      .list_in   (END ? '0 : chain_list[FROM]),
+      .wins_in   (END ? '0 : chain_wins[FROM]),
+      .res_word  (res_word[tile]),
+      .res_done  (res_done[tile]),
+      .keys      (chain_keys[tile]),
+      .next_keys (LAST ? '0 : chain_keys[NEXT]),
+      .mark_out  (chain_mark[tile]),
+      .list_out  (chain_list[tile]),
+      .wins_out  (chain_wins[tile])
     );
   end
 
@@ -754,7 +775,7 @@ module tkmu
     .LIST        (LIST)
   ) u_merge (
     .clk       (clk),
-    .rst_n     (north_rst_n),
+    .rst_n     (north_rst_n[NORTH_MERGE]),
     .scan_en   (scan_en),
     .mark_in   (chain_mark[TILES/2 - 1] & chain_mark[TILES/2]),
     .west_list (chain_list[TILES/2 - 1]),
@@ -776,7 +797,7 @@ module tkmu
     .SLOT_WIDTH (SLOT_WIDTH)
   ) u_result_bus (
     .clk          (clk),
-    .rst_n        (north_rst_n),
+    .rst_n        (north_rst_n[NORTH_RESULT]),
     .scan_en      (scan_en),
     .request      (request),
     .request_tile (request_tile),
@@ -791,7 +812,7 @@ module tkmu
     .SLOT_WIDTH  (SLOT_WIDTH)
   ) u_output (
     .clk          (clk),
-    .rst_n        (north_rst_n),
+    .rst_n        (north_rst_n[NORTH_OUTPUT]),
     .mark         (best_mark),
     .best         (best),
     .result_tag   (result_tag),
@@ -816,7 +837,7 @@ module tkmu
 
   tkmu_status u_status (
     .clk         (clk),
-    .rst_n       (north_rst_n),
+    .rst_n       (north_rst_n[NORTH_STATUS]),
     .ready       (ready),
     .south_error (south_error),
     .north_error (north_error),

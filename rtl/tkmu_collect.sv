@@ -47,6 +47,7 @@ module tkmu_collect
   logic [1:0][3:0]               wait_count;
   logic [LANES_IN-1:0]           active;
   logic [LANES_IN-1:0]           active_bank;
+  logic [1:0]                    dropping;
 
   // ------------------------------------------------------------------------
   // Frame starts per bank
@@ -66,10 +67,15 @@ module tkmu_collect
   logic [1:0][LANES_IN-1:0]     lost;
   logic [1:0]                   restart;
 
+  // An event overtaken in one cycle is dropped in the next, in which its
+  // bank acts as FREE with its done bits clear
+  logic [1:0][LANES_IN-1:0] done_live;
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      free[bank]       = state[bank] == FREE;
-      collecting[bank] = state[bank] == COLLECT;
+      done_live[bank]  = dropping[bank] ? '0 : done[bank];
+      free[bank]       = state[bank] == FREE || dropping[bank];
+      collecting[bank] = state[bank] == COLLECT && !dropping[bank];
       closed[bank]     = state[bank] == READY || state[bank] == REPLAY;
       winner_tag[bank] = bank_tag[bank];
       for (int lane = 0; lane < LANES_IN; lane++) begin
@@ -88,7 +94,7 @@ module tkmu_collect
       for (int lane = 0; lane < LANES_IN; lane++) begin
         other_tag[bank][lane]    = request[bank][lane] & (event_tag[lane] != bank_tag[bank]);
         repeat_frame[bank][lane] = request[bank][lane] & collecting[bank] & ~changed_before &
-                                   ~other_tag[bank][lane] & done[bank][lane];
+                                   ~other_tag[bank][lane] & done_live[bank][lane];
         changed_before           = changed_before | other_tag[bank][lane];
       end
       restart[bank] = (free[bank] & (|request[bank])) | (collecting[bank] & (|other_tag[bank]));
@@ -110,26 +116,33 @@ module tkmu_collect
   // Frame ends and completion
   // ------------------------------------------------------------------------
 
+  logic [LANES_IN-1:0]          continuing;
   logic [LANES_IN-1:0]          live_beat;
   logic [1:0][LANES_IN-1:0]     end_ok;
+  logic [1:0][LANES_IN-1:0]     done_kept;
+  logic [1:0][LANES_IN-1:0]     done_new;
   logic [1:0][LANES_IN-1:0]     done_next;
   logic [1:0]                   complete;
   logic [1:0]                   overtaken;
 
+  // Frames open before this cycle and frames that start in it are kept
+  // apart, so that completion does not wait for the restart decision
   always_comb begin
     for (int lane = 0; lane < LANES_IN; lane++) begin
-      live_beat[lane] = event_start[lane] ? grant[event_tag[lane][0]][lane] : active[lane] & ~restart[active_bank[lane]];
+      continuing[lane] = ~event_start[lane] & active[lane] & ~dropping[active_bank[lane]];
+      live_beat[lane]  = event_start[lane] ? grant[event_tag[lane][0]][lane] : continuing[lane] & ~restart[active_bank[lane]];
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int lane = 0; lane < LANES_IN; lane++) begin
-        end_ok[bank][lane]    = event_end[lane] & live_beat[lane] &
-                                (event_start[lane] ? event_tag[lane][0] == bank[0] : active_bank[lane] == bank[0]);
-        done_next[bank][lane] = (done[bank][lane] & ~restart[bank]) | end_ok[bank][lane];
+        done_kept[bank][lane] = done_live[bank][lane] | (event_end[lane] & continuing[lane] & (active_bank[lane] == bank[0]));
+        done_new[bank][lane]  = event_end[lane] & event_start[lane] & grant[bank][lane];
+        end_ok[bank][lane]    = done_new[bank][lane] | (~restart[bank] & event_end[lane] & continuing[lane] & (active_bank[lane] == bank[0]));
+        done_next[bank][lane] = restart[bank] ? done_new[bank][lane] : done_kept[bank][lane] | done_new[bank][lane];
       end
-      complete[bank] = (collecting[bank] | restart[bank]) & (&done_next[bank]);
+      complete[bank] = restart[bank] ? &done_new[bank] : collecting[bank] & (&(done_kept[bank] | done_new[bank]));
     end
   end
 
@@ -152,12 +165,14 @@ module tkmu_collect
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= {FREE, FREE};
+      dropping    <= '0;
       done        <= '0;
       tracks_seen <= '0;
       wait_count  <= '0;
     end else begin
+      dropping <= overtaken;
       for (int bank = 0; bank < 2; bank++) begin
-        if (overtaken[bank] || replay_free[bank]) begin
+        if (replay_free[bank]) begin
           state[bank]       <= FREE;
           done[bank]        <= '0;
           tracks_seen[bank] <= 1'b0;
@@ -168,6 +183,8 @@ module tkmu_collect
             state[bank] <= READY;
           end else if (restart[bank]) begin
             state[bank] <= COLLECT;
+          end else if (dropping[bank]) begin
+            state[bank] <= FREE;
           end
           done[bank]        <= done_next[bank];
           tracks_seen[bank] <= &done_next[bank][MUON-1:0];
@@ -207,8 +224,8 @@ module tkmu_collect
       for (int lane = 0; lane < LANES_IN; lane++) begin
         write_ok[lane] <= live_beat[lane];
         if (event_start[lane]) begin
-          active[lane] <= live_beat[lane] & ~event_end[lane] & ~overtaken[event_tag[lane][0]];
-        end else if (event_end[lane] || restart[active_bank[lane]] || overtaken[active_bank[lane]]) begin
+          active[lane] <= live_beat[lane] & ~event_end[lane];
+        end else if (!live_beat[lane] || event_end[lane]) begin
           active[lane] <= 1'b0;
         end
       end

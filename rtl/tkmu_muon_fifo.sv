@@ -37,8 +37,10 @@ module tkmu_muon_fifo
   logic             full;
   logic             accepted;
 
+  // A full queue refuses a word even in a cycle with a pop, which keeps the
+  // loader's decision off the clock gate enables
   assign full     = fill == (WIDTH+1)'(DEPTH);
-  assign accepted = push & (~full | pop);
+  assign accepted = push & ~full;
 
   // ------------------------------------------------------------------------
   // Pointers
@@ -63,7 +65,7 @@ module tkmu_muon_fifo
   // Lane traffic, legal or not, cannot fill the queue past its depth
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && full && !pop));
+      assert (!(push && full));
     end
   end
 

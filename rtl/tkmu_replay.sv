@@ -106,24 +106,48 @@ module tkmu_replay
   end
 
   // ------------------------------------------------------------------------
-  // Step decode
+  // Group slot
   // ------------------------------------------------------------------------
 
-  logic [9:0] slot;
+  // The slot state is kept in registers, set one step ahead, so that the
+  // read and valid logic starts from flops
   logic       in_slots;
-  logic       in_match;
   logic       in_iso;
+  logic       reading;
   logic [6:0] pass_slot;
   logic [5:0] position;
   logic       high;
 
-  assign slot      = step - 10'(GROUP_STEP);
-  assign in_slots  = running & (step >= 10'(GROUP_STEP));
-  assign in_match  = in_slots & (slot < 10'(PASS_SLOTS));
-  assign in_iso    = in_slots & (slot >= 10'(ISO_SLOT)) & (slot < 10'(READ_SLOTS));
-  assign pass_slot = in_iso ? 7'(slot - 10'(ISO_SLOT)) : slot[6:0];
-  assign position  = pass_slot[6:1];
-  assign high      = pass_slot[0];
+  assign position = pass_slot[6:1];
+  assign high     = pass_slot[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_slots <= 1'b0;
+      in_iso   <= 1'b0;
+      reading  <= 1'b0;
+    end else if (!running || step == 10'(LAST_STEP)) begin
+      in_slots <= 1'b0;
+      in_iso   <= 1'b0;
+      reading  <= 1'b0;
+    end else if (step == 10'(GROUP_STEP - 1)) begin
+      in_slots <= 1'b1;
+      reading  <= 1'b1;
+    end else if (step == 10'(GROUP_STEP + ISO_SLOT - 1)) begin
+      in_iso   <= 1'b1;
+      reading  <= 1'b1;
+    end else if (pass_slot == 7'(PASS_SLOTS - 1)) begin
+      reading  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == 10'(GROUP_STEP - 1) || step == 10'(GROUP_STEP + ISO_SLOT - 1)) begin
+      pass_slot <= '0;
+    end else if (reading) begin
+      pass_slot <= pass_slot + 7'd1;
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Muon and configuration commands
@@ -166,12 +190,12 @@ module tkmu_replay
       group_last  <= 1'b0;
       replay_free <= '0;
     end else begin
-      read_low    <= (in_match | in_iso) & ~high;
-      read_high   <= (in_match | in_iso) & high;
-      group_load  <= in_match | in_iso;
-      group_valid <= (in_match | in_iso) ? valid : '0;
-      group_pass  <= in_slots & (slot >= 10'(ISO_SLOT));
-      group_last  <= in_iso & (pass_slot == 7'(PASS_SLOTS - 1));
+      read_low    <= reading & ~high;
+      read_high   <= reading & high;
+      group_load  <= reading;
+      group_valid <= reading ? valid : '0;
+      group_pass  <= in_iso;
+      group_last  <= reading & in_iso & (pass_slot == 7'(PASS_SLOTS - 1));
       replay_free <= {2{running & (step == 10'(FREE_STEP))}} & {bank, ~bank};
     end
   end

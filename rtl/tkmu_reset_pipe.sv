@@ -4,16 +4,20 @@
 
 module tkmu_reset_pipe
   import tkmu_pkg::*;
-(
-  input  logic             clk,
-  input  logic             rst_n,
+#(
+  parameter int SOUTH_COPIES = 1,
+  parameter int NORTH_COPIES = 1
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
 
-  output logic             south_rst_n,
-  output logic             north_rst_n,
-  output logic [TILES-1:0] tile_rst_n,
-  output logic             south_accept,
-  output logic             north_accept,
-  output logic             ready
+  // One copy for each group of control registers, to keep fan-out low
+  output logic [SOUTH_COPIES-1:0] south_rst_n,
+  output logic [NORTH_COPIES-1:0] north_rst_n,
+  output logic [TILES-1:0]        tile_rst_n,
+  output logic                    south_accept,
+  output logic                    north_accept,
+  output logic                    ready
 );
 
   // Registers here carry the reset itself and have none of their own.
@@ -68,8 +72,8 @@ module tkmu_reset_pipe
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    south_rst_n  <= centre_rst_n;
-    north_rst_n  <= centre_rst_n;
+    south_rst_n  <= {SOUTH_COPIES{centre_rst_n}};
+    north_rst_n  <= {NORTH_COPIES{centre_rst_n}};
     tile_rst_n   <= {TILES{centre_rst_n}};
     south_accept <= centre_accept;
     north_accept <= centre_accept;
