@@ -26,25 +26,37 @@ module tkmu_muon_fifo
 
   // One whole frame waits here while the next registers belong to the
   // previous event. Two more words cover a new frame that arrives while a
-  // drop frees the next registers and before the loader's first pop.
-  localparam int DEPTH  = TILES * SLOTS + 2;
+  // drop frees the next registers and before the loader's first pop. The
+  // head register counts as one of the words.
+  localparam int DEPTH  = TILES * SLOTS + 2 - 1;
   localparam int WIDTH  = $clog2(DEPTH);
   localparam int TAG_AT = ETA_LSB + ETA_WIDTH + QUALITY_WIDTH;
+
+  function automatic logic killed(input logic [TAG_WIDTH-1:0] tag, input logic [1:0] drops,
+                                  input logic [1:0][TAG_WIDTH-1:0] tags);
+    return (drops[0] && tag == tags[0]) || (drops[1] && tag == tags[1]);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Pointers
+  // ------------------------------------------------------------------------
 
   logic [WIDTH-1:0] write_pointer;
   logic [WIDTH-1:0] read_pointer;
   logic [WIDTH:0]   fill;
   logic             full;
   logic             accepted;
+  logic             refill;
+  logic             move;
+  logic             bypass;
 
-  // A full queue refuses a word even in a cycle with a pop, which keeps the
-  // loader's decision off the clock gate enables
+  // The clock gate enables look at registers and the push alone, never at
+  // the loader's pop. A word that finds the array full is lost.
   assign full     = fill == (WIDTH+1)'(DEPTH);
-  assign accepted = push & ~full;
-
-  // ------------------------------------------------------------------------
-  // Pointers
-  // ------------------------------------------------------------------------
+  assign bypass   = push & ~head_valid & (fill == '0);
+  assign accepted = push & ~full & ~bypass;
+  assign refill   = ~head_valid | pop;
+  assign move     = refill & (fill != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,10 +67,10 @@ module tkmu_muon_fifo
       if (accepted) begin
         write_pointer <= write_pointer == WIDTH'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
+      if (move) begin
         read_pointer <= read_pointer == WIDTH'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      fill <= fill + (WIDTH+1)'(accepted) - (WIDTH+1)'(pop);
+      fill <= fill + (WIDTH+1)'(accepted) - (WIDTH+1)'(move);
     end
   end
 
@@ -75,11 +87,6 @@ module tkmu_muon_fifo
 
   logic [DEPTH-1:0][QUEUE_WIDTH-1:0] entry;
   logic [DEPTH-1:0]                  dead;
-
-  function automatic logic killed(input logic [TAG_WIDTH-1:0] tag, input logic [1:0] drops,
-                                  input logic [1:0][TAG_WIDTH-1:0] tags);
-    return (drops[0] && tag == tags[0]) || (drops[1] && tag == tags[1]);
-  endfunction
 
   for (genvar word = 0; word < DEPTH; word++) begin : g_word
     logic                   word_clk;
@@ -115,8 +122,44 @@ module tkmu_muon_fifo
     assign dead[word]  = held_dead;
   end
 
-  assign head_valid = fill != '0;
-  assign head_entry = entry[read_pointer];
-  assign head_dead  = dead[read_pointer] | killed(head_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag);
+  // ------------------------------------------------------------------------
+  // Head register
+  // ------------------------------------------------------------------------
+
+  // The loader decides from a register. The head takes the oldest word of
+  // the array, or a pushed word directly when the queue is empty.
+  logic [QUEUE_WIDTH-1:0] next_entry;
+  logic                   next_dead;
+  logic                   held_dead;
+
+  always_comb begin
+    if (fill != '0) begin
+      next_entry = entry[read_pointer];
+      next_dead  = dead[read_pointer];
+    end else begin
+      next_entry = push_entry;
+      next_dead  = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      held_dead  <= 1'b0;
+    end else if (refill) begin
+      head_valid <= (fill != '0) | bypass;
+      held_dead  <= next_dead | killed(next_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag);
+    end else if (killed(head_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag)) begin
+      held_dead  <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      head_entry <= next_entry;
+    end
+  end
+
+  assign head_dead = held_dead | killed(head_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag);
 
 endmodule
