@@ -53,7 +53,11 @@ module tkmu_config_store
   logic [1:0][CFG_THR_WIDTH-1:0]   snapshot_thr;
 
   always_ff @(posedge clk) begin
-    if (snapshot_take) begin
+    if (!rst_n) begin
+      snapshot_match <= '0;
+      snapshot_iso   <= '0;
+      snapshot_thr   <= '0;
+    end else if (snapshot_take) begin
       snapshot_match[snapshot_bank] <= shadow_match;
       snapshot_iso[snapshot_bank]   <= shadow_iso;
       snapshot_thr[snapshot_bank]   <= shadow_thr;
