@@ -11,7 +11,7 @@ module tkmu_slot
   input  logic                                  adv,
   input  logic                                  ld_swap,
 
-  input  logic                                  r3_pass,
+  input  logic                                  grp_pass,
   input  logic                                  s1_pass,
   input  logic                                  s2_pass,
   input  logic                                  s3_pass,
@@ -104,6 +104,36 @@ module tkmu_slot
   end
 
   // ------------------------------------------------------------------------
+  // Pass bit of R3
+  // ------------------------------------------------------------------------
+
+  // Each slot keeps its own copy of the R3 pass bit, which selects the
+  // reference and the windows of every lane at the start of S1.
+  logic r3_pass;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (!rst_n) begin
+      r3_pass <= 1'b0;
+    end else begin
+      r3_pass <= grp_pass;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Cost weights
+  // ------------------------------------------------------------------------
+
+  // Each slot keeps its own copy of the weights, which hold during a pass,
+  // to keep the fan-out of the configuration copy off the cost path.
+  logic [WEIGHT_WIDTH-1:0] eta_weight;
+  logic [WEIGHT_WIDTH-1:0] phi_weight;
+
+  always_ff @(posedge pipeline_clk) begin
+    eta_weight <= w_eta;
+    phi_weight <= w_phi;
+  end
+
+  // ------------------------------------------------------------------------
   // Reference of each pass
   // ------------------------------------------------------------------------
 
@@ -151,8 +181,8 @@ module tkmu_slot
       .eta_win         (eta_win),
       .phi_win         (phi_win),
       .z0_win          (z0_win),
-      .w_eta           (w_eta),
-      .w_phi           (w_phi),
+      .w_eta           (eta_weight),
+      .w_phi           (phi_weight),
       .cone_r2         (cone_r2),
       .s3_cost         (s3_cost[lane]),
       .s3_near         (s3_near[lane])

@@ -163,24 +163,14 @@ module tkmu_slot_lane
   // S3: weighted cost and cone
   // ------------------------------------------------------------------------
 
-  // Each lane keeps its own copy of the weights, which hold during a pass,
-  // to keep their fan-out off the cost path.
-  logic [WEIGHT_WIDTH-1:0]  eta_weight;
-  logic [WEIGHT_WIDTH-1:0]  phi_weight;
-
-  always_ff @(posedge clk) begin
-    eta_weight <= w_eta;
-    phi_weight <= w_phi;
-  end
-
   logic [21:0]              eta_cost;
   logic [21:0]              phi_cost;
   logic [COST_WIDTH-1:0]    cost;
   logic [CONE_R2_WIDTH-1:0] cone_sum;
   logic                     cone_inside;
 
-  assign eta_cost    = eta_weight * s2_eta_square;
-  assign phi_cost    = phi_weight * s2_phi_square;
+  assign eta_cost    = w_eta * s2_eta_square;
+  assign phi_cost    = w_phi * s2_phi_square;
   assign cost        = {1'b0, eta_cost} + {1'b0, phi_cost};
   assign cone_sum    = {1'b0, s2_eta_square} + {1'b0, s2_phi_square};
   assign cone_inside = cone_sum <= cone_r2;

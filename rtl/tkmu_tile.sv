@@ -314,7 +314,7 @@ module tkmu_tile
       .scan_en     (scan_en),
       .adv         (adv),
       .ld_swap     (ld_swap),
-      .r3_pass     (r3_pass),
+      .grp_pass    (grp_pass),
       .s1_pass     (pass_marker[0]),
       .s2_pass     (pass_marker[1]),
       .s3_pass     (pass_marker[2]),
