@@ -62,9 +62,7 @@ module tkmu
   // Reset
   // ------------------------------------------------------------------------
 
-  // Reset copies: sector lanes, collection, replay, broadcast in the south;
-  // muon lane, configuration, queue, loader, merge, result bus, output,
-  // status and one for each tile pair in the north
+  // Reset copies by register group
   localparam int SOUTH_LANE      = 0;
   localparam int SOUTH_COLLECT   = 8;
   localparam int SOUTH_REPLAY    = 9;
@@ -84,9 +82,9 @@ module tkmu
   logic [SOUTH_COPIES-1:0] south_rst_n;
   logic [NORTH_COPIES-1:0] north_rst_n;
   logic [TILES-1:0]        tile_rst_n;
-  logic             south_accept;
-  logic             north_accept;
-  logic             ready;
+  logic                    south_accept;
+  logic                    north_accept;
+  logic                    ready;
 
   tkmu_reset_pipe #(
     .SOUTH_COPIES (SOUTH_COPIES),
@@ -737,16 +735,16 @@ module tkmu
 
   // Each chain runs from its end tile towards the centre
   for (genvar tile = 0; tile < TILES; tile++) begin : g_chain
-    localparam bit WEST = tile < TILES / 2;
-    localparam bit END  = tile == 0 || tile == TILES - 1;
-    localparam bit LAST = tile == TILES / 2 - 1 || tile == TILES / 2;
-    localparam int FROM = END ? tile : (WEST ? tile - 1 : tile + 1);
-    localparam int NEXT = LAST ? tile : (WEST ? tile + 1 : tile - 1);
+    localparam bit WEST  = tile < TILES / 2;
+    localparam bit START = tile == 0 || tile == TILES - 1;
+    localparam bit LAST  = tile == TILES / 2 - 1 || tile == TILES / 2;
+    localparam int FROM  = START ? tile : (WEST ? tile - 1 : tile + 1);
+    localparam int NEXT  = LAST ? tile : (WEST ? tile + 1 : tile - 1);
 
     tkmu_insert_stage #(
       .TILE        (tile),
       .LIST_BEFORE (WEST),
-      .CHAIN_END   (END),
+      .CHAIN_END   (START),
       .CHAIN_LAST  (LAST),
       .ENTRY_WIDTH (LIST_ENTRY),
       .LIST        (LIST)
@@ -754,9 +752,9 @@ module tkmu
       .clk       (clk),
       .rst_n     (north_rst_n[NORTH_PAIR + tile / 2]),
       .scan_en   (scan_en),
-      .mark_in   (END ? res_done[tile] : chain_mark[FROM]),
-      .list_in   (END ? '0 : chain_list[FROM]),
-      .wins_in   (END ? '0 : chain_wins[FROM]),
+      .mark_in   (START ? res_done[tile] : chain_mark[FROM]),
+      .list_in   (START ? '0 : chain_list[FROM]),
+      .wins_in   (START ? '0 : chain_wins[FROM]),
       .res_word  (res_word[tile]),
       .res_done  (res_done[tile]),
       .keys      (chain_keys[tile]),
