@@ -13,12 +13,13 @@ import klayout.lay as lay
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = [os.environ["KIT_TECH_LEF"]] \
-    + os.environ["KIT_CELL_LEFS"].split() \
-    + os.environ["TKMU_MACRO_LEFS"].split()
+# The reader takes relative LEF paths from the DEF's folder
+lefs = [os.environ["KIT_TECH_LEF"]] + os.environ["KIT_CELL_LEFS"].split() + os.environ["TKMU_MACRO_LEFS"].split()
+config.lef_files = [os.path.abspath(lef) for lef in lefs]
 config.read_lef_with_def = False
 # The kit's cell LEFs name a GDS view; their LEF outlines are enough here.
 config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
 placed = db.Layout()
 placed.read("build/tkmu/place.def", options)
 design = placed.top_cell()
@@ -27,19 +28,18 @@ design = placed.top_cell()
 # One box per instance, by kind
 # =============================================================================
 
-colours = {
-    "die": 0xffffff,
-    "taps": 0xc8ccd4,
-    "tiles": 0xf0c870,
-    "srams": 0x40a060,
-    "cells": 0x2850a0,
-}
+#           kind      layer  colour
+kinds = [
+            ("taps",   101,   0xc8ccd4),
+            ("tiles",  102,   0xf0c870),
+            ("srams",  103,   0x40a060),
+            ("cells",  104,   0x2850a0),
+]
 picture = db.Layout()
 picture.dbu = placed.dbu
 top = picture.create_cell("tkmu")
-layers = {kind: picture.layer(number + 1, 0) for number, kind in enumerate(colours)}
+layers = {kind: picture.layer(number, 0) for kind, number, colour in kinds}
 
-top.shapes(layers["die"]).insert(design.bbox())
 for inst in design.each_inst():
     name = inst.cell.name
     if name.startswith("VIA"):
@@ -52,7 +52,10 @@ for inst in design.each_inst():
         kind = "taps"
     else:
         kind = "cells"
+    if inst.bbox().empty():
+        raise RuntimeError(f"{name} has no outline in the LEF files")
     top.shapes(layers[kind]).insert(inst.bbox())
+
 
 # =============================================================================
 # Drawing
@@ -63,13 +66,15 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
 view.clear_layers()
-for number, (kind, colour) in enumerate(colours.items()):
+for kind, number, colour in kinds:
     node = lay.LayerPropertiesNode()
-    node.source = f"{number + 1}/0@1"
+    node.source = f"{number}/0@1"
     node.fill_color = colour
-    node.frame_color = 0x404040 if kind == "die" else colour
+    node.frame_color = colour
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
-view.zoom_box(design.dbbox())
-view.save_image("doc/tkmu_placed.png", 1280, 330)
+box = design.dbbox()
+width = 1280
+view.zoom_box(box)
+view.save_image("doc/tkmu_placed.png", width, round(width * box.height() / box.width()) + 8)
