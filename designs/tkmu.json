@@ -6,6 +6,7 @@
     "rtl/tkmu_slot_lane.sv",
     "rtl/tkmu_slot.sv",
     "rtl/tkmu_tile.sv",
+    "rtl/tkmu.sv",
     "rtl/tkmu_broadcast.sv",
     "rtl/tkmu_collect.sv",
     "rtl/tkmu_config_store.sv",

@@ -23,6 +23,7 @@
   "bench": {
     "top": "tkmu_tb",
     "files": [
+      "rtl/tkmu.sv",
       "rtl/tkmu_broadcast.sv",
       "rtl/tkmu_collect.sv",
       "rtl/tkmu_config_store.sv",
