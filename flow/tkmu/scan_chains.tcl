@@ -31,10 +31,11 @@ proc chain_flops {entries from_net out_port} {
 #
 # Each tile chain (scan_in[c] into tile c / tile_chains, chain
 # c mod tile_chains) leaves its tile and passes through tail_length top
-# flops at the west end before scan_out[c]. The other top flops form
-# top_chains chains on the scan ports above the tiles' own. They are shared
-# out between the south and north bands by count, and each chain runs east
-# through one strip of its band and back west through the next.
+# flops at the west end before scan_out[c]. The other top flops are cut into
+# two strips a chain, of equal count, shared out between the south and north
+# bands by their counts. Strips are listed south to north, and each chain
+# runs east through its first strip and back west through its second, so at
+# most one chain crosses the tile row, at the east end.
 proc stitch_top_chains {tile_chains top_chains tail_length band_split_y} {
     set tiles [lsort -command by_index [instances_of tkmu_tile]]
     set tile_chain_count [expr {[llength $tiles] * $tile_chains}]
@@ -59,36 +60,31 @@ proc stitch_top_chains {tile_chains top_chains tail_length band_split_y} {
         lappend lengths [chain_flops $entries $source "scan_out\[$chain\]"]
     }
 
-    # Bands by count
+    # Strips of each band
     set split [ord::microns_to_dbu $band_split_y]
     set south {}
     set north {}
-    foreach entry $rest {
+    foreach entry [lsort -integer -index 1 $rest] {
         if {[lindex $entry 1] < $split} { lappend south $entry } else { lappend north $entry }
     }
-    set north_chains [expr {max(1, round(double($top_chains) * [llength $north] / [llength $rest]))}]
-    set south_chains [expr {$top_chains - $north_chains}]
-
-    set chain $tile_chain_count
-    foreach band [list $south $north] band_chains [list $south_chains $north_chains] {
-        set band [lsort -integer -index 1 $band]
-        set strips [expr {2 * $band_chains}]
+    set strip_count [expr {2 * $top_chains}]
+    set south_strips [expr {round(double($strip_count) * [llength $south] / [llength $rest])}]
+    set south_strips [expr {min($strip_count - 1, max(1, $south_strips))}]
+    set strips {}
+    foreach band [list $south $north] count [list $south_strips [expr {$strip_count - $south_strips}]] {
         set total [llength $band]
-        for {set pair 0} {$pair < $band_chains} {incr pair} {
-            set order {}
-            foreach strip [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-                set first [expr {$strip * $total / $strips}]
-                set last  [expr {($strip + 1) * $total / $strips - 1}]
-                set part [lsort -integer -index 0 [lrange $band $first $last]]
-                if {$strip % 2} {
-                    set part [lreverse $part]
-                }
-                lappend order {*}$part
-            }
-            set source [flow::port_net "scan_in\[$chain\]"]
-            lappend lengths [chain_flops $order $source "scan_out\[$chain\]"]
-            incr chain
+        for {set strip 0} {$strip < $count} {incr strip} {
+            lappend strips [lrange $band [expr {$strip * $total / $count}] [expr {($strip + 1) * $total / $count - 1}]]
         }
+    }
+
+    # Two strips a chain, east then west
+    for {set pair 0} {$pair < $top_chains} {incr pair} {
+        set east [lsort -integer -index 0 [lindex $strips [expr {2 * $pair}]]]
+        set west [lreverse [lsort -integer -index 0 [lindex $strips [expr {2 * $pair + 1}]]]]
+        set chain [expr {$tile_chain_count + $pair}]
+        set source [flow::port_net "scan_in\[$chain\]"]
+        lappend lengths [chain_flops [concat $east $west] $source "scan_out\[$chain\]"]
     }
     return $lengths
 }
