@@ -141,7 +141,8 @@ def gev(value):
 # -----------------------------------------------------------------------------
 # Physics-like events
 # -----------------------------------------------------------------------------
-def physics_event(rng, muon_count=32, tracks_per_sector=64, muon_pt_scale=12.0):
+def physics_event(rng, muon_count=tm.MUONS_PER_EVENT, tracks_per_sector=tm.TRACKS_PER_SECTOR,
+                  muon_pt_scale=12.0):
     vertex = clamp(round(rng.gauss(0, 60)), -400, 400)
     sectors = [[] for _ in range(tm.SECTORS)]
     muons = []
@@ -271,7 +272,10 @@ def case_workload(rng):
     for number in range(10):
         start = 40 + WORKLOAD_SPACING * number
         content = physics_event(rng)
-        muon_start = start + 40 if number % 3 == 2 else start + (number % 3) * 16
+        if number % 3 == 2:
+            muon_start = start + tm.TRACKS_PER_SECTOR + tm.MUON_FRAME_SLACK - len(content.muons)
+        else:
+            muon_start = start + (number % 3) * 16
         send_event(stim, number % 16, content, start, muon_start)
     return stim, list(range(10)), 0
 
@@ -459,6 +463,8 @@ def case_reset_traffic(rng):
         words = frame_words(cut.muons if lane == MUON_LANE else cut.sectors[lane], 3)
         if lane < 4:
             remnant_end = stim.frame(lane, begin, words, {40: accept + 2 - (begin + 40)})
+        elif lane == MUON_LANE:
+            stim.frame(lane, local_zero - 4 - len(words), words, close=False)
         else:
             stim.frame(lane, begin, words[:local_zero + 4 - begin], close=False)
     stim.config(accept, WORKLOAD_CONFIG)
@@ -688,7 +694,7 @@ def case_muon_counts(rng):
     stim.config(8, WORKLOAD_CONFIG)
     events = []
 
-    # 32, 3 and 0 muons, the three-muon event with two empty sectors
+    # Full, three and no muons, the three-muon event with two empty sectors
     events.append(physics_event(rng, muon_pt_scale=300.0))
     three = physics_event(rng, muon_count=3, muon_pt_scale=4.0)
     three.sectors[2] = []
@@ -696,7 +702,7 @@ def case_muon_counts(rng):
     events.append(three)
     events.append(physics_event(rng, muon_count=0))
 
-    # Every sector empty, then 32 muons again, then one track a sector
+    # Every sector empty, then a full muon frame again, then one track a sector
     events.append(Content([[] for _ in range(tm.SECTORS)], physics_event(rng, muon_count=5).muons))
     events.append(physics_event(rng, muon_pt_scale=300.0))
     single = physics_event(rng, muon_count=1, tracks_per_sector=1)
@@ -826,11 +832,11 @@ def case_nogap(rng):
     stim = Stimulus()
     stim.config(8, NOGAP_CONFIG)
 
-    # Muons of the next event straight after a full frame of 32
+    # Muons of the next event straight after a full muon frame
     start = 40
     first = last_group_event(rng)
     send_event(stim, 0, first, start, start)
-    send_event(stim, 1, physics_event(rng), start + 64, start + 32)
+    send_event(stim, 1, physics_event(rng), start + 64, start + len(first.muons))
 
     # Next muon frame in the cycle after the last track beat
     start = 660
@@ -853,7 +859,7 @@ def case_lost_frame(rng):
         send_event(stim, tag, ahead[tag], cycle, cycle, skip_sectors=(0,))
     tags = [0, 1]
 
-    # Sector 3 loses the frame of event 5, a 32-muon event, and event 6 has 10
+    # Sector 3 loses the frame of event 5, which has a full muon frame, and event 6 has 10
     shift = 0
     for number in range(2, 22):
         start = 660 + EVENT_SPACING * (number - 2) + shift
@@ -885,29 +891,31 @@ def case_lost_frame(rng):
 # -----------------------------------------------------------------------------
 def case_fifo_drops(rng):
     stim = Stimulus()
+    full = tm.MUONS_PER_EVENT
     small = [physics_event(rng, muon_count=count, tracks_per_sector=1, muon_pt_scale=scale)
-             for count, scale in ((1, 12.0), (32, 12.0), (32, 60.0), (32, 12.0))]
+             for count, scale in ((1, 12.0), (full, 12.0), (full, 60.0), (full, 12.0))]
 
     # Words of a dropped event stand behind a live frame in the FIFO
     stim.config(8, WORKLOAD_CONFIG)
     send_event(stim, 0, small[0], 12, 12, skip_sectors=(0,))
     stim.frame(MUON_LANE, 14, frame_words(small[1].muons, 1))
-    stim.frame(MUON_LANE, 46, frame_words(small[2].muons, 2))
+    stim.frame(MUON_LANE, 14 + full, frame_words(small[2].muons, 2))
     stim.frame(0, 54, frame_words(small[0].sectors[0], 0))
     send_event(stim, 1, small[1], 104, muons=False)
     for sector in range(tm.SECTORS):
         stim.frame(sector, 200, frame_words(small[2].sectors[sector], 2))
     send_event(stim, 3, small[3], 490, 460)
 
-    # A muon frame drops the owner of next while a whole frame waits
+    # A muon frame drops the owner of next while a whole frame waits. Its
+    # first two words enter before the loader can pop, so the FIFO fills.
     second = [physics_event(rng, muon_count=count, tracks_per_sector=1, muon_pt_scale=scale)
-              for count, scale in ((1, 12.0), (32, 12.0), (32, 60.0))]
+              for count, scale in ((1, 12.0), (full, 12.0), (full, 60.0))]
     local_zero = stim.reset(900)
     base = local_zero
     stim.config(base + 8, WORKLOAD_CONFIG)
     stim.frame(MUON_LANE, base + 12, frame_words(second[0].muons, 0))
     stim.frame(MUON_LANE, base + 14, frame_words(second[1].muons, 1))
-    stim.frame(MUON_LANE, base + 46, frame_words(second[2].muons, 2))
+    stim.frame(MUON_LANE, base + 14 + full, frame_words(second[2].muons, 2))
     send_event(stim, 1, second[1], base + 104, muons=False)
     send_event(stim, 2, second[2], base + 804, muons=False)
 
@@ -930,7 +938,7 @@ CASES = {
                  "muon frames end exactly 8 cycles after the last track beat."),
     "throughput": (case_throughput, 102,
                    "Fourteen full events at the 330-cycle spacing."),
-    "config": (case_config, 103,
+    "config": (case_config, 113,
                "Packets of one, two and three words between events. curv_w rises between "
                "two back-to-back muon frames with tracks between the two windows. A reserved "
                "address, and a packet after a muon frame that applies to the next event."),
@@ -951,8 +959,8 @@ CASES = {
               "and rank, saturation at 65535, the 511 difference limit, the curvature window "
               "at equal pT ratio and with opposite charges (R6)."),
     "muon_counts": (case_muon_counts, 108,
-                    "Events with 32, 3 and 0 muons in that order (R2), empty sectors, no "
-                    "tracks at all, and one track per sector."),
+                    f"Events with {tm.MUONS_PER_EVENT}, 3 and 0 muons in that order (R2), empty "
+                    "sectors, no tracks at all, and one track per sector."),
     "errors": (case_errors, 109,
                "Overlong sector and muon frames, a configuration word inside a muon frame, "
                "a late muon frame, early frames, beats without first, a second frame for one "
@@ -965,13 +973,14 @@ CASES = {
     "fifo_drops": (case_fifo_drops, 112,
                    "Muon frames whose events are dropped while another frame waits in the "
                    "FIFO or owns next: words of a dropped event behind a live frame, a drop by "
-                   "a new muon frame while a whole frame waits, and a 32-muon event dropped "
+                   "a new muon frame while a whole frame waits, which fills the "
+                   f"{tm.FIFO_WORDS}-word FIFO, and a {tm.MUONS_PER_EVENT}-muon event dropped "
                    "before a 10-muon one, each with single-track sectors."),
     "lost_frame": (case_lost_frame, 111,
                    "Sector 0 sends two events before the other lanes send the first. Then "
-                   "sector 3 loses the frame of a 32-muon event, and the next event has 10 "
-                   "muons. Tags run once round, and one lane starts an event while another "
-                   "finishes the previous one."),
+                   f"sector 3 loses the frame of a {tm.MUONS_PER_EVENT}-muon event, and the next "
+                   "event has 10 muons. Tags run once round, and one lane starts an event while "
+                   "another finishes the previous one."),
 }
 
 
@@ -1027,6 +1036,10 @@ The stimulus and expected files in this folder are generated by model/gen_cases.
 from the reference model in model/tkmu_model.py; do not edit. Regenerate them with
 ``make cases``. ``make cases-check`` regenerates them into build/cases and fails when
 they differ from the committed files.
+
+The cases are built for ``SLOTS`` = {slots}, so an event holds at most {muons} muons with
+indices 0 to {last_index}, and the muon FIFO holds {fifo} words. ``SLOTS`` is set in
+model/tkmu_model.py and must match rtl/tkmu_pkg.sv.
 
 1. Files
 --------
@@ -1103,7 +1116,9 @@ def write_readme(out, lengths):
         for chunk in chunks[1:]:
             lines.append(f"{'':{name_width}}  {'':{cycles_width}}  {chunk}")
     lines.append(rule)
-    (out / "README.rst").write_text(README_HEAD + "\n".join(lines) + "\n")
+    head = README_HEAD.format(slots=tm.SLOTS, muons=tm.MUONS_PER_EVENT,
+                              last_index=tm.MUONS_PER_EVENT - 1, fifo=tm.FIFO_WORDS)
+    (out / "README.rst").write_text(head + "\n".join(lines) + "\n")
 
 
 def main():

@@ -8,6 +8,8 @@ from dataclasses import replace
 
 import tkmu_model as tm
 
+FULL_FRAME = 16 * tm.SLOTS
+
 LOOSE = tm.Config(eta_win=100, phi_win=100, w_eta=1, w_phi=1, curv_w=15,
                   cone_r2=10000, z0_win=20, iso_thr=100, iso_r=8)
 
@@ -130,6 +132,27 @@ def test_output_word():
     assert words == [0x0180000000000000] * 8
 
 
+def test_full_muon_frame():
+    muons = [muon(pt=10 + number, phi=100 * number) for number in range(FULL_FRAME)]
+    results = one_event([], muons, LOOSE)
+    best = [result.muon.index for result in tm.ranked(results)]
+    assert best == list(range(FULL_FRAME - 1, FULL_FRAME - 9, -1))
+    try:
+        one_event([], muons + [muon()], LOOSE)
+    except ValueError:
+        return
+    raise AssertionError(f"{FULL_FRAME + 1} muons were taken as one event")
+
+
+def test_last_muon_index():
+    last = FULL_FRAME - 1
+    result = tm.MuonResult(particle(100, index=last), 0, 0, 0, 1, 1, 0)
+    word = tm.output_word(result, 2)
+    assert tm.output_field(word, "index") == last
+    assert (word >> 40) & 0x3FF == 0x160 | last
+    assert tm.output_field(word, "present") == 1
+
+
 def window_check(config):
     result = one_event([(0, track(eta=100))], [muon()], config)[0]
     assert result.matched == 1, "a track at the eta window limit must match"
@@ -233,6 +256,31 @@ def test_remnants_after_reset_set_frame_error():
     assert model.sts_err == 1 << tm.ERR_FRAME
     model = tm.PortModel().run([tm.Reset(1000, 16)] + [tm.Beat(1020, 3, records[0].data, 0)])
     assert model.sts_err == 0
+
+
+def overlong_check(count):
+    records = packet(8, LOOSE)
+    records += frames(0, 40, [track()] * FULL_FRAME, [muon(pt=100 + number) for number in range(count)])
+    model = tm.PortModel().run(records)
+    assert model.sts_err == 0, f"a frame of {count} muons set sts_err 0x{model.sts_err:02x}"
+    assert len(model.events[0].muons) == count
+
+
+def test_overlong_muon_frame():
+    overlong_check(FULL_FRAME)
+    try:
+        overlong_check(FULL_FRAME + 1)
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError(f"a frame of {FULL_FRAME + 1} muons passed the length check")
+    records = packet(8, LOOSE)
+    overlong = [muon(pt=100 + number) for number in range(FULL_FRAME + 2)]
+    records += frames(0, 40, [track()] * FULL_FRAME, overlong)
+    model = tm.PortModel().run(records)
+    assert model.sts_err == 1 << tm.ERR_MUON_OVERLONG
+    kept = [tm.field(word, "pt") for word in model.events[0].muons]
+    assert kept == [100 + number for number in range(FULL_FRAME)]
 
 
 def test_uncertain_bank_is_refused():

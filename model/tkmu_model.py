@@ -8,9 +8,13 @@ from dataclasses import dataclass, replace
 # -----------------------------------------------------------------------------
 # Sizes
 # -----------------------------------------------------------------------------
+SLOTS               = 1
+TILES               = 16
 SECTORS             = 8
 TRACKS_PER_SECTOR   = 64
-MUONS_PER_EVENT     = 32
+MUONS_PER_EVENT     = TILES * SLOTS
+FIFO_WORDS          = MUONS_PER_EVENT + 2
+INDEX_WIDTH         = 5 if SLOTS <= 2 else 6
 OUTPUT_BEATS        = 8
 MUON_LANE           = 8
 LANES               = 9
@@ -74,16 +78,19 @@ CONFIG_FIELDS = {
     "config":  (63, 1),
 }
 
+# The index widens by one bit at SLOTS = 3 and pushes the four flags up
+FLAGS_LSB = 40 + INDEX_WIDTH
+
 OUTPUT_FIELDS = {
     "pt":       (0, 14),
     "charge":   (14, 1),
     "phi":      (15, 13),
     "eta":      (28, 12),
-    "index":    (40, 5),
-    "matched":  (45, 1),
-    "iso_abs":  (46, 1),
-    "iso_rel":  (47, 1),
-    "present":  (48, 1),
+    "index":    (40, INDEX_WIDTH),
+    "matched":  (FLAGS_LSB, 1),
+    "iso_abs":  (FLAGS_LSB + 1, 1),
+    "iso_rel":  (FLAGS_LSB + 2, 1),
+    "present":  (FLAGS_LSB + 3, 1),
     "quality":  (50, 4),
     "tag":      (54, 4),
 }
