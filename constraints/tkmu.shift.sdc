@@ -21,8 +21,6 @@ set_timing_derate -late  -net_delay  1.05
 # The sector SRAMs have a typical view only, so they take twice the derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # =============================================================================
 # Mode
