@@ -10,7 +10,7 @@ package tkmu_pkg;
   // Array size and scan
   // ------------------------------------------------------------------------
 
-  localparam int SLOTS       = 2;
+  localparam int SLOTS       = 1;
   localparam int TILES       = 16;
   localparam int LANES       = 4;
   localparam int TILE_CHAINS = 2;

@@ -8,7 +8,8 @@ include flow/lib/stamp.mk
 
 TILE_BUILD       := $(BUILD)/tkmu_tile
 TILE_FLOW        := flow/tkmu_tile
-TILE_SLOTS       ?= 2
+# The package gives the slot count; a trial may set TILE_SLOTS alone.
+TILE_SLOTS       ?= $(shell sed -n 's/.*localparam int SLOTS *= *\([0-9]*\);.*/\1/p' $(TILE_RTL)/tkmu_pkg.sv)
 
 # Six threads unless THREADS is given on the command line or in the
 # environment; the count is part of every stamp, since it can change
