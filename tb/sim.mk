@@ -44,8 +44,8 @@ sim: tb/files.f $(SIM_SOURCES)
 	for test in $(SIM_CASES); do \
 	  log=$(SIM_BUILD)/logs/$$test.log; \
 	  start=$$(date +%s%N); \
-	  $(SIM_RUN) -f tb/files.f --top tkmu_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
-	    --cache $(SIM_BUILD)/cache +test=$$test +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  $(SIM_RUN) -f tb/files.f --top tkmu_tb --timescale 1ns/1ps \
+	    +test=$$test +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  $(call sim_verdict,$$test,$$log); \
 	done; \
 	$(sim_total)
