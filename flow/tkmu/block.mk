@@ -74,7 +74,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 # =============================================================================
 
 $(TOP_BUILD)/floorplan.stamp: stamp-check $(TOP_BUILD)/synth.v $(TOP_TILE_LEF)
-	$(call content_stamp,$@,$(TOP_BUILD)/synth.v $(TOP_FUNC_SDC) $(TOP_MACROS) $(TOP_SETUP) \
+	$(call content_stamp,$@,$(TOP_BUILD)/synth.v $(TOP_MACROS) $(TOP_SETUP) \
 	    $(TOP_FLOW)/floorplan.tcl,$(TOP_KIT_WORDS))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp

@@ -10,7 +10,6 @@ flow::read_corner ss
 read_macro_timing
 read_verilog [flow::build_path synth.v]
 link_design $block
-read_sdc $func_sdc
 flow::bar_cells
 flow::tool_hook
 
