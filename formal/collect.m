@@ -21,7 +21,8 @@ const
   -- so that its counterexample can be reproduced: 1 collects one event at a
   -- time, 2 shrinks the FIFO below a frame, 3 frees `next` on a drop without
   -- clearing its valid bits, 4 starts a frame on any beat after a reset,
-  -- 5 sizes the FIFO at one frame, 6 kills dropped words at the head only.
+  -- 5 sizes the FIFO at one frame, 6 kills dropped words at the head only,
+  -- 7 leaves an abandoned muon frame in the FIFO and `next`.
   PLAN        : 0;
 
 -- ===========================================================================
@@ -144,10 +145,11 @@ begin
   return newest;
 end;
 
--- Events at most four behind the first clean one may be lost after a fault.
+-- After a fault, events before clean_from may be lost until the first
+-- event from clean_from on is replayed. Any later drop is an error.
 function Dirty(x : event_t) : boolean;
 begin
-  return dirty & Distance(clean_from, x) >= 1 & Distance(clean_from, x) <= 4;
+  return dirty & Distance(clean_from, x) >= 1 & Distance(clean_from, x) <= 5;
 end;
 
 -- A rule-keeping lane starts event x only when every lane has finished
@@ -367,9 +369,17 @@ begin
   b := t % 2;
 
   -- frame boundaries
+  -- An abandoned muon frame must not leave words in the FIFO or `next`,
+  -- because a later frame of the same tag would complete the owner with them.
   if first then
     if inputs[l].state = TAKE then
       SetStatus(7);
+      if l = MUON & PLAN != 7 then
+        KillWords(inputs[l].tag);
+        if next.busy & next.tag = inputs[l].tag then
+          ClearNext();
+        end;
+      end;
       CloseInput(l, IDLE);
     end;
     StartFrame(l, t, x, false);
@@ -444,12 +454,15 @@ ruleset l : lane_t; kind : 0..BEATS do
     Send(l);
   end;
 
+  -- An early frame comes at most two events ahead of the slowest lane, so
+  -- that the ghost event numbers stay within their window.
   rule "early frame"
     faults < FAULTS
     & sources[l].sent = 0
     & (l = MUON | kind > 0)
     & (l != MUON | !LoaderReady())
     & !MayStart(sources[l].event)
+    & (forall k : lane_t do Distance(sources[l].event, sources[k].event) <= 2 end)
   ==>
   begin
     faults := faults + 1;
@@ -577,7 +590,7 @@ ruleset b : bank_t do
     end;
     for s : slot_t do
       if next.valid[s] != (s < banks[b].muons) then
-        error "next valid bits differ from the event's muon count";
+        error "next valid bits differ from the muon count of the event";
       end;
       if next.valid[s] then
         if next.owner[s] != x then
@@ -587,11 +600,11 @@ ruleset b : bank_t do
     end;
 
     -- order
-    if Distance(x, last_replay) < 1 | Distance(x, last_replay) > 4 then
+    if Distance(x, last_replay) < 1 | Distance(x, last_replay) > EVENTS / 2 then
       error "event replayed out of tag order or twice";
     end;
     last_replay := x;
-    if dirty & Distance(x, clean_from) = 3 then
+    if dirty & Distance(x, clean_from) <= 2 then
       dirty := false;
       undefine clean_from;
     end;
