@@ -7,6 +7,8 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
+# placed_def and picture_png are given on the command line (klayout -rd)
+
 # =============================================================================
 # Placed design
 # =============================================================================
@@ -21,7 +23,7 @@ config.read_lef_with_def = False
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 placed = db.Layout()
-placed.read("build/tkmu/place.def", options)
+placed.read(placed_def, options)
 design = placed.top_cell()
 
 # =============================================================================
@@ -77,4 +79,4 @@ view.max_hier()
 box = design.dbbox()
 width = 1280
 view.zoom_box(box)
-view.save_image("doc/tkmu_placed.png", width, round(width * box.height() / box.width()) + 8)
+view.save_image(picture_png, width, round(width * box.height() / box.width()) + 8)

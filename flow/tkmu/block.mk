@@ -105,7 +105,8 @@ $(TOP_BUILD)/reports/congestion.figures: $(TOP_BUILD)/place.odb $(TOP_FLOW)/cong
 
 doc/tkmu_placed.png: $(TOP_BUILD)/place.odb scripts/tkmu_picture.py
 	@echo "tkmu: picture"
-	@klayout -zz -r scripts/tkmu_picture.py > $(TOP_BUILD)/picture.log 2>&1 \
+	@klayout -zz -rd placed_def=$(TOP_BUILD)/place.def -rd picture_png=$@ -r scripts/tkmu_picture.py \
+	    > $(TOP_BUILD)/picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/picture.log; exit 1; }
 
 # =============================================================================
