@@ -32,7 +32,7 @@ proc chain_flops {entries from_net out_port} {
 # Each tile chain (scan_in[c] into tile c / tile_chains, chain
 # c mod tile_chains) leaves its tile and passes through tail_length top
 # flops at the west end before scan_out[c]. The other top flops are cut into
-# two strips a chain, of equal count, shared out between the south and north
+# two strips a chain, of equal count, divided between the south and north
 # bands by their counts. Strips are listed south to north, and each chain
 # runs east through its first strip and back west through its second, so at
 # most one chain crosses the tile row, at the east end.

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# setup.tcl : top level settings shared by every stage
+# setup.tcl : top level settings of every stage
 # -----------------------------------------------------------------------------
 
 set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
