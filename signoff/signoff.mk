@@ -1,0 +1,43 @@
+# -----------------------------------------------------------------------------
+# signoff.mk : CI and sign-off runs of both levels
+# -----------------------------------------------------------------------------
+
+SIGNOFF          ?= signoff
+SIGNOFF_OUT      := $(BUILD)/signoff
+SIGNOFF_CORES    ?= 8
+CI_CHECKS        ?= lock,design,bench
+
+# =============================================================================
+# CI: function checks beside the flow at full size
+# =============================================================================
+
+ci:
+	@$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	@echo "CI PASS"
+
+ci-function:
+	python3 model/test_model.py
+	$(MAKE) --no-print-directory cases-check
+	$(SIGNOFF) run signoff/tkmu.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_tkmu
+
+ci-layout: tile-place tile-abstract top-place
+	$(SIGNOFF) run signoff/tkmu_tile.toml --early $(TILE_BUILD)/place.def --out $(SIGNOFF_OUT)/early_tkmu_tile
+	$(SIGNOFF) run signoff/tkmu.toml --early $(TOP_BUILD)/place.def --out $(SIGNOFF_OUT)/early_tkmu
+	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory equiv-tile equiv-top
+
+# =============================================================================
+# Floorplan and scan targets
+# =============================================================================
+
+floorplan-check: $(TILE_BUILD)/place.def $(TOP_BUILD)/place.def
+	python3 scripts/check_floorplan.py --tile $(TILE_BUILD)/place.def --tile-chains $(TILE_CHAINS) \
+	    --top $(TOP_BUILD)/place.def --top-chains $(TOP_SCAN_PORTS) \
+	    --lef $(TILE_BUILD)/tkmu_tile.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	python3 scripts/test_check_floorplan.py $(TILE_BUILD)/place.def $(TILE_CHAINS)
+
+TILE_CHAINS      = $(shell sed -n 's/.*TILE_CHAINS *= *\([0-9]*\).*/\1/p' rtl/tkmu_pkg.sv | head -n 1)
+TOP_CHAINS       = $(shell sed -n 's/.*TOP_CHAINS *= *\([0-9]*\).*/\1/p' rtl/tkmu_pkg.sv | head -n 1)
+TOP_SCAN_PORTS   = $(shell echo $$(( 16 * $(TILE_CHAINS) + $(TOP_CHAINS) )))
+
+.PHONY: ci ci-function ci-layout floorplan-check
