@@ -11,7 +11,7 @@ MODEL_THREADS   ?= 2
 MODEL_TIMEOUT   ?= 300
 MODEL_CFLAGS    ?= -O2 -mcx16
 
-# First-plan rules that must fail, with their fault budget and expected error
+# Earlier rules that must fail, with their rule breaks, resets and error
 MODEL_PLANS     := 1 2 3 4 5 6 7
 PLAN_FAULTS     := 0 0 1 0 1 1 2
 PLAN_RESETS     := 0 0 0 1 0 0 0
