@@ -3,3 +3,4 @@ tkmu_tile-place-1,5dc4b4f,tkmu_tile,place,-22.5,-174.8,-6.4,,,23819,3306.8,67.7,
 tkmu-place-1,ed1fe9f,tkmu,place,-291.4,-138376.7,-7.0,0,,58470,8660.4,63.0,RTL 26dd047; tile model of tkmu_tile-place-1; die 893.808 x 159.840 um; ideal clock; misses are RTL stage depth (muon queue; merge; loader; insertion stages)
 tkmu-place-2,12ee2c5,tkmu,place,5.6,0.0,-7.3,0,,55604,8680.8,63.1,RTL 8287327; tile model of tkmu_tile-place-1; utilization counts macros (17.0% of the rows); ideal clock; hold not repaired; overflow from global route
 tkmu-place-3,7097d66,tkmu,place,-4.5,-4.8,-7.4,0,,38369,6299.5,61.7,RTL 434c255 (SLOTS = 1); tile 28.836 um wide from the same RTL; die 543.564 x 159.840 um; utilization counts macros (20.9% of the rows); ideal clock; hold not repaired
+tkmu_tile-place-2,434c255,tkmu_tile,place,0.0,0.0,-7.7,,,13113,1877.6,67.9,RTL 434c255 (SLOTS = 1); die 28.836 x 97.200 um; 1803 flops in chains of 902 and 901; worst setup +16.0 ps; ideal clock; hold not repaired

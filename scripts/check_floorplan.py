@@ -192,34 +192,46 @@ def scan_chains(design, classes, macro_chains):
     def master(component):
         return design.components.get(component, {}).get("master", "")
 
+    def next_stop(start):
+        """The nearest SI pin, macro scan input or scan_out port behind buffers and inverters."""
+        frontier, visited = [start], {start}
+        for _ in range(64):
+            following = []
+            for net in frontier:
+                for component, pin in sinks[net]:
+                    if component == "PIN" and re.fullmatch(r"scan_out(\[\d+\])?", pin):
+                        return ("end", pin)
+                    kind = master(component)
+                    if pin == "SI" and kind.startswith("SDF"):
+                        return ("flop", component)
+                    if classes.get(kind, "").startswith("BLOCK") and re.fullmatch(r"scan_in\[(\d+)\]", pin):
+                        return ("macro", (component, re.fullmatch(r"scan_in\[(\d+)\]", pin).group(1)))
+                for component, pin in sinks[net]:
+                    if re.match(r"(BUF|INV|HB)", master(component)) and pin == "A":
+                        output = design.pin_net.get((component, "Y"))
+                        if output and output not in visited:
+                            visited.add(output)
+                            following.append(output)
+            frontier = following
+        return (None, None)
+
     chains = {}
     for port in sorted(name for name in design.pins if re.fullmatch(r"scan_in(\[\d+\])?", name)):
         net = design.pins[port]["net"]
         flops, end, seen = 0, None, set()
         while net and net not in seen and end is None:
             seen.add(net)
-            following = None
-            for component, pin in sinks[net]:
-                if component == "PIN" and re.fullmatch(r"scan_out(\[\d+\])?", pin):
-                    end = pin
-                    break
-                kind = master(component)
-                if pin == "SI" and kind.startswith("SDF"):
-                    flops += 1
-                    following = design.pin_net.get((component, "QN")) or design.pin_net.get((component, "Q"))
-                    break
-                if classes.get(kind, "").startswith("BLOCK") and re.fullmatch(r"scan_in\[(\d+)\]", pin):
-                    index = re.fullmatch(r"scan_in\[(\d+)\]", pin).group(1)
-                    flops += macro_chains.get(kind, {}).get(index, 0)
-                    following = design.pin_net.get((component, f"scan_out[{index}]"))
-                    break
-            if following is None and end is None:
-                for component, pin in sinks[net]:
-                    kind = master(component)
-                    if re.match(r"(BUF|INV|HB)", kind) and pin == "A":
-                        following = design.pin_net.get((component, "Y"))
-                        break
-            net = following
+            kind, stop = next_stop(net)
+            net = None
+            if kind == "end":
+                end = stop
+            elif kind == "flop":
+                flops += 1
+                net = design.pin_net.get((stop, "QN")) or design.pin_net.get((stop, "Q"))
+            elif kind == "macro":
+                component, index = stop
+                flops += macro_chains.get(master(component), {}).get(index, 0)
+                net = design.pin_net.get((component, f"scan_out[{index}]"))
         chains[port] = (flops, end)
     return chains
 
