@@ -21,6 +21,7 @@ asap7_libs        = $(foreach vt,$(ASAP7_VTS), \
 
 export KIT_LIBS_SS   := $(strip $(call asap7_libs,SS))
 export KIT_LIBS_FF   := $(strip $(call asap7_libs,FF))
+export KIT_LIBS_TT   := $(strip $(call asap7_libs,TT))
 export KIT_TECH_LEF  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 export KIT_CELL_LEFS := $(foreach vt,$(ASAP7_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(call asap7_tag,$(vt))_1x_220121a.lef)
 export KIT_RC        := $(ASAP7_DIR)/setRC.tcl

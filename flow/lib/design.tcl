@@ -32,6 +32,26 @@ proc flow::read_corner {corner} {
     }
 }
 
+# Liberty of several corners in one session, one scene each, for the
+# repairs that must hold at the slow and the fast corner together
+proc flow::read_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library [flow::setting KIT_LIBS_[string toupper $corner]] {
+            read_liberty -corner $corner $library
+        }
+    }
+}
+
+# Constraints of a stage behind the built tree. Port delays then count
+# from the mean clock arrival at the registers, and the clock is
+# propagated.
+proc flow::read_built_sdc {sdc} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
 # Cells that no step may add
 proc flow::bar_cells {} {
     set_dont_use [flow::setting KIT_DONT_USE]

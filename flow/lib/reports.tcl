@@ -77,3 +77,38 @@ proc flow::report_stage {stage vt_pattern} {
     close $out
     return $figures
 }
+
+# Setup, hold and clock figures of each loaded corner, in ps, added to
+# STAGE.figures. Latency is the clock arrival at the register clock pins
+# from the clock port, derates included, and mean is the figure that the
+# port budgets count from. Skew is taken between registers alone, since
+# report_clock_skew also counts the clock gates' enable checks.
+proc flow::report_corners {stage clock corners} {
+    set base [file join [flow::build_path reports] $stage]
+    set out [open $base.figures a]
+    set report [open $base.clock.rpt w]
+    foreach corner $corners {
+        set figures [dict create \
+            wns_ps [expr {min(0.0, [worst_slack -max -corner $corner])}] \
+            tns_ps [total_negative_slack -max -corner $corner] \
+            worst_hold_ps [worst_slack -min -corner $corner]]
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            with_output_to_variable text {report_clock_latency -clock $clock -corner $corner -digits 1}
+            puts $report "$corner\n$text"
+            if {[regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency} $text -> early late]} {
+                dict set figures latency_min_ps $early
+                dict set figures latency_max_ps $late
+                dict set figures skew_ps [expr {$late - $early}]
+            }
+            dict set figures latency_mean_ps [mean_clock_arrival $clock $corner]
+            with_output_to_variable text {report_clock_skew -clock $clock -corner $corner -digits 1}
+            puts $report $text
+        }
+        dict for {name value} $figures {
+            puts $out [format "%-18s %.2f" ${name}_$corner $value]
+            puts [format "%s %-18s %.2f" $stage ${name}_$corner $value]
+        }
+    }
+    close $report
+    close $out
+}
