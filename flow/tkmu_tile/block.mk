@@ -26,7 +26,7 @@ TILE_KIT_WORDS   := $(ASAP7_VTS) $(KIT_DONT_USE) $(TILE_THREADS)
 
 # One layout stage: the script, its log, and a short tail on failure
 define tile_stage
-	@echo "tkmu_tile: $(1)"
+	@echo "tkmu_tile: $(1)$(if $(2), $(2))"
 	@FLOW_BUILD=$(TILE_BUILD) FLOW_CORNER=$(2) $(call pnr_run,$(TILE_THREADS)) $(TILE_FLOW)/$(1).tcl \
 	    > $(TILE_BUILD)/$(1)$(if $(2),_$(2)).log 2>&1 \
 	    || { tail -n 40 $(TILE_BUILD)/$(1)$(if $(2),_$(2)).log; exit 1; }
@@ -82,6 +82,24 @@ $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp
 	$(call tile_stage,place)
 
 # =============================================================================
+# Clock tree and routing
+# =============================================================================
+
+$(TILE_BUILD)/cts.stamp: stamp-check $(TILE_BUILD)/place.odb
+	$(call content_stamp,$@,$(TILE_BUILD)/place.odb $(TILE_FUNC_SDC) $(TILE_SETUP) $(TILE_FLOW)/clock.tcl,\
+	    $(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.stamp
+	$(call tile_stage,clock)
+
+$(TILE_BUILD)/route.stamp: stamp-check $(TILE_BUILD)/cts.odb
+	$(call content_stamp,$@,$(TILE_BUILD)/cts.odb $(TILE_FUNC_SDC) $(TILE_SETUP) $(TILE_FLOW)/route.tcl,\
+	    $(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
+
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
+	$(call tile_stage,route)
+
+# =============================================================================
 # Abstract for the top: LEF and a timing model at each corner
 # =============================================================================
 
@@ -103,6 +121,8 @@ $(TILE_BUILD)/tkmu_tile.lef: $(TILE_BUILD)/tkmu_tile_ss.lib
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-place: $(TILE_BUILD)/place.odb
+tile-cts: $(TILE_BUILD)/cts.odb
+tile-route: $(TILE_BUILD)/route.odb
 tile-abstract: $(TILE_BUILD)/tkmu_tile.lef $(TILE_BUILD)/tkmu_tile_ss.lib $(TILE_BUILD)/tkmu_tile_ff.lib
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-abstract

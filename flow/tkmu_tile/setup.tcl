@@ -50,6 +50,16 @@ set straps {
 set signal_layers M2-M6
 set clock_layers  M4-M6
 
+# Rows are filled after global routing and before the detailed route, so
+# that the router sees the decap cells' M1.
+# Each flavour has its own implant, so each gets its own fillers.
+set filler_cells {}
+foreach flavour {R L} {
+    foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
 # =============================================================================
 # Scan
 # =============================================================================
@@ -64,3 +74,13 @@ set scan_pattern  {^SDFHx[0-9]+_ASAP7_75t_[A-Z]+$}
 
 set density    0.72
 set vt_pattern {_ASAP7_75t_(SL|L|R)$}
+
+# =============================================================================
+# Repair after the tree
+# =============================================================================
+
+# Hold inside the tile reads 4 to 6 ps worse in flat timing of the top
+# than here, so hold is repaired to 5 ps of slack.
+set corners      {ss ff}
+set setup_margin 5
+set hold_margin  5
