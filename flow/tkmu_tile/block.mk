@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# block.mk : tile flow from synthesis to the abstract
+# block.mk : tile flow from synthesis to the hand-off views
 # -----------------------------------------------------------------------------
 
 FLOW_HOME        ?= /opt/orfs/flow
@@ -20,16 +20,19 @@ TILE_RTL         ?= rtl
 TILE_SOURCES     := $(TILE_RTL)/tkmu_pkg.sv $(TILE_RTL)/tkmu_clock_gate.sv \
                     $(sort $(wildcard $(TILE_RTL)/tkmu_slot*.sv)) $(sort $(wildcard $(TILE_RTL)/tkmu_tile*.sv))
 TILE_FUNC_SDC    := constraints/tkmu_tile.func.sdc
+TILE_SHIFT_SDC   := constraints/tkmu_tile.shift.sdc
+TILE_RCX         := $(ASAP7_DIR)/rcx_patterns.rules
 TILE_LIBRARY     := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk
 TILE_SETUP       := $(TILE_FLOW)/setup.tcl $(TILE_LIBRARY)
 TILE_KIT_WORDS   := $(ASAP7_VTS) $(KIT_DONT_USE) $(TILE_THREADS)
 
 # One layout stage: the script, its log, and a short tail on failure
 define tile_stage
-	@echo "tkmu_tile: $(1)$(if $(2), $(2))"
-	@FLOW_BUILD=$(TILE_BUILD) FLOW_CORNER=$(2) $(call pnr_run,$(TILE_THREADS)) $(TILE_FLOW)/$(1).tcl \
-	    > $(TILE_BUILD)/$(1)$(if $(2),_$(2)).log 2>&1 \
-	    || { tail -n 40 $(TILE_BUILD)/$(1)$(if $(2),_$(2)).log; exit 1; }
+	@echo "tkmu_tile: $(1)$(if $(2), $(2))$(if $(3), $(3))"
+	@FLOW_BUILD=$(TILE_BUILD) FLOW_CORNER=$(2) FLOW_MODE=$(3) KIT_RCX=$(TILE_RCX) \
+	    $(call pnr_run,$(TILE_THREADS)) $(TILE_FLOW)/$(1).tcl \
+	    > $(TILE_BUILD)/$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log 2>&1 \
+	    || { tail -n 40 $(TILE_BUILD)/$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log; exit 1; }
 endef
 
 # =============================================================================
@@ -82,7 +85,7 @@ $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp
 	$(call tile_stage,place)
 
 # =============================================================================
-# Clock tree and routing
+# Clock tree, routing and final layout
 # =============================================================================
 
 $(TILE_BUILD)/cts.stamp: stamp-check $(TILE_BUILD)/place.odb
@@ -99,13 +102,45 @@ $(TILE_BUILD)/route.stamp: stamp-check $(TILE_BUILD)/cts.odb
 $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.stamp
 	$(call tile_stage,route)
 
+$(TILE_BUILD)/final.stamp: stamp-check $(TILE_BUILD)/route.odb
+	$(call content_stamp,$@,$(TILE_BUILD)/route.odb $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_SETUP) \
+	    $(TILE_FLOW)/final.tcl $(TILE_FLOW)/timing.tcl,$(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
+
+# The final session writes the layout and times the functional mode; the
+# shift mode is timed in a session of its own on the same parasitics.
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp
+	$(call tile_stage,final)
+	$(call tile_stage,timing,,shift)
+
+$(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb
+	@test -f $@ || { echo "tkmu_tile: $@ was not written"; exit 1; }
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+PYTHON_EXE       ?= python3
+TILE_CELL_GDS    := $(foreach vt,$(ASAP7_VTS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(call asap7_tag,$(vt))_220121a.gds)
+TILE_KIT_LEFS    := $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEFS))
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def flow/lib/stream.py
+	@echo "tkmu_tile: gds"
+	@$(PYTHON_EXE) flow/lib/stream.py --def $< --tech $(ASAP7_DIR)/KLayout/asap7.lyt $(TILE_KIT_LEFS) \
+	    $(addprefix --cells ,$(TILE_CELL_GDS)) --out $@ > $(TILE_BUILD)/gds.log 2>&1 \
+	    || { tail -n 20 $(TILE_BUILD)/gds.log; rm -f $@; exit 1; }
+
+doc/tkmu_tile.png: $(TILE_BUILD)/final.def scripts/tkmu_tile_picture.py
+	@echo "tkmu_tile: picture"
+	@$(PYTHON_EXE) scripts/tkmu_tile_picture.py --def $< $(TILE_KIT_LEFS) --png $@ > $(TILE_BUILD)/picture.log 2>&1 \
+	    || { tail -n 20 $(TILE_BUILD)/picture.log; exit 1; }
+
 # =============================================================================
 # Abstract for the top: LEF and a timing model at each corner
 # =============================================================================
 
-$(TILE_BUILD)/abstract.stamp: stamp-check $(TILE_BUILD)/place.odb
-	$(call content_stamp,$@,$(TILE_BUILD)/place.odb $(TILE_FUNC_SDC) $(TILE_SETUP) $(TILE_FLOW)/abstract.tcl,\
-	    $(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
+$(TILE_BUILD)/abstract.stamp: stamp-check $(TILE_BUILD)/final.odb
+	$(call content_stamp,$@,$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef $(TILE_FUNC_SDC) $(TILE_SETUP) \
+	    $(TILE_FLOW)/abstract.tcl,$(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
 
 $(TILE_BUILD)/tkmu_tile_%.lib: $(TILE_BUILD)/abstract.stamp
 	$(call tile_stage,abstract,$*)
@@ -113,6 +148,36 @@ $(TILE_BUILD)/tkmu_tile_%.lib: $(TILE_BUILD)/abstract.stamp
 # The slow corner's session also writes the LEF.
 $(TILE_BUILD)/tkmu_tile.lef: $(TILE_BUILD)/tkmu_tile_ss.lib
 	@test -f $@ || { echo "tkmu_tile: $@ was not written"; exit 1; }
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# The committed views that the top reads, held equal to the build by the
+# sign-off's rebuilt check
+TILE_VIEWS       := views/tkmu_tile
+TILE_VIEW_FILES  := tkmu_tile.lef tkmu_tile_ss.lib tkmu_tile_tt.lib tkmu_tile_ff.lib
+
+$(TILE_VIEWS)/%: $(TILE_BUILD)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Every view of the tile for chip integration
+TILE_HANDOFF     := $(BUILD)/views/tkmu_tile
+TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/,$(TILE_VIEW_FILES) tkmu_tile.gds tkmu_tile.v tkmu_tile.spef \
+                      tkmu_tile.func.sdc tkmu_tile.shift.sdc)
+
+$(TILE_HANDOFF)/tkmu_tile%: $(TILE_BUILD)/tkmu_tile%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_HANDOFF)/tkmu_tile.%: $(TILE_BUILD)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_HANDOFF)/tkmu_tile.%.sdc: constraints/tkmu_tile.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # =============================================================================
 # Targets
@@ -123,6 +188,12 @@ tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-place: $(TILE_BUILD)/place.odb
 tile-cts: $(TILE_BUILD)/cts.odb
 tile-route: $(TILE_BUILD)/route.odb
-tile-abstract: $(TILE_BUILD)/tkmu_tile.lef $(TILE_BUILD)/tkmu_tile_ss.lib $(TILE_BUILD)/tkmu_tile_ff.lib
+tile-final: $(TILE_BUILD)/final.odb
+tile-gds: $(TILE_BUILD)/final.gds
+tile-views: $(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES))
+tile-picture: doc/tkmu_tile.png
+views: $(TILE_HANDOFF_FILES)
+tile-abstract: $(TILE_BUILD)/tkmu_tile.lef $(addprefix $(TILE_BUILD)/tkmu_tile_,ss.lib tt.lib ff.lib)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-abstract \
+        tile-views tile-picture views

@@ -60,6 +60,9 @@ foreach flavour {R L} {
     }
 }
 
+# Cells without logic, left out of the hand-off netlist
+set physical_cells {TAPCELL_* DECAP* FILLER*}
+
 # =============================================================================
 # Scan
 # =============================================================================
