@@ -89,3 +89,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after synthesis"
+
+# =============================================================================
+# Committed views of the tile, read by the top
+# =============================================================================
+
+[[rebuilt]]
+committed = "views/tkmu_tile/tkmu_tile.lef"
+built     = "build/tkmu_tile/tkmu_tile.lef"
+
+[[rebuilt]]
+committed = "views/tkmu_tile/tkmu_tile_*.lib"
+built     = "build/tkmu_tile/tkmu_tile_*.lib"
