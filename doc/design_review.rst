@@ -35,7 +35,7 @@ named by their ``+test=`` argument.
      - high
      - Each ``next`` register has a valid bit, set by a load and cleared by
        the swap.
-     - ``+test=muon_counts`` (32, 3 and 0 muons)
+     - ``+test=muon_counts`` (16, 3 and 0 muons)
    * - R3
      - A muon frame starting right after the last track beat overwrote
        ``next`` before the previous event's swap.
@@ -76,13 +76,14 @@ named by their ``+test=`` argument.
        north band, against 714 to 880 usable tracks.
      - high
      - Only sort keys travel, in two insertion chains, and winners are read
-       over one result bus, about 380 wires at any cut.
+       over one result bus, about 340 wires at any cut at ``SLOTS`` = 1.
      - global routing of the top with no overflow in the north band
    * - R9
      - Isolation S2 squared and compared in one stage, about 465 to 595 ps
        of cells against about 520 ps.
      - medium
-     - One more stage, with squares and weighted sums in carry-save form.
+     - One more stage. The squares end S2, and the full cost or the cone
+       compare ends S3 (specification, section 5.6).
      - placed timing of the tile at SS
    * - R10
      - M5 and M7 are both vertical, so M5 straps over an SRAM never met the
@@ -135,9 +136,9 @@ A second reading of the plan found the six cases below, each of which held.
      - A muon frame sent while the previous event's tracks still arrived
        overflowed the 8-word FIFO, with no back pressure.
      - high
-     - The FIFO holds one whole frame and two words, 16 x ``SLOTS`` + 2, and
-       configuration words bypass it (rule C6). The two words were added
-       for case P2 of section 4.
+     - The FIFO holds one whole frame and two words, 16 x ``SLOTS`` + 2 (18
+       words), and configuration words bypass it (rule C6). The two words
+       were added for case P2 of section 4.
      - ``+test=nogap`` (the next muon frame straight after a full one)
    * - C5
      - The balanced clock tree took most of the 322 ps that the output
@@ -221,7 +222,9 @@ the faults below.
        load bus depth, so 290 cycles became 294, and 302 with a late muon
        frame.
      - low
-     - Budget rederived, still within 320.
+     - Budget rederived from the RTL's pipeline depths. The testbench
+       measures 297 cycles, and 308 with the muon frame at the L1 limit,
+       within 320.
      - ``+test=workload``
    * - S8
      - At ``SLOTS`` = 3 a muon index reaches 47 and does not fit the 5-bit
@@ -254,7 +257,7 @@ section 5.8. Its other findings repeat cases of section 2.
      - high
      - A drop marks every FIFO word of its tag dead wherever it stands, and
        the loader discards dead words (rule C4).
-     - ``+test=fifo_drops`` (event 1 replayed with its own 32 muons,
+     - ``+test=fifo_drops`` (event 1 replayed with its own 16 muons,
        ``sts_err`` 0x04)
    * - P2
      - With a FIFO of exactly one frame, an early muon frame of tag 2 dropped
@@ -264,7 +267,7 @@ section 5.8. Its other findings repeat cases of section 2.
      - high
      - The FIFO holds 16 x ``SLOTS`` + 2 words, with the loader popping in
        the second cycle after the drop (rule C6).
-     - ``+test=fifo_drops`` (events 1 and 2 replayed with 32 muons each)
+     - ``+test=fifo_drops`` (events 1 and 2 replayed with 16 muons each)
    * - P5
      - Event 5 lost a sector frame after its 32 muons were in ``next``. When
        event 6 completed and dropped it, ``next`` was freed with the valid
@@ -274,3 +277,15 @@ section 5.8. Its other findings repeat cases of section 2.
        from the following cycle (rule C4).
      - ``+test=fifo_drops`` (event 6 replayed with exactly its 10 muons),
        ``+test=lost_frame``
+   * - P7
+     - With two rule breaks in a run, a muon frame was cut short without
+       ``last`` and sent again with the same tag. The cut frame's words
+       stayed live in the FIFO and in ``next`` and completed the owner of
+       ``next``, so the event replayed with more muons than its frame.
+     - medium
+     - The beat with ``first`` that abandons a muon frame marks its FIFO
+       words dead, and the loader sends ``ld_clr`` once if its tag owns
+       ``next`` (rule C2).
+     - a case of ``+test=fifo_drops`` or ``+test=errors``, added with the
+       rule (event replayed with exactly the muons of the resent frame,
+       ``sts_err`` 0x80)

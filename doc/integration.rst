@@ -6,9 +6,9 @@ SORACTE-TKMU integration notes
 ========
 
 SORACTE-TKMU is delivered as one hardened block, ``tkmu``, which contains
-sixteen copies of the hardened tile ``tkmu_tile`` and eight SRAMs. The chip
-sees only ``tkmu``. The block is a 4:1 strip of 640 x 159.84 um in the plan,
-and its final outline is set once the first synthesis gives real areas. It
+sixteen copies of the hardened tile ``tkmu_tile``, one muon slot each, and
+eight SRAMs. The chip sees only ``tkmu``. The block is a strip of 543.564 x
+159.84 um, about 3.4:1, whose length follows the placed area of the tile. It
 uses one clock, one supply pair (``VDD``, ``VSS``) and routing layers M1 to
 M7. The chip may route over it on M8 and above.
 
@@ -27,7 +27,10 @@ north  141    ``mu_*``, ``out_*`` and ``sts_*`` near the centre, facing the
 west   83     ``clk``, ``rst_n``, ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
 =====  =====  ==================================================================
 
-The north and south pins are on M5 and M3, and the west pins on M4 and M6.
+The north and south pins are on M5, and the west pins on M4. ``mu_*`` lies
+west of the centre of the north edge, and ``out_*`` and ``sts_*`` east of
+it. On the west edge, ``clk`` and ``scan_en`` sit at the top of the south
+band and ``rst_n`` just below the north band, with the scan ports between.
 The exact positions are in the LEF.
 
 3. Clock and reset
@@ -60,9 +63,10 @@ after a reset, so the sender must resend the configuration after each one.
 =======
 
 All flops are scan flops, in 40 chains of under 1,500 flops, two in each tile
-and eight in the top. Each chain has its own ``scan_in`` and ``scan_out``
-port, and every chain ends in a flop near the west edge. The modes are given
-below.
+and eight in the top. A tile chain holds 901 or 902 tile flops and a tail of
+four top flops, and a top chain 1,144 to 1,274 flops. Each chain has its own
+``scan_in`` and ``scan_out`` port, and every chain ends in a flop near the
+west edge. The modes are given below.
 
 =========  =============  ==========  ============================================
 Mode       ``scan_en``    Clock       Use
@@ -112,5 +116,8 @@ so timing figures through them are estimates.
 =========
 
 The measured figures (cells, area, timing, IR drop) and the sign-off state
-of each level are kept in the README and in the run records. Until the
-README reports a sign-off pass at both levels, the views are preliminary.
+of each level are kept in the README and in the run records. Both levels
+have been synthesized and placed at full size, and the flow places the tile
+and the top together in under a minute on four threads (tkmu-place-3).
+Until the README reports a sign-off pass at both levels, the views are
+preliminary.

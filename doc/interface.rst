@@ -37,7 +37,7 @@ The sector ports of sector S are ``secS_valid``, ``secS_last`` and
 =====================
 
 The tile's inputs all come straight from top registers, and its outputs go
-straight to top registers. Its ports are given below, with ``SLOTS`` = 2.
+straight to top registers. Its ports are given below, with ``SLOTS`` = 1.
 
 ==========================  ===  ===========  =====  ===========================================
 Port                        Dir  Width        Edge   Description
@@ -81,9 +81,8 @@ tag at the next free position. A beat beyond position 63 is dropped and sets
 
 Muon lane. The lane carries muon frames and configuration packets in any
 order that keeps rule L3. A muon word of a frame that its bank takes goes to
-the FIFO, and an empty muon frame puts one marker word there. A
-configuration word goes to the configuration shadow in the cycle after it is
-sampled. A
+the FIFO, and an empty muon frame puts one marker word there. A configuration
+word goes to the configuration shadow in the cycle after it is sampled. A
 muon beyond 16 x ``SLOTS`` in a frame is dropped and sets ``sts_err[1]``. A
 configuration word inside an open muon frame is ignored and sets
 ``sts_err[5]``, and the muon frame continues.
@@ -95,7 +94,7 @@ Cycle      Beats                                                       Note
 =========  ==========================================================  ===============
 0 to 63    64 track beats on every sector lane, ``first`` in cycle 0   full event
 0 to 2     three configuration words, ``first`` in 0, ``last`` in 2    a packet
-3 to 34    32 muon beats, ``first`` in 3, ``last`` in 34               applies the packet
+3 to 18    16 muon beats, ``first`` in 3, ``last`` in 18               applies the packet
 63         ``last`` on every sector lane                               latency counts
                                                                        from here
 =========  ==========================================================  ===============
@@ -160,8 +159,8 @@ array is empty. R3 captures the first match group at least two cycles after
 ``ld_swap``. A group captured by R3 at the end of cycle ``c`` reaches the
 loop registers at the end of ``c + 6``. The result words change two cycles
 after the last isolation group's loop update, and ``res_done`` is 1 in the
-first cycle in which the new words are seen. The result words then hold until the next event's results
-replace them.
+first cycle in which the new words are seen. The result words then hold
+until the next event's results replace them.
 
 8. Registers
 ============
@@ -218,6 +217,11 @@ address or resource.
      - a beat with ``first`` and an open frame of the same lane
      - The open frame is abandoned and its done bit stays clear (``sts_err[7]``),
        and the beat starts a frame.
+   * - muon FIFO and ``next`` registers
+     - an abandoned muon frame and a new frame of the same tag
+     - The abandoned frame's words are marked dead, and the loader sends
+       ``ld_clr`` once if its tag owns ``next``. Only the new frame's muons
+       are loaded (specification, rule C2).
    * - bank state
      - a drop of event u and a beat of event u in one cycle
      - The beat is discarded with the rest of its frame, with no further
@@ -264,7 +268,7 @@ address or resource.
        swap.
    * - tile result words
      - new results of event k + 1 and winner reads of event k
-     - At least 270 cycles apart, so they never meet.
+     - More than 250 cycles apart, so they never meet.
    * - output
      - two events
      - Sent one after the other in replay order, never interleaved.

@@ -6,7 +6,7 @@ SORACTE-TKMU specification
 =========
 
 SORACTE-TKMU is the track-isolated muon sorter of a Level-1 trigger
-correlator ASIC. For each bunch crossing it matches up to 32 muons,
+correlator ASIC. For each bunch crossing it matches up to 16 muons,
 propagated to the tracker, against the tracks of eight sectors. It sums the
 pT of the tracks in a cone around each matched track and sends the best
 eight muons, with two isolation bits each, to the global trigger. The block
@@ -18,11 +18,11 @@ Tracks arrive on eight sector lanes on the south edge and are written into
 eight two-port SRAMs, one per sector, each holding two events. A replay
 controller reads a stored event twice, four tracks a cycle, and broadcasts
 the groups to a row of sixteen identical tiles. Each tile holds ``SLOTS``
-muon slots. In the match pass every slot keeps its best matching track, and
-in the isolation pass it sums the pT of the other tracks around that track.
-Sort keys leave the tiles on their north edge, two insertion chains select
-the best eight, and the winners' words leave on the north edge as eight
-output beats.
+muon slots, one in this design. In the match pass every slot keeps its best
+matching track, and in the isolation pass it sums the pT of the other tracks
+around that track. Sort keys leave the tiles on their north edge, two
+insertion chains select the best eight, and the winners' words leave on the
+north edge as eight output beats.
 
 The scheme follows the reference documents with tracks in place of
 calorimeter sums. The absolute and relative isolation bits are those of
@@ -60,7 +60,7 @@ parameter of ``tkmu_tile``, and the top derives the muon count from it.
 =======================  =====  ============================================================
 Constant                 Value  Meaning
 =======================  =====  ============================================================
-``SLOTS``                2      muon slots per tile (accepted 1 to 3)
+``SLOTS``                1      muon slots per tile (accepted 1 to 3)
 ``TILES``                16     tiles in the row
 ``TILE_CHAINS``          2      scan chains per tile (3 if a tile has more than 2,900 flops)
 ``TOP_CHAINS``           8      scan chains of the top's own flops
@@ -69,22 +69,44 @@ Constant                 Value  Meaning
 ``TILE_LOOP_TO_RESULT``  2      cycles from the last loop update to the result word
 =======================  =====  ============================================================
 
-The muon count per event is 16 x ``SLOTS`` (32 at ``SLOTS`` = 2). The muon
-FIFO holds two words more, 16 x ``SLOTS`` + 2 (section 5.2, rule C6).
+The muon count per event is 16 x ``SLOTS``, which is 16. The muon FIFO holds
+two words more, 16 x ``SLOTS`` + 2 = 18 words (section 5.2, rule C6).
 
 1.3 Size
 --------
 
-The plan counts 18,000 cells for a tile at ``SLOTS`` = 2 and 30,000 cells
-for the top's own logic, plus eight SRAMs. Sixteen tiles and the top then
-come to 318,000 placed cells. A tile must stay under 2,900 flops so that two
-scan chains of under 1,500 flops serve it, and the top's flops must stay
-under 8 x 1,450. The first floorplan assumes 0.13 um\ :sup:`2` per placed
-cell.
+The estimate for the block is 318,000 placed cells, from 18,000 cells a
+tile at ``SLOTS`` = 2 and 30,000 cells for the top's own logic beside its
+eight SRAMs. ``SLOTS`` was planned at 2 and may be 1 to 3. It is set to the
+value whose placed total, sixteen tiles and the top, comes nearest the
+estimate. A tile must stay under 2,900 flops so that two scan chains of
+under 1,500 flops serve it, and the top's flops must stay under 8 x 1,450.
 
-The first synthesis of each level sets ``SLOTS``, within 1 to 3, to the
-value whose total of placed cells comes nearest 318,000. The measured counts
-and the choice are recorded in the run records.
+The first synthesis and placement of both levels gave the counts below.
+Placed counts leave out the tap cells.
+
+==================================  ==================  ==================
+Figure                              ``SLOTS`` = 2       ``SLOTS`` = 1
+==================================  ==================  ==================
+tile, synthesized cells             23,189              12,744
+tile, placed cells                  23,819              13,113
+tile flops                          2,644               1,803
+tile die (um)                       50.76 x 97.2        28.836 x 97.2
+tile utilization                    67.7%               67.9%
+top, synthesized cells              38,654              28,558
+top, placed cells                   55,604              38,369
+top flops                           11,426              9,931
+sixteen tiles and top, placed       436,708             248,177
+runs                                tkmu_tile-place-1,  tkmu_tile-place-2,
+                                    tkmu-place-2        tkmu-place-3
+==================================  ==================  ==================
+
+``SLOTS`` = 1 lies 69,800 cells below the estimate and ``SLOTS`` = 2 lies
+118,700 above it, so ``SLOTS`` is 1 from RTL commit 434c255. ``SLOTS`` = 3
+would lie further above. The block is therefore 22% under the estimate, and
+it is neither padded nor cut to meet it. Both levels were synthesized and
+placed at full size on the floorplan of section 9, the tile and the top
+together in under a minute.
 
 2. Data formats
 ===============
@@ -181,7 +203,7 @@ Bits       Field          Description
 [14]       ``charge``     muon charge
 [27:15]    ``phi``        muon phi
 [39:28]    ``eta``        muon eta
-[44:40]    ``index``      position of the muon in its frame, 0 to 31
+[44:40]    ``index``      position of the muon in its frame, 0 to 15
 [45]       ``matched``    1 when a track matched
 [46]       ``iso_abs``    absolute isolation bit
 [47]       ``iso_rel``    relative isolation bit
@@ -192,10 +214,10 @@ Bits       Field          Description
 [63:58]                   0
 =========  =============  =====================================================
 
-An empty beat has every field 0 except ``tag``. The layout holds for
-``SLOTS`` of 1 or 2. At ``SLOTS`` = 3 a muon index reaches 47, so ``index``
-widens to [45:40] and ``matched``, ``iso_abs``, ``iso_rel`` and ``present``
-move to bits 46 to 49.
+An empty beat has every field 0 except ``tag``. At ``SLOTS`` = 1 the index
+is at most 15, so bit 44 is 0. The layout holds for ``SLOTS`` of 1 or 2. At
+``SLOTS`` = 3 a muon index reaches 47, so ``index`` widens to [45:40] and
+``matched``, ``iso_abs``, ``iso_rel`` and ``present`` move to bits 46 to 49.
 
 2.6 Event tag
 -------------
@@ -219,11 +241,11 @@ next one with ``last`` set. Cycles with ``valid`` low may stand inside a
 frame, and the data of such a cycle has no meaning.
 
 A sector frame holds 1 to 64 track beats. Its beats take positions 0 to 63
-in order of arrival, and a track's index is 64 x sector + position (9
-bits). A muon frame holds 1 to 16 x ``SLOTS`` muon beats. Muon ``j`` of the
-frame has index ``j`` and goes to tile ``j / SLOTS``, slot ``j mod SLOTS``.
-A configuration packet is a frame of one to three configuration words on the
-muon lane.
+in order of arrival, and a track's index is 64 x sector + position (9 bits).
+A muon frame holds 1 to 16 x ``SLOTS`` muon beats (16). Muon ``j`` of the
+frame has index ``j`` and goes to tile ``j / SLOTS``, slot ``j mod SLOTS``,
+which is tile ``j`` at ``SLOTS`` = 1. A configuration packet is a frame of
+one to three configuration words on the muon lane.
 
 A sector with no track, and an event with no muon, send an empty frame. That
 is one beat with ``first``, ``empty`` and ``last`` set and the event's tag.
@@ -387,6 +409,13 @@ C2. A lane input in TAKE(t) stores each beat without ``first`` under tag
     sets ``sts_err[7]`` and moves the input to DROP. In DROP every beat
     without ``first`` is dropped with no further status.
 
+    An abandoned muon frame is also removed from the muon path. Its FIFO
+    words are marked dead, and if its tag owns ``next``, the loader sends
+    ``ld_clr`` once, as for a drop (rule C4). The bank keeps collecting, and
+    the word of the new first beat is live even when its tag is the same.
+    Otherwise a cut muon frame sent again with the same tag would complete
+    the owner of ``next`` with the cut frame's muons (section 5.8, P7).
+
 C3. A bank whose ninth done bit is set becomes READY(t). If the other bank
     is COLLECT(u) in the same cycle with ``u`` older than ``t``, event ``u``
     is dropped (rule C4). A collecting event with a newer tag is kept.
@@ -476,10 +505,11 @@ valid bit into the active register, clears the ``next`` valid bits and
 clears the loops. A slot whose ``next`` register was not loaded therefore
 holds no muon for the event and gives an empty result.
 
-The load bus is pipelined along the north band, and every tile receives its
-commands in the order sent. Tiles farther from the loader receive them
-later. The bus carries one command a cycle, and ``ld_we``, ``ld_cfg``,
-``ld_swap`` and ``ld_clr`` never reach a tile in the same cycle.
+The load bus has one register at the loader and one stage beside each pair
+of tiles in the north band. A command therefore reaches every tile in the
+same cycle, two registers after the loader issues it, and in the order
+issued. The bus carries one command a cycle, and ``ld_we``, ``ld_cfg``, ``ld_swap`` and ``ld_clr`` never
+reach a tile in the same cycle.
 
 5.5 Replay and advance enable
 -----------------------------
@@ -495,9 +525,8 @@ A replay runs in the order below.
 1. The controller sends three ``ld_cfg`` writes (``CFG_MATCH``,
    ``CFG_ISO``, ``CFG_THR``) and then ``ld_swap`` on consecutive load bus
    cycles, with ``adv`` at 0.
-2. R3 captures the first match group at least two cycles after ``ld_swap``
-   is at the pins of the tile that receives it last. ``adv`` rises in the
-   cycle of that capture.
+2. R3 captures the first match group two cycles after ``ld_swap`` is at the
+   tile pins. ``adv`` rises in the cycle of that capture.
 3. The match pass reads 128 groups. Cycle 2p of the pass reads address p of
    sectors 0 to 3 and cycle 2p + 1 reads address p of sectors 4 to 7, on
    broadcast lanes 0 to 3.
@@ -528,32 +557,42 @@ m + 3           R3 captures the first match group
 m + 127         last match read
 m + 133         first isolation read
 m + 136         last match group updates the loop, first isolation group in R3
-m + 260         last isolation read, bank FREE from m + 261
+m + 260         last isolation read
+m + 261         bank freed (rule C5)
 m + 263         R3 captures the last isolation group (``grp_last`` = 1)
 m + 271         result words registered, ``res_done`` is 1 in m + 272
-m + 285         first output beat
+m + 273         sort keys held, both insertion chains start
+m + 283         merged list of eight winners held
+m + 288         first output beat
 ==============  ============================================================
+
+When an event's muons are loaded before its bank becomes READY, ``m`` is
+L + 9, where L is the cycle of the event's last track beat at the pins. The
+bank is then freed at L + 270, and the first output beat leaves at L + 297.
 
 5.6 Slot pipeline
 -----------------
 
 One set of subtractors and squarers serves both passes. The differences are
-compared with their windows first, so the squarers cover 9-bit magnitudes
-only. W x pt_mu is formed once after the swap, so each lane needs one 14 by
-18 bit product for the curvature test, spread over S1 and S2. The stages are
+compared with their windows in S1, so the squarers cover 9-bit magnitudes
+only. W x pt_mu (18 bits) is registered once after the swap. The curvature
+product is split at bit 7 of the track's pT into two 18 by 7 bit products in
+S1, and the low product is kept without its seven low bits. The split test
+is exact, because the left side of the test (section 4.1) is a multiple of
+128. S2 adds the two parts and ends the curvature test. The stages are
 given below.
 
 =======  =============================================  ============================================
 Stage    Match pass                                     Isolation pass
 =======  =============================================  ============================================
 R3       group register, four lanes                     group register, four lanes
-S1       dEta and dPhi, window flags, curvature         differences to the matched track, dz0
-         products
-S2       squares in carry-save form, curvature compare  squares in carry-save form, z0 test, self
-                                                        exclusion by index
-S3       weighted cost in carry-save form               cone sum
-S4       cost add                                       cone compare, masked pT of each lane
-S5       best of four by (cost, index)                  sum of four
+S1       dEta and dPhi, match windows, curvature        differences to the matched track, range
+         products                                       windows, z0 window, self exclusion by index
+S2       squares, curvature compare                     squares
+S3       full cost, ``w_eta`` x dEta\ :sup:`2` +        cone sum and cone compare
+         ``w_phi`` x dPhi\ :sup:`2`
+S4       best of four by (cost, index)                  masked pT sum of four
+S5       register only                                  register only
 loop     keep the smaller (cost, index) and the         acc = min(acc + sum, 65535)
          track's eta, phi, z0 and index
 T1                                                      absolute and relative compares
@@ -569,14 +608,16 @@ registered two cycles after the last isolation group's loop update.
 --------------------
 
 A slot's result word stays in its tile, and only its sort key travels. The
-key is {``present``, pt, quality, muon index}, 24 bits. Two insertion chains
-run along the north band, one from each end towards the centre, with one
-stage beside each tile. A stage inserts its tile's ``SLOTS`` keys into the
-passing sorted list of eight. A final stage at the centre merges the two
-lists. The eight winners' words are then read by index over a pipelined
-64-bit result bus and leave through the output register. No cross-section
-of the band carries more than one list of keys, the result bus and the load
-bus, about 380 wires.
+key is {``present``, pt, quality, muon index}, 23 bits with the 4-bit index
+of ``SLOTS`` = 1. Two insertion chains run along the north band, one from
+each end towards the centre, with one stage beside each tile. A stage
+inserts its tile's ``SLOTS`` keys into the passing sorted list of eight. A
+final stage at the centre merges the two lists in two cycles. The eight
+winners' 48-bit result words are then read by index over a pipelined result
+bus and leave through a format register and the output register. No
+cross-section of the band carries more than one list of keys with its
+marks, the next stage's key, the result bus and the load bus, about 340
+wires.
 
 5.8 Protocol model
 ------------------
@@ -592,11 +633,11 @@ Parameter                   Model                            Chip
 ==========================  ===============================  ============================
 sector lanes                2                                8
 tags                        4, bank = ``tag[0]``             16
-beats in a frame            1 or 2                           1 to 64 (32 muons)
+beats in a frame            1 or 2                           1 to 64 (16 muons)
 ``next`` slots              2                                16 x ``SLOTS``
 muon FIFO                   3 words (a frame and one word)   16 x ``SLOTS`` + 2 words
 rule breaks in a run        one lost, cut, late or early     any
-                            frame
+                            frame (two for P7)
 resets in a run             one, at any step                 any
 ==========================  ===============================  ============================
 
@@ -617,7 +658,8 @@ order       Each replay is of a later event than the one before, so no event
             is replayed twice.
 progress    No state deadlocks, and a replay can still occur from every state.
 recovery    After a rule break or a reset, no event whose frames were all sent
-            afterwards is dropped.
+            afterwards is dropped, and no event at all once the first of them
+            has been replayed.
 status      ``sts_err`` bits 2, 3 and 7 stay clear on legal traffic, and the
             FIFO never overflows.
 delivery    A beat is stored only into a bank that is collecting its tag.
@@ -627,11 +669,12 @@ The model found the counterexamples below, each of which a bench case
 replays. ``make model`` checks every earlier rule again in place of its fix,
 and passes only when the counterexample is found. P1 and P2 were found in
 the rules as first modelled. P3 to P6 were found in rules of the first plan,
-which the design review had already changed.
+which the design review had already changed. P7 was found once two rule
+breaks were allowed in a run.
 
-===  ========================  =====================================  ================  =================
+===  ========================  =====================================  ================  ===================
 ID   Earlier rule              Counterexample                         Fix               Bench case
-===  ========================  =====================================  ================  =================
+===  ========================  =====================================  ================  ===================
 P1   a drop kills FIFO words   the words of a dropped event stood     C4, dead words    ``fifo_drops``
      at the head only          behind a live frame and later owned    by tag anywhere
                                ``next``
@@ -651,29 +694,39 @@ P5   a drop frees ``next``     the next owner found the dropped       C4, ``ld_c
 P6   any beat after reset      the rest of a frame cut by the reset   C2, frames start  ``reset_traffic``
      starts a frame            was taken as a whole frame, and the    only at
                                event replayed with tracks missing     ``first``
-===  ========================  =====================================  ================  =================
+P7   an abandoned muon frame   a muon frame cut short without         C2, words of an   a case of
+     stays in the FIFO and     ``last`` and sent again with the same  abandoned muon    ``fifo_drops`` or
+     ``next``                  tag completed the owner of ``next``    frame dead,       ``errors``, added
+                               with the cut frame's muons, so the     ``ld_clr`` if it  with the rule
+                               event replayed with more muons than    owns ``next``
+                               its frame
+===  ========================  =====================================  ================  ===================
 
-The runs of ``make model`` and one larger run are given below. The state
+The runs of ``make model`` and two larger runs are given below. The state
 counts of the failing runs are those of a single-thread search, which stops
 at the first error.
 
-=================================================  =========  =====================================
-Run                                                States     Result
-=================================================  =========  =====================================
-rules C1 to C8                                     1,443,904  no error
-rules C1 to C8, frames of 1 to 3 beats, 3 slots,   9,709,040  no error
-FIFO of 4 words
-P1, dead words at the FIFO head only               23,011     ``next`` owned by a dropped event
-P2, FIFO of one frame                              2,294      FIFO overflow
-P3, one bank collecting                            8          status error on legal traffic
-P4, FIFO smaller than a frame                      162        FIFO overflow
-P5, drop without ``ld_clr``                        974        ``next`` holds muons of two events
-P6, frames start without ``first``                 3,970      event replayed with a partial frame
-=================================================  =========  =====================================
+============================================================  ==========  ==============================================
+Run                                                           States      Result
+============================================================  ==========  ==============================================
+rules C1 to C8                                                1,373,664   no error
+rules C1 to C8, frames of 1 to 3 beats, 3 slots, 4-word FIFO  9,106,088   no error
+rules C1 to C8, 8 tags, two rule breaks and a reset           14,440,384  no error
+P1, dead words at the FIFO head only                          22,858      ``next`` owned by a dropped event
+P2, FIFO of one frame                                         2,282       FIFO overflow
+P3, one bank collecting                                       8           status error on legal traffic
+P4, FIFO smaller than a frame                                 162         FIFO overflow
+P5, drop without ``ld_clr``                                   974         ``next`` holds muons of two events
+P6, frames start without ``first``                            3,970       event replayed with a partial frame
+P7, abandoned muon frame left in place, two rule breaks       38,207      ``next`` valid bits differ from the muon count
+============================================================  ==========  ==============================================
 
-The larger run shows that a partial frame and a whole frame never wait in
-the FIFO together, so the margin of one frame and the drop latency does not
-grow with the length of a frame.
+The run with three-beat frames shows that a partial frame and a whole frame
+never wait in the FIFO together, so the margin of one frame and the drop
+latency does not grow with the length of a frame. With four tags, two rule
+breaks can put one lane four events ahead, where its tag aliases an older
+event, so the run with two breaks uses eight tags. The chip would need
+sixteen events of skew for the same alias.
 
 Three decisions were taken in writing the model. First, the FIFO margin of
 rule C6 depends on the drop and pop latencies, which the model does not
@@ -692,12 +745,8 @@ The model leaves out the items below:
 - configuration words and the bank snapshot (section 5.3)
 - overlong frames (``sts_err[0]`` and ``sts_err[1]``)
 - the SRAM contents and the tiles
-- a lane that abandons a frame and then starts one with the same tag,
-  because a lane of the model that cuts a frame goes on with the next event
 
-The testbench cases cover the first four. The last is not covered. Note
-that an abandoned muon frame leaves live words without a last flag in the
-FIFO, and rules C4 and C7 do not remove them if the same tag starts again.
+The testbench cases cover these items.
 
 6. Status
 =========
@@ -731,7 +780,8 @@ Bit 7 is set in three cases:
   collecting (rule C1). The frame is dropped.
 - A beat with ``first`` arrives while the lane's frame is open (rule C2).
   The open frame is abandoned and its done bit stays clear, and the new
-  beat starts a frame.
+  beat starts a frame. An abandoned muon frame is also cleared from the
+  FIFO and from ``next``.
 
 Beats in cycles 0 to 7 after a reset are ignored and set no bit.
 
@@ -811,10 +861,25 @@ Port                            Width  Use
 
 Every chain ends in top flops near the west edge, which drive ``scan_out``.
 A tile chain therefore continues from the tile's ``scan_out`` pin through a
-short tail of top flops, and the whole chain stays under 1,500 flops. This
-is needed because ``scan_out`` is timed as an output in ``func``, and a
-flop in tile 15 is 600 um from the west edge. The RTL ties ``scan_out`` to
-0, and the flow stitches the chains.
+tail of four top flops at the west end. This is needed because ``scan_out``
+is timed as an output in ``func``, and a flop in tile 15 is about 530 um
+from the west edge. The RTL ties ``scan_out`` to 0, and the flow stitches
+the chains.
+
+The placed chains are given below.
+
+==========================  ======  ==========================================
+Chains                      Count   Flops
+==========================  ======  ==========================================
+tile chains                 32      902 and 901 in each tile, then 4 top flops
+top chains                  8       1,144 to 1,274 top flops each
+==========================  ======  ==========================================
+
+The tile's 1,803 flops leave room under the 2,900 at which a third chain
+would be needed. The rest of the top's 9,931 flops are cut into sixteen
+strips of equal count for the eight top chains, and one chain crosses the
+tile row at the east end. The figures are those of tkmu_tile-place-2 and
+tkmu-place-3.
 
 9. Floorplan
 ============
@@ -822,66 +887,87 @@ flop in tile 15 is 600 um from the west edge. The RTL ties ``scan_out`` to
 9.1 Regions
 -----------
 
-The block is a 4:1 strip. The tracker link layer fixes its height on the
-south edge and the global-trigger interface on the north. The regions are
-given below.
+The block is a strip of 543.564 x 159.84 um, about 3.4:1. The tracker link
+layer fixes its height on the south edge and the global-trigger interface on
+the north. The regions are given below.
 
 ===================  ==============================  ================================================
 Region               Size (um)                       Contents
 ===================  ==============================  ================================================
-die                  640 x 159.84 (592 rows)         whole strip
-south band           640 x 43.2 (160 rows)           sector pins and input registers, SRAMs, R1,
+die                  543.564 x 159.84 (592 rows)     whole strip
+south band           543.564 x 43.2 (160 rows)       sector pins and input registers, SRAMs, R1,
                                                      collection and replay control, R2, ``adv``
                                                      registers, broadcast spine
-tile row             97.2 high (360 rows)            16 tiles of 35.0 x 97.2 at a pitch of 39.0,
-                                                     4 um channels
-north band           640 x 19.44 (72 rows)           muon lane, FIFO, configuration shadow, load
+tile row             97.2 high (360 rows)            16 tiles of 28.836 x 97.2 at a pitch of
+                                                     32.976, 4.14 um channels
+north band           543.564 x 19.44 (72 rows)       muon lane, FIFO, configuration shadow, load
                                                      bus, insertion chains, result bus, output
-west and east ends   10 wide                         clock, reset and scan entry in the west
+west and east ends   10.080 and 10.008 wide          clock, reset and scan entry in the west
 ===================  ==============================  ================================================
 
-The rows are 0.27 um high. The tile width of 35.0 um follows from 18,000
-cells at 0.13 um\ :sup:`2` and 68% utilization in 360 rows. The floorplan is
-resized once the first synthesis gives real areas, with the tile pitch kept
-at the tile width plus 4 um and channels of at most 12 um.
+The rows are 0.27 um high, and the 592 rows of the bands and the tile row
+set the height. The outline follows the tile's placed area. The one-slot
+tile's width of 28.836 um follows from 1,837 um\ :sup:`2` of scan netlist,
+2% of growth in placement, the tap cells and 68% utilization in 360 rows
+(tkmu_tile-place-2). The pitch is the tile width plus a 4 um channel,
+rounded up to the 0.144 um step on which the tile's M3 and M5 pins stay on
+their tracks. The length is therefore 10.080 + 15 x 32.976 + 28.836 +
+10.008 = 543.564 um.
+
+The architecture drew a 4:1 strip 640 um long for tiles of 35.0 um at
+``SLOTS`` = 2. At ``SLOTS`` = 1 the row of sixteen tiles needs only 534 um,
+while the height stays fixed by the bands and the tile's rows, so the strip
+is shorter than 4:1 rather than lower. The shorter strip also shortens every
+leg that runs from the centre to an end (section 10).
 
 9.2 Macro places
 ----------------
 
-Tile ``k`` has its lower left corner at x = 10 + 39 k um, y = 43.2 um.
-SRAM ``s`` (8.36 x 33.6 um) sits under tiles 2s and 2s + 1, flush with the
-south edge, with its lower left corner at x = 49 + 78 s um. Its orientation
-is R0, so its pin edge (west, on M4) faces its sector's input registers and
-R1, which occupy the 39 um of band to its west. The SRAM pins need about
-50 ps of hold at every corner, so that space also holds their hold buffers.
-Every macro has a 2 um halo.
+Tile ``k`` has its lower left corner at x = 10.080 + 32.976 k um, y = 43.2
+um, in R0. SRAM ``s`` (8.36 x 33.6 um) sits flush with the south edge at the
+outer end of the span of tiles 2s and 2s + 1. SRAMs 0 to 3 are mirrored (MY)
+at the west end of their span, with the lower left corner at x = 10.080 +
+65.952 s um. SRAMs 4 to 7 are in R0 at the east end of their span, at x =
+327.312 + 65.952 (s - 4) um. Every SRAM's pin edge (on M4) therefore faces
+the centre, where R2 sits, and the sector's input registers and R1 lie
+between the SRAM and the replay controller. The SRAM pins need about 50 ps
+of hold at every corner, so that space also holds their hold buffers. Rows
+stop 2 um beside every macro and four rows (1.08 um) above and below it.
 
 9.3 Pins
 --------
 
 The pins are placed by interface and edge as given below.
 
-=====  ======================================================  ================
-Edge   Pins                                                    Layers
-=====  ======================================================  ================
-south  ``sec0_*`` to ``sec7_*``, west to east, each sector's   M5, M3
-       pins beside its input registers
-north  ``mu_*``, ``out_*`` and ``sts_*``, near the centre      M5, M3
-west   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,           M4, M6
-       ``scan_out``
-=====  ======================================================  ================
+=====  ==================================================================  ======
+Edge   Pins                                                                Layer
+=====  ==================================================================  ======
+south  ``sec0_*`` to ``sec7_*``, west to east, each sector's 66 pins over  M5
+       36 um beside the pin edge of its SRAM
+north  ``mu_*`` over 72 um north-west of the centre, ``out_*`` over 72 um  M5
+       north-east of it, then ``sts_*``
+west   ``clk`` and ``scan_en`` at the top of the south band (y = 39.2 and  M4
+       37.2 um), ``rst_n`` just below the north band (y = 139.4 um),
+       ``scan_in`` and ``scan_out`` in pairs along the tile row
+=====  ==================================================================  ======
+
+``clk`` enters where the clock trunk runs east along the top of the south
+band. The reset pipeline starts at the west end of the tile row, so
+``rst_n`` enters above the scan ports.
 
 Each tile has ``clk`` at the centre of its south edge, with ``grp_*``,
 ``adv``, ``rst_n`` and its scan pins on the same edge. ``ld_*``,
-``res_word`` and ``res_done`` are on its north edge.
+``res_word`` and ``res_done`` are on its north edge. The tile's signal pins
+are on M3 and M5.
 
 9.4 Routing layers
 ------------------
 
-Tiles route M1 to M6, and the top routes M1 to M7. M5 and M7 are vertical,
-so the top crosses a tile only on M7 and its east-west wires stay in the
-bands. The broadcast spine runs on M6 over the SRAMs and on M4 and M6 in the
-rows above them.
+Signals route on M2 to M6 in the tile and on M2 to M7 in the top, because
+M1 holds only the cells' own pins and rails. Clocks route on M4 to M6 in the
+tile and on M4 to M7 in the top. M5 and M7 are vertical, so the top crosses
+a tile only on M7 and its east-west wires stay in the bands. The broadcast
+spine runs on M6 over the SRAMs and on M4 and M6 in the rows above them.
 
 9.5 Power grid
 --------------
@@ -895,10 +981,12 @@ Level  Layer        Direction   Use
 tile   M1, M2       horizontal  rails on every row
 tile   M5           vertical    straps at a 5.4 um pitch
 tile   M6           horizontal  straps at a 5.4 um pitch, the tile's supply pins
-top    M5           vertical    straps over each SRAM, reaching its M4 supply pins
-top    M6           horizontal  straps across both bands and over each SRAM
-top    M7           vertical    straps over the whole strip, joining the tiles' M6 pins,
-                                with feed points where the chip's grid lands
+top    M1, M2       horizontal  rails on every row of the bands
+top    M5           vertical    straps at a 10.8 um pitch in the bands, and at 2.16 um over
+                                each SRAM, reaching its M4 supply pins
+top    M6           horizontal  straps at a 5.4 um pitch across both bands and over each SRAM
+top    M7           vertical    straps at a 5.4 um pitch over the whole strip, joining the
+                                tiles' M6 pins, with feed points where the chip's grid lands
 =====  ===========  ==========  ============================================================
 
 The static IR limit of 3% per rail is split between the levels, because
@@ -910,10 +998,12 @@ as 1.5 mW.
 
 Every register-to-register leg fits one 693 ps cycle at SS (0.63 V, 100 C),
 and every leg of the broadcast, ``adv``, load bus, insertion chains and
-result bus stays within 330 um of wire. Hold is met at SS and FF with 8 ps of
-uncertainty and the 5% derate. A tile closes its own hold with 6 ps of
-margin, because hold inside a block reads a few ps worse in flat timing than
-in the block alone. At most 25% of the cells are SLVT.
+result bus stays within 270 um of wire. The longest of them run from the
+centre of the strip to an end tile, half of 543.6 um less the 10 um end,
+about 262 um. Hold is met at SS and FF with 8 ps of uncertainty and the 5%
+derate. A tile closes its own hold with 6 ps of margin, because hold inside
+a block reads a few ps worse in flat timing than in the block alone. At most
+25% of the cells are SLVT.
 
 10.1 Stage budget
 -----------------
@@ -938,28 +1028,30 @@ Each stage therefore holds about 520 ps of logic and wire.
 -------------------
 
 The broadcast legs are given below. The SRAM has only a typical view, so its
-218 ps clock to output is taken as 240 ps with a 10% derate. The figures are
-logic and wire after the launching register's clock to output, at SS with
-the 5% derate.
+218 ps clock to output is taken as 240 ps with a 10% derate. The planned
+figures are logic and wire after the launching register's clock to output,
+at SS with the 5% derate. The placed slack is that of tkmu-place-3, with an
+ideal clock.
 
-==============  ============================================  =======  ======
-Leg             Path                                          Planned  Budget
-==============  ============================================  =======  ======
-SRAM to R1      240 ps clock to output, 10 um of wire         250      627
-R1 to R2        lane select, at most 330 um of wire           230      543
-R2 to tile pin  at most 330 um of wire, 16-way fan-out        250      386
-==============  ============================================  =======  ======
+==============  ============================================  =======  ======  ============
+Leg             Path                                          Planned  Budget  Placed slack
+==============  ============================================  =======  ======  ============
+SRAM to R1      240 ps clock to output, 10 um of wire         250      627     +181.4
+R1 to R2        lane select, at most 270 um of wire           230      543     +192.4
+R2 to tile pin  at most 270 um of wire, 16-way fan-out        250      386     +22.5
+==============  ============================================  =======  ======  ============
 
 The SRAM leg has no flop clock to output, so its budget is the period less
 uncertainty, R1's setup and the clock derate. The last leg's budget is the
 tile's 500 ps port delay (10.5) less the clock to output of R2 and 30 ps of
-skew. All figures are in ps.
+skew. Its placed slack is measured to R3 inside the tile, through the tile's
+timing model. All figures are in ps.
 
 10.3 Advance enable
 -------------------
 
 The ``adv`` leg has two parts. The first runs from the controller at the
-centre of the south band to the sixteen ``adv`` registers, at most 300 um
+centre of the south band to the sixteen ``adv`` registers, at most 270 um
 and a 16-way fan-out, within the stage budget. The second runs from each
 ``adv`` register through the tile's ``adv`` pin to the enables of every
 clock gate in the tile, with no register between. The clock gates see an
@@ -1005,7 +1097,7 @@ budgets are given below.
 ===================================  ===================================  ============  ==========
 Pins                                 Top side of the leg                  Delay (ps)    Tile keeps
 ===================================  ===================================  ============  ==========
-``grp_data``, ``grp_pass``,          R2, 330 um of wire, 16-way fan-out   input 500     172
+``grp_data``, ``grp_pass``,          R2, 270 um of wire, 16-way fan-out   input 500     172
 ``grp_last``
 ``adv``                              ``adv`` register beside the tile     input 150     522
 ``rst_n``                            reset pipeline register              input 300     372
@@ -1024,29 +1116,38 @@ ps of the 150.
 11. Latency and throughput
 ==========================
 
-The latency limit is 320 cycles from the last track beat of an event to its
-first output beat, with no stall. The planned budget is given below.
+The latency limit is 320 cycles from the last track beat of an event (L) to
+its first output beat, with no stall. The budget below follows the pipeline
+depths of the RTL and adds up to the figure that the testbench measures.
 
-=================================================================  ======
-Step                                                               Cycles
-=================================================================  ======
-lane register, SRAM write and bank READY                           3
-configuration writes, swap, load bus to the last tile, less the    6
-three-cycle read pipeline
-match pass and gap, to the first isolation read                    133
-isolation pass, to the registered results                          138
-key capture, eight chain stages, final merge, winner read and      14
-output register
-total                                                              294
-=================================================================  ======
+=======================================================================  ======
+Step                                                                     Cycles
+=======================================================================  ======
+lane registers, SRAM write and done bit, to bank READY                   3
+replay start, configuration writes and swap, to the first match read     6
+match pass and gap, to the first isolation read                          133
+isolation pass and drain, to ``res_done``                                139
+key capture, eight insertion stages and the two-cycle merge              11
+winner request, result bus, format and output registers                  5
+total                                                                    297
+=======================================================================  ======
 
-The second row assumes a load bus four stages deep. A muon frame that ends 8
-cycles after the last track beat, as rule L1 allows, adds 8 cycles, so the
-worst legal case is 302. The testbench measures the latency in its
-``workload`` run.
+A muon frame that ends 8 cycles after the last track beat, as rule L1
+allows, makes its bank READY 8 cycles later. Its last word reaches ``next``
+3 cycles after that, and the replay waits for it (rule C8), so the worst
+legal case is 297 + 8 + 3 = 308 cycles.
 
 The array is busy from the first configuration write to the registered
-results, about 280 cycles per event, against the 648 cycles between events.
-Two events can be held at once, one collecting while the other replays. The
-testbench measures the mean cycles per event with events offered back to
-back in its ``throughput`` run, against the limit of 648.
+results, 276 cycles per event, against the 648 cycles between events. Two
+events can be held at once, one collecting while the other replays.
+
+The testbench measures the figures below in its ``workload`` and
+``throughput`` runs, all twelve runs passing.
+
+=======================================================  ======  ========
+Figure                                                   Limit   Measured
+=======================================================  ======  ========
+latency, muon frame ending before the last track beat    320     297
+latency, muon frame ending 8 cycles after it             320     308
+cycles per event, events offered 330 cycles apart        648     330
+=======================================================  ======  ========
