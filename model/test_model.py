@@ -227,6 +227,20 @@ def test_first_beat_abandons_open_frame():
     assert model.sts_err == (1 << tm.ERR_FRAME) | (1 << tm.ERR_EVENT_DROPPED)
 
 
+def test_cut_muon_frame_resent():
+    cut = [muon(pt=1000 + number) for number in range(FULL_FRAME)]
+    resent = [muon(pt=200 + number) for number in range(3)]
+    records = [beat for beat in frames(0, 8, [], cut) if beat.lane == tm.MUON_LANE]
+    records = [tm.Beat(beat.cycle, beat.lane, beat.data, 0) for beat in records]
+    records += frames(0, 30, [track()], resent)
+    model = tm.PortModel().run(records)
+    assert [event.tag for event in model.events] == [0]
+    assert [tm.field(word, "pt") for word in model.events[0].muons] == [200, 201, 202]
+    present = [tm.output_field(word, "present") for word in model.events[0].words]
+    assert present == [1, 1, 1, 0, 0, 0, 0, 0]
+    assert model.sts_err == 1 << tm.ERR_FRAME
+
+
 def test_snapshot_at_muon_frame():
     narrow = replace(LOOSE, eta_win=0)
     records = packet(8, LOOSE)

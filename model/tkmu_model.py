@@ -578,6 +578,8 @@ class PortModel:
                 raise ModelError(f"cycle {beat.cycle}: first beat inside a configuration packet")
             self.error(ERR_FRAME, beat.cycle, f"lane {beat.lane} frame tag {frame.tag} abandoned "
                        f"by a first beat")
+            if frame.kind == "muon":
+                self.abandon_muons(frame, beat.cycle)
             self.lane_frame[beat.lane] = None
 
         # Between frames
@@ -708,7 +710,9 @@ class PortModel:
 
     def load(self, serial, cycle):
         self.settle(cycle)
-        if self.owner is None:
+        if self.owner == serial:
+            self.load_start[serial] = cycle
+        elif self.owner is None:
             self.owner = serial
             self.owner_free = self.release.get(serial)
             self.load_start[serial] = cycle
@@ -721,6 +725,13 @@ class PortModel:
             self.owner_free = (free_min, free_max)
         elif dropped and serial in self.waiting:
             self.waiting.remove(serial)
+
+    # The words of a cut muon frame are killed and next is cleared. Its event
+    # keeps collecting, so a resent frame of the same tag loads from slot 0.
+    def abandon_muons(self, frame, cycle):
+        if frame.serial in self.waiting:
+            self.waiting.remove(frame.serial)
+        self.note(cycle, f"muon frame tag {frame.tag} killed")
 
     # Ready events
     def event_ready(self, bank, cycle):
