@@ -663,6 +663,76 @@ def edges_rank(rng):
     return builder.build(occupancy=4)
 
 
+TILE_CONFIG = tm.Config(eta_win=100, phi_win=100, w_eta=1, w_phi=1, curv_w=15,
+                        cone_r2=40000, z0_win=20, iso_thr=100, iso_r=15)
+
+
+def edges_tiles(rng, rotation, upper):
+    # One scene in each tile of one half, whose muons alone leave. The match
+    # sits on the lower phi window edge with its low phi bits set and ties in
+    # cost with a twin on the upper edge, at an index that differs in a higher
+    # bit. The rest of its group holds worse candidates far off in z0. Every
+    # wrong choice changes the isolation bits from (1, 0): the twin or another
+    # lane gives (1, 1), and a match that is not left out of its sum (0, 0).
+    builder = EventBuilder(rng, TILE_CONFIG)
+    for tile in range(tm.MUONS_PER_EVENT):
+        column = tile % 8
+        if (tile >= 8) != upper:
+            builder.muon(1500, 1024 * column + 512, pt=100, quality=1, matched=0)
+            continue
+        eta, phi = slot(tile % 3, tile)
+        phi = (phi | 7) + 100
+        lane = (tile + rotation) % 4
+        half = (tile // 4 + rotation) % 2
+        bit = 1 + tile % 5
+        sector = lane + 4 * half
+        first = builder.track(eta, phi - 100, pt=40, sector=sector, position=(1 << bit) - 1)
+        builder.track(eta, phi + 100, pt=80, sector=sector, position=1 << bit)
+        for step, other in enumerate(o for o in range(4) if o != lane):
+            builder.track(eta + 10 * (step + 1), phi - 100, pt=16, z0=500,
+                          sector=other + 4 * half, position=(1 << bit) - 1)
+        builder.muon(eta, phi, pt=256, quality=9, matched_index=first, iso_sum=80,
+                     iso_abs=1, iso_rel=0)
+    return builder.build()
+
+
+COST_CONFIG = tm.Config(eta_win=511, phi_win=511, w_eta=15, w_phi=15, curv_w=15,
+                        cone_r2=10000, z0_win=20, iso_thr=100, iso_r=15)
+
+
+# Offsets whose cost and the cost one eta step further lie either side of 2**bit
+def cost_pair(bit):
+    target = 1 << bit
+    best = None
+    for eta in range(512):
+        for phi in range(eta, 512):
+            below = COST_CONFIG.w_eta * eta ** 2 + COST_CONFIG.w_phi * phi ** 2
+            above = below + COST_CONFIG.w_eta * (2 * eta + 1)
+            if below < target <= above and (best is None or above - below < best[0]):
+                best = (above - below, eta, phi)
+    _, eta, phi = best
+    return eta, phi
+
+
+def edges_costs(rng, upper):
+    # Each tile of the half compares costs just below and just above its own
+    # power of two, from 2**7 to 2**22, with the cheaper track in another group
+    builder = EventBuilder(rng, COST_CONFIG)
+    for tile in range(tm.MUONS_PER_EVENT):
+        if (tile >= 8) != upper:
+            builder.muon(-1900, 1024 * (tile % 8) + 512, pt=100, quality=1)
+            continue
+        eta, phi = slot(tile % 3, tile)
+        eta_offset, phi_offset = cost_pair(7 + (tile + 3) % 16)
+        cheaper = builder.track(eta + eta_offset, phi - phi_offset, pt=40,
+                                sector=tile % 8, position=2 * tile)
+        builder.track(eta + eta_offset + 1, phi - phi_offset, pt=80,
+                      sector=(tile + 3) % 8, position=2 * tile + 1)
+        builder.muon(eta, phi, pt=256, quality=9, matched_index=cheaper, iso_sum=80,
+                     iso_abs=1, iso_rel=0)
+    return builder.build()
+
+
 def case_edges(rng):
     stim = Stimulus()
     events = [
@@ -674,16 +744,19 @@ def case_edges(rng):
         edges_saturation(rng, 65534),
         edges_rank(rng),
     ]
+    events += [edges_tiles(rng, rotation, upper) for rotation in range(4) for upper in (False, True)]
+    events += [edges_costs(rng, upper) for upper in (False, True)]
     wrapping = replace(events[5].config, iso_thr=65534)
     if events[4].output(4, wrapping) == events[4].output(4):
         raise AssertionError("the saturation threshold would not show")
 
     start = 40
-    for tag, content in enumerate(events):
+    tags = [number % 16 for number in range(len(events))]
+    for tag, content in zip(tags, events):
         stim.config(start - 20, content.config)
         send_event(stim, tag, content, start, start)
         start += EVENT_SPACING
-    return stim, list(range(len(events))), 0
+    return stim, tags, 0
 
 
 # -----------------------------------------------------------------------------
@@ -883,7 +956,40 @@ def case_lost_frame(rng):
         if number == 9:
             shift = 80
         tags.append(tag)
-    return stim, tags, 1 << tm.ERR_EVENT_DROPPED
+
+    # Every lane but one slow sector sends a second frame for its tag, in
+    # both banks, and each second frame would change the output if taken
+    start += EVENT_SPACING
+    for number in range(22, 26):
+        tag = number % 16
+        slow = 7 if number < 24 else 0
+        repeat_event(stim, rng, tag, start, slow)
+        tags.append(tag)
+        start += EVENT_SPACING
+    return stim, tags, (1 << tm.ERR_EVENT_DROPPED) | (1 << tm.ERR_FRAME)
+
+
+def repeat_event(stim, rng, tag, start, slow):
+    content = physics_event(rng, tracks_per_sector=12)
+    content.config = WORKLOAD_CONFIG
+    extra_tracks = decoys(content, 8)
+    extra_muons = [tm.muon_word(pt=16000 - number, charge=0, phi=2000 * number, eta=0, quality=15)
+                   for number in range(3)]
+    for lane in range(tm.LANES):
+        if lane == slow:
+            continue
+        if lane == MUON_LANE:
+            taken = Content(content.sectors, extra_muons, content.config)
+        else:
+            taken = replaced(content, lane, extra_tracks)
+        if taken.output(tag) == content.output(tag):
+            raise AssertionError(f"tag {tag}: a second frame on lane {lane} would not show")
+    send_event(stim, tag, content, start, start, gaps={slow: {11: 40}})
+    for lane in range(tm.LANES):
+        if lane == slow:
+            continue
+        words = extra_muons if lane == MUON_LANE else extra_tracks
+        stim.frame(lane, start + 20, frame_words(words, tag))
 
 
 # -----------------------------------------------------------------------------
@@ -957,7 +1063,10 @@ CASES = {
     "edges": (case_edges, 107,
               "Phi wrap, eta, phi and cone limits and one past them, z0 limit, ties in cost "
               "and rank, saturation at 65535, the 511 difference limit, the curvature window "
-              "at equal pT ratio and with opposite charges (R6)."),
+              "at equal pT ratio and with opposite charges (R6). Then in every tile, with "
+              "the best candidate in each lane in turn: a tie across groups on the phi window "
+              "edge, the best of four lanes in one group, and costs either side of a power of "
+              "two from 2**7 to 2**22."),
     "muon_counts": (case_muon_counts, 108,
                     f"Events with {tm.MUONS_PER_EVENT}, 3 and 0 muons in that order (R2), empty "
                     "sectors, no tracks at all, and one track per sector."),
@@ -980,7 +1089,8 @@ CASES = {
                    "Sector 0 sends two events before the other lanes send the first. Then "
                    f"sector 3 loses the frame of a {tm.MUONS_PER_EVENT}-muon event, and the next "
                    "event has 10 muons. Tags run once round, and one lane starts an event while "
-                   "another finishes the previous one."),
+                   "another finishes the previous one. Last, every lane but one sends a second "
+                   "frame for the tag it has just sent, in both banks."),
 }
 
 
