@@ -1025,14 +1025,24 @@ def case_fifo_drops(rng):
     send_event(stim, 1, second[1], base + 104, muons=False)
     send_event(stim, 2, second[2], base + 804, muons=False)
 
+    # A full muon frame cut short without last and sent again as three muons.
+    # Its words must leave the FIFO and next, so only the resent three come out.
+    cut = physics_event(rng, tracks_per_sector=1, muon_pt_scale=400.0)
+    resent = physics_event(rng, muon_count=3, tracks_per_sector=1, muon_pt_scale=5.0)
+    if Content(resent.sectors, cut.muons, tm.Config()).output(0) == resent.output(0, tm.Config()):
+        raise AssertionError("muons of the cut frame would not show")
+    local_zero = stim.reset(base + 1300)
+    stim.frame(MUON_LANE, local_zero + 8, frame_words(cut.muons, 0), close=False)
+    send_event(stim, 0, resent, local_zero + 30, local_zero + 30)
+
     # A dropped event's muons are cleared from next
     lost = physics_event(rng, tracks_per_sector=1, muon_pt_scale=400.0)
     kept = physics_event(rng, muon_count=10, tracks_per_sector=1, muon_pt_scale=5.0)
-    local_zero = stim.reset(base + 1300)
-    stim.config(local_zero + 8, WORKLOAD_CONFIG)
-    send_event(stim, 5, lost, local_zero + 40, local_zero + 12, skip_sectors=(3,))
-    send_event(stim, 6, kept, local_zero + 70, local_zero + 64)
-    return stim, [1, 3, 1, 2, 6], 1 << tm.ERR_EVENT_DROPPED
+    base = local_zero + 400
+    stim.config(base + 8, WORKLOAD_CONFIG)
+    send_event(stim, 5, lost, base + 40, base + 12, skip_sectors=(3,))
+    send_event(stim, 6, kept, base + 70, base + 64)
+    return stim, [1, 3, 1, 2, 0, 6], (1 << tm.ERR_EVENT_DROPPED) | (1 << tm.ERR_FRAME)
 
 
 # -----------------------------------------------------------------------------
@@ -1083,8 +1093,9 @@ CASES = {
                    "Muon frames whose events are dropped while another frame waits in the "
                    "FIFO or owns next: words of a dropped event behind a live frame, a drop by "
                    "a new muon frame while a whole frame waits, which fills the "
-                   f"{tm.FIFO_WORDS}-word FIFO, and a {tm.MUONS_PER_EVENT}-muon event dropped "
-                   "before a 10-muon one, each with single-track sectors."),
+                   f"{tm.FIFO_WORDS}-word FIFO, a full muon frame cut short without last and "
+                   f"resent with three muons of the same tag, and a {tm.MUONS_PER_EVENT}-muon "
+                   "event dropped before a 10-muon one, each with single-track sectors."),
     "lost_frame": (case_lost_frame, 111,
                    "Sector 0 sends two events before the other lanes send the first. Then "
                    f"sector 3 loses the frame of a {tm.MUONS_PER_EVENT}-muon event, and the next "
