@@ -69,3 +69,32 @@ sim-verilator: $(VL_BENCH)
 	$(sim_total)
 
 .PHONY: sim sim-verilator
+
+# =============================================================================
+# Four-state run from an unknown start
+# =============================================================================
+
+XCHECK_BUILD   := $(SIM_BUILD)/xcheck
+XCHECK_SOURCES := $(filter-out tb/tkmu_tb.sv,$(SIM_SOURCES)) tb/tkmu_xcheck_tb.sv
+XCHECK_SIM      = $(SIM_RUN) --top tkmu_xcheck_tb --timescale 1ns/1ps $(XCHECK_SOURCES)
+
+# The 2-cycle reset is shorter than the reset pipeline, so it must leave
+# unknown outputs, and the rule fails if that run passes.
+xcheck: $(XCHECK_SOURCES)
+	@mkdir -p $(XCHECK_BUILD)
+	@$(XCHECK_SIM) +reset_cycles=16 > $(XCHECK_BUILD)/reset_16.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_BUILD)/reset_16.log)" = "XCHECK PASS" ]; then \
+	  echo "xcheck reset 16 cycles     pass  $$(grep '^reset' $(XCHECK_BUILD)/reset_16.log)"; \
+	else \
+	  echo "xcheck reset 16 cycles     FAIL  (see $(XCHECK_BUILD)/reset_16.log)"; exit 1; \
+	fi
+	@$(XCHECK_SIM) +reset_cycles=2 > $(XCHECK_BUILD)/reset_2.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'XCHECK FAIL' $(XCHECK_BUILD)/reset_2.log && grep -q '^cycle .*: out_valid x' $(XCHECK_BUILD)/reset_2.log; then \
+	  echo "xcheck reset 2 cycles      caught  $$(grep '^reset' $(XCHECK_BUILD)/reset_2.log)"; \
+	else \
+	  echo "xcheck reset 2 cycles      NOT CAUGHT  (see $(XCHECK_BUILD)/reset_2.log)"; exit 1; \
+	fi
+
+.PHONY: xcheck
