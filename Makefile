@@ -20,6 +20,7 @@ include tools/tools.mk
 -include flow/tkmu/block.mk
 include tools/equiv.mk
 -include signoff/signoff.mk
+-include scripts/checks.mk
 
 help:
 	@echo "targets: cases sim model tile top signoff views clean"

@@ -1,0 +1,94 @@
+# -----------------------------------------------------------------------------
+# checks.mk : flat timing, clock skew and SLVT checks
+# -----------------------------------------------------------------------------
+
+CHECK_BUILD      := $(BUILD)/checks
+CHECK_THREADS    ?= 2
+
+# Every flavour is read, so that a netlist with SLVT cells links too.
+CHECK_VTS        := RVT LVT SLVT
+check_libs        = $(foreach vt,$(CHECK_VTS), \
+                      $(ASAP7_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                      $(ASAP7_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                      $(ASAP7_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                      $(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                      $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(TOP_SRAM_LIB)
+CHECK_LIBS_ss    := $(strip $(call check_libs,SS))
+CHECK_LIBS_ff    := $(strip $(call check_libs,FF))
+
+# Routed views that the final stages of both levels write: top netlist
+# and SPEF, then the tile's
+FINAL_VIEWS      := $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef
+
+# Views of the placed levels, with trial trees and estimated parasitics,
+# in the same order
+PLACED_VIEWS     := $(CHECK_BUILD)/place
+PLACED_FILES     := $(PLACED_VIEWS)/tkmu.v $(PLACED_VIEWS)/tkmu.spef \
+                    $(PLACED_VIEWS)/tkmu_tile.v $(PLACED_VIEWS)/tkmu_tile.spef
+
+# =============================================================================
+# Flat timing and skew
+# =============================================================================
+
+# One session of one corner. Arguments: stage, corner, and the views as
+# top netlist, top SPEF, tile netlist and tile SPEF.
+flat_session = FLAT_STAGE=$(1) FLAT_CORNER=$(2) \
+    FLAT_TOP_NETLIST=$(word 1,$(3)) FLAT_TOP_SPEF=$(word 2,$(3)) \
+    FLAT_TILE_NETLIST=$(word 3,$(3)) FLAT_TILE_SPEF=$(word 4,$(3)) \
+    FLAT_SDC=$(TOP_FUNC_SDC) FLAT_LIBS="$(CHECK_LIBS_$(2))" \
+    FLAT_FIGURES=$(CHECK_BUILD)/$(1)/flat_$(2).figures \
+    $(call pnr_run,$(CHECK_THREADS)) scripts/flat_timing.tcl > $(CHECK_BUILD)/$(1)/flat_$(2).log 2>&1
+
+# Both corners, each in its own session. A corner that ends without its
+# PASS line fails, whatever the exit status.
+define flat_corners
+	@mkdir -p $(CHECK_BUILD)/$(1)
+	@status=0; \
+	for corner in ss ff; do rm -f $(CHECK_BUILD)/$(1)/flat_$$corner.figures; done; \
+	$(call flat_session,$(1),ss,$(2)); \
+	grep -q '^FLAT TIMING PASS' $(CHECK_BUILD)/$(1)/flat_ss.log || status=1; \
+	$(call flat_session,$(1),ff,$(2)); \
+	grep -q '^FLAT TIMING PASS' $(CHECK_BUILD)/$(1)/flat_ff.log || status=1; \
+	grep -h -e '^pass' -e '^FAIL' -e '^FLAT' $(CHECK_BUILD)/$(1)/flat_ss.log $(CHECK_BUILD)/$(1)/flat_ff.log; \
+	cat $(CHECK_BUILD)/$(1)/flat_ss.figures $(CHECK_BUILD)/$(1)/flat_ff.figures \
+	    > $(CHECK_BUILD)/$(1)/flat_timing.figures || status=1; \
+	exit $$status
+endef
+
+# The routed views are the only ones that count for sign-off.
+flat-timing:
+	@for file in $(FINAL_VIEWS); do \
+	    test -f $$file || { echo "FLAT TIMING FAIL: $$file is missing, so the routed views are not there yet"; exit 1; }; \
+	done
+	$(call flat_corners,final,$(FINAL_VIEWS))
+
+flat-timing-placed: $(PLACED_FILES)
+	$(call flat_corners,place,$(PLACED_FILES))
+
+# One placed level. Arguments: level, database, SDC, extra Liberty.
+define placed_views
+	@mkdir -p $(PLACED_VIEWS)
+	@echo "$(1): placed views"
+	@VIEWS_DB=$(2) VIEWS_SDC=$(3) VIEWS_OUT=$(PLACED_VIEWS)/$(1) \
+	 VIEWS_LIBS="$(KIT_LIBS_SS) $(TOP_SRAM_LIB) $(4)" \
+	 $(call pnr_run,$(CHECK_THREADS)) scripts/flat_views.tcl > $(PLACED_VIEWS)/$(1).log 2>&1 \
+	 || { tail -n 20 $(PLACED_VIEWS)/$(1).log; exit 1; }
+endef
+
+$(PLACED_VIEWS)/tkmu_tile.v $(PLACED_VIEWS)/tkmu_tile.spef &: $(TILE_BUILD)/place.odb scripts/flat_views.tcl
+	$(call placed_views,tkmu_tile,$(TILE_BUILD)/place.odb,$(TILE_FUNC_SDC))
+
+$(PLACED_VIEWS)/tkmu.v $(PLACED_VIEWS)/tkmu.spef &: $(TOP_BUILD)/place.odb $(TOP_TILE_LIB) scripts/flat_views.tcl
+	$(call placed_views,tkmu,$(TOP_BUILD)/place.odb,$(TOP_FUNC_SDC),$(TOP_TILE_LIB))
+
+# =============================================================================
+# SLVT share
+# =============================================================================
+
+# Each level's final netlist, or its placed DEF while there is none
+vt_view = $(firstword $(wildcard $(1)/final.v) $(1)/place.def)
+
+check-vt:
+	python3 scripts/check_vt.py --level tkmu_tile $(call vt_view,$(TILE_BUILD)) --level tkmu $(call vt_view,$(TOP_BUILD))
+
+.PHONY: flat-timing flat-timing-placed check-vt
