@@ -91,4 +91,15 @@ vt_view = $(firstword $(wildcard $(1)/final.v) $(1)/place.def)
 check-vt:
 	python3 scripts/check_vt.py --level tkmu_tile $(call vt_view,$(TILE_BUILD)) --level tkmu $(call vt_view,$(TOP_BUILD))
 
-.PHONY: flat-timing flat-timing-placed check-vt
+# =============================================================================
+# Bad-input tests for CI
+# =============================================================================
+
+checks: $(PLACED_FILES)
+	@python3 scripts/test_checks.py --work $(CHECK_BUILD)/tests \
+	    --session "$(call pnr_run,$(CHECK_THREADS)) scripts/flat_timing.tcl" \
+	    --top $(PLACED_VIEWS)/tkmu.v $(PLACED_VIEWS)/tkmu.spef \
+	    --tile $(PLACED_VIEWS)/tkmu_tile.v $(PLACED_VIEWS)/tkmu_tile.spef \
+	    --sdc $(TOP_FUNC_SDC) --libs "$(CHECK_LIBS_ss)"
+
+.PHONY: flat-timing flat-timing-placed check-vt checks
