@@ -32,10 +32,14 @@ TOP_SRAM_LEF     := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 TOP_SRAM_LIB     := $(ASAP7_NLDM)/fakeregfile_128x64.lib
 TOP_TILE_LEF     := $(TOP_TILE_VIEWS)/tkmu_tile.lef
 TOP_TILE_LIB     := $(TOP_TILE_VIEWS)/tkmu_tile_ss.lib
+TOP_TILE_LIB_FF  := $(TOP_TILE_VIEWS)/tkmu_tile_ff.lib
 TOP_MACROS       := $(TOP_SRAM_LEF) $(TOP_SRAM_LIB) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 
-export TKMU_MACRO_LEFS := $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
-export TKMU_MACRO_LIBS := $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
+export TKMU_MACRO_LEFS  := $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
+export TKMU_MACRO_LIBS  := $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
+export TKMU_SRAM_LIB    := $(TOP_SRAM_LIB)
+export TKMU_TILE_LIB_SS := $(TOP_TILE_LIB)
+export TKMU_TILE_LIB_FF := $(TOP_TILE_LIB_FF)
 
 # One layout stage: the script, its log, and a short tail on failure
 define top_stage
@@ -89,11 +93,22 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp
 
 $(TOP_BUILD)/place.stamp: stamp-check $(TOP_BUILD)/scan.odb
 	$(call content_stamp,$@,$(TOP_BUILD)/scan.odb $(TOP_FUNC_SDC) $(TOP_MACROS) $(TOP_SETUP) \
-	    $(TOP_FLOW)/place.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/scan_chains.tcl,\
+	    $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl,\
 	    $(TOP_KIT_WORDS))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	$(call top_stage,place)
+
+# =============================================================================
+# Clock trunk and tree, repair at both corners
+# =============================================================================
+
+$(TOP_BUILD)/cts.stamp: stamp-check $(TOP_BUILD)/place.odb $(TOP_TILE_LIB_FF)
+	$(call content_stamp,$@,$(TOP_BUILD)/place.odb $(TOP_FUNC_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) $(TOP_SETUP) \
+	    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
+	$(call top_stage,cts)
 
 # Global route of the placement, for the congestion of each band
 $(TOP_BUILD)/reports/congestion.figures: $(TOP_BUILD)/place.odb $(TOP_FLOW)/congestion.tcl
@@ -116,7 +131,8 @@ doc/tkmu_placed.png: $(TOP_BUILD)/place.odb scripts/tkmu_picture.py
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
 top-congestion: $(TOP_BUILD)/reports/congestion.figures
 top-picture: doc/tkmu_placed.png
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-congestion top-picture

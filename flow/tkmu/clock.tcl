@@ -1,13 +1,275 @@
 # -----------------------------------------------------------------------------
-# clock.tcl : top level clock wires and tree cells
+# clock.tcl : top clock trunk, taps and the tree below them
 # -----------------------------------------------------------------------------
 
-# The trunk runs on M5 along the south band. The platform's clock estimate
-# takes 51 ohm/um, nearly three times the 19 ohm/um of M5, so clock wires are
-# estimated from M5 itself.
-set_wire_rc -clock -layer M5
+set block_db    [ord::get_db_block]
+set clock_net   [[$block_db findBTerm clk] getNet]
 
-# Tree cells in the flops' own flavour
-set_cts_config \
-    -root_buf  BUFx24_ASAP7_75t_R \
-    -buf_list  {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Every clock cell costs about 55 ps at SS, against some 10 ps for 100 um
+# of M6, so the trunk is built with few levels of LVT cells and long wires.
+set trunk_cell  BUFx24_ASAP7_75t_L
+set tap_cell    BUFx16f_ASAP7_75t_L
+set tree_cells  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# =============================================================================
+# Sinks of the clock port
+# =============================================================================
+
+set tiles [lsort -command by_index [instances_of tkmu_tile]]
+set tile_box [[lindex $tiles 0] getBBox]
+set tile_y0 [microns [$tile_box yMin]]
+
+# Output registers are the start points of the out_* and sts_* ports
+set output_registers {}
+foreach pin [get_fanin -to [get_ports {out_* sts_*}] -startpoints_only] {
+    if {[get_property $pin direction] eq "input"} {
+        lappend output_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+}
+
+set sram_clock_pins {}
+set output_sinks    {}
+set register_sinks  {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "tkmu_tile"} {
+        continue
+    }
+    if {[$inst isBlock]} {
+        lappend sram_clock_pins $iterm
+    } elseif {[string map {\\ {}} [$inst getName]] in $output_registers} {
+        lappend output_sinks $iterm
+    } else {
+        lappend register_sinks $iterm
+    }
+}
+puts [format "clock: %d register and gate sinks, %d output registers, %d SRAM clock pins" \
+    [llength $register_sinks] [llength $output_sinks] [llength $sram_clock_pins]]
+if {[llength $output_sinks] != [llength $output_registers]} {
+    error "clock: [llength $output_registers] output registers, of which [llength $output_sinks] sit on the clock port"
+}
+
+# The tree builder would put the SRAMs on a macro tree of their own, well
+# ahead of the registers that they talk to. Their clock pins stay off the
+# net until the register tree is built, and then join its nearest leaves.
+foreach iterm $sram_clock_pins {
+    $iterm disconnect
+}
+
+# =============================================================================
+# Trunk along the south band
+# =============================================================================
+
+# The trunk runs just above the SRAMs and under the tiles' halo, where the
+# clock port enters the west end.
+set trunk_y [expr {$tile_y0 - 2.7}]
+
+set tile_pin_x {}
+foreach tile $tiles {
+    lappend tile_pin_x [lindex [flow::pin_place [$tile findITerm clk]] 0]
+}
+set centre_x [expr {([lindex $tile_pin_x 0] + [lindex $tile_pin_x end]) / 2}]
+
+# Root at the port, with a repeater only where a span exceeds max_span
+set max_span 300.0
+set root [flow::clock_buffer clock_root $trunk_cell 1.0 $trunk_y]
+[$root findITerm A] connect $clock_net
+set feed [flow::buffer_output $root clock_trunk_0]
+set trunk_cells [list $root]
+set repeaters [expr {int(ceil(($centre_x - 1.0) / $max_span)) - 1}]
+for {set repeater 1} {$repeater <= $repeaters} {incr repeater} {
+    set x [expr {1.0 + $repeater * ($centre_x - 1.0) / ($repeaters + 1)}]
+    set inst [flow::clock_buffer clock_repeater_$repeater $trunk_cell $x $trunk_y]
+    [$inst findITerm A] connect $feed
+    set feed [flow::buffer_output $inst clock_trunk_$repeater]
+    lappend trunk_cells $inst
+}
+
+# =============================================================================
+# Balanced branches to the tiles
+# =============================================================================
+
+# The centre node drives the middle of each half of the strip, and each
+# of these the middle of four columns of two tiles. Wires to the inner and
+# outer columns differ by 66 um, about 10 ps. A column node drives the clock
+# pins of its two tiles and the register taps of its column in both bands.
+set splits {2 4}
+set column_nodes {}
+proc branch {first last feed level} {
+    global tile_pin_x trunk_y trunk_cell trunk_cells tiles column_nodes splits
+    set x [expr {([lindex $tile_pin_x $first] + [lindex $tile_pin_x $last]) / 2}]
+    set inst [flow::clock_buffer clock_node_${level}_$first $trunk_cell $x $trunk_y]
+    [$inst findITerm A] connect $feed
+    set net [flow::buffer_output $inst clock_node_${level}_$first]
+    lappend trunk_cells $inst
+    if {$level == [llength $splits]} {
+        for {set tile $first} {$tile <= $last} {incr tile} {
+            [[lindex $tiles $tile] findITerm clk] connect $net
+        }
+        lappend column_nodes [list $first $last $net]
+        return
+    }
+    set ways [lindex $splits $level]
+    set span [expr {($last - $first + 1) / $ways}]
+    for {set part 0} {$part < $ways} {incr part} {
+        set from [expr {$first + $part * $span}]
+        branch $from [expr {$from + $span - 1}] $net [expr {$level + 1}]
+    }
+}
+
+foreach tile $tiles {
+    [$tile findITerm clk] disconnect
+}
+branch 0 [expr {[llength $tiles] - 1}] $feed 0
+
+# =============================================================================
+# Register taps
+# =============================================================================
+
+# A column spans two tiles up to the middle of the channels beside them,
+# the outer columns also the ends of the strip. Each band of a column gets one tap
+# buffer at the centre of its sinks.
+set die_width [microns [[$block_db getDieArea] xMax]]
+set tap_nets {}
+set column_count [llength $column_nodes]
+foreach node $column_nodes {
+    lassign $node first last net
+    set column [expr {$first / 2}]
+    if {$column == 0} {
+        set west 0.0
+    } else {
+        set west [expr {([microns [[[lindex $tiles [expr {$first - 1}]] getBBox] xMax]] + [microns [[[lindex $tiles $first] getBBox] xMin]]) / 2}]
+    }
+    if {$column == $column_count - 1} {
+        set east $die_width
+    } else {
+        set east [expr {([microns [[[lindex $tiles $last] getBBox] xMax]] + [microns [[[lindex $tiles [expr {$last + 1}]] getBBox] xMin]]) / 2}]
+    }
+    foreach band {south north} {
+        set sinks {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $register_sinks {
+            lassign [flow::pin_place $iterm] x y
+            if {$x < $west || $x >= $east} {
+                continue
+            }
+            if {($band eq "south") != ($y < $tile_y0)} {
+                continue
+            }
+            lappend sinks $iterm
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {![llength $sinks]} {
+            continue
+        }
+        set count [llength $sinks]
+        set name clock_${band}_$column
+        set inst [flow::clock_buffer $name $tap_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        [$inst findITerm A] connect $net
+        set tap_net [flow::buffer_output $inst $name]
+        flow::move_pins $sinks $tap_net
+        lappend trunk_cells $inst
+        lappend tap_nets $tap_net
+        puts [format "clock: tap %-16s %5d sinks at %6.1f %6.1f" $name $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+}
+
+# =============================================================================
+# Early tap of the output registers
+# =============================================================================
+
+# The output registers must launch early enough for data to reach the north
+# pins 322 ps after the clock edge at the port, so their tap is fed from
+# the centre node, three levels ahead of the column taps. Paths into them
+# lose that much setup slack and gain as much hold slack.
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $output_sinks {
+    lassign [flow::pin_place $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set count [llength $output_sinks]
+set centre_node [$block_db findInst clock_node_0_0]
+set inst [flow::clock_buffer clock_output $tap_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+[$inst findITerm A] connect [[$centre_node findITerm Y] getNet]
+set output_net [flow::buffer_output $inst clock_output]
+flow::move_pins $output_sinks $output_net
+lappend trunk_cells $inst
+
+set left [llength [$clock_net getITerms]]
+if {$left != 1} {
+    error "clock: $left pins left on the clock port net, expected the root alone"
+}
+
+foreach inst $trunk_cells {
+    set_dont_touch [$inst getName]
+}
+detailed_placement
+
+# =============================================================================
+# Trees below the taps
+# =============================================================================
+
+# Gated branches get a tree only if their nets are listed too
+set gated_nets {}
+foreach net $tap_nets {
+    foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {[string match ICG* [[$gate getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend gated_nets [[$gate findITerm GCLK] getNet]
+        }
+    }
+}
+puts "clock: [llength $tap_nets] tap nets, [llength $gated_nets] gated nets"
+
+set tree_nets [lmap net [concat $tap_nets $gated_nets] {$net getName}]
+clock_tree_synthesis -clk_nets $tree_nets \
+    -root_buf $tap_cell \
+    -buf_list $tree_cells
+
+# =============================================================================
+# SRAM clock pins
+# =============================================================================
+
+# Each SRAM clock pin joins the leaf net whose driver is nearest, among
+# those of registers in the south band
+set leaf_drivers {}
+foreach net [$block_db getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_register 1
+            break
+        }
+    }
+    lassign [flow::pin_place $driver] x y
+    if {$drives_register && $y < $tile_y0} {
+        lappend leaf_drivers [list $x $y $net]
+    }
+}
+foreach iterm $sram_clock_pins {
+    lassign [flow::pin_place $iterm] x y
+    set best {}
+    set nearest 1e9
+    foreach entry $leaf_drivers {
+        lassign $entry driver_x driver_y net
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set best $net
+        }
+    }
+    $iterm connect $best
+    puts [format "clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $nearest]
+}

@@ -11,7 +11,6 @@ read_macro_timing
 flow::load_stage scan
 read_sdc $func_sdc
 flow::set_wires $signal_layers $clock_layers
-source [file join [file dirname [info script]] clock.tcl]
 flow::bar_cells
 flow::tool_hook
 

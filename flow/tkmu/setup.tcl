@@ -92,6 +92,13 @@ proc read_macro_timing {} {
     }
 }
 
+# {ss ff} pairs of macro Liberty files. The SRAM has a typical view only.
+proc macro_corner_libs {} {
+    set sram [flow::setting TKMU_SRAM_LIB]
+    return [list [list $sram $sram] \
+        [list [flow::setting TKMU_TILE_LIB_SS] [flow::setting TKMU_TILE_LIB_FF]]]
+}
+
 proc microns {dbu} {
     ord::dbu_to_microns $dbu
 }

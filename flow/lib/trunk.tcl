@@ -1,0 +1,98 @@
+# -----------------------------------------------------------------------------
+# trunk.tcl : designed clock trunks, corners and clock latencies
+# -----------------------------------------------------------------------------
+
+namespace eval flow {}
+
+# Liberty of both corners in one session, for the stages that repair hold.
+# Each macro_libs entry is {ss_file ff_file}; a macro with a typical view
+# only gives the same file twice.
+proc flow::read_both_corners {macro_libs} {
+    define_corners ss ff
+    foreach corner {ss ff} {
+        foreach library [flow::setting KIT_LIBS_[string toupper $corner]] {
+            read_liberty -corner $corner $library
+        }
+    }
+    foreach pair $macro_libs {
+        lassign $pair slow fast
+        read_liberty -corner ss $slow
+        read_liberty -corner ff $fast
+    }
+}
+
+# A clock buffer placed at {x y} in um, on the site grid and a row. The
+# detailed placer moves it only if another cell holds the place.
+proc flow::clock_buffer {name master x y} {
+    lassign [flow::site_size [flow::setting KIT_SITE]] site_width row_height
+    set x [expr {round($x / $site_width) * $site_width}]
+    set y [expr {round($y / $row_height) * $row_height}]
+    make_instance $name $master
+    place_inst -name $name -location [list $x $y] -status PLACED
+    return [[ord::get_db_block] findInst $name]
+}
+
+# New net driven by the output of a buffer
+proc flow::buffer_output {inst net_name} {
+    set net [odb::dbNet_create [ord::get_db_block] $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Move instance pins (dbITerm) from their nets onto another
+proc flow::move_pins {iterms net} {
+    foreach iterm $iterms {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+}
+
+# Centre of an instance pin, in um
+proc flow::pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Largest clock tree delay inside a hardened block, as its Liberty gives
+# it on the clock pin (max_clock_tree_path), in the file's time unit
+proc flow::block_insertion {liberty clock_pin} {
+    if {[string match *.gz $liberty]} {
+        set file [open "|gzip -dc $liberty"]
+    } else {
+        set file [open $liberty]
+    }
+    set text [read $file]
+    close $file
+    set at [string first "pin(\"$clock_pin\")" $text]
+    if {$at < 0} {
+        set at [string first "pin($clock_pin)" $text]
+    }
+    if {$at < 0} {
+        error "flow: $liberty has no pin $clock_pin"
+    }
+    set largest 0.0
+    set rest [string range $text $at end]
+    if {[regexp {max_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\s*\(\s*"([^"]+)"} $rest -> values]} {
+        foreach value [split $values ,] {
+            set largest [expr {max($largest, double([string trim $value]))}]
+        }
+    }
+    return $largest
+}
+
+# Early and late clock arrival at a clock pin in one scene, in ps
+proc flow::clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [list $early $late]
+    }
+    return {}
+}

@@ -1,0 +1,69 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : top clock trunk and tree, repair at SS and FF
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_lib trunk.tcl]
+source [file join [file dirname [info script]] latency.tcl]
+
+flow::read_both_corners [macro_corner_libs]
+flow::load_stage place
+read_sdc $func_sdc
+flow::set_wires $signal_layers $clock_layers
+set_wire_rc -clock -layer M5
+flow::bar_cells
+flow::tool_hook
+
+source [file join [file dirname [info script]] clock.tcl]
+
+# =============================================================================
+# Constraints against the built tree
+# =============================================================================
+
+# Port budgets now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree_latencies cts_built
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_tree_latencies cts
+
+# =============================================================================
+# Scan enable tree
+# =============================================================================
+
+# scan_en reaches every scan flop and clock gate, so it must arrive through
+# a buffer tree and not as one net from the port.
+set enable_buffers 0
+set enable_fanout 0
+set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set enable_fanout [expr {max($enable_fanout, [llength [$net getITerms]])}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            incr enable_buffers
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+set port_loads [llength [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]
+puts "cts: scan_en tree of $enable_buffers buffers, $port_loads loads on the port, at most $enable_fanout on one net"
+if {$enable_buffers == 0 || $port_loads > 64} {
+    error "cts: scan_en has no buffer tree"
+}
+flow::report_stage cts $vt_pattern
+
+flow::save_stage cts
