@@ -171,6 +171,8 @@ module tkmu
   logic [1:0][7:0][6:0]        sector_count;
   logic [1:0]                  drop;
   logic [1:0][TAG_WIDTH-1:0]   drop_tag;
+  logic                        abandon;
+  logic [TAG_WIDTH-1:0]        abandon_tag;
   logic                        error_dropped;
   logic                        error_early;
   logic                        error_late;
@@ -194,6 +196,8 @@ module tkmu
     .sector_count  (sector_count),
     .drop          (drop),
     .drop_tag      (drop_tag),
+    .abandon       (abandon),
+    .abandon_tag   (abandon_tag),
     .error_dropped (error_dropped),
     .error_early   (error_early),
     .error_late    (error_late),
@@ -328,17 +332,19 @@ module tkmu
   tkmu_muon_fifo #(
     .QUEUE_WIDTH (QUEUE_WIDTH)
   ) u_fifo (
-    .clk        (clk),
-    .rst_n      (north_rst_n[NORTH_FIFO]),
-    .scan_en    (scan_en),
-    .push       (fifo_push),
-    .push_entry (fifo_entry),
-    .drop       (drop),
-    .drop_tag   (drop_tag),
-    .pop        (fifo_pop),
-    .head_valid (head_valid),
-    .head_dead  (head_dead),
-    .head_entry (head_entry)
+    .clk         (clk),
+    .rst_n       (north_rst_n[NORTH_FIFO]),
+    .scan_en     (scan_en),
+    .push        (fifo_push),
+    .push_entry  (fifo_entry),
+    .drop        (drop),
+    .drop_tag    (drop_tag),
+    .abandon     (abandon),
+    .abandon_tag (abandon_tag),
+    .pop         (fifo_pop),
+    .head_valid  (head_valid),
+    .head_dead   (head_dead),
+    .head_entry  (head_entry)
   );
 
   // ------------------------------------------------------------------------
@@ -365,6 +371,8 @@ module tkmu
     .pop             (fifo_pop),
     .drop            (drop),
     .drop_tag        (drop_tag),
+    .abandon         (abandon),
+    .abandon_tag     (abandon_tag),
     .command_cfg     (command_cfg),
     .command_address (command_address),
     .command_swap    (command_swap),

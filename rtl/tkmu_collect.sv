@@ -26,6 +26,10 @@ module tkmu_collect
   output logic [1:0]                          drop,
   output logic [1:0][TAG_WIDTH-1:0]           drop_tag,
 
+  // Muon frame abandoned in the previous cycle
+  output logic                                abandon,
+  output logic [TAG_WIDTH-1:0]                abandon_tag,
+
   output logic                                error_dropped,
   output logic                                error_early,
   output logic                                error_late,
@@ -278,6 +282,26 @@ module tkmu_collect
     for (int bank = 0; bank < 2; bank++) begin
       drop_tag[bank] <= overtaken[bank] && restart[bank] ? winner_tag[bank] : bank_tag[bank];
     end
+  end
+
+  // ------------------------------------------------------------------------
+  // Abandoned muon frame
+  // ------------------------------------------------------------------------
+
+  // A first beat on the muon lane while its frame is open abandons that
+  // frame. Its words are killed and next is cleared if it owns them,
+  // because a resent frame of the same tag would otherwise complete with
+  // the cut frame's muons. The bank keeps collecting.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abandon <= 1'b0;
+    end else begin
+      abandon <= event_start[MUON] & active[MUON] & ~dropping[active_bank[MUON]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    abandon_tag <= bank_tag[active_bank[MUON]];
   end
 
   // ------------------------------------------------------------------------

@@ -18,6 +18,10 @@ module tkmu_muon_fifo
   input  logic [1:0]                drop,
   input  logic [1:0][TAG_WIDTH-1:0] drop_tag,
 
+  // Muon frame abandoned in the previous cycle
+  input  logic                      abandon,
+  input  logic [TAG_WIDTH-1:0]      abandon_tag,
+
   input  logic                      pop,
   output logic                      head_valid,
   output logic                      head_dead,
@@ -35,6 +39,15 @@ module tkmu_muon_fifo
   function automatic logic killed(input logic [TAG_WIDTH-1:0] tag, input logic [1:0] drops,
                                   input logic [1:0][TAG_WIDTH-1:0] tags);
     return (drops[0] && tag == tags[0]) || (drops[1] && tag == tags[1]);
+  endfunction
+
+  // An abandon kills the words already queued but never the word pushed in
+  // its cycle. That word is the first beat of the new frame, which is live
+  // even when it carries the abandoned frame's tag.
+  function automatic logic stale(input logic [TAG_WIDTH-1:0] tag, input logic [1:0] drops,
+                                 input logic [1:0][TAG_WIDTH-1:0] tags, input logic cut,
+                                 input logic [TAG_WIDTH-1:0] cut_tag);
+    return killed(tag, drops, tags) || (cut && tag == cut_tag);
   endfunction
 
   // ------------------------------------------------------------------------
@@ -93,6 +106,7 @@ module tkmu_muon_fifo
     logic                   write;
     logic [QUEUE_WIDTH-1:0] held;
     logic                   held_dead;
+    logic                   doomed;
 
     assign write = accepted & (write_pointer == WIDTH'(word));
 
@@ -107,19 +121,23 @@ module tkmu_muon_fifo
       held <= push_entry;
     end
 
-    // A word that arrives in the cycle after its event's drop dies at once
+    // The head reads the dead bit with this cycle's kills, so that the tag
+    // compare lies before the read multiplexer. A word that arrives in the
+    // cycle after its event's drop dies at once.
+    assign doomed = held_dead | stale(held[TAG_AT +: TAG_WIDTH], drop, drop_tag, abandon, abandon_tag);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held_dead <= 1'b0;
       end else if (write) begin
         held_dead <= killed(push_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag);
-      end else if (killed(held[TAG_AT +: TAG_WIDTH], drop, drop_tag)) begin
-        held_dead <= 1'b1;
+      end else begin
+        held_dead <= doomed;
       end
     end
 
     assign entry[word] = held;
-    assign dead[word]  = held_dead;
+    assign dead[word]  = doomed;
   end
 
   // ------------------------------------------------------------------------
@@ -138,7 +156,7 @@ module tkmu_muon_fifo
       next_dead  = dead[read_pointer];
     end else begin
       next_entry = push_entry;
-      next_dead  = 1'b0;
+      next_dead  = killed(push_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag);
     end
   end
 
@@ -148,8 +166,8 @@ module tkmu_muon_fifo
       held_dead  <= 1'b0;
     end else if (refill) begin
       head_valid <= (fill != '0) | bypass;
-      held_dead  <= next_dead | killed(next_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag);
-    end else if (killed(head_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag)) begin
+      held_dead  <= next_dead;
+    end else if (stale(head_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag, abandon, abandon_tag)) begin
       held_dead  <= 1'b1;
     end
   end
@@ -160,6 +178,6 @@ module tkmu_muon_fifo
     end
   end
 
-  assign head_dead = held_dead | killed(head_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag);
+  assign head_dead = held_dead | stale(head_entry[TAG_AT +: TAG_WIDTH], drop, drop_tag, abandon, abandon_tag);
 
 endmodule

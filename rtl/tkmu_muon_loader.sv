@@ -20,6 +20,10 @@ module tkmu_muon_loader
   input  logic [1:0]                    drop,
   input  logic [1:0][TAG_WIDTH-1:0]     drop_tag,
 
+  // Muon frame abandoned in the previous cycle
+  input  logic                          abandon,
+  input  logic [TAG_WIDTH-1:0]          abandon_tag,
+
   input  logic                          command_cfg,
   input  logic [CFG_ADDRESS_WIDTH-1:0]  command_address,
   input  logic                          command_swap,
@@ -56,7 +60,9 @@ module tkmu_muon_loader
   assign head_tag     = head_entry[MUON + QUALITY_WIDTH +: TAG_WIDTH];
   assign head_quality = head_entry[MUON +: QUALITY_WIDTH];
   assign head_muon    = head_entry[MUON-1:0];
-  assign owner_gone   = owner_valid & ((drop[0] & (drop_tag[0] == owner_tag)) | (drop[1] & (drop_tag[1] == owner_tag)));
+  assign owner_gone   = owner_valid & ((drop[0] & (drop_tag[0] == owner_tag)) |
+                                       (drop[1] & (drop_tag[1] == owner_tag)) |
+                                       (abandon & (abandon_tag == owner_tag)));
 
   // ------------------------------------------------------------------------
   // Choice of the bus operation
