@@ -43,9 +43,30 @@ module tkmu_insert_stage
 
   // Key a goes ahead of key b. Equal keys go to the lower muon index, which
   // the chain direction and the slot order decide without comparing
-  // indices.
+  // indices. The compare is written as a tree that merges bit pairs,
+  // because synthesis builds a plain magnitude compare as a ripple chain
+  // that misses the clock in the next-stage comparisons.
   function automatic logic ahead(input logic [KEY_WIDTH-1:0] a, input logic [KEY_WIDTH-1:0] b, input bit ties);
-    return ties ? a >= b : a > b;
+    logic [KEY_WIDTH-1:0] greater;
+    logic [KEY_WIDTH-1:0] equal;
+    int                   count;
+
+    greater = a & ~b;
+    equal   = ~(a ^ b);
+    count   = KEY_WIDTH;
+    for (int level = 0; level < $clog2(KEY_WIDTH); level++) begin
+      for (int pair = 0; pair < (KEY_WIDTH + 1) / 2; pair++) begin
+        if (2 * pair + 1 < count) begin
+          greater[pair] = greater[2 * pair + 1] | (equal[2 * pair + 1] & greater[2 * pair]);
+          equal[pair]   = equal[2 * pair + 1] & equal[2 * pair];
+        end else if (2 * pair < count) begin
+          greater[pair] = greater[2 * pair];
+          equal[pair]   = equal[2 * pair];
+        end
+      end
+      count = (count + 1) / 2;
+    end
+    return greater[0] | (ties & equal[0]);
   endfunction
 
   // ------------------------------------------------------------------------
