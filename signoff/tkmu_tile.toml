@@ -84,6 +84,21 @@ load_ff = 5.0
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# The bus words carry fields that the tile has no use for: each track's
+# quality, and the muon word's reserved, tag, framing and configuration
+# bits. The tile reads the rest of each word.
+[[allow]]
+what   = "unread_input"
+names  = ["grp_data[50]", "grp_data[51]", "grp_data[52]", "grp_data[53]",
+          "grp_data[114]", "grp_data[115]", "grp_data[116]", "grp_data[117]",
+          "grp_data[178]", "grp_data[179]", "grp_data[180]", "grp_data[181]",
+          "grp_data[242]", "grp_data[243]", "grp_data[244]", "grp_data[245]",
+          "ld_data[40]", "ld_data[41]", "ld_data[42]", "ld_data[43]", "ld_data[44]",
+          "ld_data[45]", "ld_data[46]", "ld_data[47]", "ld_data[48]", "ld_data[49]",
+          "ld_data[54]", "ld_data[55]", "ld_data[56]", "ld_data[57]", "ld_data[58]",
+          "ld_data[59]", "ld_data[60]", "ld_data[61]", "ld_data[62]", "ld_data[63]"]
+reason = "track quality and the muon word's reserved, tag and framing bits are carried on the buses but used by no slot"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -12,21 +12,10 @@ flow::bar_cells
 flow::tool_hook
 
 # =============================================================================
-# Global placement and repair
+# Global placement and scan chains
 # =============================================================================
 
 global_placement -timing_driven -density $density
-estimate_parasitics -placement
-
-# scan_en is held constant in both modes, so repair would leave it as one
-# net to every scan flop. It is buffered here with the constant lifted.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-
-# =============================================================================
-# Scan chains
-# =============================================================================
 
 set lengths [flow::stitch_scan_chains $scan_pattern SI QN scan_in scan_out]
 puts "place: scan chains of [join $lengths {, }] flops"
@@ -35,6 +24,23 @@ foreach length $lengths {
         error "place: a scan chain of $length flops"
     }
 }
+
+# =============================================================================
+# Port buffers and repair
+# =============================================================================
+
+# Every port that switches gets its own buffer at the edge, which the
+# tile's port budgets and the top's drivers assume. The chains are
+# stitched first, since a scan output is a constant until then and would
+# get none.
+buffer_ports
+estimate_parasitics -placement
+
+# scan_en is held constant in both modes, so repair would leave it as one
+# net to every scan flop. It is buffered here with the constant lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # =============================================================================
 # Detailed placement and reports

@@ -33,7 +33,10 @@ set clock_layer M5
 # Power grid
 # =============================================================================
 
-set rail_layer M1
+# Rails on M1 and M2, as in the top's bands. With M1 rails alone, the
+# stacked vias up to the M5 straps have no M2 end-cap, and signal vias
+# beside them break V1.S.3 of the kit's deck.
+set rail_layer {M1 M2}
 set rail_width 0.018
 set grid_pins  M6
 
@@ -83,7 +86,8 @@ set vt_pattern {_ASAP7_75t_(SL|L|R)$}
 # =============================================================================
 
 # Hold inside the tile reads 4 to 6 ps worse in flat timing of the top
-# than here, so hold is repaired to 5 ps of slack.
+# than here, and up to 4 ps worse after extraction than on global routes,
+# so hold is repaired to 9 ps of slack.
 set corners      {ss ff}
 set setup_margin 5
-set hold_margin  5
+set hold_margin  9
