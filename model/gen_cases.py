@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import math
 import pathlib
 import random
 import sys
@@ -733,6 +734,40 @@ def edges_costs(rng, upper):
     return builder.build()
 
 
+CURVATURE_CONFIG = tm.Config(eta_win=100, phi_win=100, w_eta=1, w_phi=1, curv_w=4,
+                             cone_r2=10000, z0_win=20, iso_thr=100, iso_r=16)
+
+# Muon pT, the track pT on the curvature edge (4 x pT_mu = 240, 192) and one above it
+CURVATURE_EDGES = ((60, 960, 961), (48, 192, 193))
+CONE_PHI = (8, 11, 27, 45, 91, 13, 63, 85)
+
+
+def edges_curvature_tiles(rng, rotation, light, upper):
+    # In every tile of one half the match sits on the curvature edge with a
+    # high pT, a cheaper track is just past the edge, and a cone track is just
+    # past the cone radius. Each leaves its own mark: a lost match (matched 0),
+    # the cheaper track taken (its neighbour far off in z0 counts) or the cone
+    # track counted, where the right result has an empty sum.
+    muon_pt, edge_pt, past_pt = CURVATURE_EDGES[light]
+    builder = EventBuilder(rng, CURVATURE_CONFIG)
+    for tile in range(tm.MUONS_PER_EVENT):
+        if (tile >= 8) != upper:
+            builder.muon(1500, 1024 * (tile % 8) + 512, pt=20, quality=1, matched=0)
+            continue
+        eta, phi = slot(tile % 3, tile)
+        half = (tile // 4 + rotation) % 2
+        lanes = [(tile + rotation + step) % 4 + 4 * half for step in range(4)]
+        cone_phi = CONE_PHI[tile % 8]
+        cone_eta = math.isqrt(CURVATURE_CONFIG.cone_r2 - cone_phi ** 2) + 1
+        match = builder.track(eta + 3, phi + 3, pt=edge_pt, sector=lanes[0])
+        builder.track(eta + 3 + cone_eta, phi + 3 + cone_phi, pt=4000, sector=lanes[1])
+        builder.track(eta + 2, phi + 2, pt=past_pt, z0=500, sector=lanes[2])
+        builder.track(eta + 2, phi + 5, pt=4000, z0=500, sector=lanes[3])
+        builder.muon(eta, phi, pt=muon_pt, quality=9, matched_index=match, iso_sum=0,
+                     iso_abs=1, iso_rel=1)
+    return builder.build(occupancy=16)
+
+
 def case_edges(rng):
     stim = Stimulus()
     events = [
@@ -746,6 +781,8 @@ def case_edges(rng):
     ]
     events += [edges_tiles(rng, rotation, upper) for rotation in range(4) for upper in (False, True)]
     events += [edges_costs(rng, upper) for upper in (False, True)]
+    events += [edges_curvature_tiles(rng, rotation, light, upper) for rotation in range(4)
+               for light in (0, 1) for upper in (False, True)]
     wrapping = replace(events[5].config, iso_thr=65534)
     if events[4].output(4, wrapping) == events[4].output(4):
         raise AssertionError("the saturation threshold would not show")
@@ -855,11 +892,23 @@ def case_errors(rng):
     stim.frame(4, 2000, frame_words(seventh.sectors[4], 7), close=False)
     send_event(stim, 8, physics_event(rng), 2400, 2400)
 
+    # Every sector runs past 64 beats after a pause, and the first track of
+    # each sector is the only match of a muon
+    builder = EventBuilder(rng, WORKLOAD_CONFIG)
+    for sector in range(tm.SECTORS):
+        eta, phi = slot(sector % 3, sector)
+        builder.track(eta + 2, phi + 3, pt=gev(20 + sector), sector=sector, position=0)
+        builder.muon(eta, phi, pt=gev(20 + sector), quality=12, matched=1)
+    paused = builder.build(occupancy=tm.TRACKS_PER_SECTOR)
+    sectors = [words + decoys(paused, 2) for words in paused.sectors]
+    gaps = {sector: {tm.TRACKS_PER_SECTOR: 5} for sector in range(tm.SECTORS)}
+    send_event(stim, 9, Content(sectors, paused.muons), 2800, 2800, gaps=gaps)
+
     expected = 0
     for bit in (tm.ERR_SECTOR_OVERLONG, tm.ERR_MUON_OVERLONG, tm.ERR_EVENT_DROPPED,
                 tm.ERR_EARLY_FRAME, tm.ERR_LATE_MUONS, tm.ERR_CONFIG_IN_FRAME, tm.ERR_FRAME):
         expected |= 1 << bit
-    return stim, [0, 1, 2, 3, 8], expected
+    return stim, [0, 1, 2, 3, 8, 9], expected
 
 
 # -----------------------------------------------------------------------------
@@ -1075,16 +1124,17 @@ CASES = {
               "and rank, saturation at 65535, the 511 difference limit, the curvature window "
               "at equal pT ratio and with opposite charges (R6). Then in every tile, with "
               "the best candidate in each lane in turn: a tie across groups on the phi window "
-              "edge, the best of four lanes in one group, and costs either side of a power of "
-              "two from 2**7 to 2**22."),
+              "edge, the best of four lanes in one group, costs either side of a power of "
+              "two from 2**7 to 2**22, and a match on the curvature edge beside tracks just "
+              "past the curvature edge and the cone radius."),
     "muon_counts": (case_muon_counts, 108,
                     f"Events with {tm.MUONS_PER_EVENT}, 3 and 0 muons in that order (R2), empty "
                     "sectors, no tracks at all, and one track per sector."),
     "errors": (case_errors, 109,
                "Overlong sector and muon frames, a configuration word inside a muon frame, "
                "a late muon frame, early frames, beats without first, a second frame for one "
-               "tag, a replaced incomplete event and a frame abandoned by the next first "
-               "beat."),
+               "tag, a replaced incomplete event, a frame abandoned by the next first beat, "
+               "and overlong frames on every sector with a pause before the extra beats."),
     "nogap": (case_nogap, 110,
               "A muon frame in the cycle after the previous event's last track beat (R3) and "
               "straight after a full muon frame, and the best match in track 511 with cone "
