@@ -54,6 +54,7 @@
       "+test=config",
       "+test=edges",
       "+test=errors",
+      "+test=fifo_drops",
       "+test=lost_frame",
       "+test=muon_counts",
       "+test=nogap",

@@ -55,6 +55,7 @@
       "+test=config",
       "+test=edges",
       "+test=errors",
+      "+test=fifo_drops",
       "+test=lost_frame",
       "+test=muon_counts",
       "+test=nogap",
