@@ -61,9 +61,10 @@ proc flow::pin_place {iterm} {
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Largest clock tree delay inside a hardened block, as its Liberty gives
-# it on the clock pin (max_clock_tree_path), in the file's time unit
-proc flow::block_insertion {liberty clock_pin} {
+# Earliest and latest clock tree delay inside a hardened block at a given
+# slew on its clock pin, read from the rising min_clock_tree_path and
+# max_clock_tree_path tables of that pin, in the Liberty file's units
+proc flow::block_insertion {liberty clock_pin slew} {
     if {[string match *.gz $liberty]} {
         set file [open "|gzip -dc $liberty"]
     } else {
@@ -73,22 +74,37 @@ proc flow::block_insertion {liberty clock_pin} {
     close $file
     set at [string first "pin(\"$clock_pin\")" $text]
     if {$at < 0} {
-        set at [string first "pin($clock_pin)" $text]
-    }
-    if {$at < 0} {
         error "flow: $liberty has no pin $clock_pin"
     }
-    set largest 0.0
-    set rest [string range $text $at end]
-    if {[regexp {max_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\s*\(\s*"([^"]+)"} $rest -> values]} {
-        foreach value [split $values ,] {
-            set largest [expr {max($largest, double([string trim $value]))}]
+    set pin_text [string range $text $at end]
+    set range {}
+    foreach kind {min max} {
+        set pattern "timing_type : ${kind}_clock_tree_path;"
+        append pattern {\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"}
+        if {![regexp $pattern $pin_text -> template values]} {
+            error "flow: $liberty gives no ${kind}_clock_tree_path on $clock_pin"
         }
+        set pattern "lu_table_template\\($template\\)"
+        append pattern {\s*\{[^\}]*index_1\s*\("([^"]+)"}
+        if {![regexp $pattern $text -> index]} {
+            error "flow: $liberty has no template $template"
+        }
+        set slews [split $index ,]
+        set delays [split $values ,]
+        for {set point 1} {$point < [llength $slews]} {incr point} {
+            if {$slew <= [lindex $slews $point] || $point == [llength $slews] - 1} {
+                break
+            }
+        }
+        set low [lindex $slews $point-1]
+        set high [lindex $slews $point]
+        set share [expr {($slew - $low) / ($high - $low)}]
+        lappend range [expr {[lindex $delays $point-1] + $share * ([lindex $delays $point] - [lindex $delays $point-1])}]
     }
-    return $largest
+    return $range
 }
 
-# Early and late clock arrival at a clock pin in one scene, in ps
+# Early and late rising clock arrival at a clock pin in one scene, in ps
 proc flow::clock_arrival {pin scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {

@@ -10,7 +10,9 @@ include flow/lib/stamp.mk
 
 TOP_BUILD        := $(BUILD)/tkmu
 TOP_FLOW         := flow/tkmu
-TOP_TILE_VIEWS   := $(BUILD)/tkmu_tile
+# The tile's committed views from its routed layout; its GDS is built
+TOP_TILE_VIEWS   := views/tkmu_tile
+TOP_TILE_GDS     := $(BUILD)/tkmu_tile/final.gds
 
 # Four threads unless THREADS is given on the command line or in the
 # environment; the count is part of every stamp.

@@ -232,6 +232,48 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $tree_cells
 
 # =============================================================================
+# Leaf balance
+# =============================================================================
+
+# The tree builder balances each tap net on its own, and registers behind
+# clock gates end three to four cells deeper than the others. Delay cells
+# ahead of the early leaf drivers and tile pins bring every leaf to the
+# latest leaf at SS, the tiles with their own mean insertion behind the
+# pin. A delay cell in a chain adds 30 ps at SS. A cell that takes over a
+# group of register pins also unloads the buffer above it, which speeds
+# up its other leaves, so three passes are made against the same target.
+set pad_cell  BUFx4_ASAP7_75t_L
+set pad_delay 30.0
+set pads 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set leaves [leaf_latencies ss {clock_output}]
+    foreach tile $tiles {
+        set pin [get_pins [$tile getName]/clk]
+        lassign [flow::block_insertion [flow::setting TKMU_TILE_LIB_SS] clk [get_property $pin slew_max]] earliest latest
+        dict set leaves $pin [expr {[lindex [flow::clock_arrival $pin ss] 1] + ($earliest + $latest) / 2}]
+    }
+    if {$pass == 1} {
+        set target [tcl::mathfunc::max {*}[dict values $leaves]]
+    }
+    set delayed 0
+    dict for {pins latency} $leaves {
+        set count [expr {int(floor(($target - $latency) / $pad_delay + 0.5))}]
+        for {set pad 0} {$pad < $count} {incr pad} {
+            incr pads
+            insert_buffer -buffer_cell $pad_cell -load_pins $pins \
+                -buffer_name clock_pad_$pads -net_name clock_pad_$pads
+        }
+        if {$count > 0} {
+            incr delayed
+        }
+    }
+    puts [format "clock: leaf balance pass %d, target %.1f ps, %d leaves delayed" $pass $target $delayed]
+}
+puts "clock: $pads delay cells"
+detailed_placement
+
+# =============================================================================
 # SRAM clock pins
 # =============================================================================
 

@@ -27,9 +27,10 @@ proc tap_of {iterm} {
     return none
 }
 
-# Late arrival of every top register clock pin, by tap and band, and of
-# each tile clock pin plus the tile's own tree. Writes reports/STAGE.clock
-# and returns the figures as a dict.
+# Clock arrival, midway between early and late as the sign-off takes it, of
+# every top register and SRAM clock pin, by band and tap, and of each tile
+# clock pin plus the earliest and latest tree of the tile at the pin's
+# slew. Writes reports/STAGE.clock and returns the figures as a dict.
 proc report_clock_tree_latencies {stage} {
     set block_db [ord::get_db_block]
     set tiles [instances_of tkmu_tile]
@@ -44,15 +45,18 @@ proc report_clock_tree_latencies {stage} {
     set figures [dict create]
     set lines {}
     foreach scene {ss ff} {
-        set tile_tree_max [flow::block_insertion [flow::setting TKMU_TILE_LIB_[string toupper $scene]] clk]
         set groups [dict create]
         foreach inst [$block_db getInsts] {
             set master [[$inst getMaster] getName]
             if {$master eq "tkmu_tile"} {
-                set arrival [flow::clock_arrival [$inst getName]/clk $scene]
+                set pin [get_pins [$inst getName]/clk]
+                set arrival [flow::clock_arrival $pin $scene]
                 if {[llength $arrival]} {
-                    dict lappend groups tile_pins [lindex $arrival 1]
-                    dict lappend groups tile_registers [expr {[lindex $arrival 1] + $tile_tree_max}]
+                    set middle [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+                    lassign [flow::block_insertion [flow::setting TKMU_TILE_LIB_[string toupper $scene]] clk \
+                        [get_property $pin slew_max]] tile_tree_min tile_tree_max
+                    dict lappend groups tile_pins $middle
+                    dict lappend groups tile_registers [expr {$middle + $tile_tree_min}] [expr {$middle + $tile_tree_max}]
                 }
                 continue
             }
@@ -60,7 +64,7 @@ proc report_clock_tree_latencies {stage} {
                 foreach pin {rclk wclk} {
                     set arrival [flow::clock_arrival [$inst getName]/$pin $scene]
                     if {[llength $arrival]} {
-                        dict lappend groups sram_pins [lindex $arrival 1]
+                        dict lappend groups sram_pins [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
                     }
                 }
                 continue
@@ -80,27 +84,32 @@ proc report_clock_tree_latencies {stage} {
             } else {
                 set group north_registers
             }
-            dict lappend groups $group [lindex $arrival 1]
-            dict lappend groups top_registers [lindex $arrival 1]
-            dict lappend groups [tap_of [$inst findITerm CLK]] [lindex $arrival 1]
+            set middle [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+            dict lappend groups $group $middle
+            dict lappend groups top_registers $middle
+            dict lappend groups [tap_of [$inst findITerm CLK]] $middle
         }
 
         lappend lines [format "%-6s %-18s %6s %8s %8s %8s" corner group count min mean max]
-        set everything {}
         dict for {group values} $groups {
             set low [tcl::mathfunc::min {*}$values]
             set high [tcl::mathfunc::max {*}$values]
             set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
             lappend lines [format "%-6s %-18s %6d %8.1f %8.1f %8.1f" $scene $group [llength $values] $low $mean $high]
-            if {$group in {top_registers tile_registers sram_pins}} {
-                lappend everything $low $high
-            }
             dict set figures ${scene}_${group}_mean_ps [format %.1f $mean]
         }
-        set skew [expr {[tcl::mathfunc::max {*}$everything] - [tcl::mathfunc::min {*}$everything]}]
-        dict set figures ${scene}_tile_tree_ps [format %.1f $tile_tree_max]
-        dict set figures ${scene}_hierarchy_skew_ps [format %.1f $skew]
-        lappend lines [format "%-6s tile tree %.1f ps, skew across the hierarchy %.1f ps" $scene $tile_tree_max $skew]
+
+        # The output registers are clocked early on purpose, so the skew
+        # across the hierarchy is given with and without them.
+        set balanced [concat [dict get $groups south_registers] [dict get $groups north_registers] \
+            [dict get $groups tile_registers] [dict get $groups sram_pins]]
+        set everything [concat $balanced [dict get $groups output_registers]]
+        foreach {name values} [list hierarchy_skew $balanced skew_with_outputs $everything] {
+            set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+            dict set figures ${scene}_${name}_ps [format %.1f $skew]
+        }
+        lappend lines [format "%-6s skew across the hierarchy %.1f ps, %.1f ps with the output registers" \
+            $scene [dict get $figures ${scene}_hierarchy_skew_ps] [dict get $figures ${scene}_skew_with_outputs_ps]]
     }
 
     set folder [flow::build_path reports]
@@ -112,4 +121,43 @@ proc report_clock_tree_latencies {stage} {
         puts "$stage clock: $line"
     }
     return $figures
+}
+
+# Mean late arrival of the register clock pins on each leaf net, keyed by
+# the pins that a delay cell would drive: the clock input of the net's
+# driver where the net drives registers alone, else the register clock
+# pins themselves. Nets driven by the instances in skip are left out. The
+# timer's netlist is read, since the database lags behind the tree builder
+# within a session.
+proc leaf_latencies {scene skip} {
+    set registers [dict create]
+    foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        set arrival [flow::clock_arrival $pin $scene]
+        if {[llength $arrival]} {
+            dict lappend registers [get_nets -of_objects $pin] [list $pin [lindex $arrival 1]]
+        }
+    }
+    set leaves [dict create]
+    dict for {net entries} $registers {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[get_full_name $cell] in $skip || !([string match BUF* $master] || [string match ICG* $master])} {
+            continue
+        }
+        set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+        set pins [lmap entry $entries {lindex $entry 0}]
+        set total [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]]
+        if {$loads > [llength $pins]} {
+            set key $pins
+        } else {
+            set key [get_pins -of_objects $cell -filter "lib_pin_name == A || lib_pin_name == CLK"]
+        }
+        dict set leaves $key [expr {$total / [llength $pins]}]
+    }
+    return $leaves
 }
