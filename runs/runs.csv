@@ -4,3 +4,7 @@ tkmu-place-1,ed1fe9f,tkmu,place,-291.4,-138376.7,-7.0,0,,58470,8660.4,63.0,RTL 2
 tkmu-place-2,12ee2c5,tkmu,place,5.6,0.0,-7.3,0,,55604,8680.8,63.1,RTL 8287327; tile model of tkmu_tile-place-1; utilization counts macros (17.0% of the rows); ideal clock; hold not repaired; overflow from global route
 tkmu-place-3,7097d66,tkmu,place,-4.5,-4.8,-7.4,0,,38369,6299.5,61.7,RTL 434c255 (SLOTS = 1); tile 28.836 um wide from the same RTL; die 543.564 x 159.840 um; utilization counts macros (20.9% of the rows); ideal clock; hold not repaired
 tkmu_tile-place-2,434c255,tkmu_tile,place,0.0,0.0,-7.7,,,13113,1877.6,67.9,RTL 434c255 (SLOTS = 1); die 28.836 x 97.200 um; 1803 flops in chains of 902 and 901; worst setup +16.0 ps; ideal clock; hold not repaired
+tkmu_tile-route-1,3327b6f,tkmu_tile,final,0.0,0.0,2.2,0,0,13967,1967.7,71.1,first tree and route; LVT tree of 150.0 ps mean insertion at SS and 86.1 at FF; worst setup +14.7 ps; hold at SS and FF
+tkmu_tile-signoff-1,bbdb626,tkmu_tile,signoff,0.0,0.0,2.6,0,51,13967,1967.7,71.1,layout of tkmu_tile-route-1; FAIL in structure; electrical; drc (V1.S.3); gatesim (case file rewritten during the run); mutants (23 of 30); record
+tkmu_tile-route-2,6508763,tkmu_tile,final,0.0,0.0,6.6,0,0,14395,2000.3,72.3,M2 rails; port buffers; hold margin 9 ps; 170.7 ps mean insertion at SS and 98.5 at FF; worst setup +5.6 ps
+tkmu_tile-signoff-2,57b3bdc,tkmu_tile,signoff,0.0,0.0,6.9,0,0,14395,2000.3,72.3,layout of tkmu_tile-route-2; FAIL in mutants alone (23 of 30); setup +4.8 ps; power 3.86 mW; recorded in runs/signoff.csv
