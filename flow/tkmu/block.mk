@@ -32,7 +32,7 @@ TOP_KIT_WORDS    := $(ASAP7_VTS) $(KIT_DONT_USE) $(TOP_THREADS)
 # Macros: the sector SRAM from the kit and the tile's abstract
 TOP_SRAM_LEF     := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 TOP_SRAM_LIB     := $(ASAP7_NLDM)/fakeregfile_128x64.lib
-TOP_TILE_LEF     := $(TOP_TILE_VIEWS)/tkmu_tile.lef
+TOP_TILE_LEF     := $(TOP_BUILD)/tkmu_tile.lef
 TOP_TILE_LIB     := $(TOP_TILE_VIEWS)/tkmu_tile_ss.lib
 TOP_TILE_LIB_FF  := $(TOP_TILE_VIEWS)/tkmu_tile_ff.lib
 TOP_MACROS       := $(TOP_SRAM_LEF) $(TOP_SRAM_LIB) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
@@ -42,6 +42,12 @@ export TKMU_MACRO_LIBS  := $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 export TKMU_SRAM_LIB    := $(TOP_SRAM_LIB)
 export TKMU_TILE_LIB_SS := $(TOP_TILE_LIB)
 export TKMU_TILE_LIB_FF := $(TOP_TILE_LIB_FF)
+
+# Run-time copy of the tile's LEF with its upper obstructions cut to the
+# outline, so that the M3 pins on its north edge can be reached
+$(TOP_TILE_LEF): $(TOP_TILE_VIEWS)/tkmu_tile.lef $(TOP_FLOW)/clip_obstructions.py
+	@mkdir -p $(dir $@)
+	@python3 $(TOP_FLOW)/clip_obstructions.py $< $@ M3 M4 M5 M6
 
 # One layout stage: the script, its log, and a short tail on failure
 define top_stage
@@ -112,6 +118,44 @@ $(TOP_BUILD)/cts.stamp: stamp-check $(TOP_BUILD)/place.odb $(TOP_TILE_LIB_FF)
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,cts)
 
+# =============================================================================
+# Routing, fill, parasitics and GDS
+# =============================================================================
+
+export KIT_FILL_CELLS ?= $(foreach vt,$(ASAP7_VTS),FILLERxp5_ASAP7_75t_$(call asap7_tag,$(vt)) FILLER_ASAP7_75t_$(call asap7_tag,$(vt)))
+export KIT_RCX_RULES  ?= $(ASAP7_DIR)/rcx_patterns.rules
+
+$(TOP_BUILD)/route.stamp: stamp-check $(TOP_BUILD)/cts.odb
+	$(call content_stamp,$@,$(TOP_BUILD)/cts.odb $(TOP_FUNC_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) $(TOP_SETUP) \
+	    $(TOP_FLOW)/route.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
+	$(call top_stage,route)
+
+$(TOP_BUILD)/final.stamp: stamp-check $(TOP_BUILD)/route.odb
+	$(call content_stamp,$@,$(TOP_BUILD)/route.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) \
+	    $(TOP_SETUP) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS) $(KIT_FILL_CELLS))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
+	$(call top_stage,final)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+	@test -f $@ || { echo "tkmu: $@ was not written"; exit 1; }
+
+# The GDS keeps every cell as an instance. The tile's layout comes from
+# its own GDS, and the SRAM stays a black box with no layout.
+TOP_CELL_GDS     := $(foreach vt,$(ASAP7_VTS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(call asap7_tag,$(vt))_220121a.gds)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_TILE_GDS) $(TOP_FLOW)/stream.py
+	@echo "tkmu: gds"
+	@klayout -zz -rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TKMU_MACRO_LEFS)" \
+	    -rd layout_def=$(TOP_BUILD)/final.def \
+	    -rd layouts="$(TOP_CELL_GDS) $(TOP_TILE_GDS)" \
+	    -rd black_boxes=fakeregfile_128x64 -rd top=tkmu -rd gds=$@ \
+	    -r $(TOP_FLOW)/stream.py > $(TOP_BUILD)/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
+
 # Global route of the placement, for the congestion of each band
 $(TOP_BUILD)/reports/congestion.figures: $(TOP_BUILD)/place.odb $(TOP_FLOW)/congestion.tcl
 	$(call top_stage,congestion)
@@ -134,7 +178,10 @@ top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
 top-congestion: $(TOP_BUILD)/reports/congestion.figures
 top-picture: doc/tkmu_placed.png
 
-.PHONY: top-synth top-floorplan top-place top-cts top-congestion top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-congestion top-picture

@@ -72,6 +72,11 @@ foreach tile $tiles {
 # edge faces the centre, where R2 sits, so that the input registers and R1 of
 # the sector lie between the SRAM and the replay controller. The west half is
 # mirrored (MY) to turn its pins east.
+# An unmirrored SRAM on the 0.144 um step has its M4 pins on M5 tracks.
+# The router then drops vias onto them whose M4 overhang shorts the SRAM's
+# own supply rails 48 nm inside the edge, so these SRAMs are moved 16 nm
+# west, which puts their pins between M5 tracks as in the mirrored ones.
+set sram_pin_shift 0.016
 set srams         [instances_of fakeregfile_128x64]
 set sram_master   [[lindex $srams 0] getMaster]
 set sram_width    [microns [$sram_master getWidth]]
@@ -87,7 +92,7 @@ foreach sram $srams {
         set orient MY
         set pin_x  [expr {$x + $sram_width}]
     } else {
-        set x      [expr {floor(($span_east - $sram_width) / $track_step) * $track_step}]
+        set x      [expr {floor(($span_east - $sram_width) / $track_step) * $track_step - $sram_pin_shift}]
         set orient R0
         set pin_x  $x
     }

@@ -1,0 +1,71 @@
+# -----------------------------------------------------------------------------
+# route.tcl : global and detailed routing of the top
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_lib trunk.tcl]
+source [file join [file dirname [info script]] latency.tcl]
+
+flow::read_both_corners [macro_corner_libs]
+flow::load_stage cts
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+flow::set_wires $signal_layers $clock_layers
+flow::bar_cells
+flow::tool_hook
+
+# =============================================================================
+# Clock trunk wires
+# =============================================================================
+
+# The trunk spans up to 270 um between cells, so its nets are routed at
+# twice the width and spacing, which halves their resistance.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clock_(trunk|node)_} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+
+# =============================================================================
+# Global route and repair
+# =============================================================================
+
+set folder [flow::build_path reports]
+file mkdir $folder
+global_route -congestion_report_file [file join $folder route_congestion.rpt] -verbose
+
+estimate_parasitics -global_routing
+report_clock_tree_latencies global_route
+flow::report_stage global_route $vt_pattern
+
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+flow::report_stage global_route_repaired $vt_pattern
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+set drc_report [file join $folder route_drc.rpt]
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all {violation type:} [read $file]]
+    close $file
+}
+puts "route: $violations violations after detailed routing"
+
+estimate_parasitics -global_routing
+report_clock_tree_latencies route
+flow::report_stage route $vt_pattern
+
+flow::save_stage route
