@@ -34,3 +34,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after synthesis"
+
+# =============================================================================
+# Coverage
+# =============================================================================
+
+[[coverage.exclude]]
+module = "tkmu_muon_loader"
+text   = ["if (int'(next_slot) == SLOTS - 1) begin"]
+reason = "with one slot a tile every load fills the last slot, so the loader never steps to a second slot of the same tile"
