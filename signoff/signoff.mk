@@ -5,7 +5,7 @@
 SIGNOFF          ?= signoff
 SIGNOFF_OUT      := $(BUILD)/signoff
 SIGNOFF_CORES    ?= 8
-CI_CHECKS        ?= lock,design,bench
+CI_CHECKS        ?= lock,design,bench,mutants,coverage
 
 # =============================================================================
 # CI: function checks beside the flow at full size
@@ -18,6 +18,7 @@ ci:
 ci-function:
 	python3 model/test_model.py
 	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory xcheck
 	$(SIGNOFF) run signoff/tkmu.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_tkmu
 
 ci-layout: tile-place tile-abstract top-place
