@@ -127,7 +127,7 @@ export KIT_RCX_RULES  ?= $(ASAP7_DIR)/rcx_patterns.rules
 
 $(TOP_BUILD)/route.stamp: stamp-check $(TOP_BUILD)/cts.odb
 	$(call content_stamp,$@,$(TOP_BUILD)/cts.odb $(TOP_FUNC_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) $(TOP_SETUP) \
-	    $(TOP_FLOW)/route.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS))
+	    $(TOP_FLOW)/route.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS) $(KIT_RCX_RULES))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route)

@@ -24,6 +24,7 @@ set output_registers {}
 foreach pin [get_fanin -to [get_ports {out_* sts_*}] -startpoints_only] {
     if {[get_property $pin direction] eq "input"} {
         lappend output_registers [get_full_name [get_cells -of_objects $pin]]
+        set output_clock_pin $pin
     }
 }
 
@@ -181,10 +182,9 @@ foreach node $column_nodes {
 # Early tap of the output registers
 # =============================================================================
 
-# The output registers must launch early enough for data to reach the north
-# pins 322 ps after the clock edge at the port, so their tap is fed from
-# the centre node, three levels ahead of the column taps. Paths into them
-# lose that much setup slack and gain as much hold slack.
+# The output registers take their own tap from the centre node, two levels
+# ahead of the column taps, so that they can launch ahead of the other
+# registers. How far ahead is set in the leaf balance below.
 set sum_x 0.0
 set sum_y 0.0
 foreach iterm $output_sinks {
@@ -242,12 +242,19 @@ clock_tree_synthesis -clk_nets $tree_nets \
 # pin. A delay cell in a chain adds 30 ps at SS. A cell that takes over a
 # group of register pins also unloads the buffer above it, which speeds
 # up its other leaves, so three passes are made against the same target.
+#
+# The output registers are aimed output_lead ahead of the others. Port
+# budgets count from the registers' mean arrival, for the minimum output
+# delay too, so a larger lead only moves the data back behind hold
+# buffers, and the sign-off holds port registers within 5% of the period
+# of the mean (34.6 ps).
+set output_lead 25.0
 set pad_cell  BUFx4_ASAP7_75t_L
 set pad_delay 30.0
 set pads 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
-    set leaves [leaf_latencies ss {clock_output}]
+    set leaves [leaf_latencies ss {}]
     foreach tile $tiles {
         set pin [get_pins [$tile getName]/clk]
         lassign [flow::block_insertion [flow::setting TKMU_TILE_LIB_SS] clk [get_property $pin slew_max]] earliest latest
@@ -257,8 +264,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set target [tcl::mathfunc::max {*}[dict values $leaves]]
     }
     set delayed 0
+    set output_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output_clock_pin] -filter "direction == output"]]
+    set output_pin [get_pins -of_objects $output_driver -filter "lib_pin_name == A"]
     dict for {pins latency} $leaves {
-        set count [expr {int(floor(($target - $latency) / $pad_delay + 0.5))}]
+        set aim $target
+        if {$pins eq $output_pin} {
+            set aim [expr {$target - $output_lead}]
+            if {[get_full_name $output_driver] eq "clock_output"} {
+                set pins [get_pins -of_objects [get_nets -of_objects $output_clock_pin] -filter "direction == input"]
+            }
+        }
+        set count [expr {int(floor(($aim - $latency) / $pad_delay + 0.5))}]
         for {set pad 0} {$pad < $count} {incr pad} {
             incr pads
             insert_buffer -buffer_cell $pad_cell -load_pins $pins \

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_lib trunk.tcl]
+source [file join $flow_lib steps.tcl]
 source [file join [file dirname [info script]] latency.tcl]
 
 flow::read_both_corners [macro_corner_libs]
@@ -53,16 +54,26 @@ flow::report_stage global_route_repaired $vt_pattern
 # Detailed route
 # =============================================================================
 
-set drc_report [file join $folder route_drc.rpt]
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set violations [regexp -all {violation type:} [read $file]]
+# Violations that the router's own check finds, written to a report
+proc router_violations {report} {
+    file delete $report
+    detailed_route -check_only -output_drc $report
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
     close $file
+    return $count
 }
-puts "route: $violations violations after detailed routing"
+
+detailed_route -verbose 1
+puts "route: [router_violations [file join $folder route_drc.rpt]] violations after detailed routing"
+
+# Repair on extracted wires, where the layout tool offers it
+if {[flow::tool_step routed_repair]} {
+    puts "route: [router_violations [file join $folder route_drc.rpt]] violations after the routed repair"
+}
 
 estimate_parasitics -global_routing
 report_clock_tree_latencies route
