@@ -7,3 +7,15 @@
 # which leaves the broadcast and the band buses on weak buffers. Every
 # endpoint within reach is closed instead.
 set_opt_config -close_reachable 1
+
+# =============================================================================
+# Routed repair
+# =============================================================================
+
+# laypnr extracts the routed top, repairs setup and hold at SS and FF
+# together, and routes the changed nets again, keeping a round only if it
+# gains. The 5 ps hold margin matches the placed stages.
+proc tool_step_routed_repair {} {
+    repair_routed_timing -hold_margin 5 \
+        -extract_args [list -ext_model_file $::env(KIT_RCX_RULES)]
+}
