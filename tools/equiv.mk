@@ -34,6 +34,8 @@ define equiv_run
 	   echo "clock: ['clk']"; \
 	   echo "hints: ['in/stages']"; \
 	   echo "constants: {scan_en: 0}"; \
+	   echo "reset: {rst_n: 0}"; \
+	   echo "reset_cycles: 16"; \
 	   echo "threads: $(EQUIV_THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL)"; \
 	   echo "report_json: 'report.json'"; } > $(EQUIV_ROOT)/$(1)/job.yaml
