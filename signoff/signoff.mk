@@ -25,6 +25,7 @@ ci-layout: tile-place tile-abstract top-place
 	$(SIGNOFF) run signoff/tkmu_tile.toml --early $(TILE_BUILD)/place.def --out $(SIGNOFF_OUT)/early_tkmu_tile
 	$(SIGNOFF) run signoff/tkmu.toml --early $(TOP_BUILD)/place.def --out $(SIGNOFF_OUT)/early_tkmu
 	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory check-vt checks
 	$(MAKE) --no-print-directory equiv-tile equiv-top
 
 # =============================================================================
