@@ -35,6 +35,7 @@ TOP_SRAM_LIB     := $(ASAP7_NLDM)/fakeregfile_128x64.lib
 TOP_TILE_LEF     := $(TOP_BUILD)/tkmu_tile.lef
 TOP_TILE_LIB     := $(TOP_TILE_VIEWS)/tkmu_tile_ss.lib
 TOP_TILE_LIB_FF  := $(TOP_TILE_VIEWS)/tkmu_tile_ff.lib
+TOP_TILE_LIB_TT  := $(TOP_TILE_VIEWS)/tkmu_tile_tt.lib
 TOP_MACROS       := $(TOP_SRAM_LEF) $(TOP_SRAM_LIB) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 
 export TKMU_MACRO_LEFS  := $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
@@ -42,6 +43,7 @@ export TKMU_MACRO_LIBS  := $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 export TKMU_SRAM_LIB    := $(TOP_SRAM_LIB)
 export TKMU_TILE_LIB_SS := $(TOP_TILE_LIB)
 export TKMU_TILE_LIB_FF := $(TOP_TILE_LIB_FF)
+export TKMU_TILE_LIB_TT := $(TOP_TILE_LIB_TT)
 
 # Run-time copy of the tile's LEF with its upper obstructions cut to the
 # outline, so that the M3 pins on its north edge can be reached
@@ -49,20 +51,21 @@ $(TOP_TILE_LEF): $(TOP_TILE_VIEWS)/tkmu_tile.lef $(TOP_FLOW)/clip_obstructions.p
 	@mkdir -p $(dir $@)
 	@python3 $(TOP_FLOW)/clip_obstructions.py $< $@ M3 M4 M5 M6
 
-# One layout stage: the script, its log, and a short tail on failure
+# One layout stage: the script, its log, and a short tail on failure. A
+# second argument names the corner of a one-corner session.
 define top_stage
-	@echo "tkmu: $(1)"
-	@FLOW_BUILD=$(TOP_BUILD) FLOW_TOOL_HOOK=$(TOP_TOOL_HOOK) $(call pnr_run,$(TOP_THREADS)) $(TOP_FLOW)/$(1).tcl \
-	    > $(TOP_BUILD)/$(1).log 2>&1 \
-	    || { tail -n 40 $(TOP_BUILD)/$(1).log; exit 1; }
+	@echo "tkmu: $(1) $(2)"
+	@FLOW_BUILD=$(TOP_BUILD) FLOW_CORNER=$(2) FLOW_TOOL_HOOK=$(TOP_TOOL_HOOK) $(call pnr_run,$(TOP_THREADS)) \
+	    $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/$(1)$(if $(2),_$(2)).log 2>&1 \
+	    || { tail -n 40 $(TOP_BUILD)/$(1)$(if $(2),_$(2)).log; exit 1; }
 endef
 
 # =============================================================================
 # Synthesis
 # =============================================================================
 
-$(TOP_BUILD)/synth.stamp: stamp-check $(TOP_TILE_LIB)
-	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_FUNC_SDC) $(TOP_SRAM_LIB) $(TOP_TILE_LIB) \
+$(TOP_BUILD)/synth.stamp: stamp-check $(TOP_TILE_LIB) $(TOP_TILE_LEF)
+	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_FUNC_SDC) $(TOP_SRAM_LIB) $(TOP_TILE_LIB) $(TOP_TILE_LEF) \
 	    $(SYNTH_SCRIPT) tools/tools.mk flow/lib/asap7.mk,$(TOP_KIT_WORDS) $(SYNTH_EFFORT))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
@@ -156,6 +159,41 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_TILE_GDS) $(TOP_FLOW)/strea
 	    -r $(TOP_FLOW)/stream.py > $(TOP_BUILD)/gds.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
 
+# =============================================================================
+# Hand-off views: LEF, Liberty at each corner, GDS, netlist, SPEF, SDC
+# =============================================================================
+
+$(TOP_BUILD)/abstract.stamp: stamp-check $(TOP_BUILD)/final.odb
+	$(call content_stamp,$@,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_FUNC_SDC) $(TOP_MACROS) \
+	    $(TOP_TILE_LIB_FF) $(TOP_TILE_LIB_TT) $(TOP_SETUP) $(TOP_FLOW)/abstract.tcl,$(TOP_KIT_WORDS))
+
+$(TOP_BUILD)/tkmu_%.lib: $(TOP_BUILD)/abstract.stamp
+	$(call top_stage,abstract,$*)
+
+# The slow corner's session also writes the LEF
+$(TOP_BUILD)/tkmu.lef: $(TOP_BUILD)/tkmu_ss.lib
+	@test -f $@ || { echo "tkmu: $@ was not written"; exit 1; }
+
+TOP_HANDOFF      := $(BUILD)/views/tkmu
+TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/,tkmu.lef tkmu_ss.lib tkmu_tt.lib tkmu_ff.lib \
+                     tkmu.gds tkmu.v tkmu.spef tkmu.func.sdc tkmu.shift.sdc)
+
+$(TOP_HANDOFF)/tkmu%: $(TOP_BUILD)/tkmu%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/tkmu.%: $(TOP_BUILD)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/tkmu.%.sdc: constraints/tkmu.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(TOP_HANDOFF_FILES)
+
+.PRECIOUS: $(TOP_BUILD)/tkmu_%.lib
+
 # Global route of the placement, for the congestion of each band
 $(TOP_BUILD)/reports/congestion.figures: $(TOP_BUILD)/place.odb $(TOP_FLOW)/congestion.tcl
 	$(call top_stage,congestion)
@@ -181,7 +219,8 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
+top-views: $(TOP_HANDOFF_FILES)
 top-congestion: $(TOP_BUILD)/reports/congestion.figures
 top-picture: doc/tkmu_placed.png
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-congestion top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-views top-congestion top-picture
