@@ -46,10 +46,10 @@ endef
 
 TOP_EQUIV_SOURCES = $(TOP_SOURCES) tb/models/fakeregfile_128x64.sv
 
-equiv-tile: $(TILE_BUILD)/place.odb
-	$(call equiv_run,tkmu_tile,tkmu_tile,$(TILE_BUILD)/place.odb,$(TILE_SOURCES),,$(TILE_BUILD)/stages)
+equiv-tile: $(TILE_BUILD)/final.odb
+	$(call equiv_run,tkmu_tile,tkmu_tile,$(TILE_BUILD)/final.odb,$(TILE_SOURCES),,$(TILE_BUILD)/stages)
 
-equiv-top: $(TOP_BUILD)/place.odb
-	$(call equiv_run,tkmu,tkmu,$(TOP_BUILD)/place.odb,$(TOP_EQUIV_SOURCES),tkmu_tile fakeregfile_128x64,$(TOP_BUILD)/stages)
+equiv-top: $(TOP_BUILD)/final.odb
+	$(call equiv_run,tkmu,tkmu,$(TOP_BUILD)/final.odb,$(TOP_EQUIV_SOURCES),tkmu_tile fakeregfile_128x64,$(TOP_BUILD)/stages)
 
 .PHONY: equiv-tile equiv-top
