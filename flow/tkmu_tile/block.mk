@@ -158,9 +158,11 @@ $(TILE_BUILD)/tkmu_tile.lef: $(TILE_BUILD)/tkmu_tile_ss.lib
 TILE_VIEWS       := views/tkmu_tile
 TILE_VIEW_FILES  := tkmu_tile.lef tkmu_tile_ss.lib tkmu_tile_tt.lib tkmu_tile_ff.lib
 
-$(TILE_VIEWS)/%: $(TILE_BUILD)/%
-	@mkdir -p $(@D)
-	cp $< $@
+# The top reads the committed copies, so a build never writes them. After
+# a change of the tile, tile-views copies the new ones for commit.
+tile-views: $(addprefix $(TILE_BUILD)/,$(TILE_VIEW_FILES))
+	@mkdir -p $(TILE_VIEWS)
+	cp $^ $(TILE_VIEWS)/
 
 # Every view of the tile for chip integration
 TILE_HANDOFF     := $(BUILD)/views/tkmu_tile
@@ -190,7 +192,6 @@ tile-cts: $(TILE_BUILD)/cts.odb
 tile-route: $(TILE_BUILD)/route.odb
 tile-final: $(TILE_BUILD)/final.odb
 tile-gds: $(TILE_BUILD)/final.gds
-tile-views: $(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES))
 tile-picture: doc/tkmu_tile.png
 views: $(TILE_HANDOFF_FILES)
 tile-abstract: $(TILE_BUILD)/tkmu_tile.lef $(addprefix $(TILE_BUILD)/tkmu_tile_,ss.lib tt.lib ff.lib)
