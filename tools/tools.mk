@@ -16,6 +16,8 @@ pnr_run       = $(PNR) $(PNR_FLAGS) -threads $(1)
 # Simulation
 SIM          ?= poppy
 SIM_RUN      ?= $(SIM) sim
+# Gate-level netlists with the kit's cell models, no specify blocks
+sim_gate_run  = $(SIM_RUN) -nospecify --threads $(1)
 
 # Equivalence
 EQUIV        ?= eqcheck
