@@ -15,6 +15,7 @@ include tools/tools.mk
 # Per-area rules
 -include model/cases.mk
 -include tb/sim.mk
+-include tb/scan.mk
 -include formal/model.mk
 -include flow/tkmu_tile/block.mk
 -include flow/tkmu/block.mk
