@@ -2,6 +2,7 @@
 # scan.mk : scan shift simulation of the final netlists
 # -----------------------------------------------------------------------------
 
+FLOW_HOME      ?= /opt/orfs/flow
 SCAN_BUILD     := $(BUILD)/scan_sim
 SCAN_THREADS   ?= 2
 SCAN_SIM        = $(call sim_gate_run,$(SCAN_THREADS)) --timescale 1ns/1ps
