@@ -112,3 +112,41 @@ proc flow::clock_arrival {pin scene} {
     }
     return {}
 }
+
+# Constraints of every mode behind a built tree, after flow::read_both_corners.
+# modes is a list of {name sdc}; the first mode keeps the scenes ss and ff of
+# the corners, and each other mode gets scenes NAME_ss and NAME_ff. The
+# first mode is left as the mode of later commands.
+proc flow::read_modes {modes macro_libs} {
+    set ::clock_tree_built 1
+    set libraries {ss {} ff {}}
+    foreach corner {ss ff} {
+        dict lappend libraries $corner {*}[flow::setting KIT_LIBS_[string toupper $corner]]
+    }
+    foreach pair $macro_libs {
+        dict lappend libraries ss [lindex $pair 0]
+        dict lappend libraries ff [lindex $pair 1]
+    }
+    foreach mode $modes {
+        lassign $mode name sdc
+        read_sdc -mode $name $sdc
+        if {$mode ne [lindex $modes 0]} {
+            foreach corner {ss ff} {
+                define_scene ${name}_$corner -mode $name -liberty [lsort -unique [dict get $libraries $corner]]
+            }
+        }
+        set_mode $name
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $modes 0 0]
+}
+
+# Worst setup and hold slack of each scene, in ps, as a dict
+proc flow::scene_slacks {scenes} {
+    set slacks [dict create]
+    foreach scene $scenes {
+        dict set slacks ${scene}_setup_ps [format %.1f [worst_slack -max -scene $scene]]
+        dict set slacks ${scene}_hold_ps [format %.1f [worst_slack -min -scene $scene]]
+    }
+    return $slacks
+}

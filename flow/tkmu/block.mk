@@ -159,6 +159,11 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_TILE_GDS) $(TOP_FLOW)/strea
 	    -r $(TOP_FLOW)/stream.py > $(TOP_BUILD)/gds.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
 
+# Routed nets across the bands at every channel between tiles
+$(TOP_BUILD)/reports/band_cuts.txt: $(TOP_BUILD)/final.def $(TOP_FLOW)/band_cuts.py
+	@mkdir -p $(@D)
+	@python3 $(TOP_FLOW)/band_cuts.py $< $@ > /dev/null
+
 # =============================================================================
 # Hand-off views: LEF, Liberty at each corner, GDS, netlist, SPEF, SDC
 # =============================================================================
@@ -220,7 +225,8 @@ top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-views: $(TOP_HANDOFF_FILES)
+top-bands: $(TOP_BUILD)/reports/band_cuts.txt
 top-congestion: $(TOP_BUILD)/reports/congestion.figures
 top-picture: doc/tkmu_placed.png
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-views top-congestion top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-views top-bands top-congestion top-picture

@@ -102,7 +102,7 @@ proc branch {first last feed level} {
     set x [expr {([lindex $tile_pin_x $first] + [lindex $tile_pin_x $last]) / 2}]
     set inst [flow::clock_buffer clock_node_${level}_$first $trunk_cell $x $trunk_y]
     [$inst findITerm A] connect $feed
-    set net [flow::buffer_output $inst clock_node_${level}_$first]
+    set net [flow::buffer_output $inst clock_branch_${level}_$first]
     lappend trunk_cells $inst
     if {$level == [llength $splits]} {
         for {set tile $first} {$tile <= $last} {incr tile} {
@@ -170,7 +170,7 @@ foreach node $column_nodes {
         set name clock_${band}_$column
         set inst [flow::clock_buffer $name $tap_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         [$inst findITerm A] connect $net
-        set tap_net [flow::buffer_output $inst $name]
+        set tap_net [flow::buffer_output $inst clock_tap_${band}_$column]
         flow::move_pins $sinks $tap_net
         lappend trunk_cells $inst
         lappend tap_nets $tap_net
@@ -196,7 +196,7 @@ set count [llength $output_sinks]
 set centre_node [$block_db findInst clock_node_0_0]
 set inst [flow::clock_buffer clock_output $tap_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 [$inst findITerm A] connect [[$centre_node findITerm Y] getNet]
-set output_net [flow::buffer_output $inst clock_output]
+set output_net [flow::buffer_output $inst clock_tap_output]
 flow::move_pins $output_sinks $output_net
 lappend trunk_cells $inst
 
@@ -270,15 +270,19 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set aim $target
         if {$pins eq $output_pin} {
             set aim [expr {$target - $output_lead}]
-            if {[get_full_name $output_driver] eq "clock_output"} {
-                set pins [get_pins -of_objects [get_nets -of_objects $output_clock_pin] -filter "direction == input"]
-            }
         }
         set count [expr {int(floor(($aim - $latency) / $pad_delay + 0.5))}]
+        set held [expr {[get_full_name [get_cells -of_objects [lindex $pins 0]]] eq "clock_output"}]
+        if {$held && $count > 0} {
+            unset_dont_touch clock_output
+        }
         for {set pad 0} {$pad < $count} {incr pad} {
             incr pads
             insert_buffer -buffer_cell $pad_cell -load_pins $pins \
-                -buffer_name clock_pad_$pads -net_name clock_pad_$pads
+                -buffer_name clock_pad_$pads -net_name clock_delay_$pads
+        }
+        if {$held && $count > 0} {
+            set_dont_touch clock_output
         }
         if {$count > 0} {
             incr delayed

@@ -20,10 +20,9 @@ source [file join [file dirname [info script]] clock.tcl]
 # Constraints against the built tree
 # =============================================================================
 
-# Port budgets now count from the registers' mean clock arrival
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+# Port budgets now count from the registers' mean clock arrival. The shift
+# mode is timed too, so that hold on the scan paths is repaired.
+flow::read_modes [list [list func $func_sdc] [list shift $shift_sdc]] [macro_corner_libs]
 estimate_parasitics -placement
 report_clock_tree_latencies cts_built
 
@@ -38,6 +37,9 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_tree_latencies cts
+dict for {name value} [flow::scene_slacks {ss ff shift_ss shift_ff}] {
+    puts [format "cts %-18s %s" $name $value]
+}
 
 # =============================================================================
 # Scan enable tree

@@ -33,16 +33,18 @@ extract_parasitics -ext_model_file [flow::setting KIT_RCX_RULES]
 write_spef [flow::build_path final.spef]
 read_spef [flow::build_path final.spef]
 
-set ::clock_tree_built 1
-foreach mode {func shift} sdc [list $func_sdc $shift_sdc] {
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
+# The constraints choose their reference pins from the timing at hand, so
+# the parasitics are read before them and again for the new scenes.
+flow::read_modes [list [list func $func_sdc] [list shift $shift_sdc]] [macro_corner_libs]
+read_spef [flow::build_path final.spef]
+report_clock_tree_latencies final
+foreach mode {func shift} {
+    set_mode $mode
     flow::report_stage final_$mode $vt_pattern
-    if {$mode eq "func"} {
-        report_clock_tree_latencies final
-    }
-    foreach scene {ss ff} {
-        puts [format "final %s %s setup %.1f ps, hold %.1f ps" $mode $scene \
-            [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-    }
 }
+set out [open [flow::build_path reports/final.slacks] w]
+dict for {name value} [flow::scene_slacks {ss ff shift_ss shift_ff}] {
+    puts $out [format "%-18s %s" $name $value]
+    puts [format "final %-18s %s" $name $value]
+}
+close $out

@@ -3,11 +3,11 @@
 # -----------------------------------------------------------------------------
 
 # Tap net above a clock pin: the first net up the tree that a tap buffer
-# (clock_north_*, clock_south_*, clock_output) drives
+# (clock_tap_*) drives
 proc tap_of {iterm} {
     set net [$iterm getNet]
     for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
-        if {[regexp {^clock_(north|south)_\d+$|^clock_output$} [$net getName]]} {
+        if {[regexp {^clock_tap_} [$net getName]]} {
             return [$net getName]
         }
         set driver [$net getFirstOutput]

@@ -9,9 +9,7 @@ source [file join [file dirname [info script]] latency.tcl]
 
 flow::read_both_corners [macro_corner_libs]
 flow::load_stage cts
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+flow::read_modes [list [list func $func_sdc] [list shift $shift_sdc]] [macro_corner_libs]
 flow::set_wires $signal_layers $clock_layers
 flow::bar_cells
 flow::tool_hook
@@ -24,7 +22,7 @@ flow::tool_hook
 # twice the width and spacing, which halves their resistance.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^clock_(trunk|node)_} [$net getName]]} {
+    if {[regexp {^clock_(trunk|branch)_} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
@@ -78,5 +76,8 @@ if {[flow::tool_step routed_repair]} {
 estimate_parasitics -global_routing
 report_clock_tree_latencies route
 flow::report_stage route $vt_pattern
+dict for {name value} [flow::scene_slacks {ss ff shift_ss shift_ff}] {
+    puts [format "route %-18s %s" $name $value]
+}
 
 flow::save_stage route
