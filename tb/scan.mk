@@ -104,11 +104,17 @@ scan-sim-top: $(SCAN_TOP)/files.f
 
 scan-sim: scan-sim-tile scan-sim-top
 
-# A cut and a swapped chain link in copies of the tile's netlist must
-# each fail the run on exactly the chains that they touch.
-scan-sim-test: $(SCAN_BUILD)/models.f $(SCAN_TILE)/netlist.v $(SCAN_TILE)/chains.txt
-	@python3 scripts/test_scan_sim.py --work $(SCAN_BUILD)/test --models $(SCAN_BUILD)/models.f \
-	    --netlist $(SCAN_TILE)/netlist.v --table $(SCAN_TILE)/chains.txt --members $(SCAN_TILE)/members.txt \
-	    --simulator "$(SCAN_SIM)"
+# A cut and a swapped chain link in a copy of a level's netlist must
+# each fail the run on exactly the chains that they touch. The tile's
+# netlist stays intact in the top's cases.
+scan_test = python3 scripts/test_scan_sim.py --work $(SCAN_BUILD)/test/$(1) --models $(SCAN_BUILD)/models.f \
+    --netlist $(SCAN_BUILD)/$(1)/netlist.v --table $(SCAN_BUILD)/$(1)/chains.txt \
+    --members $(SCAN_BUILD)/$(1)/members.txt $(2) --simulator "$(SCAN_SIM)"
 
-.PHONY: scan-sim scan-sim-tile scan-sim-top scan-sim-test
+scan-sim-test: $(SCAN_BUILD)/models.f $(SCAN_TILE)/netlist.v $(SCAN_TILE)/chains.txt
+	@$(call scan_test,tkmu_tile)
+
+scan-sim-test-top: $(SCAN_BUILD)/models.f $(SCAN_TOP)/netlist.v $(SCAN_TOP)/chains.txt $(SCAN_TILE)/netlist.v
+	@$(call scan_test,tkmu,--link $(SCAN_TILE)/netlist.v)
+
+.PHONY: scan-sim scan-sim-tile scan-sim-top scan-sim-test scan-sim-test-top
