@@ -193,7 +193,12 @@ def bench_text(design, chains, ports):
     def array(values):
         return "'{" + ", ".join(str(value) for value in values) + "}"
 
+    rule = "// " + "-" * 75
     lines = [
+        rule,
+        f"// {design}_scan_tb.sv : scan shift of {design}, written by scan_bench.py",
+        rule,
+        "",
         "`timescale 1ns/1ps",
         "",
         f"module {design}_scan_tb;",
@@ -219,7 +224,7 @@ def bench_text(design, chains, ports):
 
     # Design under test
     connections = []
-    for name, (direction, size) in sorted(ports.items()):
+    for name, (direction, _) in sorted(ports.items()):
         if name in ("clk", "rst_n", "scan_en", "scan_in", "scan_out"):
             connections.append(f".{name}({name})")
         elif direction == "input":
