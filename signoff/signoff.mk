@@ -27,6 +27,7 @@ ci-layout: tile-final top-final
 	$(MAKE) --no-print-directory floorplan-check route-check
 	$(MAKE) --no-print-directory check-vt checks
 	$(MAKE) --no-print-directory flat-timing || $(call listed,flat_timing_routed)
+	$(MAKE) --no-print-directory scan-sim scan-sim-test scan-sim-test-top
 	$(MAKE) --no-print-directory equiv-tile
 	$(MAKE) --no-print-directory equiv-top || $(call listed,equiv_top)
 
