@@ -251,6 +251,10 @@ clock_tree_synthesis -clk_nets $tree_nets \
 set output_lead 25.0
 set pad_cell  BUFx4_ASAP7_75t_L
 set pad_delay 30.0
+
+# A delay cell that drives a group of registers itself must keep the clock
+# edge within the 60 ps slew limit at TT, so it is a larger buffer.
+set group_pad_cell BUFx12f_ASAP7_75t_L
 set pads 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
@@ -276,9 +280,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {$held && $count > 0} {
             unset_dont_touch clock_output
         }
+        set cell [expr {[llength $pins] > 1 ? $group_pad_cell : $pad_cell}]
         for {set pad 0} {$pad < $count} {incr pad} {
             incr pads
-            insert_buffer -buffer_cell $pad_cell -load_pins $pins \
+            insert_buffer -buffer_cell $cell -load_pins $pins \
                 -buffer_name clock_pad_$pads -net_name clock_delay_$pads
         }
         if {$held && $count > 0} {

@@ -56,6 +56,10 @@ foreach length $lengths {
 # Repair
 # =============================================================================
 
+# Every switching port meets its own buffer, which the sign-off asks for.
+# The chains are stitched by now, so scan_in and scan_out get one too.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 
 # scan_en is held constant in both modes, so repair would leave it as one
