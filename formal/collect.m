@@ -22,7 +22,8 @@ const
   -- time, 2 shrinks the FIFO below a frame, 3 frees `next` on a drop without
   -- clearing its valid bits, 4 starts a frame on any beat after a reset,
   -- 5 sizes the FIFO at one frame, 6 kills dropped words at the head only,
-  -- 7 leaves an abandoned muon frame in the FIFO and `next`.
+  -- 7 leaves an abandoned muon frame in the FIFO and `next`, 8 keeps a
+  -- ready event whose muons wait behind a newer owner of `next`.
   PLAN        : 0;
 
 -- ===========================================================================
@@ -63,6 +64,7 @@ type
     sent      : beat_t;
     length    : beat_t;
     empty     : boolean;
+    ahead     : boolean;  -- the following event was sent first
   end;
 
   word_r : record
@@ -130,7 +132,15 @@ end;
 
 function Started(l : lane_t) : event_t;
 begin
+  if sources[l].ahead then
+    return (sources[l].event + 1) % EVENTS;
+  end;
   return sources[l].sent > 0 ? sources[l].event : (sources[l].event + EVENTS - 1) % EVENTS;
+end;
+
+function Fresh(l : lane_t) : event_t;
+begin
+  return sources[l].sent > 0 ? (sources[l].event + 1) % EVENTS : sources[l].event;
 end;
 
 function Front() : event_t;
@@ -166,6 +176,13 @@ procedure MarkFault(x : event_t);
 begin
   dirty := true;
   clean_from := ((Later(x, Front()) ? x : Front()) + 1) % EVENTS;
+end;
+
+-- A lane that sent its following event first skips it afterwards.
+procedure Advance(l : lane_t);
+begin
+  sources[l].event := (sources[l].event + (sources[l].ahead ? 2 : 1)) % EVENTS;
+  sources[l].ahead := false;
 end;
 
 -- sts_err bits 2, 3 and 7 must stay clear while the lanes keep the rules
@@ -422,7 +439,7 @@ begin
   Beat(l, x % TAGS, first, last, l = MUON & !sources[l].empty, x);
 
   if last then
-    sources[l].event := (x + 1) % EVENTS;
+    Advance(l);
     sources[l].sent := 0;
     undefine sources[l].length;
     undefine sources[l].empty;
@@ -471,6 +488,26 @@ ruleset l : lane_t; kind : 0..BEATS do
     sources[l].empty := kind = 0;
     Send(l);
   end;
+
+  -- A swapped frame is a one-beat frame of the following event, sent at
+  -- the time of the current one.
+  rule "swapped frame"
+    faults < FAULTS
+    & kind <= 1
+    & sources[l].sent = 0
+    & !sources[l].ahead
+    & (l = MUON | kind > 0)
+    & (l != MUON | !LoaderReady())
+    & MayStart(sources[l].event)
+  ==>
+  var x : event_t;
+  begin
+    faults := faults + 1;
+    x := (sources[l].event + 1) % EVENTS;
+    MarkFault(x);
+    sources[l].ahead := true;
+    Beat(l, x % TAGS, true, true, l = MUON & kind > 0, x);
+  end;
 end;
 
 ruleset l : lane_t do
@@ -490,7 +527,7 @@ ruleset l : lane_t do
   begin
     faults := faults + 1;
     MarkFault(sources[l].event);
-    sources[l].event := (sources[l].event + 1) % EVENTS;
+    Advance(l);
   end;
 
   rule "cut frame"
@@ -501,12 +538,13 @@ ruleset l : lane_t do
   begin
     faults := faults + 1;
     MarkFault(sources[l].event);
-    sources[l].event := (sources[l].event + 1) % EVENTS;
+    Advance(l);
     sources[l].sent := 0;
     undefine sources[l].length;
     undefine sources[l].empty;
   end;
 
+  -- A late frame repeats the lane's previous frame.
   rule "late frame"
     faults < FAULTS
     & sources[l].sent = 0
@@ -516,7 +554,7 @@ ruleset l : lane_t do
   begin
     faults := faults + 1;
     MarkFault(Front());
-    x := (sources[l].event + EVENTS - 1) % EVENTS;
+    x := (sources[l].event + (sources[l].ahead ? 1 : EVENTS - 1)) % EVENTS;
     Beat(l, x % TAGS, true, true, false, x);
   end;
 end;
@@ -524,9 +562,24 @@ end;
 rule "reset"
   resets < RESETS
 ==>
+var newest : event_t;
 begin
   resets := resets + 1;
   MarkFault(Front());
+
+  -- An event replayed after a reset is sent whole afterwards by every lane,
+  -- and a lane goes back at most one event (a late frame). The order check
+  -- starts there, because every event before it may be lost.
+  newest := Fresh(0);
+  for l : lane_t do
+    if Later(Fresh(l), newest) then
+      newest := Fresh(l);
+    end;
+  end;
+  newest := (newest + EVENTS - 2) % EVENTS;
+  if Later(newest, last_replay) then
+    last_replay := newest;
+  end;
   for b : bank_t do
     ClearBank(b);
   end;
@@ -620,6 +673,18 @@ ruleset b : bank_t do
   begin
     ClearBank(b);
   end;
+
+  -- A ready event whose muons wait behind a newer owner of `next` can never
+  -- replay, and it blocks the owner's replay, so it is dropped.
+  rule "drop stale ready"
+    PLAN != 8
+    & banks[b].state = READY
+    & next.busy
+    & TagOlder(banks[b].tag, next.tag)
+  ==>
+  begin
+    DropEvent(b);
+  end;
 end;
 
 -- ===========================================================================
@@ -639,6 +704,7 @@ begin
     sources[l].sent := 0;
     undefine sources[l].length;
     undefine sources[l].empty;
+    sources[l].ahead := false;
   end;
   faults := 0;
   resets := 0;

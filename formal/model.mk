@@ -12,9 +12,9 @@ MODEL_TIMEOUT   ?= 300
 MODEL_CFLAGS    ?= -O2 -mcx16
 
 # Earlier rules that must fail, with their rule breaks, resets and error
-MODEL_PLANS     := 1 2 3 4 5 6 7
-PLAN_FAULTS     := 0 0 1 0 1 1 2
-PLAN_RESETS     := 0 0 0 1 0 0 0
+MODEL_PLANS     := 1 2 3 4 5 6 7 8
+PLAN_FAULTS     := 0 0 1 0 1 1 2 1
+PLAN_RESETS     := 0 0 0 1 0 0 0 0
 PLAN_ERROR_1    := status error on legal traffic
 PLAN_ERROR_2    := muon FIFO overflow
 PLAN_ERROR_3    := invariant "next holds one event" failed
@@ -22,6 +22,7 @@ PLAN_ERROR_4    := event replayed with a foreign or partial frame
 PLAN_ERROR_5    := muon FIFO overflow
 PLAN_ERROR_6    := invariant "next owned by a live event" failed
 PLAN_ERROR_7    := next valid bits differ from the muon count of the event
+PLAN_ERROR_8    := deadlock
 
 # =============================================================================
 # Models
