@@ -768,6 +768,44 @@ def edges_curvature_tiles(rng, rotation, light, upper):
     return builder.build(occupancy=16)
 
 
+LIMIT_CONFIG = tm.Config(eta_win=511, phi_win=511, w_eta=15, w_phi=15, curv_w=15,
+                         cone_r2=(1 << 19) - 1, z0_win=20, iso_thr=100, iso_r=15)
+
+
+def edges_limits(rng):
+    # Each scene puts a track in a chosen lane where a single bit of a window,
+    # range limit, square or cost decides the outcome. Scenes sit 1024 apart
+    # in phi, beyond every window and range of their neighbours.
+    builder = EventBuilder(rng, LIMIT_CONFIG)
+    phis = [1024 * column + 256 for column in range(8)]
+
+    # Inside the 511 windows by less than 8 in phi in lane 1, and by less
+    # than 2 in eta in lane 2
+    builder.track(3, phis[0] + 507, pt=256, sector=5, position=0)
+    builder.muon(0, phis[0], pt=256, matched=1)
+    builder.track(-510, phis[1] + 3, pt=256, sector=2, position=1)
+    builder.muon(0, phis[1], pt=256, matched=1)
+
+    # Cone track in lane 1 at an eta difference of 300 from the match
+    match = builder.track(2, phis[2] + 2, pt=40, sector=0, position=2)
+    builder.track(302, phis[2] + 7, pt=300, sector=5, position=2)
+    builder.muon(0, phis[2], pt=256, matched_index=match, iso_sum=300, iso_abs=0)
+
+    # Lane 2 loses on cost 60 against 30, by bit 5 of the cost and bit 2 of
+    # the phi square. The loser's pT shows in the sum.
+    match = builder.track(1, phis[3] + 1, pt=40, sector=4, position=3)
+    builder.track(0, phis[3] + 2, pt=400, sector=2, position=3)
+    builder.muon(0, phis[3], pt=256, matched_index=match, cost=30, iso_sum=400, iso_abs=0)
+
+    # A cost above 2**22 in each lane in turn loses against 3000
+    for lane in range(4):
+        phi = phis[4 + lane]
+        match = builder.track(10, phi + 10, pt=40, sector=4 + (lane + 1) % 4, position=4 + lane)
+        builder.track(374, phi + 374, pt=400, sector=lane, position=4 + lane)
+        builder.muon(0, phi, pt=256, matched_index=match, cost=3000, iso_sum=400, iso_abs=0)
+    return builder.build()
+
+
 def case_edges(rng):
     stim = Stimulus()
     events = [
@@ -783,6 +821,7 @@ def case_edges(rng):
     events += [edges_costs(rng, upper) for upper in (False, True)]
     events += [edges_curvature_tiles(rng, rotation, light, upper) for rotation in range(4)
                for light in (0, 1) for upper in (False, True)]
+    events.append(edges_limits(rng))
     wrapping = replace(events[5].config, iso_thr=65534)
     if events[4].output(4, wrapping) == events[4].output(4):
         raise AssertionError("the saturation threshold would not show")
@@ -1126,7 +1165,10 @@ CASES = {
               "the best candidate in each lane in turn: a tie across groups on the phi window "
               "edge, the best of four lanes in one group, costs either side of a power of "
               "two from 2**7 to 2**22, and a match on the curvature edge beside tracks just "
-              "past the curvature edge and the cone radius."),
+              "past the curvature edge and the cone radius. Last, scenes in named lanes "
+              "where one bit decides: bit 3 of the phi window, bit 1 of the eta window, bit 8 "
+              "of the isolation range, bit 2 of the phi square, bit 5 of the cost and a cost above 2**22 "
+              "against a cheaper match in another group."),
     "muon_counts": (case_muon_counts, 108,
                     f"Events with {tm.MUONS_PER_EVENT}, 3 and 0 muons in that order (R2), empty "
                     "sectors, no tracks at all, and one track per sector."),
