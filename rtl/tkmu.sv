@@ -191,6 +191,8 @@ module tkmu
     .write_ok      (write_ok),
     .replay_start  (replay_start),
     .replay_free   (replay_free),
+    .owner_valid   (owner_valid),
+    .owner_tag     (owner_tag),
     .bank_ready    (bank_ready),
     .bank_tag      (bank_tag),
     .sector_count  (sector_count),

@@ -18,6 +18,10 @@ module tkmu_collect
   input  logic [1:0]                          replay_start,
   input  logic [1:0]                          replay_free,
 
+  // Owner of the next muon registers
+  input  logic                                owner_valid,
+  input  logic [TAG_WIDTH-1:0]                owner_tag,
+
   output logic [1:0]                          bank_ready,
   output logic [1:0][TAG_WIDTH-1:0]           bank_tag,
   output logic [1:0][7:0][6:0]                sector_count,
@@ -163,6 +167,25 @@ module tkmu_collect
   end
 
   // ------------------------------------------------------------------------
+  // Ready events behind a newer owner
+  // ------------------------------------------------------------------------
+
+  // A ready event whose tag is older than the owner of next can never
+  // replay, because its muons wait behind the owner's frame, and it keeps
+  // the owner from replaying. It is dropped without ld_clr.
+  logic [1:0] stale;
+  logic [1:0] dropped;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [TAG_WIDTH-1:0] distance;
+      distance      = owner_tag - bank_tag[bank];
+      stale[bank]   = state[bank] == READY & owner_valid & (distance >= 4'd1) & (distance <= 4'd7);
+      dropped[bank] = overtaken[bank] | (restart[bank] & collecting[bank]) | stale[bank];
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Bank registers
   // ------------------------------------------------------------------------
 
@@ -176,7 +199,7 @@ module tkmu_collect
     end else begin
       dropping <= overtaken;
       for (int bank = 0; bank < 2; bank++) begin
-        if (replay_free[bank]) begin
+        if (replay_free[bank] || stale[bank]) begin
           state[bank]       <= FREE;
           done[bank]        <= '0;
           tracks_seen[bank] <= 1'b0;
@@ -269,8 +292,8 @@ module tkmu_collect
       error_late    <= 1'b0;
       error_frame   <= 1'b0;
     end else begin
-      drop          <= overtaken | (restart & collecting);
-      error_dropped <= |(overtaken | (restart & collecting)) | (|lost);
+      drop          <= dropped;
+      error_dropped <= |dropped | (|lost);
       error_early   <= |early;
       error_late    <= |({end_ok[1][MUON], end_ok[0][MUON]} & tracks_seen & {wait_count[1] >= 4'd8, wait_count[0] >= 4'd8});
       error_frame   <= |repeat_frame;
@@ -302,6 +325,23 @@ module tkmu_collect
 
   always_ff @(posedge clk) begin
     abandon_tag <= bank_tag[active_bank[MUON]];
+  end
+
+  // ------------------------------------------------------------------------
+  // Drop checks
+  // ------------------------------------------------------------------------
+
+  // Each bank has its own drop channel. A stale drop needs a READY bank and
+  // the other drops a free or collecting one, so they never share a cycle.
+  // The checks wait for a known high reset, because the reset pipe holds X
+  // until it has filled.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_drop_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     !(dropped[bank] && state[bank] == REPLAY));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     stale[bank] |-> !(overtaken[bank] || restart[bank]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     stale[bank] |=> drop[bank] && !(owner_valid && owner_tag == drop_tag[bank]));
   end
 
   // ------------------------------------------------------------------------
