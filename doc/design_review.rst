@@ -289,3 +289,58 @@ section 5.8. Its other findings repeat cases of section 2.
      - a case of ``+test=fifo_drops`` or ``+test=errors``, added with the
        rule (event replayed with exactly the muons of the resent frame,
        ``sts_err`` 0x80)
+   * - P8
+     - The muon lane sent the frame of event 1 before that of event 0, so
+       tag 1 took ``next``. Bank 0 then became READY(0) but could not
+       replay without ``next``, and READY(1) could not replay before the
+       older READY(0). Every later frame was dropped as early, and the
+       block gave no output until a reset (``sts_err`` 0x08).
+     - high
+     - A READY bank whose tag is older than the owner of ``next`` is
+       dropped. It becomes FREE, its FIFO words are marked dead and
+       ``sts_err[2]`` is set, with no ``ld_clr`` (rule C3).
+     - a case of ``+test=fifo_drops``, added with the rule (events 1 and 2
+       replayed with their own muon, ``sts_err`` 0x04)
+
+5. Reading of the RTL
+=====================
+
+Reading the collection RTL found the weaknesses below, described in the
+SORACTE-TKMU specification, section 5.2.1. Each needs a rule break that
+meets other frame starts or a completion in the same cycle, so none can
+occur on traffic that keeps the lane rules. They are not fixed, and no
+testbench case covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - In one cycle a sector frame of tag B and a muon frame of tag A start
+       on a bank collecting A, which restarts it from A to B and back to A.
+       The drop of A also kills the new frame's first muon word.
+     - low
+     - not fixed
+     - no test
+   * - K2
+     - A collecting bank is restarted by another tag, and the new tag is
+       overtaken in the same cycle. The drop names the new tag only, so the
+       older tag's FIFO words are not killed and no ``ld_clr`` is sent for
+       it. That tag can stay the owner of ``next`` until a reset, and no
+       event replays meanwhile.
+     - medium
+     - not fixed
+     - no test
+   * - K3
+     - The protocol model takes the frame starts of one cycle one after
+       another, while the RTL decides them together in parallel logic. A
+       cycle in which starts of different tags meet on one bank is not
+       checked by the model.
+     - low
+     - not fixed
+     - no test

@@ -213,6 +213,12 @@ address or resource.
      - the ninth frame of event t and an incomplete older event u
      - Event u is dropped in the cycle in which t becomes READY. An
        incomplete newer event is kept.
+   * - bank and ``next`` registers
+     - a READY event t and a newer tag that owns ``next``
+     - Event t is dropped (``sts_err[2]``), its bank becomes FREE and its
+       FIFO words are marked dead, with no ``ld_clr``. The owner can then
+       replay (specification, rule C3). This follows muon frames sent out
+       of tag order.
    * - lane input
      - a beat with ``first`` and an open frame of the same lane
      - The open frame is abandoned and its done bit stays clear (``sts_err[7]``),
@@ -263,9 +269,9 @@ address or resource.
        a live frame, and the loader discards it at the head.
    * - replay start
      - a waiting replay and a drop or a load
-     - A READY bank is never dropped, and the loader does not write an owner
-       whose frame is complete, so the replay decision holds until the
-       swap.
+     - A READY bank is dropped only while another tag owns ``next``, and the
+       loader does not write an owner whose frame is complete, so the
+       replay decision holds until the swap.
    * - tile result words
      - new results of event k + 1 and winner reads of event k
      - More than 250 cycles apart, so they never meet.

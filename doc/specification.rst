@@ -421,8 +421,18 @@ C3. A bank whose ninth done bit is set becomes READY(t). If the other bank
     is dropped (rule C4). A collecting event with a newer tag is kept.
     Because the lanes deliver in order, an overtaken event has lost a frame.
 
-C4. An event is dropped only by rules C1 and C3, and a READY or REPLAY bank
-    is never dropped. A drop of tag ``t`` does the following in the cycle in
+    A READY(t) bank is dropped (rule C4) when a tag newer than ``t`` owns
+    ``next``. The muon words of ``t`` then wait in the FIFO behind the
+    owner's frame, so ``t`` can never replay, and the owner may not replay
+    before the older ``t`` (rule C8). Without this drop both banks would stay
+    READY and every later frame would be dropped as early until a reset.
+    Muon frames in tag order never give ``next`` to a tag newer than a READY
+    event, so the drop never takes place on legal traffic. It ends the
+    deadlock that follows when the muon lane sends the frame of event k + 1
+    before that of event k (section 5.8, P8).
+
+C4. An event is dropped only by rules C1 and C3, and a REPLAY bank is
+    never dropped. A drop of tag ``t`` does the following in the cycle in
     which it is decided:
 
     - the bank becomes FREE, or COLLECT of the new tag
@@ -437,12 +447,15 @@ C4. An event is dropped only by rules C1 and C3, and a READY or REPLAY bank
     Dead words can stand behind the frame of a live event, because an early
     muon frame can wait behind it. Marking by tag is exact, because at the
     time of a drop every live word with tag ``t`` belongs to the dropped
-    event.
+    event. A READY bank dropped by rule C3 never owns ``next``, so its drop
+    sends no ``ld_clr``.
 
 C5. A bank becomes REPLAY(t) when its replay starts (rule C8) and FREE in
     the cycle after the last SRAM read of its isolation pass. Early frames
     are dropped until then, so the bank must not be freed before that read.
-    A READY or REPLAY bank leaves those states only by replay or reset.
+    A REPLAY bank leaves that state only at the end of its replay or by
+    reset. A READY bank leaves it only by its replay, by the drop of rule C3
+    or by reset.
 
 C6. The muon FIFO holds 16 x ``SLOTS`` + 2 words. The muon words of a frame
     enter it as the bank takes them, and an empty muon frame enters as one
@@ -475,8 +488,48 @@ C8. A replay of bank ``b`` starts only when all of the following hold:
     The bank becomes REPLAY(t) at once, and the configuration writes and
     ``ld_swap`` follow with ``adv`` at 0. Replays therefore run in tag
     order, and no event is replayed twice. Neither the READY bank nor the
-    owner of ``next`` can change between the start and ``ld_swap``, so the
-    decision needs no second check.
+    owner of ``next`` can change between the start and ``ld_swap``, because
+    a READY bank is dropped only while another tag owns ``next`` and the
+    loader does not replace an owner whose frame is complete. The decision
+    therefore needs no second check.
+
+5.2.1 Known limits
+~~~~~~~~~~~~~~~~~~
+
+The collection RTL has the three weaknesses below, which were found by
+reading it and are not fixed. Each needs a frame that breaks the lane rules
+to meet other frame starts or a completion in the same cycle, so none can
+occur on traffic that keeps rules L1 to L3. No testbench case covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - ID
+     - Failing case
+     - Outcome
+   * - K1
+     - Bank ``b`` is COLLECT(A). In one cycle a sector lane starts a frame of
+       tag B and the muon lane a frame of tag A, both of bank ``b``, so the
+       bank restarts from A to B and back to A.
+     - The drop of A marks every FIFO word of tag A dead in the next cycle,
+       including the first muon word of the new frame, which is live in the
+       model. Event A can then replay without its first muon.
+   * - K2
+     - Bank ``b`` is COLLECT(u) and a frame of tag ``t`` restarts it, while
+       in the same cycle the other bank completes an event newer than ``t``,
+       so ``t`` is overtaken at once.
+     - The bank's one drop channel names ``t`` only. The FIFO words of ``u``
+       stay live, and no ``ld_clr`` is sent if ``u`` owns ``next``. ``u``
+       can then own ``next`` with no bank to replay it, and no event
+       replays until a reset.
+   * - K3
+     - Frame starts of one cycle meet on one bank with different tags, as
+       in K1 and K2.
+     - The model takes the starts one after another, while the RTL decides
+       them together in parallel logic meant to act as if they were taken
+       in lane order. The protocol model (section 5.8) therefore does not
+       cover such a cycle, and K1 and K2 are where the two differ.
 
 5.3 Configuration
 -----------------
@@ -636,15 +689,20 @@ tags                        4, bank = ``tag[0]``             16
 beats in a frame            1 or 2                           1 to 64 (16 muons)
 ``next`` slots              2                                16 x ``SLOTS``
 muon FIFO                   3 words (a frame and one word)   16 x ``SLOTS`` + 2 words
-rule breaks in a run        one lost, cut, late or early     any
-                            frame (two for P7)
+rule breaks in a run        one lost, cut, late, early or    any
+                            swapped frame (two for P7)
 resets in a run             one, at any step                 any
 ==========================  ===============================  ============================
 
 The lanes of the model keep rule L2 as follows. A lane starts event k + 2
 only when no lane is still at event k or earlier and the bank of
-event k has left READY and REPLAY. The model checks the properties below,
-with and without the rule break and the reset.
+event k has left READY and REPLAY. A late frame repeats the lane's previous
+frame. A swapped frame is a one-beat frame of event k + 1 sent where the
+frame of event k is due, after which the lane sends event k and skips
+k + 1. After a reset the order check starts two events behind the next
+whole frame of the lane that is furthest ahead, because every earlier event
+may be lost. The model checks the properties below, with and without the
+rule break and the reset.
 
 ==========  ====================================================================
 Property    Check
@@ -670,7 +728,8 @@ replays. ``make model`` checks every earlier rule again in place of its fix,
 and passes only when the counterexample is found. P1 and P2 were found in
 the rules as first modelled. P3 to P6 were found in rules of the first plan,
 which the design review had already changed. P7 was found once two rule
-breaks were allowed in a run.
+breaks were allowed in a run, and P8 once the swapped frame was added to the
+rule breaks.
 
 ===  ========================  =====================================  ================  ===================
 ID   Earlier rule              Counterexample                         Fix               Bench case
@@ -700,6 +759,12 @@ P7   an abandoned muon frame   a muon frame cut short without         C2, words 
                                with the cut frame's muons, so the     ``ld_clr`` if it  with the rule
                                event replayed with more muons than    owns ``next``
                                its frame
+P8   a READY bank is kept      the muon lane sent the frame of event  C3, a READY bank  a case of
+     while a newer tag owns    k + 1 before that of event k, so       behind a newer    ``fifo_drops``,
+     ``next``                  k + 1 took ``next``, READY(k) could    owner of          added with the
+                               not replay, READY(k + 1) could not     ``next`` is       rule
+                               pass it, and no replay followed        dropped
+                               until a reset
 ===  ========================  =====================================  ================  ===================
 
 The runs of ``make model`` and two larger runs are given below. The state
@@ -709,7 +774,7 @@ at the first error.
 ============================================================  ==========  ==============================================
 Run                                                           States      Result
 ============================================================  ==========  ==============================================
-rules C1 to C8                                                1,373,664   no error
+rules C1 to C8                                                1,488,544   no error
 rules C1 to C8, frames of 1 to 3 beats, 3 slots, 4-word FIFO  9,106,088   no error
 rules C1 to C8, 8 tags, two rule breaks and a reset           14,440,384  no error
 P1, dead words at the FIFO head only                          22,858      ``next`` owned by a dropped event
@@ -719,7 +784,11 @@ P4, FIFO smaller than a frame                                 162         FIFO o
 P5, drop without ``ld_clr``                                   974         ``next`` holds muons of two events
 P6, frames start without ``first``                            3,970       event replayed with a partial frame
 P7, abandoned muon frame left in place, two rule breaks       38,207      ``next`` valid bits differ from the muon count
+P8, READY bank kept behind a newer owner of ``next``          10,831      deadlock
 ============================================================  ==========  ==============================================
+
+The two larger runs were made before the swapped frame and the drop of
+READY banks in rule C3 were added, and they have not been repeated since.
 
 The run with three-beat frames shows that a partial frame and a whole frame
 never wait in the FIFO together, so the margin of one frame and the drop
@@ -728,7 +797,7 @@ breaks can put one lane four events ahead, where its tag aliases an older
 event, so the run with two breaks uses eight tags. The chip would need
 sixteen events of skew for the same alias.
 
-Three decisions were taken in writing the model. First, the FIFO margin of
+Four decisions were taken in writing the model. First, the FIFO margin of
 rule C6 depends on the drop and pop latencies, which the model does not
 hold. Its FIFO therefore has one word beyond a frame, and the chip's second
 word follows from the latency assumed in rule C6. Second, a lane that
@@ -736,7 +805,11 @@ resends an old tag drops the event being collected (rule C1). Comparing
 tag ages at the start of a frame would save that event, but such a rule
 cannot be checked with four tags, so it is left out. Third, the replay
 pipeline has no model of its own, because rules C8 and C7 cover the only
-state that it reads and writes cycles apart.
+state that it reads and writes cycles apart. Fourth, P8 is fixed by the
+drop of rule C3 rather than in the loader. A loader that gave ``next`` only
+to the oldest collecting or ready event was also checked, and it fails,
+because the frame of event k waits in the FIFO behind the frame of k + 1
+and the muon lane then overflows the FIFO.
 
 The model leaves out the items below:
 
@@ -760,7 +833,8 @@ Bit  Condition                  Outcome
 ===  =========================  ================================================================
 0    overlong sector frame      beats past 64 dropped, frame kept
 1    overlong muon frame        muons past 16 x ``SLOTS`` dropped, frame kept
-2    dropped event              an incomplete event replaced or overtaken (rules C1, C3, C4),
+2    dropped event              an incomplete event replaced or overtaken, or a complete event
+                                dropped behind a newer owner of ``next`` (rules C1, C3, C4),
                                 no output for it
 3    early frame                frame dropped, its bank READY or REPLAY (rule C1)
 4    late muon frame            muon frame ended more than 8 cycles after the event's last
