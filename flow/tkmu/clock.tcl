@@ -21,10 +21,11 @@ set tile_y0 [microns [$tile_box yMin]]
 
 # Output registers are the start points of the out_* and sts_* ports
 set output_registers {}
+set output_clock_pins {}
 foreach pin [get_fanin -to [get_ports {out_* sts_*}] -startpoints_only] {
     if {[get_property $pin direction] eq "input"} {
         lappend output_registers [get_full_name [get_cells -of_objects $pin]]
-        set output_clock_pin $pin
+        lappend output_clock_pins $pin
     }
 }
 
@@ -199,6 +200,7 @@ set inst [flow::clock_buffer clock_output $tap_cell [expr {$sum_x / $count}] [ex
 set output_net [flow::buffer_output $inst clock_tap_output]
 flow::move_pins $output_sinks $output_net
 lappend trunk_cells $inst
+lappend tap_nets $output_net
 
 set left [llength [$clock_net getITerms]]
 if {$left != 1} {
@@ -258,7 +260,7 @@ set group_pad_cell BUFx12f_ASAP7_75t_L
 set pads 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
-    set leaves [leaf_latencies ss {}]
+    set leaves [leaf_latencies ss $output_registers]
     foreach tile $tiles {
         set pin [get_pins [$tile getName]/clk]
         lassign [flow::block_insertion [flow::setting TKMU_TILE_LIB_SS] clk [get_property $pin slew_max]] earliest latest
@@ -267,17 +269,21 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$pass == 1} {
         set target [tcl::mathfunc::max {*}[dict values $leaves]]
     }
+
+    # The output registers are delayed as one group ahead of their tap
+    set total 0.0
+    foreach pin $output_clock_pins {
+        set total [expr {$total + [lindex [flow::clock_arrival $pin ss] 1]}]
+    }
+    set output_pin [get_pins clock_output/A]
+    dict set leaves $output_pin [expr {$total / [llength $output_clock_pins]}]
+
     set delayed 0
-    set output_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output_clock_pin] -filter "direction == output"]]
-    set output_pin [get_pins -of_objects $output_driver -filter "lib_pin_name == A"]
     dict for {pins latency} $leaves {
-        set aim $target
-        if {$pins eq $output_pin} {
-            set aim [expr {$target - $output_lead}]
-        }
+        set aim [expr {$pins eq $output_pin ? $target - $output_lead : $target}]
         set count [expr {int(floor(($aim - $latency) / $pad_delay + 0.5))}]
-        set held [expr {[get_full_name [get_cells -of_objects [lindex $pins 0]]] eq "clock_output"}]
-        if {$held && $count > 0} {
+        set held [expr {$pins eq $output_pin && $count > 0}]
+        if {$held} {
             unset_dont_touch clock_output
         }
         set cell [expr {[llength $pins] > 1 ? $group_pad_cell : $pad_cell}]
@@ -286,7 +292,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             insert_buffer -buffer_cell $cell -load_pins $pins \
                 -buffer_name clock_pad_$pads -net_name clock_delay_$pads
         }
-        if {$held && $count > 0} {
+        if {$held} {
             set_dont_touch clock_output
         }
         if {$count > 0} {

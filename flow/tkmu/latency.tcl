@@ -126,7 +126,7 @@ proc report_clock_tree_latencies {stage} {
 # Mean late arrival of the register clock pins on each leaf net, keyed by
 # the pins that a delay cell would drive: the clock input of the net's
 # driver where the net drives registers alone, else the register clock
-# pins themselves. Nets driven by the instances in skip are left out. The
+# pins themselves. Nets whose registers are all in skip are left out. The
 # timer's netlist is read, since the database lags behind the tree builder
 # within a session.
 proc leaf_latencies {scene skip} {
@@ -146,11 +146,20 @@ proc leaf_latencies {scene skip} {
         }
         set cell [get_cells -of_objects $driver]
         set master [get_property $cell ref_name]
-        if {[get_full_name $cell] in $skip || !([string match BUF* $master] || [string match ICG* $master])} {
+        if {!([string match BUF* $master] || [string match ICG* $master])} {
+            continue
+        }
+        set pins [lmap entry $entries {lindex $entry 0}]
+        set skipped 0
+        foreach pin $pins {
+            if {[get_full_name [get_cells -of_objects $pin]] in $skip} {
+                incr skipped
+            }
+        }
+        if {$skipped == [llength $pins]} {
             continue
         }
         set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
-        set pins [lmap entry $entries {lindex $entry 0}]
         set total [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]]
         if {$loads > [llength $pins]} {
             set key $pins
