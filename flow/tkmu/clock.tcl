@@ -245,12 +245,12 @@ clock_tree_synthesis -clk_nets $tree_nets \
 # group of register pins also unloads the buffer above it, which speeds
 # up its other leaves, so three passes are made against the same target.
 #
-# The output registers are aimed output_lead ahead of the others. Port
+# The output registers are aimed output_lead ahead of the mean. Port
 # budgets count from the registers' mean arrival, for the minimum output
 # delay too, so a larger lead only moves the data back behind hold
-# buffers, and the sign-off holds port registers within 5% of the period
-# of the mean (34.6 ps).
-set output_lead 25.0
+# buffers. The sign-off holds port registers within 5% of the period of
+# the mean (34.6 ps), and read a lead of 25 ps at SS here as 58 ps.
+set output_lead 10.0
 set pad_cell  BUFx4_ASAP7_75t_L
 set pad_delay 30.0
 
@@ -270,17 +270,21 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set target [tcl::mathfunc::max {*}[dict values $leaves]]
     }
 
-    # The output registers are delayed as one group ahead of their tap
+    # The output registers are delayed as one group ahead of their tap,
+    # aimed at the mean of the other leaves less the lead
+    set others [dict values $leaves]
+    set output_aim [expr {[tcl::mathop::+ {*}$others] / [llength $others] - $output_lead}]
     set total 0.0
     foreach pin $output_clock_pins {
         set total [expr {$total + [lindex [flow::clock_arrival $pin ss] 1]}]
     }
     set output_pin [get_pins clock_output/A]
     dict set leaves $output_pin [expr {$total / [llength $output_clock_pins]}]
+    puts [format "clock: output registers at %.1f ps, aimed at %.1f ps" [dict get $leaves $output_pin] $output_aim]
 
     set delayed 0
     dict for {pins latency} $leaves {
-        set aim [expr {$pins eq $output_pin ? $target - $output_lead : $target}]
+        set aim [expr {$pins eq $output_pin ? $output_aim : $target}]
         set count [expr {int(floor(($aim - $latency) / $pad_delay + 0.5))}]
         set held [expr {$pins eq $output_pin && $count > 0}]
         if {$held} {
@@ -302,6 +306,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     puts [format "clock: leaf balance pass %d, target %.1f ps, %d leaves delayed" $pass $target $delayed]
 }
 puts "clock: $pads delay cells"
+
+# Timing repair would otherwise take delay cells out again where a late
+# clock costs setup, which undoes the balance.
+foreach cell [get_cells clock_pad_*] {
+    set_dont_touch [get_full_name $cell]
+}
 detailed_placement
 
 # =============================================================================
