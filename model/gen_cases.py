@@ -1130,7 +1130,22 @@ def case_fifo_drops(rng):
     stim.config(base + 8, WORKLOAD_CONFIG)
     send_event(stim, 5, lost, base + 40, base + 12, skip_sectors=(3,))
     send_event(stim, 6, kept, base + 70, base + 64)
-    return stim, [1, 3, 1, 2, 0, 6], (1 << tm.ERR_EVENT_DROPPED) | (1 << tm.ERR_FRAME)
+
+    # Muon frames of events 1 and 0 in that order. Tag 1 takes next first, so
+    # the READY event 0 must be dropped, or neither event can ever replay.
+    swapped = [physics_event(rng, muon_count=1, tracks_per_sector=1) for _ in range(3)]
+    for tag in (1, 2):
+        stolen = Content(swapped[tag].sectors, swapped[0].muons, tm.Config())
+        if stolen.output(tag) == swapped[tag].output(tag, tm.Config()):
+            raise AssertionError(f"tag {tag}: the muon of event 0 would not show")
+    local_zero = stim.reset(base + 600)
+    accept = local_zero + tm.RESET_ACCEPT_CYCLE
+    send_event(stim, 0, swapped[0], accept, muons=False)
+    stim.frame(MUON_LANE, accept, frame_words(swapped[1].muons, 1))
+    stim.frame(MUON_LANE, accept + 2, frame_words(swapped[0].muons, 0))
+    send_event(stim, 1, swapped[1], accept + 32, muons=False)
+    send_event(stim, 2, swapped[2], accept + 92)
+    return stim, [1, 3, 1, 2, 0, 6, 1, 2], 1 << tm.ERR_EVENT_DROPPED
 
 
 # -----------------------------------------------------------------------------
@@ -1186,8 +1201,10 @@ CASES = {
                    "FIFO or owns next: words of a dropped event behind a live frame, a drop by "
                    "a new muon frame while a whole frame waits, which fills the "
                    f"{tm.FIFO_WORDS}-word FIFO, a full muon frame cut short without last and "
-                   f"resent with three muons of the same tag, and a {tm.MUONS_PER_EVENT}-muon "
-                   "event dropped before a 10-muon one, each with single-track sectors."),
+                   f"resent with three muons of the same tag, a {tm.MUONS_PER_EVENT}-muon "
+                   "event dropped before a 10-muon one, and after a reset the muon frames of "
+                   "events 1 and 0 in that order, which drop the complete event 0 behind the "
+                   "owner of next. Each has single-track sectors."),
     "lost_frame": (case_lost_frame, 111,
                    "Sector 0 sends two events before the other lanes send the first. Then "
                    f"sector 3 loses the frame of a {tm.MUONS_PER_EVENT}-muon event, and the next "

@@ -241,6 +241,29 @@ def test_cut_muon_frame_resent():
     assert model.sts_err == 1 << tm.ERR_FRAME
 
 
+def out_of_order_records(first_muon_tag, second_muon_tag):
+    records = frames(0, 8, [track()], [], skip=(tm.MUON_LANE,))
+    records += frames(first_muon_tag, 8, [], [muon(pt=100 + first_muon_tag)], skip=range(tm.SECTORS))
+    records += frames(second_muon_tag, 10, [], [muon(pt=100 + second_muon_tag)], skip=range(tm.SECTORS))
+    records += frames(1, 40, [track()], [], skip=(tm.MUON_LANE,))
+    records += frames(2, 100, [track()], [muon(pt=102)])
+    return records
+
+
+def test_ready_event_behind_newer_owner():
+    model = tm.PortModel().run(out_of_order_records(1, 0))
+    assert [event.tag for event in model.events] == [1, 2]
+    assert [tm.field(word, "pt") for word in model.events[0].muons] == [101]
+    assert [tm.field(word, "pt") for word in model.events[1].muons] == [102]
+    assert [(tag, reason.startswith("behind tag 1")) for _, tag, reason in model.dropped_events] == [(0, True)]
+    assert model.sts_err == 1 << tm.ERR_EVENT_DROPPED
+
+    in_order = [beat for beat in out_of_order_records(0, 1) if beat.cycle < 100]
+    model = tm.PortModel().run(in_order)
+    assert [event.tag for event in model.events] == [0, 1]
+    assert model.sts_err == 0
+
+
 def test_snapshot_at_muon_frame():
     narrow = replace(LOOSE, eta_win=0)
     records = packet(8, LOOSE)

@@ -477,6 +477,7 @@ class PortModel:
         self.dropped_events = []
         self.dropped_frames = []
         self.serial = 0
+        self.serial_tags = {}
         self.last_cycle = 0
         self.power_up()
 
@@ -622,6 +623,8 @@ class PortModel:
         tag = field(beat.data, "tag")
         kind = "muon" if lane == MUON_LANE else "sector"
         bank = self.banks[tag & 1]
+        self.settle(beat.cycle)
+        self.check_stale_window(bank, beat.cycle)
         state = bank.status(beat.cycle)
         frame = Frame(kind, tag, beat.cycle, None)
 
@@ -635,6 +638,7 @@ class PortModel:
                 self.drop_event(bank, beat.cycle, f"replaced by tag {tag}")
             if bank.state != "collect":
                 self.serial += 1
+                self.serial_tags[self.serial] = tag
                 bank.collect(tag, self.serial)
             frame.serial = bank.serial
             if kind == "muon":
@@ -700,13 +704,17 @@ class PortModel:
     # Muon FIFO and next registers
     def settle(self, cycle):
         while self.owner is not None and self.owner_free is not None:
-            _, free_max = self.owner_free
+            free_min, free_max = self.owner_free
             if cycle < free_max:
                 return
             self.owner = self.waiting.pop(0) if self.waiting else None
             self.owner_free = self.release.get(self.owner)
             if self.owner is not None:
                 self.load_start[self.owner] = free_max
+            for bank in self.banks:
+                if self.stale(bank, self.owner):
+                    self.drop_ready(bank, free_max, f"behind tag {self.serial_tags[self.owner]}, "
+                                    f"which took next between cycles {free_min} and {free_max}")
 
     def load(self, serial, cycle):
         self.settle(cycle)
@@ -733,6 +741,33 @@ class PortModel:
             self.waiting.remove(frame.serial)
         self.note(cycle, f"muon frame tag {frame.tag} killed")
 
+    # Ready events behind a newer owner
+    def stale(self, bank, owner):
+        if bank.state != "ready" or owner is None or bank.serial not in self.waiting:
+            return False
+        return older(bank.tag, self.serial_tags[owner])
+
+    def owner_candidates(self, cycle):
+        candidates = [self.owner]
+        if self.owner_free is not None and self.owner_free[0] <= cycle:
+            candidates.append(self.waiting[0] if self.waiting else None)
+        return candidates
+
+    def check_stale_window(self, bank, cycle):
+        outcomes = {self.stale(bank, owner) for owner in self.owner_candidates(cycle)}
+        if len(outcomes) > 1:
+            raise ModelError(f"cycle {cycle}: bank {bank.number} (tag {bank.tag}) may or may not "
+                             f"have been dropped behind a newer owner of next")
+
+    # The words of a dropped READY event wait behind the owner's frame, so
+    # next is not cleared.
+    def drop_ready(self, bank, cycle, reason):
+        self.error(ERR_EVENT_DROPPED, cycle, f"ready event tag {bank.tag} dropped, {reason}")
+        self.dropped_events.append((cycle, bank.tag, reason))
+        self.waiting.remove(bank.serial)
+        self.events = [event for event in self.events if event is not bank.event]
+        bank.clear()
+
     # Ready events
     def event_ready(self, bank, cycle):
         last_track = max(bank.end_cycles[:SECTORS])
@@ -749,6 +784,7 @@ class PortModel:
                       muon_end_cycle=muon_end, late=late)
         event.words = event_output(sectors, muons, bank.config, bank.tag)
 
+        previous_end = self.replay_end_max
         start_max = max(cycle, self.replay_end_max)
         event.start_max = start_max
         event.replay_end_min = cycle + REPLAY_HOLD_MIN
@@ -773,6 +809,12 @@ class PortModel:
         other = self.banks[1 - bank.number]
         if other.state == "collect" and older(other.tag, bank.tag):
             self.drop_event(other, cycle, f"overtaken by tag {bank.tag}")
+
+        self.check_stale_window(bank, cycle)
+        if self.stale(bank, self.owner):
+            self.replay_end_max = previous_end
+            self.drop_ready(bank, cycle, f"behind tag {self.serial_tags[self.owner]}, "
+                            f"which owns next")
 
     # Expected stream
     def expect_records(self):
