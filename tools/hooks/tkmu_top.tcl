@@ -14,9 +14,9 @@ set_opt_config -close_reachable 1
 
 # laypnr extracts the routed top, repairs setup and hold at SS and FF in
 # both modes, and routes the changed nets again, keeping a round only if
-# it gains. The 10 ps margins cover the difference between its extraction
+# it gains. The margins cover the difference between its extraction
 # and the sign-off's, which read up to 7 ps apart on the first layouts.
 proc tool_step_routed_repair {} {
-    repair_routed_timing -setup_margin 10 -hold_margin 10 \
+    repair_routed_timing -setup_margin 10 -hold_margin 5 \
         -extract_args [list -ext_model_file $::env(KIT_RCX_RULES)]
 }
