@@ -175,7 +175,10 @@ set_voltage_domain -name CORE -power [flow::setting KIT_POWER] -ground [flow::se
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pins
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
+# The M5 straps stand 5.4 um apart. At 10.8 um the rails between the last
+# strap and an SRAM's pin edge, where its registers and hold buffers
+# crowd, dropped 2.6% against the top's 2.0% share of the static budget.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 1.35 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
