@@ -207,9 +207,9 @@ $(TOP_BUILD)/reports/congestion.figures: $(TOP_BUILD)/place.odb $(TOP_FLOW)/cong
 # Picture of the placed top
 # =============================================================================
 
-doc/tkmu_placed.png: $(TOP_BUILD)/place.odb scripts/tkmu_picture.py
+doc/tkmu_placed.png: $(TOP_BUILD)/final.def scripts/tkmu_picture.py
 	@echo "tkmu: picture"
-	@klayout -zz -rd placed_def=$(TOP_BUILD)/place.def -rd picture_png=$@ -r scripts/tkmu_picture.py \
+	@klayout -zz -rd placed_def=$(TOP_BUILD)/final.def -rd picture_png=$@ -r scripts/tkmu_picture.py \
 	    > $(TOP_BUILD)/picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/picture.log; exit 1; }
 
