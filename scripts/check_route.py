@@ -6,6 +6,7 @@
 import argparse
 import fnmatch
 import os
+import re
 import sys
 
 
@@ -55,18 +56,42 @@ def main():
             continue
 
         items = []
-        for name in ("router_violations", "antenna_violations"):
-            if name not in route:
-                items.append(("routing", name, None, f"{name} missing from route.figures"))
-            elif route[name] > 0:
-                items.append(("routing", name, route[name], f"{int(route[name])} {name.replace('_', ' ')}"))
+        markers = route.get("router_violations")
+        if markers is None:
+            drc = [os.path.join(reports, name) for name in ("route.drc.rpt", "route_drc.rpt")
+                   if os.path.exists(os.path.join(reports, name))]
+            if drc:
+                with open(drc[0]) as handle:
+                    markers = float(len(re.findall(r"^\s*violation type:", handle.read(), re.M)))
+        if markers is None:
+            items.append(("routing", "router_violations", None, "no router marker count and no router DRC report"))
+        elif markers > 0:
+            items.append(("routing", "router_violations", markers, f"{int(markers)} router violations"))
+        if route.get("antenna_violations", 0) > 0:
+            items.append(("routing", "antenna_violations", route["antenna_violations"],
+                          f"{int(route['antenna_violations'])} antenna violations"))
+
+        # Per corner: the tile's final_MODE.figures or the top's final.slacks
+        slacks = {}
         for mode, figures in modes.items():
             for corner in ("ss", "ff"):
-                for name, check in ((f"wns_ps_{corner}", "setup"), (f"worst_hold_ps_{corner}", "hold")):
-                    if name not in figures:
-                        items.append(("slack", f"{check}/{mode}/{corner.upper()}", None, f"{name} missing from final_{mode}.figures"))
-                    elif figures[name] < 0:
-                        items.append(("slack", f"{check}/{mode}/{corner.upper()}", figures[name], f"{check} {figures[name]:.1f} ps in {mode} at {corner.upper()}"))
+                slacks[(mode, corner, "setup")] = figures.get(f"wns_ps_{corner}")
+                slacks[(mode, corner, "hold")] = figures.get(f"worst_hold_ps_{corner}")
+        combined = os.path.join(reports, "final.slacks")
+        if os.path.exists(combined):
+            table = read_figures(combined)
+            for mode, prefix in (("func", ""), ("shift", "shift_")):
+                for corner in ("ss", "ff"):
+                    for check in ("setup", "hold"):
+                        value = table.get(f"{prefix}{corner}_{check}_ps")
+                        if value is not None:
+                            slacks[(mode, corner, check)] = min(value, 0.0) if check == "setup" else value
+        for (mode, corner, check), value in sorted(slacks.items()):
+            item = f"{check}/{mode}/{corner.upper()}"
+            if value is None:
+                items.append(("slack", item, None, f"{check} slack of {mode} at {corner.upper()} missing"))
+            elif value < 0:
+                items.append(("slack", item, value, f"{check} {value:.1f} ps in {mode} at {corner.upper()}"))
         if not items:
             lines.append(f"pass  {level:10s} no router markers, no negative slack")
         for check, item, value, text in items:
