@@ -108,6 +108,19 @@ it is neither padded nor cut to meet it. Both levels were synthesized and
 placed at full size on the floorplan of section 9, the tile and the top
 together in under a minute.
 
+1.4 RTL freeze
+--------------
+
+The RTL is frozen at commit b962005. Its last three changes each answered
+a finding: the abandoned muon frame of the protocol model (9c37cf9), the
+insertion chain's key compare on the top's worst placed path (17177ad), and
+the deadlock of out-of-order muon frames found by the protocol model
+(b962005). A change asked for after the freeze is made as an ECO: the
+frozen RTL and scripts stay as they are, and the change is a patch in
+``eco/`` that make applies to a copy. The frozen floorplans are
+the tile at 28.836 x 97.2 um (2,802.9 um2, 68% by the synthesized area) and
+the top at 543.564 x 159.84 um (86,883 um2).
+
 2. Data formats
 ===============
 
