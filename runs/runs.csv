@@ -14,4 +14,4 @@ tkmu_tile-signoff-3,61841d4,tkmu_tile,signoff,0.0,0.0,6.9,0,0,14395,2000.3,72.3,
 tkmu-route-2,4e3da90,tkmu,final,-0.4,-0.4,6.0,0,0,65504,9246.4,10.6,both modes repaired (10123 hold buffers); nets named apart from cells; port buffers; extracted by the flow; skew across the hierarchy 69 ps SS and 44 ps FF; mean insertion 676 ps SS
 tkmu-signoff-2,4e3da90,tkmu,signoff,-7.7,-21.5,-4.7,0,0,65504,9246.4,10.6,layout of tkmu-route-2; FAIL in structure (reserved bits); ir (2.68%); slack (input setup; hold into tile pins; pulse width); clocks (output port skew 57.6 ps; slew 258 ps); levels; drc; lvs; power 175 mW; recorded in runs/signoff.csv
 tkmu-route-3,6e9f3ad,tkmu,final,-18.3,-3817.2,6.5,0,0,65250,9029.7,10.4,output tap with its own tree; delay cells dont_touch; M5 straps at 5.4 um; extracted by the flow; skew across the hierarchy 69 ps SS and 44 ps FF; mean insertion 636 ps SS; worst setup on sector inputs
-tkmu-signoff-3,6e9f3ad,tkmu,signoff,-34.6,-7057.0,0.0,0,,65250,9029.7,10.4,layout of tkmu-route-3; --only slack electrical clocks structure power ir; FAIL in slack (sector input setup); clocks (output port skew 41.3 ps; slew 85.8 ps); ir (VSS 2.13%); hold met; levels passed in its own run
+tkmu-signoff-3,6e9f3ad,tkmu,signoff,-34.6,-7057.0,4.1,0,,65250,9029.7,10.4,layout of tkmu-route-3; --only slack electrical clocks structure power ir; FAIL in slack (sector input setup); clocks (output port skew 41.3 ps; slew 85.8 ps); ir (VSS 2.13%); hold met; levels passed in its own run

@@ -1,6 +1,6 @@
-=================================================
+======================================================
 tkmu-signoff-3 : partial sign-off of the third route
-=================================================
+======================================================
 
 1. Run
 ======
@@ -21,13 +21,14 @@ The figures are given below beside those of tkmu-signoff-2.
 Figure                          tkmu-signoff-2         tkmu-signoff-3
 ==============================  =====================  =====================
 Setup, func SS                  -7.7 ps (20 ends)      -34.6 ps (514 ends)
-Hold, func and shift FF         -4.7 ps                met
+Hold, func and shift FF         -4.7 ps                +9.6 / +4.1 ps
 Pulse width                     -10.6 ps               met
 Port skew, SS                   57.6 ps                41.3 ps
 Clock slew at TT                258 ps                 85.8 ps
 IR drop VDD / VSS               2.57% / 2.68%          under 2.0% / 2.13%
 Unread inputs                   45                     listed, passed
-Power                           175.2 mW               passed
+Power                           175.2 mW               173.8 mW
+Clock latency, skew             701 ps, 107 ps         659 ps, 85 ps
 ==============================  =====================  =====================
 
 The remaining items are::
