@@ -130,8 +130,8 @@ branch 0 [expr {[llength $tiles] - 1}] $feed 0
 # =============================================================================
 
 # A column spans two tiles up to the middle of the channels beside them,
-# the outer columns also the ends of the strip. Each band of a column gets one tap
-# buffer at the centre of its sinks.
+# the outer columns also the ends of the strip. Each band of a column gets
+# one tap buffer at the centre of its sinks.
 set die_width [microns [[$block_db getDieArea] xMax]]
 set tap_nets {}
 set column_count [llength $column_nodes]

@@ -10,6 +10,9 @@ flow::read_both_corners [macro_corner_libs]
 flow::load_stage place
 read_sdc $func_sdc
 flow::set_wires $signal_layers $clock_layers
+
+# Clock wires are estimated on M5 (19 ohm/um), not at the kit's mean of
+# 51 ohm/um, which overstates the tree's delay.
 set_wire_rc -clock -layer M5
 flow::bar_cells
 flow::tool_hook
