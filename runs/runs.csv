@@ -12,6 +12,6 @@ tkmu-route-1,14ee14d,tkmu,final,-0.2,-0.2,0.5,0,0,51843,7855.7,9.3,designed trun
 tkmu-signoff-1,14ee14d,tkmu,signoff,-2.0,-3.8,-80.0,0,0,51843,7855.7,9.3,layout of tkmu-route-1; FAIL: netlist reader refused nets named as their buffers (gatesim; equiv; rtl; structure; crossings; power; ir; parasitics); shift hold on the chains; clock slew 133 ps at TT; 9 ports without buffer; levels; record; drc and lvs passed
 tkmu_tile-signoff-3,61841d4,tkmu_tile,signoff,0.0,0.0,6.9,0,0,14395,2000.3,72.3,layout of tkmu_tile-route-2 and the bench of 61841d4; SIGNOFF PASS; setup +4.8 ps SS; hold +6.9 ps FF; mutants 29 of 30 and 18 of 20; IR drop 0.22%; power 3.86 mW
 tkmu-route-2,4e3da90,tkmu,final,-0.4,-0.4,6.0,0,0,65504,9246.4,10.6,both modes repaired (10123 hold buffers); nets named apart from cells; port buffers; extracted by the flow; skew across the hierarchy 69 ps SS and 44 ps FF; mean insertion 676 ps SS
-tkmu-signoff-2,4e3da90,tkmu,signoff,-7.7,-21.5,-4.7,0,0,65504,9246.4,10.6,layout of tkmu-route-2; FAIL in structure (reserved bits); ir (2.68%); slack (input setup; hold into tile pins; pulse width); clocks (output port skew 57.6 ps; slew 258 ps); levels; drc; lvs; power 175 mW; recorded in runs/signoff.csv
+tkmu-signoff-2,4e3da90,tkmu,signoff,-7.7,-21.5,-4.7,0,0,65504,9246.4,10.6,layout of tkmu-route-2; FAIL in structure (reserved bits); ir (2.68%); slack (input setup; hold into tile pins; pulse width); clocks (output port skew 57.6 ps; slew 258 ps); levels; passed drc; lvs; gatesim; equiv; rtl; power 175 mW; recorded in runs/signoff.csv
 tkmu-route-3,6e9f3ad,tkmu,final,-18.3,-3817.2,6.5,0,0,65250,9029.7,10.4,output tap with its own tree; delay cells dont_touch; M5 straps at 5.4 um; extracted by the flow; skew across the hierarchy 69 ps SS and 44 ps FF; mean insertion 636 ps SS; worst setup on sector inputs
 tkmu-signoff-3,6e9f3ad,tkmu,signoff,-34.6,-7057.0,4.1,0,,65250,9029.7,10.4,layout of tkmu-route-3; --only slack electrical clocks structure power ir; FAIL in slack (sector input setup); clocks (output port skew 41.3 ps; slew 85.8 ps); ir (VSS 2.13%); hold met; levels passed in its own run
