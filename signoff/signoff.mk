@@ -53,3 +53,20 @@ TOP_CHAINS       = $(shell sed -n 's/.*TOP_CHAINS *= *\([0-9]*\).*/\1/p' rtl/tkm
 TOP_SCAN_PORTS   = $(shell echo $$(( 16 * $(TILE_CHAINS) + $(TOP_CHAINS) )))
 
 .PHONY: ci ci-function ci-layout floorplan-check route-check
+
+# =============================================================================
+# Sign-off of both levels from a clean checkout
+# =============================================================================
+
+# Every level is rebuilt to GDS, then judged; every step runs, and the
+# target fails at the end if any of them failed.
+signoff: tile-gds top-gds
+	@status=0; \
+	$(SIGNOFF) run signoff/tkmu_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tkmu_tile || status=1; \
+	$(SIGNOFF) run signoff/tkmu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tkmu || status=1; \
+	for check in floorplan-check route-check check-vt checks flat-timing scan-sim xcheck equiv-tile equiv-top; do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff
