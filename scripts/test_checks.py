@@ -122,7 +122,7 @@ def test_timing(arguments, clean_output):
     tight = re.sub(r"(create_clock\s.*-period\s+)\d+(\.\d+)?", rf"\g<1>{TIGHT_PERIOD_PS}", sdc, count=1)
     if tight == sdc:
         return fail("the clock period was not found in the SDC")
-    # The copy sources the helper by an absolute path, so it can stand elsewhere.
+    # The copy sources the sign-off SDC procedures by an absolute path, so it can stand elsewhere.
     tight_sdc = write(os.path.join(arguments.work, "tight.sdc"), tight)
     status, output = flat_run(arguments, folder, sdc=tight_sdc)
     names = ["adv_setup_ss", "broadcast_r1_r2_setup_ss", "broadcast_r2_r3_setup_ss"]

@@ -271,7 +271,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 
     # The output registers are delayed as one group ahead of their tap,
-    # aimed at the mean of the other leaves less the lead
+    # aimed at the mean of the other leaves less output_lead
     set others [dict values $leaves]
     set output_aim [expr {[tcl::mathop::+ {*}$others] / [llength $others] - $output_lead}]
     set total 0.0

@@ -101,7 +101,7 @@ tool runs each step, and their versions, are in
 | `flow/` | flow library and per-level scripts |
 | `views/` | committed views of the tile, which the top reads |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending list |
-| `scripts/` | own checks and helpers |
+| `scripts/` | own checks and support scripts |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and records |
 | `tools/` | everything specific to the team's tools |
