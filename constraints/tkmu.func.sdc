@@ -73,6 +73,8 @@ set_output_delay {*}$outside -min 0   $output_ports
 # input and the scan data pins change no register. The chains run between the
 # tiles and the west edge, up to the length of the strip, and the tile's
 # timing model keeps the setup check of its scan inputs. These paths are cut
-# here and timed in the shift mode.
+# here and timed in the shift mode. The proof that they change no register
+# here is the sign-off's equiv and rtl checks, which find the final netlist
+# equal to the RTL, which has no scan path, with scan_en at 0.
 set_false_path -to [get_pins */SI]
 set_false_path -to [get_pins u_tile_*/scan_in*]
