@@ -15,3 +15,5 @@ tkmu-route-2,4e3da90,tkmu,final,-0.4,-0.4,6.0,0,0,65504,9246.4,10.6,both modes r
 tkmu-signoff-2,4e3da90,tkmu,signoff,-7.7,-21.5,-4.7,0,0,65504,9246.4,10.6,layout of tkmu-route-2; FAIL in structure (reserved bits); ir (2.68%); slack (input setup; hold into tile pins; pulse width); clocks (output port skew 57.6 ps; slew 258 ps); levels; passed drc; lvs; gatesim; equiv; rtl; power 175 mW; recorded in runs/signoff.csv
 tkmu-route-3,6e9f3ad,tkmu,final,-18.3,-3817.2,6.5,0,0,65250,9029.7,10.4,output tap with its own tree; delay cells dont_touch; M5 straps at 5.4 um; extracted by the flow; skew across the hierarchy 69 ps SS and 44 ps FF; mean insertion 636 ps SS; worst setup on sector inputs
 tkmu-signoff-3,6e9f3ad,tkmu,signoff,-34.6,-7057.0,4.1,0,,65250,9029.7,10.4,layout of tkmu-route-3; --only slack electrical clocks structure power ir; FAIL in slack (sector input setup); clocks (output port skew 41.3 ps; slew 85.8 ps); ir (VSS 2.13%); hold met; levels passed in its own run
+scan-sim-1,76a8cef,tkmu,scan shift,,,,,,,,,every chain shifts with its traced length and polarity: tile 2 chains of 901 and 902 flops; top 40 ports of 905 to 1276; damaged copies fail on exactly the damaged chains
+flat-timing-1,f909f6e,tkmu,flat timing,-33.1,,25.9,,,,,,top of tkmu-route-3 with sixteen tiles of tkmu_tile-route-2; adv +73.9 ps SS +380.7 FF; R1 to R2 +186.9 SS; R2 to R3 +12.1 SS +306.8 FF; skew 78.1 ps SS 58.3 FF; worst setup on sector inputs at SS
