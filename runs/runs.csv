@@ -17,3 +17,4 @@ tkmu-route-3,6e9f3ad,tkmu,final,-18.3,-3817.2,6.5,0,0,65250,9029.7,10.4,output t
 tkmu-signoff-3,6e9f3ad,tkmu,signoff,-34.6,-7057.0,4.1,0,,65250,9029.7,10.4,layout of tkmu-route-3; --only slack electrical clocks structure power ir; FAIL in slack (sector input setup); clocks (output port skew 41.3 ps; slew 85.8 ps); ir (VSS 2.13%); hold met; levels passed in its own run
 scan-sim-1,76a8cef,tkmu,scan shift,,,,,,,,,every chain shifts with its traced length and polarity: tile 2 chains of 901 and 902 flops; top 40 ports of 905 to 1276; damaged copies fail on exactly the damaged chains
 flat-timing-1,f909f6e,tkmu,flat timing,-33.1,,25.9,,,,,,top of tkmu-route-3 with sixteen tiles of tkmu_tile-route-2; adv +73.9 ps SS +380.7 FF; R1 to R2 +186.9 SS; R2 to R3 +12.1 SS +306.8 FF; skew 78.1 ps SS 58.3 FF; worst setup on sector inputs at SS
+tkmu-signoff-4,803c990,tkmu,signoff,-34.6,-7057.0,4.1,0,0,65250,9029.7,10.4,whole run on the layout of tkmu-route-3; 26 passed; open: slack (sector input setup at SS); clocks (output port skew 41.3 ps; slew 85.8 ps at TT); ir (VSS 2.13%); drc; lvs; equiv; rtl; gatesim; mutants; levels passed; power 173.8 mW; recorded in runs/signoff.csv

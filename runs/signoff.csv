@@ -1,18 +1,18 @@
 name,figure,value
 tkmu,bench_event_cycles,330
 tkmu,bench_latency_cycles,308
-tkmu,cell_area_um2,9246.39
+tkmu,cell_area_um2,9029.74
 tkmu,core_area_um2,86883.3
 tkmu,die_area_um2,86883.3
 tkmu,excepted_endpoints,9968
 tkmu,exceptions,4
-tkmu,hold_slack_ns,-0.004709
+tkmu,hold_slack_ns,0.004116
 tkmu,period_ns,0.693
-tkmu,power_mw,175.153
-tkmu,setup_slack_ns,-0.007658
+tkmu,power_mw,173.806
+tkmu,setup_slack_ns,-0.034572
 tkmu,synth_cells,31451
 tkmu,timed_endpoints,39814
-tkmu,wire_length_um,669881
+tkmu,wire_length_um,679605
 tkmu_tile,bench_event_cycles,330
 tkmu_tile,bench_latency_cycles,308
 tkmu_tile,cell_area_um2,2000.33
