@@ -23,22 +23,22 @@ Each figure names the run that made it (records in `runs/`, table in
 
 | Target | Limit | Tile | Top | Runs, commits |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +4.8 ps | -34.6 ps (sector inputs), open | tkmu_tile-signoff-3 61841d4, tkmu-signoff-3 6e9f3ad |
-| Hold at SS and FF, both modes | 0 ps | +6.9 ps | met | same |
+| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +4.8 ps | -34.6 ps (sector inputs), open | tkmu_tile-signoff-3 61841d4, tkmu-signoff-4 803c990 |
+| Hold at SS and FF, both modes | 0 ps | +6.9 ps | +4.1 ps | same |
 | Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +73.9 ps, R2 to R3 +12.1 ps at SS | flat-timing-1 f909f6e |
 | Skew across the hierarchy | 120 ps | | 78.1 ps SS, 58.3 ps FF | flat-timing-1 f909f6e |
-| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.22% | VDD met, VSS 2.13%, open | tkmu_tile-signoff-3, tkmu-signoff-3 |
-| Router and DRC violations | none | 0, 0 | 0, 0 | tkmu_tile-signoff-3, tkmu-signoff-2 4e3da90 |
+| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.22% | VDD met, VSS 2.13%, open | tkmu_tile-signoff-3, tkmu-signoff-4 |
+| Router and DRC violations | none | 0, 0 | 0, 0 | tkmu_tile-signoff-3, tkmu-signoff-4 |
 | SLVT share | 25% | 0% | 0% | tkmu_tile-signoff-3, tkmu-route-3 6e9f3ad |
 | Tile utilization | 68% | 68% of synthesized area, 69.0% placed, 72.3% routed | | tkmu_tile-route-2 6508763 |
 | Channels between tiles | 12 um | | 4.14 um | tkmu-route-3 |
 | Scan chains | under 1,500 flops | 901, 902 | 40 ports, 905 to 1,276 | scan-sim-1 76a8cef |
 | Latency, last track beat to first output beat | 320 cycles | | 308 (muon frame 8 cycles late), 297 | bench `workload`, 61841d4 |
 | Cycles per event, back to back | 648 | | 330 | bench `throughput`, 61841d4 |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 15 of 20 | tkmu_tile-signoff-3, bench runs of 61841d4 |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.3% | same |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 15 of 20 | tkmu_tile-signoff-3, tkmu-signoff-4 |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.3% | tkmu_tile-signoff-3, tkmu-signoff-4 |
 | Placed cells, sixteen tiles and top | about 318,000 | 14,395 | 65,250; 295,570 in all | tkmu_tile-route-2, tkmu-route-3 |
-| Power at the workload | | 3.86 mW | 175 mW | tkmu_tile-signoff-3, tkmu-signoff-2 |
+| Power at the workload | | 3.86 mW | 173.8 mW | tkmu_tile-signoff-3, tkmu-signoff-4 |
 
 `SLOTS` is 1: at 2 the design placed 437,000 cells against the 318,000
 estimate, at 1 it placed 248,000, which is nearer (specification, section
@@ -53,7 +53,8 @@ Closed:
 - reference model and twelve generated bench cases; all pass on the RTL,
   in Verilator and in the team simulator
 - both levels through clock tree, routing, GDS and hand-off views; the
-  tile signed off
+  tile signed off; the top's whole run (tkmu-signoff-4) passes 26 checks
+  and leaves the four items below
 - scan shift through every chain of both final netlists, four-state reset
   check, flat timing and skew across the hierarchy
 - RTL freeze at b962005
@@ -66,8 +67,6 @@ Open (each listed in `signoff/pending` with its figure):
 - top, IR drop on VSS, 2.13% against 2.0%, beside SRAM 5
 - top, the equivalence checker gives no verdict on the top's netlist in
   its budget (the tile's final netlist is proved in about 10 s)
-- top, no whole sign-off run on the last layout (the last whole run is
-  tkmu-signoff-2; the last layout had slack, clocks, power and IR only)
 - the known limits of event collection in the specification, section
   5.2.1, which need frames that break the lane rules in one cycle
 
