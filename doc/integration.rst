@@ -117,7 +117,10 @@ so timing figures through them are estimates.
 
 The measured figures (cells, area, timing, IR drop) and the sign-off state
 of each level are kept in the README and in the run records. Both levels
-have been synthesized and placed at full size, and the flow places the tile
-and the top together in under a minute on four threads (tkmu-place-3).
-Until the README reports a sign-off pass at both levels, the views are
-preliminary.
+are routed to GDS at full size. The tile signs off (tkmu_tile-signoff-3),
+and its LEF and Liberty at SS, TT and FF in ``views/tkmu_tile/`` are held
+equal to its layout by the sign-off's rebuilt check. The top does not sign
+off yet: its last whole run (tkmu-signoff-4) misses the sector input
+budget at SS by 34.6 ps, the output registers' port skew, the clock slew
+of the reset copies at TT and the VSS drop beside SRAM 5, so its views are
+preliminary. The RTL is frozen at commit b962005.
