@@ -27,3 +27,11 @@ OPENROAD     ?= openroad
 
 # laypnr settings of the top's stages, sourced through FLOW_TOOL_HOOK
 TOP_TOOL_HOOK ?= tools/hooks/tkmu_top.tcl
+
+# Every command above must be installed
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(OPENROAD); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+.PHONY: tools-check
