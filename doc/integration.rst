@@ -64,9 +64,11 @@ after a reset, so the sender must resend the configuration after each one.
 
 All flops are scan flops, in 40 chains of under 1,500 flops, two in each tile
 and eight in the top. A tile chain holds 901 or 902 tile flops and a tail of
-four top flops, and a top chain 1,144 to 1,274 flops. Each chain has its own
+four top flops, and a top chain 1,143 to 1,276 flops. Each chain has its own
 ``scan_in`` and ``scan_out`` port, and every chain ends in a flop near the
-west edge. The modes are given below.
+west edge. A lockup latch, open while the clock is low, stands wherever a
+chain passes from one clock tap to another or leaves a tile, so the number
+of shift cycles equals the number of flops. The modes are given below.
 
 =========  =============  ==========  ============================================
 Mode       ``scan_en``    Clock       Use

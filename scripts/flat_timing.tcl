@@ -225,9 +225,11 @@ item broadcast_tiles_$corner [expr {[llength $missing] == 0}] \
 
 # Arrival of the rising edge at every register and SRAM clock pin, midway
 # between its early and late values as the port budgets take it, so that
-# the derate is not counted as skew.
+# the derate is not counted as skew. The scan lockup latches take their
+# launching flop's leaf on purpose and open on the falling edge, so they
+# are left out.
 set arrivals {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -edge_triggered -clock_pins] {
     with_output_to_variable text { report_arrival $pin }
     if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
         lappend arrivals [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]

@@ -76,23 +76,28 @@ class Tracer:
         return self.design.components.get(component, {}).get("master", "")
 
     def stops(self, net):
-        """Scan stops behind buffers and inverters, each with the inverters passed."""
-        found, pending, visited = [], [(net, 0)], {net}
+        """Scan stops behind buffers, inverters and lockup latches, each with the inverters and latches passed."""
+        found, pending, visited = [], [(net, 0, ())], {net}
         while pending:
-            current, inverters = pending.pop()
+            current, inverters, latches = pending.pop()
             for component, pin in self.sinks.get(current, []):
                 kind = self.master(component)
                 if component == "PIN" and SCAN_OUT.fullmatch(pin):
-                    found.append(("end", pin, inverters))
+                    found.append(("end", pin, inverters, latches))
                 elif pin == "SI" and kind.startswith("SDF"):
-                    found.append(("flop", component, inverters))
+                    found.append(("flop", component, inverters, latches))
                 elif kind in self.macros and SCAN_IN.fullmatch(pin):
-                    found.append(("macro", (component, pin), inverters))
+                    found.append(("macro", (component, pin), inverters, latches))
+                elif pin == "D" and kind.startswith("DLL"):
+                    output = self.design.pin_net.get((component, "Q"))
+                    if output and output not in visited:
+                        visited.add(output)
+                        pending.append((output, inverters, latches + (component,)))
                 elif pin == "A" and re.match(r"(BUF|HB|INV)", kind):
                     output = self.design.pin_net.get((component, "Y"))
                     if output and output not in visited:
                         visited.add(output)
-                        pending.append((output, inverters + kind.startswith("INV")))
+                        pending.append((output, inverters + kind.startswith("INV"), latches))
         return found
 
     def trace(self, index, port):
@@ -108,7 +113,9 @@ class Tracer:
             if len(found) != 1:
                 chain.fault = f"net {net} reaches {len(found)} scan stops after {chain.flops} flops"
                 break
-            kind, stop, inverters = found[0]
+            kind, stop, inverters, latches = found[0]
+            for latch in latches:
+                chain.members.append(("latch", chain.flops, latch))
             chain.inverters += inverters
             chain.inversions += inverters
             if kind == "end":

@@ -17,12 +17,12 @@ from scan_bench import bench_text, read_ports, read_table  # noqa: E402
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s.*\s(pass|FAIL)\b")
 
 
-def read_members(path):
+def read_members(path, wanted="flop"):
     members = {}
     with open(path) as handle:
         for line in handle:
             chain, position, kind, instance = line.split(maxsplit=3)
-            if kind == "flop":
+            if kind == wanted:
                 members.setdefault(int(chain), []).append((int(position), instance.strip()))
     return members
 
@@ -43,6 +43,15 @@ def scan_input(text, name):
     if not pin:
         raise ValueError(f"{name} has no SI connection")
     return start + pin.start(1), start + pin.end(1), pin.group(1)
+
+
+def hold_closed(text, name):
+    """Tie a lockup latch's clock high, so that it never opens."""
+    start, end = instance_span(text, name)
+    pin = re.search(r"\.CLK\(([^()]*)\)", text[start:end])
+    if not pin:
+        raise ValueError(f"{name} has no CLK connection")
+    return text[:start + pin.start(1)] + "1'b1" + text[start + pin.end(1):]
 
 
 def cut(text, name):
@@ -119,6 +128,14 @@ def main():
             ("swap", swap(original, middle, partner), {first, last},
              f"SI of {middle} (chain {last}) and {partner} (chain {first}) exchanged"),
         ]
+
+        # A level with lockup latches must also fail where one never opens
+        latches = read_members(arguments.members, "latch")
+        if latches:
+            chain = min(latches)
+            position, latch = latches[chain][len(latches[chain]) // 2]
+            cases.append(("closed", hold_closed(original, latch), {chain},
+                          f"lockup latch {latch} (chain {chain}, after flop {position}) held closed"))
     except (OSError, ValueError) as error:
         print(f"FAIL  cannot run: {error}")
         return 1

@@ -50,6 +50,15 @@ names  = ["mu_data[40]", "mu_data[41]", "mu_data[42]", "mu_data[43]", "mu_data[4
           "sec7_data[62]", "sec7_data[63]"]
 reason = "reserved bits of the muon word ([49:40], [62:60]) and of the track word ([62:60] and the configuration flag [63]), which the specification sets to 0 and the block ignores"
 
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "lockup latches, open while the clock is low, where a scan chain passes from one clock tap to another; they sit between a scan flop's output and the next scan input only"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -115,8 +115,8 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 # =============================================================================
 
 $(TOP_BUILD)/cts.stamp: stamp-check $(TOP_BUILD)/place.odb $(TOP_TILE_LIB_FF)
-	$(call content_stamp,$@,$(TOP_BUILD)/place.odb $(TOP_FUNC_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) $(TOP_SETUP) \
-	    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS))
+	$(call content_stamp,$@,$(TOP_BUILD)/place.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) $(TOP_SETUP) \
+	    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/lockup.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,cts)
@@ -129,7 +129,7 @@ export KIT_FILL_CELLS ?= $(foreach vt,$(ASAP7_VTS),FILLERxp5_ASAP7_75t_$(call as
 export KIT_RCX_RULES  ?= $(ASAP7_DIR)/rcx_patterns.rules
 
 $(TOP_BUILD)/route.stamp: stamp-check $(TOP_BUILD)/cts.odb
-	$(call content_stamp,$@,$(TOP_BUILD)/cts.odb $(TOP_FUNC_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) $(TOP_SETUP) \
+	$(call content_stamp,$@,$(TOP_BUILD)/cts.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) $(TOP_SETUP) \
 	    $(TOP_FLOW)/route.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS) $(KIT_RCX_RULES))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp

@@ -18,13 +18,23 @@ flow::bar_cells
 flow::tool_hook
 
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] lockup.tcl]
+
+# The latches' own nets, and those that lost a load to them, are repaired
+# before the tree's timing is judged.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # =============================================================================
 # Constraints against the built tree
 # =============================================================================
 
-# Port budgets now count from the registers' mean clock arrival. The shift
-# mode is timed too, so that hold on the scan paths is repaired.
+# Port budgets now count from the registers' mean clock arrival, whose
+# reference pin is chosen when the constraints are read, so the wires are
+# estimated first. The shift mode is timed too, so that hold on the scan
+# paths is repaired.
+estimate_parasitics -placement
 flow::read_modes [list [list func $func_sdc] [list shift $shift_sdc]] [macro_corner_libs]
 estimate_parasitics -placement
 report_clock_tree_latencies cts_built
