@@ -245,12 +245,16 @@ clock_tree_synthesis -clk_nets $tree_nets \
 # group of register pins also unloads the buffer above it, which speeds
 # up its other leaves, so three passes are made against the same target.
 #
-# The output registers are aimed output_lead ahead of the mean. Port
-# budgets count from the registers' mean arrival, for the minimum output
-# delay too, so a larger lead only moves the data back behind hold
-# buffers. The sign-off holds port registers within 5% of the period of
-# the mean (34.6 ps), and read a lead of 25 ps at SS here as 58 ps.
-set output_lead 10.0
+# The output registers are aimed at the mean arrival of the top's
+# registers, midway between early and late, which is where the sign-off
+# counts port budgets from and holds port registers within 5% of the
+# period (34.65 ps). Port budgets count from that mean for the minimum
+# output delay too, so an early tap only moves the data back behind hold
+# buffers. An aim at the mean of the leaves, which the many small gated
+# leaves pull early, left them 41 ps ahead. The routed layout puts them
+# about 11 ps further ahead than the placed estimate does, and a delay cell
+# is a 30 ps step, so they are aimed output_lag behind the mean.
+set output_lag 15.0
 set pad_cell  BUFx4_ASAP7_75t_L
 set pad_delay 30.0
 
@@ -270,16 +274,26 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set target [tcl::mathfunc::max {*}[dict values $leaves]]
     }
 
-    # The output registers are delayed as one group ahead of their tap,
-    # aimed at the mean of the other leaves less output_lead
-    set others [dict values $leaves]
-    set output_aim [expr {[tcl::mathop::+ {*}$others] / [llength $others] - $output_lead}]
-    set total 0.0
-    foreach pin $output_clock_pins {
-        set total [expr {$total + [lindex [flow::clock_arrival $pin ss] 1]}]
+    # The output registers are delayed as one group ahead of their tap
+    set register_total 0.0
+    set register_count 0
+    set output_total 0.0
+    foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        set arrival [flow::clock_arrival $pin ss]
+        if {![llength $arrival]} {
+            continue
+        }
+        set middle [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+        set register_total [expr {$register_total + $middle}]
+        incr register_count
+        if {[get_full_name $cell] in $output_registers} {
+            set output_total [expr {$output_total + $middle}]
+        }
     }
+    set output_aim [expr {$register_total / $register_count + $output_lag}]
     set output_pin [get_pins clock_output/A]
-    dict set leaves $output_pin [expr {$total / [llength $output_clock_pins]}]
+    dict set leaves $output_pin [expr {$output_total / [llength $output_clock_pins]}]
     puts [format "clock: output registers at %.1f ps, aimed at %.1f ps" [dict get $leaves $output_pin] $output_aim]
 
     set delayed 0
@@ -318,15 +332,18 @@ detailed_placement
 # SRAM clock pins
 # =============================================================================
 
-# Each SRAM clock pin joins the leaf net whose driver is nearest, among
-# those of registers in the south band
+# Each SRAM takes a buffer of its own beside its clock pins, fed from
+# the input of the nearest leaf driver of the south band, so that it is
+# clocked with that leaf. Joined to the leaf itself, the two SRAM pins
+# loaded it to 66 fF and its registers saw 87 ps of clock slew at TT.
+set sram_clock_cell BUFx12f_ASAP7_75t_L
 set leaf_drivers {}
 foreach net [$block_db getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
     set drives_register 0
@@ -338,21 +355,39 @@ foreach net [$block_db getNets] {
     }
     lassign [flow::pin_place $driver] x y
     if {$drives_register && $y < $tile_y0} {
-        lappend leaf_drivers [list $x $y $net]
+        lappend leaf_drivers [list $x $y [$driver getInst]]
     }
 }
+set sram_pins {}
 foreach iterm $sram_clock_pins {
-    lassign [flow::pin_place $iterm] x y
+    dict lappend sram_pins [[$iterm getInst] getName] $iterm
+}
+dict for {sram pins} $sram_pins {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        lassign [flow::pin_place $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
     set best {}
     set nearest 1e9
     foreach entry $leaf_drivers {
-        lassign $entry driver_x driver_y net
+        lassign $entry driver_x driver_y inst
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $nearest} {
             set nearest $distance
-            set best $net
+            set best $inst
         }
     }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $nearest]
+    set feed [[$best findITerm A] getNet]
+    set name clock_sram_[name_index [$block_db findInst $sram]]
+    set inst [flow::clock_buffer $name $sram_clock_cell $x $y]
+    [$inst findITerm A] connect $feed
+    flow::move_pins $pins [flow::buffer_output $inst ${name}_net]
+    set_dont_touch $name
+    puts [format "clock: %s beside %s, fed as %s, %.1f um away" $name $sram [$best getName] $nearest]
 }
+detailed_placement

@@ -9,7 +9,6 @@ source [file join [file dirname [info script]] latency.tcl]
 
 flow::read_both_corners [macro_corner_libs]
 flow::load_stage cts
-flow::read_modes [list [list func $func_sdc] [list shift $shift_sdc]] [macro_corner_libs]
 flow::set_wires $signal_layers $clock_layers
 flow::bar_cells
 flow::tool_hook
@@ -35,6 +34,11 @@ set folder [flow::build_path reports]
 file mkdir $folder
 global_route -congestion_report_file [file join $folder route_congestion.rpt] -verbose
 
+# The constraints choose their port reference pins from the timing at
+# hand, as the sign-off does, so the routed wires are estimated before
+# they are read and again for the new scenes.
+estimate_parasitics -global_routing
+flow::read_modes [list [list func $func_sdc] [list shift $shift_sdc]] [macro_corner_libs]
 estimate_parasitics -global_routing
 report_clock_tree_latencies global_route
 flow::report_stage global_route $vt_pattern
