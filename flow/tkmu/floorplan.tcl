@@ -104,6 +104,17 @@ foreach sram $srams {
 # Rows, keep-outs and taps
 # =============================================================================
 
+# The sector pins along the south edge keep the grid's vias off the
+# bottom ground rail for about 40 um beside each SRAM's pin edge, so cells
+# in the first row drew their current along the M1 rail and dropped 2.1%
+# against the top's 2.0%. The first row is removed.
+set block_db [ord::get_db_block]
+foreach row [$block_db getRows] {
+    if {[lindex [$row getOrigin] 1] == 0} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Row pieces under 5 um are dropped, so the channels between tiles hold no
 # row and top cells stay in the bands and at the two ends of the tile row.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
