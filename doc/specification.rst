@@ -908,11 +908,14 @@ The clock enters at the west end. A designed trunk runs along the south band
 with balanced taps for the sixteen tile clock pins (centre of each tile's
 south edge) and for the top's register groups in both bands. The top
 balances its registers to the tile pin arrival plus the tile's own insertion
-delay. The output registers are the exception. They take an early tap so
-that the output budget is met (section 10.4), and a plain transfer register
-on the balanced tree feeds them. The SRAM clock pins hang on the register
-tree beside R1. All clock gates are ``tkmu_clock_gate`` on the ASAP7
-integrated clock gate, with ``scan_en`` on their test enable.
+delay. The output registers take a tap of their own from the centre of the
+trunk, delayed to the mean arrival of the top's registers, from which the
+port budgets count (section 10.4), and a plain transfer register on the
+balanced tree feeds them. Each SRAM has a clock buffer of its own beside
+its clock pins, fed where the nearest register leaf of the south band is
+fed, so that the SRAM is clocked with the registers beside R1 and their
+leaf keeps a sharp edge. All clock gates are ``tkmu_clock_gate`` on the
+ASAP7 integrated clock gate, with ``scan_en`` on their test enable.
 
 The clock budgets at SS are given below.
 
@@ -946,6 +949,13 @@ Port                            Width  Use
 ``scan_out[NSCAN-1:0]``         40     chain outputs
 ==============================  =====  ================================================
 
+Where a chain passes from the flops of one clock tap to those of another,
+or from a tile to its tail, a lockup latch (``DLLx1``, open while its clock
+is low) stands beside the launching flop and takes that flop's clock. It
+holds each shifted bit for half a cycle, so shift hold does not depend on
+the skew between the taps' trees. Registers behind a clock gate belong to
+the gate's tap. The lockup latches carry no function and add no shift cycle.
+
 Every chain ends in top flops near the west edge, which drive ``scan_out``.
 A tile chain therefore continues from the tile's ``scan_out`` pin through a
 tail of four top flops at the west end. This is needed because ``scan_out``
@@ -959,14 +969,14 @@ The placed chains are given below.
 Chains                      Count   Flops
 ==========================  ======  ==========================================
 tile chains                 32      902 and 901 in each tile, then 4 top flops
-top chains                  8       1,144 to 1,274 top flops each
+top chains                  8       1,143 to 1,276 top flops each
 ==========================  ======  ==========================================
 
 The tile's 1,803 flops leave room under the 2,900 at which a third chain
 would be needed. The rest of the top's 9,931 flops are cut into sixteen
 strips of equal count for the eight top chains, and one chain crosses the
-tile row at the east end. The figures are those of tkmu_tile-place-2 and
-tkmu-place-3.
+tile row at the east end. The tile's figures are those of tkmu_tile-place-2,
+the top's those of tkmu-route-4, which also has 714 lockup latches.
 
 9. Floorplan
 ============
@@ -1020,6 +1030,8 @@ the centre, where R2 sits, and the sector's input registers and R1 lie
 between the SRAM and the replay controller. The SRAM pins need about 50 ps
 of hold at every corner, so that space also holds their hold buffers. Rows
 stop 2 um beside every macro and four rows (1.08 um) above and below it.
+The first row along the south edge is left out, because the sector pins
+there keep the grid's vias off its ground rail beside each SRAM.
 
 9.3 Pins
 --------
