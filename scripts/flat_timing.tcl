@@ -123,6 +123,13 @@ proc section {name min_max paths} {
         return
     }
     set edge [expr {$min_max eq "max" ? $::period : 0.0}]
+
+    # A scan lockup latch opens on the falling edge, where the timer checks
+    # the setup of its data, so that capture is a plain one too.
+    set cell [get_property [get_cells -of_objects [$worst pin]] ref_name]
+    if {$min_max eq "max" && [string match DLL* $cell]} {
+        set edge [expr {$::period / 2}]
+    }
     set plain [expr {![$worst is_path_delay] && abs([$worst target_clk_time] - $edge) < 1e-13}]
     set slack [ps [$worst slack]]
     figure ${key}_ps $slack
