@@ -67,3 +67,11 @@ sign-off needs. The path from ``sec6_data[4]`` carries eight and keeps
 45.6 ps of hold slack at FF, while its setup at SS is +3.1 ps at sign-off
 and -5.8 ps in the flat timing. The cause in the repair's view of hold was
 not found.
+
+Two trials on this layout's clock stage were judged by a partial sign-off
+(``--only slack``) and not taken. Both left hold repair to the routing
+stage alone, which the flat timing then passed, but sign-off found hold at
+FF in the ``shift`` mode a little short on the same kind of path::
+
+    no hold repair at the clock stage              60,770 cells   setup +5.9 ps   hold -2.3 ps  (sec7_data[48])
+    the same, 10 ps of hold margin at routing      60,854 cells   setup +0.4 ps   hold -1.1 ps  (sec7_data[48])
