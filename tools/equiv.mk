@@ -104,14 +104,17 @@ endef
 
 # Values that the RTL leaves open are taken as don't care only where the
 # units above proved that none of them reaches an output.
-# $(call equiv_run,BLOCK,TOP,DATABASE,SOURCES,BLACKBOXES,STAGES)
+# The top's scan lockup latches drive scan inputs alone, which scan_en at
+# 0 deselects; prepare_netlist.py checks that and joins each latch's
+# output to its input, since the latches have no partner in the RTL.
+# $(call equiv_run,BLOCK,TOP,DATABASE,SOURCES,BLACKBOXES,STAGES,PREPARE_OPTIONS)
 define equiv_run
 	@echo "$(1): equivalence of $(notdir $(3)) with the RTL"
 	@rm -rf $(EQUIV_ROOT)/$(1) && mkdir -p $(EQUIV_ROOT)/$(1)/in
 	$(call equiv_units,$(1),$(2),$(4),$(5))
 	@NETLIST_DB=$(3) NETLIST_OUT=$(EQUIV_ROOT)/$(1)/in/layout.v $(call pnr_run,1) scripts/write_netlist.tcl \
 	    > $(EQUIV_ROOT)/$(1)/netlist.log 2>&1 || { tail -n 20 $(EQUIV_ROOT)/$(1)/netlist.log; exit 1; }
-	@python3 scripts/prepare_netlist.py $(EQUIV_ROOT)/$(1)/in/layout.v $(EQUIV_ROOT)/$(1)/in/net.v --drop-port scan_out
+	@python3 scripts/prepare_netlist.py $(EQUIV_ROOT)/$(1)/in/layout.v $(EQUIV_ROOT)/$(1)/in/net.v --drop-port scan_out $(7)
 	@$(SYNTH) ref --top $(2) $(addprefix --lib ,$(KIT_LIBS_SS)) $(addprefix --blackbox ,$(5)) --remove-port scan_out \
 	    --findings $(EQUIV_ROOT)/$(1)/in/findings.txt -o $(EQUIV_ROOT)/$(1)/in/ref.v $(abspath $(4)) \
 	    > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 || { tail -n 20 $(EQUIV_ROOT)/$(1)/ref.log; exit 1; }
@@ -130,6 +133,6 @@ equiv-tile: $(TILE_BUILD)/final.odb
 	$(call equiv_run,tkmu_tile,tkmu_tile,$(TILE_BUILD)/final.odb,$(TILE_SOURCES),,$(TILE_BUILD)/stages)
 
 equiv-top: $(TOP_BUILD)/final.odb
-	$(call equiv_run,tkmu,tkmu,$(TOP_BUILD)/final.odb,$(TOP_EQUIV_SOURCES),tkmu_tile fakeregfile_128x64,$(TOP_BUILD)/stages)
+	$(call equiv_run,tkmu,tkmu,$(TOP_BUILD)/final.odb,$(TOP_EQUIV_SOURCES),tkmu_tile fakeregfile_128x64,$(TOP_BUILD)/stages,--bridge-latches '^DLL')
 
 .PHONY: equiv-tile equiv-top
