@@ -59,8 +59,9 @@ TOP_SCAN_PORTS   = $(shell echo $$(( 16 * $(TILE_CHAINS) + $(TOP_CHAINS) )))
 # =============================================================================
 
 # Every level is rebuilt to GDS, then judged; every step runs, and the
-# target fails at the end if any of them failed.
-signoff: tile-gds top-gds
+# target fails at the end if any of them failed. The tile's rebuilt check
+# compares its freshly written LEF and Liberty with the committed ones.
+signoff: tile-gds top-gds $(addprefix $(TILE_BUILD)/,$(TILE_VIEW_FILES))
 	@status=0; \
 	$(SIGNOFF) run signoff/tkmu_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tkmu_tile || status=1; \
 	$(SIGNOFF) run signoff/tkmu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tkmu || status=1; \
