@@ -18,3 +18,10 @@ tkmu-signoff-3,6e9f3ad,tkmu,signoff,-34.6,-7057.0,4.1,0,,65250,9029.7,10.4,layou
 scan-sim-1,76a8cef,tkmu,scan shift,,,,,,,,,every chain shifts with its traced length and polarity: tile 2 chains of 901 and 902 flops; top 40 ports of 905 to 1276; damaged copies fail on exactly the damaged chains
 flat-timing-1,f909f6e,tkmu,flat timing,-33.1,,25.9,,,,,,top of tkmu-route-3 with sixteen tiles of tkmu_tile-route-2; adv +73.9 ps SS +380.7 FF; R1 to R2 +186.9 SS; R2 to R3 +12.1 SS +306.8 FF; skew 78.1 ps SS 58.3 FF; worst setup on sector inputs at SS
 tkmu-signoff-4,803c990,tkmu,signoff,-34.6,-7057.0,4.1,0,0,65250,9029.7,10.4,whole run on the layout of tkmu-route-3; 26 passed; open: slack (sector input setup at SS); clocks (output port skew 41.3 ps; slew 85.8 ps at TT); ir (VSS 2.13%); drc; lvs; equiv; rtl; gatesim; mutants; levels passed; power 173.8 mW; recorded in runs/signoff.csv
+tkmu-route-4,9bbf378,tkmu,final,-0.0,0.0,5.2,0,0,66098,9199.2,10.8,lockup latches (714); constraints read after the wires are estimated; output tap at the registers' mean plus 15 ps; one clock buffer a SRAM; no row at y = 0; extracted by the flow; skew across the hierarchy 70 ps SS and 38 ps FF
+tkmu-signoff-5,9bbf378,tkmu,signoff,1.5,,7.5,0,,66098,9199.2,10.8,layout of tkmu-route-4; --only timing ir structure placement routing; setup +1.5 ps SS; port skew 19.1 ps; clock slew 33.6 ps TT; VSS 1.02% VDD 1.08%; failed only on the four stale pending rows
+flat-timing-2,9c94224,tkmu,flat timing,-5.8,,8.9,,,,,,top of tkmu-route-4 with sixteen tiles; adv +108.7 ps SS +399.7 FF; R1 to R2 +172.3 SS; R2 to R3 +10.6 SS +316.2 FF; skew 70.4 ps SS 37.9 FF over edge-triggered pins; all-path setup -5.8 ps on sec6_data[4] (sign-off +3.1 ps)
+scan-sim-2,9c94224,tkmu,scan shift,,,,,,,,,all 40 chains of tkmu-route-4 shift through 714 lockup latches; tile chains 905 and 906 flops; top chains 1143 to 1276; a cut and a swap and a latch held closed each fail exactly their chains
+tkmu-equiv-1,d752f18,tkmu,equivalence,,,,,,,,,final netlist of the flow of bc5184a proved equal to the RTL in 6.7 s (whole target 52 to 74 s); the guide netlists declare the boxes; open RTL values proved unreachable in 5 of 40 module variants; one AND made OR is caught (out_valid; 46 cycles)
+tkmu-equiv-2,e1d8d6e,tkmu,equivalence,,,,,,,,,final netlist of tkmu-route-4 with its 714 lockup latches bridged proved equal to the RTL in 8 s (whole target 70 s); without bridging no verdict at 816 s; an inverted out_valid buffer is caught
+tkmu_tile-signoff-4,306c1a7,tkmu_tile,signoff,4.8,0.0,6.9,0,0,14395,2000.3,72.3,whole run on the tile rebuilt on this machine (same views as committed); SIGNOFF PASS; power 3.86 mW
