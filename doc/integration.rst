@@ -119,10 +119,10 @@ so timing figures through them are estimates.
 
 The measured figures (cells, area, timing, IR drop) and the sign-off state
 of each level are kept in the README and in the run records. Both levels
-are routed to GDS at full size. The tile signs off (tkmu_tile-signoff-3),
-and its LEF and Liberty at SS, TT and FF in ``views/tkmu_tile/`` are held
-equal to its layout by the sign-off's rebuilt check. The top does not sign
-off yet: its last whole run (tkmu-signoff-4) misses the sector input
-budget at SS by 34.6 ps, the output registers' port skew, the clock slew
-of the reset copies at TT and the VSS drop beside SRAM 5, so its views are
-preliminary. The RTL is frozen at commit b962005.
+are routed to GDS at full size and signed off, the tile by
+tkmu_tile-signoff-4 and the top, with the tile as a hardened block, by
+tkmu-signoff-7. The tile's LEF and Liberty at SS, TT and FF in
+``views/tkmu_tile/`` are held equal to its layout by the sign-off's rebuilt
+check. The top meets setup at SS by only 1.5 ps, on a sector input, so a
+change of the input budget or of the top's clock insertion must be timed
+again before the views are used. The RTL is frozen at commit b962005.

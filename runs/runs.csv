@@ -25,3 +25,5 @@ scan-sim-2,9c94224,tkmu,scan shift,,,,,,,,,all 40 chains of tkmu-route-4 shift t
 tkmu-equiv-1,d752f18,tkmu,equivalence,,,,,,,,,final netlist of the flow of bc5184a proved equal to the RTL in 6.7 s (whole target 52 to 74 s); the guide netlists declare the boxes; open RTL values proved unreachable in 5 of 40 module variants; one AND made OR is caught (out_valid; 46 cycles)
 tkmu-equiv-2,e1d8d6e,tkmu,equivalence,,,,,,,,,final netlist of tkmu-route-4 with its 714 lockup latches bridged proved equal to the RTL in 8 s (whole target 70 s); without bridging no verdict at 816 s; an inverted out_valid buffer is caught
 tkmu_tile-signoff-4,306c1a7,tkmu_tile,signoff,4.8,0.0,6.9,0,0,14395,2000.3,72.3,whole run on the tile rebuilt on this machine (same views as committed); SIGNOFF PASS; power 3.86 mW
+tkmu-signoff-6,d752f18,tkmu,signoff,1.5,,7.5,0,0,66098,9199.2,10.8,whole run on the layout of tkmu-route-4; failed only levels (the tile not yet judged on this machine); power 112.9 mW without the tiles
+tkmu-signoff-7,d752f18,tkmu,signoff,1.5,,7.5,0,0,66098,9199.2,10.8,whole run on the layout of tkmu-route-4; SIGNOFF PASS; 29 passed; port skew 19.3 ps; clock slew 33.6 ps TT; IR 1.08%; mutants 28 of 30 and 15 of 20; coverage 99.8% and 99.3%; power 174.7 mW; recorded in runs/signoff.csv

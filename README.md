@@ -12,9 +12,10 @@ broadcast and the merge. The specification is `doc/specification.rst`.
 
 ![Routed top level: sixteen tiles (yellow), eight SRAMs (green), the clock trunk (red)](doc/tkmu_placed.png)
 
-The tile is signed off (SIGNOFF PASS, run tkmu_tile-signoff-3). **The top
-is not signed off**: its open items stand in `signoff/pending` and below.
-The RTL is frozen at commit b962005.
+Both levels are signed off: the tile by tkmu_tile-signoff-4 and the top,
+with the tile as a hardened block, by tkmu-signoff-7 (SIGNOFF PASS). One own
+check stays open and is listed in `signoff/pending` (see Status). The RTL
+is frozen at commit b962005.
 
 ## Targets and results
 
@@ -23,22 +24,26 @@ Each figure names the run that made it (records in `runs/`, table in
 
 | Target | Limit | Tile | Top | Runs, commits |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +4.8 ps | -34.6 ps (sector inputs), open | tkmu_tile-signoff-3 61841d4, tkmu-signoff-4 803c990 |
-| Hold at SS and FF, both modes | 0 ps | +6.9 ps | +4.1 ps | same |
-| Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +73.9 ps, R2 to R3 +12.1 ps at SS | flat-timing-1 f909f6e |
-| Skew across the hierarchy | 120 ps | | 78.1 ps SS, 58.3 ps FF | flat-timing-1 f909f6e |
-| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.22% | VDD met, VSS 2.13%, open | tkmu_tile-signoff-3, tkmu-signoff-4 |
-| Router and DRC violations | none | 0, 0 | 0, 0 | tkmu_tile-signoff-3, tkmu-signoff-4 |
+| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +4.8 ps | +1.5 ps | tkmu_tile-signoff-4 306c1a7, tkmu-signoff-7 d752f18 |
+| Hold at SS and FF, both modes | 0 ps | +6.9 ps | +7.5 ps | same |
+| Output port skew from the registers' mean | 34.65 ps | 4.3 ps | 19.3 ps | same |
+| Clock slew at TT | 60 ps | 41.8 ps | 33.6 ps | same |
+| Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +108.7 ps, R2 to R3 +10.6 ps at SS | flat-timing-2 9c94224 |
+| Flat timing, all paths at SS | 0 ps | | -5.8 ps on one sector input, open | flat-timing-2 9c94224 |
+| Skew across the hierarchy | 120 ps | | 70.4 ps SS, 37.9 ps FF | flat-timing-2 9c94224 |
+| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.22% | VSS 1.02%, VDD 1.08% | tkmu_tile-signoff-4, tkmu-signoff-7 |
+| Router and DRC violations | none | 0, 0 | 0, 0 | tkmu_tile-signoff-4, tkmu-signoff-7 |
+| Equivalence of the final netlist with the RTL | proved | 6 s | 8 s, 714 lockup latches bridged | tkmu-equiv-2 e1d8d6e |
 | SLVT share | 25% | 0% | 0% | tkmu_tile-signoff-3, tkmu-route-3 6e9f3ad |
 | Tile utilization | 68% | 68% of synthesized area, 69.0% placed, 72.3% routed | | tkmu_tile-route-2 6508763 |
-| Channels between tiles | 12 um | | 4.14 um | tkmu-route-3 |
-| Scan chains | under 1,500 flops | 901, 902 | 40 ports, 905 to 1,276 | scan-sim-1 76a8cef |
+| Channels between tiles | 12 um | | 4.14 um | tkmu-route-4 9bbf378 |
+| Scan chains | under 1,500 flops | 901, 902 | 40 ports, 905 to 1,276, 714 lockup latches | scan-sim-2 9c94224 |
 | Latency, last track beat to first output beat | 320 cycles | | 308 (muon frame 8 cycles late), 297 | bench `workload`, 61841d4 |
 | Cycles per event, back to back | 648 | | 330 | bench `throughput`, 61841d4 |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 15 of 20 | tkmu_tile-signoff-3, tkmu-signoff-4 |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.3% | tkmu_tile-signoff-3, tkmu-signoff-4 |
-| Placed cells, sixteen tiles and top | about 318,000 | 14,395 | 65,250; 295,570 in all | tkmu_tile-route-2, tkmu-route-3 |
-| Power at the workload | | 3.86 mW | 173.8 mW | tkmu_tile-signoff-3, tkmu-signoff-4 |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 15 of 20 | tkmu_tile-signoff-4, tkmu-signoff-7 |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.3% | tkmu_tile-signoff-4, tkmu-signoff-7 |
+| Placed cells, sixteen tiles and top | about 318,000 | 14,395 | 66,098; 296,418 in all | tkmu_tile-route-2, tkmu-route-4 |
+| Power at the workload | | 3.86 mW | 174.7 mW, tiles included | tkmu_tile-signoff-4, tkmu-signoff-7 |
 
 `SLOTS` is 1: at 2 the design placed 437,000 cells against the 318,000
 estimate, at 1 it placed 248,000, which is nearer (specification, section
@@ -52,21 +57,21 @@ Closed:
   three faults of the plan and three found by the checker fixed
 - reference model and twelve generated bench cases; all pass on the RTL,
   in Verilator and in the team simulator
-- both levels through clock tree, routing, GDS and hand-off views; the
-  tile signed off; the top's whole run (tkmu-signoff-4) passes 26 checks
-  and leaves the four items below
-- scan shift through every chain of both final netlists, four-state reset
-  check, flat timing and skew across the hierarchy
+- both levels through clock tree, routing, GDS and hand-off views, and
+  both signed off (tkmu_tile-signoff-4, tkmu-signoff-7)
+- lockup latches wherever a scan chain changes clock tap, and scan shift
+  through every chain of both final netlists; four-state reset check
+- both final netlists proved equal to the RTL by the equivalence checker
+  in CI (tkmu-equiv-2)
+- flat timing of the adv and broadcast paths, and skew across the
+  hierarchy (flat-timing-2)
 - RTL freeze at b962005
 
-Open (each listed in `signoff/pending` with its figure):
-- top, setup at SS on the sector inputs: -34.6 ps on 514 pin registers
-  against the 280 ps input budget, from the 636 ps clock insertion
-- top, port skew of the output registers (41.3 ps against 34.65 ps) and a
-  clock slew of 85.8 ps at TT on the reset copies
-- top, IR drop on VSS, 2.13% against 2.0%, beside SRAM 5
-- top, the equivalence checker gives no verdict on the top's netlist in
-  its budget (the tile's final netlist is proved in about 10 s)
+Open:
+- own flat timing, all paths at SS: -5.8 ps from `sec6_data[4]` into its
+  pin register, where the sign-off reads +3.1 ps. The routed repair gives
+  the sector inputs more hold buffers than sign-off needs (45.6 ps of hold
+  slack at FF on that path). Listed as `flat_timing_routed`.
 - the known limits of event collection in the specification, section
   5.2.1, which need frames that break the lane rules in one cycle
 
@@ -80,11 +85,11 @@ tool runs each step, and their versions, are in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage; both levels through detailed routing; early sign-off; floorplan, route, SLVT, flat timing and scan checks; equivalence |
+| `make ci` | the test command: lock, design, bench, mutants and coverage; both levels through detailed routing; early sign-off; floorplan, route, SLVT, flat timing and scan checks; equivalence of both final netlists |
 | `make sim`, `make sim-verilator` | the twelve bench runs in the team simulator or in Verilator |
 | `make cases`, `make cases-check` | regenerate the bench cases from the reference model, or check them |
 | `make model` | the protocol models |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and every own check; the misses are the next work |
+| `make signoff` | both levels rebuilt to GDS with the tile's views, the sign-off command on each, and every own check |
 | `make tile-final`, `make top-final` | either level from synthesis to its routed, extracted layout |
 | `make views` | hand-off views of both levels in `build/views/` |
 | `make tile-views` | copy the tile's rebuilt LEF and Liberty into `views/tkmu_tile/` for commit |
