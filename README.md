@@ -74,6 +74,12 @@ Open:
   slack at FF on that path). Listed as `flat_timing_routed`.
 - the known limits of event collection in the specification, section
   5.2.1, which need frames that break the lane rules in one cycle
+- the clock budget table of the specification, section 8.1, plans 310 ps
+  of balanced insertion at SS, and the top has about 640 ps
+  (tkmu-route-4). Sign-off, the port budgets and the 120 ps skew across
+  the hierarchy are met with it, and the table was not revised.
+- five control mutants of the top survive (tkmu-signoff-7), within the
+  bar of 70%, with no test added for them yet
 
 ## Use
 
