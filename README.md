@@ -78,8 +78,8 @@ Open:
   of balanced insertion at SS, and the top has about 640 ps
   (tkmu-route-4). Sign-off, the port budgets and the 120 ps skew across
   the hierarchy are met with it, and the table was not revised.
-- five control mutants of the top survive (tkmu-signoff-7), within the
-  bar of 70%, with no test added for them yet
+- seven mutants of the top survive (tkmu-signoff-7), five of them in the
+  control draw, within the bars, with no test added for them yet
 
 ## Use
 
