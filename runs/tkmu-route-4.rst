@@ -75,3 +75,13 @@ FF in the ``shift`` mode a little short on the same kind of path::
 
     no hold repair at the clock stage              60,770 cells   setup +5.9 ps   hold -2.3 ps  (sec7_data[48])
     the same, 10 ps of hold margin at routing      60,854 cells   setup +0.4 ps   hold -1.1 ps  (sec7_data[48])
+
+A third trial removed spare hold buffers from the routed database: a
+session that extracts the routed top chose, on every input path with less
+than 30 ps of setup at SS, as many hold buffers as left 12 ps of hold, and
+a second session removed them and routed the changed nets again (509
+buffers from 359 paths, no router violation). The partial sign-off
+then read setup +2.0 ps at SS, now on an internal path
+(``u_loader.bus_data[4]`` to ``g_load[6].u_stage.ld_data[4]``), and hold
++6.1 ps, and the flat timing still read -4.0 ps on ``sec2_valid``. The
+gain did not justify a new layout stage, and it was not taken.
