@@ -989,6 +989,24 @@ def last_group_event(rng):
     return content
 
 
+def sector_count_events(stim, rng, start):
+    full = EventBuilder(rng, NOGAP_CONFIG)
+    eta, phi = slot(1, 2)
+    far = full.track(eta, phi + 6, pt=gev(25), sector=1, position=tm.TRACKS_PER_SECTOR - 1)
+    full.muon(eta, phi, gev(25), matched=1, matched_index=far)
+    first = full.build()
+
+    short = EventBuilder(rng, NOGAP_CONFIG)
+    near = short.track(-eta - 600, phi + 900, pt=gev(18), sector=1, position=2)
+    short.track(eta + 600, phi - 900, pt=gev(3), sector=1, position=0)
+    short.track(eta + 600, phi - 800, pt=gev(4), sector=1, position=1)
+    short.muon(-eta - 600, phi + 896, gev(18), matched=1, matched_index=near)
+    second = short.build()
+
+    send_event(stim, 4, first, start, start)
+    send_event(stim, 5, second, start + 100, start + 100)
+
+
 def case_nogap(rng):
     stim = Stimulus()
     stim.config(8, NOGAP_CONFIG)
@@ -1003,7 +1021,11 @@ def case_nogap(rng):
     start = 660
     track_end, _ = send_event(stim, 2, last_group_event(rng), start, start + 20)
     send_event(stim, 3, physics_event(rng), track_end + 100, track_end + 1)
-    return stim, [0, 1, 2, 3], 0
+
+    # A full sector 1 frame in bank 0 with the match last, and a short one in
+    # bank 1 that ends during the first replay
+    sector_count_events(stim, rng, 1400)
+    return stim, [0, 1, 2, 3, 4, 5], 0
 
 
 # -----------------------------------------------------------------------------
@@ -1145,7 +1167,26 @@ def case_fifo_drops(rng):
     stim.frame(MUON_LANE, accept + 2, frame_words(swapped[0].muons, 0))
     send_event(stim, 1, swapped[1], accept + 32, muons=False)
     send_event(stim, 2, swapped[2], accept + 92)
-    return stim, [1, 3, 1, 2, 0, 6, 1, 2], 1 << tm.ERR_EVENT_DROPPED
+
+    # Sectors 0 and 1 alone start tags 2 and 4 of bank 0 in one cycle, so
+    # tag 2 is dropped and sector 0 sends its tag 4 frame later
+    builder = EventBuilder(rng, WORKLOAD_CONFIG)
+    eta, phi = slot(1, 5)
+    needed = builder.track(eta, phi - 4, pt=gev(30), sector=0, position=0)
+    builder.track(eta + 10, phi + 3, pt=gev(2), sector=1, position=0)
+    builder.muon(eta, phi, gev(30), matched=1, matched_index=needed)
+    clash = builder.build()
+    stray = [tm.track_word(pt=gev(9), charge=1, phi=phi + 2000, eta=-eta - 900, quality=2)
+             for _ in range(3)]
+    if replaced(clash, 0, stray).output(4) == clash.output(4):
+        raise AssertionError("the stray sector 0 frame would not show")
+    local_zero = stim.reset(local_zero + 900)
+    stim.config(local_zero + 8, WORKLOAD_CONFIG)
+    starts = {sector: local_zero + 41 for sector in range(2, tm.SECTORS)}
+    starts.update({0: local_zero + 80, 1: local_zero + 40})
+    stim.frame(0, local_zero + 40, frame_words(stray, 2))
+    send_event(stim, 4, clash, local_zero + 41, local_zero + 41, sector_starts=starts)
+    return stim, [1, 3, 1, 2, 0, 6, 1, 2, 4], 1 << tm.ERR_EVENT_DROPPED
 
 
 # -----------------------------------------------------------------------------
@@ -1195,7 +1236,9 @@ CASES = {
     "nogap": (case_nogap, 110,
               "A muon frame in the cycle after the previous event's last track beat (R3) and "
               "straight after a full muon frame, and the best match in track 511 with cone "
-              "tracks at positions 61 to 63 (R1)."),
+              "tracks at positions 61 to 63 (R1). Then a full sector 1 frame in bank 0 whose "
+              "last track is the match, and a three-track sector 1 frame in bank 1 that ends "
+              "while the first event replays."),
     "fifo_drops": (case_fifo_drops, 112,
                    "Muon frames whose events are dropped while another frame waits in the "
                    "FIFO or owns next: words of a dropped event behind a live frame, a drop by "
@@ -1204,7 +1247,9 @@ CASES = {
                    f"resent with three muons of the same tag, a {tm.MUONS_PER_EVENT}-muon "
                    "event dropped before a 10-muon one, and after a reset the muon frames of "
                    "events 1 and 0 in that order, which drop the complete event 0 behind the "
-                   "owner of next. Each has single-track sectors."),
+                   "owner of next. Each has single-track sectors. Last, sectors 0 and 1 alone "
+                   "start tags 2 and 4 of bank 0 in one cycle, and sector 0 sends its tag 4 "
+                   "frame later."),
     "lost_frame": (case_lost_frame, 111,
                    "Sector 0 sends two events before the other lanes send the first. Then "
                    f"sector 3 loses the frame of a {tm.MUONS_PER_EVENT}-muon event, and the next "
