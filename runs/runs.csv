@@ -27,3 +27,4 @@ tkmu-equiv-2,e1d8d6e,tkmu,equivalence,,,,,,,,,final netlist of tkmu-route-4 with
 tkmu_tile-signoff-4,306c1a7,tkmu_tile,signoff,4.8,0.0,6.9,0,0,14395,2000.3,72.3,whole run on the tile rebuilt on this machine (same views as committed); SIGNOFF PASS; power 3.86 mW
 tkmu-signoff-6,d752f18,tkmu,signoff,1.5,,7.5,0,0,66098,9199.2,10.8,whole run on the layout of tkmu-route-4; failed only levels (the tile not yet judged on this machine); power 112.9 mW without the tiles
 tkmu-signoff-7,d752f18,tkmu,signoff,1.5,,7.5,0,0,66098,9199.2,10.8,whole run on the layout of tkmu-route-4; SIGNOFF PASS; 29 passed; port skew 19.3 ps; clock slew 33.6 ps TT; IR 1.08%; mutants 28 of 30 and 15 of 20; coverage 99.8% and 99.3%; power 174.7 mW; recorded in runs/signoff.csv
+tkmu-signoff-8,f7e2456,tkmu,signoff,,,,,,,,,--only bench coverage mutants gatesim on the netlists of tkmu-route-4 with the new nogap and fifo_drops stimulus; mutants 28 of 30 and 17 of 20 (99 and 105 now caught); coverage 99.8% and 99.3%; gatesim passed

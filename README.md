@@ -40,7 +40,7 @@ Each figure names the run that made it (records in `runs/`, table in
 | Scan chains | under 1,500 flops | 901, 902 | 40 ports, 905 to 1,276, 714 lockup latches | scan-sim-2 9c94224 |
 | Latency, last track beat to first output beat | 320 cycles | | 308 (muon frame 8 cycles late), 297 | bench `workload`, 61841d4 |
 | Cycles per event, back to back | 648 | | 330 | bench `throughput`, 61841d4 |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 15 of 20 | tkmu_tile-signoff-4, tkmu-signoff-7 |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | tkmu_tile-signoff-4, tkmu-signoff-8 f7e2456 |
 | Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.3% | tkmu_tile-signoff-4, tkmu-signoff-7 |
 | Placed cells, sixteen tiles and top | about 318,000 | 14,395 | 66,098; 296,418 in all | tkmu_tile-route-2, tkmu-route-4 |
 | Power at the workload | | 3.86 mW | 174.7 mW, tiles included | tkmu_tile-signoff-4, tkmu-signoff-7 |
@@ -78,8 +78,10 @@ Open:
   of balanced insertion at SS, and the top has about 640 ps
   (tkmu-route-4). Sign-off, the port budgets and the 120 ps skew across
   the hierarchy are met with it, and the table was not revised.
-- seven mutants of the top survive (tkmu-signoff-7), five of them in the
-  control draw, within the bars, with no test added for them yet
+- five mutants of the top survive (tkmu-signoff-8). Stimulus was added
+  for two others, which now die. For these five the record gives the
+  reason each is not visible at the outputs, worked out by hand and not
+  proved.
 
 ## Use
 
