@@ -66,7 +66,7 @@ signoff: tile-gds top-gds $(addprefix $(TILE_BUILD)/,$(TILE_VIEW_FILES))
 	@status=0; \
 	$(SIGNOFF) run signoff/tkmu_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tkmu_tile || status=1; \
 	$(SIGNOFF) run signoff/tkmu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tkmu || status=1; \
-	for check in floorplan-check route-check check-vt checks flat-timing scan-sim xcheck equiv-tile equiv-top; do \
+	for check in views check-views floorplan-check route-check check-vt checks flat-timing scan-sim xcheck equiv-tile equiv-top; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -10,7 +10,11 @@ flow::read_corner $corner
 read_liberty [flow::setting TKMU_SRAM_LIB]
 read_liberty [flow::setting TKMU_TILE_LIB_[string toupper $corner]]
 flow::load_stage final
-set spef [flow::build_path final.spef]
+
+# The sign-off's extraction of this layout at the corner. The flow's own
+# reads the trunk about 10% faster, which made the model's input hold up
+# to 40 ps better than the sign-off's.
+set spef [flow::setting TOP_VIEWS_SPEF]
 read_spef $spef
 
 # The model is written from the functional constraints without the outside

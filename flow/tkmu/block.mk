@@ -186,10 +186,20 @@ $(TOP_BUILD)/reports/band_cuts.txt: $(TOP_BUILD)/final.def $(TOP_FLOW)/band_cuts
 # Hand-off views: LEF, Liberty at each corner, GDS, netlist, SPEF, SDC
 # =============================================================================
 
-$(TOP_BUILD)/abstract.stamp: stamp-check $(TOP_BUILD)/final.odb
-	$(call content_stamp,$@,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_FUNC_SDC) $(TOP_MACROS) \
+# The timing views and the SPEF come from the sign-off's extraction, so
+# a sign-off run of this very layout must come first (make signoff).
+TOP_SIGNOFF_RUN  := $(BUILD)/signoff/tkmu
+TOP_SIGNOFF_SPEF := $(addprefix $(TOP_SIGNOFF_RUN)/parasitics/,SS.spef TT.spef FF.spef)
+
+$(TOP_SIGNOFF_SPEF):
+	@echo "tkmu: $@ is missing: the views need a sign-off run of the top first"; exit 1
+
+$(TOP_BUILD)/abstract.stamp: stamp-check $(TOP_BUILD)/final.odb $(TOP_SIGNOFF_SPEF)
+	@python3 scripts/signoff_layout.py $(TOP_SIGNOFF_RUN)/report.json $(TOP_BUILD)/final.def
+	$(call content_stamp,$@,$(TOP_BUILD)/final.odb $(TOP_SIGNOFF_SPEF) $(TOP_FUNC_SDC) $(TOP_MACROS) \
 	    $(TOP_TILE_LIB_FF) $(TOP_TILE_LIB_TT) $(TOP_SETUP) $(TOP_FLOW)/abstract.tcl,$(TOP_KIT_WORDS))
 
+$(TOP_BUILD)/tkmu_%.lib: export TOP_VIEWS_SPEF = $(TOP_SIGNOFF_RUN)/parasitics/$(call corner_name,$*).spef
 $(TOP_BUILD)/tkmu_%.lib: $(TOP_BUILD)/abstract.stamp
 	$(call top_stage,abstract,$*)
 
@@ -209,8 +219,12 @@ $(TOP_HANDOFF)/tkmu.%: $(TOP_BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# One extraction serves SS and FF, as for the tile
-$(TOP_HANDOFF)/tkmu_%.spef: $(TOP_BUILD)/final.spef
+# The sign-off's extraction at each corner
+$(TOP_HANDOFF)/tkmu_ss.spef: $(TOP_SIGNOFF_RUN)/parasitics/SS.spef $(TOP_BUILD)/abstract.stamp
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/tkmu_ff.spef: $(TOP_SIGNOFF_RUN)/parasitics/FF.spef $(TOP_BUILD)/abstract.stamp
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -277,7 +291,7 @@ check-views-flat: $(VIEWS_FLAT_INPUTS)
 # run of the same layout. VIEWS_SIGNOFF may name another run's folder.
 # Arguments: session (reference or model), corner, libraries, top Liberty
 # and folder.
-VIEWS_SIGNOFF    ?= $(BUILD)/signoff/tkmu
+VIEWS_SIGNOFF    ?= $(TOP_SIGNOFF_RUN)
 corner_name       = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 views_ports_session = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(3)" \
