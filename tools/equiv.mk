@@ -21,9 +21,10 @@ equiv_modules   = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(1))
 # Job file
 # =============================================================================
 
-# $(call equiv_job,TOP,GOLDEN_X,CONSTANTS,RESET_CYCLES,WALL) writes job.yaml
-# in the current folder; CONSTANTS may be empty. Under golden_x: free the
-# netlist has to agree whatever an x of the reference holds.
+# $(call equiv_job,TOP,GOLDEN_X,CONSTANTS,RESET_CYCLES,WALL[,UNSET]) writes
+# job.yaml in the current folder; CONSTANTS may be empty. Under golden_x:
+# free the netlist has to agree whatever an x of the reference holds.
+# UNSET sets unset_registers (fixed unless given).
 define equiv_job
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -41,6 +42,7 @@ define equiv_job
   echo "reset_cycles: $(4)"; \
   echo "threads: $(EQUIV_THREADS)"; \
   echo "budget_wall_s: $(5)"; \
+  [ -z "$(6)" ] || echo "unset_registers: $(6)"; \
   echo "report_json: 'report.json'"; } > job.yaml
 endef
 
@@ -63,7 +65,10 @@ endef
 # open is synthesized alone and proved against its reference under
 # golden_x: free, from one cycle of its reset on. That shows that no such
 # value reaches its outputs, whatever its inputs do, so the level's own
-# job can take those values as don't care.
+# job can take those values as don't care. A register without reset may
+# hold any power-up value in both designs, and such a value is no open
+# value of the RTL, so the unit jobs let it be chosen after the reset
+# (the muon FIFO's head word is read while the FIFO is empty).
 # $(call equiv_units,BLOCK,TOP,SOURCES,BLACKBOXES)
 define equiv_units
 	@rm -rf $(EQUIV_ROOT)/$(1)/units && mkdir -p $(EQUIV_ROOT)/$(1)/units
@@ -89,7 +94,7 @@ define equiv_units
 	            > $$name/synth.log 2>&1 || { tail -n 20 $$name/synth.log; exit 1; }; \
 	        $(call equiv_stage_boxes,$$name); \
 	        constants=; grep -q '^ *input scan_en;' $$name/in/ref.v && constants="scan_en: 0"; \
-	        ( cd $$name && $(call equiv_job,$$module,free,$$constants,1,$(EQUIV_UNIT_WALL)) \
+	        ( cd $$name && $(call equiv_job,$$module,free,$$constants,1,$(EQUIV_UNIT_WALL),chosen_after_reset) \
 	          && $(EQUIV) --config job.yaml > eq.log 2>&1 ); status=$$?; \
 	        grep -m 1 'Verdict:' $$name/eq.log | sed "s/.*Verdict: /$(1): unit $$name: /" | cut -c1-160; \
 	        [ $$status -eq 0 ] || exit $$status; \
