@@ -181,8 +181,8 @@ the same reference.
 The sector inputs are the top's tightest paths at SS (tkmu-signoff-7,
 flat-timing-2), so a change of their budget or of the block's insertion
 must be timed again with the block's views. The Liberty view of the top
-reads input hold better than the sign-off does (section 9.2), so the chip's
-input hold must not be signed off with it alone.
+reads input hold up to 6.6 ps better than the sign-off does (section 9.2),
+so the chip's input hold must keep that margin when timed with it.
 
 5. Reset
 ========
@@ -355,8 +355,8 @@ timing, slow       ``tkmu_ss.lib``            SS, 0.63 V, 100 C
 timing, typical    ``tkmu_tt.lib``            TT, 0.7 V, 25 C
 timing, fast       ``tkmu_ff.lib``            FF, 0.77 V, 0 C, for hold
 netlist            ``tkmu.v``                 final, with scan chains
-parasitics         ``tkmu_ss.spef``,          extracted from the final layout
-                   ``tkmu_ff.spef``
+parasitics         ``tkmu_ss.spef``,          the sign-off's extraction of the final
+                   ``tkmu_ff.spef``           layout
 constraints        ``tkmu.func.sdc``,         port budgets by mode
                    ``tkmu.shift.sdc``
 =================  =========================  =========================================
@@ -365,8 +365,14 @@ The LEF blocks each layer up to M7 over the outline and no further, apart
 from the shapes that are drawn past the north edge. These are the M1 and
 M2 edge rails, 9 nm out, and the M5 strap ends with their M3 and M4 via
 landings, up to 23 nm out. The chip must keep its own shapes clear of
-them. The kit has one set of extraction rules, so the two SPEF files are
-the same extraction, written once for each corner.
+them.
+
+The top's Liberty views and SPEF files are written from the sign-off's own
+extraction of the signed-off layout, so they are built after the top's
+sign-off run (``make signoff`` keeps that order), and only from a run whose
+recorded ``final.def`` is the one at hand. The kit has one set of
+extraction rules, so the two SPEF files hold the same extraction. The
+tile's views are written from the flow's extraction.
 
 Each Liberty view is written in a session with one corner loaded, from the
 functional constraints without their driving cells. With several corners
@@ -379,13 +385,16 @@ after the parasitics, because the reference moves with the clock arrival
 9.2 View checks
 ---------------
 
-The Liberty views are written from the flow's own extraction, whose clock
-tree reads about 7% faster than the sign-off's. Timed under the
-sign-off's port constraints, the top's view reads up to 39.8 ps more hold
-slack at the inputs than the sign-off does on the signed-off layout
-(views-2, 42.9 ps in views-1), and at most 5.8 ps more setup slack. Until the views are written from parasitics that agree
-with the sign-off's, input hold at the chip must be judged with that much
-margin.
+Timed under the sign-off's port constraints, the top's Liberty view reads
+at most 0.5 ps more setup slack than the sign-off at any port, and up to
+6.6 ps more input hold slack at SS and TT (5.0 ps at FF), on
+``sec5_data[54]`` (views-3). The model gives each input the whole load of
+its routed net as pin capacitance, 15.3 fF on that port, so the outside
+driver's edge reads slower than on the resistive net, and the data
+arrives later. Input hold at the chip must be judged with 7 ps of margin
+when it is timed with the view. Before views-3 the views were written from
+the flow's extraction, whose clock trunk reads about 10% faster than the
+sign-off's, and the view read up to 39.8 ps more input hold (views-2).
 
 The views are checked against the layouts by the make targets below
 (``views/README.rst``, section 5). A timing model fails when it reads a
@@ -404,40 +413,28 @@ Target                   Check
 ``check-views-test``     each check above run on a damaged input, where it must fail
 =======================  ===================================================================
 
-Run views-1 made these checks on the layout of the earlier, shorter strip,
-with the results given below.
+Run views-3 made these checks on the layout of tkmu-route-14, with the
+results given below.
 
 =====================  ==========================================================
-Check                  Result (views-1)
+Check                  Result (views-3)
 =====================  ==========================================================
 LEF                    pass on both levels (32 items on the tile, 35 on the top)
 flat                   pass, the tile's model at most 1.1 ps better on setup and
-                       1.7 ps on hold, over 10,976 slacks at SS and FF
-ports, setup           within the limit at SS, TT and FF
-ports, input hold      fail, the model up to 42.9 ps better at SS, 37.1 ps at TT
-                       and 33.9 ps at FF
-SPEF                   SS and FF files equal
-damaged inputs         each check failed as it must
+                       1.7 ps on hold, over 6,112 tile pins at SS and FF
+ports, setup           pass, the model at most 0.5 ps better
+ports, input hold      fail at SS and TT, the model up to 6.6 ps better on
+                       ``sec5_data[54]``; pass at FF (5.0 ps)
+damaged inputs         each check failed as it must (views-1)
 =====================  ==========================================================
-
-The input hold of the top's Liberty is too optimistic because the views
-are written from the flow's own parasitics, whose clock tree reads faster
-than that of the sign-off's extraction. Models written from the sign-off's
-parasitics, as a trial, came within the setup limit and left 6.1 to 8.8 ps
-on input hold.
 
 The items below were not checked.
 
-- The view checks have not been repeated on the 4:1 layout, and must be
-  before its views are handed off.
-- The top's Liberty is not fit for the chip's input hold timing until the
-  views are written from parasitics that agree with the sign-off's, and
-  about 9 ps of the difference remain unexplained even then.
-- The flat check cannot show that error, because both of its sides read the
-  flow's parasitics, and the tile's Liberty was not compared with a
-  sign-off of the tile.
+- The flat check reads the flow's parasitics on both of its sides, so it
+  cannot show an error of the tile's extraction, and the tile's Liberty was
+  not compared with a sign-off of the tile.
 - The DRC of the top's GDS, flat timing, scan shift and the equivalence
-  proof were not part of views-1. Their results for a given layout are in
+  proof were not part of views-3. Their results for a given layout are in
   its own run records in ``runs/``.
 - The SRAMs are empty in the GDS, and their timing is typical only
   (section 8).
