@@ -77,3 +77,15 @@ with these views should allow 7 ps of margin on input hold.
 
 The view checks read the tile's hand-off SPEF, which is still the flow's
 own extraction.
+
+A trial layout at the top (not kept, not recorded as a route run) moved
+the single buffer of every ``sec*`` and ``mu_*`` input to its pin after
+``buffer_ports`` and kept it there. Every such port net then had under
+0.6 fF of wire, against up to 14.6 fF, and the insertion at SS stayed at
+513.4 ps. The same move on every input, the west end's ``rst_n`` and
+``scan_in`` ports included, had put 68 ps more on the clock trunk. The
+sign-off of the trial (stopped after 14 minutes) found 15 ``scan_en`` pins
+of the muon FIFO over the slew limit at SS (367 ps against 320), and flat
+timing read 113.7 ps of skew across the hierarchy at SS against 105.1 ps.
+Its LVS read a GDS that had not been rewritten for the trial and says
+nothing. The trial was not taken into the release.
