@@ -44,7 +44,7 @@ MUTANTS = {
     },
     22: {
         "place": "g_chain[15].u_stage, chain start compare, equal of level 0 pair 8 stuck at 0",
-        "proof": {"boxes": OUTSIDE_SORT},
+        "proof": {"boxes": OUTSIDE_SORT, "legal_tiles": 32, "strengthen": True},
         "edits": [
             ("tkmu_insert_stage.sv",
              "        wins[slot] = {LIST{ahead(keys[slot][ENTRY_WIDTH-1 -: KEY_WIDTH], '0, !LIST_BEFORE)}};",

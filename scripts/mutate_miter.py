@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--zero", action="append", default=[], help="input held at 0")
     parser.add_argument("--implies", nargs=2, metavar=("NET", "OTHER"),
                         help="keep one output, high when the one-bit NET is 1 and OTHER is 0")
+    parser.add_argument("--probe", action="append", default=[],
+                        help="net made an output named probe_NET, for invariants over the miter")
     args = parser.parse_args()
 
     modules = json.load(open(args.design))["modules"]
@@ -124,6 +126,12 @@ def main():
         add_cell("property.and", "$and", {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1},
                  {"A": [nets[0]], "B": inverted, "Y": bad}, {"A": "input", "B": "input", "Y": "output"})
         ports["bad"] = {"direction": "output", "bits": bad}
+
+    # Probes of inner nets
+    for net in args.probe:
+        if net not in module["netnames"]:
+            fail(f"no net {net}")
+        ports[port_name(f"probe_{net}")] = {"direction": "output", "bits": module["netnames"][net]["bits"]}
 
     for name, port in ports.items():
         module["netnames"].setdefault(name, {"hide_name": 0, "bits": port["bits"], "attributes": {}})

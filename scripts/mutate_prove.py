@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -33,8 +34,9 @@ def run(command, log, timeout=None):
 
 
 # Flattened design with every tile but the open ones and every SRAM as a
-# box, prepared and written as an AIG
-def design_aig(folder, name, implies=None, boxes=()):
+# box, prepared and written as an AIG, or kept as JSON for a miter with
+# legal tile results
+def design_aig(folder, name, implies=None, boxes=(), keep=False, probes=()):
     sources = [folder / name / "tkmu_pkg.sv"] + sorted(
         path for path in (folder / name).glob("*.sv") if path.name != "tkmu_pkg.sv")
     flat = folder / f"{name}.json"
@@ -48,14 +50,242 @@ def design_aig(folder, name, implies=None, boxes=()):
          f"setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
         folder / f"{name}.flat.log")
     run([sys.executable, SCRIPTS / "mutate_miter.py", flat, ready, "--zero", "scan_en", "--zero", "scan_in"]
-        + (["--implies", *implies] if implies else []),
+        + (["--implies", *implies] if implies else []) + [word for net in probes for word in ("--probe", net)],
         folder / f"{name}.ready.log")
+    flat.unlink()
+    if keep:
+        return ready
     run(["yosys", "-q", "-p",
          f"read_json {ready}; hierarchy -top tkmu_proof; techmap; setundef -zero; setundef -zero -init; "
          f"opt_expr; opt_clean; aigmap; opt_clean; write_aiger -zinit {folder / (name + '.aig')}"],
         folder / f"{name}.aig.log")
-    flat.unlink()
     ready.unlink()
+
+
+# =============================================================================
+# Legal tile results
+# =============================================================================
+
+# The tiles stay boxes, but their result pins take only what a tile can
+# give. The wrapper watches the shared box outputs of the miter, and the
+# miter fails only while every cycle so far has kept the rules below.
+#   - All tiles raise res_done in the same cycles, because one adv moves
+#     the whole array and every tile leaves reset on the same edge.
+#   - A result word without its present bit is all zero (an empty slot).
+#   - A word changes only in a cycle with res_done at 1, or in the cycle
+#     after its tile's rst_n was 0 (the word has no reset).
+#   - Two res_done pulses are at least QUIET cycles apart. A replay takes
+#     272 cycles from its first match read to res_done.
+ENTRY = 23
+KEY = 19
+INDEX = 4
+LIST = 8
+STAGE = "u_block.g_chain[{}].u_stage."
+PROBES = ([STAGE.format(tile) + net for tile in range(16) for net in ("keys", "list_out", "wins_out", "mark_out")]
+          + [STAGE.format(tile) + "g_end.start" for tile in (0, 15)]
+          + ["u_block.u_merge." + net for net in ("west_held", "east_held", "east_wins", "held_mark", "best", "mark_out")]
+          + ["u_block.u_output." + net for net in ("queue", "request_present", "request_index", "request_tile",
+                                                  "request_slot", "beat_present", "beat_index", "formatted")]
+          + ["u_block.u_result_bus." + net for net in ("hit", "half_word")]
+          + [f"u_block.u_result_bus.g_pair[{pair}].held" for pair in range(8)])
+
+
+def probe(side, net):
+    return f"{side}_" + re.sub(r"[^A-Za-z0-9_]", "_", f"probe_{net}")
+
+
+def key(signal, entry):
+    return f"{signal}[{entry * ENTRY + INDEX} +: {KEY}]"
+
+
+def index(signal, entry):
+    return f"{signal}[{entry * ENTRY} +: {INDEX}]"
+
+
+def sorted_list(signal):
+    return " && ".join(f"({key(signal, entry - 1)} >= {key(signal, entry)})" for entry in range(1, LIST))
+
+
+# Invariants of the sort path in both designs, and the relation between
+# them. A list entry may differ in its index only where its key is 0, and a
+# request or beat only where it carries no present bit.
+def invariants(quiet):
+    rules = []
+    for side in ("gold", "gate"):
+        def net(name):
+            return probe(side, name)
+        for tile in range(16):
+            stage = STAGE.format(tile)
+            east = tile >= 8
+            keys = net(stage + "keys")
+            rules.append(f"{keys}[{ENTRY - 1}] || {keys}[{ENTRY - 1}:{INDEX}] == '0")
+            if tile in (0, 15):
+                rules.append(f"!{net(stage + 'g_end.start')} || quiet == 9'd{quiet - 1}")
+            mark = net(stage + "mark_out")
+            bound = quiet - 17 + tile if east else quiet - 2 - tile
+            rules.append(f"!{mark} || quiet >= 9'd{bound}")
+            rules.append(f"!{mark} || ({sorted_list(net(stage + 'list_out'))})")
+            if tile not in (7, 8):
+                after = STAGE.format(tile - 1 if east else tile + 1)
+                ties = "1'b1" if east else "1'b0"
+                for entry in range(LIST):
+                    rules.append(f"!{mark} || {net(stage + 'wins_out')}[{entry}] == "
+                                 f"ahead({net(after + 'keys')}[{ENTRY - 1}:{INDEX}], {key(net(stage + 'list_out'), entry)}, {ties})")
+                for entry in range(1, LIST):
+                    rules.append(f"!{mark} || !{net(stage + 'wins_out')}[{entry - 1}] || {net(stage + 'wins_out')}[{entry}]")
+        held = net("u_block.u_merge.held_mark")
+        west = net("u_block.u_merge.west_held")
+        east = net("u_block.u_merge.east_held")
+        rules.append(f"!{held} || ({sorted_list(west)})")
+        rules.append(f"!{held} || ({sorted_list(east)})")
+        wins = net("u_block.u_merge.east_wins")
+        for first in range(LIST):
+            for second in range(LIST):
+                bit = first * LIST + second
+                rules.append(f"!{held} || {wins}[{bit}] == ({key(east, second)} > {key(west, first)})")
+                # The wins form a staircase, which makes the ranks distinct
+                # without counting
+                if second > 0:
+                    rules.append(f"!{held} || !{wins}[{bit}] || {wins}[{bit - 1}]")
+                if first < LIST - 1:
+                    rules.append(f"!{held} || !{wins}[{bit}] || {wins}[{bit + LIST}]")
+
+    def same(name):
+        return f"{probe('gold', name)} == {probe('gate', name)}"
+
+    def lists(name):
+        gold, gate = probe("gold", name), probe("gate", name)
+        return [f"{key(gold, entry)} == {key(gate, entry)} && "
+                f"({index(gold, entry)} == {index(gate, entry)} || {key(gold, entry)} == '0)" for entry in range(LIST)]
+
+    for tile in range(16):
+        stage = STAGE.format(tile)
+        rules += [same(stage + name) for name in ("keys", "wins_out", "mark_out")]
+        rules += lists(stage + "list_out")
+        if tile in (0, 15):
+            rules.append(same(stage + "g_end.start"))
+    rules += [same("u_block.u_merge." + name) for name in ("east_wins", "held_mark", "mark_out")]
+    for name in ("west_held", "east_held", "best"):
+        rules += lists("u_block.u_merge." + name)
+
+    output = "u_block.u_output."
+    for place in range(LIST - 1):
+        gold, gate = probe("gold", output + "queue"), probe("gate", output + "queue")
+        rules.append(f"{gold}[{place * 5 + 4}] == {gate}[{place * 5 + 4}] && "
+                     f"({gold}[{place * 5} +: 5] == {gate}[{place * 5} +: 5] || !{gold}[{place * 5 + 4}])")
+    present = probe("gold", output + "request_present")
+    rules.append(same(output + "request_present"))
+    rules += [f"!{present} || {same(output + name)}" for name in ("request_index", "request_tile", "request_slot")]
+    beat = probe("gold", output + "beat_present")
+    rules.append(same(output + "beat_present"))
+    for stage in range(2):
+        gold, gate = probe("gold", output + "beat_index"), probe("gate", output + "beat_index")
+        rules.append(f"!{beat}[{stage}] || {gold}[{stage * 4} +: 4] == {gate}[{stage * 4} +: 4]")
+    hit = probe("gold", "u_block.u_result_bus.hit")
+    rules.append(f"!{beat}[0] || {same('u_block.u_result_bus.hit')}")
+    for pair in range(8):
+        rules.append(f"!{beat}[0] || !{hit}[{pair}] || {same(f'u_block.u_result_bus.g_pair[{pair}].held')}")
+    rules.append(f"!{beat}[1] || {same('u_block.u_result_bus.half_word')}")
+    rules.append(same(output + "formatted"))
+    return rules
+
+
+LEGAL = """\
+module tkmu_legal (
+{ports}
+  output logic bad
+);
+
+  localparam int QUIET = {quiet};
+
+  function automatic ahead(input [{key}:0] a, input [{key}:0] b, input ties);
+    ahead = a > b || (ties && a == b);
+  endfunction
+
+{wires}
+
+  logic [15:0]       done;
+  logic [15:0]       tile_rst_n;
+  logic [15:0][47:0] word;
+
+{assigns}
+
+  miter u_miter (
+{connections}
+  );
+
+  logic [15:0][47:0] word_before;
+  logic [15:0]       rst_before;
+  logic [8:0]        quiet;
+  logic              broken;
+  logic              legal;
+  logic              differ;
+  logic [{last}:0]   holds;
+
+  always_comb begin
+    legal = (done == '0 || done == '1) && !(done[0] && quiet != '0);
+    for (int tile = 0; tile < 16; tile++) begin
+      if (!word[tile][47] && word[tile] != '0) legal = 1'b0;
+      if (word[tile] != word_before[tile] && !done[tile] && rst_before[tile]) legal = 1'b0;
+    end
+  end
+
+  assign differ = {differ};
+
+{holds}
+
+  always_ff @(posedge in_clk) begin
+    word_before <= word;
+    rst_before  <= tile_rst_n;
+    quiet       <= done[0] ? 9'(QUIET - 1) : (quiet != '0 ? quiet - 9'd1 : '0);
+    broken      <= broken | !legal;
+  end
+
+  assign bad = (differ || !(&holds)) && legal && !broken;
+
+endmodule
+"""
+
+
+def legal_miter(folder, golden, mutated, quiet, strengthen):
+    module = json.load(open(golden))["modules"]["tkmu_proof"]
+    ports = []
+    wires = []
+    connections = []
+    compared = []
+    for name, port in module["ports"].items():
+        width = len(port["bits"])
+        if port["direction"] == "input":
+            ports.append(f"  input  logic [{width - 1}:0] in_{name},")
+            connections.append(f"    .in_{name} (in_{name}),")
+        else:
+            wires.append(f"  logic [{width - 1}:0] gold_{name};\n  logic [{width - 1}:0] gate_{name};")
+            connections.append(f"    .gold_{name} (gold_{name}),\n    .gate_{name} (gate_{name}),")
+            if not name.startswith("probe_"):
+                compared.append(f"(gold_{name} != gate_{name})")
+    for tile in range(16):
+        for pin in ("res_done", "res_word", "rst_n"):
+            name = f"box_u_block_u_tile_{tile}_{pin}"
+            if name not in module["ports"]:
+                sys.exit(f"mutate_prove.py: tile {tile} is no box, {name} missing")
+    assigns = "\n".join(
+        f"  assign done[{tile}] = in_box_u_block_u_tile_{tile}_res_done;\n"
+        f"  assign word[{tile}] = in_box_u_block_u_tile_{tile}_res_word;\n"
+        f"  assign tile_rst_n[{tile}] = gold_box_u_block_u_tile_{tile}_rst_n;" for tile in range(16))
+    connections.append("    .trigger ()")
+    rules = invariants(quiet) if strengthen else ["1'b1"]
+    holds = "\n".join(f"  assign holds[{number}] = {rule};" for number, rule in enumerate(rules))
+    (folder / "legal.sv").write_text(LEGAL.format(
+        ports="\n".join(ports), quiet=quiet, key=KEY - 1, wires="\n".join(wires), assigns=assigns,
+        connections="\n".join(connections), last=len(rules) - 1, differ=" || ".join(compared), holds=holds))
+    run(["yosys", "-q", "-p",
+         f"read_json {golden}; rename tkmu_proof gold; read_json {mutated}; rename tkmu_proof gate; "
+         "miter -equiv -make_outputs -ignore_gold_x -flatten gold gate miter; "
+         f"read_verilog -sv {folder / 'legal.sv'}; hierarchy -top tkmu_legal; proc; flatten; "
+         "opt_clean; techmap; setundef -zero; setundef -zero -init; opt_expr; opt_clean; aigmap; opt_clean; "
+         f"write_aiger -zinit -map {folder / 'legal.map'} {folder / 'legal.aig'}"],
+        folder / "legal.log")
+    return len(rules)
 
 
 def main():
@@ -71,6 +301,8 @@ def main():
     tiles = settings.get("open_tiles", "")
     implies = settings.get("implies")
     boxes = settings.get("boxes", ())
+    quiet = settings.get("legal_tiles")
+    strengthen = settings.get("strengthen", False)
 
     begin = time.time()
     build = Path(args.build).resolve()
@@ -88,6 +320,26 @@ def main():
         abc = (f"read_aiger {folder / 'golden.aig'}; print_stats; &get -n; &scl; &lcorr; &scorr; &put; "
                f"print_stats; pdr -T {args.wall}; print_status")
         claim = f"{implies[0]} implies {implies[1]} in the frozen RTL"
+
+    # Miter with the result pins of the boxed tiles held to what a tile gives
+    elif quiet:
+        for name, extra in (("golden", []), ("mutated", ["--mutant", args.mutant])):
+            run([sys.executable, SCRIPTS / "mutate.py", "--rtl", ROOT / "rtl", "--out", folder / name] + wrap + extra,
+                folder / f"copy_{name}.log")
+        probes = PROBES if strengthen else ()
+        golden = design_aig(folder, "golden", boxes=boxes, keep=True, probes=probes)
+        mutated = design_aig(folder, "mutated", boxes=boxes, keep=True, probes=probes)
+        rules = legal_miter(folder, golden, mutated, quiet, strengthen)
+        # With the invariants the claim should be inductive in one step, so
+        # a base case of two frames and the step of induction close it
+        if strengthen:
+            abc = (f"read_aiger {folder / 'legal.aig'}; print_stats; &get -n; &scl; &lcorr; &scorr; &put; "
+                   f"print_stats; bmc3 -F 2; ind -F 2 -T {args.wall}; print_status")
+        else:
+            abc = (f"read_aiger {folder / 'legal.aig'}; print_stats; &get -n; &scl; &lcorr; &scorr; &put; "
+                   f"print_stats; pdr -T {args.wall}; print_status")
+        claim = (f"outputs and box pins equal to the frozen RTL under legal tile results (pulses {quiet} apart)"
+                 + (f", {rules} invariants" if strengthen else ""))
 
     # Otherwise a sequential miter of the frozen and the mutated design
     else:
@@ -117,7 +369,7 @@ def main():
     terms = (f"tiles kept {tiles or 'none'}, resets of at least {hold} cycles" if hold
              else f"tiles kept {tiles or 'none'}, any reset")
 
-    if "Property proved" in text:
+    if "Property proved" in text or ("Networks are equivalent" in text and "was asserted" not in text):
         print(f"mutant {args.mutant}: PROVED, {claim} ({terms}), search {search:.0f} s, whole run {total:.0f} s")
         return 0
     match = re.search(r"Output (\d+) of miter .* was asserted in frame (\d+)", text)
