@@ -54,4 +54,32 @@ mutant-equiv:
 	done; \
 	exit $$failed
 
-.PHONY: mutant-proofs mutant-equiv
+# Miter of mutant 22 with legal tile results and its invariants, as
+# scripts/mutate_prove.py builds it, checked against a reference whose bad
+# output stays 0 after reset. Needs a run of mutant-proofs first, which
+# leaves the two designs and the wrapper in the proof folder.
+MUTANT_LEGAL_WALL ?= 600
+mutant-equiv-legal:
+	@folder=$(MUTANT_ROOT)/equiv_legal_22; proof=$(MUTANT_ROOT)/proof_22; rm -rf $$folder; mkdir -p $$folder/in; \
+	test -f $$proof/legal.sv || { echo "mutant 22: no miter in $$proof, run make mutant-proofs first"; exit 1; }; \
+	yosys -q -l $$folder/candidate.log -p "read_json $$proof/golden.ready.json; rename tkmu_proof gold; \
+	    read_json $$proof/mutated.ready.json; rename tkmu_proof gate; \
+	    miter -equiv -make_outputs -ignore_gold_x -flatten gold gate miter; read_verilog -sv $$proof/legal.sv; \
+	    hierarchy -top tkmu_legal; proc; flatten; opt_clean; setundef -zero; techmap; opt_expr; opt_clean; \
+	    rename -enumerate; write_verilog -noattr -noexpr $$folder/in/candidate.v" || exit 1; \
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    header = re.search(r'module tkmu_legal\((.*?)\);', text, re.S); \
+	    ports = [line.strip() for line in text[header.end():].splitlines() if line.strip().startswith(('input', 'output'))]; \
+	    open(sys.argv[2], 'w').write('module tkmu_legal(' + header.group(1) + ');\n' + '\n'.join(ports) \
+	    + '\nreg held;\nalways @(posedge in_clk) held <= in_rst_n & held & in_sec0_valid;\nassign bad = held;\nendmodule\n')" \
+	    $$folder/in/candidate.v $$folder/reference_source.v || exit 1; \
+	yosys -q -p "read_verilog $$folder/reference_source.v; proc; techmap; write_verilog -noattr -noexpr $$folder/in/reference.v" || exit 1; \
+	printf '%s\n' 'input_paths: [in/reference.v, in/candidate.v]' 'verilog_design1_top: tkmu_legal' \
+	    'verilog_design2_top: tkmu_legal' 'mode: reset' 'clock: "in_clk[0]"' 'reset: {"in_rst_n[0]": 0}' \
+	    'reset_cycles: 16' 'unset_registers: fixed' 'fine_cells: both' 'report_json: report.json' 'log_file: eq.log' \
+	    'budget_wall_s: $(MUTANT_LEGAL_WALL)' 'threads: 2' > $$folder/job.yaml; \
+	( cd $$folder && $(EQUIV) --config job.yaml > eq.out 2>&1 ); status=$$?; \
+	echo "mutant 22, legal tile results: exit $$status, $$(grep -m 1 'Verdict:' $$folder/eq.out | sed 's/.*Verdict: //' | cut -c1-160)"; \
+	exit $$status
+
+.PHONY: mutant-proofs mutant-equiv mutant-equiv-legal
