@@ -122,6 +122,13 @@ complete and not bounded. ``python3 scripts/mutate_prove.py 22`` at commit
     results (pulses 32 apart), 1106 invariants (tiles kept none, any reset), search 730 s,
     whole run 804 s
 
+The same flow was run on mutant 15 (``west_accept`` stuck at 0, which the
+bench catches) with the tile rules and invariants of 22. The base case
+passed and the step of induction failed (``Networks are UNDECIDED``), so
+the script ended with exit 2, as it must on a mutant that is not equal::
+
+    mutant 15: UNDECIDED after 5 s of search (tiles kept none, any reset)
+
 The invariants were found in three steps. A step of induction with no
 frame of hypothesis (``ind -F 1``) failed at once on the key rule, as it
 must. Without the staircase of ``east_wins`` the step was still running
