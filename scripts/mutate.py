@@ -34,7 +34,7 @@ OUTSIDE_REPLAY = ("tkmu_sector_lane", "tkmu_sram_2p", "tkmu_collect", "tkmu_muon
 MUTANTS = {
     2: {
         "place": "g_chain[2].u_stage, list entry 5 into merged[5], quality bit 2 inverted",
-        "proof": {"boxes": OUTSIDE_SORT},
+        "proof": {"boxes": OUTSIDE_SORT, "legal_tiles": 32, "strengthen": "loose_west"},
         "edits": [
             ("tkmu_insert_stage.sv",
              "merged[place] = merged[place] | list[entry];",

@@ -106,10 +106,23 @@ def sorted_list(signal):
     return " && ".join(f"({key(signal, entry - 1)} >= {key(signal, entry)})" for entry in range(1, LIST))
 
 
+def present_bit(signal, entry):
+    return f"{signal}[{entry * ENTRY + ENTRY - 1}]"
+
+
+# Present entries first and in order, entries without present in any order
+def sorted_present(signal):
+    return " && ".join(f"(!{present_bit(signal, entry)} || ({present_bit(signal, entry - 1)} && "
+                       f"{key(signal, entry - 1)} >= {key(signal, entry)}))" for entry in range(1, LIST))
+
+
 # Invariants of the sort path in both designs, and the relation between
 # them. A list entry may differ in its index only where its key is 0, and a
-# request or beat only where it carries no present bit.
-def invariants(quiet):
+# request or beat only where it carries no present bit. With loose_west, an
+# entry of the west chain may differ in any bit where neither design has
+# its present bit, and the west lists need only keep their present entries
+# in order.
+def invariants(quiet, loose_west=False):
     rules = []
     for side in ("gold", "gate"):
         def net(name):
@@ -124,7 +137,14 @@ def invariants(quiet):
             mark = net(stage + "mark_out")
             bound = quiet - 17 + tile if east else quiet - 2 - tile
             rules.append(f"!{mark} || quiet >= 9'd{bound}")
-            rules.append(f"!{mark} || ({sorted_list(net(stage + 'list_out'))})")
+            if loose_west and not east:
+                rules.append(f"!{mark} || ({sorted_present(net(stage + 'list_out'))})")
+                rules += [f"!{present_bit(net(stage + 'list_out'), entry)}" for entry in range(tile + 1, LIST)]
+            else:
+                rules.append(f"!{mark} || ({sorted_list(net(stage + 'list_out'))})")
+            if loose_west and east:
+                rules += [f"{present_bit(net(stage + 'list_out'), entry)} || {key(net(stage + 'list_out'), entry)} == '0"
+                          for entry in range(LIST)]
             if tile not in (7, 8):
                 after = STAGE.format(tile - 1 if east else tile + 1)
                 ties = "1'b1" if east else "1'b0"
@@ -136,8 +156,10 @@ def invariants(quiet):
         held = net("u_block.u_merge.held_mark")
         west = net("u_block.u_merge.west_held")
         east = net("u_block.u_merge.east_held")
-        rules.append(f"!{held} || ({sorted_list(west)})")
+        rules.append(f"!{held} || ({(sorted_present if loose_west else sorted_list)(west)})")
         rules.append(f"!{held} || ({sorted_list(east)})")
+        if loose_west:
+            rules += [f"{present_bit(east, entry)} || {key(east, entry)} == '0" for entry in range(LIST)]
         wins = net("u_block.u_merge.east_wins")
         for first in range(LIST):
             for second in range(LIST):
@@ -158,15 +180,21 @@ def invariants(quiet):
         return [f"{key(gold, entry)} == {key(gate, entry)} && "
                 f"({index(gold, entry)} == {index(gate, entry)} || {key(gold, entry)} == '0)" for entry in range(LIST)]
 
+    def empty_or_same(name):
+        gold, gate = probe("gold", name), probe("gate", name)
+        return [f"{gold}[{entry * ENTRY} +: {ENTRY}] == {gate}[{entry * ENTRY} +: {ENTRY}] || "
+                f"(!{present_bit(gold, entry)} && !{present_bit(gate, entry)})" for entry in range(LIST)]
+
     for tile in range(16):
         stage = STAGE.format(tile)
         rules += [same(stage + name) for name in ("keys", "wins_out", "mark_out")]
-        rules += lists(stage + "list_out")
+        rules += (empty_or_same if loose_west and tile < 8 else lists)(stage + "list_out")
         if tile in (0, 15):
             rules.append(same(stage + "g_end.start"))
     rules += [same("u_block.u_merge." + name) for name in ("east_wins", "held_mark", "mark_out")]
-    for name in ("west_held", "east_held", "best"):
-        rules += lists("u_block.u_merge." + name)
+    rules += (empty_or_same if loose_west else lists)("u_block.u_merge.west_held")
+    rules += lists("u_block.u_merge.east_held")
+    rules += (empty_or_same if loose_west else lists)("u_block.u_merge.best")
 
     output = "u_block.u_output."
     for place in range(LIST - 1):
@@ -273,7 +301,7 @@ def legal_miter(folder, golden, mutated, quiet, strengthen):
         f"  assign word[{tile}] = in_box_u_block_u_tile_{tile}_res_word;\n"
         f"  assign tile_rst_n[{tile}] = gold_box_u_block_u_tile_{tile}_rst_n;" for tile in range(16))
     connections.append("    .trigger ()")
-    rules = invariants(quiet) if strengthen else ["1'b1"]
+    rules = invariants(quiet, strengthen == "loose_west") if strengthen else ["1'b1"]
     holds = "\n".join(f"  assign holds[{number}] = {rule};" for number, rule in enumerate(rules))
     (folder / "legal.sv").write_text(LEGAL.format(
         ports="\n".join(ports), quiet=quiet, key=KEY - 1, wires="\n".join(wires), assigns=assigns,
