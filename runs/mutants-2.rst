@@ -1,17 +1,17 @@
-===================================================
-mutants-2 : mutant 22 replayed, legal tile results
-===================================================
+======================================================
+mutants-2 : mutants 2 and 22 under legal tile results
+======================================================
 
 1. Run
 ======
 
 The top's mutation check leaves four survivors without a proof after
 mutants-1: 2, 22, 95 and 102 (100 is proved by an implication). This run
-analyses the counterexample of mutant 22 and proves mutant 22 equal to the
-frozen RTL under the results that a tile can give. It also repeats the
-check at commit e835089 (RTL c73d7ea) by
-``signoff run signoff/tkmu.toml --only mutants -j 3``. Mutants 2, 95 and
-102 were not worked on in this run.
+analyses the counterexample of mutant 22, and proves mutants 22 and 2
+equal to the frozen RTL under the results that a tile can give. It also
+repeats the check at commit e835089 (RTL c73d7ea) by
+``signoff run signoff/tkmu.toml --only mutants -j 3``. Mutants 95 and 102
+were not worked on in this run.
 
 2. Counterexample of mutant 22
 ==============================
@@ -129,6 +129,25 @@ the script ended with exit 2, as it must on a mutant that is not equal::
 
     mutant 15: UNDECIDED after 5 s of search (tiles kept none, any reset)
 
+Mutant 2 (``g_chain[2].u_stage``) inverts quality bit 2 of list entry 5
+where that entry keeps its place. In a legal run the list reaching stage 2
+holds at most two present entries, so entry 5 has no present bit, and the
+mutant only sets a quality bit in an entry without a muon. Such an entry
+compares like an empty one against every key that a tile gives (0, or one
+with its present bit), and the output never shows it. Its proof uses the
+tile rules of 22 and a looser set of invariants for the west chain: a west
+list keeps its present entries first and in order, holds no present entry
+beyond the number of stages before it, and may differ between the designs
+in any entry that has no present bit in either. East entries are 0 or have
+their present bit. ``python3 scripts/mutate_prove.py 2`` at commit a175daa
+gave::
+
+    No output asserted in 2 frames.
+    Networks are equivalent.  Time =   308.50 sec
+    mutant 2: PROVED, outputs and box pins equal to the frozen RTL under legal tile
+    results (pulses 32 apart), 1306 invariants (tiles kept none, any reset), search 316 s,
+    whole run 396 s
+
 The invariants were found in three steps. A step of induction with no
 frame of hypothesis (``ind -F 1``) failed at once on the key rule, as it
 must. Without the staircase of ``east_wins`` the step was still running
@@ -155,7 +174,7 @@ Figure                      before (mutants-1, 69e8655)   after (e835089, this r
 Mutants, all                28 of 30                      28 of 30 (93.3%)
 Mutants, control            17 of 20                      17 of 20 (85.0%)
 Check time                  922 s (``-j 2``)              648 s (``-j 3``)
-Survivors proved equal      1 of 5 (100)                  2 of 5 (22, 100)
+Survivors proved equal      1 of 5 (100)                  3 of 5 (2, 22, 100)
 ==========================  ============================  ==========================
 
 The state of each survivor is given in the table below.
@@ -163,8 +182,9 @@ The state of each survivor is given in the table below.
 ====  ========================================  =============================================
 No.   Place                                     Verdict
 ====  ========================================  =============================================
-2     ``g_chain[2].u_stage``, ``merged[5]``,    open, undecided after 375 s (mutants-1),
-      quality bit 2 of entry 5 inverted         not worked on
+2     ``g_chain[2].u_stage``, ``merged[5]``,    proved in 316 s by a miter with legal tile
+      quality bit 2 of entry 5 inverted         results, invariants and one step of
+                                                induction (ABC), 396 s in all
 22    ``g_chain[15].u_stage``, chain start      proved in 730 s by a miter with legal tile
       compare, ``equal`` of pair 8 stuck at 0   results, invariants and one step of
                                                 induction (ABC), 804 s in all
@@ -181,14 +201,13 @@ No.   Place                                     Verdict
 
 The items below stay open.
 
-- Mutants 2, 95 and 102 are neither killed nor proved, and
+- Mutants 95 and 102 are neither killed nor proved, and
   ``make mutant-proofs`` still fails on them. Their proofs need invariants
-  of the same kind (an entry without ``present`` in 2, a ``next`` word with
-  its valid bit at 0 in 95, the pass markers after a reset of at least 16
-  cycles in 102).
-- ``make mutant-proofs`` was not run as a whole. Only the proof of 22 was
-  run, by the script alone.
-- The proof of 22 rests on the tile rules T1 to T4, which were taken from
+  of the same kind (a ``next`` word with its valid bit at 0 in 95, the pass
+  markers after a reset of at least 16 cycles in 102).
+- ``make mutant-proofs`` was not run as a whole. Only the proofs of 2, 22
+  and 15 (section 3) were run, by the script alone.
+- The proofs of 2 and 22 rest on the tile rules T1 to T4, which were taken from
   the tile RTL and the specification and not proved on the tile. T4 is the
   least direct. It holds because every ``res_done`` needs a group with
   ``grp_last`` at 1, and two such groups are a whole pass apart.
