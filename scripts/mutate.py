@@ -57,7 +57,7 @@ MUTANTS = {
     },
     95: {
         "place": "g_load[1].u_stage, enable of the data clock gate stuck at 1",
-        "proof": {"open_tiles": "2,3"},
+        "proof": {"legal_tiles": 32, "loads_only": True},
         "edits": [
             ("tkmu_load_stage.sv",
              ".enable      (bus_load | bus_cfg),",
