@@ -54,14 +54,15 @@ mutant-equiv:
 	done; \
 	exit $$failed
 
-# Miter of mutant 22 with legal tile results and its invariants, as
+# Miter of a mutant with legal tile results and its invariants, as
 # scripts/mutate_prove.py builds it, checked against a reference whose bad
 # output stays 0 after reset. Needs a run of mutant-proofs first, which
 # leaves the two designs and the wrapper in the proof folder.
+MUTANT_LEGAL      ?= 22
 MUTANT_LEGAL_WALL ?= 600
 mutant-equiv-legal:
-	@folder=$(MUTANT_ROOT)/equiv_legal_22; proof=$(MUTANT_ROOT)/proof_22; rm -rf $$folder; mkdir -p $$folder/in; \
-	test -f $$proof/legal.sv || { echo "mutant 22: no miter in $$proof, run make mutant-proofs first"; exit 1; }; \
+	@folder=$(MUTANT_ROOT)/equiv_legal_$(MUTANT_LEGAL); proof=$(MUTANT_ROOT)/proof_$(MUTANT_LEGAL); rm -rf $$folder; mkdir -p $$folder/in; \
+	test -f $$proof/legal.sv || { echo "mutant $(MUTANT_LEGAL): no miter in $$proof, run make mutant-proofs first"; exit 1; }; \
 	yosys -q -l $$folder/candidate.log -p "read_json $$proof/golden.ready.json; rename tkmu_proof gold; \
 	    read_json $$proof/mutated.ready.json; rename tkmu_proof gate; \
 	    miter -equiv -make_outputs -ignore_gold_x -flatten gold gate miter; read_verilog -sv $$proof/legal.sv; \
@@ -79,7 +80,7 @@ mutant-equiv-legal:
 	    'reset_cycles: 16' 'unset_registers: fixed' 'fine_cells: both' 'report_json: report.json' 'log_file: eq.log' \
 	    'budget_wall_s: $(MUTANT_LEGAL_WALL)' 'threads: 2' > $$folder/job.yaml; \
 	( cd $$folder && $(EQUIV) --config job.yaml > eq.out 2>&1 ); status=$$?; \
-	echo "mutant 22, legal tile results: exit $$status, $$(grep -m 1 'Verdict:' $$folder/eq.out | sed 's/.*Verdict: //' | cut -c1-160)"; \
+	echo "mutant $(MUTANT_LEGAL), legal tile results: exit $$status, $$(grep -m 1 'Verdict:' $$folder/eq.out | sed 's/.*Verdict: //' | cut -c1-160)"; \
 	exit $$status
 
 .PHONY: mutant-proofs mutant-equiv mutant-equiv-legal
