@@ -10,8 +10,9 @@ mutants-1: 2, 22, 95 and 102 (100 is proved by an implication). This run
 analyses the counterexample of mutant 22, and proves mutants 22 and 2
 equal to the frozen RTL under the results that a tile can give. It also
 repeats the check at commit e835089 (RTL c73d7ea) by
-``signoff run signoff/tkmu.toml --only mutants -j 3``. Mutants 95 and 102
-were not worked on in this run.
+``signoff run signoff/tkmu.toml --only mutants -j 3``. Mutant 95 was tried
+with a rule on the tiles' load pins and stays open, and mutant 102 was not
+worked on.
 
 2. Counterexample of mutant 22
 ==============================
@@ -157,15 +158,28 @@ in Yosys's SAT solver and 0.3 s from the staircase, which was then added.
 The equivalence checker was tried first on this formulation, with the
 flattened wrapper as the candidate and a reference whose ``bad`` output
 stays 0 after reset, in mode reset from 16 reset cycles. It gave no
-verdict (exit 2) after 552 s. The attempt and its message are described
-with the team's tools.
+verdict (exit 2) after 552 s on mutant 22 and after 556 s on mutant 2.
+The attempts and their messages are described with the team's tools.
+
+Mutant 95 (``g_load[1].u_stage``) clocks the ``ld_data`` register of the
+load stage of tiles 2 and 3 in every cycle. A tile takes ``ld_data`` into
+a slot with its valid bit set only on ``ld_we``, and into its
+configuration copy only on ``ld_cfg``. Swap and clear also clock the
+slot's ``next`` register but leave its valid bit at 0, and an invalid
+slot gives an all-zero result word. The proof of 95 therefore boxes every
+tile and compares a tile's ``ld_data`` pins only in cycles with its
+``ld_we`` or ``ld_cfg`` at 1, a rule taken from the tile RTL and not
+proved on the tile. Bounded model checking found no failure in 34 cycles
+(150 s). One step of induction failed on a state that was not analysed,
+and PDR was still at frame 11 after 280 s when the run ended, so mutant
+95 stays open.
 
 4. Results
 ==========
 
 The mutation check draws and catches the same mutants as before, because
 the bench is unchanged. The check replaces a survivor only by a proof of
-its own, so the proof of 22 does not change its counts. The figures are
+its own, so the proofs of 2 and 22 do not change its counts. The figures are
 given in the table below.
 
 ==========================  ============================  ==========================
@@ -188,8 +202,9 @@ No.   Place                                     Verdict
 22    ``g_chain[15].u_stage``, chain start      proved in 730 s by a miter with legal tile
       compare, ``equal`` of pair 8 stuck at 0   results, invariants and one step of
                                                 induction (ABC), 804 s in all
-95    ``g_load[1].u_stage``, enable of the      open, undecided after 930 s (mutants-1),
-      ``ld_data`` clock gate stuck at 1         not worked on
+95    ``g_load[1].u_stage``, enable of the      open, no failure in 34 cycles, PDR undecided
+      ``ld_data`` clock gate stuck at 1         at frame 11 after 280 s (tiles as boxes,
+                                                ``ld_data`` read on loads only)
 100   ``u_tile_0``, ``adv`` stuck at 1 in the   proved in 26 s by an implication
       result gate enable                        (mutants-1)
 102   ``u_tile_12``, reset of ``pass_marker``   open, undecided after 905 s (mutants-1),
@@ -202,11 +217,12 @@ No.   Place                                     Verdict
 The items below stay open.
 
 - Mutants 95 and 102 are neither killed nor proved, and
-  ``make mutant-proofs`` still fails on them. Their proofs need invariants
-  of the same kind (a ``next`` word with its valid bit at 0 in 95, the pass
-  markers after a reset of at least 16 cycles in 102).
-- ``make mutant-proofs`` was not run as a whole. Only the proofs of 2, 22
-  and 15 (section 3) were run, by the script alone.
+  ``make mutant-proofs`` still fails on them. For 95 the failing step of
+  induction is to be read, and the rule on ``ld_data`` proved on the tile.
+  102 needs invariants on the pass markers after a reset of at least 16
+  cycles.
+- ``make mutant-proofs`` was not run as a whole. Only the proofs of 2, 22,
+  95 and 15 (section 3) were run, by the script alone.
 - The proofs of 2 and 22 rest on the tile rules T1 to T4, which were taken from
   the tile RTL and the specification and not proved on the tile. T4 is the
   least direct. It holds because every ``res_done`` needs a group with
