@@ -85,8 +85,8 @@ mutants-1.
 
 Bounded model checking of this miter found no failure in the first 34
 cycles before it was stopped after 600 s at the 35th, which is the first
-cycle in which a difference can reach the output. PDR on it was undecided
-after 1,400 s, with the clause sets of frame 13 still growing.
+cycle in which a difference can reach the output. PDR on it was stopped
+after 1,370 s at frame 13, with its clause sets still growing.
 
 The proof therefore adds invariants, written by the script as assertions
 of the wrapper. They hold in both designs, or relate the two, and are
