@@ -171,8 +171,8 @@ tile and compares a tile's ``ld_data`` pins only in cycles with its
 ``ld_we`` or ``ld_cfg`` at 1, a rule taken from the tile RTL and not
 proved on the tile. Bounded model checking found no failure in 34 cycles
 (150 s). One step of induction failed on a state that was not analysed,
-and PDR was still at frame 11 after 280 s when the run ended, so mutant
-95 stays open.
+and PDR was stopped at frame 13 after 840 s with its clause sets still
+growing, so mutant 95 stays open.
 
 4. Results
 ==========
@@ -202,8 +202,8 @@ No.   Place                                     Verdict
 22    ``g_chain[15].u_stage``, chain start      proved in 730 s by a miter with legal tile
       compare, ``equal`` of pair 8 stuck at 0   results, invariants and one step of
                                                 induction (ABC), 804 s in all
-95    ``g_load[1].u_stage``, enable of the      open, no failure in 34 cycles, PDR undecided
-      ``ld_data`` clock gate stuck at 1         at frame 11 after 280 s (tiles as boxes,
+95    ``g_load[1].u_stage``, enable of the      open, no failure in 34 cycles, PDR stopped
+      ``ld_data`` clock gate stuck at 1         at frame 13 after 840 s (tiles as boxes,
                                                 ``ld_data`` read on loads only)
 100   ``u_tile_0``, ``adv`` stuck at 1 in the   proved in 26 s by an implication
       result gate enable                        (mutants-1)
