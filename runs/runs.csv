@@ -56,3 +56,4 @@ flat-timing-7,01dd585,tkmu,flat,0.0,,5.8,,,,,,tkmu-route-14; adv +143.8 ps SS; R
 tkmu-signoff-13,01dd585,tkmu,signoff,0.0,,3.3,0,0,54124,8314.5,54.5,layout of tkmu-route-14; SIGNOFF PASS; 30 passed; port skew 28.1 ps; clock slew 57.5 ps TT; IR 1.41%; DRC LVS clean; mutants 28/30 17/20; coverage 99.8/99.7; 165.1 mW; recorded in runs/signoff.csv
 views-3,3512224,both,views,,,,,,,,,views of tkmu-route-14; top Liberty and SPEF from the sign-off's extraction (tkmu-signoff-13); LEF checks pass; tile Liberty within 2.2 ps of flat timing; top Liberty input hold up to 6.6 ps better than the sign-off at SS and TT (listed)
 tkmu-equiv-3,23d0ea4,tkmu,equiv,,,,,,,,,final netlist of tkmu-route-14 equal to the RTL in 111 s; all five unit proofs pass; equiv_top leaves the pending list
+mutants-2,e835089,tkmu,mutants,,,,,,,,,mutation check 28/30 and 17/20 (unchanged); mutant 22 counterexample needs illegal tile results; 22 and 2 proved equal with the tiles as boxes under tile rules T1 to T4 (not proved on the tile); 95 open; 102 not worked on
