@@ -12,6 +12,11 @@ places as a macro. It contains sixteen copies of the hardened tile
 (1.443 GHz), and one supply pair, ``VDD`` and ``VSS``. It uses the routing
 layers M1 to M7, and the chip may route over it on M8 and above.
 
+These notes describe release 1.0, commit 788d0a8, whose sign-off is
+recorded in run release-1.0. Both levels pass the sign-off command there,
+and one own check fails: the top's Liberty views read up to 6.6 ps more
+input hold than the sign-off (section 9.2).
+
 The block is a strip of 4:1. The tracker link layer on the south edge and
 the global-trigger interface on the north edge set its height, and its
 length is four times that height. Its outline and regions are given below

@@ -57,3 +57,8 @@ tkmu-signoff-13,01dd585,tkmu,signoff,0.0,,3.3,0,0,54124,8314.5,54.5,layout of tk
 views-3,3512224,both,views,,,,,,,,,views of tkmu-route-14; top Liberty and SPEF from the sign-off's extraction (tkmu-signoff-13); LEF checks pass; tile Liberty within 2.2 ps of flat timing; top Liberty input hold up to 6.6 ps better than the sign-off at SS and TT (listed)
 tkmu-equiv-3,23d0ea4,tkmu,equiv,,,,,,,,,final netlist of tkmu-route-14 equal to the RTL in 111 s; all five unit proofs pass; equiv_top leaves the pending list
 mutants-2,e835089,tkmu,mutants,,,,,,,,,mutation check 28/30 and 17/20 (unchanged); mutant 22 counterexample needs illegal tile results; 22 and 2 proved equal with the tiles as boxes under tile rules T1 to T4 (not proved on the tile); 95 open; 102 not worked on
+tkmu_tile-signoff-7,788d0a8,tkmu_tile,signoff,4.8,0.0,6.9,0,0,14395,2000.3,72.3,release 1.0 make signoff on a clean checkout; layout equal to tkmu_tile-signoff-6 (same final.def); SIGNOFF PASS; 29 passed
+tkmu-signoff-14,788d0a8,tkmu,signoff,0.0,,3.3,0,0,54124,8314.5,54.5,release 1.0 make signoff on a clean checkout; layout equal to tkmu-route-14 (same final.def); SIGNOFF PASS; 30 passed; figures equal to tkmu-signoff-13
+tkmu_tile-release-1,788d0a8,tkmu_tile,release,4.8,0.0,6.9,0,0,14395,2000.3,72.3,signoff run --release after release 1.0 make signoff; SIGNOFF PASS; 29 passed
+tkmu-release-1,788d0a8,tkmu,release,0.0,,3.3,0,0,54124,8314.5,54.5,signoff run --release after release 1.0 make signoff; SIGNOFF PASS; 30 passed
+release-1.0,788d0a8,both,release,,,,,,,,,clean checkout; make signoff 54 min; both levels SIGNOFF PASS; own checks pass except check-views-ports (views_ports listed; 6.6 ps against 5 ps); release runs pass; flat adv +143.8 R2 to R3 +11.8 skew 105.1 ps SS

@@ -12,49 +12,56 @@ controller, the broadcast and the merge. The specification is
 `doc/specification.rst`, and the integration notes for the chip are
 `doc/integration.rst`.
 
-![Routed top level: sixteen tiles (yellow), eight SRAMs (green), the clock trunk (red)](doc/tkmu_placed.png)
+![Routed top level of release 1.0 (layout of tkmu-route-14, drawn at 788d0a8): sixteen tiles (yellow), eight SRAMs (green), the clock trunk (red)](doc/tkmu_placed.png)
 
-Both levels are signed off on the 4:1 strip: the tile by
-tkmu_tile-signoff-6 and the top, with the tile as a hardened block, by
-tkmu-signoff-13 (SIGNOFF PASS, 30 checks). The RTL is frozen at commit
-c73d7ea. Two own checks stay open and are listed in `signoff/pending` (see
-Status). Release 1.0 has not been made.
+Release 1.0 is commit 788d0a8. A clean checkout of it, with an empty build
+folder, was rebuilt and judged by `make signoff` once, and then by
+`signoff run --release` on each level (runs/release-1.0.rst). The tile
+(tkmu_tile-signoff-7) and the top with the tile as a hardened block
+(tkmu-signoff-14) give SIGNOFF PASS, and so do both release runs. Every own
+check passes except one: the top's Liberty views read up to 6.6 ps more
+input hold than the sign-off, against the check's 5 ps (`views_ports` in
+`signoff/pending`, see Status). Release 1.0 is therefore not signed off in
+full; a chip that times the block with its Liberty views must keep 7 ps of
+margin on input hold. The RTL is frozen at commit c73d7ea.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in
 `runs/runs.csv`) and the commit of that run. The tile's figures come from
-tkmu_tile-signoff-6 and the top's from tkmu-signoff-13 unless the row says
-otherwise.
+tkmu_tile-signoff-7 and the top's from tkmu-signoff-14, both runs of
+release 1.0 at 788d0a8, unless the row says otherwise. The release rebuilt
+the layouts of tkmu_tile-signoff-6 and tkmu-route-14 bit for bit (same
+`final.def`).
 
 | Target | Limit | Tile | Top | Runs, commits |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +4.8 ps | 0.0 ps (a lockup latch that borrows) | tkmu_tile-signoff-6 5d87a81, tkmu-signoff-13 01dd585 |
-| Hold at SS and FF, both modes | 0 ps | +6.9 ps | +3.3 ps (shift, FF), +11.2 ps (function, FF) | same |
+| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +4.8 ps (+88.5 at FF) | 0.0 ps (a lockup latch that borrows; +142.4 at FF) | tkmu_tile-signoff-7, tkmu-signoff-14, 788d0a8 |
+| Hold at SS and FF, both modes | 0 ps | +6.9 ps (FF), +27.2 ps (SS) | +3.3 ps (shift, FF), +11.2 ps (function, FF), +30.7 and +35.0 ps at SS | same |
 | Port registers from the mean clock arrival | 34.65 ps | 4.3 ps | 28.1 ps | same |
 | Clock slew at TT | 60 ps | 41.8 ps | 57.5 ps | same |
 | Balanced clock insertion at SS, flow's timing | 540 ps | 157 ps behind the pin | 513.6 ps top, 529.8 ps tiles | tkmu-route-14 2c501df |
-| Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +143.8 ps, R2 to R3 +11.8 ps at SS | flat-timing-7 01dd585 |
-| Flat timing, all paths at SS and FF | 0 ps | | 0.0 ps (a lockup latch that borrows), hold +5.8 ps at FF | flat-timing-7 01dd585 |
-| Skew across the hierarchy | 120 ps | | 105.1 ps SS, 86.4 ps FF | flat-timing-7 01dd585 |
-| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.22% | 1.41% | tkmu_tile-signoff-6, tkmu-signoff-13 |
+| Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +143.8 ps, R2 to R3 +11.8 ps at SS; +412.7 and +291.4 ps at FF | release-1.0 788d0a8 |
+| Flat timing, all paths at SS and FF | 0 ps | | 0.0 ps at SS (a lockup latch that borrows), hold +5.8 ps at FF | release-1.0 788d0a8 |
+| Skew across the hierarchy | 120 ps | | 105.1 ps SS, 86.4 ps FF | release-1.0 788d0a8 |
+| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.22% | 1.41% | tkmu_tile-signoff-7, tkmu-signoff-14 |
 | Router and DRC violations | none | 0, 0 | 0, 0 | same |
-| Equivalence of the final netlist with the RTL | proved | proved by the own check and the sign-off | sign-off's equiv and rtl pass; own proof open | tkmu-signoff-13, `make equiv-top` |
+| Equivalence of the final netlist with the RTL | proved | proved by the own check and the sign-off | proved by the own check (`make equiv-top`) and the sign-off | release-1.0, tkmu-equiv-3 |
 | Die area | 2,775 to 2,830 um2; 101,900 to 102,300 um2 | 2,802.9 um2 | 102,195 um2 (639.36 x 159.84 um, 4:1) | same |
 | Channels between tiles | 12 um | | 10.476 um, even | tkmu-route-14 |
-| SLVT share | 25% | 0% | 0% | `make check-vt` on tkmu-route-13 |
-| Scan chains | under 1,500 flops | 901, 902 | 40 ports, 905 to 1,270, 934 lockup latches | `make scan-sim` on tkmu-route-13 |
+| SLVT share | 25% | 0% | 0% | `make check-vt`, release-1.0 |
+| Scan chains | under 1,500 flops | 901, 902 | 40 ports, 905 to 1,270, 934 lockup latches | `make scan-sim`, release-1.0 |
 | Latency, last track beat to first output beat | 320 cycles | | 308 (muon frame 8 cycles late), 297 | bench `workload` |
 | Cycles per event, back to back | 648 | | 330 | bench `throughput` |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | tkmu_tile-signoff-6, tkmu-signoff-13 |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | tkmu_tile-signoff-7, tkmu-signoff-14 |
 | Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% | same |
 | Placed cells, sixteen tiles and top | about 318,000 | 14,395 | 54,124; 284,444 in all | same |
 | Power at the workload | | 3.86 mW | 165.1 mW, tiles included | same |
 
 The clock insertion is the flow's own timing of the extracted layout. The
-sign-off's extraction reads the tree about 7% slower (546 ps mean over all
-clock sinks at SS in tkmu-signoff-13). The specification derives the
-540 ps budget from the strip in section 8.1.
+sign-off's extraction reads the tree about 7% slower (546 ps mean
+over all clock sinks at SS in tkmu-signoff-14). The specification derives
+the 540 ps budget from the strip in section 8.1.
 
 ## Status
 
@@ -71,37 +78,39 @@ Closed:
   whose insertion falls from 641 to 514 ps at SS (tkmu-route-4 against
   tkmu-route-14), with 413 delay cells against 4,142 and 9,179 hold
   buffers against 16,310
-- both levels signed off (tkmu_tile-signoff-6, tkmu-signoff-13); the ECO
-  stage holds the top's port registers to the mean clock arrival
+- release 1.0: both levels rebuilt from a clean checkout and signed off
+  (release-1.0); the ECO stage holds the top's port registers to the mean
+  clock arrival
 - flat timing of every path, the adv and broadcast paths and the skew
-  across the hierarchy (flat-timing-7); the flat check takes the port
-  reference from the top's own registers, as the top's sign-off does
+  across the hierarchy; the flat check takes the port reference from the
+  top's own registers, as the top's sign-off does
+- equivalence of both final netlists with the RTL by the own checks, the
+  top's included (tkmu-equiv-3)
 - the tile's LEF held to its outline at its abstract stage, read by the
-  top as committed; hand-off views of both levels (`make views`) and their
-  LEF and flat Liberty checks (views-1, views-2)
+  top as committed; hand-off views of both levels (`make views`), the top's
+  Liberty and SPEF written from the sign-off's extraction, and their LEF
+  and flat Liberty checks (views-3)
 - a scripted ECO stage on both levels and the post-freeze ECO procedure
   with a worked example (eco-1, integration notes section 10)
 - lockup latches wherever a scan chain changes clock tap, and scan shift
   through every chain of both final netlists; four-state reset check
 
 Open:
-- the top's own equivalence proof (`equiv_top` in `signoff/pending`): the
-  unit proof of the new muon FIFO gives no verdict, because its
-  `head_dead` output reads the unreset head word while the FIFO is empty.
-  The sign-off's own equiv and rtl checks pass on the top.
-- the top's Liberty views read up to 39.8 ps more input hold slack than
-  the sign-off, because they are written from the flow's extraction
-  (`views_ports`, views-2); a chip timing the block with them must allow
-  that margin
-- four of the five surviving mutants of the top (2, 22, 95 and 102) are
-  neither caught nor proved equal; mutant 100 is proved equal to the frozen
-  RTL (mutants-1, `make mutant-proofs`). Mutant 22 has an unanalysed
-  counterexample on a miter with the tiles as boxes.
-- thin margins: R2 to R3 keeps +11.8 ps of setup at SS in flat timing,
-  the skew across the hierarchy is 105.1 ps at SS against 120 ps, and
-  hold in shift mode at FF is +3.3 ps at the top's sign-off.
-- release 1.0 (a clean-checkout `make signoff` and `signoff run
-  --release` on each level) has not been run.
+- the top's Liberty views read up to 6.6 ps more input hold slack than the
+  sign-off at SS and TT, on `sec5_data[54]`, against the check's 5 ps
+  (`views_ports`, views-3). The model gives each input the whole load of
+  its routed net as pin capacitance; a chip timing the block with the
+  views must keep 7 ps of margin on input hold.
+- three of the five surviving mutants of the top are not proved equal to
+  the frozen RTL. Mutant 100 is proved (mutants-1). Mutants 2 and 22 are
+  proved with the tiles as boxes that keep four rules on their results
+  (mutants-2), which are not yet proved on the tile; the counterexample of
+  22 needs results that no tile gives. Mutant 95 is undecided and 102 was
+  not worked on, and no bench stimulus shows any of them, so
+  `make mutant-proofs` fails.
+- thin margins: R2 to R3 keeps +11.8 ps of setup at SS in flat timing, the
+  skew across the hierarchy is 105.1 ps at SS against 120 ps, and hold in
+  shift mode at FF is +3.3 ps at the top's sign-off.
 
 ## Use
 
@@ -117,14 +126,14 @@ tool runs each step, and their versions, are in
 | `make sim`, `make sim-verilator` | the sixteen bench cases in the team simulator or in Verilator |
 | `make cases`, `make cases-check` | regenerate the bench cases from the reference model, or check them |
 | `make model` | the protocol models |
-| `make signoff` | both levels rebuilt to GDS with the tile's views, the sign-off command on each, and every own check |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then the hand-off views, their checks and every own check; an own check that fails counts only while `signoff/pending` lists it |
 | `make tile-final`, `make top-final` | either level from synthesis to its routed, extracted layout, through the ECO stage |
 | `make tile-eco`, `make top-eco` | the ECO stage alone on the routed layout, with its report in `reports/eco.rpt` |
 | `make eco ECO=NAME LEVEL=tkmu_tile`, `make eco-signoff ECO=NAME` | a change after the freeze: the patch in `eco/NAME/` applied to a copy of the frozen layout, and its own sign-off (integration notes, section 10) |
 | `make top-clock-paths` | the clock path to the tiles, an output register and two SRAMs, stage by stage |
 | `make flat-timing`, `make scan-sim`, `make equiv-top` | the own checks of the layout: flat timing and skew across the hierarchy, scan shift through every chain, equivalence of the top's final netlist |
-| `make mutant-proofs` | proofs that the top's surviving mutants change no output |
-| `make views` | hand-off views of both levels in `build/views/` |
+| `make mutant-proofs` | proofs that the top's surviving mutants change no output (fails while any is open; not part of `make signoff`) |
+| `make views` | hand-off views of both levels in `build/views/`; the top's Liberty and SPEF need a sign-off run of the same layout |
 | `make tile-views` | copy the tile's rebuilt LEF and Liberty into `views/tkmu_tile/` for commit |
 | `make check-views` | the hand-off views against the layouts: LEF of each level, the tile's Liberty against flat timing, the top's Liberty against its sign-off |
 | `make check-views-test` | the same checks on damaged views, each of which must fail |
