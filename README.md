@@ -19,9 +19,11 @@ folder, was rebuilt and judged by `make signoff` once, and then by
 `signoff run --release` on each level (runs/release-1.0.rst). The tile
 (tkmu_tile-signoff-7) and the top with the tile as a hardened block
 (tkmu-signoff-14) give SIGNOFF PASS, and so do both release runs. Every own
-check passes except one: the top's Liberty views read up to 6.6 ps more
-input hold than the sign-off, against the check's 5 ps (`views_ports` in
-`signoff/pending`, see Status). Release 1.0 is therefore not signed off in
+check that `make signoff` runs passes except one: the top's Liberty views
+read up to 6.6 ps more input hold than the sign-off, against the check's
+5 ps (`views_ports` in `signoff/pending`, see Status). The proofs of the
+top's surviving mutants (`make mutant-proofs`), which `make signoff` does
+not run, fail on the mutants that are still open. Release 1.0 is therefore not signed off in
 full; a chip that times the block with its Liberty views must keep 7 ps of
 margin on input hold. The RTL is frozen at commit c73d7ea.
 
