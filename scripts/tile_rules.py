@@ -23,6 +23,7 @@ RULES = {
     "T3": ("tile_rule_word", ["RULE=3"], "a word changes only with res_done at 1 or after rst_n at 0"),
     "T4": ("tile_rule_word", ["RULE=4"], "res_done pulses at least 32 cycles apart"),
     "load": ("tile_rule_load", [], "outputs equal when ld_data differs in cycles without ld_we or ld_cfg"),
+    "shared": ("tkmu", [], "the top gives every tile the same rst_n, adv and grp_last"),
 }
 
 # Damaged copies of the second tile, each a text change that one rule must
@@ -40,6 +41,9 @@ DAMAGES = {
     "long_done": ("res_done <= adv & result_last;", "res_done <= adv & (result_last | loop_last);"),
     # the muon register also loads on ld_clr with its valid bit set
     "clear_loads": ("valid <= ld_we[slot];", "valid <= ld_we[slot] | ld_clr;"),
+    # tile 12 leaves reset one cycle before the others (a top damage)
+    "early_reset": ("tile_rst_n   <= {TILES{centre_rst_n}};",
+                    "tile_rst_n   <= {{3{centre_rst_n}}, pin_rst_n, {12{centre_rst_n}}};"),
 }
 
 
@@ -92,24 +96,125 @@ def build(folder, rule, damage):
     flat.unlink()
 
 
+# The two sides of T1 or of the ld_data rule as separate gate netlists with
+# the same ports, for a check of two designs from reset
+def sides(folder, rule):
+    (folder / "in").mkdir(parents=True, exist_ok=True)
+    (folder / "stubs.v").write_text(STUBS)
+    sources = [ROOT / "rtl" / name for name in TILE_SOURCES] + [ROOT / "formal" / "tile_rules.sv"]
+    for side in (0, 1):
+        flat = folder / f"side{side}.json"
+        ready = folder / f"side{side}.ready.json"
+        run(["yosys", "-q", "-p",
+             f"read_verilog -sv -lib {folder / 'stubs.v'}; "
+             f"read_slang --top tile_rule_side -G RULE={1 if rule == 'T1' else 2} -G SIDE={side} "
+             f"--ignore-assertions {' '.join(str(path) for path in sources)}; "
+             "hierarchy -top tile_rule_side; proc; flatten; memory -nomap; memory_map; opt_clean; dffunmap; "
+             f"setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
+            folder / f"side{side}.flat.log")
+        run([sys.executable, SCRIPTS / "mutate_miter.py", flat, ready], folder / f"side{side}.ready.log")
+        run(["yosys", "-q", "-p",
+             f"read_json {ready}; hierarchy -top tile_rule_side; techmap; setundef -zero; opt_expr; opt_clean; "
+             f"rename -enumerate; write_verilog -noattr -noexpr {folder / 'in' / f'design{side + 1}.v'}"],
+            folder / f"side{side}.write.log")
+        flat.unlink()
+        ready.unlink()
+
+
+# The top with its tiles as boxes: every tile gets the same rst_n, adv and
+# grp_last in every cycle. Box pins become ports of the flattened top.
+SRAM_STUB = """\
+(* blackbox *) module fakeregfile_128x64(output [63:0] rdata_out, input [6:0] raddr_in, input ren_in,
+  input rclk, input [63:0] wdata_in, input [6:0] waddr_in, input wen_in, input wclk, input [63:0] wmask_in);
+endmodule
+"""
+
+
+def shared(folder, damage):
+    import json
+    (folder / "stubs.v").write_text(STUBS + SRAM_STUB)
+    sources = [ROOT / "rtl" / "tkmu_pkg.sv"] + sorted(
+        path for path in (ROOT / "rtl").glob("*.sv") if path.name != "tkmu_pkg.sv")
+    if damage:
+        original, replacement = DAMAGES[damage]
+        copy = folder / "tkmu_reset_pipe.sv"
+        text = (ROOT / "rtl" / copy.name).read_text()
+        if original not in text:
+            sys.exit(f"tile_rules.py: damage {damage} does not apply to the reset pipe")
+        copy.write_text(text.replace(original, replacement))
+        sources = [copy if path.name == copy.name else path for path in sources]
+    flat = folder / "flat.json"
+    ready = folder / "ready.json"
+    run(["yosys", "-q", "-p",
+         f"read_verilog -sv -lib {folder / 'stubs.v'}; "
+         "read_slang --top tkmu --ignore-assertions --blackboxed-module tkmu_tile "
+         f"{' '.join(str(path) for path in sources)}; "
+         "hierarchy -top tkmu; proc; flatten; memory -nomap; memory_map; opt_clean; dffunmap; "
+         f"setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
+        folder / "flat.log")
+    run([sys.executable, SCRIPTS / "mutate_miter.py", flat, ready, "--zero", "scan_en", "--zero", "scan_in"],
+        folder / "ready.log")
+    flat.unlink()
+    ports = json.load(open(ready))["modules"]["tkmu"]["ports"]
+    inputs = [(name, len(port["bits"])) for name, port in ports.items() if port["direction"] == "input"]
+    pins = []
+    for tile in range(16):
+        for pin in ("rst_n", "adv", "grp_last"):
+            name = f"box_u_tile_{tile}_{pin}"
+            if name not in ports:
+                sys.exit(f"tile_rules.py: no port {name} on the flattened top")
+            pins.append((tile, pin))
+    wires = "\n".join(f"  logic box_u_tile_{tile}_{pin};" for tile, pin in pins)
+    compare = " ||\n    ".join(f"box_u_tile_{tile}_{pin} != box_u_tile_0_{pin}" for tile, pin in pins if tile)
+    (folder / "shared.sv").write_text(
+        "module top_shared (\n"
+        + "".join(f"  input  logic [{width - 1}:0] {name},\n" for name, width in inputs)
+        + "  output logic bad\n);\n\n" + wires + "\n\n  tkmu u_top (\n"
+        + "".join(f"    .{name} ({name}),\n" for name, _ in inputs)
+        + ",\n".join(f"    .box_u_tile_{tile}_{pin} (box_u_tile_{tile}_{pin})" for tile, pin in pins)
+        + "\n  );\n\n  assign bad =\n    " + compare + ";\n\nendmodule\n")
+    run(["yosys", "-q", "-p",
+         f"read_json {ready}; read_verilog -sv {folder / 'shared.sv'}; hierarchy -top top_shared; proc; flatten; "
+         "techmap; setundef -zero; setundef -zero -init; opt_expr; opt_clean; aigmap; opt_clean; "
+         f"write_aiger -zinit -map {folder / 'rule.map'} {folder / 'rule.aig'}"],
+        folder / "aig.log")
+    ready.unlink()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a tile rule from reset, with the tile's input rules.")
     parser.add_argument("rule", choices=sorted(RULES))
     parser.add_argument("--damage", choices=sorted(DAMAGES), help="damage the second tile")
     parser.add_argument("--build", default="build/mutants/rules")
     parser.add_argument("--wall", type=int, default=600, help="seconds for the search")
+    parser.add_argument("--sides", action="store_true",
+                        help="only write the two sides of T1 or load as netlists in BUILD/RULE_sides/in")
     args = parser.parse_args()
+
+    if args.sides:
+        if args.rule not in ("T1", "load"):
+            sys.exit("tile_rules.py: only T1 and load have two sides")
+        sides(Path(args.build).resolve() / f"{args.rule}_sides", args.rule)
+        return 0
 
     begin = time.time()
     name = args.rule + (f"_{args.damage}" if args.damage else "")
     folder = Path(args.build).resolve() / name
     folder.mkdir(parents=True, exist_ok=True)
-    build(folder, args.rule, args.damage)
+    if args.rule == "shared":
+        shared(folder, args.damage)
+    else:
+        build(folder, args.rule, args.damage)
 
     # Signal correspondence, then property directed reachability
     search = time.time()
     abc = (f"read_aiger {folder / 'rule.aig'}; print_stats; &get -n; &scl; &lcorr; &scorr; &put; "
            f"print_stats; pdr -T {args.wall}; print_status")
+
+    # The invariants of the load rule make its claim inductive, so a base
+    # case of two frames and one step of induction close it
+    if args.rule == "load":
+        abc = abc.replace(f"pdr -T {args.wall}", f"bmc3 -F 2; ind -F 2 -T {args.wall}")
     try:
         run(["yosys-abc", "-c", abc], folder / "abc.log", timeout=args.wall + 300)
     except subprocess.TimeoutExpired:
@@ -126,9 +231,9 @@ def main():
             text += "\nProperty proved by SAT after signal correspondence.\n"
     search = time.time() - search
     total = time.time() - begin
-    claim = RULES[args.rule][2] + (f", second tile damaged ({args.damage})" if args.damage else "")
+    claim = RULES[args.rule][2] + (f", damaged copy ({args.damage})" if args.damage else "")
 
-    if "Property proved" in text:
+    if "Property proved" in text or ("Networks are equivalent" in text and "was asserted" not in text):
         print(f"{name}: PROVED, {claim}, search {search:.0f} s, whole run {total:.0f} s")
         return 0
     match = re.search(r"Output (\d+) of miter .* was asserted in frame (\d+)", text)
