@@ -84,3 +84,45 @@ mutant-equiv-legal:
 	exit $$status
 
 .PHONY: mutant-proofs mutant-equiv mutant-equiv-legal
+
+# =============================================================================
+# Tile rules
+# =============================================================================
+
+# Open-tool proofs of the tile rules that the mutant miters take for the
+# boxed tiles (scripts/tile_rules.py). mutant-proofs runs them first.
+TILE_RULES      ?= T1 shared T2 T3 T4 load
+TILE_RULES_WALL ?= 900
+
+tile-rules:
+	@mkdir -p $(BUILD)/mutants/rules
+	@failed=0; \
+	for rule in $(TILE_RULES); do \
+	    python3 scripts/tile_rules.py $$rule --build $(MUTANT_ROOT)/rules --wall $(TILE_RULES_WALL) || failed=1; \
+	done; \
+	exit $$failed
+
+mutant-proofs: tile-rules
+
+# T1 and the ld_data rule compare two sides of a pair of tiles, which
+# eqcheck takes as two designs with the same ports, in mode reset from 16
+# cycles of rst_n at 0. Only exit 0 passes. With threads: 1 eqcheck still
+# took about 2.8 cores, so it is pinned to one CPU.
+TILE_RULES_EQUIV_WALL ?= 600
+TILE_RULES_EQUIV_CPU  ?= 0
+tile-rules-equiv:
+	@failed=0; \
+	for rule in T1 load; do \
+	    folder=$(MUTANT_ROOT)/rules/$${rule}_sides; rm -rf $$folder; \
+	    python3 scripts/tile_rules.py $$rule --sides --build $(MUTANT_ROOT)/rules || exit 1; \
+	    printf '%s\n' 'input_paths: [in/design1.v, in/design2.v]' 'verilog_design1_top: tile_rule_side' \
+	        'verilog_design2_top: tile_rule_side' 'mode: reset' 'clock: clk' 'reset: {rst_n: 0}' \
+	        'reset_cycles: 16' 'unset_registers: fixed' 'fine_cells: both' 'report_json: report.json' \
+	        'log_file: eq.log' 'budget_wall_s: $(TILE_RULES_EQUIV_WALL)' 'threads: 1' > $$folder/job.yaml; \
+	    ( cd $$folder && taskset -c $(TILE_RULES_EQUIV_CPU) $(EQUIV) --config job.yaml > eq.out 2>&1 ); status=$$?; \
+	    echo "tile rule $$rule, two sides: exit $$status, $$(grep -m 1 'Verdict:' $$folder/eq.out | sed 's/.*Verdict: //' | cut -c1-160)"; \
+	    [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+.PHONY: tile-rules tile-rules-equiv
