@@ -181,6 +181,33 @@ def shared(folder, damage):
     ready.unlink()
 
 
+# Each output in turn, from a free state in which every output is 0. The
+# init attributes are taken off, or the SAT pass starts from them. The
+# outputs are split over two processes.
+def induction_steps(folder, wall):
+    outputs = re.search(r"i/o =\s*\d+/\s*(\d+)", (folder / "abc.log").read_text())
+    count = int(outputs.group(1))
+    jobs = []
+    for part in range(2):
+        steps = [f"tee -o {folder / f'step_{output}.log'} sat -seq 2 -set-at 1 bad 0 -prove-skip 1 "
+                 f"-prove bad[{output}] 0 -timeout {wall};" for output in range(part, count, 2)]
+        script = folder / f"steps_{part}.ys"
+        script.write_text("read_json gates.json; hierarchy -top tile_rule_load; setattr -unset init w:*;\n"
+                          + "\n".join(steps) + "\n")
+        log = open(folder / f"steps_{part}.log", "w")
+        jobs.append((subprocess.Popen(["yosys", "-s", script.name], cwd=folder, stdout=log,
+                                      stderr=subprocess.STDOUT), log))
+    for job, log in jobs:
+        job.wait()
+        log.close()
+    proved = [output for output in range(count) if (folder / f"step_{output}.log").exists()
+              and "SUCCESS" in (folder / f"step_{output}.log").read_text(errors="replace")]
+    if len(proved) == count:
+        return f"\nProperty proved: base of 2 frames, and {count} outputs each inductive in one step.\n"
+    missing = sorted(set(range(count)) - set(proved))
+    return f"\nSteps of induction not proved for outputs {missing}.\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a tile rule from reset, with the tile's input rules.")
     parser.add_argument("rule", choices=sorted(RULES))
@@ -211,15 +238,19 @@ def main():
     abc = (f"read_aiger {folder / 'rule.aig'}; print_stats; &get -n; &scl; &lcorr; &scorr; &put; "
            f"print_stats; pdr -T {args.wall}; print_status")
 
-    # The invariants of the load rule make its claim inductive, so a base
-    # case of two frames and one step of induction close it
+    # The invariants of the load rule make its claim inductive. Two frames
+    # from reset give the base case, and each output takes one step of
+    # induction from a free state in which every output is 0. ABC's ind
+    # takes one output only, and on the whole claim it gave no answer.
     if args.rule == "load":
-        abc = abc.replace(f"pdr -T {args.wall}", f"bmc3 -F 2; ind -F 2 -T {args.wall}")
+        abc = abc.replace(f"pdr -T {args.wall}", "bmc3 -F 2")
     try:
         run(["yosys-abc", "-c", abc], folder / "abc.log", timeout=args.wall + 300)
     except subprocess.TimeoutExpired:
         pass
     text = (folder / "abc.log").read_text()
+    if args.rule == "load" and "No output asserted in 2 frames" in text:
+        text += induction_steps(folder, args.wall)
 
     # Where signal correspondence leaves no register, the output is a
     # function of the inputs alone, and a SAT call on it decides the rule
