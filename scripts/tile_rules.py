@@ -272,7 +272,9 @@ def main():
         print(f"{name}: FAILED, {claim}, broken in cycle {match.group(2)} of the counterexample, "
               f"see {folder / 'abc.log'}")
         return 1
-    print(f"{name}: UNDECIDED after {search:.0f} s of search, {claim}, see {folder / 'abc.log'}")
+    steps = re.search(r"Steps of induction not proved for outputs \[(.*)\]", text)
+    detail = f", steps of outputs {steps.group(1)} not proved" if steps else ""
+    print(f"{name}: UNDECIDED after {search:.0f} s of search{detail}, {claim}, see {folder / 'abc.log'}")
     return 2
 
 
