@@ -157,9 +157,11 @@ Outputs  Invariant
 77-80    ``s3_cost`` of lanes 0 to 3 equal where near (weighted squares)
 =======  ===============================================================
 
-The load rule therefore stays open. Cutting the multipliers into free
-values that are equal where their operands are, or a longer budget for
-these nine steps, may close it.
+With 600 s for each step, run alone after the sweep, the step of output
+10 passed in 338 s and that of output 69 ran out of time (605 s). The
+other seven were not run again. The load rule therefore stays open.
+Cutting the multipliers into free values that are equal where their
+operands are may close it.
 
 The methods, verdicts and search times are given in the table below.
 
@@ -231,7 +233,7 @@ does, with resets of at least 16 cycles and ``adv`` at 1 in them.
 
 The items below stay open.
 
-- The load rule is undecided in nine steps of induction (section 4), so
+- The load rule is undecided in eight steps of induction (section 4), so
   the rule on ``ld_data`` of mutant 95 is still not proved.
 - The input rules I2 to I5 are taken from the specification and the
   replay RTL, and are not proved on the top.
