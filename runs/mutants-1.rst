@@ -133,7 +133,7 @@ same mutants. It replaces a survivor only by a proof of its own, so the
 proofs above do not change its counts.
 
 ==========================  ==================  ==================
-Figure                      before (c8171f4)    after (69e8655)
+Figure                      before (c8171f4)    after (21f756b)
 ==========================  ==================  ==================
 Mutants, all                28 of 30            28 of 30
 Mutants, control            17 of 20            17 of 20

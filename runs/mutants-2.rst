@@ -115,7 +115,7 @@ result bus                     ``hit`` and the words of hit pairs equal while
 After signal correspondence, two frames of bounded model checking give the
 base and ABC's ``ind -F 2`` the step of induction, so the proof is
 complete and not bounded. ``python3 scripts/mutate_prove.py 22`` at commit
-86a1462 gave::
+9ac96d8 gave::
 
     No output asserted in 2 frames.
     Networks are equivalent.  Time =   723.14 sec
@@ -140,7 +140,7 @@ tile rules of 22 and a looser set of invariants for the west chain: a west
 list keeps its present entries first and in order, holds no present entry
 beyond the number of stages before it, and may differ between the designs
 in any entry that has no present bit in either. East entries are 0 or have
-their present bit. ``python3 scripts/mutate_prove.py 2`` at commit a175daa
+their present bit. ``python3 scripts/mutate_prove.py 2`` at commit 556fc28
 gave::
 
     No output asserted in 2 frames.
@@ -183,7 +183,7 @@ its own, so the proofs of 2 and 22 do not change its counts. The figures are
 given in the table below.
 
 ==========================  ============================  ==========================
-Figure                      before (mutants-1, 69e8655)   after (e835089, this run)
+Figure                      before (mutants-1, 21f756b)   after (e835089, this run)
 ==========================  ============================  ==========================
 Mutants, all                28 of 30                      28 of 30 (93.3%)
 Mutants, control            17 of 20                      17 of 20 (85.0%)

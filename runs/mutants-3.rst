@@ -119,7 +119,7 @@ the failing steps of induction, which took five rounds.
 4. Results
 ==========
 
-``make tile-rules TILE_RULES="T1 shared T2 T3 T4"`` at commit c8e1ab1
+``make tile-rules TILE_RULES="T1 shared T2 T3 T4"`` at commit f00c4ec
 gave the lines below, in 44 s.
 
 ::
@@ -136,7 +136,7 @@ gave the lines below, in 44 s.
 T1 and T4 read only ``res_done``, so Yosys drops the datapath of the tile
 before the proof, and their whole runs take a second.
 
-``make tile-rules TILE_RULES=load TILE_RULES_WALL=120`` at commit 0d79000
+``make tile-rules TILE_RULES=load TILE_RULES_WALL=120`` at commit 70459e5
 ended without a verdict::
 
     load: UNDECIDED after 1144 s of search, outputs equal when ld_data differs in cycles
@@ -178,7 +178,7 @@ load    base of 2 frames (ABC), one step of        open          1,144 s
 ======  =========================================  ============  ==========
 
 Each proof was seen to fail on a damaged copy (``--damage NAME``), at
-commit 0392886 for T1 to T4 and the shared rule. The damages and the
+commit fa9b14d for T1 to T4 and the shared rule. The damages and the
 results are given in the table below.
 
 ======  =============  ====================================================  ===============
