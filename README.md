@@ -21,11 +21,12 @@ folder, was rebuilt and judged by `make signoff` once, and then by
 (tkmu-signoff-14) give SIGNOFF PASS, and so do both release runs. Every own
 check that `make signoff` runs passes except one: the top's Liberty views
 read up to 6.6 ps more input hold than the sign-off, against the check's
-5 ps (`views_ports` in `signoff/pending`, see Status). The proofs of the
+5 ps (`views_ports` in `signoff/pending`, see Status). Release 1.0 is
+therefore not signed off in full, and a chip that times the block with its
+Liberty views must keep 7 ps of margin on input hold. The proofs of the
 top's surviving mutants (`make mutant-proofs`), which `make signoff` does
-not run, fail on the mutants that are still open. Release 1.0 is therefore not signed off in
-full; a chip that times the block with its Liberty views must keep 7 ps of
-margin on input hold. The RTL is frozen at commit c73d7ea.
+not run, fail on the mutants that are still open. The RTL is frozen at
+commit c73d7ea.
 
 ## Targets and results
 
