@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# input_rules.py : tile input rules proved on the top
+# -----------------------------------------------------------------------------
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from tile_rules import ROOT, SCRIPTS, SRAM_STUB, STUBS, run  # noqa: E402
+
+# Units that do not drive the replay path, kept as boxes whose outputs are free
+BOXES = ["tkmu_tile", "tkmu_collect", "tkmu_sector_lane", "tkmu_muon_lane", "tkmu_muon_fifo",
+         "tkmu_config_store", "tkmu_insert_stage", "tkmu_merge", "tkmu_result_bus", "tkmu_output", "tkmu_status"]
+
+RULES = {
+    "I2": (2, "grp_last at least 31 cycles with adv apart"),
+    "I3": (3, "ld_swap only with adv at 0 and after a drain of 8"),
+    "I4": (4, "no valid match group from an isolation group to the next swap"),
+    "I5": (5, "a valid isolation group at least 5 cycles with adv after the last valid match group"),
+}
+
+# Damaged copies of the replay RTL: (original, replacement)
+DAMAGES = {
+    # grp_last on the last two isolation groups
+    "double_last": ("in_iso & (pass_slot == 7'(PASS_SLOTS - 1));",
+                    "in_iso & (pass_slot >= 7'(PASS_SLOTS - 2));"),
+    # swap three steps late, after adv has risen
+    "late_swap": ("command_swap <= running & (step == 10'(SWAP_STEP));",
+                  "command_swap <= running & (step == 10'(SWAP_STEP + 3));"),
+    # one isolation group sent as a match group
+    "lost_pass": ("group_pass  <= in_iso;", "group_pass  <= in_iso & (pass_slot != 7'd6);"),
+    # gap of four groups between the passes
+    "short_gap": ("localparam int GAP_SLOTS    = TILE_R3_TO_LOOP - 1;",
+                  "localparam int GAP_SLOTS    = TILE_R3_TO_LOOP - 2;"),
+}
+
+
+def build(folder, rule, damage, min_reset):
+    (folder / "stubs.v").write_text(STUBS + SRAM_STUB)
+    sources = [ROOT / "rtl" / "tkmu_pkg.sv"] + sorted(
+        path for path in (ROOT / "rtl").glob("*.sv") if path.name != "tkmu_pkg.sv")
+    if damage:
+        original, replacement = DAMAGES[damage]
+        copy = folder / "tkmu_replay.sv"
+        text = (ROOT / "rtl" / copy.name).read_text()
+        if original not in text:
+            sys.exit(f"input_rules.py: damage {damage} does not apply to the replay RTL")
+        copy.write_text(text.replace(original, replacement))
+        sources = [copy if path.name == copy.name else path for path in sources]
+    sources += [ROOT / "formal" / "tile_rules.sv", ROOT / "formal" / "input_rules.sv"]
+
+    flat = folder / "flat.json"
+    ready = folder / "ready.json"
+    run(["yosys", "-q", "-p",
+         f"read_verilog -sv -lib {folder / 'stubs.v'}; "
+         f"read_slang --top top_input_rules -G RULE={RULES[rule][0]} -G MIN_RESET={min_reset} "
+         f"--ignore-assertions {' '.join('--blackboxed-module ' + box for box in BOXES)} "
+         f"{' '.join(str(path) for path in sources)}; "
+         "hierarchy -top top_input_rules; proc; flatten; memory -nomap; memory_map; opt_clean; dffunmap; "
+         f"setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
+        folder / "flat.log")
+    run([sys.executable, SCRIPTS / "mutate_miter.py", flat, ready], folder / "ready.log")
+    flat.unlink()
+
+    # Box inputs came out as outputs, and only bad is a property
+    design = json.load(open(ready))
+    module = design["modules"]["top_input_rules"]
+    for name in [name for name, port in module["ports"].items()
+                 if port["direction"] == "output" and name != "bad"]:
+        del module["ports"][name]
+    json.dump(design, open(ready, "w"))
+
+    run(["yosys", "-q", "-p",
+         f"read_json {ready}; hierarchy -top top_input_rules; techmap; setundef -zero; setundef -zero -init; "
+         f"opt_expr; opt_clean; write_json {folder / 'gates.json'}; aigmap; opt_clean; "
+         f"write_aiger -zinit -map {folder / 'rule.map'} {folder / 'rule.aig'}"],
+        folder / "aig.log")
+    ready.unlink()
+
+
+# Shortest counterexample by bounded model checking in Yosys, as a table of
+# the replay's outputs and the swap mask of tile 0
+TRACE = ["top_rst_n", "u_top.adv", "u_top.command_swap", "u_top.ld_swap", "g_tile[0].u_inputs.any_valid",
+         "g_tile[0].u_inputs.since_valid", "g_tile[0].u_inputs.valid_seen", "bad"]
+
+
+def trace(folder, frames):
+    log = folder / "trace.log"
+    with open(log, "w") as output:
+        subprocess.run(["yosys", "-p",
+                        "read_json gates.json; hierarchy -top top_input_rules; "
+                        f"sat -tempinduct -seq 1 -maxsteps {frames} -set-init-zero -prove bad 0 "
+                        f"-show {','.join(TRACE)} -dump_vcd trace.vcd"],
+                       cwd=folder, stdout=output, stderr=subprocess.STDOUT)
+    text = log.read_text()
+    if "model found for base case: FAIL" not in text:
+        return "no counterexample within the bound"
+    rows = {}
+    for line in text.split("Time Signal Name")[-1].splitlines():
+        match = re.match(r"\s+(\d+)\s+\\?(\S+)\s+(\S+)", line)
+        if match:
+            rows.setdefault(int(match.group(1)) - 1, {})[match.group(2)] = match.group(3)
+    lines = ["cycle " + " ".join(signal.split(".")[-1] for signal in TRACE)]
+    lines += [f"{cycle} " + " ".join(rows[cycle].get(signal, "?") for signal in TRACE) for cycle in sorted(rows)]
+    (folder / "trace.txt").write_text("\n".join(lines) + "\n")
+    return f"trace of {len(rows)} cycles in {folder / 'trace.txt'}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove a tile input rule on the top from reset.")
+    parser.add_argument("rule", choices=sorted(RULES))
+    parser.add_argument("--damage", choices=sorted(DAMAGES), help="damage a copy of the replay RTL")
+    parser.add_argument("--min-reset", type=int, default=16, help="shortest reset after boot, in cycles")
+    parser.add_argument("--build", default="build/mutants/inputs")
+    parser.add_argument("--wall", type=int, default=600, help="seconds for the search")
+    parser.add_argument("--trace", action="store_true", help="write the shortest counterexample as a table")
+    args = parser.parse_args()
+
+    begin = time.time()
+    name = args.rule + (f"_{args.damage}" if args.damage else "") + (
+        f"_reset{args.min_reset}" if args.min_reset != 16 else "")
+    folder = Path(args.build).resolve() / name
+    folder.mkdir(parents=True, exist_ok=True)
+    build(folder, args.rule, args.damage, args.min_reset)
+
+    # Signal correspondence, then property directed reachability
+    search = time.time()
+    abc = (f"read_aiger {folder / 'rule.aig'}; print_stats; &get -n; &scl; &lcorr; &scorr; &put; "
+           f"print_stats; pdr -T {args.wall}; print_status")
+    try:
+        run(["yosys-abc", "-c", abc], folder / "abc.log", timeout=args.wall + 300)
+    except subprocess.TimeoutExpired:
+        pass
+    text = (folder / "abc.log").read_text()
+    search = time.time() - search
+    total = time.time() - begin
+    claim = RULES[args.rule][1] + (f", damaged replay ({args.damage})" if args.damage else "") + (
+        f", resets of {args.min_reset} cycles or more" if args.min_reset != 16 else "")
+
+    if "Property proved" in text:
+        print(f"{name}: PROVED, {claim}, search {search:.0f} s, whole run {total:.0f} s")
+        return 0
+    match = re.search(r"Output (\d+) of miter .* was asserted in frame (\d+)", text)
+    if match:
+        print(f"{name}: FAILED, {claim}, broken in cycle {match.group(2)} of the counterexample, "
+              f"see {folder / 'abc.log'}")
+        if args.trace:
+            print(f"{name}: {trace(folder, int(match.group(2)) + 2)}")
+        return 1
+    print(f"{name}: UNDECIDED after {search:.0f} s of search, {claim}, see {folder / 'abc.log'}")
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
