@@ -104,6 +104,22 @@ tile-rules:
 
 mutant-proofs: tile-rules
 
+# Input rules I2 to I5 of the tile rules, on the top with the tiles and the
+# units outside the replay path as boxes (scripts/input_rules.py), with
+# resets of 16 cycles or more
+INPUT_RULES      ?= I2 I3 I4 I5
+INPUT_RULES_WALL ?= 900
+
+input-rules:
+	@mkdir -p $(MUTANT_ROOT)/inputs
+	@failed=0; \
+	for rule in $(INPUT_RULES); do \
+	    python3 scripts/input_rules.py $$rule --build $(MUTANT_ROOT)/inputs --wall $(INPUT_RULES_WALL) || failed=1; \
+	done; \
+	exit $$failed
+
+mutant-proofs: input-rules
+
 # T1 and the ld_data rule compare two sides of a pair of tiles, which
 # eqcheck takes as two designs with the same ports, in mode reset from 16
 # cycles of rst_n at 0. Only exit 0 passes. With threads: 1 eqcheck still
@@ -125,4 +141,4 @@ tile-rules-equiv:
 	done; \
 	exit $$failed
 
-.PHONY: tile-rules tile-rules-equiv
+.PHONY: tile-rules tile-rules-equiv input-rules
