@@ -84,32 +84,62 @@ def build(folder, rule, damage, min_reset):
     ready.unlink()
 
 
-# Shortest counterexample by bounded model checking in Yosys, as a table of
-# the replay's outputs and the swap mask of tile 0
-TRACE = ["top_rst_n", "u_top.adv", "u_top.command_swap", "u_top.ld_swap", "g_tile[0].u_inputs.any_valid",
-         "g_tile[0].u_inputs.since_valid", "g_tile[0].u_inputs.valid_seen", "bad"]
+# Shortest counterexample by bounded model checking in ABC, replayed in
+# Yosys's simulator on the netlist of the AIG, as a table of the cycles in
+# which one of the signals below changes
+TRACE = ["top_rst_n", "u_top.adv", "u_top.command_swap", "u_top.ld_swap", "u_top.grp_pass",
+         "g_tile[0].u_inputs.any_valid", "g_tile[0].u_inputs.since_valid", "g_tile[0].legal_swap",
+         "g_tile[0].u_inputs.iso_seen", "bad"]
 
 
 def trace(folder, frames):
-    log = folder / "trace.log"
-    with open(log, "w") as output:
-        subprocess.run(["yosys", "-p",
-                        "read_json gates.json; hierarchy -top top_input_rules; "
-                        f"sat -tempinduct -seq 1 -maxsteps {frames} -set-init-zero -prove bad 0 "
-                        f"-show {','.join(TRACE)} -dump_vcd trace.vcd"],
-                       cwd=folder, stdout=output, stderr=subprocess.STDOUT)
-    text = log.read_text()
-    if "model found for base case: FAIL" not in text:
-        return "no counterexample within the bound"
-    rows = {}
-    for line in text.split("Time Signal Name")[-1].splitlines():
-        match = re.match(r"\s+(\d+)\s+\\?(\S+)\s+(\S+)", line)
-        if match:
-            rows.setdefault(int(match.group(1)) - 1, {})[match.group(2)] = match.group(3)
-    lines = ["cycle " + " ".join(signal.split(".")[-1] for signal in TRACE)]
-    lines += [f"{cycle} " + " ".join(rows[cycle].get(signal, "?") for signal in TRACE) for cycle in sorted(rows)]
-    (folder / "trace.txt").write_text("\n".join(lines) + "\n")
-    return f"trace of {len(rows)} cycles in {folder / 'trace.txt'}"
+    run(["yosys-abc", "-c", f"read_aiger {folder / 'rule.aig'}; bmc3 -F {frames}; write_cex -a {folder / 'cex.txt'}"],
+        folder / "trace_abc.log")
+    latches = 1 + max(int(line.split()[1]) for line in open(folder / "rule.map") if line.startswith("latch"))
+    lines = [line for line in (folder / "cex.txt").read_text().splitlines() if line and set(line) <= {"0", "1"}]
+    if len(lines) < 2 or len(lines[0]) != latches:
+        return "no counterexample from bounded model checking"
+    (folder / "cex.aiw").write_text("1\nb0\n" + "\n".join(lines) + "\n.\n")
+    run(["yosys", "-q", "-p",
+         f"read_json {folder / 'gates.json'}; hierarchy -top top_input_rules; "
+         f"sim -clock clk -zinit -r {folder / 'cex.aiw'} -map {folder / 'rule.map'} -scope top_input_rules "
+         f"-vcd {folder / 'trace.vcd'}"],
+        folder / "trace_sim.log")
+
+    codes = {}
+    scope = []
+    values = {}
+    rows = []
+    time_now = None
+    for line in (folder / "trace.vcd").read_text().splitlines():
+        words = line.split()
+        if line.startswith("$scope"):
+            scope.append(words[2])
+        elif line.startswith("$upscope"):
+            scope.pop()
+        elif line.startswith("$var"):
+            name = ".".join(scope[1:] + [words[4]]).replace("\\", "")
+            if name in TRACE:
+                codes.setdefault(words[3], name)
+        elif line.startswith("#"):
+            if time_now is not None:
+                rows.append((time_now, dict(values)))
+            time_now = int(line[1:])
+        elif line[:1] in "01" and line[1:] in codes:
+            values[codes[line[1:]]] = line[0]
+        elif line.startswith("b") and len(words) == 2 and words[1] in codes:
+            values[codes[words[1]]] = words[0][1:]
+    rows.append((time_now, dict(values)))
+
+    table = ["cycle " + " ".join(signal.split(".")[-1] for signal in TRACE)]
+    before = None
+    for stamp, row in rows:
+        cells = [row.get(signal, "?") for signal in TRACE]
+        if cells != before:
+            table.append(f"{stamp // 10} " + " ".join(cells))
+        before = cells
+    (folder / "trace.txt").write_text("\n".join(table) + "\n")
+    return f"trace in {folder / 'trace.txt'}"
 
 
 def main():
@@ -151,7 +181,7 @@ def main():
         print(f"{name}: FAILED, {claim}, broken in cycle {match.group(2)} of the counterexample, "
               f"see {folder / 'abc.log'}")
         if args.trace:
-            print(f"{name}: {trace(folder, int(match.group(2)) + 2)}")
+            print(f"{name}: {trace(folder, int(match.group(2)) + 1)}")
         return 1
     print(f"{name}: UNDECIDED after {search:.0f} s of search, {claim}, see {folder / 'abc.log'}")
     return 2
