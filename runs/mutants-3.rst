@@ -53,7 +53,7 @@ I5    a valid isolation group only after 5 cycles   section 5.5, step 4         
 
 The counts of I2, I3 and I5 run on across resets. A reset keeps ``adv`` at
 1 (section 7), which only adds to them. These input rules are taken from
-the specification and the replay RTL and are not proved on the top.
+the specification and the replay RTL, and mutants-4 proves them on the top.
 
 3. Rules
 ========
@@ -235,8 +235,9 @@ The items below stay open.
 
 - The load rule is undecided in eight steps of induction (section 4), so
   the rule on ``ld_data`` of mutant 95 is still not proved.
-- The input rules I2 to I5 are taken from the specification and the
-  replay RTL, and are not proved on the top.
+- The input rules I2 to I5 were taken from the specification and the
+  replay RTL here. mutants-4 proves them on the top, I3 and I4 only with
+  resets of 8 cycles or more.
 - ``res_word`` has no reset, so T2 holds from reset only because the
   proofs start from zeros, as those of mutants-1 and mutants-2 do. With
   other power-up values a word can break T2 until the first ``res_done``
