@@ -2,9 +2,8 @@
 // input_rules.sv : tile input rules checked on the top
 // ---------------------------------------------------------------------------
 
-// The top with its tiles and the units outside the replay path as boxes,
-// and the masks of tile_rule_inputs on the pins of every tile. A rule is
-// broken in a cycle in which its mask changes a tile input.
+// The masks of tile_rule_inputs on the pins of every tile of the top. A
+// rule is broken in a cycle in which its mask changes a tile input.
 module top_input_rules
   import tkmu_pkg::*;
 #(

@@ -182,5 +182,3 @@ The items below stay open.
 - I2 was not run with resets of 7 or 8 cycles, nor I5 with 7, because
   they hold with resets of one cycle.
 - ``make mutant-proofs`` was not run as a whole.
-- The boxes of the top (collection, lanes, FIFO) are free, so the proofs
-  do not depend on them. They also say nothing about them.
