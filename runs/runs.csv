@@ -63,3 +63,4 @@ tkmu_tile-release-1,788d0a8,tkmu_tile,release,4.8,0.0,6.9,0,0,14395,2000.3,72.3,
 tkmu-release-1,788d0a8,tkmu,release,0.0,,3.3,0,0,54124,8314.5,54.5,signoff run --release after release 1.0 make signoff; SIGNOFF PASS; 30 passed
 release-1.0,788d0a8,both,release,,,,,,,,,clean checkout; make signoff 54 min; both levels SIGNOFF PASS; own checks pass except check-views-ports (views_ports listed; 6.6 ps against 5 ps); release runs pass; flat adv +143.8 R2 to R3 +11.8 skew 105.1 ps SS
 mutants-3,f00c4ec,tkmu_tile,mutants,,,,,,,,,tile rules T1 to T4 and the shared tile inputs proved from reset in 44 s under input rules I1 to I5 (not proved on the top); each fails on a damaged tile; the ld_data rule of mutant 95 leaves eight induction steps undecided; 102 not worked on
+mutants-4,7ce42c2,tkmu,mutants,,,,,,,,,tile input rules I2 to I5 proved on the top RTL from reset in 3 min 14 s with resets of 16 cycles or more; each fails on a damaged replay copy; I3 and I4 fail with resets under 8 cycles (load rule only); I1 by construction

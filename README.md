@@ -108,12 +108,15 @@ Open:
   RTL. Mutant 100 is proved (mutants-1). Mutants 2 and 22 are proved with
   the tiles as boxes that keep four rules on their results (mutants-2);
   the counterexample of 22 needs results that no tile gives. The four
-  rules are proved on the tile RTL from reset (mutants-3), under rules on
-  the tile's inputs that the specification and the replay RTL give but
-  that are not proved on the top, apart from all tiles sharing their
-  reset, adv and group markers. Mutant 95 rests on a load rule whose
-  induction leaves eight steps undecided, and 102 is not proved. No bench
-  stimulus shows any of them, so `make mutant-proofs` fails.
+  rules are proved on the tile RTL from reset (mutants-3) under rules on
+  the tile's inputs, and those input rules are proved on the top RTL
+  (mutants-4). The chain holds for 2 and 22, but its proofs start from
+  zeroed registers, and whether the boot reset of the mutant proofs
+  matches the 16 cycles that the tile proofs assume was not checked.
+  Mutant 95 rests on a load rule whose induction leaves eight steps
+  undecided (and whose input rules I3 and I4 fail on the top with resets
+  under 8 cycles), and 102 is not proved. No bench stimulus shows any of
+  them, so `make mutant-proofs` fails.
 - thin margins: R2 to R3 keeps +11.8 ps of setup at SS in flat timing, the
   skew across the hierarchy is 105.1 ps at SS against 120 ps, and hold in
   shift mode at FF is +3.3 ps at the top's sign-off.
@@ -138,7 +141,7 @@ tool runs each step, and their versions, are in
 | `make eco ECO=NAME LEVEL=tkmu_tile`, `make eco-signoff ECO=NAME` | a change after the freeze: the patch in `eco/NAME/` applied to a copy of the frozen layout, and its own sign-off (integration notes, section 10) |
 | `make top-clock-paths` | the clock path to the tiles, an output register and two SRAMs, stage by stage |
 | `make flat-timing`, `make scan-sim`, `make equiv-top` | the own checks of the layout: flat timing and skew across the hierarchy, scan shift through every chain, equivalence of the top's final netlist |
-| `make mutant-proofs` | the tile rules (`make tile-rules`), then proofs that the top's surviving mutants change no output; fails while any is open, and is not part of `make signoff` |
+| `make mutant-proofs` | the tile's input rules on the top (`make input-rules`), the tile rules (`make tile-rules`), then proofs that the top's surviving mutants change no output; fails while any is open, and is not part of `make signoff` |
 | `make views` | hand-off views of both levels in `build/views/`; the top's Liberty and SPEF need a sign-off run of the same layout |
 | `make tile-views` | copy the tile's rebuilt LEF and Liberty into `views/tkmu_tile/` for commit |
 | `make check-views` | the hand-off views against the layouts: LEF of each level, the tile's Liberty against flat timing, the top's Liberty against its sign-off |
