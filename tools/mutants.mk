@@ -142,3 +142,36 @@ tile-rules-equiv:
 	exit $$failed
 
 .PHONY: tile-rules tile-rules-equiv input-rules
+
+# =============================================================================
+# Load stage of mutant 95
+# =============================================================================
+
+# The mutated load stage of pair 1 against the frozen one, with ld_data
+# compared only in cycles with an ld_we bit or ld_cfg at 1
+# (scripts/load_stage.py). LOAD_STAGE_DAMAGE names a damaged stage, which
+# must fail.
+LOAD_STAGE_DAMAGE ?=
+LOAD_STAGE_WALL   ?= 300
+
+load-stage:
+	@mkdir -p $(MUTANT_ROOT)/load_stage
+	@python3 scripts/load_stage.py --build $(MUTANT_ROOT)/load_stage --wall $(LOAD_STAGE_WALL) \
+	    $(if $(LOAD_STAGE_DAMAGE),--damage $(LOAD_STAGE_DAMAGE))
+
+# The same claim as two designs with the same ports, whose ld_data reads 0
+# outside loads. eqcheck takes the mutated side as the candidate in mode
+# replace, from one cycle of rst_n at 0. Only exit 0 passes.
+load-stage-equiv:
+	@folder=$(MUTANT_ROOT)/load_stage/sides$(if $(LOAD_STAGE_DAMAGE),_$(LOAD_STAGE_DAMAGE)); rm -rf $$folder; \
+	python3 scripts/load_stage.py --sides --build $(MUTANT_ROOT)/load_stage \
+	    $(if $(LOAD_STAGE_DAMAGE),--damage $(LOAD_STAGE_DAMAGE)) || exit 1; \
+	printf '%s\n' 'input_paths: [in/design1.v, in/design2.v]' 'verilog_design1_top: load_stage_side' \
+	    'verilog_design2_top: load_stage_side' 'mode: replace' 'clock: clk' 'reset: {rst_n: 0}' \
+	    'reset_cycles: 1' 'unset_registers: fixed' 'fine_cells: both' 'report_json: report.json' \
+	    'log_file: eq.log' 'budget_wall_s: $(LOAD_STAGE_WALL)' 'threads: 1' > $$folder/job.yaml; \
+	( cd $$folder && taskset -c $(TILE_RULES_EQUIV_CPU) $(EQUIV) --config job.yaml > eq.out 2>&1 ); status=$$?; \
+	echo "load stage$(if $(LOAD_STAGE_DAMAGE), ($(LOAD_STAGE_DAMAGE))), two sides: exit $$status, $$(grep -m 1 'Verdict:' $$folder/eq.out | sed 's/.*Verdict: //' | cut -c1-160)"; \
+	exit $$status
+
+.PHONY: load-stage load-stage-equiv
