@@ -47,6 +47,10 @@ DAMAGES = {
 }
 
 
+# Frames of bounded model checking after an open step of the load rule
+DEPTH = 40
+
+
 def run(command, log, timeout=None):
     with open(log, "w") as output:
         result = subprocess.run([str(word) for word in command], stdout=output, stderr=subprocess.STDOUT,
@@ -88,12 +92,94 @@ def build(folder, rule, damage):
          f"setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
         folder / "flat.log")
     run([sys.executable, SCRIPTS / "mutate_miter.py", flat, ready], folder / "ready.log")
+    if rule == "load":
+        cut_multipliers(ready, folder / "cut.log")
     run(["yosys", "-q", "-p",
          f"read_json {ready}; hierarchy -top {top}; techmap; setundef -zero; setundef -zero -init; "
          f"opt_expr; opt_clean; write_json {folder / 'gates.json'}; aigmap; opt_clean; "
          f"write_aiger -zinit -map {folder / 'rule.map'} {folder / 'rule.aig'}"],
         folder / "aig.log")
     flat.unlink()
+
+
+# Multipliers of the load rule cut into free values. A product of the first
+# tile becomes a free input, and its partner in the second tile takes the
+# first tile's value where both operands are equal and another free input
+# elsewhere. Every pair of real products is one choice of
+# the two inputs, so the cut design has every behaviour of the RTL and a
+# proof on it holds for the RTL. The flattened netlist keeps no instance
+# names on cells, so a pair is found by the source line of the product and
+# the names of the nets on its pins, with the tile's instance taken off.
+def cut_multipliers(ready, log):
+    import json
+    design = json.load(open(ready))
+    module = next(iter(design["modules"].values()))
+    cells = module["cells"]
+    ports = module["ports"]
+    names = {}
+    for name, net in module["netnames"].items():
+        if not name.startswith("$"):
+            for bit in net["bits"]:
+                if isinstance(bit, int):
+                    names.setdefault(bit, set()).add(name)
+    # mutate_miter.py adds nets without names, so cell pins count as well
+    used = [bits for net in module["netnames"].values() for bits in [net["bits"]]]
+    used += [bits for cell in cells.values() for bits in cell["connections"].values()]
+    next_bit = 1 + max(bit for bits in used for bit in bits if isinstance(bit, int))
+
+    def new_bits(width):
+        nonlocal next_bit
+        next_bit += width
+        return list(range(next_bit - width, next_bit))
+
+    def add_cell(name, kind, parameters, connections):
+        directions = {pin: "output" if pin == "Y" else "input" for pin in connections}
+        cells[name] = {"hide_name": 1, "type": kind, "parameters": parameters, "attributes": {},
+                       "port_directions": directions, "connections": connections}
+
+    products = {"u_tile_a": {}, "u_tile_b": {}}
+    for name, cell in cells.items():
+        if cell["type"] != "$mul":
+            continue
+        nets = set()
+        for bits in cell["connections"].values():
+            for bit in bits:
+                nets |= names.get(bit, set())
+        tiles = {net.split(".")[0] for net in nets if "." in net}
+        if len(tiles) != 1 or not tiles <= set(products):
+            sys.exit(f"tile_rules.py: product {name} belongs to no single tile ({sorted(tiles)})")
+        tile = tiles.pop()
+        signature = (cell["attributes"].get("src", ""),
+                     frozenset(net.split(".", 1)[1] for net in nets if net.startswith(tile + ".")))
+        if signature in products[tile]:
+            sys.exit(f"tile_rules.py: products {products[tile][signature]} and {name} cannot be told apart")
+        products[tile][signature] = name
+    if not products["u_tile_a"] or set(products["u_tile_a"]) != set(products["u_tile_b"]):
+        sys.exit("tile_rules.py: the products of the two tiles do not pair up")
+
+    lines = []
+    for number, (signature, first) in enumerate(sorted(products["u_tile_a"].items(), key=lambda item: item[1])):
+        second = products["u_tile_b"][signature]
+        a, b = cells.pop(first), cells.pop(second)
+        pins_a, pins_b = a["connections"], b["connections"]
+        width = len(pins_a["Y"])
+        ports[f"cut_{number}_first"] = {"direction": "input", "bits": pins_a["Y"]}
+        free = new_bits(width)
+        ports[f"cut_{number}_second"] = {"direction": "input", "bits": free}
+        same_a, same_b, same = new_bits(1), new_bits(1), new_bits(1)
+        for pin, result in (("A", same_a), ("B", same_b)):
+            add_cell(f"cut_{number}.same_{pin}", "$eq",
+                     {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": len(pins_a[pin]), "B_WIDTH": len(pins_b[pin]),
+                      "Y_WIDTH": 1}, {"A": pins_a[pin], "B": pins_b[pin], "Y": result})
+        add_cell(f"cut_{number}.same", "$and", {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1,
+                                                "Y_WIDTH": 1}, {"A": same_a, "B": same_b, "Y": same})
+        add_cell(f"cut_{number}.pick", "$mux", {"WIDTH": width},
+                 {"A": free, "B": pins_a["Y"], "S": same, "Y": pins_b["Y"]})
+        lines.append(f"cut_{number}: {first} and {second}, {width} bits, {signature[0]}")
+    for name, port in ports.items():
+        module["netnames"].setdefault(name, {"hide_name": 0, "bits": port["bits"], "attributes": {}})
+    json.dump(design, open(ready, "w"))
+    Path(log).write_text("\n".join(lines) + f"\n{len(lines)} pairs of products cut\n")
 
 
 # The two sides of T1 or of the ld_data rule as separate gate netlists with
@@ -251,6 +337,16 @@ def main():
     text = (folder / "abc.log").read_text()
     if args.rule == "load" and "No output asserted in 2 frames" in text:
         text += induction_steps(folder, args.wall)
+
+    # A step that does not close may still come from a reachable failure,
+    # which bounded model checking from reset then finds
+    if args.rule == "load" and "Steps of induction not proved" in text:
+        try:
+            run(["yosys-abc", "-c", abc.replace("bmc3 -F 2", f"bmc3 -F {DEPTH} -T {args.wall}")],
+                folder / "abc_bmc.log", timeout=args.wall + 300)
+        except subprocess.TimeoutExpired:
+            pass
+        text += (folder / "abc_bmc.log").read_text()
 
     # Where signal correspondence leaves no register, the output is a
     # function of the inputs alone, and a SAT call on it decides the rule
