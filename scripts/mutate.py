@@ -57,7 +57,18 @@ MUTANTS = {
     },
     95: {
         "place": "g_load[1].u_stage, enable of the data clock gate stuck at 1",
-        "proof": {"legal_tiles": 32, "loads_only": True},
+        # The stage feeds only tiles 2 and 3, so the proof is in parts: the
+        # mutated stage against the frozen one on loads, the tile rule that
+        # ld_data outside loads changes no tile output, and the input rules
+        # that the tile rule takes, which the top keeps with resets of 8
+        # cycles or more.
+        "proof": {"hold": 16, "parts": [
+            ("load_stage.py", []),
+            ("tile_rules.py", ["load"]),
+            ("input_rules.py", ["I3", "--min-reset", "16"]),
+            ("input_rules.py", ["I4", "--min-reset", "16"]),
+            ("input_rules.py", ["I5", "--min-reset", "16"]),
+        ]},
         "edits": [
             ("tkmu_load_stage.sv",
              ".enable      (bus_load | bus_cfg),",

@@ -323,6 +323,34 @@ def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False):
     return len(rules)
 
 
+# Each part is a script of its own that prints one verdict line and exits
+# 0 when proved, 1 when it fails and 2 when it stays undecided
+def prove_parts(mutant, parts, build, wall):
+    begin = time.time()
+    folder = build / f"proof_{mutant}"
+    folder.mkdir(parents=True, exist_ok=True)
+    failed = undecided = 0
+    for script, arguments in parts:
+        part = " ".join([Path(script).stem] + arguments)
+        result = subprocess.run([sys.executable, SCRIPTS / script, *arguments, "--build", folder / Path(script).stem,
+                                 "--wall", str(wall)], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        (folder / f"{part.replace(' ', '_')}.log").write_text(result.stdout)
+        lines = result.stdout.strip().splitlines()
+        print(f"mutant {mutant}, {part}: {lines[-1] if lines else 'no verdict'}")
+        failed += result.returncode == 1
+        undecided += result.returncode not in (0, 1)
+    total = time.time() - begin
+    if failed:
+        print(f"mutant {mutant}: FAILED, {failed} of {len(parts)} parts fail, whole run {total:.0f} s")
+        return 1
+    if undecided:
+        print(f"mutant {mutant}: UNDECIDED, {undecided} of {len(parts)} parts without a verdict, "
+              f"whole run {total:.0f} s")
+        return 2
+    print(f"mutant {mutant}: PROVED in {len(parts)} parts, whole run {total:.0f} s")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a mutant of the top equal to the frozen RTL.")
     parser.add_argument("mutant", type=int)
@@ -332,6 +360,8 @@ def main():
     if args.mutant not in MUTANTS:
         sys.exit(f"mutate_prove.py: mutant {args.mutant} is not in the table of scripts/mutate.py")
     settings = MUTANTS[args.mutant].get("proof", {})
+    if settings.get("parts"):
+        return prove_parts(args.mutant, settings["parts"], Path(args.build).resolve(), args.wall)
     hold = settings.get("hold", 0)
     tiles = settings.get("open_tiles", "")
     implies = settings.get("implies")
