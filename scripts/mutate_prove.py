@@ -275,10 +275,7 @@ endmodule
 """
 
 
-# With loads_only, a tile's ld_data counts only in cycles with its ld_we or
-# ld_cfg at 1. Swap and clear also clock a slot's next register, but leave
-# its valid bit at 0, and an invalid slot gives an all-zero result word.
-def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False):
+def legal_miter(folder, golden, mutated, quiet, strengthen):
     module = json.load(open(golden))["modules"]["tkmu_proof"]
     ports = []
     wires = []
@@ -292,11 +289,7 @@ def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False):
         else:
             wires.append(f"  logic [{width - 1}:0] gold_{name};\n  logic [{width - 1}:0] gate_{name};")
             connections.append(f"    .gold_{name} (gold_{name}),\n    .gate_{name} (gate_{name}),")
-            load = re.fullmatch(r"box_u_block_u_tile_(\d+)_ld_data", name)
-            if load and loads_only:
-                tile = f"gold_box_u_block_u_tile_{load.group(1)}"
-                compared.append(f"(gold_{name} != gate_{name} && ({tile}_ld_we != '0 || {tile}_ld_cfg))")
-            elif not name.startswith("probe_"):
+            if not name.startswith("probe_"):
                 compared.append(f"(gold_{name} != gate_{name})")
     for tile in range(16):
         for pin in ("res_done", "res_word", "rst_n"):
@@ -394,7 +387,7 @@ def main():
         probes = PROBES if strengthen else ()
         golden = design_aig(folder, "golden", boxes=boxes, keep=True, probes=probes)
         mutated = design_aig(folder, "mutated", boxes=boxes, keep=True, probes=probes)
-        rules = legal_miter(folder, golden, mutated, quiet, strengthen, settings.get("loads_only", False))
+        rules = legal_miter(folder, golden, mutated, quiet, strengthen)
         # With the invariants the claim should be inductive in one step, so
         # a base case of two frames and the step of induction close it
         if strengthen:
