@@ -275,10 +275,7 @@ endmodule
 """
 
 
-# With loads_only, a tile's ld_data counts only in cycles with its ld_we or
-# ld_cfg at 1. Swap and clear also clock a slot's next register, but leave
-# its valid bit at 0, and an invalid slot gives an all-zero result word.
-def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False):
+def legal_miter(folder, golden, mutated, quiet, strengthen):
     module = json.load(open(golden))["modules"]["tkmu_proof"]
     ports = []
     wires = []
@@ -292,11 +289,7 @@ def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False):
         else:
             wires.append(f"  logic [{width - 1}:0] gold_{name};\n  logic [{width - 1}:0] gate_{name};")
             connections.append(f"    .gold_{name} (gold_{name}),\n    .gate_{name} (gate_{name}),")
-            load = re.fullmatch(r"box_u_block_u_tile_(\d+)_ld_data", name)
-            if load and loads_only:
-                tile = f"gold_box_u_block_u_tile_{load.group(1)}"
-                compared.append(f"(gold_{name} != gate_{name} && ({tile}_ld_we != '0 || {tile}_ld_cfg))")
-            elif not name.startswith("probe_"):
+            if not name.startswith("probe_"):
                 compared.append(f"(gold_{name} != gate_{name})")
     for tile in range(16):
         for pin in ("res_done", "res_word", "rst_n"):
@@ -323,6 +316,34 @@ def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False):
     return len(rules)
 
 
+# Each part is a script of its own that prints one verdict line and exits
+# 0 when proved, 1 when it fails and 2 when it stays undecided
+def prove_parts(mutant, parts, build, wall):
+    begin = time.time()
+    folder = build / f"proof_{mutant}"
+    folder.mkdir(parents=True, exist_ok=True)
+    failed = undecided = 0
+    for script, arguments in parts:
+        part = " ".join([Path(script).stem] + arguments)
+        result = subprocess.run([sys.executable, SCRIPTS / script, *arguments, "--build", folder / Path(script).stem,
+                                 "--wall", str(wall)], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        (folder / f"{part.replace(' ', '_')}.log").write_text(result.stdout)
+        lines = result.stdout.strip().splitlines()
+        print(f"mutant {mutant}, {part}: {lines[-1] if lines else 'no verdict'}")
+        failed += result.returncode == 1
+        undecided += result.returncode not in (0, 1)
+    total = time.time() - begin
+    if failed:
+        print(f"mutant {mutant}: FAILED, {failed} of {len(parts)} parts fail, whole run {total:.0f} s")
+        return 1
+    if undecided:
+        print(f"mutant {mutant}: UNDECIDED, {undecided} of {len(parts)} parts without a verdict, "
+              f"whole run {total:.0f} s")
+        return 2
+    print(f"mutant {mutant}: PROVED in {len(parts)} parts, whole run {total:.0f} s")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a mutant of the top equal to the frozen RTL.")
     parser.add_argument("mutant", type=int)
@@ -332,6 +353,8 @@ def main():
     if args.mutant not in MUTANTS:
         sys.exit(f"mutate_prove.py: mutant {args.mutant} is not in the table of scripts/mutate.py")
     settings = MUTANTS[args.mutant].get("proof", {})
+    if settings.get("parts"):
+        return prove_parts(args.mutant, settings["parts"], Path(args.build).resolve(), args.wall)
     hold = settings.get("hold", 0)
     tiles = settings.get("open_tiles", "")
     implies = settings.get("implies")
@@ -364,7 +387,7 @@ def main():
         probes = PROBES if strengthen else ()
         golden = design_aig(folder, "golden", boxes=boxes, keep=True, probes=probes)
         mutated = design_aig(folder, "mutated", boxes=boxes, keep=True, probes=probes)
-        rules = legal_miter(folder, golden, mutated, quiet, strengthen, settings.get("loads_only", False))
+        rules = legal_miter(folder, golden, mutated, quiet, strengthen)
         # With the invariants the claim should be inductive in one step, so
         # a base case of two frames and the step of induction close it
         if strengthen:
