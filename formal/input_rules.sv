@@ -7,15 +7,17 @@
 module top_input_rules
   import tkmu_pkg::*;
 #(
-  parameter int RULE      = 2,
-  parameter int MIN_RESET = 16
+  parameter int RULE       = 2,
+  parameter int BOOT       = 16,
+  parameter int MIN_RESET  = 16,
+  parameter int TILE_RESET = 16
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
   output logic                          bad
 );
 
-  // Pin reset: 16 cycles at boot, then at least MIN_RESET cycles a time
+  // Pin reset: BOOT cycles at boot, then at least MIN_RESET cycles a time
   logic [4:0] boot;
   logic [4:0] low;
   logic       pin_high;
@@ -23,10 +25,10 @@ module top_input_rules
   logic       top_rst_n;
 
   always_ff @(posedge clk) begin
-    if (boot != 5'd16) boot <= boot + 5'd1;
+    if (boot != 5'(BOOT)) boot <= boot + 5'd1;
   end
 
-  assign hold      = boot != 5'd16 || (!pin_high && low < 5'(MIN_RESET));
+  assign hold      = boot != 5'(BOOT) || (!pin_high && low < 5'(MIN_RESET));
   assign top_rst_n = rst_n & !hold;
 
   always_ff @(posedge clk) begin
@@ -80,6 +82,16 @@ module top_input_rules
   logic [TILES-1:0] swap_broken;
   logic [TILES-1:0] match_broken;
   logic [TILES-1:0] iso_broken;
+  logic [TILES-1:0] reset_broken;
+  logic [TILES-1:0] adv_broken;
+  logic [TILES-1:0] boot_broken;
+
+  // Cycles since the start, up to 16
+  logic [4:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (cycle != 5'd16) cycle <= cycle + 5'd1;
+  end
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     localparam int HALF = tile / 8;
@@ -109,6 +121,24 @@ module top_input_rules
     assign swap_broken[tile]  = legal_swap != u_top.ld_swap[PAIR];
     assign match_broken[tile] = data_broken && !u_top.grp_pass[HALF];
     assign iso_broken[tile]   = data_broken && u_top.grp_pass[HALF];
+
+    // Masks of the tile's reset and adv in the proofs of tile mutants
+    logic legal_rst_n;
+    logic legal_adv;
+
+    tile_reset_inputs #(
+      .MIN_RESET (TILE_RESET)
+    ) u_reset_inputs (
+      .clk         (clk),
+      .rst_n       (u_top.tile_rst_n[tile]),
+      .adv         (u_top.adv[tile]),
+      .legal_rst_n (legal_rst_n),
+      .legal_adv   (legal_adv)
+    );
+
+    assign reset_broken[tile] = legal_rst_n != u_top.tile_rst_n[tile];
+    assign adv_broken[tile]   = legal_adv != u_top.adv[tile];
+    assign boot_broken[tile]  = cycle < 5'd16 && u_top.tile_rst_n[tile];
   end
 
   always_comb begin
@@ -116,7 +146,10 @@ module top_input_rules
       2:       bad = |last_broken;
       3:       bad = |swap_broken;
       4:       bad = |match_broken;
-      default: bad = |iso_broken;
+      5:       bad = |iso_broken;
+      6:       bad = |reset_broken;
+      7:       bad = |adv_broken;
+      default: bad = |boot_broken;
     endcase
   end
 

@@ -23,43 +23,55 @@ RULES = {
     "I3": (3, "ld_swap only with adv at 0 and after a drain of 8"),
     "I4": (4, "no valid match group from an isolation group to the next swap"),
     "I5": (5, "a valid isolation group at least 5 cycles with adv after the last valid match group"),
+    "I6": (6, "every tile reset, the first included, at least {tile_reset} cycles long"),
+    "I7": (7, "adv at 1 in every cycle of a tile reset but its first"),
+    "boot": (8, "every tile's rst_n at 0 in its first 16 cycles"),
 }
 
-# Damaged copies of the replay RTL: (original, replacement)
+# Damaged copies of the replay path: (file, original, replacement)
 DAMAGES = {
     # grp_last on the last two isolation groups
-    "double_last": ("in_iso & (pass_slot == 7'(PASS_SLOTS - 1));",
+    "double_last": ("tkmu_replay.sv", "in_iso & (pass_slot == 7'(PASS_SLOTS - 1));",
                     "in_iso & (pass_slot >= 7'(PASS_SLOTS - 2));"),
     # swap three steps late, after adv has risen
-    "late_swap": ("command_swap <= running & (step == 10'(SWAP_STEP));",
+    "late_swap": ("tkmu_replay.sv", "command_swap <= running & (step == 10'(SWAP_STEP));",
                   "command_swap <= running & (step == 10'(SWAP_STEP + 3));"),
     # one isolation group sent as a match group
-    "lost_pass": ("group_pass  <= in_iso;", "group_pass  <= in_iso & (pass_slot != 7'd6);"),
+    "lost_pass": ("tkmu_replay.sv", "group_pass  <= in_iso;", "group_pass  <= in_iso & (pass_slot != 7'd6);"),
     # gap of four groups between the passes
-    "short_gap": ("localparam int GAP_SLOTS    = TILE_R3_TO_LOOP - 1;",
+    "short_gap": ("tkmu_replay.sv", "localparam int GAP_SLOTS    = TILE_R3_TO_LOOP - 1;",
                   "localparam int GAP_SLOTS    = TILE_R3_TO_LOOP - 2;"),
+    # adv at 0 in the second cycle of a reset that comes while groups are
+    # on their way to the tiles
+    "adv_drop": ("tkmu_replay.sv", "      adv       <= '1;", "      adv       <= {TILES{!adv_delay}};"),
+    # the tiles leave each reset one cycle early
+    "short_tile_reset": ("tkmu_reset_pipe.sv", "tile_rst_n   <= {TILES{centre_rst_n}};",
+                         "tile_rst_n   <= {TILES{centre_rst_n | pin_rst_n}};"),
+    # tile 12 takes its reset copy inverted
+    "inverted_tile": ("tkmu_reset_pipe.sv", "tile_rst_n   <= {TILES{centre_rst_n}};",
+                      "tile_rst_n   <= {{3{centre_rst_n}}, !centre_rst_n, {12{centre_rst_n}}};"),
 }
 
 
-def build(folder, rule, damage, min_reset):
+def build(folder, rule, damage, min_reset, boot, tile_reset):
     (folder / "stubs.v").write_text(STUBS + SRAM_STUB)
     sources = [ROOT / "rtl" / "tkmu_pkg.sv"] + sorted(
         path for path in (ROOT / "rtl").glob("*.sv") if path.name != "tkmu_pkg.sv")
     if damage:
-        original, replacement = DAMAGES[damage]
-        copy = folder / "tkmu_replay.sv"
+        name, original, replacement = DAMAGES[damage]
+        copy = folder / name
         text = (ROOT / "rtl" / copy.name).read_text()
         if original not in text:
-            sys.exit(f"input_rules.py: damage {damage} does not apply to the replay RTL")
+            sys.exit(f"input_rules.py: damage {damage} does not apply to {name}")
         copy.write_text(text.replace(original, replacement))
         sources = [copy if path.name == copy.name else path for path in sources]
-    sources += [ROOT / "formal" / "tile_rules.sv", ROOT / "formal" / "input_rules.sv"]
+    sources += [ROOT / "formal" / name for name in ("tile_rules.sv", "tile_mutant.sv", "input_rules.sv")]
 
     flat = folder / "flat.json"
     ready = folder / "ready.json"
     run(["yosys", "-q", "-p",
          f"read_verilog -sv -lib {folder / 'stubs.v'}; "
-         f"read_slang --top top_input_rules -G RULE={RULES[rule][0]} -G MIN_RESET={min_reset} "
+         f"read_slang --top top_input_rules -G RULE={RULES[rule][0]} -G BOOT={boot} -G MIN_RESET={min_reset} -G TILE_RESET={tile_reset} "
          f"--ignore-assertions {' '.join('--blackboxed-module ' + box for box in BOXES)} "
          f"{' '.join(str(path) for path in sources)}; "
          "hierarchy -top top_input_rules; proc; flatten; memory -nomap; memory_map; opt_clean; dffunmap; "
@@ -145,8 +157,11 @@ def trace(folder, frames):
 def main():
     parser = argparse.ArgumentParser(description="Prove a tile input rule on the top from reset.")
     parser.add_argument("rule", choices=sorted(RULES))
-    parser.add_argument("--damage", choices=sorted(DAMAGES), help="damage a copy of the replay RTL")
+    parser.add_argument("--damage", choices=sorted(DAMAGES), help="damage a copy of the replay path RTL")
+    parser.add_argument("--boot", type=int, default=16, help="reset at the pin from the start, in cycles")
     parser.add_argument("--min-reset", type=int, default=16, help="shortest reset after boot, in cycles")
+    parser.add_argument("--tile-reset", type=int, default=16,
+                        help="shortest tile reset in the masks of I6 and I7, in cycles")
     parser.add_argument("--build", default="build/mutants/inputs")
     parser.add_argument("--wall", type=int, default=600, help="seconds for the search")
     parser.add_argument("--trace", action="store_true", help="write the shortest counterexample as a table")
@@ -154,10 +169,11 @@ def main():
 
     begin = time.time()
     name = args.rule + (f"_{args.damage}" if args.damage else "") + (
-        f"_reset{args.min_reset}" if args.min_reset != 16 else "")
+        f"_reset{args.min_reset}" if args.min_reset != 16 else "") + (f"_boot{args.boot}" if args.boot != 16 else "") + (
+        f"_tile{args.tile_reset}" if args.tile_reset != 16 else "")
     folder = Path(args.build).resolve() / name
     folder.mkdir(parents=True, exist_ok=True)
-    build(folder, args.rule, args.damage, args.min_reset)
+    build(folder, args.rule, args.damage, args.min_reset, args.boot, args.tile_reset)
 
     # Signal correspondence, then property directed reachability
     search = time.time()
@@ -170,8 +186,10 @@ def main():
     text = (folder / "abc.log").read_text()
     search = time.time() - search
     total = time.time() - begin
-    claim = RULES[args.rule][1] + (f", damaged replay ({args.damage})" if args.damage else "") + (
-        f", resets of {args.min_reset} cycles or more" if args.min_reset != 16 else "")
+    claim = RULES[args.rule][1].format(tile_reset=args.tile_reset) + (f", damaged copy ({args.damage})" if args.damage else "") + (
+        f", resets of {args.min_reset} cycles or more" if args.min_reset != 16 else "") + (
+        f", boot of {args.boot} cycles" if args.boot != 16 else "") + (
+        f", tile resets of {args.tile_reset} cycles" if args.tile_reset != 16 else "")
 
     if "Property proved" in text:
         print(f"{name}: PROVED, {claim}, search {search:.0f} s, whole run {total:.0f} s")
