@@ -18,9 +18,6 @@ from pathlib import Path
 OUTSIDE_SORT = ("tkmu_sector_lane", "tkmu_sram_2p", "tkmu_collect", "tkmu_replay", "tkmu_broadcast",
                 "tkmu_muon_lane", "tkmu_muon_fifo", "tkmu_muon_loader", "tkmu_config_store", "tkmu_load_stage",
                 "tkmu_status")
-OUTSIDE_REPLAY = ("tkmu_sector_lane", "tkmu_sram_2p", "tkmu_collect", "tkmu_muon_lane", "tkmu_muon_fifo",
-                  "tkmu_muon_loader", "tkmu_config_store", "tkmu_load_stage", "tkmu_status", "tkmu_insert_stage",
-                  "tkmu_merge", "tkmu_result_bus", "tkmu_output")
 
 # Each entry repeats one mutant of the sign-off draw of the top in source
 # form. The draw flattens the design, so a mutant sits in one instance, and
@@ -30,7 +27,9 @@ OUTSIDE_REPLAY = ("tkmu_sector_lane", "tkmu_sram_2p", "tkmu_collect", "tkmu_muon
 # The proof settings name the tiles kept as logic (the others are boxes),
 # further boxes, the shortest legal reset where the proof needs it, and for
 # a mutant that only changes an enable, the implication that makes both
-# enables agree.
+# enables agree. A tile mutant with input rules is proved on the tile
+# against the frozen tile, with resets of tile_reset cycles or more, and
+# the rules are proved on the top.
 MUTANTS = {
     2: {
         "place": "g_chain[2].u_stage, list entry 5 into merged[5], quality bit 2 inverted",
@@ -77,7 +76,7 @@ MUTANTS = {
     102: {
         "place": "u_tile_12, reset of pass_marker stuck inactive",
         "tile": "u_tile_12",
-        "proof": {"open_tiles": "12", "hold": 16, "boxes": OUTSIDE_REPLAY},
+        "proof": {"hold": 16, "tile_reset": 16, "input_rules": ("I6", "I7")},
         "edits": [
             ("tkmu_tile.sv",
              "      pass_marker <= '0;",

@@ -323,6 +323,35 @@ def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False):
     return len(rules)
 
 
+# A tile mutant is proved in two parts. The mutated tile is equal to the
+# frozen tile under masks of its reset and adv, and the top is shown to
+# drive every tile with sequences that the masks pass unchanged, from the
+# boot of the proof wrapper and with its shortest reset.
+def tile_proof(mutant, settings, build, wall, begin):
+    tile_reset = settings["tile_reset"]
+    hold = settings.get("hold", 0)
+    parts = [[sys.executable, SCRIPTS / "tile_mutant.py", mutant, "--min-reset", tile_reset,
+              "--build", build / "tiles", "--wall", wall]]
+    parts += [[sys.executable, SCRIPTS / "input_rules.py", rule, "--min-reset", hold or 1, "--tile-reset", tile_reset,
+               "--build", build / "inputs", "--wall", wall] for rule in settings["input_rules"]]
+    codes = []
+    for command in parts:
+        result = subprocess.run([str(word) for word in command], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True)
+        print(result.stdout.rstrip())
+        codes.append(result.returncode)
+    terms = (f"tile resets of at least {tile_reset} cycles, input rules {' '.join(settings['input_rules'])} "
+             f"on the top with resets of at least {hold or 1} cycles")
+    total = time.time() - begin
+    if codes == [0] * len(codes):
+        print(f"mutant {mutant}: PROVED, outputs of the tile equal to the frozen tile under rules that the top keeps "
+              f"({terms}), whole run {total:.0f} s")
+        return 0
+    verdict = "NOT PROVED, a part failed" if 1 in codes else "UNDECIDED, a part gave no verdict"
+    print(f"mutant {mutant}: {verdict} ({terms}), whole run {total:.0f} s")
+    return 1 if 1 in codes else 2
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a mutant of the top equal to the frozen RTL.")
     parser.add_argument("mutant", type=int)
@@ -341,6 +370,8 @@ def main():
 
     begin = time.time()
     build = Path(args.build).resolve()
+    if settings.get("input_rules"):
+        return tile_proof(args.mutant, settings, build, args.wall, begin)
     wrap = ["--wrap", "--hold", hold] + (["--open-tiles", tiles] if tiles else [])
     folder = build / f"proof_{args.mutant}"
     folder.mkdir(parents=True, exist_ok=True)
