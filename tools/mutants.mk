@@ -142,3 +142,44 @@ tile-rules-equiv:
 	exit $$failed
 
 .PHONY: tile-rules tile-rules-equiv input-rules
+
+# =============================================================================
+# Mutant 102 on the tile
+# =============================================================================
+
+# The frozen and the mutated tile behind the same reset masks
+# (scripts/tile_mutant.py --sides) as two designs with the same ports, in
+# mode reset from 16 cycles of rst_n at 0. Only exit 0 passes. eqcheck is
+# pinned to one CPU as in tile-rules-equiv. unset_registers other than
+# fixed weakens the claim.
+TILE_MUTANT_EQUIV_WALL  ?= 600
+TILE_MUTANT_EQUIV_CPU   ?= 0
+TILE_MUTANT_EQUIV_UNSET ?= fixed
+tile-mutant-equiv:
+	@folder=$(MUTANT_ROOT)/tiles/tile_102_sides; rm -rf $$folder; \
+	python3 scripts/tile_mutant.py 102 --sides --build $(MUTANT_ROOT)/tiles || exit 1; \
+	printf '%s\n' 'input_paths: [in/design1.v, in/design2.v]' 'verilog_design1_top: tile_mutant_side' \
+	    'verilog_design2_top: tile_mutant_side' 'mode: reset' 'clock: clk' 'reset: {rst_n: 0}' \
+	    'reset_cycles: 16' 'unset_registers: $(TILE_MUTANT_EQUIV_UNSET)' 'fine_cells: both' 'report_json: report.json' \
+	    'log_file: eq.log' 'budget_wall_s: $(TILE_MUTANT_EQUIV_WALL)' 'threads: 1' > $$folder/job.yaml; \
+	( cd $$folder && taskset -c $(TILE_MUTANT_EQUIV_CPU) $(EQUIV) --config job.yaml > eq.out 2>&1 ); status=$$?; \
+	echo "mutant 102 on the tile, two sides: exit $$status, $$(grep -m 1 'Verdict:' $$folder/eq.out | sed 's/.*Verdict: //' | cut -c1-160)"; \
+	exit $$status
+
+.PHONY: tile-mutant-equiv
+
+# =============================================================================
+# Boot of the tile rules
+# =============================================================================
+
+# The tile rules hold each tile in reset for its first 16 cycles. The top
+# gives every tile that boot from the wrapper of the mutant proofs (16
+# cycles at the pin), with resets of any length after it, as the proofs of
+# mutants 2 and 22 take them (scripts/input_rules.py).
+tile-boot:
+	@mkdir -p $(MUTANT_ROOT)/inputs
+	@python3 scripts/input_rules.py boot --min-reset 1 --build $(MUTANT_ROOT)/inputs --wall $(INPUT_RULES_WALL)
+
+mutant-proofs: tile-boot
+
+.PHONY: tile-boot
