@@ -71,7 +71,8 @@ def build(folder, rule, damage, min_reset, boot, tile_reset):
     ready = folder / "ready.json"
     run(["yosys", "-q", "-p",
          f"read_verilog -sv -lib {folder / 'stubs.v'}; "
-         f"read_slang --top top_input_rules -G RULE={RULES[rule][0]} -G BOOT={boot} -G MIN_RESET={min_reset} -G TILE_RESET={tile_reset} "
+         f"read_slang --top top_input_rules -G RULE={RULES[rule][0]} -G BOOT={boot} -G MIN_RESET={min_reset} "
+         f"-G TILE_RESET={tile_reset} "
          f"--ignore-assertions {' '.join('--blackboxed-module ' + box for box in BOXES)} "
          f"{' '.join(str(path) for path in sources)}; "
          "hierarchy -top top_input_rules; proc; flatten; memory -nomap; memory_map; opt_clean; dffunmap; "
@@ -169,7 +170,8 @@ def main():
 
     begin = time.time()
     name = args.rule + (f"_{args.damage}" if args.damage else "") + (
-        f"_reset{args.min_reset}" if args.min_reset != 16 else "") + (f"_boot{args.boot}" if args.boot != 16 else "") + (
+        f"_reset{args.min_reset}" if args.min_reset != 16 else "") + (
+        f"_boot{args.boot}" if args.boot != 16 else "") + (
         f"_tile{args.tile_reset}" if args.tile_reset != 16 else "")
     folder = Path(args.build).resolve() / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -186,7 +188,8 @@ def main():
     text = (folder / "abc.log").read_text()
     search = time.time() - search
     total = time.time() - begin
-    claim = RULES[args.rule][1].format(tile_reset=args.tile_reset) + (f", damaged copy ({args.damage})" if args.damage else "") + (
+    claim = RULES[args.rule][1].format(tile_reset=args.tile_reset) + (
+        f", damaged copy ({args.damage})" if args.damage else "") + (
         f", resets of {args.min_reset} cycles or more" if args.min_reset != 16 else "") + (
         f", boot of {args.boot} cycles" if args.boot != 16 else "") + (
         f", tile resets of {args.tile_reset} cycles" if args.tile_reset != 16 else "")

@@ -332,8 +332,9 @@ def tile_proof(mutant, settings, build, wall, begin):
     hold = settings.get("hold", 0)
     parts = [[sys.executable, SCRIPTS / "tile_mutant.py", mutant, "--min-reset", tile_reset,
               "--build", build / "tiles", "--wall", wall]]
-    parts += [[sys.executable, SCRIPTS / "input_rules.py", rule, "--min-reset", hold or 1, "--tile-reset", tile_reset,
-               "--build", build / "inputs", "--wall", wall] for rule in settings["input_rules"]]
+    parts += [[sys.executable, SCRIPTS / "input_rules.py", rule, "--min-reset", hold or 1,
+               "--tile-reset", tile_reset, "--build", build / "inputs", "--wall", wall]
+              for rule in settings["input_rules"]]
     codes = []
     for command in parts:
         result = subprocess.run([str(word) for word in command], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -344,8 +345,8 @@ def tile_proof(mutant, settings, build, wall, begin):
              f"on the top with resets of at least {hold or 1} cycles")
     total = time.time() - begin
     if codes == [0] * len(codes):
-        print(f"mutant {mutant}: PROVED, outputs of the tile equal to the frozen tile under rules that the top keeps "
-              f"({terms}), whole run {total:.0f} s")
+        print(f"mutant {mutant}: PROVED, outputs of the tile equal to the frozen tile under rules that the top "
+              f"keeps ({terms}), whole run {total:.0f} s")
         return 0
     verdict = "NOT PROVED, a part failed" if 1 in codes else "UNDECIDED, a part gave no verdict"
     print(f"mutant {mutant}: {verdict} ({terms}), whole run {total:.0f} s")

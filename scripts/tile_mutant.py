@@ -103,7 +103,8 @@ def main():
     parser.add_argument("--min-reset", type=int, default=16, help="shortest tile reset, boot included, in cycles")
     parser.add_argument("--build", default="build/mutants/tiles")
     parser.add_argument("--wall", type=int, default=600, help="seconds for the search")
-    parser.add_argument("--sides", action="store_true", help="only write the two sides as netlists in BUILD/NAME_sides/in")
+    parser.add_argument("--sides", action="store_true",
+                        help="only write the two sides as netlists in BUILD/NAME_sides/in")
     args = parser.parse_args()
     if args.mutant not in MUTANTS or "tile" not in MUTANTS[args.mutant]:
         sys.exit(f"tile_mutant.py: mutant {args.mutant} is no tile mutant of scripts/mutate.py")
