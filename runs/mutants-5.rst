@@ -242,7 +242,9 @@ The items below stay open.
   with shorter resets at the pin it fails by construction
   (``--min-reset 1``, cycle 23 of the counterexample).
 - Whether mutant 102 shows at the tile's outputs with resets of 6 cycles or
-  fewer was not checked.
+  fewer is not known. Bounded model checking of the word comparison alone,
+  without the invariants, reached 10 frames with resets of 1 cycle and 11
+  with resets of 3 in 600 s each, and found no difference.
 - ``make mutant-proofs`` was run only with ``MUTANT_PROOFS=102`` and
   without the load rule (section 3). The load rule and mutant 95 stay
   open, so the whole target still fails.
