@@ -136,6 +136,44 @@ puts [format "eco: clock sinks' mean %.1f ps at SS, %d leaves with port register
 set port_pads 0
 
 # =============================================================================
+# Input port nets
+# =============================================================================
+
+# The timing model gives each input the whole load of its port net as pin
+# capacitance, so on a long port net the outside driver reads slower than
+# on the resistive wire, and the model's input hold better than the
+# layout's (6.6 ps on 105 um of wire, views-3). Timing repair had moved the
+# first buffer of some inputs up to 105 um from the pin. On every input net
+# longer than port_wire_limit that buffer goes back to its pin, and drives
+# the long wire itself.
+set port_wire_limit 25.0
+set port_moves {}
+set core [[ord::get_db_block] getCoreArea]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] <= $port_wire_limit * 1000} {
+        continue
+    }
+    set loads [$net getITerms]
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] != 1 || ![string match BUF* [$master getName]]} {
+        puts "eco: [$bterm getName] has a [expr {[$wire getLength] / 1000.0}] um port net, but not one buffer on it"
+        continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lappend port_moves [list [[[lindex $loads 0] getInst] getName] $x $y [$bterm getName] [$wire getLength]]
+}
+puts "eco: [llength $port_moves] input port nets over $port_wire_limit um"
+
+# =============================================================================
 # Report
 # =============================================================================
 
@@ -178,7 +216,8 @@ proc write_report {file result scenes before after changes} {
 set report [file join $reports eco.rpt]
 
 # Nothing misses and nothing is asked: the routed layout passes unchanged
-if {[misses $scenes setup] + [misses $scenes hold] == 0 && $edits eq "" && [dict size $early_pins] == 0} {
+if {[misses $scenes setup] + [misses $scenes hold] == 0 && $edits eq "" && [dict size $early_pins] == 0
+    && [llength $port_moves] == 0} {
     foreach suffix {odb def} {
         file copy -force [flow::build_path route.$suffix] [flow::build_path eco.$suffix]
         file mtime [flow::build_path eco.$suffix] [clock seconds]
@@ -266,6 +305,12 @@ dict for {net pins} $early_pins {
     insert_buffer -buffer_cell $port_pad_cell -load_pins $pins \
         -buffer_name clock_port_pad_$port_pads -net_name clock_port_delay_$port_pads
     puts "eco: delay cell clock_port_pad_$port_pads ahead of [llength $pins] port registers on $net"
+}
+
+foreach move $port_moves {
+    lassign $move name x y port length
+    [$block findInst $name] setLocation $x $y
+    puts [format "eco: %s of %s (%.1f um) to its pin" $name $port [expr {$length / 1000.0}]]
 }
 
 # Sizing first, buffering only for what sizing leaves
