@@ -74,6 +74,9 @@ def design_aig(folder, name, implies=None, boxes=(), keep=False, probes=()):
 #   - A result word without its present bit is all zero (an empty slot).
 #   - A word changes only in a cycle with res_done at 1, or in the cycle
 #     after its tile's rst_n was 0 (the word has no reset).
+#   - With free words, the two rules above hold only from the tile's first
+#     res_done on. res_word has no reset, so it may hold any value after
+#     power-up, and only the write that raises res_done replaces it.
 #   - Two res_done pulses are at least QUIET cycles apart. A replay takes
 #     272 cycles from its first match read to res_done.
 ENTRY = 23
@@ -225,6 +228,7 @@ module tkmu_legal (
 );
 
   localparam int QUIET = {quiet};
+  localparam bit FREE  = {free};
 
   function automatic ahead(input [{key}:0] a, input [{key}:0] b, input ties);
     ahead = a > b || (ties && a == b);
@@ -245,6 +249,7 @@ module tkmu_legal (
   logic [15:0][47:0] word_before;
   logic [15:0]       rst_before;
   logic [8:0]        quiet;
+  logic [15:0]       settled;
   logic              broken;
   logic              legal;
   logic              differ;
@@ -253,8 +258,8 @@ module tkmu_legal (
   always_comb begin
     legal = (done == '0 || done == '1) && !(done[0] && quiet != '0);
     for (int tile = 0; tile < 16; tile++) begin
-      if (!word[tile][47] && word[tile] != '0) legal = 1'b0;
-      if (word[tile] != word_before[tile] && !done[tile] && rst_before[tile]) legal = 1'b0;
+      if ((!FREE || settled[tile] || done[tile]) && !word[tile][47] && word[tile] != '0) legal = 1'b0;
+      if ((!FREE || settled[tile]) && word[tile] != word_before[tile] && !done[tile] && rst_before[tile]) legal = 1'b0;
     end
   end
 
@@ -266,6 +271,7 @@ module tkmu_legal (
     word_before <= word;
     rst_before  <= tile_rst_n;
     quiet       <= done[0] ? 9'(QUIET - 1) : (quiet != '0 ? quiet - 9'd1 : '0);
+    settled     <= settled | done;
     broken      <= broken | !legal;
   end
 
@@ -278,7 +284,7 @@ endmodule
 # With loads_only, a tile's ld_data counts only in cycles with its ld_we or
 # ld_cfg at 1. Swap and clear also clock a slot's next register, but leave
 # its valid bit at 0, and an invalid slot gives an all-zero result word.
-def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False):
+def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False, free_words=True):
     module = json.load(open(golden))["modules"]["tkmu_proof"]
     ports = []
     wires = []
@@ -311,7 +317,7 @@ def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False):
     rules = invariants(quiet, strengthen == "loose_west") if strengthen else ["1'b1"]
     holds = "\n".join(f"  assign holds[{number}] = {rule};" for number, rule in enumerate(rules))
     (folder / "legal.sv").write_text(LEGAL.format(
-        ports="\n".join(ports), quiet=quiet, key=KEY - 1, wires="\n".join(wires), assigns=assigns,
+        ports="\n".join(ports), quiet=quiet, free=int(free_words), key=KEY - 1, wires="\n".join(wires), assigns=assigns,
         connections="\n".join(connections), last=len(rules) - 1, differ=" || ".join(compared), holds=holds))
     run(["yosys", "-q", "-p",
          f"read_json {golden}; rename tkmu_proof gold; read_json {mutated}; rename tkmu_proof gate; "
@@ -328,6 +334,8 @@ def main():
     parser.add_argument("mutant", type=int)
     parser.add_argument("--build", default="build/mutants")
     parser.add_argument("--wall", type=int, default=1800, help="seconds for the search")
+    parser.add_argument("--words", choices=("free", "zero"), default="free",
+                        help="result words of the boxed tiles at power-up: free until the first res_done, or zero")
     args = parser.parse_args()
     if args.mutant not in MUTANTS:
         sys.exit(f"mutate_prove.py: mutant {args.mutant} is not in the table of scripts/mutate.py")
@@ -364,7 +372,8 @@ def main():
         probes = PROBES if strengthen else ()
         golden = design_aig(folder, "golden", boxes=boxes, keep=True, probes=probes)
         mutated = design_aig(folder, "mutated", boxes=boxes, keep=True, probes=probes)
-        rules = legal_miter(folder, golden, mutated, quiet, strengthen, settings.get("loads_only", False))
+        rules = legal_miter(folder, golden, mutated, quiet, strengthen, settings.get("loads_only", False),
+                            args.words == "free")
         # With the invariants the claim should be inductive in one step, so
         # a base case of two frames and the step of induction close it
         if strengthen:
@@ -373,7 +382,8 @@ def main():
         else:
             abc = (f"read_aiger {folder / 'legal.aig'}; print_stats; &get -n; &scl; &lcorr; &scorr; &put; "
                    f"print_stats; pdr -T {args.wall}; print_status")
-        claim = (f"outputs and box pins equal to the frozen RTL under legal tile results (pulses {quiet} apart)"
+        claim = (f"outputs and box pins equal to the frozen RTL under legal tile results (pulses {quiet} apart"
+                 + (", words free until the first res_done" if args.words == "free" else "") + ")"
                  + (f", {rules} invariants" if strengthen else ""))
 
     # Otherwise a sequential miter of the frozen and the mutated design
