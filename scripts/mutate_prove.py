@@ -36,23 +36,29 @@ def run(command, log, timeout=None):
 # Flattened design with every tile but the open ones and every SRAM as a
 # box, prepared and written as an AIG, or kept as JSON for a miter with
 # legal tile results
-def design_aig(folder, name, implies=None, boxes=(), keep=False, probes=()):
+def design_aig(folder, name, implies=None, boxes=(), keep=False, probes=(), free=False):
     sources = [folder / name / "tkmu_pkg.sv"] + sorted(
         path for path in (folder / name).glob("*.sv") if path.name != "tkmu_pkg.sv")
     flat = folder / f"{name}.json"
     ready = folder / f"{name}.ready.json"
+    resets = folder / f"{name}.resets.json"
     run(["yosys", "-q", "-p",
          f"read_verilog -sv -lib {folder / 'stubs.v'}; "
          "read_slang --top tkmu_proof --ignore-assertions --blackboxed-module tkmu_tile "
          f"{' '.join('--blackboxed-module ' + box for box in boxes)} "
          f"{' '.join(str(path) for path in sources)}; "
-         "hierarchy -top tkmu_proof; proc; flatten; memory -nomap; memory_map; opt_clean; dffunmap; "
-         f"setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
+         "hierarchy -top tkmu_proof; proc; flatten; memory -nomap; memory_map; opt_clean; "
+         + (f"design -save plain; opt_dff -nodffe; write_json {resets}; design -load plain; " if free else "")
+         + f"dffunmap; setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
         folder / f"{name}.flat.log")
     run([sys.executable, SCRIPTS / "mutate_miter.py", flat, ready, "--zero", "scan_en", "--zero", "scan_in"]
         + (["--implies", *implies] if implies else []) + [word for net in probes for word in ("--probe", net)],
         folder / f"{name}.ready.log")
     flat.unlink()
+    if free:
+        count = free_start(ready, reset_bits(resets), "u_block.")
+        (folder / f"{name}.ready.log").open("a").write(f"{count} register bits without reset start free\n")
+        resets.unlink()
     if keep:
         return ready
     run(["yosys", "-q", "-p",
@@ -60,6 +66,82 @@ def design_aig(folder, name, implies=None, boxes=(), keep=False, probes=()):
          f"opt_expr; opt_clean; aigmap; opt_clean; write_aiger -zinit {folder / (name + '.aig')}"],
         folder / f"{name}.aig.log")
     ready.unlink()
+
+
+# =============================================================================
+# Registers without reset
+# =============================================================================
+
+# Register bits whose synchronous reset comes from a net named rst_n, read
+# from a copy of the flattened design in which Yosys has found the resets
+def reset_bits(path):
+    module = next(module for module in json.load(open(path))["modules"].values()
+                  if module.get("attributes", {}).get("top"))
+    names = {}
+    for name, net in module["netnames"].items():
+        for place, bit in enumerate(net["bits"]):
+            names.setdefault(bit, []).append((name, place))
+    found = set()
+    for cell in module["cells"].values():
+        if not cell["type"].startswith("$sdff"):
+            continue
+        reset = cell["connections"]["SRST"][0]
+        if any(name.split(".")[-1].endswith("rst_n") for name, _ in names.get(reset, [])):
+            found.update(pair for bit in cell["connections"]["Q"] for pair in names.get(bit, []))
+    return found
+
+
+# Every register under PREFIX without a reset takes its value in the first
+# cycle from a new input start_NAME, so it may power up at any value. Two
+# designs with the same registers then share that value through the miter.
+def free_start(path, resets, prefix):
+    data = json.load(open(path))
+    module = next(iter(data["modules"].values()))
+    cells = module["cells"]
+    names = {}
+    for name, net in module["netnames"].items():
+        if not net.get("hide_name"):
+            for place, bit in enumerate(net["bits"]):
+                names.setdefault(bit, []).append((name, place))
+    used = [bit for net in module["netnames"].values() for bit in net["bits"]]
+    used += [bit for cell in cells.values() for bits in cell["connections"].values() for bit in bits]
+    next_bit = 1 + max(bit for bit in used if isinstance(bit, int))
+    clock = module["ports"]["clk"]["bits"]
+    started = [next_bit]
+    next_bit += 1
+    freed = 0
+    for cell_name, cell in sorted(cells.items()):
+        if cell["type"] != "$dff":
+            continue
+        q = cell["connections"]["Q"]
+        free = [place for place, bit in enumerate(q)
+                if any(name.startswith(prefix) for name, _ in names.get(bit, []))
+                and not any(pair in resets for pair in names[bit])]
+        if not free:
+            continue
+        raw = list(range(next_bit, next_bit + len(free)))
+        start = list(range(next_bit + len(free), next_bit + 2 * len(free)))
+        next_bit += 2 * len(free)
+        first = min(names[q[free[0]]])
+        label = re.sub(r"[^A-Za-z0-9_]", "_", f"start_{first[0]}_{first[1]}_{len(free)}")
+        if label in module["ports"]:
+            sys.exit(f"mutate_prove.py: two registers give the port {label}")
+        module["ports"][label] = {"direction": "input", "bits": start}
+        module["netnames"][label] = {"hide_name": 0, "bits": start, "attributes": {}}
+        output = [q[place] for place in free]
+        for place, bit in zip(free, raw):
+            q[place] = bit
+        cells[f"{cell_name}.start"] = {
+            "hide_name": 1, "type": "$mux", "parameters": {"WIDTH": len(free)}, "attributes": {},
+            "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+            "connections": {"A": start, "B": raw, "S": started, "Y": output}}
+        freed += len(free)
+    cells["power_up.started"] = {
+        "hide_name": 1, "type": "$dff", "parameters": {"WIDTH": 1, "CLK_POLARITY": 1}, "attributes": {},
+        "port_directions": {"CLK": "input", "D": "input", "Q": "output"},
+        "connections": {"CLK": clock, "D": ["1"], "Q": started}}
+    json.dump(data, open(path, "w"))
+    return freed
 
 
 # =============================================================================
@@ -125,16 +207,22 @@ def sorted_present(signal):
 # entry of the west chain may differ in any bit where neither design has
 # its present bit, and the west lists need only keep their present entries
 # in order.
-def invariants(quiet, loose_west=False):
+def invariants(quiet, loose_west=False, free=False):
     rules = []
     for side in ("gold", "gate"):
         def net(name):
             return probe(side, name)
+
+        # With free registers a rule on one design's keys or lists holds
+        # only once they have been loaded since power-up
+        def loaded(place, mark, rule):
+            return f"!({side}_filled[{place}] || {mark}) || ({rule})" if free else rule
         for tile in range(16):
             stage = STAGE.format(tile)
             east = tile >= 8
             keys = net(stage + "keys")
-            rules.append(f"{keys}[{ENTRY - 1}] || {keys}[{ENTRY - 1}:{INDEX}] == '0")
+            rule = f"{keys}[{ENTRY - 1}] || {keys}[{ENTRY - 1}:{INDEX}] == '0"
+            rules.append(f"!settled[{tile}] || ({rule})" if free else rule)
             if tile in (0, 15):
                 rules.append(f"!{net(stage + 'g_end.start')} || quiet == 9'd{quiet - 1}")
             mark = net(stage + "mark_out")
@@ -142,12 +230,20 @@ def invariants(quiet, loose_west=False):
             rules.append(f"!{mark} || quiet >= 9'd{bound}")
             if loose_west and not east:
                 rules.append(f"!{mark} || ({sorted_present(net(stage + 'list_out'))})")
-                rules += [f"!{present_bit(net(stage + 'list_out'), entry)}" for entry in range(tile + 1, LIST)]
+                rules += [loaded(tile, mark, f"!{present_bit(net(stage + 'list_out'), entry)}")
+                          for entry in range(tile + 1, LIST)]
             else:
                 rules.append(f"!{mark} || ({sorted_list(net(stage + 'list_out'))})")
-            if loose_west and east:
-                rules += [f"{present_bit(net(stage + 'list_out'), entry)} || {key(net(stage + 'list_out'), entry)} == '0"
-                          for entry in range(LIST)]
+            # A list holds no more entries than the keys before it, which
+            # zero registers give from the start. The mutant of a loose west
+            # chain may set bits in such an entry.
+            if free and (east or not loose_west or side == "gold"):
+                count = LIST - (tile - 8) if east else tile + 1
+                rules += [loaded(tile, mark, f"{net(stage + 'list_out')}[{entry * ENTRY} +: {ENTRY}] == '0")
+                          for entry in range(count, LIST)]
+            if (loose_west and east) or (free and not loose_west):
+                rules += [loaded(tile, mark, f"{present_bit(net(stage + 'list_out'), entry)} || "
+                                             f"{key(net(stage + 'list_out'), entry)} == '0") for entry in range(LIST)]
             if tile not in (7, 8):
                 after = STAGE.format(tile - 1 if east else tile + 1)
                 ties = "1'b1" if east else "1'b0"
@@ -161,8 +257,10 @@ def invariants(quiet, loose_west=False):
         east = net("u_block.u_merge.east_held")
         rules.append(f"!{held} || ({(sorted_present if loose_west else sorted_list)(west)})")
         rules.append(f"!{held} || ({sorted_list(east)})")
-        if loose_west:
-            rules += [f"{present_bit(east, entry)} || {key(east, entry)} == '0" for entry in range(LIST)]
+        if loose_west or free:
+            rules += [loaded(16, held, f"{present_bit(east, entry)} || {key(east, entry)} == '0") for entry in range(LIST)]
+        if free and not loose_west:
+            rules += [loaded(16, held, f"{present_bit(west, entry)} || {key(west, entry)} == '0") for entry in range(LIST)]
         wins = net("u_block.u_merge.east_wins")
         for first in range(LIST):
             for second in range(LIST):
@@ -218,7 +316,29 @@ def invariants(quiet, loose_west=False):
         rules.append(f"!{beat}[0] || !{hit}[{pair}] || {same(f'u_block.u_result_bus.g_pair[{pair}].held')}")
     rules.append(f"!{beat}[1] || {same('u_block.u_result_bus.half_word')}")
     rules.append(same(output + "formatted"))
+    # The reset pipe may power up with its copies apart, and they agree from
+    # the second cycle on
+    if free:
+        north = probe("gold", "u_block.north_rst_n")
+        rules += ["settled == '0 || settled == '1", "quiet == '0 || settled[0]",
+                  f"!powered || (({north} == '0 || {north} == '1) && (tile_rst_n == '0 || tile_rst_n == '1) "
+                  f"&& tile_rst_n[0] == {north}[0])",
+                  same("u_block.north_rst_n")]
     return rules
+
+
+# Past cycle 0, and a stage's list or the merge's held lists loaded since
+# power-up
+def filled(free):
+    if not free:
+        return ""
+    lines = ["  logic powered;\n\n  always_ff @(posedge in_clk) begin\n    powered <= 1'b1;\n  end\n"]
+    for side in ("gold", "gate"):
+        marks = [probe(side, STAGE.format(tile) + "mark_out") for tile in range(16)]
+        marks.append(probe(side, "u_block.u_merge.held_mark"))
+        lines.append(f"  logic [16:0] {side}_filled;\n\n  always_ff @(posedge in_clk) begin\n"
+                     f"    {side}_filled <= {side}_filled | {{{', '.join(reversed(marks))}}};\n  end\n")
+    return "\n".join(lines)
 
 
 LEGAL = """\
@@ -265,6 +385,7 @@ module tkmu_legal (
 
   assign differ = {differ};
 
+{filled}
 {holds}
 
   always_ff @(posedge in_clk) begin
@@ -284,7 +405,8 @@ endmodule
 # With loads_only, a tile's ld_data counts only in cycles with its ld_we or
 # ld_cfg at 1. Swap and clear also clock a slot's next register, but leave
 # its valid bit at 0, and an invalid slot gives an all-zero result word.
-def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False, free_words=True):
+def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False, free_words=True,
+                free_registers=False):
     module = json.load(open(golden))["modules"]["tkmu_proof"]
     ports = []
     wires = []
@@ -314,11 +436,12 @@ def legal_miter(folder, golden, mutated, quiet, strengthen, loads_only=False, fr
         f"  assign word[{tile}] = in_box_u_block_u_tile_{tile}_res_word;\n"
         f"  assign tile_rst_n[{tile}] = gold_box_u_block_u_tile_{tile}_rst_n;" for tile in range(16))
     connections.append("    .trigger ()")
-    rules = invariants(quiet, strengthen == "loose_west") if strengthen else ["1'b1"]
+    rules = invariants(quiet, strengthen == "loose_west", free_registers) if strengthen else ["1'b1"]
     holds = "\n".join(f"  assign holds[{number}] = {rule};" for number, rule in enumerate(rules))
     (folder / "legal.sv").write_text(LEGAL.format(
         ports="\n".join(ports), quiet=quiet, free=int(free_words), key=KEY - 1, wires="\n".join(wires), assigns=assigns,
-        connections="\n".join(connections), last=len(rules) - 1, differ=" || ".join(compared), holds=holds))
+        connections="\n".join(connections), last=len(rules) - 1, differ=" || ".join(compared), holds=holds,
+        filled=filled(free_registers and bool(strengthen))))
     run(["yosys", "-q", "-p",
          f"read_json {golden}; rename tkmu_proof gold; read_json {mutated}; rename tkmu_proof gate; "
          "miter -equiv -make_outputs -ignore_gold_x -flatten gold gate miter; "
@@ -336,6 +459,8 @@ def main():
     parser.add_argument("--wall", type=int, default=1800, help="seconds for the search")
     parser.add_argument("--words", choices=("free", "zero"), default="free",
                         help="result words of the boxed tiles at power-up: free until the first res_done, or zero")
+    parser.add_argument("--registers", choices=("zero", "free"), default="zero",
+                        help="top registers without reset at power-up: zero, or any value equal in both designs")
     args = parser.parse_args()
     if args.mutant not in MUTANTS:
         sys.exit(f"mutate_prove.py: mutant {args.mutant} is not in the table of scripts/mutate.py")
@@ -369,11 +494,12 @@ def main():
         for name, extra in (("golden", []), ("mutated", ["--mutant", args.mutant])):
             run([sys.executable, SCRIPTS / "mutate.py", "--rtl", ROOT / "rtl", "--out", folder / name] + wrap + extra,
                 folder / f"copy_{name}.log")
-        probes = PROBES if strengthen else ()
-        golden = design_aig(folder, "golden", boxes=boxes, keep=True, probes=probes)
-        mutated = design_aig(folder, "mutated", boxes=boxes, keep=True, probes=probes)
+        free = args.registers == "free"
+        probes = (PROBES + (["u_block.north_rst_n"] if free else [])) if strengthen else ()
+        golden = design_aig(folder, "golden", boxes=boxes, keep=True, probes=probes, free=free)
+        mutated = design_aig(folder, "mutated", boxes=boxes, keep=True, probes=probes, free=free)
         rules = legal_miter(folder, golden, mutated, quiet, strengthen, settings.get("loads_only", False),
-                            args.words == "free")
+                            args.words == "free", free)
         # With the invariants the claim should be inductive in one step, so
         # a base case of two frames and the step of induction close it
         if strengthen:
@@ -383,7 +509,8 @@ def main():
             abc = (f"read_aiger {folder / 'legal.aig'}; print_stats; &get -n; &scl; &lcorr; &scorr; &put; "
                    f"print_stats; pdr -T {args.wall}; print_status")
         claim = (f"outputs and box pins equal to the frozen RTL under legal tile results (pulses {quiet} apart"
-                 + (", words free until the first res_done" if args.words == "free" else "") + ")"
+                 + (", words free until the first res_done" if args.words == "free" else "")
+                 + (", registers without reset free" if args.registers == "free" else "") + ")"
                  + (f", {rules} invariants" if strengthen else ""))
 
     # Otherwise a sequential miter of the frozen and the mutated design
