@@ -317,13 +317,18 @@ def invariants(quiet, loose_west=False, free=False):
     rules.append(f"!{beat}[1] || {same('u_block.u_result_bus.half_word')}")
     rules.append(same(output + "formatted"))
     # The reset pipe may power up with its copies apart, and they agree from
-    # the second cycle on
+    # the second cycle on. In cycle 0 every mark is still at its reset value.
     if free:
         north = probe("gold", "u_block.north_rst_n")
+        marks = [probe(side, STAGE.format(tile) + "mark_out") for side in ("gold", "gate") for tile in range(16)]
+        marks += [probe(side, STAGE.format(tile) + "g_end.start") for side in ("gold", "gate") for tile in (0, 15)]
+        marks += [probe(side, "u_block.u_merge." + name) for side in ("gold", "gate") for name in ("held_mark", "mark_out")]
         rules += ["settled == '0 || settled == '1", "quiet == '0 || settled[0]",
                   f"!powered || (({north} == '0 || {north} == '1) && (tile_rst_n == '0 || tile_rst_n == '1) "
                   f"&& tile_rst_n[0] == {north}[0])",
-                  same("u_block.north_rst_n")]
+                  same("u_block.north_rst_n"),
+                  f"powered || (quiet == '0 && settled == '0 && gold_filled == '0 && gate_filled == '0 && "
+                  f"!({' || '.join(marks)}))"]
     return rules
 
 
