@@ -514,7 +514,7 @@ def main():
     parser.add_argument("--wall", type=int, default=1800, help="seconds for the search")
     parser.add_argument("--words", choices=("free", "zero"), default="free",
                         help="result words of the boxed tiles at power-up: free until the first res_done, or zero")
-    parser.add_argument("--registers", choices=("zero", "free"), default="zero",
+    parser.add_argument("--registers", choices=("zero", "free"), default="free",
                         help="top registers without reset at power-up: zero, or any value equal in both designs")
     args = parser.parse_args()
     if args.mutant not in MUTANTS:
