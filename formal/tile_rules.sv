@@ -196,11 +196,15 @@ endmodule
 // T2 to T4: result word and res_done of one tile
 // ---------------------------------------------------------------------------
 
+// With SETTLE at 1, T2 holds from the tile's first res_done and T3 from the
+// cycle after it. res_word has no reset, so from power-up it may hold any
+// value until the first write.
 module tile_rule_word
   import tkmu_pkg::*;
 #(
-  parameter int RULE  = 2,
-  parameter int QUIET = 32
+  parameter int RULE   = 2,
+  parameter int QUIET  = 32,
+  parameter bit SETTLE = 1'b0
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -260,11 +264,13 @@ module tile_rule_word
   logic [SLOTS*RESULT_WIDTH-1:0] word_before;
   logic                          rst_before;
   logic [8:0]                    quiet;
+  logic                          settled;
 
   always_ff @(posedge clk) begin
     word_before <= word;
     rst_before  <= tile_rst_n;
     quiet       <= done ? 9'(QUIET - 1) : (quiet != '0 ? quiet - 9'd1 : '0);
+    settled     <= settled | done;
   end
 
   logic empty_broken;
@@ -280,8 +286,8 @@ module tile_rule_word
 
   always_comb begin
     case (RULE)
-      2:       bad = empty_broken;
-      3:       bad = word != word_before && !done && rst_before;
+      2:       bad = (!SETTLE || settled || done) && empty_broken;
+      3:       bad = (!SETTLE || settled) && word != word_before && !done && rst_before;
       default: bad = done && quiet != '0;
     endcase
   end

@@ -21,10 +21,18 @@ RULES = {
     "T1": ("tile_rule_done", [], "res_done of two tiles equal when only clk, rst_n, adv and grp_last are shared"),
     "T2": ("tile_rule_word", ["RULE=2"], "a result word without its present bit is all zero"),
     "T3": ("tile_rule_word", ["RULE=3"], "a word changes only with res_done at 1 or after rst_n at 0"),
+    "T2up": ("tile_rule_word", ["RULE=2", "SETTLE=1"],
+             "a result word without its present bit is all zero from the first res_done"),
+    "T3up": ("tile_rule_word", ["RULE=3", "SETTLE=1"],
+             "a word changes only with res_done at 1 or after rst_n at 0, from the cycle after the first res_done"),
     "T4": ("tile_rule_word", ["RULE=4"], "res_done pulses at least 32 cycles apart"),
     "load": ("tile_rule_load", [], "outputs equal when ld_data differs in cycles without ld_we or ld_cfg"),
     "shared": ("tkmu", [], "the top gives every tile the same rst_n, adv and grp_last"),
 }
+
+# Rules whose tile registers without reset power up at any value. The
+# others start every register at 0.
+POWER_UP_FREE = {"T2up", "T3up"}
 
 # Damaged copies of the second tile, each a text change that one rule must
 # catch: (original, replacement)
@@ -76,8 +84,10 @@ def second_tile(folder, damage):
     return path
 
 
-# Wrapper flattened, clock gates turned into enables, written as an AIG
-def build(folder, rule, damage):
+# Wrapper flattened, clock gates turned into enables, written as an AIG.
+# With a free power-up, a copy of the flattened wrapper in which Yosys has
+# found the synchronous resets tells which tile registers have none.
+def build(folder, rule, damage, free=False):
     top, parameters, _ = RULES[rule]
     (folder / "stubs.v").write_text(STUBS)
     sources = [ROOT / "rtl" / name for name in TILE_SOURCES] + [second_tile(folder, damage),
@@ -88,10 +98,19 @@ def build(folder, rule, damage):
          f"read_verilog -sv -lib {folder / 'stubs.v'}; "
          f"read_slang --top {top} {' '.join('-G ' + setting for setting in parameters)} "
          f"--ignore-assertions {' '.join(str(path) for path in sources)}; "
-         f"hierarchy -top {top}; proc; flatten; memory -nomap; memory_map; opt_clean; dffunmap; "
-         f"setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
+         f"hierarchy -top {top}; proc; flatten; memory -nomap; memory_map; opt_clean; "
+         + (f"design -save plain; opt_dff -nodffe; write_json {folder / 'resets.json'}; design -load plain; "
+            if free else "")
+         + f"dffunmap; setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
         folder / "flat.log")
     run([sys.executable, SCRIPTS / "mutate_miter.py", flat, ready], folder / "ready.log")
+    if free:
+        from mutate_prove import free_start, reset_bits
+        count = free_start(ready, reset_bits(folder / "resets.json"), "u_tile")
+        if count == 0:
+            sys.exit(f"tile_rules.py: no tile register without reset found in {top}")
+        (folder / "ready.log").open("a").write(f"{count} tile register bits without reset start free\n")
+        (folder / "resets.json").unlink()
     if rule == "load":
         cut_multipliers(ready, folder / "cut.log")
     run(["yosys", "-q", "-p",
@@ -298,6 +317,8 @@ def main():
     parser = argparse.ArgumentParser(description="Prove a tile rule from reset, with the tile's input rules.")
     parser.add_argument("rule", choices=sorted(RULES))
     parser.add_argument("--damage", choices=sorted(DAMAGES), help="damage the second tile")
+    parser.add_argument("--power-up", choices=("zero", "free"),
+                        help="tile registers without reset at power-up, instead of the rule's own setting")
     parser.add_argument("--build", default="build/mutants/rules")
     parser.add_argument("--wall", type=int, default=600, help="seconds for the search")
     parser.add_argument("--sides", action="store_true",
@@ -310,14 +331,19 @@ def main():
         sides(Path(args.build).resolve() / f"{args.rule}_sides", args.rule)
         return 0
 
+    own = "free" if args.rule in POWER_UP_FREE else "zero"
+    power_up = args.power_up or own
+    if args.rule == "shared" and power_up == "free":
+        sys.exit("tile_rules.py: shared has no tile registers to start free")
+
     begin = time.time()
-    name = args.rule + (f"_{args.damage}" if args.damage else "")
+    name = args.rule + (f"_{args.damage}" if args.damage else "") + (f"_{power_up}" if power_up != own else "")
     folder = Path(args.build).resolve() / name
     folder.mkdir(parents=True, exist_ok=True)
     if args.rule == "shared":
         shared(folder, args.damage)
     else:
-        build(folder, args.rule, args.damage)
+        build(folder, args.rule, args.damage, power_up == "free")
 
     # Signal correspondence, then property directed reachability
     search = time.time()
@@ -358,7 +384,8 @@ def main():
             text += "\nProperty proved by SAT after signal correspondence.\n"
     search = time.time() - search
     total = time.time() - begin
-    claim = RULES[args.rule][2] + (f", damaged copy ({args.damage})" if args.damage else "")
+    claim = RULES[args.rule][2] + (f", damaged copy ({args.damage})" if args.damage else "") + (
+        ", tile registers without reset free at power-up" if power_up == "free" else "")
 
     if "Property proved" in text or ("Networks are equivalent" in text and "was asserted" not in text):
         print(f"{name}: PROVED, {claim}, search {search:.0f} s, whole run {total:.0f} s")
