@@ -90,8 +90,9 @@ mutant-equiv-legal:
 # =============================================================================
 
 # Open-tool proofs of the tile rules that the mutant miters take for the
-# boxed tiles (scripts/tile_rules.py). mutant-proofs runs them first.
-TILE_RULES      ?= T1 shared T2 T3 T4 load
+# boxed tiles (scripts/tile_rules.py). mutant-proofs runs them first. T2up
+# and T3up start the tile's registers without reset at any value.
+TILE_RULES      ?= T1 shared T2 T3 T2up T3up T4 load
 TILE_RULES_WALL ?= 900
 
 tile-rules:
@@ -216,3 +217,23 @@ tile-boot:
 mutant-proofs: tile-boot
 
 .PHONY: tile-boot
+
+# =============================================================================
+# Result bus request after power-up
+# =============================================================================
+
+# The result bus requests a word only after a res_done since the last tile
+# reset, with every top register without reset free at power-up
+# (scripts/request_rule.py). REQUEST_RULE_DAMAGE names a damaged copy,
+# which must fail.
+REQUEST_RULE_DAMAGE ?=
+REQUEST_RULE_WALL   ?= 600
+
+request-rule:
+	@mkdir -p $(MUTANT_ROOT)/request
+	@python3 scripts/request_rule.py --build $(MUTANT_ROOT)/request --wall $(REQUEST_RULE_WALL) \
+	    $(if $(REQUEST_RULE_DAMAGE),--damage $(REQUEST_RULE_DAMAGE))
+
+mutant-proofs: request-rule
+
+.PHONY: request-rule
