@@ -53,7 +53,7 @@ DAMAGES = {
 }
 
 
-def build(folder, rule, damage, min_reset, boot, tile_reset):
+def build(folder, rule, damage, min_reset, boot, tile_reset, free=False):
     (folder / "stubs.v").write_text(STUBS + SRAM_STUB)
     sources = [ROOT / "rtl" / "tkmu_pkg.sv"] + sorted(
         path for path in (ROOT / "rtl").glob("*.sv") if path.name != "tkmu_pkg.sv")
@@ -75,11 +75,18 @@ def build(folder, rule, damage, min_reset, boot, tile_reset):
          f"-G TILE_RESET={tile_reset} "
          f"--ignore-assertions {' '.join('--blackboxed-module ' + box for box in BOXES)} "
          f"{' '.join(str(path) for path in sources)}; "
-         "hierarchy -top top_input_rules; proc; flatten; memory -nomap; memory_map; opt_clean; dffunmap; "
-         f"setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
+         "hierarchy -top top_input_rules; proc; flatten; memory -nomap; memory_map; opt_clean; "
+         + (f"design -save plain; opt_dff -nodffe; write_json {folder / 'resets.json'}; design -load plain; "
+            if free else "")
+         + f"dffunmap; setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
         folder / "flat.log")
     run([sys.executable, SCRIPTS / "mutate_miter.py", flat, ready], folder / "ready.log")
     flat.unlink()
+    if free:
+        from mutate_prove import free_start, reset_bits
+        count = free_start(ready, reset_bits(folder / "resets.json"), "u_top.")
+        (folder / "ready.log").open("a").write(f"{count} top register bits without reset start free\n")
+        (folder / "resets.json").unlink()
 
     # Box inputs came out as outputs, and only bad is a property
     design = json.load(open(ready))
@@ -163,6 +170,8 @@ def main():
     parser.add_argument("--min-reset", type=int, default=16, help="shortest reset after boot, in cycles")
     parser.add_argument("--tile-reset", type=int, default=16,
                         help="shortest tile reset in the masks of I6 and I7, in cycles")
+    parser.add_argument("--power-up", choices=("zero", "free"), default="zero",
+                        help="top registers without reset at power-up")
     parser.add_argument("--build", default="build/mutants/inputs")
     parser.add_argument("--wall", type=int, default=600, help="seconds for the search")
     parser.add_argument("--trace", action="store_true", help="write the shortest counterexample as a table")
@@ -172,10 +181,11 @@ def main():
     name = args.rule + (f"_{args.damage}" if args.damage else "") + (
         f"_reset{args.min_reset}" if args.min_reset != 16 else "") + (
         f"_boot{args.boot}" if args.boot != 16 else "") + (
-        f"_tile{args.tile_reset}" if args.tile_reset != 16 else "")
+        f"_tile{args.tile_reset}" if args.tile_reset != 16 else "") + (
+        "_free" if args.power_up == "free" else "")
     folder = Path(args.build).resolve() / name
     folder.mkdir(parents=True, exist_ok=True)
-    build(folder, args.rule, args.damage, args.min_reset, args.boot, args.tile_reset)
+    build(folder, args.rule, args.damage, args.min_reset, args.boot, args.tile_reset, args.power_up == "free")
 
     # Signal correspondence, then property directed reachability
     search = time.time()
@@ -192,7 +202,8 @@ def main():
         f", damaged copy ({args.damage})" if args.damage else "") + (
         f", resets of {args.min_reset} cycles or more" if args.min_reset != 16 else "") + (
         f", boot of {args.boot} cycles" if args.boot != 16 else "") + (
-        f", tile resets of {args.tile_reset} cycles" if args.tile_reset != 16 else "")
+        f", tile resets of {args.tile_reset} cycles" if args.tile_reset != 16 else "") + (
+        ", top registers without reset free at power-up" if args.power_up == "free" else "")
 
     if "Property proved" in text:
         print(f"{name}: PROVED, {claim}, search {search:.0f} s, whole run {total:.0f} s")
