@@ -92,14 +92,17 @@ mutant-equiv-legal:
 # Open-tool proofs of the tile rules that the mutant miters take for the
 # boxed tiles (scripts/tile_rules.py). mutant-proofs runs them first. T2up
 # and T3up start the tile's registers without reset at any value.
-TILE_RULES      ?= T1 shared T2 T3 T2up T3up T4 load
-TILE_RULES_WALL ?= 900
+# TILE_RULES_OPTIONS passes a damaged tile or another power-up to each rule.
+TILE_RULES         ?= T1 shared T2 T3 T2up T3up T4 load
+TILE_RULES_WALL    ?= 900
+TILE_RULES_OPTIONS ?=
 
 tile-rules:
 	@mkdir -p $(BUILD)/mutants/rules
 	@failed=0; \
 	for rule in $(TILE_RULES); do \
-	    python3 scripts/tile_rules.py $$rule --build $(MUTANT_ROOT)/rules --wall $(TILE_RULES_WALL) || failed=1; \
+	    python3 scripts/tile_rules.py $$rule --build $(MUTANT_ROOT)/rules --wall $(TILE_RULES_WALL) \
+	        $(TILE_RULES_OPTIONS) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -107,15 +110,18 @@ mutant-proofs: tile-rules
 
 # Input rules I2 to I5 of the tile rules, on the top with the tiles and the
 # units outside the replay path as boxes (scripts/input_rules.py), with
-# resets of 16 cycles or more
-INPUT_RULES      ?= I2 I3 I4 I5
-INPUT_RULES_WALL ?= 900
+# resets of 16 cycles or more. INPUT_RULES_OPTIONS passes a damaged copy,
+# other resets or another power-up to each rule.
+INPUT_RULES         ?= I2 I3 I4 I5
+INPUT_RULES_WALL    ?= 900
+INPUT_RULES_OPTIONS ?=
 
 input-rules:
 	@mkdir -p $(MUTANT_ROOT)/inputs
 	@failed=0; \
 	for rule in $(INPUT_RULES); do \
-	    python3 scripts/input_rules.py $$rule --build $(MUTANT_ROOT)/inputs --wall $(INPUT_RULES_WALL) || failed=1; \
+	    python3 scripts/input_rules.py $$rule --build $(MUTANT_ROOT)/inputs --wall $(INPUT_RULES_WALL) \
+	        $(INPUT_RULES_OPTIONS) || failed=1; \
 	done; \
 	exit $$failed
 
