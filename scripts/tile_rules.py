@@ -104,11 +104,10 @@ def build(folder, rule, damage, free=False):
          + f"dffunmap; setundef -undriven -zero; setundef -zero; opt_clean; write_json {flat}"],
         folder / "flat.log")
     run([sys.executable, SCRIPTS / "mutate_miter.py", flat, ready], folder / "ready.log")
+    count = None
     if free:
         from mutate_prove import free_start, reset_bits
         count = free_start(ready, reset_bits(folder / "resets.json"), "u_tile")
-        if count == 0:
-            sys.exit(f"tile_rules.py: no tile register without reset found in {top}")
         (folder / "ready.log").open("a").write(f"{count} tile register bits without reset start free\n")
         (folder / "resets.json").unlink()
     if rule == "load":
@@ -119,6 +118,7 @@ def build(folder, rule, damage, free=False):
          f"write_aiger -zinit -map {folder / 'rule.map'} {folder / 'rule.aig'}"],
         folder / "aig.log")
     flat.unlink()
+    return count
 
 
 # Multipliers of the load rule cut into free values. A product of the first
@@ -340,10 +340,11 @@ def main():
     name = args.rule + (f"_{args.damage}" if args.damage else "") + (f"_{power_up}" if power_up != own else "")
     folder = Path(args.build).resolve() / name
     folder.mkdir(parents=True, exist_ok=True)
+    freed = None
     if args.rule == "shared":
         shared(folder, args.damage)
     else:
-        build(folder, args.rule, args.damage, power_up == "free")
+        freed = build(folder, args.rule, args.damage, power_up == "free")
 
     # Signal correspondence, then property directed reachability
     search = time.time()
@@ -385,7 +386,7 @@ def main():
     search = time.time() - search
     total = time.time() - begin
     claim = RULES[args.rule][2] + (f", damaged copy ({args.damage})" if args.damage else "") + (
-        ", tile registers without reset free at power-up" if power_up == "free" else "")
+        f", {freed} tile register bits without reset free at power-up" if power_up == "free" else "")
 
     if "Property proved" in text or ("Networks are equivalent" in text and "was asserted" not in text):
         print(f"{name}: PROVED, {claim}, search {search:.0f} s, whole run {total:.0f} s")
