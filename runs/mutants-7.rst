@@ -22,6 +22,11 @@ proves mutants 2 and 22 again with words that are free until the first
 that has no reset starting at any value. The scripts were run at commits
 b0d8961, bf55671 and d3d4eb4.
 
+The checks of sections 2 and 3 were first run by scripts in the build
+folder. They are now rules of the repository, run by ``make tile-rules``
+and ``make request-rule`` (section 6), and the results given in those
+sections are from the committed rules at commit fcba619.
+
 2. Paths from the result words to the outputs
 =============================================
 
@@ -48,27 +53,34 @@ reset), but its word bits then come from half registers that no ``hit``
 has loaded, never from a tile. The status unit reads no tile signal.
 
 A word reaches an output only if ``request`` can rise before the first
-``res_done``. This was proved on the top with the tiles and the units
-outside the sort path as boxes, from any ``res_done`` of the boxes and
-with every top register without reset at any power-up value (section 5),
-by signal correspondence and PDR in ABC. The claims and results are given
-in the table below.
+``res_done``. ``scripts/request_rule.py`` proves on the top that it cannot.
+It builds the proof wrapper of the mutant miters with the tiles and the
+units outside the sort path as boxes, and starts every register of the top
+without reset at any power-up value (4,758 bits, section 5). The monitor
+``request_rule`` of ``formal/request_rule.sv`` is broken when ``request``
+is 1 and tile 0 gave no ``res_done`` in an earlier cycle since its
+``rst_n`` was last 0. A ``res_done`` of the box while its ``rst_n`` is 0
+does not count, and the ``res_done`` of the boxes are otherwise free. The
+proof uses signal correspondence and PDR in ABC. The results are given in
+the table below.
 
-=====================================================  ========  ======  =========
-Claim                                                  Verdict   Search  Invariant
-=====================================================  ========  ======  =========
-``request`` only after a ``res_done`` of tile 0 in     proved    0.08 s  F[16]
-an earlier cycle
-``request`` only after a ``res_done`` of tile 0 since  proved    0.10 s  F[17]
-the last cycle with the tile's ``rst_n`` at 0
-=====================================================  ========  ======  =========
+==================================================  ===============  ======  =========
+Command                                             Verdict          Search  Whole run
+==================================================  ===============  ======  =========
+``make request-rule``                               proved, F[19]    0 s     11 s
+``make request-rule REQUEST_RULE_DAMAGE=no_reset``  fails, cycle 0
+==================================================  ===============  ======  =========
 
-With T1 (one ``res_done`` in all tiles) this holds for every tile. Both
-claims fail in cycle 0 on a damaged copy of ``rtl/tkmu_output.sv`` in the
-build folder in which ``request`` keeps its value in reset instead of
-being cleared. The top therefore carries no result word to an output
-before the first ``res_done`` after the boot reset, nor after a later
-reset before the next ``res_done``. In the second case the tile's words
+The damaged copy ``no_reset`` is written to the build folder. Its
+``request`` keeps its value in reset instead of being cleared, so it has
+no reset and starts free. The weaker claim (``request`` only after a
+``res_done`` in an earlier cycle, resets aside) follows from the one
+above and was proved only by the script in the build folder, in 0.08 s.
+
+With T1 (one ``res_done`` in all tiles) this holds for every tile. The top
+therefore carries no result word to an output before the first
+``res_done`` after the boot reset, nor after a later reset before the next
+``res_done``. In the second case the tile's words
 are those of its last write anyway (section 3). A read that was issued
 before a reset can still reach ``out_data`` while ``out_valid`` is 0, one
 cycle into the reset, with a word of that last write.
@@ -76,37 +88,44 @@ cycle into the reset, with a word of that last write.
 3. Result words after power-up and after a reset
 ================================================
 
-The rules T2 and T3 were checked on one tile in a wrapper with the monitors
-of ``formal/tile_rules.sv`` and the boot of 16 reset cycles of
-``tile_rule_inputs``, with ``rst_n`` free after the boot. Every register of
-the tile without a reset (1,686 bits, ``res_word`` among them) took any
-power-up value, and every register with a reset started at 0 (section 5
-gives the method). The wrapper and its script stayed in the build folder.
-The results are given in the table below.
+The rules T2up and T3up of ``scripts/tile_rules.py`` check T2 and T3 on
+one tile from any power-up value. They use the wrapper ``tile_rule_word``
+of ``formal/tile_rules.sv`` with ``SETTLE`` at 1, so T2 is checked from the
+first ``res_done`` on and T3 from the cycle after it, as the boxes of the
+mutant miters take them (section 4). The monitors, the boot of 16 reset
+cycles of ``tile_rule_inputs`` and the free ``rst_n`` after the boot are
+those of T2 and T3. The two rules start every register of the tile without
+a reset at any value (1,686 bits, ``res_word`` among them) and every
+register with a reset at 0, and the other rules start every register at 0.
+The registers are told apart as in section 5, and ``--power-up`` gives a
+rule the other start. ``make tile-rules`` runs T2up and T3up by default,
+after T2 and T3. The results are given in the table below.
 
-=========================================  ========  ===============================
-Rule                                       Result    Damaged tile
-=========================================  ========  ===============================
-T2 as in ``formal/tile_rules.sv``          fails,
-                                           cycle 0
-T2 from the first ``res_done`` on          proved    ``empty_pt``: fails, cycle 25
-T3 as in ``formal/tile_rules.sv``          proved
-T3 from the first ``res_done`` on          proved    ``swap_word``: fails, cycle 26
-=========================================  ========  ===============================
+========  ==========  ==============================  ===============================
+Rule      Power-up    Result                          Damaged tile
+========  ==========  ==============================  ===============================
+T2        zero        proved, search 1 s
+T2        free        fails, cycle 0
+T2up      free        proved, F[3], search 1 s        ``empty_pt``: fails, cycle 25
+T3        zero        proved, search 1 s
+T3        free        proved, search 1 s
+T3up      free        proved, F[2], search 1 s        ``swap_word``: fails, cycle 26
+========  ==========  ==============================  ===============================
+
+The plain T2 therefore fails from a free power-up and holds only from the
+zero start. It stays in the default list, and T2up is the rule that the
+boxes of the mutant miters take.
 
 A reset clears ``result_last``, so a reset writes no word, except at its
 first edge when ``result_last`` was 1, and that write is a legal word. A
 later reset therefore leaves the words as the last write gave them, and T2
 and T3 hold after it as they are written. Only the power-up state needs
-the relaxed rule, and T2 of ``formal/tile_rules.sv`` rests on the zero
-start, which the owners of that file may want to change to the rule from
-the first ``res_done`` on.
+the relaxed rule.
 
-T1 and T4 read only ``res_done``. In their wrappers the cone of
-``res_done`` holds registers with a reset only (23 in the wrapper of T1),
-so no register was left to start free, and both were proved again in 1 s. The
-two rules therefore do not depend on the power-up values of the tile's
-registers without reset.
+T1 and T4 read only ``res_done``. Run with ``--power-up free``, their
+wrappers keep no register without reset in the cone of the claim (0 bits
+start free), and both were proved in 1 s. The two rules therefore do not
+depend on the power-up values of the tile's registers without reset.
 
 4. Proofs with free result words
 ================================
@@ -265,9 +284,9 @@ With the claim replaced by "an output beat with ``out_valid`` and
 reached it in frame 35, so the design with free registers still runs a
 whole event. The proofs of 2 and 22 therefore hold for any power-up value
 of the top's registers without reset, and they need no zero start beyond
-the registers with a reset. ``--registers zero`` stays the default,
-because it also acts on the proof of mutant 95 and costs the two proofs
-about half as much time again.
+the registers with a reset. ``--registers free`` costs the two proofs
+about half as much time again, and it has been the default of
+``scripts/mutate_prove.py`` since commit 9f05625.
 
 The equivalence checker was not run on this. Its setting for registers
 without reset acts between the two designs of a job. The job of the
@@ -278,7 +297,88 @@ the mutated top as two designs could give both the same power-up values,
 but such jobs on the whole top ended without a verdict before (mutants-1,
 section 3).
 
-6. Open
+6. Checks in the repository
+===========================
+
+The commands below rebuild every result of sections 2 and 3 from the
+repository. They were run at commit fcba619 with the build folder of the
+run. ``make mutant-proofs`` runs ``tile-rules`` and ``request-rule`` by
+default, and was not run as a whole.
+
+The runs are given in the table below, each as ``make TARGET`` with the
+variables shown.
+
+============  ===================================================  ======================  =========
+Target        Variables                                            Verdict                 Wall time
+============  ===================================================  ======================  =========
+tile-rules                                                         T1, shared, T2, T3,     365 s
+                                                                   T2up, T3up, T4 and
+                                                                   load proved
+request-rule                                                       proved                  12 s
+tile-rules    ``TILE_RULES=T2up``                                  fails, cycle 25         9 s
+              ``TILE_RULES_OPTIONS="--damage empty_pt"``
+tile-rules    ``TILE_RULES=T3up``                                  fails, cycle 26         9 s
+              ``TILE_RULES_OPTIONS="--damage swap_word"``
+tile-rules    ``TILE_RULES="T1 T2 T3 T4"``                         T2 fails, cycle 0, T1,  19 s
+              ``TILE_RULES_OPTIONS="--power-up free"``             T3 and T4 proved
+request-rule  ``REQUEST_RULE_DAMAGE=no_reset``                     fails, cycle 0          11 s
+============  ===================================================  ======================  =========
+
+In ``make tile-rules`` the load rule took 308 s and each other rule 16 s
+or less. The lines of the power-up rules were::
+
+    T2up: PROVED, a result word without its present bit is all zero from the first res_done,
+    1686 tile register bits without reset free at power-up, search 1 s, whole run 9 s
+    T3up: PROVED, a word changes only with res_done at 1 or after rst_n at 0, from the cycle
+    after the first res_done, 1686 tile register bits without reset free at power-up, search
+    1 s, whole run 9 s
+    request: PROVED, request of the result bus only after a res_done of tile 0 since the
+    tile's last reset, every top register without reset free at power-up, search 0 s, whole
+    run 11 s
+
+7. Power-up state of the proofs of mutants 2 and 22
+===================================================
+
+The proofs of mutants 2 and 22 (``scripts/mutate_prove.py``, by default
+with ``--words free`` and ``--registers free``) now rest on the checks in
+the table below, all rebuilt by ``make mutant-proofs``.
+
+==============================  ===========================================================
+Check                           What it gives the proofs
+==============================  ===========================================================
+miters of mutants 2 and 22      outputs equal for any power-up value of the top's registers
+                                without reset, the same in both designs, with box words free
+                                until their first ``res_done``
+T2up, T3up                      a tile keeps the box rules on its words from any power-up
+                                value of its registers without reset
+T1, T4 (no such register in     a tile keeps the box rules on ``res_done`` from any such
+their cone)                     power-up value
+``request-rule``                no word reaches the result bus before a ``res_done`` since
+                                the last tile reset, from any power-up value of the top's
+                                registers without reset
+``tile-boot``, I6               every tile in reset for its first 16 cycles and for at least
+                                16 cycles after, as the tile rules take it
+==============================  ===========================================================
+
+The following still start at zero:
+
+- Every register with a reset, in the miters, the tile rules and the
+  request rule. Before the boot reset reaches them they may hold any
+  value.
+- The reset pipe in the boot rule and I6 (``scripts/input_rules.py``).
+  With ``--power-up free`` (18 bits of the top start free there) both fail
+  in cycle 0, from ``make input-rules INPUT_RULES=I6
+  INPUT_RULES_OPTIONS="--power-up free"`` and ``make input-rules
+  INPUT_RULES=boot INPUT_RULES_OPTIONS="--min-reset 1 --power-up free"``.
+  A free reset pipe can hold a tile out of reset in its first cycles
+  (section 5), and the tile rules were proved only for a tile in reset
+  from cycle 0. The miters with ``--registers free`` take the box rules
+  from cycle 0 all the same, so this interval is covered only by the zero
+  start of the registers with a reset.
+- The load rule of mutant 95 and the tile proof of mutant 102 start every
+  register at zero.
+
+8. Open
 =======
 
 The items below stay open.
@@ -286,13 +386,10 @@ The items below stay open.
 - Registers with a reset start at 0. Before the boot reset reaches them
   they may hold any value, and the miters compare every output from
   cycle 0, so the first three cycles after power-up are covered only for
-  registers without reset.
-- The checks of sections 2 and 3 (``request`` after a ``res_done``, and T2
-  and T3 of one tile from any power-up value) were run with a wrapper and
-  a script in the build folder, and are not part of ``make tile-rules``.
-  T2 of ``formal/tile_rules.sv`` still rests on the zero start. The load
-  rule was not checked from any power-up value.
+  registers without reset. In those cycles a tile may also run out of
+  reset, which no tile rule covers (section 7).
+- The load rule and the tile proof of mutant 102 were not checked from any
+  power-up value.
 - ``--words free`` is now the default also for the legal-tile miter of
   mutant 95, whose proof was not run with it.
-- ``make mutant-proofs`` was not run as a whole, and ``--registers free``
-  is not its default.
+- ``make mutant-proofs`` was not run as a whole.
