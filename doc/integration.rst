@@ -12,10 +12,12 @@ places as a macro. It contains sixteen copies of the hardened tile
 (1.443 GHz), and one supply pair, ``VDD`` and ``VSS``. It uses the routing
 layers M1 to M7, and the chip may route over it on M8 and above.
 
-These notes describe release 1.0, commit 788d0a8, whose sign-off is
-recorded in run release-1.0. Both levels pass the sign-off command there,
-and one own check fails: the top's Liberty views read up to 6.6 ps more
-input hold than the sign-off (section 9.2).
+These notes describe release 1.1, commit 271c642, whose sign-off is
+recorded in run release-1.1. Both levels pass the sign-off command there,
+and every own check passes. Release 1.1 differs from release 1.0
+(788d0a8) only in the top's layout, whose ECO stage moves the first buffer
+of every long input port net to its pin, so that the top's Liberty reads
+input hold within 0.9 ps of the sign-off (section 9.2).
 
 The block is a strip of 4:1. The tracker link layer on the south edge and
 the global-trigger interface on the north edge set its height, and its
@@ -117,7 +119,8 @@ below. The chip must balance that pin so that the mean arrival at the top's
 registers lines up with the clock of the chip's own registers on the
 sector, muon and output interfaces, because every port budget of section 4
 counts from that mean. The figures are those of run tkmu-route-14, the
-signed-off layout, from ``clk`` to the clock pins, in the flow's own
+layout of release 1.0, whose clock tree release 1.1 keeps as it is, from
+``clk`` to the clock pins, in the flow's own
 timing of its extraction, midway between early and late arrival. The
 sign-off's extraction reads the tree about 7% slower.
 
@@ -186,8 +189,8 @@ the same reference.
 The sector inputs are the top's tightest paths at SS (tkmu-signoff-7,
 flat-timing-2), so a change of their budget or of the block's insertion
 must be timed again with the block's views. The Liberty view of the top
-reads input hold up to 6.6 ps better than the sign-off does (section 9.2),
-so the chip's input hold must keep that margin when timed with it.
+reads input hold at most 0.9 ps better than the sign-off does (section
+9.2).
 
 5. Reset
 ========
@@ -277,8 +280,9 @@ held within the chip's own budget.
 Every flop is a scan flop. The block has 40 chains, each with its own
 ``scan_in`` and ``scan_out`` port, as given below (the specification,
 section 8.2). The lengths are those of tkmu-route-14, from the shift
-simulation of ``make scan-sim`` on that layout, and the top's chains are
-stitched again by placement in every layout.
+simulation of ``make scan-sim`` on that layout, and the chains of release
+1.1 are the same. The top's chains are stitched again by placement in
+every layout.
 
 ============  =================  ===========================================
 Ports ``c``   Chain              Flops (tkmu-route-14)
@@ -391,14 +395,17 @@ after the parasitics, because the reference moves with the clock arrival
 ---------------
 
 Timed under the sign-off's port constraints, the top's Liberty view reads
-at most 0.5 ps more setup slack than the sign-off at any port, and up to
-6.6 ps more input hold slack at SS and TT (5.0 ps at FF), on
-``sec5_data[54]`` (views-3). The model gives each input the whole load of
-its routed net as pin capacitance, 15.3 fF on that port, so the outside
-driver's edge reads slower than on the resistive net, and the data
-arrives later. Input hold at the chip must be judged with 7 ps of margin
-when it is timed with the view. Before views-3 the views were written from
-the flow's extraction, whose clock trunk reads about 10% faster than the
+at most 0.5 ps more setup slack than the sign-off at any port, and at most
+0.9 ps more input hold slack (0.9, 0.7 and 0.6 ps at SS, TT and FF,
+views-4). The model gives each input the whole load of its routed net as
+pin capacitance, so an outside driver reads slower on a long port net than
+on the resistive wire, and the data arrives later. In release 1.0 this
+read up to 6.6 ps more input hold on ``sec5_data[54]``, whose port net had
+105.5 um of wire (views-3). The ECO stage now puts the first buffer of
+every input port net over 25 um back at its pin, and the longest input
+port net has 22.0 um. The figures hold for the constraints' driving cell
+(``BUFx4_ASAP7_75t_R``). Before views-3 the views were written from the
+flow's extraction, whose clock trunk reads about 10% faster than the
 sign-off's, and the view read up to 39.8 ps more input hold (views-2).
 
 The views are checked against the layouts by the make targets below
@@ -418,18 +425,17 @@ Target                   Check
 ``check-views-test``     each check above run on a damaged input, where it must fail
 =======================  ===================================================================
 
-Run views-3 made these checks on the layout of tkmu-route-14, with the
+Run views-4 made these checks on the layout of release 1.1, with the
 results given below.
 
 =====================  ==========================================================
-Check                  Result (views-3)
+Check                  Result (views-4)
 =====================  ==========================================================
 LEF                    pass on both levels (32 items on the tile, 35 on the top)
 flat                   pass, the tile's model at most 1.1 ps better on setup and
                        1.7 ps on hold, over 6,112 tile pins at SS and FF
 ports, setup           pass, the model at most 0.5 ps better
-ports, input hold      fail at SS and TT, the model up to 6.6 ps better on
-                       ``sec5_data[54]``; pass at FF (5.0 ps)
+ports, input hold      pass, the model at most 0.9 ps better
 damaged inputs         each check failed as it must (views-1)
 =====================  ==========================================================
 
@@ -439,7 +445,7 @@ The items below were not checked.
   cannot show an error of the tile's extraction, and the tile's Liberty was
   not compared with a sign-off of the tile.
 - The DRC of the top's GDS, flat timing, scan shift and the equivalence
-  proof were not part of views-3. Their results for a given layout are in
+  proof were not part of views-4. Their results for a given layout are in
   its own run records in ``runs/``.
 - The SRAMs are empty in the GDS, and their timing is typical only
   (section 8).

@@ -122,7 +122,14 @@ holds the FIFO's simulation checks until a reset has been seen, and
 synthesis does not read them. These changes touch only the top's
 collection, FIFO and loader, so the tile's layout stands. A change asked for after the freeze is made
 as an ECO: the frozen RTL and scripts stay as they are, and the change is
-a patch in ``eco/`` that make applies to a copy. The frozen floorplans are
+a patch in ``eco/`` that make applies to a copy. The flow scripts changed
+once after release 1.0, for a failing check of the hand-off views. The
+top's Liberty read up to 6.6 ps more input hold than the sign-off on long
+input port nets (views-3), so the top's ECO stage now moves the first
+buffer of every input port net over 25 um back to its pin (271c642,
+views-4). The change moves 61 buffers of the routed top and leaves the
+RTL, the tile and the clock tree as they were, and release 1.1 is built
+with it. The frozen floorplans are
 the tile at 28.836 x 97.2 um (2,802.9 um2, 68% by the synthesized area) and
 the top at 639.36 x 159.84 um (102,195 um2), a 4:1 strip.
 

@@ -64,3 +64,12 @@ tkmu-release-1,788d0a8,tkmu,release,0.0,,3.3,0,0,54124,8314.5,54.5,signoff run -
 release-1.0,788d0a8,both,release,,,,,,,,,clean checkout; make signoff 54 min; both levels SIGNOFF PASS; own checks pass except check-views-ports (views_ports listed; 6.6 ps against 5 ps); release runs pass; flat adv +143.8 R2 to R3 +11.8 skew 105.1 ps SS
 mutants-3,f00c4ec,tkmu_tile,mutants,,,,,,,,,tile rules T1 to T4 and the shared tile inputs proved from reset in 44 s under input rules I1 to I5 (not proved on the top); each fails on a damaged tile; the ld_data rule of mutant 95 leaves eight induction steps undecided; 102 not worked on
 mutants-4,7ce42c2,tkmu,mutants,,,,,,,,,tile input rules I2 to I5 proved on the top RTL from reset in 3 min 14 s with resets of 16 cycles or more; each fails on a damaged replay copy; I3 and I4 fail with resets under 8 cycles (load rule only); I1 by construction
+mutants-5,49a7c11,tkmu,mutants,,,,,,,,,mutant 102 proved at the tile's pins: frozen against mutated tile under tile resets of 16 cycles and adv at 1 in reset (I6 I7) in 82 s; I6 I7 and the boot of every tile proved on the top; the equivalence checker gave no verdict on the tile pair
+mutants-6,d1646cf,tkmu,mutants,,,,,,,,,mutant 95 proved in parts: load stage lemma; load rule with the multipliers cut (122 of 122 induction steps in 301 s); I3 to I5 with resets of 16 cycles; 560 s in all; damaged copies fail
+mutants-7,e7b09ee,tkmu,mutants,,,,,,,,,mutants 2 and 22 proved with tile words free until their first res_done and with every top register without reset free at power-up (543 s and 1182 s)
+tkmu_tile-signoff-8,271c642,tkmu_tile,signoff,4.8,0.0,6.9,0,0,14395,2000.3,72.3,release 1.1 make signoff on a clean checkout; layout equal to tkmu_tile-signoff-6 (same final.def); SIGNOFF PASS; 29 passed
+tkmu-signoff-15,271c642,tkmu,signoff,0.0,,3.3,0,0,54124,8317.6,54.5,release 1.1 make signoff on a clean checkout; ECO stage moves 61 input port buffers to their pins; SIGNOFF PASS; 30 passed; hold func FF +11.1; port skew 28.0 ps; 165.2 mW
+views-4,271c642,both,views,,,,,,,,,release 1.1 views; longest input port net 105.5 to 22.0 um; top Liberty input hold at most 0.9 ps better than the sign-off (was 6.6); setup 0.5; every view check passes; views_ports leaves the pending list
+tkmu_tile-release-2,271c642,tkmu_tile,release,4.8,0.0,6.9,0,0,14395,2000.3,72.3,signoff run --release after release 1.1 make signoff; SIGNOFF PASS; 29 passed
+tkmu-release-2,271c642,tkmu,release,0.0,,3.3,0,0,54124,8317.6,54.5,signoff run --release after release 1.1 make signoff; SIGNOFF PASS; 30 passed
+release-1.1,271c642,both,release,,,,,,,,,clean checkout; make signoff 60 min; both levels SIGNOFF PASS; every own check passes; signoff/pending empty; release runs pass; top input port buffers at their pins (views-4); flat adv +143.8 R2 to R3 +12.0 skew 105.1 ps SS
