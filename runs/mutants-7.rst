@@ -390,6 +390,6 @@ The items below stay open.
   reset, which no tile rule covers (section 7).
 - The load rule and the tile proof of mutant 102 were not checked from any
   power-up value.
-- ``--words free`` is now the default also for the legal-tile miter of
-  mutant 95, whose proof was not run with it.
+- Mutant 95 is proved in parts (mutants-6) and no longer uses the
+  legal-tile miter, so ``--words`` and ``--registers`` do not act on it.
 - ``make mutant-proofs`` was not run as a whole.
