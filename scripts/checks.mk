@@ -92,6 +92,63 @@ check-vt:
 	python3 scripts/check_vt.py --level tkmu_tile $(call vt_view,$(TILE_BUILD)) --level tkmu $(call vt_view,$(TOP_BUILD))
 
 # =============================================================================
+# Hold cells
+# =============================================================================
+
+HOLD_THREADS     ?= 4
+HOLD_TEST        := $(CHECK_BUILD)/hold_cells_test
+
+# One level's census from the final database and SPEF of a build folder.
+# Arguments: level, build folder, log. A run without its PASS line fails.
+define hold_cells
+	@mkdir -p $(2)/reports
+	@rm -f $(2)/reports/hold_cells.*
+	@HOLD_LEVEL=$(1) FLOW_BUILD=$(2) HOLD_REPORT=$(2)/reports/hold_cells.txt \
+	 HOLD_FIGURES=$(2)/reports/hold_cells.figures \
+	 $(call pnr_run,$(HOLD_THREADS)) scripts/hold_cells.tcl > $(3) 2>&1; \
+	grep -h -e '^HOLD CELLS' $(3); grep -q '^HOLD CELLS PASS' $(3)
+endef
+
+top-hold-cells:
+	$(call hold_cells,tkmu,$(TOP_BUILD),$(TOP_BUILD)/hold_cells.log)
+
+tile-hold-cells:
+	$(call hold_cells,tkmu_tile,$(TILE_BUILD),$(TILE_BUILD)/hold_cells.log)
+
+hold-cells: top-hold-cells tile-hold-cells
+
+# The census of a copy of the tile with one hold cell cut off must fail and
+# name that cell; the intact tile must pass first.
+hold-cells-test:
+	@mkdir -p $(HOLD_TEST)
+	@status=0; \
+	HOLD_LEVEL=tkmu_tile FLOW_BUILD=$(TILE_BUILD) HOLD_REPORT=$(HOLD_TEST)/intact.txt \
+	    HOLD_FIGURES=$(HOLD_TEST)/intact.figures \
+	    $(call pnr_run,$(HOLD_THREADS)) scripts/hold_cells.tcl > $(HOLD_TEST)/intact.log 2>&1; \
+	if grep -q '^HOLD CELLS PASS' $(HOLD_TEST)/intact.log; then echo "pass  intact tile passes"; \
+	else echo "TEST FAIL: the intact tile does not pass"; status=1; fi; \
+	for damage in open_output undriven_input; do \
+	    folder=$(HOLD_TEST)/$$damage; mkdir -p $$folder/reports; rm -f $$folder/reports/hold_cells.*; \
+	    HOLD_DAMAGE=$$damage HOLD_SOURCE=$(TILE_BUILD)/final.odb HOLD_COPY=$$folder/final.odb \
+	        $(call pnr_run,1) scripts/hold_cells_damage.tcl > $$folder/damage.log 2>&1; \
+	    cell=$$(sed -n "s/^hold_cells_damage: $$damage //p" $$folder/damage.log); \
+	    if [ -z "$$cell" ]; then echo "TEST FAIL: no damaged copy for $$damage"; status=1; continue; fi; \
+	    ln -sf $(abspath $(TILE_BUILD))/final.spef $$folder/final.spef; \
+	    HOLD_LEVEL=tkmu_tile FLOW_BUILD=$$folder HOLD_REPORT=$$folder/reports/hold_cells.txt \
+	        HOLD_FIGURES=$$folder/reports/hold_cells.figures \
+	        $(call pnr_run,$(HOLD_THREADS)) scripts/hold_cells.tcl > $$folder/hold_cells.log 2>&1; \
+	    result=$$?; \
+	    if [ $$result -ne 0 ] && grep -q "^HOLD CELLS FAIL: $$cell " $$folder/hold_cells.log \
+	        && ! grep -q '^HOLD CELLS PASS' $$folder/hold_cells.log && [ ! -f $$folder/reports/hold_cells.txt ]; then \
+	        echo "pass  $$damage of $$cell fails: $$(grep -m 1 "^HOLD CELLS FAIL: $$cell " $$folder/hold_cells.log)"; \
+	    else echo "TEST FAIL: $$damage of $$cell was not caught (exit $$result)"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "HOLD CELLS TEST PASS"; fi; \
+	exit $$status
+
+.PHONY: top-hold-cells tile-hold-cells hold-cells hold-cells-test
+
+# =============================================================================
 # Bad-input tests for CI
 # =============================================================================
 

@@ -66,7 +66,7 @@ TOP_SCAN_PORTS   = $(shell echo $$(( 16 * $(TILE_CHAINS) + $(TOP_CHAINS) )))
 # in CI: only while signoff/pending lists it under the key given here.
 SIGNOFF_OWN_CHECKS := views check-views-lef check-views-flat check-views-ports:views_ports \
                       floorplan-check route-check check-vt checks flat-timing:flat_timing_routed \
-                      scan-sim xcheck equiv-tile equiv-top:equiv_top
+                      scan-sim xcheck equiv-tile equiv-top:equiv_top hold-cells
 
 signoff: tile-gds top-gds $(addprefix $(TILE_BUILD)/,$(TILE_VIEW_FILES))
 	@status=0; \

@@ -147,6 +147,8 @@ tool runs each step, and their versions, are in
 | `make eco ECO=NAME LEVEL=tkmu_tile`, `make eco-signoff ECO=NAME` | a change after the freeze: the patch in `eco/NAME/` applied to a copy of the frozen layout, and its own sign-off (integration notes, section 10) |
 | `make top-clock-paths` | the clock path to the tiles, an output register and two SRAMs, stage by stage |
 | `make flat-timing`, `make scan-sim`, `make equiv-top` | the own checks of the layout: flat timing and skew across the hierarchy, scan shift through every chain, equivalence of the top's final netlist |
+| `make hold-cells` | census of the hold buffers of both routed levels (`make top-hold-cells`, `make tile-hold-cells`): each chain of `hold*` cells traced from its driver to its loads, sorted into classes, and the scene that calls for it, in `reports/hold_cells.txt` and `hold_cells.figures` of each level's build folder; fails only when it cannot run or a hold cell cannot be traced |
+| `make hold-cells-test` | the census on copies of the tile with one hold cell cut off, each of which must fail |
 | `make mutant-proofs` | the tile's input rules, boot and result-bus rule on the top (`make input-rules`, `make tile-boot`, `make request-rule`), the tile rules (`make tile-rules`), then the proofs that the top's five surviving mutants change no output; fails when a proof fails or gives no verdict, and is not part of `make signoff` |
 | `make views` | hand-off views of both levels in `build/views/`; the top's Liberty and SPEF need a sign-off run of the same layout |
 | `make tile-views` | copy the tile's rebuilt LEF and Liberty into `views/tkmu_tile/` for commit |
