@@ -74,3 +74,4 @@ tkmu_tile-release-2,271c642,tkmu_tile,release,4.8,0.0,6.9,0,0,14395,2000.3,72.3,
 tkmu-release-2,271c642,tkmu,release,0.0,,3.3,0,0,54124,8317.6,54.5,signoff run --release after release 1.1 make signoff; SIGNOFF PASS; 30 passed
 release-1.1,271c642,both,release,,,,,,,,,clean checkout; make signoff 60 min; both levels SIGNOFF PASS; every own check passes; signoff/pending empty; release runs pass; top input port buffers at their pins (views-4); flat adv +143.8 R2 to R3 +12.0 skew 105.1 ps SS
 mutants-8,04f676d,tkmu,mutants,,,,,,,,,make mutant-proofs as a whole on a clean checkout: every tile rule and input rule and the five survivors 2 22 95 100 102 proved; exit 0 in 54 min 5 s
+hold-cells-1,396b3b7,both,hold-cells,,,,,,,,,release 1.1 layouts (271c642); top 9179 hold cells: sector inputs 2748 sector lanes 2033 sort chain 1368 FIFO scan 707 muon inputs 336 merge and output 831 other scan 340 other 816; called at func SS 2683 func FF 3294 shift 80 padding 3122; tile 688: track inputs 398 load inputs 127 scan 154 other 9; padding 197
