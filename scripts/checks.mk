@@ -102,4 +102,9 @@ checks: $(PLACED_FILES)
 	    --tile $(PLACED_VIEWS)/tkmu_tile.v $(PLACED_VIEWS)/tkmu_tile.spef \
 	    --sdc $(TOP_FUNC_SDC) --libs "$(CHECK_LIBS_ss)"
 
-.PHONY: flat-timing flat-timing-placed check-vt checks
+# The scaled extraction rules against the kit's, and damaged rules and
+# factor tables, each of which must be refused
+rcx-rules-test:
+	@python3 scripts/test_scale_rcx_rules.py --rules $(KIT_RCX_RULES) --factors $(FLOW_RC_FACTORS)
+
+.PHONY: flat-timing flat-timing-placed check-vt checks rcx-rules-test

@@ -19,6 +19,7 @@ ci-function:
 	python3 model/test_model.py
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory rcx-rules-test
 	$(SIGNOFF) run signoff/tkmu.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_tkmu
 
 ci-layout: tile-final top-final

@@ -25,6 +25,7 @@ export KIT_LIBS_TT   := $(strip $(call asap7_libs,TT))
 export KIT_TECH_LEF  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 export KIT_CELL_LEFS := $(foreach vt,$(ASAP7_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(call asap7_tag,$(vt))_1x_220121a.lef)
 export KIT_RC        := $(ASAP7_DIR)/setRC.tcl
+export KIT_RCX_RULES ?= $(ASAP7_DIR)/rcx_patterns.rules
 export KIT_TRACKS    := $(ASAP7_DIR)/openRoad/make_tracks.tcl
 export KIT_SITE      := asap7sc7p5t
 export KIT_TAP_CELL  := TAPCELL_ASAP7_75t_$(call asap7_tag,$(firstword $(ASAP7_VTS)))
@@ -40,3 +41,17 @@ KIT_SYNTH_DONT_USE   := $(KIT_DONT_USE) SDFH*
 # Supply nets of the cells
 export KIT_POWER     := VDD
 export KIT_GROUND    := VSS
+
+# =============================================================================
+# Extraction rules
+# =============================================================================
+
+# Every extraction of the flow reads a copy of the kit's rules with the
+# layer factors of rc_factors.tsv, which bring it to the sign-off's
+# extraction (runs/extraction-1.rst). The copy is built, never committed.
+FLOW_RC_FACTORS      := flow/lib/rc_factors.tsv
+export FLOW_RCX_RULES := $(BUILD)/rcx/rcx_scaled.rules
+
+$(FLOW_RCX_RULES): $(KIT_RCX_RULES) $(FLOW_RC_FACTORS) scripts/scale_rcx_rules.py
+	@mkdir -p $(@D)
+	@python3 scripts/scale_rcx_rules.py --rules $(KIT_RCX_RULES) --factors $(FLOW_RC_FACTORS) --out $@

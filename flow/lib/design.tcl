@@ -2,7 +2,9 @@
 # design.tcl : kit, netlist, constraints and saved stages
 # -----------------------------------------------------------------------------
 
-namespace eval flow {}
+namespace eval flow {
+    variable library [file dirname [file normalize [info script]]]
+}
 
 # A setting from the environment, which the make rules export
 proc flow::setting {name} {
@@ -57,9 +59,11 @@ proc flow::bar_cells {} {
     set_dont_use [flow::setting KIT_DONT_USE]
 }
 
-# Wire estimates and the routing layers of the block
+# Wire estimates and the routing layers of the block. The kit's values are
+# scaled by layer to the sign-off's extraction (rc_factors.tsv).
 proc flow::set_wires {signal_layers clock_layers} {
     source [flow::setting KIT_RC]
+    source [file join $flow::library wire_rc.tcl]
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 

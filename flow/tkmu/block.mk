@@ -25,7 +25,7 @@ TOP_SOURCES      := $(TOP_RTL)/tkmu_pkg.sv \
                     $(filter-out $(TOP_RTL)/tkmu_pkg.sv $(TOP_RTL)/tkmu_slot%,$(sort $(wildcard $(TOP_RTL)/*.sv)))
 TOP_FUNC_SDC     := constraints/tkmu.func.sdc
 TOP_SHIFT_SDC    := constraints/tkmu.shift.sdc
-TOP_LIBRARY      := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk
+TOP_LIBRARY      := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk flow/lib/rc_factors.tsv
 TOP_SETUP        := $(TOP_FLOW)/setup.tcl $(TOP_LIBRARY) $(TOP_TOOL_HOOK)
 TOP_KIT_WORDS    := $(ASAP7_VTS) $(KIT_DONT_USE) $(TOP_THREADS)
 
@@ -120,11 +120,10 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 # =============================================================================
 
 export KIT_FILL_CELLS ?= $(foreach vt,$(ASAP7_VTS),FILLERxp5_ASAP7_75t_$(call asap7_tag,$(vt)) FILLER_ASAP7_75t_$(call asap7_tag,$(vt)))
-export KIT_RCX_RULES  ?= $(ASAP7_DIR)/rcx_patterns.rules
 
-$(TOP_BUILD)/route.stamp: stamp-check $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/route.stamp: stamp-check $(TOP_BUILD)/cts.odb $(FLOW_RCX_RULES)
 	$(call content_stamp,$@,$(TOP_BUILD)/cts.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) $(TOP_SETUP) \
-	    $(TOP_FLOW)/route.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS) $(KIT_RCX_RULES))
+	    $(TOP_FLOW)/route.tcl $(TOP_FLOW)/latency.tcl $(FLOW_RCX_RULES),$(TOP_KIT_WORDS))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route)
@@ -141,9 +140,9 @@ define top_eco
 	    > $(TOP_BUILD)/eco_$(1).log 2>&1 || { tail -n 40 $(TOP_BUILD)/eco_$(1).log; exit 1; }
 endef
 
-$(TOP_BUILD)/eco.stamp: stamp-check $(TOP_BUILD)/route.odb $(TOP_TILE_LEF)
+$(TOP_BUILD)/eco.stamp: stamp-check $(TOP_BUILD)/route.odb $(TOP_TILE_LEF) $(FLOW_RCX_RULES)
 	$(call content_stamp,$@,$(TOP_BUILD)/route.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) \
-	    $(TOP_SETUP) $(TOP_FLOW)/eco.tcl $(ECO_TOOL_HOOK) $(ECO_EDITS),$(TOP_KIT_WORDS) $(KIT_RCX_RULES) $(KIT_FILL_CELLS))
+	    $(TOP_SETUP) $(TOP_FLOW)/eco.tcl $(ECO_TOOL_HOOK) $(ECO_EDITS) $(FLOW_RCX_RULES),$(TOP_KIT_WORDS) $(KIT_FILL_CELLS))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_eco,extract)
@@ -153,9 +152,9 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 # Fill, parasitics and GDS
 # =============================================================================
 
-$(TOP_BUILD)/final.stamp: stamp-check $(TOP_BUILD)/eco.odb
+$(TOP_BUILD)/final.stamp: stamp-check $(TOP_BUILD)/eco.odb $(FLOW_RCX_RULES)
 	$(call content_stamp,$@,$(TOP_BUILD)/eco.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) \
-	    $(TOP_SETUP) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS) $(KIT_FILL_CELLS))
+	    $(TOP_SETUP) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/latency.tcl $(FLOW_RCX_RULES),$(TOP_KIT_WORDS) $(KIT_FILL_CELLS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	$(call top_stage,final)

@@ -27,7 +27,7 @@ file mkdir $reports
 # Extraction drops the router's patches from the loaded database, so this
 # session writes the SPEF and saves nothing.
 if {$step eq "extract"} {
-    extract_parasitics -ext_model_file [flow::setting KIT_RCX_RULES]
+    extract_parasitics -ext_model_file [flow::setting FLOW_RCX_RULES]
     write_spef $spef
     exit
 }
@@ -479,7 +479,7 @@ flow::save_stage eco
 # =============================================================================
 
 set spef [flow::build_path eco.spef]
-extract_parasitics -ext_model_file [flow::setting KIT_RCX_RULES]
+extract_parasitics -ext_model_file [flow::setting FLOW_RCX_RULES]
 write_spef $spef
 read_spef $spef
 set after [slacks $scenes]

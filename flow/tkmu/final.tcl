@@ -29,7 +29,7 @@ write_verilog [flow::build_path final.v]
 # =============================================================================
 
 # The kit has one set of extraction rules, so one SPEF serves SS and FF.
-extract_parasitics -ext_model_file [flow::setting KIT_RCX_RULES]
+extract_parasitics -ext_model_file [flow::setting FLOW_RCX_RULES]
 write_spef [flow::build_path final.spef]
 read_spef [flow::build_path final.spef]
 

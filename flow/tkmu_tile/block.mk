@@ -21,8 +21,8 @@ TILE_SOURCES     := $(TILE_RTL)/tkmu_pkg.sv $(TILE_RTL)/tkmu_clock_gate.sv \
                     $(sort $(wildcard $(TILE_RTL)/tkmu_slot*.sv)) $(sort $(wildcard $(TILE_RTL)/tkmu_tile*.sv))
 TILE_FUNC_SDC    := constraints/tkmu_tile.func.sdc
 TILE_SHIFT_SDC   := constraints/tkmu_tile.shift.sdc
-TILE_RCX         := $(ASAP7_DIR)/rcx_patterns.rules
-TILE_LIBRARY     := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk
+TILE_RCX         := $(FLOW_RCX_RULES)
+TILE_LIBRARY     := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk flow/lib/rc_factors.tsv
 TILE_SETUP       := $(TILE_FLOW)/setup.tcl $(TILE_LIBRARY)
 TILE_KIT_WORDS   := $(ASAP7_VTS) $(KIT_DONT_USE) $(TILE_THREADS)
 
@@ -114,9 +114,9 @@ define tile_eco
 	    || { tail -n 40 $(TILE_BUILD)/eco_$(1).log; exit 1; }
 endef
 
-$(TILE_BUILD)/eco.stamp: stamp-check $(TILE_BUILD)/route.odb
+$(TILE_BUILD)/eco.stamp: stamp-check $(TILE_BUILD)/route.odb $(TILE_RCX)
 	$(call content_stamp,$@,$(TILE_BUILD)/route.odb $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_SETUP) \
-	    $(TILE_FLOW)/eco.tcl $(ECO_TOOL_HOOK) $(ECO_EDITS),$(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
+	    $(TILE_FLOW)/eco.tcl $(ECO_TOOL_HOOK) $(ECO_EDITS) $(TILE_RCX),$(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
 
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
 	$(call tile_eco,extract)
@@ -126,9 +126,9 @@ $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp
 # Final layout
 # =============================================================================
 
-$(TILE_BUILD)/final.stamp: stamp-check $(TILE_BUILD)/eco.odb
+$(TILE_BUILD)/final.stamp: stamp-check $(TILE_BUILD)/eco.odb $(TILE_RCX)
 	$(call content_stamp,$@,$(TILE_BUILD)/eco.odb $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_SETUP) \
-	    $(TILE_FLOW)/final.tcl $(TILE_FLOW)/timing.tcl,$(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
+	    $(TILE_FLOW)/final.tcl $(TILE_FLOW)/timing.tcl $(TILE_RCX),$(TILE_KIT_WORDS) $(FLOW_TOOL_HOOK))
 
 # The final session writes the layout and times the functional mode; the
 # shift mode is timed in a session of its own on the same parasitics.
