@@ -18,5 +18,5 @@ set_opt_config -close_reachable 1
 # and the sign-off's, which read up to 7 ps apart on the first layouts.
 proc tool_step_routed_repair {} {
     repair_routed_timing -setup_margin 10 -hold_margin 5 \
-        -extract_args [list -ext_model_file $::env(KIT_RCX_RULES)]
+        -extract_args [list -ext_model_file $::env(FLOW_RCX_RULES)]
 }
