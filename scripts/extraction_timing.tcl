@@ -65,9 +65,24 @@ if {$level eq "tkmu"} {
         tile_15_ps   [format %.2f [midway [get_pins u_tile_15/clk]]]
 }
 
+# Flip-flops of the level, without the macros and latches
+set flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+    if {![get_property $cell is_macro]} {
+        lappend flops $cell
+    }
+}
+set flop_clocks [get_pins -of_objects $flops -filter "is_clock"]
+set flop_data   [get_pins -of_objects $flops -filter "direction == input && !is_clock"]
+set flop_path   [find_timing_paths -path_delay max -from $flop_clocks -to $flop_data]
+if {![llength $flop_path]} {
+    error "extraction_timing: no path between flip-flops"
+}
+
 lappend results \
-    setup_ps [format %.2f [worst_slack -max]] \
-    hold_ps  [format %.2f [worst_slack -min]]
+    setup_ps       [format %.2f [worst_slack -max]] \
+    setup_flops_ps [format %.2f [get_property $flop_path slack]] \
+    hold_ps        [format %.2f [worst_slack -min]]
 
 set out [open $figures w]
 foreach {name value} $results {
