@@ -998,8 +998,19 @@ the repeater the slew at the centre node exceeded the cells' 320 ps limit.
 The tile's own tree adds 157 ps behind its pin (tkmu_tile-signoff-4), so
 the tiles' registers cannot be clocked before about 530 ps at SS. The
 budget below allows 10 ps more, as the flow's final timing measures it.
-The sign-off's own extraction reads the clock tree about 7% slower. The
-310 ps of the earlier plan assumed a clock at the centre of the strip.
+The 310 ps of the earlier plan assumed a clock at the centre of the strip.
+
+With the kit's extraction rules the flow read the clock tree about 7%
+faster than the sign-off's extraction of the same layout. The kit's rules
+put less capacitance on M6, where the trunk runs, and the sign-off lumps
+each straight shape's capacitance at its far end, which adds Elmore delay
+on long wires. Every extraction and wire estimate of the flow therefore
+scales the kit's resistance and capacitance per layer (extraction-1). On
+the layout of release 1.1 at SS this brings the mean tile clock arrival
+from 7.1% to 1.1% below that of the sign-off's extraction, the mean of
+the top's registers from 5.4% to 0.2%, setup between flip-flops from
+6.8 ps to 1.9 ps apart and hold from 3.5 ps to 0.8 ps. The flow's figures
+in this section were measured before the change.
 
 The clock budgets at SS are given below.
 

@@ -74,3 +74,4 @@ tkmu_tile-release-2,271c642,tkmu_tile,release,4.8,0.0,6.9,0,0,14395,2000.3,72.3,
 tkmu-release-2,271c642,tkmu,release,0.0,,3.3,0,0,54124,8317.6,54.5,signoff run --release after release 1.1 make signoff; SIGNOFF PASS; 30 passed
 release-1.1,271c642,both,release,,,,,,,,,clean checkout; make signoff 60 min; both levels SIGNOFF PASS; every own check passes; signoff/pending empty; release runs pass; top input port buffers at their pins (views-4); flat adv +143.8 R2 to R3 +12.0 skew 105.1 ps SS
 mutants-8,04f676d,tkmu,mutants,,,,,,,,,make mutant-proofs as a whole on a clean checkout: every tile rule and input rule and the five survivors 2 22 95 100 102 proved; exit 0 in 54 min 5 s
+extraction-1,883c3b2,tkmu,extraction,3.4,,34.1,,,,,,release 1.1 layout (271c642) extracted again with layer factors; SS against the sign-off's SPEF in the same session: tile clock pins 1.1% early (was 7.1%) register mean 0.2% (was 5.4%) flop setup +3.4 vs +5.3 (was +12.1) hold +34.1 vs +34.9; tile 0.9% early setup 1.6 ps apart; no stage rerun
