@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk : flat timing, clock skew and SLVT checks
+# checks.mk : flat timing, skew, SLVT and lockup latch checks
 # -----------------------------------------------------------------------------
 
 CHECK_BUILD      := $(BUILD)/checks
@@ -90,6 +90,30 @@ vt_view = $(firstword $(wildcard $(1)/final.v) $(1)/place.def)
 
 check-vt:
 	python3 scripts/check_vt.py --level tkmu_tile $(call vt_view,$(TILE_BUILD)) --level tkmu $(call vt_view,$(TOP_BUILD))
+
+# =============================================================================
+# Lockup latches
+# =============================================================================
+
+# The functional SDC cuts the latches' data pins. This traces, on the routed
+# netlist, that every latch takes a scan output and drives scan inputs alone.
+LOCKUP_CHECK     := $(CHECK_BUILD)/lockup
+LOCKUP_LEFS      := $(foreach lef,$(KIT_CELL_LEFS) $(TKMU_MACRO_LEFS),--lef $(lef))
+
+lockup-check:
+	@test -f $(TOP_BUILD)/final.v || { echo "LOCKUP CHECK FAIL: $(TOP_BUILD)/final.v is missing"; exit 1; }
+	@mkdir -p $(LOCKUP_CHECK)
+	@python3 scripts/check_lockup.py --netlist $(TOP_BUILD)/final.v $(LOCKUP_LEFS) > $(LOCKUP_CHECK)/check.log 2>&1; \
+	status=$$?; cat $(LOCKUP_CHECK)/check.log; \
+	grep -q '^LOCKUP CHECK PASS' $(LOCKUP_CHECK)/check.log && exit $$status; exit 1
+
+# A latch output moved onto a flop's D, and a latch input onto a gate, must
+# each fail the check.
+lockup-check-test:
+	@test -f $(TOP_BUILD)/final.v || { echo "LOCKUP TEST FAIL: $(TOP_BUILD)/final.v is missing"; exit 1; }
+	@python3 scripts/test_check_lockup.py --netlist $(TOP_BUILD)/final.v $(LOCKUP_LEFS) --work $(LOCKUP_CHECK)/test
+
+.PHONY: lockup-check lockup-check-test
 
 # =============================================================================
 # Bad-input tests for CI

@@ -26,6 +26,7 @@ ci-layout: tile-final top-final
 	$(SIGNOFF) run signoff/tkmu.toml --early $(TOP_BUILD)/place.def --out $(SIGNOFF_OUT)/early_tkmu
 	$(MAKE) --no-print-directory floorplan-check route-check
 	$(MAKE) --no-print-directory check-vt checks
+	$(MAKE) --no-print-directory lockup-check lockup-check-test
 	$(MAKE) --no-print-directory flat-timing || $(call listed,flat_timing_routed)
 	$(MAKE) --no-print-directory scan-sim scan-sim-test scan-sim-test-top
 	$(MAKE) --no-print-directory equiv-tile
@@ -65,7 +66,7 @@ TOP_SCAN_PORTS   = $(shell echo $$(( 16 * $(TILE_CHAINS) + $(TOP_CHAINS) )))
 # The top's views need its sign-off run. An own check that fails counts as
 # in CI: only while signoff/pending lists it under the key given here.
 SIGNOFF_OWN_CHECKS := views check-views-lef check-views-flat check-views-ports:views_ports \
-                      floorplan-check route-check check-vt checks flat-timing:flat_timing_routed \
+                      floorplan-check route-check check-vt checks lockup-check flat-timing:flat_timing_routed \
                       scan-sim xcheck equiv-tile equiv-top:equiv_top
 
 signoff: tile-gds top-gds $(addprefix $(TILE_BUILD)/,$(TILE_VIEW_FILES))
