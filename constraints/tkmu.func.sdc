@@ -78,3 +78,21 @@ set_output_delay {*}$outside -min 0   $output_ports
 # equal to the RTL, which has no scan path, with scan_en at 0.
 set_false_path -to [get_pins */SI]
 set_false_path -to [get_pins u_tile_*/scan_in*]
+
+# =============================================================================
+# Lockup latches
+# =============================================================================
+
+# The latches are added with the clock tree, so the stages before it and the
+# early sign-off find none, and the cut is made only where they exist.
+set lockup_data [get_pins -quiet lockup_*/D]
+if {[llength $lockup_data]} {
+    # A lockup latch takes a scan flop's output or a tile's scan_out and
+    # drives scan inputs alone, through buffers and hold cells, so no path
+    # through it changes a register while scan_en is 0. Its data pin is cut
+    # here and the latch is timed in the shift mode. Without the cut the
+    # latch borrows, and the setup slack of the mode reads 0. The proof is
+    # the lockup check (make lockup-check), which traces the input and the
+    # output of every latch on the routed netlist.
+    set_false_path -to $lockup_data
+}
