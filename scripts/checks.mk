@@ -115,6 +115,24 @@ lockup-check-test:
 
 .PHONY: lockup-check lockup-check-test
 
+# Worst setup path of each class of start and end (flop, tile, SRAM, port),
+# one corner a session, on the routed top with the flow's extraction.
+# SETUP_SDC may name another copy of the functional constraints.
+SETUP_REPORTS    := $(CHECK_BUILD)/setup
+SETUP_SDC        ?= $(TOP_FUNC_SDC)
+
+register-setup:
+	@test -f $(TOP_BUILD)/final.odb || { echo "register-setup: $(TOP_BUILD)/final.odb is missing"; exit 1; }
+	@mkdir -p $(SETUP_REPORTS)
+	@for corner in ss ff; do \
+	    FLOW_BUILD=$(TOP_BUILD) SETUP_CORNER=$$corner SETUP_SDC=$(SETUP_SDC) SETUP_OUT=$(SETUP_REPORTS) \
+	        $(call pnr_run,$(CHECK_THREADS)) scripts/register_setup.tcl > $(SETUP_REPORTS)/setup_$$corner.log 2>&1; \
+	    grep -q '^SETUP DONE' $(SETUP_REPORTS)/setup_$$corner.log || { tail -n 20 $(SETUP_REPORTS)/setup_$$corner.log; exit 1; }; \
+	    echo "$$corner"; cat $(SETUP_REPORTS)/setup_$$corner.figures; \
+	done
+
+.PHONY: register-setup
+
 # =============================================================================
 # Bad-input tests for CI
 # =============================================================================
