@@ -4,14 +4,14 @@ tkmu,bench_latency_cycles,308
 tkmu,cell_area_um2,8314.52
 tkmu,core_area_um2,102023
 tkmu,die_area_um2,102195
-tkmu,excepted_endpoints,9969
-tkmu,exceptions,4
-tkmu,hold_slack_ns,0.003326
+tkmu,excepted_endpoints,10903
+tkmu,exceptions,5
+tkmu,hold_slack_ns,0.003336
 tkmu,period_ns,0.693
 tkmu,power_mw,165.104
-tkmu,setup_slack_ns,0
+tkmu,setup_slack_ns,0.005314
 tkmu,synth_cells,31514
-tkmu,timed_endpoints,41685
+tkmu,timed_endpoints,40751
 tkmu,wire_length_um,734004
 tkmu_tile,bench_event_cycles,330
 tkmu_tile,bench_latency_cycles,308
