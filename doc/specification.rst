@@ -1308,6 +1308,47 @@ with skew (10.2), which leaves about 135 ps of margin. The ``adv``
 register's clock to output, its short wire and 30 ps of skew take about 130
 ps of the 150.
 
+10.6 Timing exceptions
+----------------------
+
+In ``func`` every path is timed at 693 ps except the scan data paths,
+which change no register while ``scan_en`` is 0 and are timed in
+``shift``. The settings of ``func`` that hold or cut paths are given below,
+each with the check that proves it.
+
+==============================  ==========================  =============================================
+Setting                         Pins                        Proof
+==============================  ==========================  =============================================
+case analysis 0                 ``scan_en``                 defines the mode
+false path to                   ``*/SI``                    the sign-off's equiv and rtl checks, which
+                                                            find the final netlist equal to the RTL, with
+                                                            no scan path, at ``scan_en`` = 0
+false path to                   ``u_tile_*/scan_in*``       as above
+false path to                   ``lockup_*/D``              ``make lockup-check`` on the routed netlist
+==============================  ==========================  =============================================
+
+The lockup latches of section 8.2 are added with the clock tree, so their
+cut is made only where they exist. The lockup check traces every latch on
+the routed netlist. Its input must come from a scan flop's output or a
+tile's ``scan_out`` pin, and its output must reach only ``SI`` pins of scan
+flops and ``scan_in`` pins of tiles, through buffers alone. Without the cut
+a latch borrows, and the setup slack of ``func`` at SS reads 0. With it the
+routed top of release 1.1 reads the figures below (latch-cut-1, flow's
+extraction, one corner a session).
+
+==========  =========  ==================================================================
+Corner      Setup      Worst path
+==========  =========  ==================================================================
+SS          +11.8 ps   ``u_broadcast.g_r2[0].r2_word[171]`` to ``u_tile_0/grp_data[173]``
+FF          +180.9 ps  ``g_sector[0].u_lane.sram_wdata[27]`` to ``scan_out[23]``
+==========  =========  ==================================================================
+
+The worst path between two of the top's own flops reads +12.1 ps at SS
+(``u_loader.bus_data[54]`` to ``g_load[6].u_stage.ld_data[54]``) and
++288.9 ps at FF. The sign-off's timing of the same layout reads +5.3 ps at
+SS on that flop path and +184.1 ps at FF on ``mu_data[0]``, and its
+timing groups all pass (latch-cut-1).
+
 11. Latency and throughput
 ==========================
 

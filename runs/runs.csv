@@ -74,3 +74,4 @@ tkmu_tile-release-2,271c642,tkmu_tile,release,4.8,0.0,6.9,0,0,14395,2000.3,72.3,
 tkmu-release-2,271c642,tkmu,release,0.0,,3.3,0,0,54124,8317.6,54.5,signoff run --release after release 1.1 make signoff; SIGNOFF PASS; 30 passed
 release-1.1,271c642,both,release,,,,,,,,,clean checkout; make signoff 60 min; both levels SIGNOFF PASS; every own check passes; signoff/pending empty; release runs pass; top input port buffers at their pins (views-4); flat adv +143.8 R2 to R3 +12.0 skew 105.1 ps SS
 mutants-8,04f676d,tkmu,mutants,,,,,,,,,make mutant-proofs as a whole on a clean checkout: every tile rule and input rule and the five survivors 2 22 95 100 102 proved; exit 0 in 54 min 5 s
+latch-cut-1,87815f7,tkmu,timing,11.8,0.0,,,,,,,layout of release 1.1 (271c642) with lockup_*/D cut in func; flow SPEF one corner a session: setup +11.8 SS (R2 to u_tile_0 grp_data) +180.9 FF (to scan_out[23]); top flops +12.1 / +288.9; flat +11.3 / +181.2; sign-off --only timing pass +5.3 SS +184.1 FF; lockup-check 934 latches pass; top not rebuilt

@@ -40,13 +40,13 @@ from it only by the ECO stage's port buffers.
 
 | Target | Limit | Tile | Top | Runs, commits |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +4.8 ps (+88.5 at FF) | 0.0 ps (a lockup latch that borrows; +142.4 at FF) | tkmu_tile-signoff-8, tkmu-signoff-15, 271c642 |
+| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +4.8 ps (+88.5 at FF) | 0.0 ps (a lockup latch that borrows; +142.4 at FF); +5.3 ps (+184.1 at FF) with the latches cut in `func` | tkmu_tile-signoff-8, tkmu-signoff-15, 271c642; latch-cut-1 on the same layout |
 | Hold at SS and FF, both modes | 0 ps | +6.9 ps (FF), +27.2 ps (SS) | +3.3 ps (shift, FF), +11.1 ps (function, FF), +30.7 and +35.0 ps at SS | same |
 | Port registers from the mean clock arrival | 34.65 ps | 4.3 ps | 28.0 ps | same |
 | Clock slew at TT | 60 ps | 41.8 ps | 57.5 ps | same |
 | Balanced clock insertion at SS, flow's timing | 540 ps | 157 ps behind the pin | 513.6 ps top, 529.8 ps tiles | tkmu-route-14 2c501df, whose tree release 1.1 keeps |
 | Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +143.8 ps, R2 to R3 +12.0 ps at SS; +412.7 and +291.6 ps at FF | release-1.1 271c642 |
-| Flat timing, all paths at SS and FF | 0 ps | | 0.0 ps at SS (a lockup latch that borrows), hold +4.6 ps at FF | release-1.1 271c642 |
+| Flat timing, all paths at SS and FF | 0 ps | | 0.0 ps at SS (a lockup latch that borrows), hold +4.6 ps at FF; setup +11.3 ps at SS with the latches cut | release-1.1 271c642; latch-cut-1 |
 | Skew across the hierarchy | 120 ps | | 105.1 ps SS, 86.4 ps FF | release-1.1 271c642 |
 | Static IR drop, each rail | tile 1.0%, top 2.0% | 0.22% | 1.41% | tkmu_tile-signoff-8, tkmu-signoff-15 |
 | Router and DRC violations | none | 0, 0 | 0, 0 | same |
@@ -107,9 +107,14 @@ Closed:
   with a worked example (eco-1, integration notes section 10)
 - lockup latches wherever a scan chain changes clock tap, and scan shift
   through every chain of both final netlists; four-state reset check
+- the lockup latches cut in `func`, with a structural proof on the routed
+  netlist (`make lockup-check`), so the top's setup slack reads the flops'
+  margin (latch-cut-1)
 
 Open:
-- thin margins: R2 to R3 keeps +12.0 ps of setup at SS in flat timing, the
+- thin margins: with the latches cut, the sign-off reads +5.3 ps of setup
+  at SS on `u_loader.bus_data[54]` to `g_load[6]` (latch-cut-1), R2 to R3
+  keeps +12.0 ps of setup at SS in flat timing, the
   skew across the hierarchy is 105.1 ps at SS against 120 ps, hold in
   shift mode at FF is +3.3 ps at the top's sign-off, and flat hold at FF
   is +4.6 ps on `sec6_data[5]`.
@@ -126,6 +131,10 @@ Open:
   proofs are made with the open tools; it passed the load stage lemma and
   the tile rule T1. The sign-off's mutation check still counts the five as
   survivors, because it takes only its own proofs.
+- the latches' cut changes an input of every stage of the top, so the next
+  build runs again from synthesis; the top has not been rebuilt or signed
+  off as a whole with it, only timed on the layout of release 1.1
+  (latch-cut-1).
 
 ## Use
 
@@ -137,7 +146,7 @@ tool runs each step, and their versions, are in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage; both levels through detailed routing; early sign-off; floorplan, route, SLVT, flat timing and scan checks; equivalence of both final netlists |
+| `make ci` | the test command: lock, design, bench, mutants and coverage; both levels through detailed routing; early sign-off; floorplan, route, SLVT, lockup, flat timing and scan checks; equivalence of both final netlists |
 | `make sim`, `make sim-verilator` | the sixteen bench cases in the team simulator or in Verilator |
 | `make cases`, `make cases-check` | regenerate the bench cases from the reference model, or check them |
 | `make model` | the protocol models |
