@@ -89,19 +89,19 @@ after the cut, is given below in ps. The cut removes exactly the 934 latch
 endpoints (15,858 to 14,924 timed endpoints), and every other class of
 path keeps its figure.
 
-====================================  ==============  ==============
-Paths                                 Before, SS/FF   After, SS/FF
-====================================  ==============  ==============
-all paths                             0.0 / +132.0    +11.8 / +180.9
-into lockup latches                   0.0 / +132.0    cut
-flop to tile pin                      +11.8 / +291.5  +11.8 / +291.5
-flop to flop, top                     +12.1 / +288.9  +12.1 / +288.9
-flop to output port                   +35.4 / +180.9  +35.4 / +180.9
-input port to flop                    +21.3 / +187.9  +21.3 / +187.9
-tile pin to flop                      +141.1 / +416.5 +141.1 / +416.5
-flat timing, all paths                0.0 / +131.5    +11.3 / +181.2
-sign-off, all paths                   0.0 / +142.4    +5.3 / +184.1
-====================================  ==============  ==============
+======================  ===============  ===============
+Paths                   Before, SS/FF    After, SS/FF
+======================  ===============  ===============
+all paths               0.0 / +132.0     +11.8 / +180.9
+into lockup latches     0.0 / +132.0     cut
+flop to tile pin        +11.8 / +291.5   +11.8 / +291.5
+flop to flop, top       +12.1 / +288.9   +12.1 / +288.9
+flop to output port     +35.4 / +180.9   +35.4 / +180.9
+input port to flop      +21.3 / +187.9   +21.3 / +187.9
+tile pin to flop        +141.1 / +416.5  +141.1 / +416.5
+flat timing, all paths  0.0 / +131.5     +11.3 / +181.2
+sign-off, all paths     0.0 / +142.4     +5.3 / +184.1
+======================  ===============  ===============
 
 The worst paths after the cut are given below.
 
