@@ -76,3 +76,4 @@ release-1.1,271c642,both,release,,,,,,,,,clean checkout; make signoff 60 min; bo
 mutants-8,04f676d,tkmu,mutants,,,,,,,,,make mutant-proofs as a whole on a clean checkout: every tile rule and input rule and the five survivors 2 22 95 100 102 proved; exit 0 in 54 min 5 s
 hold-cells-1,396b3b7,both,hold-cells,,,,,,,,,release 1.1 layouts (271c642); top 9179 hold cells: sector inputs 2748 sector lanes 2033 sort chain 1368 FIFO scan 707 muon inputs 336 merge and output 831 other scan 340 other 816; called at func SS 2683 func FF 3294 shift 80 padding 3122; tile 688: track inputs 398 load inputs 127 scan 154 other 9; padding 197
 extraction-1,883c3b2,tkmu,extraction,3.4,,34.1,,,,,,release 1.1 layout (271c642) extracted again with layer factors; SS against the sign-off's SPEF in the same session: tile clock pins 1.1% early (was 7.1%) register mean 0.2% (was 5.4%) flop setup +3.4 vs +5.3 (was +12.1) hold +34.1 vs +34.9; tile 0.9% early setup 1.6 ps apart; no stage rerun
+latch-cut-1,87815f7,tkmu,timing,11.8,0.0,,,,,,,layout of release 1.1 (271c642) with lockup_*/D cut in func; flow SPEF one corner a session: setup +11.8 SS (R2 to u_tile_0 grp_data) +180.9 FF (to scan_out[23]); top flops +12.1 / +288.9; flat +11.3 / +181.2; sign-off --only timing pass +5.3 SS +184.1 FF; lockup-check 934 latches pass; top not rebuilt

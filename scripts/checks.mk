@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk : flat timing, clock skew and SLVT checks
+# checks.mk : flat timing, skew, SLVT and lockup latch checks
 # -----------------------------------------------------------------------------
 
 CHECK_BUILD      := $(BUILD)/checks
@@ -147,6 +147,48 @@ hold-cells-test:
 	exit $$status
 
 .PHONY: top-hold-cells tile-hold-cells hold-cells hold-cells-test
+
+# =============================================================================
+# Lockup latches
+# =============================================================================
+
+# The functional SDC cuts the latches' data pins. This traces, on the routed
+# netlist, that every latch takes a scan output and drives scan inputs alone.
+LOCKUP_CHECK     := $(CHECK_BUILD)/lockup
+LOCKUP_LEFS      := $(foreach lef,$(KIT_CELL_LEFS) $(TKMU_MACRO_LEFS),--lef $(lef))
+
+lockup-check:
+	@test -f $(TOP_BUILD)/final.v || { echo "LOCKUP CHECK FAIL: $(TOP_BUILD)/final.v is missing"; exit 1; }
+	@mkdir -p $(LOCKUP_CHECK)
+	@python3 scripts/check_lockup.py --netlist $(TOP_BUILD)/final.v $(LOCKUP_LEFS) > $(LOCKUP_CHECK)/check.log 2>&1; \
+	status=$$?; cat $(LOCKUP_CHECK)/check.log; \
+	grep -q '^LOCKUP CHECK PASS' $(LOCKUP_CHECK)/check.log && exit $$status; exit 1
+
+# A latch output moved onto a flop's D, and a latch input onto a gate, must
+# each fail the check.
+lockup-check-test:
+	@test -f $(TOP_BUILD)/final.v || { echo "LOCKUP TEST FAIL: $(TOP_BUILD)/final.v is missing"; exit 1; }
+	@python3 scripts/test_check_lockup.py --netlist $(TOP_BUILD)/final.v $(LOCKUP_LEFS) --work $(LOCKUP_CHECK)/test
+
+.PHONY: lockup-check lockup-check-test
+
+# Worst setup path of each class of start and end (flop, tile, SRAM, port),
+# one corner a session, on the routed top with the flow's extraction.
+# SETUP_SDC may name another copy of the functional constraints.
+SETUP_REPORTS    := $(CHECK_BUILD)/setup
+SETUP_SDC        ?= $(TOP_FUNC_SDC)
+
+register-setup:
+	@test -f $(TOP_BUILD)/final.odb || { echo "register-setup: $(TOP_BUILD)/final.odb is missing"; exit 1; }
+	@mkdir -p $(SETUP_REPORTS)
+	@for corner in ss ff; do \
+	    FLOW_BUILD=$(TOP_BUILD) SETUP_CORNER=$$corner SETUP_SDC=$(SETUP_SDC) SETUP_OUT=$(SETUP_REPORTS) \
+	        $(call pnr_run,$(CHECK_THREADS)) scripts/register_setup.tcl > $(SETUP_REPORTS)/setup_$$corner.log 2>&1; \
+	    grep -q '^SETUP DONE' $(SETUP_REPORTS)/setup_$$corner.log || { tail -n 20 $(SETUP_REPORTS)/setup_$$corner.log; exit 1; }; \
+	    echo "$$corner"; cat $(SETUP_REPORTS)/setup_$$corner.figures; \
+	done
+
+.PHONY: register-setup
 
 # =============================================================================
 # Bad-input tests for CI
