@@ -112,3 +112,80 @@ proc flow::report_corners {stage clock corners} {
     close $report
     close $out
 }
+
+# Clock tree from the clock port down, one line for each depth of cells:
+# the cells at that depth, the fanout and sinks of the nets at that depth,
+# and their wire. Wire is the routed length where a net has wires, else
+# the half perimeter of its pins. Registers and other sinks end a branch.
+proc flow::report_clock_tree {stage port} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "flow: no port $port"
+    }
+    array set wire {}
+    array set sinks {}
+    array set fanouts {}
+    array set cells {}
+    set nets [list [list [$bterm getNet] 0]]
+    set deepest 0
+    set routed 1
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net depth
+        if {[$net getWire] ne "NULL"} {
+            set length [expr {double([[$net getWire] getLength]) / $dbu}]
+        } else {
+            set routed 0
+            set box [$net getTermBBox]
+            set length [expr {double([$box dx] + [$box dy]) / $dbu}]
+        }
+        set wire($depth) [expr {[info exists wire($depth)] ? $wire($depth) + $length : $length}]
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            incr fanout
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set out [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            if {![regexp {^(BUF|INV|ICG|HB)} $master] || $out eq "NULL" || [$out getNet] eq "NULL"} {
+                incr sinks($depth)
+                continue
+            }
+            set level [expr {$depth + 1}]
+            lappend cells($level) [regsub {_ASAP7_75t_} $master _]
+            lappend nets [list [$out getNet] $level]
+            set deepest [expr {max($deepest, $level)}]
+        }
+        lappend fanouts($depth) $fanout
+    }
+
+    set lines [list "Clock tree of $port, stage $stage" \
+        "wire: [expr {$routed ? {routed length} : {half perimeter of the pins, before routing}}]" "" \
+        [format "%-6s %-6s %-9s %7s %9s  %s" depth cells fanout sinks wire_um masters]]
+    set total 0
+    for {set depth 0} {$depth <= $deepest} {incr depth} {
+        set masters {}
+        set count 0
+        if {[info exists cells($depth)]} {
+            set count [llength $cells($depth)]
+            foreach master [lsort -unique $cells($depth)] {
+                lappend masters "$master [llength [lsearch -all -exact $cells($depth) $master]]"
+            }
+        }
+        incr total $count
+        lappend lines [format "%-6d %-6d %-9s %7d %9.1f  %s" $depth $count \
+            "[tcl::mathfunc::min {*}$fanouts($depth)]-[tcl::mathfunc::max {*}$fanouts($depth)]" \
+            [expr {[info exists sinks($depth)] ? $sinks($depth) : 0}] $wire($depth) [join $masters {, }]]
+    }
+    lappend lines "" "cells $total, sinks at most $deepest cells from the port"
+    set out [open [file join [flow::build_path reports] $stage.tree.rpt] w]
+    puts $out [join $lines \n]
+    close $out
+    foreach line $lines {
+        puts "$stage tree: $line"
+    }
+}

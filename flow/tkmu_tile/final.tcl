@@ -43,3 +43,4 @@ foreach corner $corners {
 }
 flow::report_stage final_func $vt_pattern
 flow::report_corners final_func clk $corners
+flow::report_clock_tree final clk
