@@ -52,7 +52,7 @@ layers = {kind: picture.layer(number, 0) for kind, number, colour in kinds}
 def kind_of(cell_name, instance_name):
     if cell_name.startswith(("FILLER", "DECAP", "TAPCELL")):
         return "fill"
-    if cell_name.startswith(("ICG", "clkbuf")) or instance_name.startswith("clkbuf"):
+    if cell_name.startswith(("ICG", "clkbuf")) or instance_name.startswith(("clkbuf", "clock_")):
         return "clock"
     if cell_name.startswith("SDF"):
         return "flops"
