@@ -129,9 +129,12 @@ input port nets (views-3), so the top's ECO stage now moves the first
 buffer of every input port net over 25 um back to its pin (271c642,
 views-4). The change moves 61 buffers of the routed top and leaves the
 RTL, the tile and the clock tree as they were, and release 1.1 is built
-with it. The frozen floorplans are
-the tile at 28.836 x 97.2 um (2,802.9 um2, 68% by the synthesized area) and
-the top at 639.36 x 159.84 um (102,195 um2), a 4:1 strip.
+with it. The tile's clock stage changed after release 1.1, to shorten the
+tile's insertion delay (tkmu_tile-clock-1, section 8.1.1). It leaves the
+RTL, floorplan, pins and LEF of the tile as they were. The frozen
+floorplans are the tile at 28.836 x 97.2 um (2,802.9 um2, 68% by the
+synthesized area) and the top at 639.36 x 159.84 um (102,195 um2), a 4:1
+strip.
 
 2. Data formats
 ===============
@@ -995,11 +998,14 @@ from the port at the west end, 320 um to the centre and up to 320 um more
 to its column. Five ``BUFx24`` stages cover that in about 380 ps at SS (30
 to 56 ps of cell and 25 to 90 ps of wire each, tkmu-route-13). Without
 the repeater the slew at the centre node exceeded the cells' 320 ps limit.
-The tile's own tree adds 157 ps behind its pin (tkmu_tile-signoff-4), so
-the tiles' registers cannot be clocked before about 530 ps at SS. The
-budget below allows 10 ps more, as the flow's final timing measures it.
-The sign-off's own extraction reads the clock tree about 7% slower. The
-310 ps of the earlier plan assumed a clock at the centre of the strip.
+The tile's own tree of release 1.1 added 157 ps behind its pin
+(tkmu_tile-signoff-4), so the tiles' registers could not be clocked before
+about 530 ps at SS. The budget below allows 10 ps more, as the flow's final
+timing measures it. The tile's present tree (section 8.1.1) adds 116 ps
+(tkmu_tile-clock-1). The top has not yet been laid out again on it, so the
+figures below are still those of the release 1.1 tile. The sign-off's own
+extraction reads the clock tree about 7% slower. The 310 ps of the earlier
+plan assumed a clock at the centre of the strip.
 
 The clock budgets at SS are given below.
 
@@ -1023,6 +1029,56 @@ top registers, mean                           513.6
 output registers, from the top's mean         +12.3
 skew across the hierarchy (flat-timing-7)     105.1
 ============================================  =========
+
+8.1.1 Tile clock tree
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the tile sits behind one of its ten clock gates, and the
+two pipeline gates hold 1,499 of the 1,803 registers. The tile's flow
+builds the tree itself. A root buffer and a feed buffer take the clock pin
+at mid-height. The root drives the two pipeline gates beside it, and each
+of these drives four gate drivers, placed halfway to the leaves that they
+serve. The feed drives the eight small gates (1 to 84 registers), each
+placed at the centre of its own leaves. A leaf buffer drives at most 40
+registers, in groups of even size cut across the longer side of their
+box. The cells are given below, counted from the pin.
+
+=====  ===================================  ===========================================
+Depth  Cells                                Drives
+=====  ===================================  ===========================================
+1      ``BUFx12f`` root, ``BUFx16f`` feed   pipeline gates; small gates
+2      2 ``ICGx8DC``, 8 ``ICGx5``           8 gate drivers; 13 leaves
+3      21 ``BUFx12f``                       38 leaves; 304 registers of the small gates
+4      38 ``BUFx12f``                       1,499 registers of the pipeline gates
+=====  ===================================  ===========================================
+
+A vertical wire of M5 across half the tile has about 1 kohm, so long wires
+end on a single buffer input where they can. With the root at the pin,
+the 48 um to the gates cost 13.5 ps at SS, against about 8 ps on the
+pin's own net with the root at mid-height (trials of tkmu_tile-clock-1).
+Behind the root, the small gates' registers ended 5 to 15 ps after those
+of the pipeline gates. With the feed the pin loads 11.2 fF at SS, against
+8.8 fF in release 1.1 and 9.1 to 9.5 fF with the root alone.
+
+The insertion is given below for run tkmu_tile-clock-1. The Liberty view
+gives it from the pin at the top's slew there (mean of the sixteen tile
+pins in tkmu-signoff-15), midway between its earliest and latest
+registers. The flow's final timing gives the mean of all registers behind
+the SDC's driver of the pin, midway between early and late arrival.
+
+======================================  ===================  ===================
+Figure                                  SS                   FF
+======================================  ===================  ===================
+Liberty, at 55 ps (SS) and 37 ps (FF)   116.1 ps             74.2 ps
+Liberty, earliest and latest register   96.4 to 135.8 ps     64.2 to 84.2 ps
+flow, mean of the registers             139.5 ps             81.4 ps
+clock pin capacitance                   11.2 fF              12.1 fF
+======================================  ===================  ===================
+
+The small gates' registers end up to 22 ps ahead of the mean at SS. The
+earliest, ``res_done``, the one register of its gate, is a port register
+and lies 21.4 ps from the mean in the sign-off's timing, against the 34.65
+ps allowed.
 
 8.2 Scan
 --------

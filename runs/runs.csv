@@ -74,3 +74,4 @@ tkmu_tile-release-2,271c642,tkmu_tile,release,4.8,0.0,6.9,0,0,14395,2000.3,72.3,
 tkmu-release-2,271c642,tkmu,release,0.0,,3.3,0,0,54124,8317.6,54.5,signoff run --release after release 1.1 make signoff; SIGNOFF PASS; 30 passed
 release-1.1,271c642,both,release,,,,,,,,,clean checkout; make signoff 60 min; both levels SIGNOFF PASS; every own check passes; signoff/pending empty; release runs pass; top input port buffers at their pins (views-4); flat adv +143.8 R2 to R3 +12.0 skew 105.1 ps SS
 mutants-8,04f676d,tkmu,mutants,,,,,,,,,make mutant-proofs as a whole on a clean checkout: every tile rule and input rule and the five survivors 2 22 95 100 102 proved; exit 0 in 54 min 5 s
+tkmu_tile-clock-1,d2bfb65,tkmu_tile,signoff,11.0,0.0,4.0,0,0,14209,1987.0,71.8,tile clock tree built by the flow from the pin: 4 cells deep (was 6); Liberty insertion SS 158.0 to 116.1 ps and FF 95.0 to 74.2 ps at the top's pin slew; flow mean SS 170.7 to 139.5 ps; clk pin 8.8 to 11.2 fF; hold cells 688 to 660; SIGNOFF PASS 29 passed; hold +12.6 SS +4.0 FF; port skew 21.4 ps; IR 0.33%; build/signoff/tkmu_tile
