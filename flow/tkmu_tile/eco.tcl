@@ -55,11 +55,14 @@ proc slacks {scenes} {
 }
 
 # Scenes with negative slack, read unrounded: the report's -0.0 is a miss.
+# Hold counts as missed below eco_hold_margin, which covers what the
+# flow's extraction and the sign-off's still differ by (extraction-1).
 proc misses {scenes kind} {
     set path [dict get {setup max hold min} $kind]
+    set floor [expr {$kind eq "hold" ? $::eco_hold_margin : 0}]
     set count 0
     foreach scene $scenes {
-        if {[worst_slack -$path -scene $scene] < 0} {
+        if {[worst_slack -$path -scene $scene] < $floor} {
             incr count
         }
     }
