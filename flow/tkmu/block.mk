@@ -110,7 +110,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 
 $(TOP_BUILD)/cts.stamp: stamp-check $(TOP_BUILD)/place.odb $(TOP_TILE_LIB_FF)
 	$(call content_stamp,$@,$(TOP_BUILD)/place.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_MACROS) $(TOP_TILE_LIB_FF) $(TOP_SETUP) \
-	    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/lockup.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS))
+	    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/lockup.tcl $(TOP_FLOW)/latency.tcl,$(TOP_KIT_WORDS))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,cts)

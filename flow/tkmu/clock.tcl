@@ -74,10 +74,11 @@ foreach tile $tiles {
 set centre_x [expr {([lindex $tile_pin_x 0] + [lindex $tile_pin_x end]) / 2}]
 
 # Root at the port, with a repeater only where a span exceeds max_span.
-# On the 320 um from the port to the centre a repeater costs about 25 ps
-# more than it saves in wire, but without it the slew at the centre node
-# reached 328 ps at SS, over the cells' 320 ps limit (tkmu-signoff-10).
-set max_span 300.0
+# Without a repeater on the 320 um from the port to the centre, the slew
+# at the centre node reached 328 ps at SS on the mixed layers of
+# tkmu-signoff-10. Held to wide M6 and M7 wire it is 131 ps, so the
+# repeater and its 50 ps are gone.
+set max_span 400.0
 set root [flow::clock_buffer clock_root $trunk_cell 1.0 $trunk_y]
 [$root findITerm A] connect $clock_net
 set feed [flow::buffer_output $root clock_trunk_0]
@@ -128,24 +129,20 @@ foreach tile $tiles {
 }
 branch 0 [expr {[llength $tiles] - 1}] $feed 0
 
-# The trunk spans up to 320 um between cells, so its nets are routed at
-# twice the width and spacing, which halves their resistance. The rule is
+# The trunk spans up to 330 um between cells, so its nets are routed at
+# twice the width and spacing on M2 to M5, and on M6 and M7, where they
+# run, at 0.16 um, the next width those layers allow, with the wide-wire
+# spacing. The rule is
 # given here, ahead of the leaf balance, so that the estimate of the trunk
 # and of its risers to the north band is made for the wires it will have.
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -width {M2:M5 *2 M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.072}
 foreach net [$block_db getNets] {
     if {[regexp {^clock_(trunk|branch)_} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
 
-# =============================================================================
-# Register taps
-# =============================================================================
-
-# A column spans two tiles up to the middle of the channels beside them,
-# the outer columns also the ends of the strip. Each band of a column gets
-# one tap buffer at the centre of its sinks.
+# Centre of a list of pins
 proc pins_centre {iterms} {
     set sum_x 0.0
     set sum_y 0.0
@@ -158,8 +155,45 @@ proc pins_centre {iterms} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# The clock gates of a column and band take their own tap beside the
-# register tap, with no tree below it. A gate and the buffers under it
+# =============================================================================
+# Clock gates at the centre of their registers
+# =============================================================================
+
+# A gate's registers spread over up to 185 um of the strip, and the placer
+# leaves the gate beside its enable logic, often at one end. The leaves at
+# the far end then sat behind 130 um of clock wire and came 40 ps late.
+# Each gate moves to the centre of its registers, where the tap's strong
+# buffer drives the wire to it instead of the gate's own buffers.
+foreach iterm $register_sinks {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$sink getInst] ne $gate} {
+            lappend loads $sink
+        }
+    }
+    lassign [pins_centre $loads] x y
+    lassign [flow::site_size [flow::setting KIT_SITE]] site_width row_height
+    $gate setLocation [ord::microns_to_dbu [expr {round($x / $site_width) * $site_width}]] \
+        [ord::microns_to_dbu [expr {round($y / $row_height) * $row_height}]]
+}
+detailed_placement
+
+# =============================================================================
+# Register taps
+# =============================================================================
+
+# A column spans two tiles up to the middle of the channels beside them,
+# the outer columns also the ends of the strip. Each band of a column gets
+# one tap buffer at the centre of its sinks.
+
+# The sector and muon lanes take a tap of their own, so that their
+# registers and the SRAMs that they write share one subtree. The clock
+# gates of a column and band take their own tap (a BUFx24, which drives up
+# to 20 gates), with no tree below it. A gate and the buffers under it
 # then stand where the register tree has its lower levels, so that gated
 # and free registers end nearly equally late.
 set die_width [microns [[$block_db getDieArea] xMax]]
@@ -180,7 +214,7 @@ foreach node $column_nodes {
         set east [expr {([microns [[[lindex $tiles $last] getBBox] xMax]] + [microns [[[lindex $tiles [expr {$last + 1}]] getBBox] xMin]]) / 2}]
     }
     foreach band {south north} {
-        set groups {registers {} gates {}}
+        set groups {registers {} gates {} lanes {}}
         foreach iterm $register_sinks {
             lassign [flow::pin_place $iterm] x y
             if {$x < $west || $x >= $east} {
@@ -189,7 +223,14 @@ foreach node $column_nodes {
             if {($band eq "south") != ($y < $tile_y0)} {
                 continue
             }
-            set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
+            set inst_name [[$iterm getInst] getName]
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set kind gates
+            } elseif {[regexp {^(g_sector\\?\[|u_muon_lane\.)} $inst_name]} {
+                set kind lanes
+            } else {
+                set kind registers
+            }
             dict lappend groups $kind $iterm
         }
         dict for {kind sinks} $groups {
@@ -198,14 +239,15 @@ foreach node $column_nodes {
             }
             lassign [pins_centre $sinks] x y
             set count [llength $sinks]
-            set name [expr {$kind eq "gates" ? "clock_gates_${band}_$column" : "clock_${band}_$column"}]
-            set tap_name [expr {$kind eq "gates" ? "clock_tap_gates_${band}_$column" : "clock_tap_${band}_$column"}]
-            set inst [flow::clock_buffer $name $tap_cell $x $y]
+            set prefix [dict get {gates gates_ lanes lane_ registers {}} $kind]
+            set name clock_${prefix}${band}_$column
+            set tap_name clock_tap_${prefix}${band}_$column
+            set inst [flow::clock_buffer $name [expr {$kind eq "gates" ? $trunk_cell : $tap_cell}] $x $y]
             [$inst findITerm A] connect $net
             set tap_net [flow::buffer_output $inst $tap_name]
             flow::move_pins $sinks $tap_net
             lappend trunk_cells $inst
-            if {$kind eq "registers"} {
+            if {$kind ne "gates"} {
                 lappend tap_nets $tap_net
             } else {
                 lappend gate_tap_nets $tap_net
@@ -265,12 +307,13 @@ detailed_placement
 # strip could still span 67 um, whose leaf wire on the low layers gave
 # 97 ps (tkmu-signoff-11), so a group now closes at gate_span. The gate
 # cell is weak (250 ps into 40 fF at SS), so where a gate needs more than
-# one such buffer, a driver beside the gate feeds them over a wire of the
-# trunk's double width, since a gate's registers can spread over 185 um.
-set gate_cluster 24
+# one such buffer, a BUFx24 beside the gate feeds them over a wire of the
+# trunk's rule, since a gate's registers can spread over 185 um. Groups of
+# 16 leave room for the lockup latches and repair cells that join a leaf.
+set gate_cluster 16
 set gate_span    20.0
 set gate_buffer  BUFx16f_ASAP7_75t_L
-set gate_driver  BUFx16f_ASAP7_75t_L
+set gate_driver  BUFx24_ASAP7_75t_L
 set gated_buffers 0
 set gate_count 0
 foreach net $gate_tap_nets {
@@ -355,12 +398,18 @@ clock_tree_synthesis -clk_nets $tree_nets \
 # at SS and 37 ps at FF on tkmu-route-8 (tkmu-signoff-9), where they were
 # aimed 15 ps behind. They are therefore aimed output_lag behind the mean.
 set output_lag 35.0
+
 set pad_cell  BUFx4_ASAP7_75t_L
 set pad_delay 30.0
 
 # A delay cell that drives a group of registers itself must keep the clock
 # edge within the 60 ps slew limit at TT, so it is a larger buffer.
 set group_pad_cell BUFx12f_ASAP7_75t_L
+
+# The routed stage balances the leaves again on extracted wires, so here
+# they are aimed short of the latest tile, and the routed balance adds
+# what is still missing.
+set placed_underaim 20.0
 set pads 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
@@ -368,7 +417,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     foreach tile $tiles {
         set pin [get_pins [$tile getName]/clk]
         lassign [flow::block_insertion [flow::setting TKMU_TILE_LIB_SS] clk [get_property $pin slew_max]] earliest latest
-        dict set leaves $pin [expr {[lindex [flow::clock_arrival $pin ss] 1] + ($earliest + $latest) / 2}]
+        set arrival [flow::clock_arrival $pin ss]
+        dict set leaves $pin [expr {([lindex $arrival 0] + [lindex $arrival 1] + $earliest + $latest) / 2}]
     }
     # The target is the latest tile. The placed estimate puts the gated
     # leaves up to 60 ps after it, where the routed layout has them about
@@ -378,7 +428,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set tile_latest [tcl::mathfunc::max {*}[lmap tile $tiles {dict get $leaves [get_pins [$tile getName]/clk]}]]
         set ordered [lsort -real [dict values $leaves]]
         set percentile [lindex $ordered [expr {int(0.98 * ([llength $ordered] - 1))}]]
-        set target $tile_latest
+        set target [expr {$tile_latest - $placed_underaim}]
         puts [format "clock: latest tile %.1f ps, 98%% of leaves by %.1f ps, latest leaf %.1f ps" \
             $tile_latest $percentile [lindex $ordered end]]
         set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $leaves] 0 9]
@@ -446,9 +496,10 @@ detailed_placement
 # =============================================================================
 
 # Each SRAM takes a buffer of its own beside its clock pins, fed from
-# the input of the nearest leaf driver of the south band, so that it is
-# clocked with that leaf. Joined to the leaf itself, the two SRAM pins
-# loaded it to 66 fF and its registers saw 87 ps of clock slew at TT.
+# the input of the nearest leaf driver of the lanes, so that it is clocked
+# with the registers that write it. Joined to the leaf itself, the two
+# SRAM pins loaded it to 66 fF and its registers saw 87 ps of clock slew
+# at TT.
 set sram_clock_cell BUFx12f_ASAP7_75t_L
 set leaf_drivers {}
 foreach net [$block_db getNets] {
@@ -467,7 +518,7 @@ foreach net [$block_db getNets] {
         }
     }
     lassign [flow::pin_place $driver] x y
-    if {$drives_register && $y < $tile_y0} {
+    if {$drives_register && $y < $tile_y0 && [string match clock_tap_lane_* [tap_of [[$driver getInst] findITerm A]]]} {
         lappend leaf_drivers [list $x $y [$driver getInst]]
     }
 }

@@ -18,6 +18,13 @@ flow::bar_cells
 flow::tool_hook
 
 source [file join [file dirname [info script]] clock.tcl]
+
+# The chains were stitched by place before the tree existed. Each is now
+# ordered by tap and leaf, so that a shift hop rarely leaves its leaf.
+source [file join [file dirname [info script]] scan_chains.tcl]
+set leaf_hops [order_chains_by_leaf [expr {16 * $tile_chains}] $top_chains $scan_pattern]
+puts "cts: top chains ordered by leaf, $leaf_hops hops between leaves"
+
 source [file join [file dirname [info script]] lockup.tcl]
 
 # The latches' own nets, and those that lost a load to them, are repaired
@@ -43,8 +50,9 @@ report_clock_tree_latencies cts_built
 # Repair
 # =============================================================================
 
+# Hold waits for the routed and extracted layout (route.tcl), since the
+# placed estimate of the tree is 120 ps off between leaves.
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_lib trunk.tcl]
 source [file join $flow_lib steps.tcl]
+source [file join [file dirname [info script]] latency.tcl]
 
 flow::read_both_corners [macro_corner_libs]
 flow::load_stage route
@@ -55,11 +56,14 @@ proc slacks {scenes} {
 }
 
 # Scenes with negative slack, read unrounded: the report's -0.0 is a miss.
+# Hold counts as missed below eco_hold_margin, which covers what the
+# flow's extraction and the sign-off's still differ by (extraction-1).
 proc misses {scenes kind} {
     set path [dict get {setup max hold min} $kind]
+    set floor [expr {$kind eq "hold" ? $::eco_hold_margin : 0}]
     set count 0
     foreach scene $scenes {
-        if {[worst_slack -$path -scene $scene] < 0} {
+        if {[worst_slack -$path -scene $scene] < $floor} {
             incr count
         }
     }
@@ -139,38 +143,11 @@ set port_pads 0
 # Input port nets
 # =============================================================================
 
-# The timing model gives each input the whole load of its port net as pin
-# capacitance, so on a long port net the outside driver reads slower than
-# on the resistive wire, and the model's input hold better than the
-# layout's (6.6 ps on 105 um of wire, views-3). Timing repair had moved the
-# first buffer of some inputs up to 105 um from the pin. On every input net
-# longer than port_wire_limit that buffer goes back to its pin, and drives
-# the long wire itself.
+# On every input net longer than port_wire_limit the first buffer goes
+# back to its pin (views-3, views-4). The routed stage moved them before
+# its repair, and this catches buffers that repair added since.
 set port_wire_limit 25.0
-set port_moves {}
-set core [[ord::get_db_block] getCoreArea]
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$wire getLength] <= $port_wire_limit * 1000} {
-        continue
-    }
-    set loads [$net getITerms]
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] != 1 || ![string match BUF* [$master getName]]} {
-        puts "eco: [$bterm getName] has a [expr {[$wire getLength] / 1000.0}] um port net, but not one buffer on it"
-        continue
-    }
-    set pin [$bterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    lappend port_moves [list [[[lindex $loads 0] getInst] getName] $x $y [$bterm getName] [$wire getLength]]
-}
+set port_moves [input_buffer_moves $port_wire_limit]
 puts "eco: [llength $port_moves] input port nets over $port_wire_limit um"
 
 # =============================================================================
@@ -320,6 +297,8 @@ if {[misses $scenes setup] && ![flow::tool_step eco_setup_repair]} {
         repair_timing -setup -skip_gate_cloning -skip_pin_swap -setup_margin $eco_setup_margin
     }
 }
+# Hold repair may use the kit's delay cells, as in the routed stage
+unset_dont_use [get_lib_cells $hold_delay_cells]
 if {[misses $scenes hold] && ![flow::tool_step eco_hold_repair]} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 }

@@ -123,7 +123,8 @@ proc report_clock_tree_latencies {stage} {
     return $figures
 }
 
-# Mean late arrival of the register clock pins on each leaf net, keyed by
+# Mean arrival, midway between early and late, of the register clock pins
+# on each leaf net, keyed by
 # the pins that a delay cell would drive: the clock input of the net's
 # driver where the net drives registers alone, else the register clock
 # pins themselves. Nets whose registers are all in skip are left out. The
@@ -135,7 +136,7 @@ proc leaf_latencies {scene skip} {
         set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
         set arrival [flow::clock_arrival $pin $scene]
         if {[llength $arrival]} {
-            dict lappend registers [get_nets -of_objects $pin] [list $pin [lindex $arrival 1]]
+            dict lappend registers [get_nets -of_objects $pin] [list $pin [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]]
         }
     }
     set leaves [dict create]
@@ -169,4 +170,143 @@ proc leaf_latencies {scene skip} {
         dict set leaves $key [expr {$total / [llength $pins]}]
     }
     return $leaves
+}
+
+# Delay cells ahead of every leaf, tile clock pin and SRAM clock buffer
+# that is early against the target, on the timing at hand at SS. The
+# target is the arrival that share of the register leaves reach, unless
+# one is given. The count is rounded up from round_up of a cell's delay. A
+# cell that drives a group of registers or a tile itself is the larger
+# one, to keep their clock slew. Each cell stands beside its loads, not at
+# the far end of a long clock wire. Returns the target, the cells added
+# and the nets that they split.
+proc balance_leaves {share pad_cell group_pad_cell pad_delay round_up prefix skip {target {}}} {
+    set leaves [leaf_latencies ss $skip]
+    set ordered [lsort -real [dict values $leaves]]
+    set last [expr {[llength $ordered] - 1}]
+    puts [format "balance: %d leaves at SS, 10%% by %.1f ps, 50%% by %.1f ps, 90%% by %.1f ps, latest %.1f ps" \
+        [llength $ordered] [lindex $ordered [expr {int(0.1 * $last)}]] [lindex $ordered [expr {int(0.5 * $last)}]] \
+        [lindex $ordered [expr {int(0.9 * $last)}]] [lindex $ordered end]]
+    if {$target eq ""} {
+        set target [lindex $ordered [expr {int($share * $last)}]]
+    }
+    foreach tile [instances_of tkmu_tile] {
+        set pin [get_pins [$tile getName]/clk]
+        lassign [flow::block_insertion [flow::setting TKMU_TILE_LIB_SS] clk [get_property $pin slew_max]] earliest latest
+        set arrival [flow::clock_arrival $pin ss]
+        dict set leaves $pin [expr {([lindex $arrival 0] + [lindex $arrival 1] + $earliest + $latest) / 2}]
+    }
+    foreach inst [get_cells -quiet clock_sram_*] {
+        set output [get_pins -of_objects $inst -filter "lib_pin_name == Y"]
+        set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        set total 0.0
+        foreach pin $loads {
+            set arrival [flow::clock_arrival $pin ss]
+            set total [expr {$total + ([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+        }
+        dict set leaves [get_pins -of_objects $inst -filter "lib_pin_name == A"] [expr {$total / [llength $loads]}]
+    }
+    set pads 0
+    set touched {}
+    dict for {pins latency} $leaves {
+        set first [sta::sta_to_db_pin [lindex $pins 0]]
+        set count [expr {int(floor(($target - $latency) / $pad_delay + $round_up))}]
+        set heavy [expr {[llength $pins] > 1 || [[[$first getInst] getMaster] isBlock]}]
+        set cell [expr {$heavy ? $group_pad_cell : $pad_cell}]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [flow::pin_place [sta::sta_to_db_pin $pin]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set place [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+        if {$count > 0} {
+            lappend touched [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+        }
+        set held [expr {$count > 0 && [[$first getInst] isDoNotTouch]}]
+        if {$held} {
+            unset_dont_touch [[$first getInst] getName]
+        }
+        for {set pad 0} {$pad < $count} {incr pad} {
+            incr pads
+            insert_buffer -buffer_cell $cell -load_pins $pins \
+                -buffer_name ${prefix}_$pads -net_name ${prefix}_net_$pads
+            set cell_inst [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+            $cell_inst setLocation [ord::microns_to_dbu [lindex $place 0]] [ord::microns_to_dbu [lindex $place 1]]
+            $cell_inst setPlacementStatus PLACED
+            set_dont_touch [$cell_inst getName]
+        }
+        if {$held} {
+            set_dont_touch [[$first getInst] getName]
+        }
+    }
+    return [list $target $pads $touched]
+}
+
+# Input buffers to move to their pins: the first buffer of every input net
+# whose routed wire is longer than limit microns. The timing model gives
+# each input the whole load of its port net as pin capacitance, so on a
+# long port net the outside driver reads slower than on the resistive
+# wire, and the model's input hold better than the layout's (6.6 ps on
+# 105 um of wire, views-3). Returns {buffer x y port length} entries.
+proc input_buffer_moves {limit} {
+    set moves {}
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$wire getLength] <= $limit * 1000} {
+            continue
+        }
+        set loads [$net getITerms]
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[llength $loads] != 1 || ![string match BUF* [$master getName]]} {
+            puts "ports: [$bterm getName] has a [expr {[$wire getLength] / 1000.0}] um port net, but not one buffer on it"
+            continue
+        }
+        set pin [$bterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        lappend moves [list [[[lindex $loads 0] getInst] getName] $x $y [$bterm getName] [$wire getLength]]
+    }
+    return $moves
+}
+
+# Delay cells taken out again ahead of leaves that the balance pushed more
+# than allowance past its target. A cell put in front of a leaf at the far
+# end of a long clock wire can add three times its own delay. Returns the
+# cells removed and the nets that now drive their loads.
+proc trim_leaves {target allowance pattern skip} {
+    set removed 0
+    set touched {}
+    dict for {pins latency} [leaf_latencies ss $skip] {
+        if {$latency <= $target + $allowance} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match $pattern [$driver getName]]} {
+            continue
+        }
+        set feed [[$driver findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+            if {$iterm ne [$driver findITerm Y]} {
+                $iterm disconnect
+                $iterm connect $feed
+            }
+        }
+        unset_dont_touch [$driver getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        lappend touched [$feed getName]
+        incr removed
+    }
+    return [list $removed $touched]
 }

@@ -88,3 +88,91 @@ proc stitch_top_chains {tile_chains top_chains tail_length band_split_y} {
     }
     return $lengths
 }
+
+# Scan flop that a net feeds on its SI pin, through buffers, or the scan
+# output port that it reaches
+proc next_in_chain {net pattern} {
+    set nets [list $net]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp $pattern $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "scan: [llength $found] chain successors behind net [$net getName]"
+    }
+    return [lindex $found 0]
+}
+
+# Flops of the top chain from one scan input port to its scan output port
+proc chain_members {in_port pattern} {
+    set flops {}
+    set net [flow::port_net $in_port]
+    while {1} {
+        lassign [next_in_chain $net $pattern] kind object
+        if {$kind eq "port"} {
+            return [list $flops [$object getName]]
+        }
+        lappend flops $object
+        set net [flow::pin_net $object QN]
+    }
+}
+
+# Once the tree is built, each top chain is stitched again so that the
+# flops of one tap, and within it those of one leaf net, follow each
+# other. Taps keep the order in which the chain last leaves them, so the
+# chain still ends where it did, near the west edge. A hop between leaves
+# needs hold cells in shift mode, and one between taps a lockup latch.
+proc order_chains_by_leaf {first_chain top_chains pattern} {
+    set hops 0
+    for {set chain $first_chain} {$chain < $first_chain + $top_chains} {incr chain} {
+        lassign [chain_members "scan_in\[$chain\]" $pattern] flops out_port
+        set taps [dict create]
+        set tap_order {}
+        foreach inst $flops {
+            set clock [$inst findITerm CLK]
+            set tap [tap_of $clock]
+            set leaf [[$clock getNet] getName]
+            dict set taps $tap $leaf [concat [expr {[dict exists $taps $tap $leaf] ? [dict get $taps $tap $leaf] : {}}] [list $inst]]
+            set tap_order [concat [lsearch -all -inline -not -exact $tap_order $tap] [list $tap]]
+        }
+        set ordered {}
+        foreach tap $tap_order {
+            dict for {leaf members} [dict get $taps $tap] {
+                lappend ordered {*}$members
+            }
+        }
+        set old_nets [lmap inst $ordered {[[$inst findITerm SI] getNet] getName}]
+        set entries [lmap inst $ordered {list 0 0 $inst}]
+        chain_flops $entries [flow::port_net "scan_in\[$chain\]"] $out_port
+        foreach name [lsort -unique $old_nets] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL"} {
+                flow::drop_dead_net $net
+            }
+        }
+        set leaves 0
+        dict for {tap leaf_dict} $taps {
+            incr leaves [dict size $leaf_dict]
+        }
+        puts "scan: chain $chain of [llength $ordered] flops over [llength $tap_order] taps and $leaves leaves"
+        incr hops [expr {$leaves - 1}]
+    }
+    return $hops
+}

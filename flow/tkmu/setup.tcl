@@ -52,8 +52,13 @@ set v6_cut_pitch {0.322 0.078}
 # =============================================================================
 
 # M1 holds only the cells' own pins and rails, so signal routing starts at M2.
+# Clock nets that reach no register (trunk, taps, the upper levels of the
+# trees) are held to M6 and M7, the least resistive layers below the grid.
 set signal_layers M2-M7
-set clock_layers  M4-M7
+set clock_layers  M6-M7
+
+# Delay cells that only hold repair on the routed layout may use
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 
 # =============================================================================
 # Scan
