@@ -17,6 +17,6 @@ set_opt_config -close_reachable 1
 # it gains. The margins cover the difference between its extraction
 # and the sign-off's, which read up to 7 ps apart on the first layouts.
 proc tool_step_routed_repair {} {
-    repair_routed_timing -setup_margin 10 -hold_margin 5 \
+    repair_routed_timing -setup_margin 10 -hold_margin 5 -hold_args {-hold_missed_only} \
         -extract_args [list -ext_model_file $::env(FLOW_RCX_RULES)]
 }
