@@ -129,6 +129,7 @@ class Netlist:
         if len(modules) != 1:
             raise ValueError(f"{path}: {len(modules)} modules, one flat module expected")
         body = text[text.index(";") + 1:text.rindex("endmodule")]
+        aliases = []
         for statement in body.split(";"):
             statement = statement.strip()
             if not statement:
@@ -139,9 +140,29 @@ class Netlist:
             elif words[0] in ("wire", "tri"):
                 continue
             elif words[0] == "assign":
-                raise ValueError(f"{path}: assign statements are not read: {statement[:80]}")
+                aliases.append(self.read_assign(path, statement))
             else:
                 self.add_instance(statement, lef_pins)
+        for target, source in aliases:
+            self.join(target, source)
+
+    @staticmethod
+    def read_assign(path, statement):
+        """(target, source) of an assign that joins one net to another."""
+        match = re.match(r"assign\s+(\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?)\s*=\s*"
+                         r"(\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?)\s*$", statement)
+        if not match:
+            raise ValueError(f"{path}: assign that joins no two nets: {statement[:80]}")
+        return net_name(match.group(1)), net_name(match.group(2))
+
+    def join(self, target, source):
+        """Net target becomes part of net source."""
+        self.drivers[source].extend(self.drivers.pop(target, []))
+        self.loads[source].extend(self.loads.pop(target, []))
+        for pins in list(self.inputs.values()) + list(self.outputs.values()):
+            for pin, net in pins.items():
+                if net == target:
+                    pins[pin] = source
 
     def add_port(self, direction, text):
         match = re.match(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*(.*)", text)

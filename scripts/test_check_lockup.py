@@ -55,11 +55,16 @@ def main():
     latch_q = connection(latch.group(3), "Q")
     flop = statement(text, r"SDFHx\w+", r"\S+")
     flop_name = flop.group(2)
+    flop_d = connection(flop.group(3), "D")
     gate = statement(text, r"NAND2x\w+", r"\S+")
     gate_y = connection(gate.group(3), "Y")
+    end = text.rindex("endmodule")
 
-    # A flop's D on the latch's output, then the latch's D on a NAND gate
+    # A flop's D on the latch's output, directly and through an assign, then
+    # the latch's D on a NAND gate
     cases = [
+        ("assign joins Q to a flop's D", text[:end] + f"assign {flop_d} = {latch_q};\n" + text[end:],
+         f"FAIL  {latch_name}/Q reaches {flop_name}/D"),
         ("Q reaches a flop's D", reconnect(text, flop, "D", latch_q),
          f"FAIL  {latch_name}/Q reaches {flop_name}/D"),
         ("D driven from a NAND gate", reconnect(text, latch, "D", gate_y),
