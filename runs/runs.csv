@@ -78,3 +78,6 @@ hold-cells-1,396b3b7,both,hold-cells,,,,,,,,,release 1.1 layouts (271c642); top 
 extraction-1,883c3b2,tkmu,extraction,3.4,,34.1,,,,,,release 1.1 layout (271c642) extracted again with layer factors; SS against the sign-off's SPEF in the same session: tile clock pins 1.1% early (was 7.1%) register mean 0.2% (was 5.4%) flop setup +3.4 vs +5.3 (was +12.1) hold +34.1 vs +34.9; tile 0.9% early setup 1.6 ps apart; no stage rerun
 latch-cut-1,87815f7,tkmu,timing,11.8,0.0,,,,,,,layout of release 1.1 (271c642) with lockup_*/D cut in func; flow SPEF one corner a session: setup +11.8 SS (R2 to u_tile_0 grp_data) +180.9 FF (to scan_out[23]); top flops +12.1 / +288.9; flat +11.3 / +181.2; sign-off --only timing pass +5.3 SS +184.1 FF; lockup-check 934 latches pass; top not rebuilt
 tkmu_tile-clock-1,d2bfb65,tkmu_tile,signoff,11.0,0.0,4.0,0,0,14209,1987.0,71.8,tile clock tree built by the flow from the pin: 4 cells deep (was 6); Liberty insertion SS 158.0 to 116.1 ps and FF 95.0 to 74.2 ps at the top's pin slew; flow mean SS 170.7 to 139.5 ps; clk pin 8.8 to 11.2 fF; hold cells 688 to 660; SIGNOFF PASS 29 passed; hold +12.6 SS +4.0 FF; port skew 21.4 ps; IR 0.33%; build/signoff/tkmu_tile
+tkmu_tile-signoff-9,2276fd6,tkmu_tile,signoff,13.7,,3.0,0,0,14230,,,tile of tkmu_tile-clock-1 with the calibrated extraction and ECO hold margin 3 ps; SIGNOFF PASS; 29 passed; hold +4.5 SS +3.0 FF; port skew 21.1 ps; 656 hold cells; 3.85 mW
+tkmu-route-15,1a777a0,tkmu,final,11.8,0.0,5.1,0,0,45281,7368.0,7.39,clock rework: trunk on wide M6 and M7 without repeater; lane and gate taps; routed leaf balance to 75% of leaves; hold repaired once on the routed layout with HB delay cells; chains by tap and leaf (141 lockup latches); 1500 hold + 869 delay cells (9598 in release 1.1); top registers 465.9 to 507.5 ps SS; tile registers 472.8 ps; skew 60.9 / 35.1 ps
+flat-timing-8,1a777a0,tkmu,flat,9.9,,5.4,,,,,,tkmu-route-15 with tkmu_tile-signoff-9; adv +185.9 SS +425.7 FF; R2 to R3 +9.9 SS (was +12.0) +315.2 FF; all paths +9.9 SS +176.1 FF; hold +27.5 SS +5.4 FF; skew 59.1 SS 34.3 FF; both corners pass
