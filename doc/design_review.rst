@@ -344,3 +344,77 @@ testbench case covers them.
      - low
      - not fixed
      - no test
+
+6. Clock structure review
+=========================
+
+The clock structure of release 1.2 (specification 8.1 and 8.2) changes the
+top's tree below the trunk, the trunk's layers and repeaters, the scan order
+and where hold is repaired. It was reviewed like the plan, by working cases
+through it. The faults found, and their fixes, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CK1
+     - Without the repeater, the root drives 330 um of trunk to the centre
+       node. On the mixed M2 to M7 routing of release 1.1 that wire had
+       given 328 ps of slew at SS, over the cells' 320 ps limit.
+     - high
+     - The trunk nets, which reach no register, are held to M6 and M7. The
+       slew at the centre node is 131 ps at SS.
+     - sign-off ``electrical`` and ``clocks`` (slew), ``make top-clock-paths``
+   * - CK2
+     - The leaves were balanced on placed estimates, whose routed arrivals
+       spread by 120 ps (10% of leaves by 422 ps, the latest at 540 ps at
+       SS), and timing repair then padded hold against that clock.
+     - high
+     - The routed stage balances the leaves on extracted wires in two rounds
+       to the arrival that three quarters of the leaves reach, takes back
+       delay cells that overshoot by 20 ps, and only then repairs hold.
+     - ``make top-final`` report ``final.clock``, flat timing ``skew``
+   * - CK3
+     - A delay cell put in front of a gated leaf at the far end of a long
+       clock wire added 70 to 90 ps instead of 26, and its leaf became the
+       latest of the top.
+     - medium
+     - Each delay cell stands beside its loads, and the trim of C2 removes
+       any that still overshoots.
+     - ``final.clock``, ``make hold-cells``
+   * - CK4
+     - The ECO stage moved 115 input buffers to their pins after the routed
+       repair. That shortened the input paths, and hold at SS failed by
+       12.4 ps on ``sec6_data[57]``.
+     - high
+     - The routed stage moves the input buffers before its repair, and the
+       ECO stage only catches those that repair adds later.
+     - sign-off ``slack`` (hold, SS and FF)
+   * - CK5
+     - Hold repair that also pads ends which already meet hold put 3,122
+       of the 9,179 hold cells of release 1.1 on such ends.
+     - medium
+     - Hold is repaired once, on the routed and extracted layout, on ends
+       that miss a 5 ps margin only, with the kit's delay cells allowed.
+     - ``make hold-cells`` (padding column)
+   * - CK6
+     - Chains stitched by place before the tree existed crossed between
+       taps 934 times, and every crossing took a lockup latch on a leaf.
+     - low
+     - The top chains are stitched again after the tree, by tap and then
+       by leaf. Each chain keeps its first and last flop, so the buffered
+       nets from ``scan_in`` and to ``scan_out`` stay (a first version that
+       moved the last flop left ``scan_out`` on a bare flop output).
+     - ``make scan-sim``, ``make lockup-check``
+   * - CK7
+     - A clock gate left at one end of its 185 um group fed its far leaves
+       through 130 um of clock wire, 40 ps after the others.
+     - medium
+     - Each clock gate moves to the centre of its registers before the
+       taps are placed.
+     - ``final.clock``

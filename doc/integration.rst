@@ -107,36 +107,38 @@ interface description, section 1.
 ========
 
 ``clk`` enters at the west edge and drives an H-tree trunk along the top of
-the south band, with balanced taps for the sixteen tile clock pins and for
-the top's register groups in both bands. The top's registers are balanced
-to the arrival at the tile registers, and the output registers take a tap
-of their own, aimed just behind the mean arrival of the top's registers
-(the specification, section 8.1). In ``func`` the clock runs at 693 ps and
-in ``shift`` at 10 ns.
+the south band, on wide M6 and M7 wire, with balanced taps for the sixteen
+tile clock pins and for the top's register groups in both bands. After
+routing, the leaves are balanced again on the extracted wires, to the
+arrival that three quarters of them reach, and the tiles are delayed to the
+same arrival. The output registers take a tap of their own, aimed at the
+mean arrival of the top's registers (the specification, section 8.1). In
+``func`` the clock runs at 693 ps and in ``shift`` at 10 ns.
 
 The chip's clock tree sees ``clk`` as one pin with the insertion given
 below. The chip must balance that pin so that the mean arrival at the top's
 registers lines up with the clock of the chip's own registers on the
 sector, muon and output interfaces, because every port budget of section 4
-counts from that mean. The figures are those of run tkmu-route-14, the
-layout of release 1.0, whose clock tree release 1.1 keeps as it is, from
-``clk`` to the clock pins, in the flow's own
+counts from that mean. The figures are those of run tkmu-route-15, the
+layout of release 1.2, from ``clk`` to the clock pins, in the flow's own
 timing of its extraction, midway between early and late arrival. The
-sign-off's extraction reads the tree about 7% slower.
+flow's extraction is calibrated to the sign-off's (extraction-1), and the
+sign-off's mean over all clock sinks is given in section 9.
 
 =================================  ===========================  ===========================
-Sinks (run tkmu-route-14)          SS, mean (range)             FF, mean (range)
+Sinks (run tkmu-route-15)          SS, mean (range)             FF, mean (range)
 =================================  ===========================  ===========================
-top registers                      513.6 ps (481.4 to 586.8)    351.6 ps (326.3 to 412.9)
-tile registers                     529.8 ps (494.6 to 564.9)    358.6 ps (337.3 to 377.5)
-SRAM clock pins                    535.3 ps (514.4 to 550.9)    359.0 ps (343.6 to 373.4)
-output registers                   525.9 ps (524.0 to 528.2)    342.7 ps (340.4 to 344.3)
-skew across the hierarchy          105.1 ps (flat-timing-7)     86.4 ps (flat-timing-7)
+top registers                      479.6 ps (465.9 to 507.5)    310.2 ps (297.0 to 331.3)
+tile registers                     472.8 ps (446.6 to 500.9)    312.8 ps (296.2 to 331.0)
+SRAM clock pins                    478.2 ps (467.9 to 487.6)    306.7 ps (300.3 to 314.1)
+output registers                   480.9 ps (480.3 to 481.7)    302.0 ps (301.1 to 302.5)
+skew across the hierarchy          60.9 ps                      35.1 ps
 =================================  ===========================  ===========================
 
-The Liberty views
-carry the insertion on ``clk`` in their arcs, so a chip that times the
-block with them needs no separate latency for it.
+Release 1.1 put the top's registers at 513.6 ps and the tiles' at 529.8 ps
+at SS, read with the kit's extraction rules, about 7% faster than the
+sign-off. The Liberty views carry the insertion on ``clk`` in their arcs,
+so a chip that times the block with them needs no separate latency for it.
 
 4. Port timing
 ==============
@@ -279,17 +281,18 @@ held within the chip's own budget.
 
 Every flop is a scan flop. The block has 40 chains, each with its own
 ``scan_in`` and ``scan_out`` port, as given below (the specification,
-section 8.2). The lengths are those of tkmu-route-14, from the shift
-simulation of ``make scan-sim`` on that layout, and the chains of release
-1.1 are the same. The top's chains are stitched again by placement in
-every layout.
+section 8.2). The lengths are those of tkmu-route-15, the layout of
+release 1.2, from the shift simulation of ``make scan-sim`` on that layout.
+The top's chains are stitched by placement in every layout, and stitched
+again by clock tap and leaf once the tree is built, so their order differs
+from release 1.1.
 
 ============  =================  ===========================================
-Ports ``c``   Chain              Flops (tkmu-route-14)
+Ports ``c``   Chain              Flops (tkmu-route-15)
 ============  =================  ===========================================
 0 to 31       tile ``c / 2``,    905 or 906, of which 4 are top flops at the
               chain ``c mod 2``  west end
-32 to 39      top                1,153 to 1,270
+32 to 39      top                1,147 to 1,274
 ============  =================  ===========================================
 
 Every chain ends in top flops near the west edge, which drive
@@ -298,9 +301,9 @@ tail of four top flops at the west end. Where a chain passes from one
 clock tap to another or leaves a tile, a lockup latch (``DLLx1``, open
 while its clock is low) holds the shifted bit for half a cycle, so shift
 hold does not rest on the skew between the taps. The latches add no shift
-cycle, and tkmu-route-14 has 934 of them. Some chains invert (scan-sim-1),
-so the order and polarity of every chain must be taken from the delivered
-netlist.
+cycle, and tkmu-route-15 has 141 of them (934 in release 1.1). Some chains
+invert (scan-sim-1), so the order and polarity of every chain must be taken
+from the delivered netlist.
 
 A shift runs as follows.
 

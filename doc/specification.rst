@@ -129,9 +129,16 @@ input port nets (views-3), so the top's ECO stage now moves the first
 buffer of every input port net over 25 um back to its pin (271c642,
 views-4). The change moves 61 buffers of the routed top and leaves the
 RTL, the tile and the clock tree as they were, and release 1.1 is built
-with it. The tile's clock stage changed after release 1.1, to shorten the
-tile's insertion delay (tkmu_tile-clock-1, section 8.1.1). It leaves the
-RTL, floorplan, pins and LEF of the tile as they were. The frozen
+with it. Release 1.2 changes the clock structure, flow and constraints,
+and leaves the RTL, the floorplans, the pins and the LEF of both levels as
+they were. The tile's clock stage builds a shorter tree (tkmu_tile-clock-1,
+section 8.1.1). The top's trunk runs on wide M6 and M7 wire without its
+repeater, its leaves are balanced again after routing, hold is repaired
+once on the routed layout, and its chains are ordered by clock tap after
+the tree (tkmu-route-15, sections 8.1 and 8.2). Both levels extract with
+wire factors fitted to the sign-off's extraction (extraction-1), and the
+functional constraints cut the lockup latches' data pins (latch-cut-1,
+section 10.6). The frozen
 floorplans are the tile at 28.836 x 97.2 um (2,802.9 um2, 68% by the
 synthesized area) and the top at 639.36 x 159.84 um (102,195 um2), a 4:1
 strip.
@@ -968,44 +975,68 @@ one clock domain, so no reset of part of it exists.
 
 The clock enters at the west end. A designed trunk runs along the south band
 with balanced taps for the sixteen tile clock pins (centre of each tile's
-south edge) and for the top's register groups in both bands. The top
-balances its registers to the tile pin arrival plus the tile's own insertion
-delay. The output registers take a tap of their own from the centre of the
-trunk, delayed to the mean arrival of the top's registers, from which the
-port budgets count (section 10.4), and a plain transfer register on the
-balanced tree feeds them. Each SRAM has a clock buffer of its own beside
-its clock pins, fed where the nearest register leaf of the south band is
-fed, so that the SRAM is clocked with the registers beside R1 and their
-leaf keeps a sharp edge. All clock gates are ``tkmu_clock_gate`` on the
-ASAP7 integrated clock gate, with ``scan_en`` on their test enable.
+south edge) and for the top's register groups in both bands. In each band
+of each column the plain registers, the registers of the sector and muon
+lanes, and the clock gates take a tap each, and the output registers take
+one tap of their own from the centre of the trunk. Each SRAM has a clock
+buffer beside its clock pins, fed where the nearest leaf of the lanes is
+fed, so that it is clocked with the registers that write it. All clock
+gates are ``tkmu_clock_gate`` on the ASAP7 integrated clock gate, with
+``scan_en`` on their test enable.
 
-The trunk is an H-tree of ``BUFx24`` cells on wires of twice the width
-and spacing: the root at the port, one repeater, the centre node, two
-half-strip nodes and eight column nodes. Each column node drives the clock
-pins of its two tiles, a register tap in each band (``BUFx16f``) under a
-tree from the tree builder, and a gate tap in each band with no tree. Each
-clock gate drives one level of ``BUFx16f`` buffers, each over at most 24
-registers within 40 um, through another ``BUFx16f`` beside the gate where
-it needs more than one, because the gate cell is too weak to drive wire
-(250 ps into 40 fF at SS). Delay cells ahead of the leaves then bring the
-top's registers to the latest tile. After routing, the ECO stage puts one
-more delay cell ahead of any leaf's port registers that lead the mean
-clock arrival of all registers and latches by over 20 ps at SS, since the
-placed estimate errs by up to 20 ps between leaves.
+The trunk is an H-tree of ``BUFx24`` cells: the root at the port, the
+centre node, two half-strip nodes and eight column nodes. Its nets reach
+no register, and are held to M6 and M7 at 0.16 um, the next width those
+layers allow, with the wide-wire spacing. Each column node drives the clock
+pins of its two tiles and the taps of its column. A register or lane tap
+(``BUFx16f``) drives a tree from the tree builder. A gate tap (``BUFx24``)
+drives the clock gates of its column and band, each moved to the centre of
+its registers, and each gate drives one level of ``BUFx16f`` buffers on at
+most 16 registers within 20 um, through a ``BUFx24`` beside the gate where
+it needs more than one.
+
+The leaves are balanced twice. After the tree is built, delay cells bring
+them towards the tiles on placed estimates. After routing, they are
+balanced again on the extracted wires, because the placed estimate puts
+routed leaves up to 120 ps apart at SS. The target is the arrival that
+three quarters of the register leaves reach, so that a few late leaves do
+not set the whole tree later. Every earlier leaf, tile pin and SRAM buffer
+gets delay cells beside its loads in two rounds, and a cell that pushes its
+leaf more than 20 ps past the target is taken out again. Only then is hold
+repaired, on the extracted layout, at the ends that miss a margin of 5 ps
+(3 ps in the ECO stage). The margin covers the 0.8 ps by which the flow's
+hold and the sign-off's differed on release 1.1 once the flow's extraction
+was calibrated (extraction-1). Hold repair may use the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, RVT), which give an ``HB4xp67`` about 35 ps at
+FF for the area of a ``BUFx4``, which gives 18. The ECO stage still gives a
+delay cell to any port register that leads the mean clock arrival by over
+20 ps at SS.
 
 The insertion is set by the strip. Every sink lies about 640 um of trunk
 from the port at the west end, 320 um to the centre and up to 320 um more
-to its column. Five ``BUFx24`` stages cover that in about 380 ps at SS (30
-to 56 ps of cell and 25 to 90 ps of wire each, tkmu-route-13). Without
-the repeater the slew at the centre node exceeded the cells' 320 ps limit.
-The tile's own tree of release 1.1 added 157 ps behind its pin
-(tkmu_tile-signoff-4), so the tiles' registers could not be clocked before
-about 530 ps at SS. The budget below allows 10 ps more, as the flow's final
-timing measures it. The tile's present tree (section 8.1.1) adds 116 ps
-(tkmu_tile-clock-1). The top has not yet been laid out again on it, so the
-figures below are still those of the release 1.1 tile. The sign-off's own
-extraction reads the clock tree about 7% slower. The 310 ps of the earlier
-plan assumed a clock at the centre of the strip.
+to its column. The stages at SS in the flow's final timing of
+tkmu-route-15 are given below (``make top-clock-paths``, to ``u_tile_0``).
+
+======================  ======================  =======  ========  ==========
+Stage                   Drives                  Wire     Cell      Arrival at
+                                                                   next input
+======================  ======================  =======  ========  ==========
+port to root            root                    3 um               3 ps
+root                    centre node             324 um   35 ps     92 ps
+centre node             two half-strip nodes    451 um   73 ps     190 ps
+half-strip node         four column nodes       250 um   58 ps     271 ps
+column node             2 tiles, 6 taps         204 um   53 ps     329 ps
+======================  ======================  =======  ========  ==========
+
+Held to wide M6 and M7, the 324 um from the root to the centre node costs
+56 ps of wire and leaves 131 ps of slew at SS, so the repeater of release
+1.1, one stage of about 50 ps, is gone. With the trunk at 330 ps, a top
+register leaf lies three or four cells and 120 to 150 ps behind its column
+node, and the tile's own tree adds 116 ps behind its pin (section 8.1.1).
+The leaves therefore cannot be balanced much before 470 ps at SS, and the
+budget below allows 10 ps more. The flow's extraction is calibrated to the
+sign-off's (extraction-1), so the flow's figures and the sign-off's agree to
+about 1%.
 
 With the kit's extraction rules the flow read the clock tree about 7%
 faster than the sign-off's extraction of the same layout. The kit's rules
@@ -1016,30 +1047,31 @@ scales the kit's resistance and capacitance per layer (extraction-1). On
 the layout of release 1.1 at SS this brings the mean tile clock arrival
 from 7.1% to 1.1% below that of the sign-off's extraction, the mean of
 the top's registers from 5.4% to 0.2%, setup between flip-flops from
-6.8 ps to 1.9 ps apart and hold from 3.5 ps to 0.8 ps. The flow's figures
-in this section were measured before the change.
+6.8 ps to 1.9 ps apart and hold from 3.5 ps to 0.8 ps.
 
 The clock budgets at SS are given below.
 
 ============================================  =========
 Quantity                                      Limit
 ============================================  =========
-balanced insertion, mean of the registers     540 ps
+balanced insertion, mean of the registers     480 ps
+top registers, earliest to latest             50 ps
 output registers, from the registers' mean    30 ps
-skew across the hierarchy                     120 ps
+skew across the hierarchy, SS and FF          80 ps
 registers of one port group, from their mean  30 ps
 ============================================  =========
 
-The layout of tkmu-route-14 meets them, as the flow's final timing gives
+The layout of tkmu-route-15 meets them, as the flow's final timing gives
 them below (SS, midway between early and late arrival).
 
 ============================================  =========
 Figure                                        ps
 ============================================  =========
-tile registers, mean                          529.8
-top registers, mean                           513.6
-output registers, from the top's mean         +12.3
-skew across the hierarchy (flat-timing-7)     105.1
+tile registers, mean                          472.8
+top registers, mean                           479.6
+top registers, earliest to latest             465.9 to 507.5
+output registers, from the top's mean         +1.3
+skew across the hierarchy, SS and FF          60.9, 35.1
 ============================================  =========
 
 8.1.1 Tile clock tree
@@ -1098,7 +1130,10 @@ ps allowed.
 All flops are scan flops. Each tile has ``TILE_CHAINS`` chains and the top
 has ``TOP_CHAINS`` chains of its own, each under 1,500 flops and on its own
 ``scan_in`` and ``scan_out`` port. Chains are stitched by location after
-placement. ``scan_in[c]`` for ``c`` < 16 x ``TILE_CHAINS`` enters tile
+placement. Once the clock tree is built, each top chain is stitched again
+in the same set of flops, with the flops of one tap, and within it those
+of one leaf, next to each other. The taps keep the order in which the
+chain last leaves them, so each chain still ends where it did. ``scan_in[c]`` for ``c`` < 16 x ``TILE_CHAINS`` enters tile
 ``c / TILE_CHAINS``, chain ``c mod TILE_CHAINS``. The ports are given below.
 
 ==============================  =====  ================================================
@@ -1129,16 +1164,18 @@ The placed chains are given below.
 Chains                      Count   Flops
 ==========================  ======  ==========================================
 tile chains                 32      902 and 901 in each tile, then 4 top flops
-top chains                  8       1,153 to 1,270 top flops each
+top chains                  8       1,147 to 1,274 top flops each
 ==========================  ======  ==========================================
 
 The tile's 1,803 flops leave room under the 2,900 at which a third chain
 would be needed. The rest of the top's 9,931 flops are cut into sixteen
 strips of equal count for the eight top chains, and one chain crosses the
 tile row at the east end. The tile's figures are those of tkmu_tile-place-2,
-the top's those of tkmu-route-14, which also has 934 lockup latches, more
-than on the 3.4:1 strip because the gated registers take taps of their
-own.
+the top's those of tkmu-route-15. Ordered by tap and leaf, the top chains
+pass 13 to 17 taps and 79 to 282 leaves each, and the top has 141 lockup
+latches, against 934 in tkmu-route-14, whose chains changed tap wherever
+their place did. The chain order is that of the final netlist, which the
+scan simulation (``make scan-sim``) and the views take.
 
 9. Floorplan
 ============
