@@ -15,15 +15,15 @@ tkmu,timed_endpoints,40751
 tkmu,wire_length_um,734004
 tkmu_tile,bench_event_cycles,330
 tkmu_tile,bench_latency_cycles,308
-tkmu_tile,cell_area_um2,2000.33
+tkmu_tile,cell_area_um2,1988.64
 tkmu_tile,core_area_um2,2802.86
 tkmu_tile,die_area_um2,2802.86
 tkmu_tile,excepted_endpoints,0
 tkmu_tile,exceptions,2
-tkmu_tile,hold_slack_ns,0.006938
+tkmu_tile,hold_slack_ns,0.002979
 tkmu_tile,period_ns,0.693
-tkmu_tile,power_mw,3.86383
-tkmu_tile,setup_slack_ns,0.004848
+tkmu_tile,power_mw,3.85213
+tkmu_tile,setup_slack_ns,0.013659
 tkmu_tile,synth_cells,12744
 tkmu_tile,timed_endpoints,7318
-tkmu_tile,wire_length_um,63653.7
+tkmu_tile,wire_length_um,63605.3

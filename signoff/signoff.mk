@@ -66,14 +66,18 @@ TOP_SCAN_PORTS   = $(shell echo $$(( 16 * $(TILE_CHAINS) + $(TOP_CHAINS) )))
 # compares its freshly written LEF and Liberty with the committed ones.
 # The top's views need its sign-off run. An own check that fails counts as
 # in CI: only while signoff/pending lists it under the key given here.
+# SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv,
+# for commit after a change that moves them.
+SIGNOFF_RECORD   ?=
+
 SIGNOFF_OWN_CHECKS := views check-views-lef check-views-flat check-views-ports:views_ports \
                       floorplan-check route-check check-vt checks lockup-check flat-timing:flat_timing_routed \
                       scan-sim xcheck equiv-tile equiv-top:equiv_top hold-cells
 
 signoff: tile-gds top-gds $(addprefix $(TILE_BUILD)/,$(TILE_VIEW_FILES))
 	@status=0; \
-	$(SIGNOFF) run signoff/tkmu_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tkmu_tile || status=1; \
-	$(SIGNOFF) run signoff/tkmu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tkmu || status=1; \
+	$(SIGNOFF) run signoff/tkmu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tkmu_tile || status=1; \
+	$(SIGNOFF) run signoff/tkmu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tkmu || status=1; \
 	for entry in $(SIGNOFF_OWN_CHECKS); do \
 	    check=$${entry%%:*}; key=$${entry#*:}; \
 	    if $(MAKE) --no-print-directory $$check; then echo "signoff: $$check passed"; \
