@@ -14,7 +14,8 @@ CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
 def bridge_latches(text, pattern):
     """Join each scan lockup latch's output net to its input, where the
-    latch drives scan inputs alone, directly or through buffers. With the
+    latch drives scan inputs alone, directly or through buffers and hold
+    delay cells. With the
     scan enable held at 0 the scan flops ignore those inputs, so the
     function is unchanged."""
     instances = {}
@@ -39,7 +40,7 @@ def bridge_latches(text, pattern):
                 continue
             if pin == "SI" and master.startswith("SDF"):
                 continue
-            if pin == "A" and master.startswith("BUF") and name not in seen:
+            if pin == "A" and master.startswith(("BUF", "HB")) and name not in seen:
                 seen.add(name)
                 if scan_inputs_only(instances[name][1]["Y"][0], name, seen):
                     continue

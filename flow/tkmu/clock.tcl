@@ -76,8 +76,8 @@ set centre_x [expr {([lindex $tile_pin_x 0] + [lindex $tile_pin_x end]) / 2}]
 # Root at the port, with a repeater only where a span exceeds max_span.
 # Without a repeater on the 320 um from the port to the centre, the slew
 # at the centre node reached 328 ps at SS on the mixed layers of
-# tkmu-signoff-10. Held to wide M6 and M7 wire it is 131 ps, so the
-# repeater and its 50 ps are gone.
+# tkmu-signoff-10. Held to M6 and M7 it passes the sign-off's slew checks
+# (tkmu-signoff-16), so the repeater and its 50 ps are gone.
 set max_span 400.0
 set root [flow::clock_buffer clock_root $trunk_cell 1.0 $trunk_y]
 [$root findITerm A] connect $clock_net
@@ -129,13 +129,14 @@ foreach tile $tiles {
 }
 branch 0 [expr {[llength $tiles] - 1}] $feed 0
 
-# The trunk spans up to 330 um between cells, so its nets are routed at
-# twice the width and spacing on M2 to M5, and on M6 and M7, where they
-# run, at 0.16 um, the next width those layers allow, with the wide-wire
-# spacing. The rule is
+# The trunk spans up to 330 um between cells, so its nets take twice the
+# width and spacing. Wider M6 wire (0.16 um) read a third of the thin
+# wire's resistance in the flow's extraction, but the sign-off's
+# extraction reads it as thin, and the tree balanced on the flow's figure
+# then missed hold by 26 ps at FF in the sign-off (tkmu-signoff-16). The rule is
 # given here, ahead of the leaf balance, so that the estimate of the trunk
 # and of its risers to the north band is made for the wires it will have.
-create_ndr -name clock_trunk -width {M2:M5 *2 M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.072}
+create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [$block_db getNets] {
     if {[regexp {^clock_(trunk|branch)_} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]

@@ -178,8 +178,10 @@ proc leaf_latencies {scene skip} {
 # one is given. The count is rounded up from round_up of a cell's delay. A
 # cell that drives a group of registers or a tile itself is the larger
 # one, to keep their clock slew. Each cell stands beside its loads, not at
-# the far end of a long clock wire. Returns the target, the cells added
-# and the nets that they split.
+# the far end of a long clock wire. The lockup latches that a tile's chains
+# launch share the cells of the tile's pin, so that none is left at the
+# far end of a column net (tkmu-signoff-16). Returns the target, the cells
+# added and the nets that they split.
 proc balance_leaves {share pad_cell group_pad_cell pad_delay round_up prefix skip {target {}}} {
     set leaves [leaf_latencies ss $skip]
     set ordered [lsort -real [dict values $leaves]]
@@ -190,11 +192,36 @@ proc balance_leaves {share pad_cell group_pad_cell pad_delay round_up prefix ski
     if {$target eq ""} {
         set target [lindex $ordered [expr {int($share * $last)}]]
     }
-    foreach tile [instances_of tkmu_tile] {
+    set tiles [instances_of tkmu_tile]
+    set latches [dict create]
+    foreach tile $tiles {
+        set net [[$tile findITerm clk] getNet]
+        foreach iterm [$net getITerms] {
+            if {![string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [flow::pin_place $iterm] x y
+            set nearest {}
+            set distance 1e9
+            foreach other $tiles {
+                if {[[$other findITerm clk] getNet] ne $net} {
+                    continue
+                }
+                lassign [flow::pin_place [$other findITerm clk]] tile_x tile_y
+                if {abs($tile_x - $x) + abs($tile_y - $y) < $distance} {
+                    set distance [expr {abs($tile_x - $x) + abs($tile_y - $y)}]
+                    set nearest [$other getName]
+                }
+            }
+            dict lappend latches $nearest [get_pins [[$iterm getInst] getName]/CLK]
+        }
+    }
+    foreach tile $tiles {
         set pin [get_pins [$tile getName]/clk]
         lassign [flow::block_insertion [flow::setting TKMU_TILE_LIB_SS] clk [get_property $pin slew_max]] earliest latest
         set arrival [flow::clock_arrival $pin ss]
-        dict set leaves $pin [expr {([lindex $arrival 0] + [lindex $arrival 1] + $earliest + $latest) / 2}]
+        set key [concat [list $pin] [expr {[dict exists $latches [$tile getName]] ? [dict get $latches [$tile getName]] : {}}]]
+        dict set leaves $key [expr {([lindex $arrival 0] + [lindex $arrival 1] + $earliest + $latest) / 2}]
     }
     foreach inst [get_cells -quiet clock_sram_*] {
         set output [get_pins -of_objects $inst -filter "lib_pin_name == Y"]
