@@ -81,3 +81,7 @@ tkmu_tile-clock-1,d2bfb65,tkmu_tile,signoff,11.0,0.0,4.0,0,0,14209,1987.0,71.8,t
 tkmu_tile-signoff-9,2276fd6,tkmu_tile,signoff,13.7,,3.0,0,0,14230,,,tile of tkmu_tile-clock-1 with the calibrated extraction and ECO hold margin 3 ps; SIGNOFF PASS; 29 passed; hold +4.5 SS +3.0 FF; port skew 21.1 ps; 656 hold cells; 3.85 mW
 tkmu-route-15,1a777a0,tkmu,final,11.8,0.0,5.1,0,0,45281,7368.0,7.39,clock rework: trunk on wide M6 and M7 without repeater; lane and gate taps; routed leaf balance to 75% of leaves; hold repaired once on the routed layout with HB delay cells; chains by tap and leaf (141 lockup latches); 1500 hold + 869 delay cells (9598 in release 1.1); top registers 465.9 to 507.5 ps SS; tile registers 472.8 ps; skew 60.9 / 35.1 ps
 flat-timing-8,1a777a0,tkmu,flat,9.9,,5.4,,,,,,tkmu-route-15 with tkmu_tile-signoff-9; adv +185.9 SS +425.7 FF; R2 to R3 +9.9 SS (was +12.0) +315.2 FF; all paths +9.9 SS +176.1 FF; hold +27.5 SS +5.4 FF; skew 59.1 SS 34.3 FF; both corners pass
+tkmu-signoff-16,1a777a0,tkmu,signoff,,,-26.0,0,,45281,,,layout of tkmu-route-15 with the lockup check of 5c4ce83; stopped in DRC after every other group; FAIL slack (hold FF -26.0 ps on 123 endpoints; TT -17.0) and clocks (slew 64.8 ps TT on 2 lockup latches); the sign-off reads the 0.16 um trunk wire as thin (4278 against 1338 ohm); nothing recorded
+tkmu_tile-signoff-10,2276fd6,tkmu_tile,signoff,13.7,,3.0,0,0,14230,,,tile of tkmu_tile-signoff-9 with --record; SIGNOFF PASS; 28 passed; figures written to runs/signoff.csv
+tkmu-route-16,6314943,tkmu,final,21.5,0.0,2.8,0,0,45475,7477.6,7.50,layout of release 1.2: tkmu-route-15 with the trunk back on the double-width rule and tile-launched lockup latches behind the tile pin's delay cells; 1802 hold + 861 delay cells; top registers 527.9 to 587.8 ps SS; tile registers 541.6 ps; skew 74.2 / 62.4 ps
+flat-timing-9,6314943,tkmu,flat,12.5,,3.5,,,,,,tkmu-route-16 with tkmu_tile-signoff-9; adv +174.2 SS +409.2 FF; R2 to R3 +19.7 SS +317.6 FF; all paths +12.5 SS +195.2 FF; hold +23.5 SS +3.5 FF; skew 71.2 SS 60.2 FF

@@ -82,7 +82,8 @@ are, and the routed balance lands every other leaf within 14 ps of it.
 4. Results
 ==========
 
-The figures of release 1.1 (tkmu-route-14, the layout of tkmu-signoff-15,
+These figures are the flow's, which tkmu-signoff-16 showed to be optimistic
+for this layout's wide trunk (section 5). The figures of release 1.1 (tkmu-route-14, the layout of tkmu-signoff-15,
 read with the kit's rules) and of this run are given below.
 
 =========================================  ==================  ==================
@@ -131,10 +132,14 @@ does not allow to move. The SRAM write pins sit 20 to 37 ps behind their
 lanes at SS after the balance, because the two rounds of delay cells on
 the SRAM buffers overshoot, and they take most of the sector lanes class.
 
-5. Not checked
-==============
+5. Sign-off and what followed
+=============================
 
-The tile's layout and the sign-off of this layout are in
-tkmu_tile-signoff-9 and tkmu-signoff-16. The trials were not signed off.
-Trials 2 to 10 changed several things at a time, so the table does not
-separate each one's share.
+The sign-off of this layout (tkmu-signoff-16) failed hold at FF by 26 ps
+on 123 endpoints and clock slew at TT on two lockup latches. It reads the
+trunk's 0.16 um wire with the resistance of a thin one, three times the
+flow's figure, so every clock figure above is optimistic, and the
+insertion targets that this run seemed to meet are not met. The layout of
+release 1.2 (tkmu-route-16) keeps the trunk on the double-width rule. The
+trials before it were not signed off. Trials 2 to 10 changed several
+things at a time, so the table does not separate each one's share.
