@@ -368,7 +368,8 @@ through it. The faults found, and their fixes, are given below.
        given 328 ps of slew at SS, over the cells' 320 ps limit.
      - high
      - The trunk nets, which reach no register, are held to M6 and M7. The
-       slew at the centre node is 131 ps at SS.
+       slew at the centre node is 310 ps at SS in the flow's timing
+       (tkmu-route-16), under the limit by 10 ps.
      - sign-off ``electrical`` and ``clocks`` (slew), ``make top-clock-paths``
    * - CK2
      - The leaves were balanced on placed estimates, whose routed arrivals
@@ -418,3 +419,19 @@ through it. The faults found, and their fixes, are given below.
      - Each clock gate moves to the centre of its registers before the
        taps are placed.
      - ``final.clock``
+   * - CK8
+     - The trunk on 0.16 um M6 and M7 wire read a third of the thin
+       wire's resistance in the flow's extraction and not in the
+       sign-off's, so the tree balanced on the flow's figures missed hold
+       by 26 ps at FF on 123 endpoints (tkmu-signoff-16).
+     - high
+     - The trunk keeps the double-width rule, which both extractions read
+       alike.
+     - sign-off ``slack`` (hold)
+   * - CK9
+     - A lockup latch launched by a tile stayed on the column node's net
+       when delay cells went in front of the tile pin, and its clock slew
+       reached 64.8 ps at TT against 60 (tkmu-signoff-16).
+     - medium
+     - The latches that a tile launches share the delay cells of its pin.
+     - sign-off ``clocks`` (slew)

@@ -107,7 +107,7 @@ interface description, section 1.
 ========
 
 ``clk`` enters at the west edge and drives an H-tree trunk along the top of
-the south band, on wide M6 and M7 wire, with balanced taps for the sixteen
+the south band, on M6 and M7, with balanced taps for the sixteen
 tile clock pins and for the top's register groups in both bands. After
 routing, the leaves are balanced again on the extracted wires, to the
 arrival that three quarters of them reach, and the tiles are delayed to the
@@ -119,25 +119,25 @@ The chip's clock tree sees ``clk`` as one pin with the insertion given
 below. The chip must balance that pin so that the mean arrival at the top's
 registers lines up with the clock of the chip's own registers on the
 sector, muon and output interfaces, because every port budget of section 4
-counts from that mean. The figures are those of run tkmu-route-15, the
+counts from that mean. The figures are those of run tkmu-route-16, the
 layout of release 1.2, from ``clk`` to the clock pins, in the flow's own
 timing of its extraction, midway between early and late arrival. The
 flow's extraction is calibrated to the sign-off's (extraction-1), and the
 sign-off's mean over all clock sinks is given in section 9.
 
 =================================  ===========================  ===========================
-Sinks (run tkmu-route-15)          SS, mean (range)             FF, mean (range)
+Sinks (run tkmu-route-16)          SS, mean (range)             FF, mean (range)
 =================================  ===========================  ===========================
-top registers                      479.6 ps (465.9 to 507.5)    310.2 ps (297.0 to 331.3)
-tile registers                     472.8 ps (446.6 to 500.9)    312.8 ps (296.2 to 331.0)
-SRAM clock pins                    478.2 ps (467.9 to 487.6)    306.7 ps (300.3 to 314.1)
-output registers                   480.9 ps (480.3 to 481.7)    302.0 ps (301.1 to 302.5)
-skew across the hierarchy          60.9 ps                      35.1 ps
+top registers                      547.9 ps (527.9 to 587.8)    388.0 ps (369.8 to 429.7)
+tile registers                     541.6 ps (513.6 to 579.6)    387.5 ps (367.4 to 419.3)
+SRAM clock pins                    549.3 ps (539.6 to 560.2)    382.6 ps (375.5 to 387.6)
+output registers                   550.4 ps (549.7 to 551.0)    372.7 ps (371.8 to 373.4)
+skew across the hierarchy          74.2 ps                      62.4 ps
 =================================  ===========================  ===========================
 
 Release 1.1 put the top's registers at 513.6 ps and the tiles' at 529.8 ps
 at SS, read with the kit's extraction rules, about 7% faster than the
-sign-off. The Liberty views carry the insertion on ``clk`` in their arcs,
+sign-off, or 542.1 ps for the top's registers with the calibrated rules. The Liberty views carry the insertion on ``clk`` in their arcs,
 so a chip that times the block with them needs no separate latency for it.
 
 4. Port timing
@@ -281,14 +281,14 @@ held within the chip's own budget.
 
 Every flop is a scan flop. The block has 40 chains, each with its own
 ``scan_in`` and ``scan_out`` port, as given below (the specification,
-section 8.2). The lengths are those of tkmu-route-15, the layout of
+section 8.2). The lengths are those of tkmu-route-16, the layout of
 release 1.2, from the shift simulation of ``make scan-sim`` on that layout.
 The top's chains are stitched by placement in every layout, and stitched
 again by clock tap and leaf once the tree is built, so their order differs
 from release 1.1.
 
 ============  =================  ===========================================
-Ports ``c``   Chain              Flops (tkmu-route-15)
+Ports ``c``   Chain              Flops (tkmu-route-16)
 ============  =================  ===========================================
 0 to 31       tile ``c / 2``,    905 or 906, of which 4 are top flops at the
               chain ``c mod 2``  west end
@@ -301,7 +301,7 @@ tail of four top flops at the west end. Where a chain passes from one
 clock tap to another or leaves a tile, a lockup latch (``DLLx1``, open
 while its clock is low) holds the shifted bit for half a cycle, so shift
 hold does not rest on the skew between the taps. The latches add no shift
-cycle, and tkmu-route-15 has 141 of them (934 in release 1.1). Some chains
+cycle, and tkmu-route-16 has 141 of them (934 in release 1.1). Some chains
 invert (scan-sim-1), so the order and polarity of every chain must be taken
 from the delivered netlist.
 
