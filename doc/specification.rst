@@ -1038,8 +1038,9 @@ of them arrive by 548 ps, and the budget below allows that. The target of
 M7 (0.16 um) read a third of the resistance in the flow's extraction, and
 the flow then put the tiles' registers at 473 ps, but the sign-off's
 extraction reads that wire as thin, and its timing failed hold by 26 ps at
-FF (tkmu-signoff-16). A repeater halfway on the root's wire would save
-about 20 ps. The flow's extraction is calibrated to the sign-off's
+FF (tkmu-signoff-16). A repeater halfway on the root's wire, tried on
+tkmu-route-16, put the centre node 23 ps later and the tiles' registers at
+558.0 ps. The flow's extraction is calibrated to the sign-off's
 (extraction-1), so the flow's figures and the sign-off's agree to about 1%
 on this trunk.
 

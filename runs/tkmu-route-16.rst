@@ -84,9 +84,11 @@ Two do not.
   (tkmu_tile-clock-1); and the balance's target moved from the latest tile
   to the arrival of three quarters of the top's leaves (tkmu-route-15).
   With the calibrated extraction, release 1.1 read 542.1 ps for its top
-  registers, so the insertion is about that of release 1.1. A repeater
-  halfway on the root's wire would save about 20 ps, and a shorter path
-  from the column nodes to the top's leaves more. Neither was tried.
+  registers, so the insertion is about that of release 1.1. A trial with a
+  repeater halfway on the root's wire (``max_span`` 300 um, otherwise this
+  commit) put the centre node 23 ps later (162.0 against 139.4 ps) and
+  the tiles' registers at 558.0 ps, so the repeater stays out. A shorter
+  path from the column nodes to the top's leaves was not tried.
 
 4. Not checked
 ==============
