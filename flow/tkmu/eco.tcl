@@ -140,6 +140,31 @@ puts [format "eco: clock sinks' mean %.1f ps at SS, %d leaves with port register
 set port_pads 0
 
 # =============================================================================
+# Input hold against the sign-off's reference
+# =============================================================================
+
+# The port budgets count from the register whose clock lies nearest the
+# mean. With both corners loaded that register is chosen for both, while
+# the sign-off times one corner at a time and chooses the one nearest the
+# FF mean at FF. On release 1.2's first build it read input hold at FF up
+# to 8 ps worse than this session, and failed by 5.2 ps on 35 inputs. Every
+# input path with less than port_hold_margin at FF here therefore gets
+# about 7 ps more: the delay cell that drives its register grows one size,
+# or a new one goes in where none does.
+set port_hold_margin 8.0
+set port_hold_cell   HB1xp67_ASAP7_75t_R
+set port_holds {}
+set_mode func
+foreach path [find_timing_paths -path_delay min -scene ff -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $port_hold_margin] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[string match sec* $start] || [string match mu_* $start]} {
+        lappend port_holds [get_property $path endpoint]
+    }
+}
+puts "eco: [llength $port_holds] input paths under $port_hold_margin ps of hold at FF"
+
+# =============================================================================
 # Input port nets
 # =============================================================================
 
@@ -194,6 +219,7 @@ set report [file join $reports eco.rpt]
 
 # Nothing misses and nothing is asked: the routed layout passes unchanged
 if {[misses $scenes setup] + [misses $scenes hold] == 0 && $edits eq "" && [dict size $early_pins] == 0
+    && [llength $port_holds] == 0
     && [llength $port_moves] == 0} {
     foreach suffix {odb def} {
         file copy -force [flow::build_path route.$suffix] [flow::build_path eco.$suffix]
@@ -290,6 +316,23 @@ foreach move $port_moves {
     puts [format "eco: %s of %s (%.1f um) to its pin" $name $port [expr {$length / 1000.0}]]
 }
 
+# Hold repair may use the kit's delay cells, as in the routed stage
+unset_dont_use [get_lib_cells $hold_delay_cells]
+set port_hold_count 0
+set port_hold_sized 0
+foreach pin $port_holds {
+    set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    if {[regexp {^HB([1-3])xp67_ASAP7_75t_R$} [[$driver getMaster] getName] -> size]} {
+        $driver swapMaster [[ord::get_db] findMaster HB[expr {$size + 1}]xp67_ASAP7_75t_R]
+        incr port_hold_sized
+        continue
+    }
+    incr port_hold_count
+    insert_buffer -buffer_cell $port_hold_cell -load_pins [list $pin] \
+        -buffer_name hold_port_$port_hold_count -net_name hold_port_net_$port_hold_count
+}
+puts "eco: $port_hold_sized delay cells one size up and $port_hold_count added on input paths"
+
 # Sizing first, buffering only for what sizing leaves
 if {[misses $scenes setup] && ![flow::tool_step eco_setup_repair]} {
     repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -setup_margin $eco_setup_margin
@@ -297,8 +340,6 @@ if {[misses $scenes setup] && ![flow::tool_step eco_setup_repair]} {
         repair_timing -setup -skip_gate_cloning -skip_pin_swap -setup_margin $eco_setup_margin
     }
 }
-# Hold repair may use the kit's delay cells, as in the routed stage
-unset_dont_use [get_lib_cells $hold_delay_cells]
 if {[misses $scenes hold] && ![flow::tool_step eco_hold_repair]} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 }
