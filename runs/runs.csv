@@ -83,5 +83,5 @@ tkmu-route-15,1a777a0,tkmu,final,11.8,0.0,5.1,0,0,45281,7368.0,7.39,clock rework
 flat-timing-8,1a777a0,tkmu,flat,9.9,,5.4,,,,,,tkmu-route-15 with tkmu_tile-signoff-9; adv +185.9 SS +425.7 FF; R2 to R3 +9.9 SS (was +12.0) +315.2 FF; all paths +9.9 SS +176.1 FF; hold +27.5 SS +5.4 FF; skew 59.1 SS 34.3 FF; both corners pass
 tkmu-signoff-16,1a777a0,tkmu,signoff,,,-26.0,0,,45281,,,layout of tkmu-route-15 with the lockup check of 5c4ce83; stopped in DRC after every other group; FAIL slack (hold FF -26.0 ps on 123 endpoints; TT -17.0) and clocks (slew 64.8 ps TT on 2 lockup latches); the sign-off reads the 0.16 um trunk wire as thin (4278 against 1338 ohm); nothing recorded
 tkmu_tile-signoff-10,2276fd6,tkmu_tile,signoff,13.7,,3.0,0,0,14230,,,tile of tkmu_tile-signoff-9 with --record; SIGNOFF PASS; 28 passed; figures written to runs/signoff.csv
-tkmu-route-16,6314943,tkmu,final,21.5,0.0,2.8,0,0,45475,7477.6,7.50,layout of release 1.2: tkmu-route-15 with the trunk back on the double-width rule and tile-launched lockup latches behind the tile pin's delay cells; 1802 hold + 861 delay cells; top registers 527.9 to 587.8 ps SS; tile registers 541.6 ps; skew 74.2 / 62.4 ps
+tkmu-route-16,5ea456b,tkmu,final,21.5,0.0,3.4,0,0,45562,7487.0,7.51,layout of release 1.2: tkmu-route-15 with the trunk back on the double-width rule and tile-launched lockup latches behind the tile pin's delay cells; ECO stage adds about 7 ps to input paths under 8 ps of hold at FF (290 cells up a size; 131 added); 1889 hold + 861 delay cells; top registers 527.9 to 587.8 ps SS; tile registers 541.6 ps; skew 74.2 / 62.4 ps
 flat-timing-9,6314943,tkmu,flat,12.5,,3.5,,,,,,tkmu-route-16 with tkmu_tile-signoff-9; adv +174.2 SS +409.2 FF; R2 to R3 +19.7 SS +317.6 FF; all paths +12.5 SS +195.2 FF; hold +23.5 SS +3.5 FF; skew 71.2 SS 60.2 FF

@@ -5,14 +5,21 @@ tkmu-route-16 : the layout of release 1.2
 1. Run
 ======
 
-``make top-final`` on the make files' four threads at commit 6314943 (RTL
+``make top-final`` on the make files' four threads at commit 5ea456b (RTL
 c73d7ea), with the tile views of tkmu_tile-signoff-9 and the flow's
 calibrated extraction. It is the layout of tkmu-route-15 with two changes,
 made after that layout failed its sign-off (tkmu-signoff-16). The trunk is
 back on the double-width rule of release 1.1, which both extractions read
 alike, on M6 and M7 and without the repeater, and the lockup latches that
-a tile's chains launch share the delay cells of the tile's pin. The clean
-rebuild of release 1.2 makes the same layout (release-1.2).
+a tile's chains launch share the delay cells of the tile's pin. A first
+clean build of this layout at 6314943 failed the sign-off's hold at FF by
+5.2 ps on 35 input paths, which the flow had put at +2.8 ps or more. With
+both corners loaded, the flow takes the port reference register that lies
+nearest the mean at both corners, while the sign-off's FF run takes the
+one nearest the FF mean. The ECO stage at 5ea456b therefore gives every
+input path under 8 ps of hold at FF about 7 ps more: 290 delay cells one
+size up, and 131 new ones where the register had none. The clean rebuild
+of release 1.2 makes this layout (release-1.2).
 
 2. Results
 ==========
@@ -25,47 +32,48 @@ between early and late arrival for the clock.
 =========================================  ==================  ==================
 Figure                                     release 1.1         tkmu-route-16
 =========================================  ==================  ==================
-hold cells                                 9,179               1,802
+hold cells                                 9,179               1,889
 clock delay cells                          413 (+6 ECO)        861
-hold and delay cells                       9,598               2,663
+hold and delay cells                       9,598               2,750
 lockup latches                             934                 141
-placed cells, no fill or taps              54,148              45,475
+placed cells, no fill or taps              54,148              45,562
 top registers                              481.4 to 586.8      527.9 to 587.8
 top registers, earliest to latest          105.4               59.9
 top registers' mean                        513.6 (542.1)       547.9
 tile registers' mean                       529.8               541.6
 skew across the hierarchy, SS / FF         105.4 / 86.6        74.2 / 62.4
 setup, function, SS (flip-flops) / FF      +12.1 / +132.0      +21.5 / +180.3
-hold, function, SS / FF                    +37.4 / +7.7        +22.9 / +2.8
-hold, shift, SS / FF                       +31.2 / +3.6        +22.9 / +2.8
+hold, function, SS / FF                    +37.4 / +7.7        +25.6 / +5.1
+hold, shift, SS / FF                       +31.2 / +3.6        +25.6 / +3.4
 =========================================  ==================  ==================
 
-Flat timing of both levels (flat-timing-9) gives R2 to R3 +19.7 ps and adv
-+174.2 ps at SS, all paths +12.5 ps setup at SS and +3.5 ps hold at FF,
-and 71.2 and 60.2 ps of skew across the hierarchy at SS and FF.
+Flat timing of both levels on the layout of 6314943 (flat-timing-9) gives
+R2 to R3 +19.7 ps and adv +174.2 ps at SS, all paths +12.5 ps setup at SS
+and +3.5 ps hold at FF, and 71.2 and 60.2 ps of skew across the hierarchy
+at SS and FF. The ECO stage's input cells change none of these clocks.
 
 The hold cells by class and by the scene that calls for them
-(``make top-hold-cells``) are given below. Of the 1,802, 1,742 are the
+(``make top-hold-cells``) are given below. Of the 1,889, 1,812 are the
 kit's delay cells (``HB1xp67`` to ``HB4xp67``).
 
 ==================  ===========  =======  =======  =======  ========  ========  =======
 Class               release 1.1  now      func SS  func FF  shift SS  shift FF  padding
 ==================  ===========  =======  =======  =======  ========  ========  =======
-sector inputs       2,748        798      687      108      0         0         3
+sector inputs       2,748        887      858      27       0         0         2
 sector lanes        2,033        604      0        595      0         0         9
 sort chain          1,368        69       0        19       0         0         50
 FIFO scan           707          8        0        0        0         8         0
-muon inputs         336          113      96       17       0         0         0
+muon inputs         336          111      101      10       0         0         0
 merge and output    831          144      0        71       0         0         73
 other scan          340          18       0        0        3         6         9
 other               816          48       0        11       0         0         37
-total               9,179        1,802    783      821      3         14        181
+total               9,179        1,889    959      733      3         14        180
 ==================  ===========  =======  =======  =======  ========  ========  =======
 
 3. Targets
 ==========
 
-The hold and delay cells (2,663 against at most 3,000) and the skew across
+The hold and delay cells (2,750 against at most 3,000) and the skew across
 the hierarchy (74.2 and 62.4 ps against at most 80) meet their targets.
 Two do not.
 
@@ -95,5 +103,5 @@ Two do not.
 
 The layout's sign-off is that of release 1.2 (tkmu-signoff-17). The hold
 margins fell, as the hold cells that padded ends which met hold are gone:
-function hold at SS from +37.4 to +22.9 ps and at FF from +7.7 to +2.8 ps
+function hold at SS from +37.4 to +25.6 ps and at FF from +7.7 to +5.1 ps
 in the flow's timing.
