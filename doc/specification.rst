@@ -1010,7 +1010,11 @@ was calibrated (extraction-1). Hold repair may use the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``, RVT), which give an ``HB4xp67`` about 35 ps at
 FF for the area of a ``BUFx4``, which gives 18. The ECO stage still gives a
 delay cell to any port register that leads the mean clock arrival by over
-20 ps at SS.
+20 ps at SS. It also gives every input path under 8 ps of hold at FF about
+7 ps more, because the flow times both corners at once and takes the port
+reference register nearest the mean at both, while the sign-off's FF run
+takes the one nearest the FF mean and read input hold up to 8 ps worse
+(tkmu-route-16).
 
 The insertion is set by the strip. Every sink lies about 640 um of trunk
 from the port at the west end, 320 um to the centre and up to 320 um more
