@@ -12,12 +12,15 @@ places as a macro. It contains sixteen copies of the hardened tile
 (1.443 GHz), and one supply pair, ``VDD`` and ``VSS``. It uses the routing
 layers M1 to M7, and the chip may route over it on M8 and above.
 
-These notes describe release 1.1, commit 271c642, whose sign-off is
-recorded in run release-1.1. Both levels pass the sign-off command there,
-and every own check passes. Release 1.1 differs from release 1.0
-(788d0a8) only in the top's layout, whose ECO stage moves the first buffer
-of every long input port net to its pin, so that the top's Liberty reads
-input hold within 0.9 ps of the sign-off (section 9.2).
+These notes describe release 1.2, commit 5ea456b, whose sign-off is
+recorded in run release-1.2. Release 1.2 keeps the RTL, outline, pins and
+port contract of release 1.1 (271c642) and changes the clock structure,
+the flow and the constraints: the top's tree is balanced again after
+routing, hold is repaired once on the routed layout, the scan chains are
+ordered by clock tap after the tree, and the tile's tree is shorter
+(section 3 and the specification, section 8). The block's clock insertion,
+chain order and lockup latches therefore differ from release 1.1, and a
+chip that takes release 1.2 must take its views and netlist as a set.
 
 The block is a strip of 4:1. The tracker link layer on the south edge and
 the global-trigger interface on the north edge set its height, and its
