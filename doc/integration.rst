@@ -400,10 +400,10 @@ after the parasitics, because the reference moves with the clock arrival
 9.2 View checks
 ---------------
 
-Timed under the sign-off's port constraints, the top's Liberty view reads
-at most 0.5 ps more setup slack than the sign-off at any port, and at most
-0.9 ps more input hold slack (0.9, 0.7 and 0.6 ps at SS, TT and FF,
-views-4). The model gives each input the whole load of its routed net as
+Timed under the sign-off's port constraints, the top's Liberty view of
+release 1.2 reads at most 0.6 ps more setup slack than the sign-off at any
+port, and at most 0.5 ps more input hold slack (release-1.2). Release 1.1
+read 0.5 and 0.9 ps (views-4). The model gives each input the whole load of its routed net as
 pin capacitance, so an outside driver reads slower on a long port net than
 on the resistive wire, and the data arrives later. In release 1.0 this
 read up to 6.6 ps more input hold on ``sec5_data[54]``, whose port net had
@@ -431,17 +431,17 @@ Target                   Check
 ``check-views-test``     each check above run on a damaged input, where it must fail
 =======================  ===================================================================
 
-Run views-4 made these checks on the layout of release 1.1, with the
-results given below.
+The ``make signoff`` of release 1.2 made these checks on its layouts, with
+the results given below.
 
 =====================  ==========================================================
-Check                  Result (views-4)
+Check                  Result (release-1.2)
 =====================  ==========================================================
 LEF                    pass on both levels (32 items on the tile, 35 on the top)
-flat                   pass, the tile's model at most 1.1 ps better on setup and
-                       1.7 ps on hold, over 6,112 tile pins at SS and FF
-ports, setup           pass, the model at most 0.5 ps better
-ports, input hold      pass, the model at most 0.9 ps better
+flat                   pass, the tile's model at most 2.0 ps better on setup and
+                       2.7 ps on hold, over 6,112 tile pins at SS and FF
+ports, setup           pass, the model at most 0.6 ps better
+ports, input hold      pass, the model at most 0.5 ps better
 damaged inputs         each check failed as it must (views-1)
 =====================  ==========================================================
 
@@ -451,7 +451,7 @@ The items below were not checked.
   cannot show an error of the tile's extraction, and the tile's Liberty was
   not compared with a sign-off of the tile.
 - The DRC of the top's GDS, flat timing, scan shift and the equivalence
-  proof were not part of views-4. Their results for a given layout are in
+  proof are not part of these checks. Their results for a given layout are in
   its own run records in ``runs/``.
 - The SRAMs are empty in the GDS, and their timing is typical only
   (section 8).
