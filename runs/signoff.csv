@@ -1,18 +1,18 @@
 name,figure,value
 tkmu,bench_event_cycles,330
 tkmu,bench_latency_cycles,308
-tkmu,cell_area_um2,8314.52
+tkmu,cell_area_um2,7486.98
 tkmu,core_area_um2,102023
 tkmu,die_area_um2,102195
-tkmu,excepted_endpoints,10903
+tkmu,excepted_endpoints,10110
 tkmu,exceptions,5
-tkmu,hold_slack_ns,0.003336
+tkmu,hold_slack_ns,0.000658
 tkmu,period_ns,0.693
-tkmu,power_mw,165.104
-tkmu,setup_slack_ns,0.005314
-tkmu,synth_cells,31514
-tkmu,timed_endpoints,40751
-tkmu,wire_length_um,734004
+tkmu,power_mw,164.849
+tkmu,setup_slack_ns,0.014217
+tkmu,synth_cells,31565
+tkmu,timed_endpoints,39958
+tkmu,wire_length_um,733290
 tkmu_tile,bench_event_cycles,330
 tkmu_tile,bench_latency_cycles,308
 tkmu_tile,cell_area_um2,1988.64
