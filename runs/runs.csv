@@ -85,3 +85,8 @@ tkmu-signoff-16,1a777a0,tkmu,signoff,,,-26.0,0,,45281,,,layout of tkmu-route-15 
 tkmu_tile-signoff-10,2276fd6,tkmu_tile,signoff,13.7,,3.0,0,0,14230,,,tile of tkmu_tile-signoff-9 with --record; SIGNOFF PASS; 28 passed; figures written to runs/signoff.csv
 tkmu-route-16,5ea456b,tkmu,final,21.5,0.0,3.4,0,0,45562,7487.0,7.51,layout of release 1.2: tkmu-route-15 with the trunk back on the double-width rule and tile-launched lockup latches behind the tile pin's delay cells; ECO stage adds about 7 ps to input paths under 8 ps of hold at FF (290 cells up a size; 131 added); 1889 hold + 861 delay cells; top registers 527.9 to 587.8 ps SS; tile registers 541.6 ps; skew 74.2 / 62.4 ps
 flat-timing-9,6314943,tkmu,flat,12.5,,3.5,,,,,,tkmu-route-16 with tkmu_tile-signoff-9; adv +174.2 SS +409.2 FF; R2 to R3 +19.7 SS +317.6 FF; all paths +12.5 SS +195.2 FF; hold +23.5 SS +3.5 FF; skew 71.2 SS 60.2 FF
+tkmu_tile-signoff-11,5ea456b,tkmu_tile,signoff,13.7,,3.0,0,0,14230,,,release 1.2 make signoff on a clean checkout with --record; final.def equal to tkmu_tile-signoff-9; SIGNOFF PASS; 28 passed; record written
+tkmu-signoff-17,5ea456b,tkmu,signoff,14.2,,0.7,0,0,45562,,,release 1.2 make signoff on a clean checkout with --record; layout of tkmu-route-16; SIGNOFF PASS; 29 passed; hold FF +0.7 (sec1_data[57]); port skew 18.1 ps; clock slew 26.2 ps TT; IR 1.56%; 164.8 mW; record written
+tkmu_tile-release-3,5ea456b,tkmu_tile,release,13.7,,3.0,0,0,14230,,,signoff run --release after release 1.2 make signoff; SIGNOFF PASS; 29 passed
+tkmu-release-3,5ea456b,tkmu,release,14.2,,0.7,0,0,45562,,,signoff run --release after release 1.2 make signoff; SIGNOFF PASS; 30 passed (record included)
+release-1.2,5ea456b,both,release,,,,,,,,,clean checkout; make signoff with --record 68 min; both levels SIGNOFF PASS; every own check passes; signoff/pending empty; release runs pass; 2750 hold and delay cells (9598); skew 71.2/60.2 ps; tile insertion 541.6 ps and top spread 59.9 ps missed
