@@ -1305,6 +1305,81 @@ The static IR limit of 3% per rail is split between the levels, because
 their drops add. The top takes 2.0% and the tile 1.0%, with each SRAM taken
 as 1.5 mW.
 
+9.6 Spare cells
+---------------
+
+A change after the base layers are fixed is made in the metal layers only
+(integration notes, section 10), so it can use only cells that are already
+placed. Both levels therefore carry groups of spare cells, placed among the
+registers and tied off. Every spare is of a type that the design already
+uses, in the flavour and size that a change of a few gates takes. A group
+contains the cells below (``flow/lib/spares.tsv``).
+
+=====  ======================  ===========================================
+Kind   Cell                    Count in a group
+=====  ======================  ===========================================
+flop   ``SDFHx1_ASAP7_75t_R``  2
+gate   ``ICGx2_ASAP7_75t_L``   1, in every fourth group (index 0, 4, 8 ...)
+nand   ``NAND2x1_ASAP7_75t_R`` 2
+nor    ``NOR2x1_ASAP7_75t_R``  2
+inv    ``INVx2_ASAP7_75t_R``   2
+aoi    ``AOI21x1_ASAP7_75t_R`` 1
+oai    ``OAI21x1_ASAP7_75t_R`` 1
+xor    ``XOR2x1_ASAP7_75t_R``  1
+xnor   ``XNOR2x1_ASAP7_75t_R`` 1
+buf    ``BUFx4_ASAP7_75t_R``   1
+delay  ``HB2xp67_ASAP7_75t_R`` 1
+tie    ``TIELOx1_ASAP7_75t_R`` one for every 8 tied pins of the group
+=====  ======================  ===========================================
+
+The kit has no multiplexer cell. A 2:1 multiplexer is built from one group
+as INV(AOI21(a, s, NOR2(s, INV(b)))). The inverter pair also serves as a
+buffer or an inversion of a net, and the delay cell mends a hold miss.
+
+Groups are placed after the first global placement, at sites chosen over
+the level's registers. Each site is a register's place, and the sites are
+taken one at a time, each covering the most registers that no earlier site
+covers within a reach of 13 um in the tile and 18 um at the top
+(``flow/lib/spare_sites.py``). The cells of a group are set in two rows at
+the site and legalized with the rest. Every register must then lie within
+15 um of a complete group in the tile and 20 um at the top (Manhattan
+distance, cell centre to the mean of the group's cell centres), which leaves
+about 2 um for legalization and repair. The reach sets the number of
+groups, and the area follows from it. Both levels must carry at least 1% of
+their standard-cell area in spares, so that a change of a few gates finds
+every cell type within reach of the registers that it touches.
+
+A group belongs to a band by its place. The tile has one band (``slot``),
+along its slot pipeline. The top has three: ``west`` (west of the first
+tile, clock, reset and scan entry), ``south`` (sector lanes, collection,
+replay and the broadcast spine) and ``north`` (muon lane, FIFO,
+configuration, load bus, insertion chains, result bus, merge and output).
+The channels between tiles hold no rows (section 9.1), so no spare can
+stand there. Spares are named ``spare_BAND_NNN_KINDk``, where ``NNN`` is
+the group's index in its level.
+
+Every spare input is tied low by a tie cell of its own group, which drives
+at most eight pins, and no spare output has a load, with the exceptions
+below for the flops. A spare flop has its data input tied low and its clock
+pin on the clock net of the register nearest to the group, so that the tree
+puts it on a leaf beside that register (in the tile, behind that
+register's clock gate). Its scan enable is on ``scan_en``, and its scan
+input and output are in the scan chains, which are stitched after the
+spares are placed. A flop that a change takes therefore needs no new clock
+cell and stays scanned. Chains stay under 1,500 flops with the spares. The
+spare clock gate has every input tied, its clock pin too, and a change
+connects its clock to a leaf.
+
+The spares are kept as follows. Synthesis never sees them, because they are
+made in the layout. Every spare but the flops, every tie cell and every tie
+net is held (dont_touch) from insertion on, so that timing repair neither
+sizes, buffers nor removes them and the tree builder does not use them. The
+tree builder stops on a held flop, so the spare flops are held from the end
+of the clock tree stage, once they are on their leaves and chains. The
+detailed placer only legalizes them, and the ECO stage locks every cell that
+it does not change. The spare check (``make spare-check``) confirms all of
+this on the final layout of each level.
+
 10. Timing budgets
 ==================
 

@@ -25,7 +25,8 @@ TOP_SOURCES      := $(TOP_RTL)/tkmu_pkg.sv \
                     $(filter-out $(TOP_RTL)/tkmu_pkg.sv $(TOP_RTL)/tkmu_slot%,$(sort $(wildcard $(TOP_RTL)/*.sv)))
 TOP_FUNC_SDC     := constraints/tkmu.func.sdc
 TOP_SHIFT_SDC    := constraints/tkmu.shift.sdc
-TOP_LIBRARY      := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk flow/lib/rc_factors.tsv
+TOP_LIBRARY      := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk flow/lib/rc_factors.tsv \
+                    flow/lib/spares.tsv flow/lib/spare_sites.py
 TOP_SETUP        := $(TOP_FLOW)/setup.tcl $(TOP_LIBRARY) $(TOP_TOOL_HOOK)
 TOP_KIT_WORDS    := $(ASAP7_VTS) $(KIT_DONT_USE) $(TOP_THREADS)
 

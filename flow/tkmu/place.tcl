@@ -43,6 +43,20 @@ foreach region $regions {
 }
 global_placement -timing_driven -incremental -density $density
 
+# Spare groups join the chains, so they go in ahead of the stitch. A
+# group's band follows from its place: west of the first tile, or south
+# or north of the tile row.
+set tile_x0 [microns [$tile_box xMin]]
+set tile_y0 [microns [$tile_box yMin]]
+proc spare_band {tile_x0 tile_y0 x y} {
+    if {$x < $tile_x0} {
+        return west
+    }
+    return [expr {$y < $tile_y0 ? "south" : "north"}]
+}
+flow::insert_spares $spare_plan [flow::flops {^SDFH}] $spare_reach [list spare_band $tile_x0 $tile_y0] \
+    [flow::port_net scan_en]
+
 # Scan chains by place, ahead of repair so that their long hops get buffers
 set lengths [stitch_top_chains $tile_chains $top_chains $tail_length $split_y]
 puts "place: top scan chains of [join $lengths {, }] flops"

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
-foreach part {design floorplan grid scan reports} {
+foreach part {design floorplan grid scan reports spares} {
     source [file join $flow_lib $part.tcl]
 }
 
@@ -83,6 +83,15 @@ set south_units {g_sector*.u_lane.* g_sector*.u_sram.* u_collect.* u_replay.* u_
 set north_units {u_muon_lane.* u_config.* u_fifo.* u_loader.* g_load*.u_stage.* g_chain*.u_stage.*
                  u_merge.* u_result_bus.* u_output.* u_status.*}
 set vt_pattern {_ASAP7_75t_(SL|L|R)$}
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# Every register must lie within 20 um of a spare group. Groups are
+# placed at 18 um, which leaves 2 um for legalization and repair.
+set spare_plan  [file join $flow_lib spares.tsv]
+set spare_reach 18.0
 
 # =============================================================================
 # Macro views and queries

@@ -22,7 +22,8 @@ TILE_SOURCES     := $(TILE_RTL)/tkmu_pkg.sv $(TILE_RTL)/tkmu_clock_gate.sv \
 TILE_FUNC_SDC    := constraints/tkmu_tile.func.sdc
 TILE_SHIFT_SDC   := constraints/tkmu_tile.shift.sdc
 TILE_RCX         := $(FLOW_RCX_RULES)
-TILE_LIBRARY     := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk flow/lib/rc_factors.tsv
+TILE_LIBRARY     := $(sort $(wildcard flow/lib/*.tcl)) flow/lib/asap7.mk flow/lib/rc_factors.tsv \
+                    flow/lib/spares.tsv flow/lib/spare_sites.py
 TILE_SETUP       := $(TILE_FLOW)/setup.tcl $(TILE_LIBRARY)
 TILE_KIT_WORDS   := $(ASAP7_VTS) $(KIT_DONT_USE) $(TILE_THREADS)
 

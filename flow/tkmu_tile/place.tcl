@@ -17,6 +17,10 @@ flow::tool_hook
 
 global_placement -timing_driven -density $density
 
+# Spare groups join the chains, so they go in ahead of the stitch
+flow::insert_spares $spare_plan [flow::flops $scan_pattern] $spare_reach {apply {{x y} {return slot}}} \
+    [flow::port_net scan_en]
+
 set lengths [flow::stitch_scan_chains $scan_pattern SI QN scan_in scan_out]
 puts "place: scan chains of [join $lengths {, }] flops"
 foreach length $lengths {

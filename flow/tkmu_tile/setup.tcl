@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
-foreach part {design floorplan grid scan reports} {
+foreach part {design floorplan grid scan reports spares} {
     source [file join $flow_lib $part.tcl]
 }
 
@@ -80,6 +80,15 @@ set scan_pattern  {^SDFHx[0-9]+_ASAP7_75t_[A-Z]+$}
 
 set density    0.72
 set vt_pattern {_ASAP7_75t_(SL|L|R)$}
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# Every register must lie within 15 um of a spare group. Groups are
+# placed at 13 um, which leaves 2 um for legalization and repair.
+set spare_plan  [file join $flow_lib spares.tsv]
+set spare_reach 13.0
 
 # =============================================================================
 # Repair after the tree
