@@ -27,7 +27,7 @@ proc flow::spare_plan {path} {
 proc flow::input_pins {master} {
     set pins {}
     foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
             lappend pins [$mterm getName]
         }
     }
