@@ -435,3 +435,72 @@ through it. The faults found, and their fixes, are given below.
      - medium
      - The latches that a tile launches share the delay cells of its pin.
      - sign-off ``clocks`` (slew)
+
+7. Spare cell review
+====================
+
+The spare plan of release 1.3 (specification, section 9.6) was reviewed by
+working its failing cases through the flow of each level. The cases and
+their fixes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - A flow step removes, merges or resizes a spare. Synthesis sweeps
+       cells without loads, repair sizes and removes buffers, and the tree
+       builder takes free buffers and gates.
+     - high
+     - The spares are made in the layout after synthesis. Every spare but
+       the flops, every tie cell and every tie net is held from insertion
+       on, and the flops from the end of the tree stage. The placer only
+       legalizes them.
+     - ``make spare-check`` (master of each kind, complete groups)
+   * - SP2
+     - One tie cell for a whole group would drive 24 to 27 pins over about
+       5 um, and a tie shared by two groups would join them, so that a
+       change in one moves the other's wiring.
+     - low
+     - A tie cell drives at most eight pins, all of its own group.
+     - ``make spare-check`` (tie loads)
+   * - SP3
+     - A spare flop moves a leaf's balance or breaks a chain. A flop on a
+       leaf of its own, or far from its leaf, would set a late leaf, and a
+       flop outside the chains could not be scanned once a change takes
+       it.
+     - medium
+     - A spare flop takes the clock of the register nearest to its group,
+       so the tree puts it on that register's leaf. The chains are
+       stitched after the spares are placed, and the top's chains are
+       ordered by leaf after the tree, as before.
+     - ``make spare-check`` (flop clock and chain), ``make scan-sim``,
+       sign-off ``clocks``
+   * - SP4
+     - A group out of reach of the logic that it may serve. A fixed grid
+       leaves groups in rows without logic and registers far from any
+       group, and legalization moves a group's cells.
+     - medium
+     - Sites are registers' places, taken until every register is within
+       the reach, which lies 2 um inside the level's target.
+     - ``make spare-check`` (worst register distance)
+   * - SP5
+     - A spare in a channel between tiles would be out of reach of both
+       bands and would take the channel's tracks.
+     - low
+     - The channels hold no rows (section 9.1), and every site is a
+       register's place in a band.
+     - ``make spare-check`` (band by place)
+   * - SP6
+     - A spare flop or clock gate with an open clock pin. The first
+       insertion connected only pins of the signal type, and the first
+       tile built with spares had every spare clock pin open.
+     - high
+     - Clock pins are connected as well: a flop's to its leaf, a gate's to
+       its tie.
+     - ``make spare-check`` (flop clock on a leaf, gate inputs tied)
