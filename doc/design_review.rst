@@ -459,8 +459,8 @@ their fixes are given below.
      - high
      - The spares are made in the layout after synthesis. Every spare but
        the flops, every tie cell and every tie net is held from insertion
-       on, and the flops from the end of the tree stage. The placer only
-       legalizes them.
+       on. The flops stay free (SP7), and no setup path ends at their
+       constant data input. The placer only legalizes the spares.
      - ``make spare-check`` (master of each kind, complete groups)
    * - SP2
      - One tie cell for a whole group would drive 24 to 27 pins over about
@@ -504,3 +504,12 @@ their fixes are given below.
      - Clock pins are connected as well: a flop's to its leaf, a gate's to
        its tie.
      - ``make spare-check`` (flop clock on a leaf, gate inputs tied)
+   * - SP7
+     - A held spare flop refuses every cell in front of its pins. With
+       the spare flops held from the end of the tree stage, the routed
+       leaf balance stopped when it put a delay cell ahead of a leaf that
+       held one (RSZ-3006), and hold repair could not buffer their scan
+       inputs.
+     - high
+     - The spare flops are not held.
+     - the routed stage, ``make spare-check`` (flop masters)

@@ -1374,10 +1374,12 @@ The spares are kept as follows. Synthesis never sees them, because they are
 made in the layout. Every spare but the flops, every tie cell and every tie
 net is held (dont_touch) from insertion on, so that timing repair neither
 sizes, buffers nor removes them and the tree builder does not use them. The
-tree builder stops on a held flop, so the spare flops are held from the end
-of the clock tree stage, once they are on their leaves and chains. The
-detailed placer only legalizes them, and the ECO stage locks every cell that
-it does not change. The spare check (``make spare-check``) confirms all of
+spare flops stay free, because the tree builder, the routed leaf balance
+and hold repair in shift mode must put cells ahead of their clock and scan
+pins, which a held flop refuses. Their data input is constant, so no setup
+path ends there and repair has no cause to size them. The detailed placer
+only legalizes the spares, and the ECO stage locks every cell that it does
+not change. The spare check (``make spare-check``) confirms all of
 this on the final layout of each level.
 
 10. Timing budgets

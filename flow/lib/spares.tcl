@@ -158,8 +158,10 @@ proc flow::nearest_clock {registers x y} {
 # Spare groups over the registers given, in the bands that band_of names
 # for each site ({x y} in um to a band name). A group's flops take the
 # clock of the register nearest to it, so the tree puts them on a leaf
-# beside it. Every cell but the flops is held against repair, since the
-# tree builder stops on a held flop. Returns the number of groups.
+# beside it. Every cell but the flops is held against repair. The flops
+# stay free, since the tree builder, the leaf balance and hold repair must
+# add cells ahead of their clock and scan pins. Returns the number of
+# groups.
 proc flow::insert_spares {plan_file registers reach band_of enable_net} {
     set plan [flow::spare_plan $plan_file]
     set sites {}
@@ -185,16 +187,4 @@ proc flow::insert_spares {plan_file registers reach band_of enable_net} {
     }
     puts [format "spares: %d groups, %.1f um2" $index $area]
     return $index
-}
-
-# Spare flops, which are held only once the tree and the chains are final
-proc flow::hold_spare_flops {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr count
-        }
-    }
-    return $count
 }

@@ -27,9 +27,6 @@ puts "cts: top chains ordered by leaf, $leaf_hops hops between leaves"
 
 source [file join [file dirname [info script]] lockup.tcl]
 
-# The spare flops are on their leaves and chains now, and held from here on
-puts "cts: [flow::hold_spare_flops] spare flops held"
-
 # The latches' own nets, and those that lost a load to them, are repaired
 # before the tree's timing is judged.
 estimate_parasitics -placement

@@ -197,9 +197,6 @@ check_placement -verbose
 
 set_case_analysis 0 [get_ports scan_en]
 
-# The spare flops are on their leaves now and held from here on
-puts "clock: [flow::hold_spare_flops] spare flops held"
-
 # =============================================================================
 # Reports
 # =============================================================================
