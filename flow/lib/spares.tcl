@@ -140,8 +140,8 @@ proc flow::spare_group {plan prefix index x y clock_net enable_net} {
     return $insts
 }
 
-# Clock net of the register nearest to {x y} um
-proc flow::nearest_clock {registers x y} {
+# Register nearest to {x y} um
+proc flow::nearest_register {registers x y} {
     set best ""
     set best_distance 0.0
     foreach inst $registers {
@@ -152,16 +152,14 @@ proc flow::nearest_clock {registers x y} {
             set best_distance $distance
         }
     }
-    return [[$best findITerm CLK] getNet]
+    return $best
 }
 
 # Spare groups over the registers given, in the bands that band_of names
 # for each site ({x y} in um to a band name). A group's flops take the
 # clock of the register nearest to it, so the tree puts them on a leaf
-# beside it. Every cell but the flops is held against repair. The flops
-# stay free, since the tree builder, the leaf balance and hold repair must
-# add cells ahead of their clock and scan pins. Returns the number of
-# groups.
+# beside it, and keep that register's name. Every cell but the flops is
+# held against repair. Returns the number of groups.
 proc flow::insert_spares {plan_file registers reach band_of enable_net} {
     set plan [flow::spare_plan $plan_file]
     set sites {}
@@ -175,8 +173,12 @@ proc flow::insert_spares {plan_file registers reach band_of enable_net} {
     foreach site $sites {
         lassign $site band x y
         set prefix [format "spare_%s_%03d" $band $index]
-        set clock_net [flow::nearest_clock $registers $x $y]
+        set register [flow::nearest_register $registers $x $y]
+        set clock_net [[$register findITerm CLK] getNet]
         foreach inst [flow::spare_group $plan $prefix $index $x $y $clock_net $enable_net] {
+            if {[string match SDF* [[$inst getMaster] getName]]} {
+                odb::dbStringProperty_create $inst spare_clock_register [$register getName]
+            }
             set master [$inst getMaster]
             set area [expr {$area + [flow::master_area [$master getName]]}]
             if {![string match SDF* [$master getName]]} {
@@ -187,4 +189,64 @@ proc flow::insert_spares {plan_file registers reach band_of enable_net} {
     }
     puts [format "spares: %d groups, %.1f um2" $index $area]
     return $index
+}
+
+# Spare flops of the level
+proc flow::spare_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# The spare flops are held while repair sizes cells, which otherwise grows
+# them for their scan hops, and free while the tree, the leaf balance and
+# hold repair put cells ahead of their clock and scan pins, which a held
+# flop refuses.
+proc flow::hold_spare_flops {hold} {
+    foreach inst [flow::spare_flops] {
+        $inst setDoNotTouch $hold
+    }
+}
+
+# Clock pins of the spare flops, taken off the clock ahead of a tree that
+# would give them leaves of their own
+proc flow::spare_clocks_off {} {
+    foreach inst [flow::spare_flops] {
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+}
+
+# Each spare flop joins the leaf of the register whose clock it took at
+# insertion. Returns the number of flops.
+proc flow::spare_clocks_to_leaves {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [flow::spare_flops] {
+        set property [odb::dbStringProperty_find $inst spare_clock_register]
+        if {$property eq "NULL"} {
+            error "flow: spare flop [$inst getName] names no register"
+        }
+        set register [$block findInst [$property getValue]]
+        if {$register eq "NULL"} {
+            error "flow: spare flop [$inst getName] names [$property getValue], which is gone"
+        }
+        set net [[$register findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            error "flow: [$property getValue] has no clock"
+        }
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+        incr count
+    }
+    return $count
 }

@@ -17,7 +17,11 @@ set_wire_rc -clock -layer M5
 flow::bar_cells
 flow::tool_hook
 
+# The spare flops would get leaves of their own, so they stay off the
+# clock until the tree is built and then join their registers' leaves.
+flow::spare_clocks_off
 source [file join [file dirname [info script]] clock.tcl]
+puts "cts: [flow::spare_clocks_to_leaves] spare flops on their registers' leaves"
 
 # The chains were stitched by place before the tree existed. Each is now
 # ordered by tap and leaf, so that a shift hop rarely leaves its leaf.
@@ -30,7 +34,9 @@ source [file join [file dirname [info script]] lockup.tcl]
 # The latches' own nets, and those that lost a load to them, are repaired
 # before the tree's timing is judged.
 estimate_parasitics -placement
+flow::hold_spare_flops 1
 repair_design
+flow::hold_spare_flops 0
 detailed_placement
 
 # =============================================================================
@@ -52,7 +58,9 @@ report_clock_tree_latencies cts_built
 
 # Hold waits for the routed and extracted layout (route.tcl), since the
 # placed estimate of the tree is 120 ps off between leaves.
+flow::hold_spare_flops 1
 repair_timing -setup
+flow::hold_spare_flops 0
 detailed_placement
 check_placement -verbose
 

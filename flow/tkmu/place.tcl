@@ -43,9 +43,11 @@ foreach region $regions {
 }
 global_placement -timing_driven -incremental -density $density
 
-# Spare groups join the chains, so they go in ahead of the stitch. A
-# group's band follows from its place: west of the first tile, or south
-# or north of the tile row.
+# Spare groups join the chains, so they go in ahead of the stitch. Their
+# sites are taken from legal register places, since the global placement
+# leaves registers over the tiles. A group's band follows from its place:
+# west of the first tile, or south or north of the tile row.
+detailed_placement
 set tile_x0 [microns [$tile_box xMin]]
 set tile_y0 [microns [$tile_box yMin]]
 proc spare_band {tile_x0 tile_y0 x y} {
@@ -79,12 +81,14 @@ estimate_parasitics -placement
 # scan_en is held constant in both modes, so repair would leave it as one
 # net to every scan flop. It is buffered here with the constant lifted.
 unset_case_analysis [get_ports scan_en]
+flow::hold_spare_flops 1
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # The band buses and the broadcast run up to 450 um between registers. The
 # slew buffers that repair_design leaves on them are too weak for 693 ps.
 repair_timing -setup
+flow::hold_spare_flops 0
 
 # =============================================================================
 # Detailed placement and reports

@@ -31,7 +31,9 @@ report_clock_tree_latencies global_route
 flow::report_stage global_route $vt_pattern
 
 global_route -start_incremental
+flow::hold_spare_flops 1
 repair_timing -setup
+flow::hold_spare_flops 0
 detailed_placement
 global_route -end_incremental
 

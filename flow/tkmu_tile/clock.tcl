@@ -189,8 +189,10 @@ estimate_parasitics -placement
 # hold cells too. Each mode holds it by case analysis at sign-off.
 unset_case_analysis [get_ports scan_en]
 
+flow::hold_spare_flops 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+flow::hold_spare_flops 0
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,9 @@ flow::tool_hook
 
 global_placement -timing_driven -density $density
 
-# Spare groups join the chains, so they go in ahead of the stitch
+# Spare groups join the chains, so they go in ahead of the stitch. Their
+# sites are taken from legal register places.
+detailed_placement
 flow::insert_spares $spare_plan [flow::flops $scan_pattern] $spare_reach {apply {{x y} {return slot}}} \
     [flow::port_net scan_en]
 
@@ -43,7 +45,9 @@ estimate_parasitics -placement
 # scan_en is held constant in both modes, so repair would leave it as one
 # net to every scan flop. It is buffered here with the constant lifted.
 unset_case_analysis [get_ports scan_en]
+flow::hold_spare_flops 1
 repair_design
+flow::hold_spare_flops 0
 set_case_analysis 0 [get_ports scan_en]
 
 # =============================================================================

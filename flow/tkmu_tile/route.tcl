@@ -24,8 +24,10 @@ global_route -verbose -congestion_report_file [file join $reports route.congesti
 estimate_parasitics -global_routing
 
 unset_case_analysis [get_ports scan_en]
+flow::hold_spare_flops 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+flow::hold_spare_flops 0
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
 
