@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk : flat timing, skew, SLVT and lockup latch checks
+# checks.mk : flat timing, SLVT, hold cell, lockup and spare checks
 # -----------------------------------------------------------------------------
 
 CHECK_BUILD      := $(BUILD)/checks
@@ -189,6 +189,71 @@ register-setup:
 	done
 
 .PHONY: register-setup
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+SPARE_CHECK      := $(CHECK_BUILD)/spares
+SPARE_TEST       := $(CHECK_BUILD)/spares_test
+SPARE_PLAN       := flow/lib/spares.tsv
+SPARE_LEFS       := $(foreach lef,$(KIT_CELL_LEFS) $(TKMU_MACRO_LEFS),--lef $(lef))
+TILE_SPARE_REACH := 15
+TOP_SPARE_REACH  := 20
+SPARE_DAMAGES    := input_off_tie output_load resized cell_removed ninth_load group_far clock_port
+
+# One check of a level. Arguments: level, DEF, sites, reach, log, and
+# extra options. A run without its PASS line fails.
+spare_run = python3 scripts/check_spares.py --level $(1) --def $(2) --sites $(3) --reach $(4) \
+    --plan $(SPARE_PLAN) $(SPARE_LEFS) $(6) > $(5) 2>&1
+
+spare_level = $(call spare_run,$(1),$(2)/final.def,$(2)/spare_sites.txt,$(3),$(SPARE_CHECK)/$(1).log); \
+    cat $(SPARE_CHECK)/$(1).log; grep -q '^SPARE CHECK PASS' $(SPARE_CHECK)/$(1).log
+
+tile-spare-check:
+	@mkdir -p $(SPARE_CHECK)
+	@$(call spare_level,tkmu_tile,$(TILE_BUILD),$(TILE_SPARE_REACH))
+
+top-spare-check:
+	@mkdir -p $(SPARE_CHECK)
+	@$(call spare_level,tkmu,$(TOP_BUILD),$(TOP_SPARE_REACH))
+
+spare-check:
+	@mkdir -p $(SPARE_CHECK)
+	@status=0; \
+	$(call spare_level,tkmu_tile,$(TILE_BUILD),$(TILE_SPARE_REACH)) || status=1; \
+	$(call spare_level,tkmu,$(TOP_BUILD),$(TOP_SPARE_REACH)) || status=1; \
+	exit $$status
+
+# Each damaged copy of the tile's final DEF must fail, and list the failure
+# that its damage causes, which the intact tile must not list. The intact
+# tile must pass first. All failures are listed, so that one already
+# present in the intact tile cannot hide the new one.
+spare-check-test:
+	@mkdir -p $(SPARE_TEST)
+	@status=0; \
+	python3 scripts/test_check_spares.py || status=1; \
+	$(call spare_run,tkmu_tile,$(TILE_BUILD)/final.def,$(TILE_BUILD)/spare_sites.txt,$(TILE_SPARE_REACH),$(SPARE_TEST)/intact.log,--show 0); \
+	if grep -q '^SPARE CHECK PASS' $(SPARE_TEST)/intact.log; then echo "pass  intact tile passes"; \
+	else echo "TEST FAIL: the intact tile does not pass ($$(tail -n 1 $(SPARE_TEST)/intact.log))"; status=1; fi; \
+	for damage in $(SPARE_DAMAGES); do \
+	    copy=$(SPARE_TEST)/$$damage.def; rm -f $$copy; \
+	    python3 scripts/spare_damage.py --damage $$damage --source $(TILE_BUILD)/final.def --copy $$copy \
+	        --plan $(SPARE_PLAN) --reach $(TILE_SPARE_REACH) $(SPARE_LEFS) > $(SPARE_TEST)/$$damage.damage.log 2>&1; \
+	    reason=$$(sed -n "s/^spare_damage: $$damage //p" $(SPARE_TEST)/$$damage.damage.log); \
+	    if [ -z "$$reason" ] || [ ! -f $$copy ]; then echo "TEST FAIL: no damaged copy for $$damage"; status=1; continue; fi; \
+	    $(call spare_run,tkmu_tile,$$copy,$(TILE_BUILD)/spare_sites.txt,$(TILE_SPARE_REACH),$(SPARE_TEST)/$$damage.log,--show 0); \
+	    result=$$?; \
+	    if [ $$result -ne 0 ] && grep -q '^SPARE CHECK FAIL' $(SPARE_TEST)/$$damage.log \
+	        && grep '^FAIL  ' $(SPARE_TEST)/$$damage.log | grep -qF -- "$$reason" \
+	        && ! grep '^FAIL  ' $(SPARE_TEST)/intact.log | grep -qF -- "$$reason"; then \
+	        echo "pass  $$damage fails: $$(grep '^FAIL  ' $(SPARE_TEST)/$$damage.log | grep -m 1 -F -- "$$reason")"; \
+	    else echo "TEST FAIL: $$damage was not caught (exit $$result, expected '$$reason')"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "SPARE CHECK TEST PASS"; fi; \
+	exit $$status
+
+.PHONY: tile-spare-check top-spare-check spare-check spare-check-test
 
 # =============================================================================
 # Bad-input tests for CI
