@@ -28,6 +28,7 @@ ci-layout: tile-final top-final
 	$(MAKE) --no-print-directory floorplan-check route-check
 	$(MAKE) --no-print-directory check-vt checks
 	$(MAKE) --no-print-directory lockup-check lockup-check-test
+	$(MAKE) --no-print-directory spare-check spare-check-test
 	$(MAKE) --no-print-directory flat-timing || $(call listed,flat_timing_routed)
 	$(MAKE) --no-print-directory scan-sim scan-sim-test scan-sim-test-top
 	$(MAKE) --no-print-directory equiv-tile
@@ -72,7 +73,7 @@ SIGNOFF_RECORD   ?=
 
 SIGNOFF_OWN_CHECKS := views check-views-lef check-views-flat check-views-ports:views_ports \
                       floorplan-check route-check check-vt checks lockup-check flat-timing:flat_timing_routed \
-                      scan-sim xcheck equiv-tile equiv-top:equiv_top hold-cells
+                      scan-sim xcheck equiv-tile equiv-top:equiv_top hold-cells spare-check
 
 signoff: tile-gds top-gds $(addprefix $(TILE_BUILD)/,$(TILE_VIEW_FILES))
 	@status=0; \
