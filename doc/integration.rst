@@ -374,6 +374,10 @@ parasitics         ``tkmu_ss.spef``,          the sign-off's extraction of the f
                    ``tkmu_ff.spef``           layout
 constraints        ``tkmu.func.sdc``,         port budgets by mode
                    ``tkmu.shift.sdc``
+spare cells        ``tkmu.spares.csv``        spare cells of the final layout with
+                                              master, place (lower left corner, um),
+                                              group, band and kind, as
+                                              ``tkmu_tile.spares.csv`` for the tile
 =================  =========================  =========================================
 
 The LEF blocks each layer up to M7 over the outline and no further, apart

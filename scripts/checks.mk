@@ -253,6 +253,15 @@ spare-check-test:
 	if [ $$status -eq 0 ]; then echo "SPARE CHECK TEST PASS"; fi; \
 	exit $$status
 
+# Spare lists for the hand-off views
+$(TILE_HANDOFF)/tkmu_tile.spares.csv: $(TILE_BUILD)/final.def scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py --def $< --out $@
+
+$(TOP_HANDOFF)/tkmu.spares.csv: $(TOP_BUILD)/final.def scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py --def $< --out $@
+
 .PHONY: tile-spare-check top-spare-check spare-check spare-check-test
 
 # =============================================================================

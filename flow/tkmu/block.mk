@@ -209,7 +209,8 @@ $(TOP_BUILD)/tkmu.lef: $(TOP_BUILD)/tkmu_ss.lib
 
 TOP_HANDOFF      := $(BUILD)/views/tkmu
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/,tkmu.lef tkmu_ss.lib tkmu_tt.lib tkmu_ff.lib \
-                     tkmu.gds tkmu.v tkmu_ss.spef tkmu_ff.spef tkmu.func.sdc tkmu.shift.sdc)
+                     tkmu.gds tkmu.v tkmu_ss.spef tkmu_ff.spef tkmu.func.sdc tkmu.shift.sdc \
+                     tkmu.spares.csv)
 
 $(TOP_HANDOFF)/tkmu%: $(TOP_BUILD)/tkmu%
 	@mkdir -p $(@D)

@@ -192,7 +192,8 @@ tile-views: $(addprefix $(TILE_BUILD)/,$(TILE_VIEW_FILES))
 # Every view of the tile for chip integration
 TILE_HANDOFF     := $(BUILD)/views/tkmu_tile
 TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/,$(TILE_VIEW_FILES) tkmu_tile.gds tkmu_tile.v \
-                      tkmu_tile_ss.spef tkmu_tile_ff.spef tkmu_tile.func.sdc tkmu_tile.shift.sdc)
+                      tkmu_tile_ss.spef tkmu_tile_ff.spef tkmu_tile.func.sdc tkmu_tile.shift.sdc \
+                      tkmu_tile.spares.csv)
 
 $(TILE_HANDOFF)/tkmu_tile%: $(TILE_BUILD)/tkmu_tile%
 	@mkdir -p $(@D)
