@@ -28,8 +28,8 @@ MIN_SHARE = 0.01
 # Flop pins that are not tied, by what they must reach
 FLOP_CLOCK, FLOP_ENABLE, FLOP_SCAN_IN, FLOP_SCAN_OUT = "CLK", "SE", "SI", "QN"
 
-# Buffer chains on the scan and enable paths are short; a longer one is
-# taken as a loop.
+# Buffer chains on the scan and enable paths are short, so a longer one
+# is taken as a loop.
 MAX_DEPTH = 64
 
 

@@ -140,8 +140,8 @@ class Design:
 
 
 def statements(handle, path):
-    """(line number, words) of each statement, ended by ';'; section heads and
-    END lines come alone."""
+    """Line number and words of each statement up to its ';'. An END line
+    comes alone."""
     words = []
     start = 0
     for number, line in enumerate(handle, 1):

@@ -87,7 +87,7 @@ def groups_of(design):
     return groups
 
 
-def pick(design, groups, kind, copy="0"):
+def pick(groups, kind, copy="0"):
     for index in sorted(groups)[1:]:
         name = next((member for member in groups[index] if member.endswith(f"_{kind}{copy}")), None)
         if name:
@@ -96,8 +96,8 @@ def pick(design, groups, kind, copy="0"):
 
 
 def functional_input(level):
-    """A single-input pin of a functional gate on a net that a functional
-    cell drives, and that net."""
+    """Net, cell and pin of a functional NAND2 input on a net that a
+    functional cell drives."""
     for net, connections in level.design.nets.items():
         drivers = level.drivers(net)
         if len(drivers) != 1 or drivers[0][0] == "PIN" or is_spare(drivers[0][0]) or level.ports(net):
@@ -119,7 +119,7 @@ def damage(arguments):
     units = design.units
 
     if arguments.damage == "input_off_tie":
-        index, name = pick(design, groups, "nand")
+        index, name = pick(groups, "nand")
         tie_net = design.net_of(name, "A")
         net, _, _ = functional_input(level)
         copy.drop_connection(tie_net, name, "A")
@@ -127,7 +127,7 @@ def damage(arguments):
         expected = f"{name}/A is on net {net}, not a tie net of group {index:03d}"
 
     elif arguments.damage == "output_load":
-        index, name = pick(design, groups, "nand")
+        index, name = pick(groups, "nand")
         net, owner, pin = functional_input(level)
         copy.drop_connection(net, owner, pin)
         output_net = design.net_of(name, "Y")
@@ -139,18 +139,18 @@ def damage(arguments):
         expected = f"spare output {name}/Y drives 1 load on net {output_net}, such as {owner}/{pin}"
 
     elif arguments.damage == "resized":
-        index, name = pick(design, groups, "nand")
+        index, name = pick(groups, "nand")
         master = design.components[name].master
         copy.set_master(name, RESIZE[master])
         expected = f"{name} is {RESIZE[master]}, the plan gives {master}"
 
     elif arguments.damage == "cell_removed":
-        index, name = pick(design, groups, "xor")
+        index, name = pick(groups, "xor")
         copy.remove_component(name)
         expected = f"group {index:03d} is incomplete: 0 of 1 xor"
 
     elif arguments.damage == "ninth_load":
-        index, name = pick(design, groups, "tie", "1")
+        index, name = pick(groups, "tie", "1")
         full = f"spare_{name.split('_')[1]}_{index:03d}_tie0"
         loads = level.loads(full, skip=(full, "L"))
         if len(loads) != plan.fanout():
@@ -187,7 +187,7 @@ def damage(arguments):
         print(f"spare_damage: group {chosen:03d} moved by ({step_x:.3f}, {step_y:.3f}) um onto group {target:03d}")
 
     elif arguments.damage == "clock_port":
-        index, name = pick(design, groups, "flop")
+        index, name = pick(groups, "flop")
         old = design.net_of(name, "CLK")
         if old:
             copy.drop_connection(old, name, "CLK")
