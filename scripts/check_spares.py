@@ -17,6 +17,7 @@ SPARE_NAME = re.compile(r"^spare_([a-z]+)_(\d{3,})_([a-z]+)(\d+)$")
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 TIE = re.compile(r"^TIE(LO|HI)x\d+_ASAP7_75t_(R|L|SL)$")
 UNCOUNTED = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -273,18 +274,31 @@ def check_clock(level, spare, failures):
         failures.append(f"{name} is on net {net}, which clocks no functional register")
 
 
+def is_repeater(level, owner):
+    """A buffer or an inverter of the flow's own, which repair puts on
+    long nets, inverters in pairs."""
+    if owner == "PIN" or is_spare(owner):
+        return False
+    master = level.master(owner)
+    return bool(BUFFER.match(master) or INVERTER.match(master))
+
+
 def check_enable(level, spare, failures):
     name = f"{spare.name}/{FLOP_ENABLE}"
     net = level.design.net_of(spare.name, FLOP_ENABLE)
+    inverted = False
     for _ in range(MAX_DEPTH):
         if net is None:
             break
         if "scan_en" in level.ports(net):
+            if not inverted:
+                return
+            failures.append(f"{name} takes scan_en inverted")
             return
         drivers = level.drivers(net)
-        if len(drivers) != 1 or drivers[0][0] == "PIN" or is_spare(drivers[0][0]) \
-                or not BUFFER.match(level.master(drivers[0][0])):
+        if len(drivers) != 1 or not is_repeater(level, drivers[0][0]):
             break
+        inverted ^= bool(INVERTER.match(level.master(drivers[0][0])))
         source_pin, _ = level.buffer_pins(drivers[0][0])
         net = level.design.net_of(drivers[0][0], source_pin)
     failures.append(f"{name} is not on the scan enable tree")
@@ -310,7 +324,7 @@ def check_scan_in(level, spare, failures):
         owner, pin = drivers[0]
         if scan_source(level, owner, pin):
             return
-        if owner == "PIN" or is_spare(owner) or not BUFFER.match(level.master(owner)):
+        if not is_repeater(level, owner):
             break
         source_pin, _ = level.buffer_pins(owner)
         net = level.design.net_of(owner, source_pin)
@@ -333,7 +347,7 @@ def scan_loads_only(level, net, depth=0):
         if (SCAN_FLOP.match(master) and pin == FLOP_SCAN_IN) or (LATCH.match(master) and pin == "D") \
                 or (master == TILE_MASTER and pin.startswith("scan_in")):
             reached += 1
-        elif BUFFER.match(master) and not is_spare(owner):
+        elif is_repeater(level, owner):
             _, out_pin = level.buffer_pins(owner)
             out_net = level.design.net_of(owner, out_pin)
             further = scan_loads_only(level, out_net, depth + 1) if out_net else None

@@ -200,7 +200,8 @@ SPARE_PLAN       := flow/lib/spares.tsv
 SPARE_LEFS       := $(foreach lef,$(KIT_CELL_LEFS) $(TKMU_MACRO_LEFS),--lef $(lef))
 TILE_SPARE_REACH := 15
 TOP_SPARE_REACH  := 20
-SPARE_DAMAGES    := input_off_tie output_load resized cell_removed ninth_load group_far clock_port
+SPARE_DAMAGES    := input_off_tie output_load resized cell_removed ninth_load group_far clock_port \
+                    enable_inverted
 
 # One check of a level. Arguments: level, DEF, sites, reach, log, and
 # extra options. A run without its PASS line fails.

@@ -9,10 +9,11 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_spares import SCAN_FLOP, SPARE_NAME, Level, Plan, is_spare  # noqa: E402
+from check_spares import BUFFER, INVERTER, SCAN_FLOP, SPARE_NAME, Level, Plan, is_spare  # noqa: E402
 from layout_reader import distance, mean, read_def, read_lef  # noqa: E402
 
-DAMAGES = ("input_off_tie", "output_load", "resized", "cell_removed", "ninth_load", "group_far", "clock_port")
+DAMAGES = ("input_off_tie", "output_load", "resized", "cell_removed", "ninth_load", "group_far", "clock_port",
+           "enable_inverted")
 RESIZE = {"NAND2x1_ASAP7_75t_R": "NAND2x2_ASAP7_75t_R"}
 
 
@@ -108,6 +109,30 @@ def functional_input(level):
     raise ValueError("no functional NAND2 input")
 
 
+def inverted_enable(level):
+    """A net of the scan enable tree behind an odd number of inverters."""
+    port_net = level.design.port_net["scan_en"]
+    nets = [(port_net, False)]
+    seen = set()
+    while nets:
+        net, inverted = nets.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        if inverted:
+            return net
+        for owner, pin in level.loads(net):
+            if owner == "PIN" or is_spare(owner):
+                continue
+            master = level.master(owner)
+            if BUFFER.match(master) or INVERTER.match(master):
+                _, out_pin = level.buffer_pins(owner)
+                out_net = level.design.net_of(owner, out_pin)
+                if out_net:
+                    nets.append((out_net, inverted ^ bool(INVERTER.match(master))))
+    raise ValueError("no inverted net in the scan enable tree")
+
+
 def damage(arguments):
     macros = read_lef(arguments.lef)
     design = read_def(arguments.source)
@@ -194,6 +219,13 @@ def damage(arguments):
         port_net = design.port_net["clk"]
         copy.add_connection(port_net, name, "CLK")
         expected = f"{name}/CLK is on net {port_net} of port clk, not on a clock leaf"
+
+    elif arguments.damage == "enable_inverted":
+        index, name = pick(groups, "flop")
+        net = inverted_enable(level)
+        copy.drop_connection(design.net_of(name, "SE"), name, "SE")
+        copy.add_connection(net, name, "SE")
+        expected = f"{name}/SE takes scan_en inverted"
 
     with open(arguments.copy, "w") as handle:
         handle.write(copy.text)
