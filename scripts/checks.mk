@@ -263,7 +263,17 @@ $(TOP_HANDOFF)/tkmu.spares.csv: $(TOP_BUILD)/final.def scripts/spare_list.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_list.py --def $< --out $@
 
-.PHONY: tile-spare-check top-spare-check spare-check spare-check-test
+# Area, leakage and clock power of the spares at TT, for the run records
+spare_power = SPARE_LEVEL=$(1) SPARE_SDC=$(2) FLOW_BUILD=$(abspath $(3)) \
+    $(call pnr_run,$(CHECK_THREADS)) scripts/spare_power.tcl > $(SPARE_CHECK)/$(1).power.log 2>&1 \
+    && grep '^spare_power:' $(SPARE_CHECK)/$(1).power.log
+
+spare-power:
+	@mkdir -p $(SPARE_CHECK)
+	@$(call spare_power,tkmu_tile,$(TILE_FUNC_SDC),$(TILE_BUILD))
+	@$(call spare_power,tkmu,$(TOP_FUNC_SDC),$(TOP_BUILD))
+
+.PHONY: tile-spare-check top-spare-check spare-check spare-check-test spare-power
 
 # =============================================================================
 # Bad-input tests for CI
