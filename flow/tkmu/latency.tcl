@@ -323,10 +323,15 @@ proc trim_leaves {target allowance pattern skip} {
             continue
         }
         set feed [[$driver findITerm A] getNet]
+        # A load may be the next delay cell of a pair, which is held
         foreach iterm [$net getITerms] {
             if {$iterm ne [$driver findITerm Y]} {
+                set load [$iterm getInst]
+                set held [$load isDoNotTouch]
+                $load setDoNotTouch 0
                 $iterm disconnect
                 $iterm connect $feed
+                $load setDoNotTouch $held
             }
         }
         unset_dont_touch [$driver getName]
