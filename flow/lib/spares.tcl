@@ -157,10 +157,10 @@ proc flow::nearest_register {registers x y} {
 
 # Spare groups over the registers given, in the bands that band_of names
 # for each site ({x y} in um to a band name). A group's flops take the
-# clock of the register nearest to it, so the tree puts them on a leaf
+# clock of the nearest of clock_registers, so the tree puts them on a leaf
 # beside it, and keep that register's name. Every cell but the flops is
 # held against repair. Returns the number of groups.
-proc flow::insert_spares {plan_file registers reach band_of enable_net} {
+proc flow::insert_spares {plan_file registers clock_registers reach band_of enable_net} {
     set plan [flow::spare_plan $plan_file]
     set sites {}
     foreach site [flow::spare_sites $registers $reach] {
@@ -173,7 +173,7 @@ proc flow::insert_spares {plan_file registers reach band_of enable_net} {
     foreach site $sites {
         lassign $site band x y
         set prefix [format "spare_%s_%03d" $band $index]
-        set register [flow::nearest_register $registers $x $y]
+        set register [flow::nearest_register $clock_registers $x $y]
         set clock_net [[$register findITerm CLK] getNet]
         foreach inst [flow::spare_group $plan $prefix $index $x $y $clock_net $enable_net] {
             if {[string match SDF* [[$inst getMaster] getName]]} {

@@ -175,7 +175,11 @@ proc leaf_latencies {scene skip} {
 # Delay cells ahead of every leaf, tile clock pin and SRAM clock buffer
 # that is early against the target, on the timing at hand at SS. The
 # target is the arrival that share of the register leaves reach, unless
-# one is given. The count is rounded up from round_up of a cell's delay. A
+# one is given. A tile is aimed with its earliest register, as a leaf of
+# the top's is: aimed with the middle of its tree, which spreads over
+# 54 ps at SS, its early half sat ahead of every top leaf and set the skew
+# across the hierarchy. The count is rounded up from round_up of a cell's
+# delay. A
 # cell that drives a group of registers or a tile itself is the larger
 # one, to keep their clock slew. Each cell stands beside its loads, not at
 # the far end of a long clock wire. The lockup latches that a tile's chains
@@ -221,7 +225,7 @@ proc balance_leaves {share pad_cell group_pad_cell pad_delay round_up prefix ski
         lassign [flow::block_insertion [flow::setting TKMU_TILE_LIB_SS] clk [get_property $pin slew_max]] earliest latest
         set arrival [flow::clock_arrival $pin ss]
         set key [concat [list $pin] [expr {[dict exists $latches [$tile getName]] ? [dict get $latches [$tile getName]] : {}}]]
-        dict set leaves $key [expr {([lindex $arrival 0] + [lindex $arrival 1] + $earliest + $latest) / 2}]
+        dict set leaves $key [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2 + $earliest}]
     }
     foreach inst [get_cells -quiet clock_sram_*] {
         set output [get_pins -of_objects $inst -filter "lib_pin_name == Y"]

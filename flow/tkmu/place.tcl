@@ -56,7 +56,18 @@ proc spare_band {tile_x0 tile_y0 x y} {
     }
     return [expr {$y < $tile_y0 ? "south" : "north"}]
 }
-flow::insert_spares $spare_plan [flow::flops {^SDFH}] $spare_reach [list spare_band $tile_x0 $tile_y0] \
+# The spare flops take the clock of the nearest register without a clock
+# gate. On a gated leaf they made the far leaves of the large gates later
+# still, and a change can move a flop's clock to a gated leaf in metal.
+set registers [flow::flops {^SDFH}]
+set clock_net [flow::port_net clk]
+set free_registers {}
+foreach inst $registers {
+    if {[[$inst findITerm CLK] getNet] eq $clock_net} {
+        lappend free_registers $inst
+    }
+}
+flow::insert_spares $spare_plan $registers $free_registers $spare_reach [list spare_band $tile_x0 $tile_y0] \
     [flow::port_net scan_en]
 
 # Scan chains by place, ahead of repair so that their long hops get buffers

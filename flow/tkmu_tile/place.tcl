@@ -20,7 +20,8 @@ global_placement -timing_driven -density $density
 # Spare groups join the chains, so they go in ahead of the stitch. Their
 # sites are taken from legal register places.
 detailed_placement
-flow::insert_spares $spare_plan [flow::flops $scan_pattern] $spare_reach {apply {{x y} {return slot}}} \
+set registers [flow::flops $scan_pattern]
+flow::insert_spares $spare_plan $registers $registers $spare_reach {apply {{x y} {return slot}}} \
     [flow::port_net scan_en]
 
 set lengths [flow::stitch_scan_chains $scan_pattern SI QN scan_in scan_out]
