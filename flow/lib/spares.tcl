@@ -117,7 +117,8 @@ proc flow::spare_group {plan prefix index x y clock_net enable_net} {
         }
     }
 
-    # Tie cells, each on the next tie_fanout pins
+    # Tie cells, each on the next tie_fanout pins. A net must not share its
+# cell's name, or a SPEF reader takes the net's nodes for that cell's pins.
     set tie_count [expr {int(ceil(double([llength $tied]) / $tie_fanout))}]
     for {set tie 0} {$tie < $tie_count} {incr tie} {
         set name ${prefix}_tie$tie
@@ -125,7 +126,7 @@ proc flow::spare_group {plan prefix index x y clock_net enable_net} {
         set tie_x [expr {round(($x + $tie * 0.5) / $site_width) * $site_width}]
         place_inst -name $name -location [list $tie_x [expr {$row_y - $row_height}]] -status PLACED
         set inst [$block findInst $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         foreach mterm [[$inst getMaster] getMTerms] {
             if {[$mterm getIoType] eq "OUTPUT"} {
                 [$inst findITerm [$mterm getName]] connect $net
