@@ -513,3 +513,10 @@ their fixes are given below.
      - high
      - The spare flops are not held.
      - the routed stage, ``make spare-check`` (flop masters)
+   * - SP8
+     - A tie net named as its tie cell. The sign-off's SPEF reader took the
+       net's internal nodes for pins of the cell of that name, and left
+       every spare tie net of the top without parasitics.
+     - medium
+     - A tie net takes its cell's name with ``_net`` added.
+     - sign-off ``parasitics``
