@@ -74,11 +74,11 @@ foreach tile $tiles {
 set centre_x [expr {([lindex $tile_pin_x 0] + [lindex $tile_pin_x end]) / 2}]
 
 # Root at the port, with a repeater only where a span exceeds max_span.
-# Without a repeater on the 320 um from the port to the centre, the slew
-# at the centre node reached 328 ps at SS on the mixed layers of
-# tkmu-signoff-10. Held to M6 and M7 it passes the sign-off's slew checks
-# (tkmu-signoff-16), so the repeater and its 50 ps are gone.
-set max_span 400.0
+# The 320 um from the port to the centre node gave 328 ps of slew there at
+# SS on the mixed layers of tkmu-signoff-10, and on M6 and M7 alone 315 ps
+# (tkmu-signoff-17) against the cells' 320 ps. With the spare groups the
+# sign-off read 333 ps on the same wire, so the span is cut in two.
+set max_span 200.0
 set root [flow::clock_buffer clock_root $trunk_cell 1.0 $trunk_y]
 [$root findITerm A] connect $clock_net
 set feed [flow::buffer_output $root clock_trunk_0]
