@@ -7,19 +7,15 @@ source [file join $flow_lib trunk.tcl]
 source [file join $flow_lib steps.tcl]
 source [file join [file dirname [info script]] latency.tcl]
 
-flow::read_both_corners [macro_corner_libs]
-flow::load_stage route
-flow::set_wires $signal_layers $clock_layers
-flow::bar_cells
-flow::tool_hook
-if {[info exists ::env(ECO_TOOL_HOOK)] && $::env(ECO_TOOL_HOOK) ne ""} {
-    source $::env(ECO_TOOL_HOOK)
-}
-
 set step    [flow::setting ECO_STEP]
-set spef    [flow::build_path eco_route.spef]
 set reports [flow::build_path reports]
 file mkdir $reports
+
+set modes  [list [list func $func_sdc] [list shift $shift_sdc]]
+set scenes {ss ff shift_ss shift_ff}
+
+set eco_setup_margin 2
+set eco_hold_margin  3
 
 # =============================================================================
 # Parasitics of the routed layout
@@ -28,8 +24,164 @@ file mkdir $reports
 # Extraction drops the router's patches from the loaded database, so this
 # session writes the SPEF and saves nothing.
 if {$step eq "extract"} {
+    flow::read_both_corners [macro_corner_libs]
+    flow::load_stage route
+    flow::set_wires $signal_layers $clock_layers
     extract_parasitics -ext_model_file [flow::setting FLOW_RCX_RULES]
-    write_spef $spef
+    write_spef [flow::build_path eco_route.spef]
+    exit
+}
+
+# =============================================================================
+# Timing of one scene
+# =============================================================================
+
+# One mode at one corner, read as the sign-off reads it
+if {$step eq "check"} {
+    set corner [flow::setting FLOW_CORNER]
+    set mode   [flow::setting FLOW_MODE]
+    set stage  [flow::setting ECO_INPUT]
+    flow::read_corner_libraries [list $corner] [macro_corner_libs]
+    flow::load_stage $stage
+    set checks [flow::scene_check [set ${mode}_sdc] [flow::setting ECO_SPEF]]
+    flow::write_figures [file join $reports eco_${stage}_${mode}_$corner.checks] $checks
+    exit
+}
+
+# =============================================================================
+# Report
+# =============================================================================
+
+proc write_report {file result rounds scenes before after changes} {
+    set lines [list [format "%-18s %s" block tkmu] [format "%-18s %s" result $result] ""]
+    lappend lines {*}$rounds ""
+    lappend lines [format "%-10s %13s %13s %13s %13s %13s %13s" scene setup_before setup_after \
+        hold_before hold_after input_before input_after]
+    foreach scene $scenes {
+        lappend lines [format "%-10s %13s %13s %13s %13s %13s %13s" $scene \
+            [dict get $before ${scene}_setup_ps] [dict get $after ${scene}_setup_ps] \
+            [dict get $before ${scene}_hold_ps] [dict get $after ${scene}_hold_ps] \
+            [dict get $before ${scene}_input_hold_ps] [dict get $after ${scene}_input_hold_ps]]
+    }
+    lappend lines ""
+    set lists {cells_added cells_resized cells_removed cells_moved nets_rerouted}
+    foreach name $lists {
+        dict lappend changes $name
+        lappend lines [format "%-18s %d" $name [llength [dict get $changes $name]]]
+    }
+    foreach name {router_violations antenna_violations seconds} {
+        if {![dict exists $changes $name]} {
+            dict set changes $name 0
+        }
+        lappend lines [format "%-18s %s" $name [dict get $changes $name]]
+    }
+    foreach name $lists {
+        if {[llength [dict get $changes $name]]} {
+            lappend lines "" $name
+            foreach entry [dict get $changes $name] {
+                lappend lines "    $entry"
+            }
+        }
+    }
+    set out [open $file w]
+    puts $out [join $lines \n]
+    close $out
+    foreach line $lines {
+        puts "eco: $line"
+    }
+}
+
+# =============================================================================
+# Rounds of one corner
+# =============================================================================
+
+# With both corners loaded, the constraints take one port reference
+# register for SS and FF, the one nearest the mean at both, while the
+# sign-off takes the one nearest the mean of the corner that it times. The
+# stage therefore changes the layout in rounds, each a session that reads
+# the constraints at one corner: edits and repair at SS, hold repair at FF,
+# and setup and hold repair at SS again with the cells of hold repair kept
+# as they are. A round that finds nothing to do leaves the layout as it
+# was. Each scene is read alone before and after.
+if {$step eq "repair"} {
+    set started [clock seconds]
+    set script  [info script]
+
+    proc read_scenes {stage spef} {
+        global script reports
+        set slacks [dict create]
+        foreach mode {func shift} {
+            foreach corner {ss ff} {
+                set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+                flow::run_session $script [list ECO_STEP check ECO_INPUT $stage ECO_SPEF $spef \
+                    FLOW_CORNER $corner FLOW_MODE $mode] [flow::build_path eco_check_${stage}_$scene.log]
+                set checks [flow::read_figures [file join $reports eco_${stage}_${mode}_$corner.checks]]
+                foreach name {setup_ps hold_ps input_hold_ps} {
+                    dict set slacks ${scene}_$name [dict get $checks $name]
+                }
+            }
+        }
+        return $slacks
+    }
+
+    set input  route
+    set spef   [flow::build_path eco_route.spef]
+    set before [read_scenes $input $spef]
+
+    set edits ""
+    if {[info exists ::env(ECO_EDITS)]} {
+        set edits $::env(ECO_EDITS)
+    }
+    set rounds  {}
+    set changes [dict create]
+    set round   0
+    foreach corner {ss ff ss} {
+        incr round
+        flow::run_session $script [list ECO_STEP round ECO_ROUND $round FLOW_CORNER $corner \
+            ECO_INPUT $input ECO_SPEF $spef ECO_EDITS [expr {$round == 1 ? $edits : ""}]] \
+            [flow::build_path eco_round$round.log]
+        set file [open [file join $reports eco_round$round.changes]]
+        set result [read $file]
+        close $file
+        lappend rounds [format "round %d at %s: %s" $round [string toupper $corner] [dict get $result result]]
+        if {[dict get $result result] eq "unchanged"} {
+            continue
+        }
+        foreach name {cells_added cells_resized cells_removed cells_moved nets_rerouted} {
+            if {[dict exists $result $name]} {
+                dict lappend changes $name {*}[dict get $result $name]
+            }
+        }
+        foreach name {router_violations antenna_violations} {
+            dict set changes $name [dict get $result $name]
+        }
+        set input eco_round$round
+        set spef  [flow::build_path eco_round$round.spef]
+    }
+
+    # Nothing missed and nothing was asked: the routed layout passes unchanged
+    if {$input eq "route"} {
+        foreach suffix {odb def} {
+            file copy -force [flow::build_path route.$suffix] [flow::build_path eco.$suffix]
+            file mtime [flow::build_path eco.$suffix] [clock seconds]
+        }
+        write_report [file join $reports eco.rpt] "unchanged, no setup or hold miss" $rounds $scenes \
+            $before $before [dict create seconds [expr {[clock seconds] - $started}]]
+        exit
+    }
+
+    foreach suffix {odb def spef} {
+        file copy -force [flow::build_path $input.$suffix] [flow::build_path eco.$suffix]
+    }
+    set after [read_scenes eco [flow::build_path eco.spef]]
+    set result "changed"
+    foreach scene $scenes {
+        if {[dict get $after ${scene}_setup_ps] < 0 || [dict get $after ${scene}_hold_ps] < $eco_hold_margin} {
+            set result "changed, misses remain"
+        }
+    }
+    dict set changes seconds [expr {[clock seconds] - $started}]
+    write_report [file join $reports eco.rpt] $result $rounds $scenes $before $after $changes
     exit
 }
 
@@ -38,11 +190,20 @@ if {$step eq "extract"} {
 # =============================================================================
 
 set started [clock seconds]
-set scenes  {ss ff shift_ss shift_ff}
-set modes   [list [list func $func_sdc] [list shift $shift_sdc]]
+set round   [flow::setting ECO_ROUND]
+set corner  [flow::setting FLOW_CORNER]
+set output  eco_round$round
+set scenes  [list $corner shift_$corner]
 
-set eco_setup_margin 2
-set eco_hold_margin  3
+set corners   [expr {$corner eq "ff" ? {ff ss} : {ss}}]
+set libraries [flow::read_corner_libraries $corners [macro_corner_libs]]
+flow::load_stage [flow::setting ECO_INPUT]
+flow::set_wires $signal_layers $clock_layers
+flow::bar_cells
+flow::tool_hook
+if {[info exists ::env(ECO_TOOL_HOOK)] && $::env(ECO_TOOL_HOOK) ne ""} {
+    source $::env(ECO_TOOL_HOOK)
+}
 
 # Worst setup and hold slack of each scene, in ps. A latch that borrows
 # reads -0.0, which is no miss and is printed as 0.00.
@@ -73,15 +234,25 @@ proc misses {scenes kind} {
 # The kit has one set of extraction rules, so one SPEF read without a
 # corner serves every scene. The constraints take their port reference
 # from the clock arrival at hand, so it is read ahead of them and again
-# for the shift scenes, which a read with -corner would leave bare.
+# for the later scenes, which a read with -corner would leave bare. At FF
+# the SS scenes join after the constraints, so that hold repair keeps
+# setup at SS in view, with the FF reference.
+set spef [flow::setting ECO_SPEF]
 read_spef $spef
-flow::read_modes $modes [macro_corner_libs]
+flow::read_corner_modes $modes $libraries
 read_spef $spef
 set before [slacks $scenes]
 
 set edits ""
 if {[info exists ::env(ECO_EDITS)]} {
     set edits $::env(ECO_EDITS)
+}
+
+# The round's result for the stage's report, as a dict
+proc write_round {changes} {
+    set out [open [file join $::reports eco_round$::round.changes] w]
+    puts $out $changes
+    close $out
 }
 
 # =============================================================================
@@ -93,9 +264,12 @@ if {[info exists ::env(ECO_EDITS)]} {
 # placed estimate, whose errors between leaves reach 20 ps, and left the
 # input registers of sector 6 35.3 ps ahead of that mean (tkmu-signoff-12).
 # On the routed layout, port registers more than port_early ahead of the
-# mean at SS get one delay cell ahead of their clock pins, leaf by leaf.
+# mean at SS get one delay cell ahead of their clock pins, leaf by leaf, in
+# the first round, which times SS.
 set port_early 20.0
 set port_pad_cell BUFx4_ASAP7_75t_L
+set early_pins [dict create]
+set port_pads 0
 
 proc midway_arrival {pin} {
     set arrival [flow::clock_arrival $pin ss]
@@ -105,64 +279,39 @@ proc midway_arrival {pin} {
     return [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
 }
 
-set_mode func
-set sink_total 0.0
-set sink_count 0
-foreach pin [all_registers -clock_pins] {
-    set arrival [midway_arrival $pin]
-    if {$arrival ne ""} {
-        set sink_total [expr {$sink_total + $arrival}]
-        incr sink_count
+if {$round == 1} {
+    set_mode func
+    set sink_total 0.0
+    set sink_count 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [midway_arrival $pin]
+        if {$arrival ne ""} {
+            set sink_total [expr {$sink_total + $arrival}]
+            incr sink_count
+        }
     }
-}
-set sink_mean [expr {$sink_total / $sink_count}]
+    set sink_mean [expr {$sink_total / $sink_count}]
 
-set port_registers {}
-foreach pin [get_fanout -from [get_ports {sec* mu_*}] -endpoints_only] {
-    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
-}
-foreach pin [get_fanin -to [get_ports {out_* sts_*}] -startpoints_only] {
-    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
-}
-set early_pins [dict create]
-foreach cell [lsort -unique $port_registers] {
-    set pin [get_pins -of_objects [get_cells $cell] -filter "lib_pin_name == CLK"]
-    if {![llength $pin]} {
-        continue
+    set port_registers {}
+    foreach pin [get_fanout -from [get_ports {sec* mu_*}] -endpoints_only] {
+        lappend port_registers [get_full_name [get_cells -of_objects $pin]]
     }
-    set arrival [midway_arrival $pin]
-    if {$arrival ne "" && $arrival < $sink_mean - $port_early} {
-        dict lappend early_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    foreach pin [get_fanin -to [get_ports {out_* sts_*}] -startpoints_only] {
+        lappend port_registers [get_full_name [get_cells -of_objects $pin]]
     }
-}
-puts [format "eco: clock sinks' mean %.1f ps at SS, %d leaves with port registers over %.0f ps ahead" \
-    $sink_mean [dict size $early_pins] $port_early]
-set port_pads 0
-
-# =============================================================================
-# Input hold against the sign-off's reference
-# =============================================================================
-
-# The port budgets count from the register whose clock lies nearest the
-# mean. With both corners loaded that register is chosen for both, while
-# the sign-off times one corner at a time and chooses the one nearest the
-# FF mean at FF. On release 1.2's first build it read input hold at FF up
-# to 8 ps worse than this session, and failed by 5.2 ps on 35 inputs. Every
-# input path with less than port_hold_margin at FF here therefore gets
-# about 7 ps more: the delay cell that drives its register grows one size,
-# or a new one goes in where none does.
-set port_hold_margin 8.0
-set port_hold_cell   HB1xp67_ASAP7_75t_R
-set port_holds {}
-set_mode func
-foreach path [find_timing_paths -path_delay min -scene ff -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $port_hold_margin] {
-    set start [get_full_name [get_property $path startpoint]]
-    if {[string match sec* $start] || [string match mu_* $start]} {
-        lappend port_holds [get_property $path endpoint]
+    foreach cell [lsort -unique $port_registers] {
+        set pin [get_pins -of_objects [get_cells $cell] -filter "lib_pin_name == CLK"]
+        if {![llength $pin]} {
+            continue
+        }
+        set arrival [midway_arrival $pin]
+        if {$arrival ne "" && $arrival < $sink_mean - $port_early} {
+            dict lappend early_pins [get_full_name [get_nets -of_objects $pin]] $pin
+        }
     }
+    puts [format "eco: clock sinks' mean %.1f ps at SS, %d leaves with port registers over %.0f ps ahead" \
+        $sink_mean [dict size $early_pins] $port_early]
 }
-puts "eco: [llength $port_holds] input paths under $port_hold_margin ps of hold at FF"
 
 # =============================================================================
 # Input port nets
@@ -170,63 +319,19 @@ puts "eco: [llength $port_holds] input paths under $port_hold_margin ps of hold 
 
 # On every input net longer than port_wire_limit the first buffer goes
 # back to its pin (views-3, views-4). The routed stage moved them before
-# its repair, and this catches buffers that repair added since.
+# its repair, and the first round catches buffers that repair added since.
 set port_wire_limit 25.0
-set port_moves [input_buffer_moves $port_wire_limit]
-puts "eco: [llength $port_moves] input port nets over $port_wire_limit um"
-
-# =============================================================================
-# Report
-# =============================================================================
-
-proc write_report {file result scenes before after changes} {
-    set lines [list [format "%-18s %s" block tkmu] [format "%-18s %s" result $result] ""]
-    lappend lines [format "%-10s %13s %13s %13s %13s" scene setup_before setup_after hold_before hold_after]
-    foreach scene $scenes {
-        lappend lines [format "%-10s %13s %13s %13s %13s" $scene \
-            [dict get $before ${scene}_setup_ps] [dict get $after ${scene}_setup_ps] \
-            [dict get $before ${scene}_hold_ps] [dict get $after ${scene}_hold_ps]]
-    }
-    lappend lines ""
-    set lists {cells_added cells_resized cells_removed cells_moved nets_rerouted}
-    foreach name $lists {
-        dict lappend changes $name
-        lappend lines [format "%-18s %d" $name [llength [dict get $changes $name]]]
-    }
-    foreach name {router_violations antenna_violations seconds} {
-        if {![dict exists $changes $name]} {
-            dict set changes $name 0
-        }
-        lappend lines [format "%-18s %s" $name [dict get $changes $name]]
-    }
-    foreach name $lists {
-        if {[llength [dict get $changes $name]]} {
-            lappend lines "" $name
-            foreach entry [dict get $changes $name] {
-                lappend lines "    $entry"
-            }
-        }
-    }
-    set out [open $file w]
-    puts $out [join $lines \n]
-    close $out
-    foreach line $lines {
-        puts "eco: $line"
-    }
+set port_moves {}
+if {$round == 1} {
+    set port_moves [input_buffer_moves $port_wire_limit]
+    puts "eco: [llength $port_moves] input port nets over $port_wire_limit um"
 }
 
-set report [file join $reports eco.rpt]
-
-# Nothing misses and nothing is asked: the routed layout passes unchanged
+# Nothing misses at this corner and nothing is asked: the round leaves the
+# layout as it is
 if {[misses $scenes setup] + [misses $scenes hold] == 0 && $edits eq "" && [dict size $early_pins] == 0
-    && [llength $port_holds] == 0
     && [llength $port_moves] == 0} {
-    foreach suffix {odb def} {
-        file copy -force [flow::build_path route.$suffix] [flow::build_path eco.$suffix]
-        file mtime [flow::build_path eco.$suffix] [clock seconds]
-    }
-    write_report $report "unchanged, no setup or hold miss" $scenes $before $before \
-        [dict create seconds [expr {[clock seconds] - $started}]]
+    write_round [dict create result unchanged before $before after $before]
     exit
 }
 
@@ -316,22 +421,15 @@ foreach move $port_moves {
     puts [format "eco: %s of %s (%.1f um) to its pin" $name $port [expr {$length / 1000.0}]]
 }
 
-# Hold repair may use the kit's delay cells, as in the routed stage
+# Hold repair may use the kit's delay cells, as in the routed stage. At SS
+# the cells of hold repair are kept as they are, so that the round cannot
+# take back hold at FF, which it does not see.
 unset_dont_use [get_lib_cells $hold_delay_cells]
-set port_hold_count 0
-set port_hold_sized 0
-foreach pin $port_holds {
-    set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-    if {[regexp {^HB([1-3])xp67_ASAP7_75t_R$} [[$driver getMaster] getName] -> size]} {
-        $driver swapMaster [[ord::get_db] findMaster HB[expr {$size + 1}]xp67_ASAP7_75t_R]
-        incr port_hold_sized
-        continue
-    }
-    incr port_hold_count
-    insert_buffer -buffer_cell $port_hold_cell -load_pins [list $pin] \
-        -buffer_name hold_port_$port_hold_count -net_name hold_port_net_$port_hold_count
+set held {}
+if {$corner eq "ss"} {
+    set held [flow::hold_cells $hold_delay_cells]
+    set_dont_touch $held
 }
-puts "eco: $port_hold_sized delay cells one size up and $port_hold_count added on input paths"
 
 # Sizing first, buffering only for what sizing leaves
 if {[misses $scenes setup] && ![flow::tool_step eco_setup_repair]} {
@@ -342,6 +440,9 @@ if {[misses $scenes setup] && ![flow::tool_step eco_setup_repair]} {
 }
 if {[misses $scenes hold] && ![flow::tool_step eco_hold_repair]} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+}
+if {[llength $held]} {
+    unset_dont_touch $held
 }
 
 # =============================================================================
@@ -492,13 +593,13 @@ dict set changes router_violations $markers
 dict set changes antenna_violations [check_antennas -report_file [file join $reports eco.antenna.rpt]]
 
 # Saved ahead of extraction, which drops the router's patches
-flow::save_stage eco
+flow::save_stage $output
 
 # =============================================================================
 # Timing after the change
 # =============================================================================
 
-set spef [flow::build_path eco.spef]
+set spef [flow::build_path $output.spef]
 extract_parasitics -ext_model_file [flow::setting FLOW_RCX_RULES]
 write_spef $spef
 read_spef $spef
@@ -507,7 +608,10 @@ flow::report_stage eco $vt_pattern
 
 set result "changed"
 if {[misses $scenes setup] + [misses $scenes hold]} {
-    set result "changed, misses remain"
+    set result "changed, misses remain at [string toupper $corner]"
 }
+dict set changes result $result
+dict set changes before $before
+dict set changes after $after
 dict set changes seconds [expr {[clock seconds] - $started}]
-write_report $report $result $scenes $before $after $changes
+write_round $changes

@@ -7,6 +7,97 @@ source [file join $flow_lib trunk.tcl]
 source [file join $flow_lib steps.tcl]
 source [file join [file dirname [info script]] latency.tcl]
 
+set step  [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : ""}]
+set modes [list [list func $func_sdc] [list shift $shift_sdc]]
+
+# Violations that the router's own check finds, written to a report
+proc router_violations {report} {
+    file delete $report
+    detailed_route -check_only -output_drc $report
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# =============================================================================
+# Routed repair at one corner
+# =============================================================================
+
+# Sessions of their own, started from the routing session below. Hold is
+# repaired here alone, on extracted wires, with the kit's delay cells freed
+# for it. An HB4xp67 gives about 35 ps at FF for the area of a BUFx4, which
+# gives 18. The SPEF is read before the constraints, so that they take their
+# port reference from the routed clock arrival of the session's corner, as
+# the sign-off's run of that corner does. At FF the SS scenes join after
+# the constraints are read, so that the repair keeps setup at SS in view.
+if {$step eq "repair"} {
+    set corner [flow::setting FLOW_CORNER]
+    set corners [expr {$corner eq "ff" ? {ff ss} : {ss}}]
+    set libraries [flow::read_corner_libraries $corners [macro_corner_libs]]
+    flow::load_stage [flow::setting ROUTE_INPUT]
+    flow::set_wires $signal_layers $clock_layers
+    flow::bar_cells
+    flow::tool_hook
+
+    set spef [flow::build_path route_$corner.spef]
+    extract_parasitics -ext_model_file [flow::setting FLOW_RCX_RULES]
+    write_spef $spef
+    read_spef $spef
+    flow::read_corner_modes $modes $libraries
+    read_spef $spef
+
+    # The repair at SS follows the one at FF, and keeps the cells of hold
+    # repair as they are, so that it cannot take back hold at FF, which
+    # this session does not see.
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+    set held {}
+    if {$corner eq "ss"} {
+        set held [flow::hold_cells $hold_delay_cells]
+        set_dont_touch $held
+    }
+    if {[flow::tool_step routed_repair]} {
+        set violations [router_violations [flow::build_path reports/route_drc.rpt]]
+        puts "route: $violations violations after the routed repair at [string toupper $corner]"
+    }
+    if {[llength $held]} {
+        unset_dont_touch $held
+    }
+
+    set output [flow::setting ROUTE_OUTPUT]
+    flow::save_stage $output
+    if {$output eq "route"} {
+        set spef [flow::build_path route.spef]
+        extract_parasitics -ext_model_file [flow::setting FLOW_RCX_RULES]
+        write_spef $spef
+        read_spef $spef
+        flow::report_stage route $vt_pattern
+    }
+    exit
+}
+
+# =============================================================================
+# Timing of one scene
+# =============================================================================
+
+# One mode at one corner, read as the sign-off reads it
+if {$step eq "check"} {
+    set corner [flow::setting FLOW_CORNER]
+    set mode [flow::setting FLOW_MODE]
+    flow::read_corner_libraries [list $corner] [macro_corner_libs]
+    flow::load_stage route
+    set checks [flow::scene_check [set ${mode}_sdc] [flow::build_path route.spef]]
+    flow::write_figures [flow::build_path reports/route_${mode}_$corner.checks] $checks
+    exit
+}
+
+# =============================================================================
+# Routing session
+# =============================================================================
+
 flow::read_both_corners [macro_corner_libs]
 flow::load_stage cts
 flow::set_wires $signal_layers $clock_layers
@@ -41,19 +132,6 @@ flow::report_stage global_route_repaired $vt_pattern
 # =============================================================================
 # Detailed route
 # =============================================================================
-
-# Violations that the router's own check finds, written to a report
-proc router_violations {report} {
-    file delete $report
-    detailed_route -check_only -output_drc $report
-    if {![file exists $report]} {
-        return 0
-    }
-    set file [open $report]
-    set count [regexp -all {violation type:} [read $file]]
-    close $file
-    return $count
-}
 
 detailed_route -verbose 1
 puts "route: [router_violations [file join $folder route_drc.rpt]] violations after detailed routing"
@@ -146,21 +224,34 @@ if {$removed} {
 }
 puts "route: [router_violations [file join $folder route_drc.rpt]] violations after the leaf balance"
 
-# Hold is repaired here alone, on extracted wires, with the kit's delay
-# cells freed for it. An HB4xp67 gives about 35 ps at FF for the area of a
-# BUFx4, which gives 18.
-unset_dont_use [get_lib_cells $hold_delay_cells]
+# =============================================================================
+# Routed repair and checks, one corner a session
+# =============================================================================
 
-# Repair on extracted wires, where the layout tool offers it
-if {[flow::tool_step routed_repair]} {
-    puts "route: [router_violations [file join $folder route_drc.rpt]] violations after the routed repair"
-}
-
+# With both corners loaded, the constraints take one port reference
+# register for SS and FF, the one nearest the mean at both, while the
+# sign-off takes the one nearest the mean of the corner that it times.
+# Hold is therefore repaired at FF and then setup and hold at SS, each in
+# a session of its own, and every scene is read once more alone. The
+# repair does not touch the clock tree, so its latencies are reported here.
 estimate_parasitics -global_routing
 report_clock_tree_latencies route
-flow::report_stage route $vt_pattern
-dict for {name value} [flow::scene_slacks {ss ff shift_ss shift_ff}] {
-    puts [format "route %-18s %s" $name $value]
-}
+flow::save_stage route_leaves
 
-flow::save_stage route
+set script [info script]
+flow::run_session $script {ROUTE_STEP repair FLOW_CORNER ff ROUTE_INPUT route_leaves ROUTE_OUTPUT route_ff} \
+    [flow::build_path route_repair_ff.log]
+flow::run_session $script {ROUTE_STEP repair FLOW_CORNER ss ROUTE_INPUT route_ff ROUTE_OUTPUT route} \
+    [flow::build_path route_repair_ss.log]
+
+foreach mode {func shift} {
+    foreach corner {ss ff} {
+        flow::run_session $script [list ROUTE_STEP check FLOW_CORNER $corner FLOW_MODE $mode] \
+            [flow::build_path route_check_${mode}_$corner.log]
+        set checks [flow::read_figures [flow::build_path reports/route_${mode}_$corner.checks]]
+        set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+        foreach kind {setup hold} {
+            puts [format "route %-18s %s" ${scene}_${kind}_ps [dict get $checks ${kind}_ps]]
+        }
+    }
+}
