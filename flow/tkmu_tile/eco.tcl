@@ -6,19 +6,15 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_lib trunk.tcl]
 source [file join $flow_lib steps.tcl]
 
-flow::read_both_corners {}
-flow::load_stage route
-flow::set_wires $signal_layers $clock_layers
-flow::bar_cells
-flow::tool_hook
-if {[info exists ::env(ECO_TOOL_HOOK)] && $::env(ECO_TOOL_HOOK) ne ""} {
-    source $::env(ECO_TOOL_HOOK)
-}
-
 set step    [flow::setting ECO_STEP]
-set spef    [flow::build_path eco_route.spef]
 set reports [flow::build_path reports]
 file mkdir $reports
+
+set modes  [list [list func $func_sdc] [list shift $shift_sdc]]
+set scenes {ss ff shift_ss shift_ff}
+
+set eco_setup_margin 2
+set eco_hold_margin  3
 
 # =============================================================================
 # Parasitics of the routed layout
@@ -27,8 +23,165 @@ file mkdir $reports
 # Extraction drops the router's patches from the loaded database, so this
 # session writes the SPEF and saves nothing.
 if {$step eq "extract"} {
+    flow::read_both_corners {}
+    flow::load_stage route
+    flow::set_wires $signal_layers $clock_layers
     extract_parasitics -ext_model_file [flow::setting KIT_RCX]
-    write_spef $spef
+    write_spef [flow::build_path eco_route.spef]
+    exit
+}
+
+# =============================================================================
+# Timing of one scene
+# =============================================================================
+
+# One mode at one corner, read as the sign-off reads it
+if {$step eq "check"} {
+    set corner [flow::setting FLOW_CORNER]
+    set mode   [flow::setting FLOW_MODE]
+    set stage  [flow::setting ECO_INPUT]
+    flow::read_corner_libraries [list $corner] {}
+    flow::load_stage $stage
+    set checks [flow::scene_check [set ${mode}_sdc] [flow::setting ECO_SPEF]]
+    flow::write_figures [file join $reports eco_${stage}_${mode}_$corner.checks] $checks
+    exit
+}
+
+# =============================================================================
+# Report
+# =============================================================================
+
+proc write_report {file result rounds scenes before after changes} {
+    set lines [list [format "%-18s %s" block tkmu_tile] [format "%-18s %s" result $result] ""]
+    lappend lines {*}$rounds ""
+    lappend lines [format "%-10s %13s %13s %13s %13s %13s %13s" scene setup_before setup_after \
+        hold_before hold_after input_before input_after]
+    foreach scene $scenes {
+        lappend lines [format "%-10s %13s %13s %13s %13s %13s %13s" $scene \
+            [dict get $before ${scene}_setup_ps] [dict get $after ${scene}_setup_ps] \
+            [dict get $before ${scene}_hold_ps] [dict get $after ${scene}_hold_ps] \
+            [dict get $before ${scene}_input_hold_ps] [dict get $after ${scene}_input_hold_ps]]
+    }
+    lappend lines ""
+    set lists {cells_added cells_resized cells_removed cells_moved nets_rerouted}
+    foreach name $lists {
+        dict lappend changes $name
+        lappend lines [format "%-18s %d" $name [llength [dict get $changes $name]]]
+    }
+    foreach name {router_violations antenna_violations seconds} {
+        if {![dict exists $changes $name]} {
+            dict set changes $name 0
+        }
+        lappend lines [format "%-18s %s" $name [dict get $changes $name]]
+    }
+    foreach name $lists {
+        if {[llength [dict get $changes $name]]} {
+            lappend lines "" $name
+            foreach entry [dict get $changes $name] {
+                lappend lines "    $entry"
+            }
+        }
+    }
+    set out [open $file w]
+    puts $out [join $lines \n]
+    close $out
+    foreach line $lines {
+        puts "eco: $line"
+    }
+}
+
+# =============================================================================
+# Rounds of one corner
+# =============================================================================
+
+# With both corners loaded, the constraints take one port reference
+# register for SS and FF, the one nearest the mean at both, while the
+# sign-off takes the one nearest the mean of the corner that it times. The
+# stage therefore changes the layout in rounds, each a session that reads
+# the constraints at one corner, as the top's ECO stage does: edits and
+# repair at SS, hold repair at FF, and setup and hold repair at SS again
+# with the cells of hold repair kept as they are. A round that finds
+# nothing to do leaves the layout as it was. Each scene is read alone
+# before and after.
+if {$step eq "repair"} {
+    set started [clock seconds]
+    set script  [info script]
+
+    proc read_scenes {stage spef} {
+        global script reports
+        set slacks [dict create]
+        foreach mode {func shift} {
+            foreach corner {ss ff} {
+                set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+                flow::run_session $script [list ECO_STEP check ECO_INPUT $stage ECO_SPEF $spef \
+                    FLOW_CORNER $corner FLOW_MODE $mode] [flow::build_path eco_check_${stage}_$scene.log]
+                set checks [flow::read_figures [file join $reports eco_${stage}_${mode}_$corner.checks]]
+                foreach name {setup_ps hold_ps input_hold_ps} {
+                    dict set slacks ${scene}_$name [dict get $checks $name]
+                }
+            }
+        }
+        return $slacks
+    }
+
+    set input  route
+    set spef   [flow::build_path eco_route.spef]
+    set before [read_scenes $input $spef]
+
+    set edits ""
+    if {[info exists ::env(ECO_EDITS)]} {
+        set edits $::env(ECO_EDITS)
+    }
+    set rounds  {}
+    set changes [dict create]
+    set round   0
+    foreach corner {ss ff ss} {
+        incr round
+        flow::run_session $script [list ECO_STEP round ECO_ROUND $round FLOW_CORNER $corner \
+            ECO_INPUT $input ECO_SPEF $spef ECO_EDITS [expr {$round == 1 ? $edits : ""}]] \
+            [flow::build_path eco_round$round.log]
+        set file [open [file join $reports eco_round$round.changes]]
+        set result [read $file]
+        close $file
+        lappend rounds [format "round %d at %s: %s" $round [string toupper $corner] [dict get $result result]]
+        if {[dict get $result result] eq "unchanged"} {
+            continue
+        }
+        foreach name {cells_added cells_resized cells_removed cells_moved nets_rerouted} {
+            if {[dict exists $result $name]} {
+                dict lappend changes $name {*}[dict get $result $name]
+            }
+        }
+        foreach name {router_violations antenna_violations} {
+            dict set changes $name [dict get $result $name]
+        }
+        set input eco_round$round
+        set spef  [flow::build_path eco_round$round.spef]
+    }
+
+    # Nothing missed and nothing was asked: the routed layout passes unchanged
+    if {$input eq "route"} {
+        foreach suffix {odb def} {
+            file copy -force [flow::build_path route.$suffix] [flow::build_path eco.$suffix]
+            file mtime [flow::build_path eco.$suffix] [clock seconds]
+        }
+        write_report [file join $reports eco.rpt] "unchanged, no setup or hold miss" $rounds $scenes \
+            $before $before [dict create seconds [expr {[clock seconds] - $started}]]
+        exit
+    }
+
+    foreach suffix {odb def spef} {
+        file copy -force [flow::build_path $input.$suffix] [flow::build_path eco.$suffix]
+    }
+    set after [read_scenes eco [flow::build_path eco.spef]]
+    set result "changed"
+    foreach scene $scenes {
+        if {[dict get $after ${scene}_setup_ps] < 0 || [dict get $after ${scene}_hold_ps] < $eco_hold_margin} {
+            set result "changed, misses remain"
+        }
+    }
+    dict set changes seconds [expr {[clock seconds] - $started}]
+    write_report [file join $reports eco.rpt] $result $rounds $scenes $before $after $changes
     exit
 }
 
@@ -37,11 +190,20 @@ if {$step eq "extract"} {
 # =============================================================================
 
 set started [clock seconds]
-set scenes  {ss ff shift_ss shift_ff}
-set modes   [list [list func $func_sdc] [list shift $shift_sdc]]
+set round   [flow::setting ECO_ROUND]
+set corner  [flow::setting FLOW_CORNER]
+set output  eco_round$round
+set scenes  [list $corner shift_$corner]
 
-set eco_setup_margin 2
-set eco_hold_margin  3
+set corners   [expr {$corner eq "ff" ? {ff ss} : {ss}}]
+set libraries [flow::read_corner_libraries $corners {}]
+flow::load_stage [flow::setting ECO_INPUT]
+flow::set_wires $signal_layers $clock_layers
+flow::bar_cells
+flow::tool_hook
+if {[info exists ::env(ECO_TOOL_HOOK)] && $::env(ECO_TOOL_HOOK) ne ""} {
+    source $::env(ECO_TOOL_HOOK)
+}
 
 # Worst setup and hold slack of each scene, in ps. A latch that borrows
 # reads -0.0, which is no miss and is printed as 0.00.
@@ -72,9 +234,12 @@ proc misses {scenes kind} {
 # The kit has one set of extraction rules, so one SPEF read without a
 # corner serves every scene. The constraints take their port reference
 # from the clock arrival at hand, so it is read ahead of them and again
-# for the shift scenes, which a read with -corner would leave bare.
+# for the later scenes, which a read with -corner would leave bare. At FF
+# the SS scenes join after the constraints, so that hold repair keeps
+# setup at SS in view, with the FF reference.
+set spef [flow::setting ECO_SPEF]
 read_spef $spef
-flow::read_modes $modes {}
+flow::read_corner_modes $modes $libraries
 read_spef $spef
 set before [slacks $scenes]
 
@@ -83,56 +248,17 @@ if {[info exists ::env(ECO_EDITS)]} {
     set edits $::env(ECO_EDITS)
 }
 
-# =============================================================================
-# Report
-# =============================================================================
-
-proc write_report {file result scenes before after changes} {
-    set lines [list [format "%-18s %s" block tkmu_tile] [format "%-18s %s" result $result] ""]
-    lappend lines [format "%-10s %13s %13s %13s %13s" scene setup_before setup_after hold_before hold_after]
-    foreach scene $scenes {
-        lappend lines [format "%-10s %13s %13s %13s %13s" $scene \
-            [dict get $before ${scene}_setup_ps] [dict get $after ${scene}_setup_ps] \
-            [dict get $before ${scene}_hold_ps] [dict get $after ${scene}_hold_ps]]
-    }
-    lappend lines ""
-    set lists {cells_added cells_resized cells_removed cells_moved nets_rerouted}
-    foreach name $lists {
-        dict lappend changes $name
-        lappend lines [format "%-18s %d" $name [llength [dict get $changes $name]]]
-    }
-    foreach name {router_violations antenna_violations seconds} {
-        if {![dict exists $changes $name]} {
-            dict set changes $name 0
-        }
-        lappend lines [format "%-18s %s" $name [dict get $changes $name]]
-    }
-    foreach name $lists {
-        if {[llength [dict get $changes $name]]} {
-            lappend lines "" $name
-            foreach entry [dict get $changes $name] {
-                lappend lines "    $entry"
-            }
-        }
-    }
-    set out [open $file w]
-    puts $out [join $lines \n]
+# The round's result for the stage's report, as a dict
+proc write_round {changes} {
+    set out [open [file join $::reports eco_round$::round.changes] w]
+    puts $out $changes
     close $out
-    foreach line $lines {
-        puts "eco: $line"
-    }
 }
 
-set report [file join $reports eco.rpt]
-
-# Nothing misses and nothing is asked: the routed layout passes unchanged
+# Nothing misses at this corner and nothing is asked: the round leaves the
+# layout as it is
 if {[misses $scenes setup] + [misses $scenes hold] == 0 && $edits eq ""} {
-    foreach suffix {odb def} {
-        file copy -force [flow::build_path route.$suffix] [flow::build_path eco.$suffix]
-        file mtime [flow::build_path eco.$suffix] [clock seconds]
-    }
-    write_report $report "unchanged, no setup or hold miss" $scenes $before $before \
-        [dict create seconds [expr {[clock seconds] - $started}]]
+    write_round [dict create result unchanged before $before after $before]
     exit
 }
 
@@ -209,6 +335,14 @@ if {$edits ne ""} {
     source $edits
 }
 
+# At SS the cells of hold repair are kept as they are, so that the round
+# cannot take back hold at FF, which it does not see.
+set held {}
+if {$corner eq "ss"} {
+    set held [flow::hold_cells {}]
+    set_dont_touch $held
+}
+
 # Sizing first, buffering only for what sizing leaves
 if {[misses $scenes setup] && ![flow::tool_step eco_setup_repair]} {
     repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -setup_margin $eco_setup_margin
@@ -218,6 +352,9 @@ if {[misses $scenes setup] && ![flow::tool_step eco_setup_repair]} {
 }
 if {[misses $scenes hold] && ![flow::tool_step eco_hold_repair]} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+}
+if {[llength $held]} {
+    unset_dont_touch $held
 }
 
 # =============================================================================
@@ -368,13 +505,13 @@ dict set changes router_violations $markers
 dict set changes antenna_violations [check_antennas -report_file [file join $reports eco.antenna.rpt]]
 
 # Saved ahead of extraction, which drops the router's patches
-flow::save_stage eco
+flow::save_stage $output
 
 # =============================================================================
 # Timing after the change
 # =============================================================================
 
-set spef [flow::build_path eco.spef]
+set spef [flow::build_path $output.spef]
 extract_parasitics -ext_model_file [flow::setting KIT_RCX]
 write_spef $spef
 read_spef $spef
@@ -383,7 +520,10 @@ flow::report_stage eco $vt_pattern
 
 set result "changed"
 if {[misses $scenes setup] + [misses $scenes hold]} {
-    set result "changed, misses remain"
+    set result "changed, misses remain at [string toupper $corner]"
 }
+dict set changes result $result
+dict set changes before $before
+dict set changes after $after
 dict set changes seconds [expr {[clock seconds] - $started}]
-write_report $report $result $scenes $before $after $changes
+write_round $changes
