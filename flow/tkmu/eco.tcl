@@ -327,6 +327,39 @@ if {$round == 1} {
     puts "eco: [llength $port_moves] input port nets over $port_wire_limit um"
 }
 
+# =============================================================================
+# Input hold at FF
+# =============================================================================
+
+# The sign-off's extraction clocks the registers and tiles of the west half
+# of the strip up to 9 ps later at FF than the flow's, while the port
+# reference lies at the mean. On the layout of input-hold-1 it read input
+# hold at FF up to 11.6 ps worse than this stage, on the sector inputs of
+# columns 0 to 3 and on scan_in[0] into u_tile_0. In the FF round the
+# clock pins at the ends of input paths with less than the hold margin
+# plus input_hold_extra therefore take input_hold_extra more than the
+# constraints' 8 ps of hold uncertainty, so that hold repair gives their
+# paths that much more.
+set input_hold_extra 9.0
+if {$corner eq "ff"} {
+    set input_clock_pins {}
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max [expr {$eco_hold_margin + $input_hold_extra}]] {
+            set cell [get_cells -of_objects [get_property $path endpoint]]
+            lappend input_clock_pins {*}[get_pins -of_objects $cell -filter is_clock]
+        }
+    }
+    set input_clock_pins [lsort -unique $input_clock_pins]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {8.0 + $input_hold_extra}] $input_clock_pins
+    }
+    set_mode func
+    puts "eco: [llength $input_clock_pins] clock pins behind inputs with $input_hold_extra ps more hold at FF"
+}
+
 # Nothing misses at this corner and nothing is asked: the round leaves the
 # layout as it is
 if {[misses $scenes setup] + [misses $scenes hold] == 0 && $edits eq "" && [dict size $early_pins] == 0
