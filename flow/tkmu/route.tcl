@@ -59,7 +59,7 @@ if {$step eq "repair"} {
         set held [flow::hold_cells $hold_delay_cells]
         set_dont_touch $held
     }
-    if {[flow::tool_step routed_repair]} {
+    if {[flow::tool_step [expr {$corner eq "ss" ? "routed_repair_ss" : "routed_repair"}]]} {
         set violations [router_violations [flow::build_path reports/route_drc.rpt]]
         puts "route: $violations violations after the routed repair at [string toupper $corner]"
     }
