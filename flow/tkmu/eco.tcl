@@ -332,7 +332,7 @@ if {$round == 1} {
 # =============================================================================
 
 # The sign-off's extraction clocks the registers and tiles of the west half
-# of the strip up to 9 ps later at FF than the flow's, while the port
+# of the strip up to 10 ps later at FF than the flow's, while the port
 # reference lies at the mean. On the layout of input-hold-1 it read input
 # hold at FF up to 11.6 ps worse than this stage, on the sector inputs of
 # columns 0 to 3 and on scan_in[0] into u_tile_0. In the FF round the
