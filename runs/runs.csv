@@ -90,3 +90,4 @@ tkmu-signoff-17,5ea456b,tkmu,signoff,14.2,,0.7,0,0,45562,,,release 1.2 make sign
 tkmu_tile-release-3,5ea456b,tkmu_tile,release,13.7,,3.0,0,0,14230,,,signoff run --release after release 1.2 make signoff; SIGNOFF PASS; 29 passed
 tkmu-release-3,5ea456b,tkmu,release,14.2,,0.7,0,0,45562,,,signoff run --release after release 1.2 make signoff; SIGNOFF PASS; 30 passed (record included)
 release-1.2,5ea456b,both,release,,,,,,,,,clean checkout; make signoff with --record 68 min; both levels SIGNOFF PASS; every own check passes; signoff/pending empty; release runs pass; 2750 hold and delay cells (9598); skew 71.2/60.2 ps; tile insertion 541.6 ps and top spread 59.9 ps missed
+input-hold-1,bec3a13,tkmu,signoff,10.4,,3.3,,,45661,,,release 1.2 RTL; routed repair and ECO stage one corner a session; ECO input hold at FF to 12 ps; sign-off --only slack and electrical pass; hold FF +3.3 (sec2_data[56]) SS +26.1; setup SS +10.4; 1968 hold cells and 861 delay cells (1889); input step of release 1.2 out; without the 12 ps (df43721) hold FF -2.6; tile slack as in release 1.2
