@@ -469,35 +469,58 @@ frozen build stays as it is and every change can be judged against it.
 Each level's flow has an ECO stage between routing and the final layout,
 which reads ``route.odb`` and writes ``eco.odb``. It extracts the routed
 layout in a session of its own, because extraction drops the router's
-patches from the loaded database, and writes the SPEF. A second session
-reads that SPEF and times the ``func`` and ``shift`` modes at SS and FF with
-the sign-off constraints. If no scene misses setup or hold and no edit list
-is given, ``route.odb`` is passed through unchanged.
+patches from the loaded database, and writes the SPEF.
 
-Otherwise the stage removes the fill, applies the edit list and repairs
-what misses. Setup is repaired by sizing first and by buffering only for
-what sizing leaves, and hold is repaired at the ends that miss. Only the
-new, resized and moved cells are legalized, with every other cell locked.
-The fill goes back where it still fits, under its own name, and the gaps
-get new fill (``ECO_FILL_*``). The wires of the nets whose pins changed,
-and of the nets of the changed cells, are destroyed and routed again
-incrementally. The database is saved before it is extracted again for the
-timing after the change. The repair margins are given below.
+The port budgets count from the register nearest the mean clock arrival
+at every corner that is timed when the constraints are read, and the
+sign-off reads one mode at one corner a session. The stage therefore
+changes the layout in three rounds, each a session that reads the
+constraints with one corner alone:
 
-==============  ======
-Margin          Value
-==============  ======
-setup           2 ps
-hold            3 ps
-==============  ======
+1. SS: the edit list, and repair of setup and hold at SS.
+2. FF: repair of hold at FF. The SS scenes are added after the
+   constraints, with the FF reference, so that the repair keeps setup at
+   SS in view.
+3. SS: repair of setup and hold at SS again. The hold cells and the
+   kit's delay cells are kept as they are, so that the round cannot take
+   back hold at FF.
 
-A slack of -0.0 ps on a lockup latch that borrows is not a miss. The stage
-writes ``reports/eco.rpt``, which contains the figures below.
+A round in which no scene of its corner misses and no edit list is given
+leaves the layout as it is. If no round changes it, ``route.odb`` is
+passed through unchanged. Each scene (``func`` and ``shift`` at SS and FF)
+is read in a session of its own before and after the change, as the
+sign-off reads it.
+
+A round that changes the layout removes the fill, applies the edit list
+and repairs what misses. Setup is repaired by sizing first and by
+buffering only for what sizing leaves, and hold is repaired at the ends
+that miss. Only the new, resized and moved cells are legalized, with
+every other cell locked. The fill goes back where it still fits, under
+its own name, and the gaps get new fill (``ECO_FILL_*``). The wires of the
+nets whose pins changed, and of the nets of the changed cells, are
+destroyed and routed again incrementally. The database is saved before it
+is extracted again for the next round. The repair margins are given below.
+
+==========================  ======  ====================================
+Margin                      Value   Applies to
+==========================  ======  ====================================
+setup                       2 ps    both levels
+hold                        3 ps    both levels
+input hold at FF            12 ps   top, ends of paths from input ports
+==========================  ======  ====================================
+
+The top's margin on input hold at FF covers the sign-off's extraction,
+which clocks the west half of the strip up to 10 ps later at FF than the
+flow's (the specification, section 8.1). A slack of -0.0 ps on a lockup
+latch that borrows is not a miss. The stage writes ``reports/eco.rpt``,
+which contains the figures below.
 
 ====================  ================================================
 Figure                Content
 ====================  ================================================
-slack table           worst setup and hold of each scene, before and after
+rounds                the corner and the result of each round
+slack table           worst setup, hold and input hold of each scene,
+                      before and after, each scene read alone
 ``cells_added``       new cells, with their masters
 ``cells_resized``     resized cells, with the old and new master
 ``cells_removed``     removed cells

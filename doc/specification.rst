@@ -1010,11 +1010,24 @@ was calibrated (extraction-1). Hold repair may use the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``, RVT), which give an ``HB4xp67`` about 35 ps at
 FF for the area of a ``BUFx4``, which gives 18. The ECO stage still gives a
 delay cell to any port register that leads the mean clock arrival by over
-20 ps at SS. It also gives every input path under 8 ps of hold at FF about
-7 ps more, because the flow times both corners at once and takes the port
-reference register nearest the mean at both, while the sign-off's FF run
-takes the one nearest the FF mean and read input hold up to 8 ps worse
-(tkmu-route-16).
+20 ps at SS.
+
+The port budgets count from the register nearest the mean clock arrival
+at every corner that is timed when the constraints are read, and the
+sign-off reads one corner at a time. The routed repair and the ECO stage
+therefore read the constraints with one corner alone in each session.
+Hold is repaired at FF, with the SS scenes added after the constraints so
+that setup at SS stays in view, and then setup and hold are repaired at SS
+alone, with the hold cells and delay cells kept as they are. On the layout
+of release 1.2 the choice of reference register moved the flow's input
+hold at FF by under 1 ps. The gap to the sign-off comes from the clock
+instead: the sign-off's extraction puts the registers and tiles of the west
+half of the strip up to 10 ps later at FF than the flow's, and those of
+``u_merge`` and ``u_output`` up to 7 ps earlier, while the reference lies at
+the mean. It read input hold at FF up to 11.6 ps worse than the flow, on
+the sector inputs of columns 0 to 3 and on ``scan_in[0]``. The ECO stage
+therefore repairs the paths from input ports to 12 ps of hold at FF, 9 ps
+more than its margin (input-hold-1).
 
 The insertion is set by the strip. Every sink lies about 640 um of trunk
 from the port at the west end, 320 um to the centre and up to 320 um more
