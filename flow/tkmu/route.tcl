@@ -59,6 +59,7 @@ if {$step eq "repair"} {
         set held [flow::hold_cells $hold_delay_cells]
         set_dont_touch $held
     }
+    flow::hold_spare_flops [expr {$corner eq "ss"}]
     if {[flow::tool_step [expr {$corner eq "ss" ? "routed_repair_ss" : "routed_repair"}]]} {
         set violations [router_violations [flow::build_path reports/route_drc.rpt]]
         puts "route: $violations violations after the routed repair at [string toupper $corner]"
@@ -66,6 +67,7 @@ if {$step eq "repair"} {
     if {[llength $held]} {
         unset_dont_touch $held
     }
+    flow::hold_spare_flops 0
 
     set output [flow::setting ROUTE_OUTPUT]
     flow::save_stage $output

@@ -344,12 +344,14 @@ if {$corner eq "ss"} {
 }
 
 # Sizing first, buffering only for what sizing leaves
+flow::hold_spare_flops 1
 if {[misses $scenes setup] && ![flow::tool_step eco_setup_repair]} {
     repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -setup_margin $eco_setup_margin
     if {[misses $scenes setup]} {
         repair_timing -setup -skip_gate_cloning -skip_pin_swap -setup_margin $eco_setup_margin
     }
 }
+flow::hold_spare_flops 0
 if {[misses $scenes hold] && ![flow::tool_step eco_hold_repair]} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 }
