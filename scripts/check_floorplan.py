@@ -281,19 +281,27 @@ def port_index(name):
 def check_tile(report, design, sizes, classes, setup_text, expected_chains):
     x0, y0, x1, y1 = design.die
     core = (x1 - x0) * (y1 - y0)
+    # The outline was sized for the logic. The spare groups are placed on
+    # top of it, so the target holds without them, and both are reported.
     cell_area = 0.0
-    for component in design.components.values():
+    spare_area = 0.0
+    for name, component in design.components.items():
         kind = component["master"]
         if kind.startswith(("FILLER", "DECAP")):
             continue
         width, height = sizes.get(kind, (0.0, 0.0))
-        cell_area += width * height
+        if name.startswith("spare_"):
+            spare_area += width * height
+        else:
+            cell_area += width * height
     missing = sorted({component["master"] for component in design.components.values() if component["master"] not in sizes})
     utilization = 100.0 * cell_area / core if core else 0.0
+    with_spares = 100.0 * (cell_area + spare_area) / core if core else 0.0
     report.item("tile/masters", not missing, f"{len(missing)} masters with no LEF size {missing[:4]}")
     report.item("tile/utilization",
                 abs(utilization - TILE_UTILIZATION_PCT) <= TILE_UTILIZATION_TOLERANCE_PCT,
-                f"{utilization:.1f}% of {core:.0f} um2 (target {TILE_UTILIZATION_PCT}% +- {TILE_UTILIZATION_TOLERANCE_PCT})")
+                f"{utilization:.1f}% of {core:.0f} um2 without the spares, {with_spares:.1f}% with them "
+                f"(target {TILE_UTILIZATION_PCT}% +- {TILE_UTILIZATION_TOLERANCE_PCT} without)")
     report.item("tile/height", abs((y1 - y0) - 97.2) < 0.01, f"{y1 - y0:.2f} um, 97.20 um planned")
     check_placed(report, design)
     check_pin_edges(report, design, [
