@@ -17,9 +17,10 @@ set_opt_config -close_reachable 1
 # keeping a round only if it gains. The routed stage calls it at FF, with
 # the SS scenes joined after the constraints. The margins cover the
 # difference between its extraction and the sign-off's, which read up to
-# 7 ps apart on the first layouts.
+# 7 ps apart on the first layouts. With 10 ps of setup the sign-off read
+# +8.9 ps at SS on the layout with the spare groups (spares-1).
 proc tool_step_routed_repair {} {
-    repair_routed_timing -setup_margin 10 -hold_margin 5 -hold_args {-hold_missed_only} \
+    repair_routed_timing -setup_margin 20 -hold_margin 5 -hold_args {-hold_missed_only} \
         -extract_args [list -ext_model_file $::env(FLOW_RCX_RULES)]
 }
 
@@ -28,6 +29,6 @@ proc tool_step_routed_repair {} {
 # laypnr counted twice the pins over its own targets and added 901
 # buffers for them (input-hold-1).
 proc tool_step_routed_repair_ss {} {
-    repair_routed_timing -setup_margin 10 -hold_margin 5 -hold_args {-hold_missed_only} -skip_design \
+    repair_routed_timing -setup_margin 20 -hold_margin 5 -hold_args {-hold_missed_only} -skip_design \
         -extract_args [list -ext_model_file $::env(FLOW_RCX_RULES)]
 }
