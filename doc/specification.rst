@@ -984,9 +984,10 @@ fed, so that it is clocked with the registers that write it. All clock
 gates are ``tkmu_clock_gate`` on the ASAP7 integrated clock gate, with
 ``scan_en`` on their test enable.
 
-The trunk is an H-tree of ``BUFx24`` cells: the root at the port, the
-centre node, two half-strip nodes and eight column nodes. Its nets reach
-no register, and are held to M6 and M7 at twice the width and spacing.
+The trunk is an H-tree of ``BUFx24`` cells: the root at the port, a
+repeater halfway to the centre, the centre node, two half-strip nodes and
+eight column nodes. Its nets reach no register, and are held to M6 and M7
+at twice the width and three times the spacing.
 Each column node drives the clock
 pins of its two tiles and the taps of its column. A register or lane tap
 (``BUFx16f``) drives a tree from the tree builder. A gate tap (``BUFx24``)
@@ -1000,7 +1001,9 @@ them towards the tiles on placed estimates. After routing, they are
 balanced again on the extracted wires, because the placed estimate puts
 routed leaves up to 120 ps apart at SS. The target is the arrival that
 three quarters of the register leaves reach, so that a few late leaves do
-not set the whole tree later. Every earlier leaf, tile pin and SRAM buffer
+not set the whole tree later. A tile is aimed with its earliest register,
+as a top leaf is, because its own tree spreads its registers over 54 ps at
+SS. Every earlier leaf, tile pin and SRAM buffer
 gets delay cells beside its loads in two rounds, and a cell that pushes its
 leaf more than 20 ps past the target is taken out again. Only then is hold
 repaired, on the extracted layout, at the ends that miss a margin of 5 ps
@@ -1045,8 +1048,12 @@ half-strip node         four column nodes       246 um   55 ps     328 ps
 column node             2 tiles, 6 taps         208 um   49 ps     385 ps
 ======================  ======================  =======  ========  ==========
 
-Without the repeater of release 1.1 the root drives 326 um of M6 and M7
-itself, whose 106 ps of wire make it the longest stage. A top register
+In release 1.2 the root drove the 326 um of M6 and M7 to the centre node
+itself, whose 106 ps of wire made it the longest stage, and the slew at the
+centre node was 315 ps at SS in the sign-off against the cells' 320 ps.
+The spare groups of release 1.3 (section 9.6) brought neighbours whose
+coupling made that wire 12% heavier, and the sign-off read 333 ps there
+with three times the spacing, so the wire is cut in two by a repeater. A top register
 leaf lies three or four cells and 130 to 200 ps behind its column node,
 and the tile's own tree adds 116 ps behind its pin (section 8.1.1), so the
 top's leaves, not the tiles, set the target of the balance. Three quarters
