@@ -520,3 +520,13 @@ their fixes are given below.
      - medium
      - A tie net takes its cell's name with ``_net`` added.
      - sign-off ``parasitics``
+   * - SP9
+     - Two spare flops of the tile on the leaf of the result gate, beside
+       ``res_word``, left their next state undecided in the sign-off's
+       equivalence check, which failed the tile. Their data input is tied
+       and no output sees them with ``scan_en`` at 0, and the flops of the
+       other 17 groups, on the pipeline gates' leaves, were decided.
+     - high
+     - The tile's spare flops take the clock of the nearest register of
+       the two pipeline gates.
+     - sign-off ``equiv``

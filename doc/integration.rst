@@ -12,15 +12,17 @@ places as a macro. It contains sixteen copies of the hardened tile
 (1.443 GHz), and one supply pair, ``VDD`` and ``VSS``. It uses the routing
 layers M1 to M7, and the chip may route over it on M8 and above.
 
-These notes describe release 1.2, commit 5ea456b, whose sign-off is
-recorded in run release-1.2. Release 1.2 keeps the RTL, outline, pins and
-port contract of release 1.1 (271c642) and changes the clock structure,
-the flow and the constraints: the top's tree is balanced again after
-routing, hold is repaired once on the routed layout, the scan chains are
-ordered by clock tap after the tree, and the tile's tree is shorter
-(section 3 and the specification, section 8). The block's clock insertion,
-chain order and lockup latches therefore differ from release 1.1, and a
-chip that takes release 1.2 must take its views and netlist as a set.
+These notes describe release 1.3, commit a4403de, whose sign-off is
+recorded in run release-1.3. Release 1.3 keeps the RTL, outline, pins and
+port contract of release 1.2 (5ea456b) and adds groups of spare cells to
+both levels, so that a later fix can be made in the metal layers only
+(section 10.4 and the specification, section 9.6). The trunk's root wire
+has a repeater again and three times the spacing, each tile is aimed with
+its earliest register, and the routed repair and the ECO stage read one
+corner a session (section 3). The block's placement, clock insertion,
+chain order and hold cells therefore differ from release 1.2, and a chip
+that takes release 1.3 must take its views, netlist and spare lists as a
+set.
 
 The block is a strip of 4:1. The tracker link layer on the south edge and
 the global-trigger interface on the north edge set its height, and its
@@ -113,8 +115,8 @@ interface description, section 1.
 the south band, on M6 and M7, with balanced taps for the sixteen
 tile clock pins and for the top's register groups in both bands. After
 routing, the leaves are balanced again on the extracted wires, to the
-arrival that three quarters of them reach, and the tiles are delayed to the
-same arrival. The output registers take a tap of their own, aimed at the
+arrival that three quarters of them reach, and the tiles are delayed until
+their earliest registers reach it. The output registers take a tap of their own, aimed at the
 mean arrival of the top's registers (the specification, section 8.1). In
 ``func`` the clock runs at 693 ps and in ``shift`` at 10 ns.
 
@@ -122,25 +124,24 @@ The chip's clock tree sees ``clk`` as one pin with the insertion given
 below. The chip must balance that pin so that the mean arrival at the top's
 registers lines up with the clock of the chip's own registers on the
 sector, muon and output interfaces, because every port budget of section 4
-counts from that mean. The figures are those of run tkmu-route-16, the
-layout of release 1.2, from ``clk`` to the clock pins, in the flow's own
+counts from that mean. The figures are those of run tkmu-route-20, the
+layout of release 1.3, from ``clk`` to the clock pins, in the flow's own
 timing of its extraction, midway between early and late arrival. The
 flow's extraction is calibrated to the sign-off's (extraction-1), and the
 sign-off's mean over all clock sinks is given in section 9.
 
 =================================  ===========================  ===========================
-Sinks (run tkmu-route-16)          SS, mean (range)             FF, mean (range)
+Sinks (run tkmu-route-20)          SS, mean (range)             FF, mean (range)
 =================================  ===========================  ===========================
-top registers                      547.9 ps (527.9 to 587.8)    388.0 ps (369.8 to 429.7)
-tile registers                     541.6 ps (513.6 to 579.6)    387.5 ps (367.4 to 419.3)
-SRAM clock pins                    549.3 ps (539.6 to 560.2)    382.6 ps (375.5 to 387.6)
-output registers                   550.4 ps (549.7 to 551.0)    372.7 ps (371.8 to 373.4)
-skew across the hierarchy          74.2 ps                      62.4 ps
+top registers                      544.8 ps (527.5 to 566.3)    376.9 ps (354.3 to 400.5)
+tile registers                     552.7 ps (522.6 to 584.4)    386.7 ps (367.6 to 411.2)
+SRAM clock pins                    544.5 ps (532.7 to 555.9)    371.5 ps (361.9 to 381.1)
+output registers                   537.1 ps (536.3 to 542.5)    355.4 ps (354.3 to 359.7)
+skew across the hierarchy          61.7 ps                      55.7 ps
 =================================  ===========================  ===========================
 
-Release 1.1 put the top's registers at 513.6 ps and the tiles' at 529.8 ps
-at SS, read with the kit's extraction rules, about 7% faster than the
-sign-off, or 542.1 ps for the top's registers with the calibrated rules. The Liberty views carry the insertion on ``clk`` in their arcs,
+Release 1.2 put the top's registers at 547.9 ps (527.9 to 587.8) and the
+tiles' at 541.6 ps at SS (tkmu-route-16). The Liberty views carry the insertion on ``clk`` in their arcs,
 so a chip that times the block with them needs no separate latency for it.
 
 4. Port timing

@@ -1381,9 +1381,12 @@ the group's index in its level.
 Every spare input is tied low by a tie cell of its own group, which drives
 at most eight pins, and no spare output has a load, with the exceptions
 below for the flops. A spare flop has its data input tied low and its clock
-pin on the clock net of the register nearest to the group, so that the tree
-puts it on a leaf beside that register (in the tile, behind that
-register's clock gate). Its scan enable is on ``scan_en``, and its scan
+pin on the clock net of a register near the group, so that the tree puts
+it on a leaf beside that register. At the top that is the nearest register
+without a clock gate. In the tile, where every register sits behind a
+clock gate, it is the nearest register of the two pipeline gates, which
+clock 1,499 of its 1,803 registers. A change can move a flop's clock to
+another leaf in metal. Its scan enable is on ``scan_en``, and its scan
 input and output are in the scan chains, which are stitched after the
 spares are placed. A flop that a change takes therefore needs no new clock
 cell and stays scanned. Chains stay under 1,500 flops with the spares. The

@@ -21,7 +21,13 @@ global_placement -timing_driven -density $density
 # sites are taken from legal register places.
 detailed_placement
 set registers [flow::flops $scan_pattern]
-flow::insert_spares $spare_plan $registers $registers $spare_reach {apply {{x y} {return slot}}} \
+set pipeline_registers {}
+foreach inst $registers {
+    if {[llength [[[$inst findITerm CLK] getNet] getITerms]] > $spare_clock_fanout} {
+        lappend pipeline_registers $inst
+    }
+}
+flow::insert_spares $spare_plan $registers $pipeline_registers $spare_reach {apply {{x y} {return slot}}} \
     [flow::port_net scan_en]
 
 set lengths [flow::stitch_scan_chains $scan_pattern SI QN scan_in scan_out]

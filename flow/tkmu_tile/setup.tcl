@@ -90,6 +90,12 @@ set vt_pattern {_ASAP7_75t_(SL|L|R)$}
 set spare_plan  [file join $flow_lib spares.tsv]
 set spare_reach 13.0
 
+# The spare flops take the clock of the nearest register of the two
+# pipeline gates, the only gates with more than spare_clock_fanout
+# registers. On the leaf of the result gate the sign-off's equivalence
+# check left the next state of two spare flops undecided (spares-1).
+set spare_clock_fanout 200
+
 # =============================================================================
 # Repair after the tree
 # =============================================================================
