@@ -91,3 +91,9 @@ tkmu_tile-release-3,5ea456b,tkmu_tile,release,13.7,,3.0,0,0,14230,,,signoff run 
 tkmu-release-3,5ea456b,tkmu,release,14.2,,0.7,0,0,45562,,,signoff run --release after release 1.2 make signoff; SIGNOFF PASS; 30 passed (record included)
 release-1.2,5ea456b,both,release,,,,,,,,,clean checkout; make signoff with --record 68 min; both levels SIGNOFF PASS; every own check passes; signoff/pending empty; release runs pass; 2750 hold and delay cells (9598); skew 71.2/60.2 ps; tile insertion 541.6 ps and top spread 59.9 ps missed
 input-hold-1,bec3a13,tkmu,signoff,10.4,,3.3,,,45661,,,release 1.2 RTL; routed repair and ECO stage one corner a session; ECO input hold at FF to 12 ps; sign-off --only slack and electrical pass; hold FF +3.3 (sec2_data[56]) SS +26.1; setup SS +10.4; 1968 hold cells and 861 delay cells (1889); input step of release 1.2 out; without the 12 ps (df43721) hold FF -2.6; tile slack as in release 1.2
+tkmu_tile-route-3,55f3756,tkmu_tile,final,12.4,0.0,2.7,0,0,14813,2056.2,74.3,18 spare groups (316 cells; 39.1 um2; 1.90%); worst register 13.95 um from a group (15); spare check passes; final.def 4da143d06ff7
+tkmu-route-17,b22c3fa,tkmu,final,10.7,0.0,5.2,0,0,,,,first top with spare groups (85 then 82 sites); spare flop clock pins open (cts stopped); held spare flops stopped the routed balance (RSZ-3006); 5 spare flops resized; 37 on spare-only leaves; 4 sites over the tile row; root wire 12% heavier; skew across the hierarchy 82.1/69.1 ps
+tkmu-route-18,1ad18b9,tkmu,final,25.9,0.0,3.8,0,0,,,,trunk spacing x3; spare flops on ungated leaves; tiles aimed with their earliest register; skew 73.8/69.6 ps; spare check passes; tkmu-signoff-18 (--only timing) fails centre-node slew 333 ps (320) and parasitics of 267 tie nets named as their cells
+tkmu-route-19,55f3756,tkmu,final,10.6,0.0,3.8,0,0,46670,7675.3,7.7,repeater on the root wire; routed repair and ECO one corner a session (input-hold-1); centre-node slew 114 ps; skew 61.5/55.6 ps; top registers 529.0 to 567.1 ps; tkmu-signoff-19 (slack electrical parasitics clocks) passes with setup SS +8.9 and hold FF +0.76
+tkmu-route-20,a4403de,tkmu,final,19.5,0.0,4.6,0,0,46650,,7.6,routed repair to 20 ps of setup; tkmu-signoff-20 (--only slack) setup SS +16.5 FF +181.0 hold SS +23.1 FF +1.1; flat adv +250.5 R2-R3 +21.4 all +19.5 ps at SS; skew 51.5/52.8 ps; final.def 5c6de1e81636
+tkmu_tile-signoff-13,a4403de,tkmu_tile,signoff,,,,,,,,,release build of a4403de; SIGNOFF FAIL: equiv left the next state of spare_slot_003_flop0 and flop1 (on the result gate's leaf) undecided; the top's run of that build was stopped

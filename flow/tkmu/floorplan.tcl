@@ -111,10 +111,15 @@ foreach sram $srams {
 # The sector pins along the south edge keep the grid's vias off the
 # bottom ground rail for about 40 um beside each SRAM's pin edge, so cells
 # in the first row drew their current along the M1 rail and dropped 2.1%
-# against the top's 2.0%. The first row is removed.
+# against the top's 2.0%. The first row is removed. The muon and output
+# pins do the same to the top ground rail along the north edge, where
+# buffers of release 1.3's first build dropped 2.4%, so the last row goes
+# too.
 set block_db [ord::get_db_block]
+set last_row_y [expr {[[$block_db getDieArea] yMax] - round($row_height * [$block_db getDbUnitsPerMicron])}]
 foreach row [$block_db getRows] {
-    if {[lindex [$row getOrigin] 1] == 0} {
+    set row_y [lindex [$row getOrigin] 1]
+    if {$row_y == 0 || abs($row_y - $last_row_y) < 1} {
         odb::dbRow_destroy $row
     }
 }
