@@ -10,6 +10,7 @@ ECO_BUILD        := $(ECO_ROOT)/$(LEVEL)
 ECO_FROZEN       := $(BUILD)/$(LEVEL)
 ECO_CONFIG       := signoff/eco_$(ECO).toml
 ECO_CHECKS       ?=
+ECO_METAL        := $(wildcard $(ECO_PATCH)/metal_only)
 
 # Frozen layout, rebuilt by the frozen rules, and the change's own goal
 ECO_FROZEN_GOAL_tkmu_tile := tile-gds
@@ -22,6 +23,21 @@ ECO_RTL_GOAL_tkmu         := top-synth TOP_RTL=$(ECO_ROOT)/rtl
 # The top of a change keeps the frozen tile's GDS.
 ECO_MAKE          = $(MAKE) --no-print-directory BUILD=$(ECO_ROOT) TOP_TILE_GDS=$(abspath $(BUILD))/tkmu_tile/final.gds
 
+# Metal-only stage of each level, with the level's own settings and threads
+ECO_FLOW_tkmu_tile        := flow/tkmu_tile
+ECO_FLOW_tkmu             := flow/tkmu
+ECO_THREADS_tkmu_tile      = $(TILE_THREADS)
+ECO_THREADS_tkmu           = $(TOP_THREADS)
+ECO_HOOK_tkmu_tile        :=
+ECO_HOOK_tkmu              = $(TOP_TOOL_HOOK)
+
+define eco_metal_step
+	@echo "$(LEVEL): metal-only eco $(1)"
+	@FLOW_BUILD=$(ECO_BUILD) ECO_FLOW=$(ECO_FLOW_$(LEVEL)) ECO_STEP=$(1) ECO_EDITS=$(ECO_PATCH)/edits.tcl \
+	    FLOW_TOOL_HOOK=$(ECO_HOOK_$(LEVEL)) $(call pnr_run,$(ECO_THREADS_$(LEVEL))) eco/metal.tcl \
+	    > $(ECO_BUILD)/eco_$(1).log 2>&1 || { tail -n 40 $(ECO_BUILD)/eco_$(1).log; exit 1; }
+endef
+
 # =============================================================================
 # Checks of the arguments
 # =============================================================================
@@ -32,6 +48,8 @@ eco-arguments:
 	@test -n "$(ECO_GOAL_$(LEVEL))" || { echo "eco: LEVEL is tkmu_tile or tkmu"; exit 1; }
 	@test -f $(ECO_PATCH)/edits.tcl -o -f $(ECO_PATCH)/rtl.diff \
 	    || { echo "eco: $(ECO_PATCH) holds neither edits.tcl nor rtl.diff"; exit 1; }
+	@test -z "$(ECO_METAL)" -o -f $(ECO_PATCH)/edits.tcl \
+	    || { echo "eco: the metal-only change $(ECO_PATCH) holds no edits.tcl"; exit 1; }
 
 # =============================================================================
 # Change on a copy of the frozen layout
@@ -52,8 +70,15 @@ eco: eco-arguments
 	    && patch -s -p1 -d $(ECO_ROOT) < $(ECO_PATCH)/rtl.diff \
 	    && $(ECO_MAKE) $(ECO_RTL_GOAL_$(LEVEL)); \
 	fi
+ifeq ($(ECO_METAL),)
 	@$(ECO_MAKE) $(if $(wildcard $(ECO_PATCH)/edits.tcl),ECO_EDITS=$(ECO_PATCH)/edits.tcl) \
 	    -o $(ECO_BUILD)/route.odb $(ECO_GOAL_$(LEVEL))
+else
+	@rm -f $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.def
+	$(call eco_metal_step,extract)
+	$(call eco_metal_step,metal)
+	@$(ECO_MAKE) -o $(ECO_BUILD)/route.odb -o $(ECO_BUILD)/eco.odb $(ECO_GOAL_$(LEVEL))
+endif
 	@cat $(ECO_BUILD)/reports/eco.rpt
 
 # =============================================================================
