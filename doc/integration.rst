@@ -509,19 +509,20 @@ router, antenna       violations left by the router and the antenna check
 10.2 Steps of a change
 ----------------------
 
-A change is a folder ``eco/NAME/`` that contains one or both of the files
-below.
+A change is a folder ``eco/NAME/`` that contains ``edits.tcl``,
+``rtl.diff`` or both, as given below.
 
-=============  ==============================================================
-File           Content
-=============  ==============================================================
-``edits.tcl``  commands of the layout tool (``replace_cell``,
-               ``insert_buffer`` and the like) on instances of the frozen
-               layout, sourced in the ECO session once incremental routing
-               has started
-``rtl.diff``   unified diff of the frozen RTL, with paths such as
-               ``a/rtl/FILE.sv``
-=============  ==============================================================
+==============  =============================================================
+File            Content
+==============  =============================================================
+``edits.tcl``   commands of the layout tool (``replace_cell``,
+                ``insert_buffer`` and the like) on instances of the frozen
+                layout, sourced in the ECO session once incremental routing
+                has started
+``rtl.diff``    unified diff of the frozen RTL, with paths such as
+                ``a/rtl/FILE.sv``
+``metal_only``  empty file that makes the change metal-only (section 10.4)
+==============  =============================================================
 
 ``make eco ECO=NAME LEVEL=LEVEL`` runs the steps below.
 
@@ -532,8 +533,9 @@ File           Content
 3. ``rtl.diff``, if present, is applied to a copy of ``rtl/`` in
    ``build/eco/NAME/rtl/``, which is synthesized in
    ``build/eco/NAME/LEVEL/``.
-4. The ECO stage runs on the copy with ``edits.tcl``, followed by the
-   level's final stage and its GDS. The top keeps the frozen tile's GDS.
+4. The ECO stage runs on the copy with ``edits.tcl``, or the metal-only
+   stage for a metal-only change, followed by the level's final stage and
+   its GDS. The top keeps the frozen tile's GDS.
 
 The make targets are given below.
 
@@ -575,10 +577,98 @@ Key         Content
 
 The placement check does not count fill, so fill is never listed under
 ``except``. ``logic`` allows sizes, buffers, inverter pairs, cloned gates
-and swaps of like pins. A metal-only change also keeps ``base_layers``.
+and swaps of like pins. A metal-only change also keeps ``base_layers``
+(section 10.4).
 
-10.4 Worked example
--------------------
+10.4 Metal-only change
+----------------------
+
+Once a release is taken into a chip, a change may redraw only the signal
+wires and vias of its level. Everything else is the base of the release
+and stays as it is: the cells and the fill in their places, the power grid,
+the pins, and every layer up to M1, which holds the diffusion, the gates,
+the contacts and the cells' own M1. Such a change can use only cells that
+are already placed, which are the spare groups of each level
+(specification, section 9.6). The layers that it may redraw are those that
+the level routes its signals on, as given below.
+
+=======  ============  ============
+Level    Metals        Vias
+=======  ============  ============
+tile     M2 to M6      V1 to V5
+top      M2 to M7      V1 to V6
+=======  ============  ============
+
+A change folder that contains the file ``metal_only`` is a metal-only
+change, and must contain ``edits.tcl``. ``make eco`` then runs the
+metal-only stage (``eco/metal.tcl``) in place of the level's ECO stage, as
+follows.
+
+1. A first session extracts the routed start and writes its SPEF.
+2. A second session times the start in ``func`` and ``shift`` at SS and
+   FF, and sources ``edits.tcl`` once incremental routing has started. It
+   stops if a cell or a fill cell has been added, removed, resized or
+   moved.
+3. The wires of every net whose pins changed are destroyed and routed again
+   incrementally on the level's signal layers. If the router stops on pins
+   of untouched nets that it finds without an access point, the wires of
+   the nets that its message names are destroyed too, and the route runs
+   again, up to three times. A router violation stops the stage.
+4. The layout is saved as ``eco.odb``, extracted and timed again. The stage
+   has no repair, because sizing and buffering would change the base. A
+   setup slack below 0 or a hold slack below 3 ps in any scene stops it,
+   and the layout is kept as ``eco_missed.odb`` for a look.
+
+``reports/eco.rpt`` gives the figures of section 10.1, and the setup slack
+at SS and the hold slack at FF of every end that the changed nets reach.
+The edit list takes spares with the commands below, which the stage
+defines.
+
+=================================  ==============================================
+Command                            Action
+=================================  ==============================================
+``take_spare NAME {PIN NET ...}``  puts each pin of the spare on its net and
+                                   releases the spare's dont_touch
+``move_pin NAME PIN NET``          moves a pin of the layout onto another net
+``pin_net NAME PIN``               net on a pin of the layout
+=================================  ==============================================
+
+A net that does not exist is made. An input that a change takes must be on
+a tie net, and an output must have no net, or the spare counts as taken
+and the stage stops. A taken input leaves its tie net, which stays held,
+and the output goes onto the net of its new loads. A spare flop keeps its
+clock, scan enable and chain, so a change takes only its data input and
+joins loads to its output net with ``move_pin``. An edit list names
+registers and spares, which keep their names when a release is rebuilt,
+and finds every other net through a pin, because the names of buffers and
+their nets can change.
+
+The configuration of a metal-only change sets the keys below, and the
+rest as in section 10.3.
+
+===================  ============================================================
+Key                  Value
+===================  ============================================================
+``[files] synth``    the frozen synthesis for a change that keeps the function,
+                     and the change's own (``build/eco/NAME/LEVEL/synth.v``)
+                     after an RTL patch
+``[frozen] start``   the frozen ``final.def`` of the level
+``[frozen] keep``    ``base_layers``, ``pins`` and ``outline``, with ``ports``
+                     and ``pin_order``
+``[frozen] except``  none
+===================  ============================================================
+
+The ``layers`` key cannot hold M1, because the check counts the new V1
+cuts on the taken pins as M1 (eco-metal-1). ``equiv`` proves the changed
+netlist against the synthesis above. The
+``start`` must be the layout that the chip carries. It is rebuilt from the
+release commit by ``make tile-gds`` or ``make top-gds`` into
+``build/LEVEL/final.def``, with the thread counts of the make files,
+because the thread count can change the layout. The rebuilt file must
+match the SHA-256 that the release record gives.
+
+10.5 Worked examples
+--------------------
 
 ``eco/input_upsize`` resizes the two input buffers of the tile that start
 its two worst setup paths at SS (``grp_data[125]`` into ``r3_index[16]``,
@@ -588,7 +678,7 @@ placement except for the two buffers, which are wider and are legalized
 in new places. It is built only in ``build/eco/input_upsize/`` and never
 changes the frozen flow.
 
-10.5 Limits
+10.6 Limits
 -----------
 
 An edit list names instances of the frozen layout, so it must be written

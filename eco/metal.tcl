@@ -144,25 +144,25 @@ proc is_tie_net {net} {
     return 0
 }
 
-# A spare is free while every input is on a tie net and no output has a
-# net. The hold on a tie net is lifted only while the pin leaves it.
+# A spare pin is free while it is an input on a tie net or an output with
+# no net. A spare flop keeps its clock and scan pins, and its output stays
+# in the chain, so a load joins that net by move_pin. The hold on a tie
+# net is lifted only while the pin leaves it.
 proc take_spare {name connections} {
     set inst [find_inst $name]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[$iterm isOutputSignal] || ![is_tie_net $net]} {
-            error "eco: spare $name is taken: [[$iterm getMTerm] getName] is on [$net getName]"
-        }
-    }
-    $inst setDoNotTouch 0
     dict for {pin net_name} $connections {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
             error "eco: spare $name has no pin $pin"
         }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([$iterm isOutputSignal] || ![is_tie_net $net])} {
+            error "eco: spare $name is taken: $pin is on [$net getName]"
+        }
+    }
+    $inst setDoNotTouch 0
+    dict for {pin net_name} $connections {
+        set iterm [$inst findITerm $pin]
         set tie [$iterm getNet]
         if {$tie ne "NULL"} {
             set held [$tie isDoNotTouch]
@@ -175,7 +175,7 @@ proc take_spare {name connections} {
     }
 }
 
-# A load pin of the layout moved onto another net
+# A pin of the layout moved onto another net
 proc move_pin {name pin net_name} {
     set iterm [[find_inst $name] findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -384,9 +384,9 @@ lappend lines "" nets_rerouted
 foreach name [lsort $rerouted] {
     lappend lines "    $name"
 }
-lappend lines "" [format "%-40s %13s %13s" ends_reached setup_ss hold_ff]
+lappend lines "" [format "%-64s %9s %9s" ends_reached setup_ss hold_ff]
 foreach figures [lsort -index 0 $reached] {
-    lappend lines [format "    %-36s %13s %13s" {*}$figures]
+    lappend lines [format "    %-60s %9s %9s" {*}$figures]
 }
 set out [open [file join $reports eco.rpt] w]
 puts $out [join $lines \n]
