@@ -548,7 +548,9 @@ Target                                Action
 ``make eco-signoff ECO=NAME``         sign-off of the change by
                                       ``signoff/eco_NAME.toml``, in
                                       ``build/signoff/eco_NAME/``; set
-                                      ``ECO_CHECKS`` for some checks only
+                                      ``ECO_CHECKS`` for some checks only,
+                                      and ``SIGNOFF_RECORD=--record`` to
+                                      write its figures to the record
 ``make eco-clean ECO=NAME``           removes ``build/eco/NAME/``
 ====================================  ==========================================
 

@@ -85,10 +85,11 @@ endif
 # Sign-off of the change
 # =============================================================================
 
-# ECO_CHECKS narrows the run to some checks or groups.
+# ECO_CHECKS narrows the run to some checks or groups. The record check
+# fails until a whole run of the change is made with SIGNOFF_RECORD=--record.
 eco-signoff: eco-arguments
 	@test -f $(ECO_CONFIG) || { echo "eco: $(ECO_CONFIG) does not exist"; exit 1; }
-	$(SIGNOFF) run $(ECO_CONFIG) $(if $(ECO_CHECKS),--only $(ECO_CHECKS)) -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run $(ECO_CONFIG) $(if $(ECO_CHECKS),--only $(ECO_CHECKS)) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
 	    --out $(SIGNOFF_OUT)/eco_$(ECO)
 
 eco-clean: eco-arguments
