@@ -602,9 +602,12 @@ top      M2 to M7      V1 to V6
 =======  ============  ============
 
 A change folder that contains the file ``metal_only`` is a metal-only
-change, and must contain ``edits.tcl``. ``make eco`` then runs the
-metal-only stage (``eco/metal.tcl``) in place of the level's ECO stage, as
-follows.
+change, and must contain ``edits.tcl``. Its base must be the release's own
+layout, so ``make eco`` first computes the stamps of the frozen level
+without building a stage, and stops if any of them differs from the
+frozen build. A thread count on the command line changes every stamp, so
+``make eco`` is run without ``THREADS``. It then runs the metal-only stage
+(``eco/metal.tcl``) in place of the level's ECO stage, as follows.
 
 1. A first session extracts the routed start and writes its SPEF.
 2. A second session times the start in ``func`` and ``shift`` at SS and

@@ -31,6 +31,11 @@ ECO_THREADS_tkmu           = $(TOP_THREADS)
 ECO_HOOK_tkmu_tile        :=
 ECO_HOOK_tkmu              = $(TOP_TOOL_HOOK)
 
+# Stages whose stamps a metal-only change holds to the frozen build
+ECO_STAGES       := synth floorplan scan place cts route eco final
+ECO_OUTPUTS      := synth.v floorplan.odb scan.odb place.odb cts.odb route.odb eco.odb final.odb
+ECO_STAMPS        = $(addprefix $(ECO_FROZEN)/,$(addsuffix .stamp,$(ECO_STAGES)))
+
 define eco_metal_step
 	@echo "$(LEVEL): metal-only eco $(1)"
 	@FLOW_BUILD=$(ECO_BUILD) ECO_FLOW=$(ECO_FLOW_$(LEVEL)) ECO_STEP=$(1) ECO_EDITS=$(ECO_PATCH)/edits.tcl \
@@ -58,6 +63,18 @@ eco-arguments:
 # The frozen final database becomes the routed start of the change, and
 # the change's own ECO, final and GDS stages run on it in ECO_BUILD.
 eco: eco-arguments
+ifneq ($(ECO_METAL),)
+	@mkdir -p $(ECO_ROOT)/frozen_stamps
+	@cp -p $(ECO_STAMPS) $(ECO_ROOT)/frozen_stamps/ \
+	    || { echo "eco: a metal-only change needs the frozen build of $(LEVEL) in $(ECO_FROZEN)"; exit 1; }
+	@$(MAKE) --no-print-directory $(addprefix -o $(ECO_FROZEN)/,$(ECO_OUTPUTS)) $(ECO_STAMPS) > /dev/null
+	@for stage in $(ECO_STAGES); do \
+	    cmp -s $(ECO_ROOT)/frozen_stamps/$$stage.stamp $(ECO_FROZEN)/$$stage.stamp || { \
+	        cp -p $(ECO_ROOT)/frozen_stamps/*.stamp $(ECO_FROZEN)/; \
+	        echo "eco: the inputs of $(LEVEL) $$stage differ from its frozen build, which a metal-only change must not rebuild"; \
+	        exit 1; }; \
+	done
+endif
 	@$(MAKE) --no-print-directory $(ECO_FROZEN_GOAL_$(LEVEL))
 	@mkdir -p $(ECO_BUILD)
 	@for suffix in odb def; do \
