@@ -683,6 +683,22 @@ placement except for the two buffers, which are wider and are legalized
 in new places. It is built only in ``build/eco/input_upsize/`` and never
 changes the frozen flow.
 
+``eco/spare_inv_tile`` and ``eco/spare_inv_top`` are metal-only changes
+that keep the function. Each passes the output of one register through the
+inverter pair of the spare group beside it, as given below. Each register
+belongs to a bank that ends its level's worst setup paths at SS (the
+tile's R3 index, the top's FIFO head), while the paths that it starts have
+setup slack to spare. Each change reroutes four nets: the
+register's old output net, the two new nets and the tie net that the
+inverters leave (eco-metal-1).
+
+=========  ===========================  =========================
+Change     Register                     Inverter pair
+=========  ===========================  =========================
+tile       ``r3_index[35]``             ``spare_slot_009_inv0/1``
+top        ``u_fifo.head_entry[12]``    ``spare_north_013_inv0/1``
+=========  ===========================  =========================
+
 10.6 Limits
 -----------
 
@@ -693,3 +709,8 @@ into ``edits.tcl`` by hand from the change's synthesis, and the change's
 configuration must name that netlist and a design file for the patched
 RTL. A change of the tile changes its views, so the top must be timed
 again with the views of the changed tile.
+
+A metal-only change has no timing repair. One that misses must take other
+spares or another connection, and its edit list is judged by the slack of
+the ends it reaches. The stage's recovery from a router stop on untouched
+nets has not yet been met in a run.
