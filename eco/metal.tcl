@@ -42,7 +42,7 @@ set started [clock seconds]
 set scenes  {ss ff shift_ss shift_ff}
 set modes   [list [list func $func_sdc] [list shift $shift_sdc]]
 
-# A miss is read as in the ECO stage: setup below 0, hold below 3 ps.
+# A miss is read as in the ECO stage, as setup below 0 or hold below 3 ps.
 set eco_hold_margin 3
 
 # Worst setup and hold slack of each scene, in ps. A latch that borrows
@@ -206,8 +206,8 @@ source $edits
 # Base layers unchanged
 # =============================================================================
 
-# Cells and fill stay as they are: a change that adds, removes, resizes or
-# moves any of them is no metal-only change and stops here.
+# A change that adds, removes, resizes or moves a cell or a fill cell is
+# no metal-only change, and stops here.
 set end_cells [cell_state $block]
 set base_changes {}
 dict for {name state} $end_cells {
