@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # The R3 index registers end the tile's worst setup paths at SS, from
-# grp_data, but the paths that they start have about 490 ps of setup slack
+# grp_data, but the paths that they start have over 300 ps of setup slack
 # at SS. r3_index[35] lies about 8 um from the inverter pair of group 9.
 # Its output goes through the pair, and the old net keeps its loads.
 set register {r3_index\[35\]$_DFF_P_}
