@@ -624,8 +624,11 @@ frozen build. A thread count on the command line changes every stamp, so
    setup slack below 0 or a hold slack below 3 ps in any scene stops it,
    and the layout is kept as ``eco_missed.odb`` for a look.
 
-``reports/eco.rpt`` gives the figures of section 10.1, and the setup slack
-at SS and the hold slack at FF of every end that the changed nets reach.
+The top's own passes of the ECO stage (delay cells ahead of early port
+registers, input hold cells and input buffers moved to their pins) are
+left out, because each of them adds or moves cells. ``reports/eco.rpt``
+gives the figures of section 10.1, and the setup slack at SS and the hold
+slack at FF of every end that the changed nets reach.
 The edit list takes spares with the commands below, which the stage
 defines.
 
