@@ -1,0 +1,262 @@
+===================================================================
+eco-metal-1 : metal-only change on both levels, spare inverter pair
+===================================================================
+
+1. Run
+======
+
+The metal-only mode of the ECO procedure (integration notes, section 10.4)
+was tried on a copy of each level's layout with spares, by one change a
+level that passes a register's output through the inverter pair of the
+nearest spare group and keeps the function. Both levels were built by
+``make tile-gds tile-abstract tile-views top-gds`` on the flow of 5464b74,
+on the make files' thread counts (six for the tile, four for the top),
+with one change of the spare plan that was not committed (section 5.1).
+The top read the tile's views of that build, which were copied into
+``views/tkmu_tile/`` and not committed either. These layouts are not
+release 1.3, whose hold repair is still changing.
+
+Each change was built by ``make eco ECO=NAME LEVEL=LEVEL`` and judged by
+``make eco-signoff ECO=NAME SIGNOFF_CORES=6``, the whole run
+(eco_spare_inv_tile, eco_spare_inv_top). Both changes were built again
+at 5c34f2f, with the stage and the edit lists as committed, and gave the
+same ``final.def`` as the runs that were judged. The frozen layouts were judged for comparison
+by ``signoff run`` with ``--only slack`` (tile_base, and top_base with
+``equiv``), ``--only equiv`` (tile_base_equiv) and ``--only electrical``
+(top_base_electrical), each with its own ``--out`` folder.
+
+2. Stage checks
+===============
+
+Each stop of the metal-only stage was seen to fail on a scratch change of
+the tile, which was not committed. The messages are given below.
+
+=====================================  =====================================================
+Scratch edit list                      Stop
+=====================================  =====================================================
+``replace_cell input907 BUFx6f``       ``the edits change 1 cells, which a metal-only change
+                                       must leave as they are``
+the same spare taken twice             ``spare spare_slot_009_inv0 is taken: Y is on
+                                       scratch_a``
+a resize to the same master            ``the edits change no connection``
+the pair on the input of               ``the change misses ss setup`` (-20.61 ps at
+``r3_index[11]``                       ``r3_index[11]/D``), layout kept as ``eco_missed.odb``
+``make eco ... THREADS=4``             ``the inputs of tkmu_tile synth differ from its
+                                       frozen build``, stamps restored, nothing built
+=====================================  =====================================================
+
+The router's stop on pins without an access point did not occur in any
+run, so the stage's recovery from it is untried.
+
+3. Tile
+=======
+
+The R3 index registers end the tile's worst setup paths at SS, from
+``grp_data`` (``r3_index[11]`` at +13.6 ps in tile_base), but the paths
+that they start have over 300 ps of setup slack at SS, and a pair of
+inverters costs about 35 ps there. ``eco/spare_inv_tile`` therefore puts
+the output of ``r3_index[35]`` on a new net into ``spare_slot_009_inv0``,
+about 8 um away, and drives the old net ``_00691_`` and its three loads
+from ``spare_slot_009_inv1``. The stage's report reads::
+
+    ss                 13.32         13.32         10.97         10.97
+    ff                 96.33         96.34          3.28          3.28
+    cells_added        0
+    cells_resized      0
+    cells_removed      0
+    cells_moved        0
+    nets_rerouted      4
+    router_violations  0
+
+The four nets are ``_00691_``, the two new nets and the tie net
+``spare_slot_009_tie1_net``, which lost the inverters' inputs. Against the
+frozen ``final.def``, the COMPONENTS section is equal byte for byte and
+only these four nets differ. They are routed on M2 to M6, and M1 holds
+only their V1 cuts. The stage took 4 s, and the whole ``make eco`` with
+the final stage and GDS 16 s. A second build gave the same ``final.def``.
+
+The slack of the register's paths is given below, in ps. The flow's
+figures are those of the worst path from the register, timed on each
+layout's ``final.spef`` in a scratch session. The sign-off lists only the
+worst path of each end, and ``line_s1[175]`` is the end whose worst path
+starts at the register.
+
+==============================================  ==========  ==========
+Figure                                          Before      After
+==============================================  ==========  ==========
+flow, setup at SS from ``r3_index[35]``         +324.1      +289.5
+flow, hold at FF from ``r3_index[35]``          +27.4       +41.4
+sign-off, setup at SS of ``line_s1[175]/D``     +490.7      +456.9
+sign-off, hold at FF of ``line_s1[175]/D``      +29.9       +42.6
+sign-off, worst setup at SS of the tile         +13.6       +13.5
+sign-off, worst hold at FF of the tile          +3.8        +3.8
+==============================================  ==========  ==========
+
+The verdict of eco_spare_inv_tile (12 min 23 s) is given below::
+
+    SIGNOFF FAIL eco_spare_inv_tile (not signed off): 27 passed; failed: equiv, record; not applicable: macros, antenna, rebuilt, levels, faults
+
+``frozen`` passed all five kept items, with 0 cells added, removed, resized
+or moved and 4 nets rerouted, as in the stage's report. DRC, LVS, slack,
+bench, gate simulation and the rtl check passed. ``equiv`` failed as
+below, and failed the same way on the frozen tile (tile_base_equiv), so
+the change did not cause it (section 5.2)::
+
+    error registers: 1 of 1821 registers' next states are undecided: spare_slot_004_flop1
+
+``record`` failed because ``runs/signoff.csv`` has no row for a change
+(section 5.3).
+
+4. Top
+======
+
+``u_fifo.head_entry[12]`` ended the top's worst setup path at SS in the
+sign-off of release 1.2 (+14.2 ps, from ``u_collect.bank_tag[1]``), and the
+FIFO head still ends the worst path between registers in top_base
+(``head_entry[18]`` at +6.5 ps). The paths that it starts have over 350 ps
+of setup slack at SS. ``eco/spare_inv_top`` puts its output through the
+inverter pair of ``spare_north_013``, whose cells stand 0.5 um from it,
+and drives the old net ``_02985_`` and its three loads, one of them the
+scan input of a spare flop, from the second inverter. The stage's report
+reads::
+
+    ss                  3.61          3.61         23.68         23.68
+    ff                170.02        170.02          4.58          4.58
+    cells_added        0
+    cells_resized      0
+    cells_removed      0
+    cells_moved        0
+    nets_rerouted      4
+    router_violations  0
+
+As on the tile, the COMPONENTS section is equal to the frozen one byte for
+byte, and only ``_02985_``, the two new nets and
+``spare_north_013_tie1_net`` differ, routed on M2 to M4 with V1 cuts on
+M1. The stage took 33 s, and the whole ``make eco`` with the final stage
+and GDS 1 min 29 s. The slack of the register's paths is given below, in
+ps.
+
+==================================================  ==========  ==========
+Figure                                              Before      After
+==================================================  ==========  ==========
+flow, setup at SS from ``u_fifo.head_entry[12]``    +384.6      +367.9
+flow, hold at FF from ``u_fifo.head_entry[12]``     +56.4       +62.0
+sign-off, worst setup at SS of the top              +5.0        +5.0
+sign-off, worst hold at FF of the top               +4.0        +4.0
+==================================================  ==========  ==========
+
+The sign-off's own figures of ``head_entry[12]/D`` and of the loader's
+``bus_data[12]/D`` did not move by more than 0.01 ps, since the worst path
+of each end starts at another register. A second ``make eco`` at 5c34f2f,
+with the stamp check, gave the same ``final.def``.
+
+The verdict of eco_spare_inv_top (64 min) is given below::
+
+    SIGNOFF FAIL eco_spare_inv_top (not signed off): 27 passed; failed: equiv, electrical, levels, record; not applicable: antenna, rebuilt, faults
+
+``frozen`` passed all five kept items, with 0 cells added, removed, resized
+or moved and 4 nets rerouted. DRC (205 of 1,024 windows), LVS, slack,
+clocks, IR drop, bench and gate simulation passed. The four failures are
+the following.
+
+- ``equiv`` leaves 58 spare flops undecided, as on the frozen top
+  (top_base), section 5.2.
+- ``electrical`` fails the clock slew at ``clock_node_0_0/A``, 0.3607 ns at
+  SS against 0.32 ns, in every scene. That pin is on the trunk net
+  ``clock_trunk_0``, which the change did not touch, and the frozen top
+  fails it with the same figures (top_base_electrical). It belongs to
+  this build with spares, not to the change (section 5.6).
+- ``levels`` wants a whole passing run of the tile on the same GDS, which
+  this tile, failing ``equiv``, cannot give.
+- ``record`` has no row for the change (section 5.3).
+
+5. Findings
+===========
+
+5.1 Tie nets named as their tie cells
+-------------------------------------
+
+The spare plan named each tie net as its tie cell
+(``spare_slot_000_tie0``). On the first tile built with spares (bcbf9e1),
+the sign-off's netlist reader therefore stopped on the frozen layout and
+on the change alike, so ``frozen`` and ``equiv`` could not run::
+
+    ERROR: Cannot add cell `\spare_slot_000_tie0' because a signal with the same name was already created
+
+With the net named ``spare_slot_000_tie0_net`` (``flow/lib/spares.tcl``,
+``odb::dbNet_create $block ${name}_net``) both read. The layouts of this
+run were built with that change, which must go into the spare plan before
+release 1.3 is built. It was not committed here.
+
+5.2 Spare flops undecided in equivalence
+----------------------------------------
+
+``equiv`` leaves spare flops undecided on both frozen layouts: 1 of 1821
+registers on the tile (``spare_slot_004_flop1``) and 58 of 10,277 at the
+top (43 in the north band, 15 in the south). Each is a spare flop with its
+data input tied low, its clock on a leaf and its scan pins in a chain. The
+rtl check, which compares the same netlists with the RTL, passed on both
+levels. The cause was not found, and no change of the procedure mends it,
+so it stays open for the spare plan.
+
+5.3 Record of a change
+----------------------
+
+A whole sign-off run fails ``record`` until the configuration has a row in
+``runs/signoff.csv``. ``make eco-signoff`` now passes
+``SIGNOFF_RECORD=--record`` (e6d93fe). The dry runs were not recorded,
+because they stay out of the release.
+
+5.4 Procedure fixes
+-------------------
+
+The run led to the changes below in the procedure's own files.
+
+- ``take_spare`` first required every input of a spare on a tie net. Once
+  the spare flops stayed free (5464b74), a flop's clock and scan pins are
+  on real nets, so only the pins that a change takes are checked now.
+- ``make eco`` rebuilds the frozen level from its stamps. A thread count on
+  the command line or an edit of any ``flow/lib/*.tcl`` changes every
+  stamp, and the level would be rebuilt into another base. The stage's
+  script is therefore kept in ``eco/``, and a metal-only ``make eco``
+  stops with the stamps restored when any stamp differs (0feb2e8).
+- ``[frozen] layers = ["M1"]`` failed on the change, because the check
+  counts the new V1 cuts on the taken pins as M1::
+
+      fail layer/M1: 4 changes: _00691_ (VIA12 new at 13.473 3.933), ...
+
+  The configuration therefore keeps ``base_layers`` without ``layers``.
+
+5.5 Spare groups beside their band
+----------------------------------
+
+Groups ``spare_north_018`` to ``spare_north_020`` stand in the south band
+of the top (y = 39.4 to 41.9 um, beside ``u_collect``), although a group
+belongs to the band of its place (specification, section 9.6). Their
+names were not changed here.
+
+5.6 Clock slew on the top's trunk
+---------------------------------
+
+The frozen top of this build fails the sign-off's clock slew limit at the
+first trunk node, which release 1.2 met::
+
+    fail slew/func/SS: 1 pins over; worst clock_node_0_0/A 0.3607 ns (at most 0.32)
+
+Its cause was not looked into here.
+
+6. Not run or open
+==================
+
+- ``equiv`` fails on spare flops of both frozen layouts (section 5.2).
+- The frozen top fails the clock slew at its first trunk node
+  (section 5.6), and ``levels`` fails at the top until the tile has a
+  whole passing run of its own.
+- The tie-net names need the change of the spare plan in section 5.1.
+- The dry runs were not recorded, so ``record`` fails on both.
+- The router's stop on pins without an access point was not met, so its
+  recovery is untried.
+- The change of the tile was not carried into its views, and the top was
+  not timed with a changed tile.
+- No spare flop, clock gate or RTL patch was taken, and no change used a
+  spare that lies more than 8 um away.
