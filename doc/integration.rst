@@ -716,4 +716,5 @@ again with the views of the changed tile.
 A metal-only change has no timing repair. One that misses must take other
 spares or another connection, and its edit list is judged by the slack of
 the ends it reaches. The stage's recovery from a router stop on untouched
-nets has not yet been met in a run.
+nets was tried only with a stand-in stop (eco-metal-1), so it rests on the
+router's message naming those nets or their pins.

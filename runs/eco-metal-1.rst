@@ -46,7 +46,13 @@ the pair on the input of               ``the change misses ss setup`` (-20.61 ps
 =====================================  =====================================================
 
 The router's stop on pins without an access point did not occur in any
-run, so the stage's recovery from it is untried.
+run. Its recovery was tried by a scratch edit list that put a stand-in
+ahead of the router, which stopped once with a message naming
+``_00700_`` and then called the router. The stage destroyed that net's
+wires, routed it again with the rest and reported 5 nets rerouted, and
+the final ``final.def`` again differed from the frozen one in the four
+changed nets only. A stand-in whose message named no net stopped the
+stage with ``detailed route stopped``, as it must.
 
 3. Tile
 =======
@@ -254,8 +260,9 @@ Its cause was not looked into here.
   whole passing run of its own.
 - The tie-net names need the change of the spare plan in section 5.1.
 - The dry runs were not recorded, so ``record`` fails on both.
-- The router's stop on pins without an access point was not met, so its
-  recovery is untried.
+- The router's stop on pins without an access point was not met, and its
+  recovery was tried only with a stand-in message, whose wording may
+  differ from the router's.
 - The change of the tile was not carried into its views, and the top was
   not timed with a changed tile.
 - No spare flop, clock gate or RTL patch was taken, and no change used a
