@@ -74,11 +74,11 @@ foreach tile $tiles {
 set centre_x [expr {([lindex $tile_pin_x 0] + [lindex $tile_pin_x end]) / 2}]
 
 # Root at the port, with a repeater only where a span exceeds max_span.
-# Without a repeater on the 320 um from the port to the centre, the slew
-# at the centre node reached 328 ps at SS on the mixed layers of
-# tkmu-signoff-10. Held to M6 and M7 it passes the sign-off's slew checks
-# (tkmu-signoff-16), so the repeater and its 50 ps are gone.
-set max_span 400.0
+# The 320 um from the port to the centre node gave 328 ps of slew there at
+# SS on the mixed layers of tkmu-signoff-10, and on M6 and M7 alone 315 ps
+# (tkmu-signoff-17) against the cells' 320 ps. With the spare groups the
+# sign-off read 333 ps on the same wire, so the span is cut in two.
+set max_span 200.0
 set root [flow::clock_buffer clock_root $trunk_cell 1.0 $trunk_y]
 [$root findITerm A] connect $clock_net
 set feed [flow::buffer_output $root clock_trunk_0]
@@ -130,13 +130,16 @@ foreach tile $tiles {
 branch 0 [expr {[llength $tiles] - 1}] $feed 0
 
 # The trunk spans up to 330 um between cells, so its nets take twice the
-# width and spacing. Wider M6 wire (0.16 um) read a third of the thin
+# width and three times the spacing. Half of the root wire's capacitance
+# is coupling, and with twice the spacing the neighbours that the spare
+# groups brought made it 12% heavier and the centre node 21 ps later.
+# Wider M6 wire (0.16 um) read a third of the thin
 # wire's resistance in the flow's extraction, but the sign-off's
 # extraction reads it as thin, and the tree balanced on the flow's figure
 # then missed hold by 26 ps at FF in the sign-off (tkmu-signoff-16). The rule is
 # given here, ahead of the leaf balance, so that the estimate of the trunk
 # and of its risers to the north band is made for the wires it will have.
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -width *2 -spacing *3
 foreach net [$block_db getNets] {
     if {[regexp {^clock_(trunk|branch)_} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
