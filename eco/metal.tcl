@@ -11,16 +11,16 @@ set macro_libs {}
 if {[info procs macro_corner_libs] ne ""} {
     set macro_libs [macro_corner_libs]
 }
-flow::read_both_corners $macro_libs
-flow::load_stage route
-flow::set_wires $signal_layers $clock_layers
-flow::bar_cells
-flow::tool_hook
-
 set step    [flow::setting ECO_STEP]
 set rules   [flow::setting FLOW_RCX_RULES]
 set reports [flow::build_path reports]
 file mkdir $reports
+
+set modes  [list [list func $func_sdc] [list shift $shift_sdc]]
+set scenes {ss ff shift_ss shift_ff}
+
+# A miss is read as in the ECO stage, as setup below 0 or hold below 3 ps.
+set eco_hold_margin 3
 
 # =============================================================================
 # Parasitics of the start
@@ -29,8 +29,27 @@ file mkdir $reports
 # Extraction drops the router's patches from the loaded database, so this
 # session writes the SPEF and saves nothing.
 if {$step eq "extract"} {
+    flow::read_both_corners $macro_libs
+    flow::load_stage route
+    flow::set_wires $signal_layers $clock_layers
     extract_parasitics -ext_model_file $rules
     write_spef [flow::build_path eco_route.spef]
+    exit
+}
+
+# =============================================================================
+# Timing of one scene
+# =============================================================================
+
+# One mode at one corner, read as the sign-off reads it
+if {$step eq "check"} {
+    set corner [flow::setting FLOW_CORNER]
+    set mode   [flow::setting FLOW_MODE]
+    set stage  [flow::setting ECO_INPUT]
+    flow::read_corner_libraries [list $corner] $macro_libs
+    flow::load_stage $stage
+    set checks [flow::scene_check [set ${mode}_sdc] [flow::setting ECO_SPEF]]
+    flow::write_figures [file join $reports eco_${stage}_${mode}_$corner.checks] $checks
     exit
 }
 
@@ -39,45 +58,62 @@ if {$step eq "extract"} {
 # =============================================================================
 
 set started [clock seconds]
-set scenes  {ss ff shift_ss shift_ff}
-set modes   [list [list func $func_sdc] [list shift $shift_sdc]]
+set script  [file normalize [info script]]
 
-# A miss is read as in the ECO stage, as setup below 0 or hold below 3 ps.
-set eco_hold_margin 3
-
-# Worst setup and hold slack of each scene, in ps. A latch that borrows
-# reads -0.0, which is printed as 0.00.
-proc slacks {scenes} {
+# Worst setup, hold and input hold of each scene, each in a session of its
+# own, in ps
+proc read_scenes {stage spef} {
+    global script reports
     set slacks [dict create]
-    foreach scene $scenes {
-        dict set slacks ${scene}_setup_ps [format %.2f [expr {[worst_slack -max -scene $scene] + 0.0}]]
-        dict set slacks ${scene}_hold_ps [format %.2f [expr {[worst_slack -min -scene $scene] + 0.0}]]
+    foreach mode {func shift} {
+        foreach corner {ss ff} {
+            set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+            flow::run_session $script [list ECO_STEP check ECO_INPUT $stage ECO_SPEF $spef \
+                FLOW_CORNER $corner FLOW_MODE $mode] [flow::build_path eco_check_${stage}_$scene.log]
+            set checks [flow::read_figures [file join $reports eco_${stage}_${mode}_$corner.checks]]
+            foreach name {setup_ps hold_ps input_hold_ps} {
+                set value -
+                if {[dict exists $checks $name]} {
+                    set value [dict get $checks $name]
+                }
+                dict set slacks ${scene}_$name $value
+            }
+        }
     }
     return $slacks
 }
 
-proc misses {scenes} {
-    set found {}
+# Scenes under their floor after the change, as {missed kept}. A scene
+# that was under it before and lost no more than 0.1 ps is kept, since no
+# metal-only change can mend it.
+proc misses {scenes before after} {
+    set missed {}
+    set kept {}
     foreach scene $scenes {
-        if {[worst_slack -max -scene $scene] < 0} {
-            lappend found "$scene setup"
-        }
-        if {[worst_slack -min -scene $scene] < $::eco_hold_margin} {
-            lappend found "$scene hold"
+        foreach {kind floor} [list setup 0 hold $::eco_hold_margin] {
+            set old [dict get $before ${scene}_${kind}_ps]
+            set new [dict get $after ${scene}_${kind}_ps]
+            if {$new >= $floor} {
+                continue
+            }
+            if {$old < $floor && $new >= $old - 0.1} {
+                lappend kept "$scene $kind"
+            } else {
+                lappend missed "$scene $kind"
+            }
         }
     }
-    return $found
+    return [list $missed $kept]
 }
 
-# The constraints take their port reference from the clock arrival at
-# hand, so the SPEF is read ahead of them and again for the shift scenes.
-set spef [flow::build_path eco_route.spef]
-read_spef $spef
-flow::read_modes $modes $macro_libs
-read_spef $spef
-set before [slacks $scenes]
+set before [read_scenes route [flow::build_path eco_route.spef]]
+set edits  [flow::setting ECO_EDITS]
 
-set edits [flow::setting ECO_EDITS]
+flow::read_both_corners $macro_libs
+flow::load_stage route
+flow::set_wires $signal_layers $clock_layers
+flow::bar_cells
+flow::tool_hook
 
 # =============================================================================
 # Start state
@@ -184,6 +220,50 @@ proc move_pin {name pin net_name} {
     puts "eco: $name/$pin from [[$iterm getNet] getName] to $net_name"
     $iterm disconnect
     $iterm connect [find_or_make_net $net_name]
+}
+
+# A spare is free while its data inputs are on tie nets and its output
+# has no net. A scan flop's clock, scan pins and output are on their nets,
+# so only its data input counts.
+proc is_free {inst} {
+    set scan [expr {[$inst findITerm SI] ne "NULL"}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {$scan && [[$iterm getMTerm] getName] ne "D"} {
+            continue
+        }
+        if {[$iterm isOutputSignal] || ![is_tie_net $net]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Free spare of a kind (inv, nand, flop ...) nearest to an instance. Group
+# numbers follow the placement of the build, so an edit list takes spares
+# by kind and place.
+proc nearest_spare {name kind} {
+    lassign [flow::centre [find_inst $name]] x y
+    set best ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp "^spare_\\w+_\\d+_${kind}\\d+\$" [$inst getName]] || ![is_free $inst]} {
+            continue
+        }
+        lassign [flow::centre $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [$inst getName]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free spare of kind $kind"
+    }
+    puts [format "eco: %s, %.1f um from %s" $best [ord::dbu_to_microns $best_distance] $name]
+    return $best
 }
 
 proc pin_net {name pin} {
@@ -323,12 +403,17 @@ flow::save_stage eco
 set spef [flow::build_path eco.spef]
 extract_parasitics -ext_model_file $rules
 write_spef $spef
-read_spef $spef
-set after [slacks $scenes]
-flow::report_stage eco $vt_pattern
-set missed [misses $scenes]
+set after  [read_scenes eco $spef]
+lassign [misses $scenes $before $after] missed kept
 
-# Ends that the changed nets reach, with their own slack
+# Ends that the changed nets reach, with the slack of the paths through
+# them. This session times both corners at once, so its figures can stand
+# a few ps apart from the scenes read alone.
+read_spef $spef
+flow::read_modes $modes $macro_libs
+read_spef $spef
+flow::report_stage eco $vt_pattern
+
 set loads {}
 foreach name $touched {
     set net [$block findNet $name]
@@ -346,7 +431,7 @@ if {[llength $loads]} {
     foreach pin [get_fanout -from $loads -endpoints_only] {
         set figures [get_full_name $pin]
         foreach {scene delay} {ss max ff min} {
-            set paths [find_timing_paths -to $pin -scene $scene -path_delay $delay]
+            set paths [find_timing_paths -through $loads -to $pin -scene $scene -path_delay $delay]
             if {[llength $paths]} {
                 lappend figures [format %.2f [get_property [lindex $paths 0] slack]]
             } else {
@@ -362,15 +447,20 @@ if {[llength $loads]} {
 # =============================================================================
 
 set result "metal-only, changed"
+if {[llength $kept]} {
+    append result ", under the floor as before: [join $kept {, }]"
+}
 if {[llength $missed]} {
     set result "metal-only, misses [join $missed {, }]"
 }
 set lines [list [format "%-18s %s" block $design] [format "%-18s %s" result $result] ""]
-lappend lines [format "%-10s %13s %13s %13s %13s" scene setup_before setup_after hold_before hold_after]
+lappend lines [format "%-10s %13s %13s %13s %13s %13s %13s" scene setup_before setup_after \
+    hold_before hold_after input_before input_after]
 foreach scene $scenes {
-    lappend lines [format "%-10s %13s %13s %13s %13s" $scene \
+    lappend lines [format "%-10s %13s %13s %13s %13s %13s %13s" $scene \
         [dict get $before ${scene}_setup_ps] [dict get $after ${scene}_setup_ps] \
-        [dict get $before ${scene}_hold_ps] [dict get $after ${scene}_hold_ps]]
+        [dict get $before ${scene}_hold_ps] [dict get $after ${scene}_hold_ps] \
+        [dict get $before ${scene}_input_hold_ps] [dict get $after ${scene}_input_hold_ps]]
 }
 lappend lines ""
 foreach name {cells_added cells_resized cells_removed cells_moved} {
