@@ -637,27 +637,31 @@ frozen build. A thread count on the command line changes every stamp, so
 (``eco/metal.tcl``) in place of the level's ECO stage, as follows.
 
 1. A first session extracts the routed start and writes its SPEF.
-2. A second session times the start in ``func`` and ``shift`` at SS and
-   FF, and sources ``edits.tcl`` once incremental routing has started. It
-   stops if a cell or a fill cell has been added, removed, resized or
-   moved.
-3. The wires of every net whose pins changed are destroyed and routed again
+2. Each scene (``func`` and ``shift`` at SS and FF) of the start is timed
+   in a session of its own, as the sign-off reads it.
+3. The main session sources ``edits.tcl`` once incremental routing has
+   started. It stops if a cell or a fill cell has been added, removed,
+   resized or moved.
+4. The wires of every net whose pins changed are destroyed and routed again
    incrementally on the level's signal layers. If the router stops on pins
    of untouched nets that it finds without an access point, the wires of
    the nets that its message names are destroyed too, and the route runs
    again, up to three times. A router violation stops the stage.
-4. The layout is saved as ``eco.odb``, extracted and timed again. The stage
-   has no repair, because sizing and buffering would change the base. A
-   setup slack below 0 or a hold slack below 3 ps in any scene stops it,
-   and the layout is kept as ``eco_missed.odb`` for a look.
+5. The layout is saved as ``eco.odb`` and extracted, and each scene is
+   timed alone again. The stage has no repair, because sizing and
+   buffering would change the base. A scene whose setup slack ends below
+   0, or its hold slack below 3 ps, stops it, and the layout is kept as
+   ``eco_missed.odb`` for a look. A scene that was already below that
+   floor and lost no more than 0.1 ps is listed in the report's result
+   instead, because no metal-only change can mend it.
 
 The top's own passes of the ECO stage (delay cells ahead of early port
 registers, input hold cells and input buffers moved to their pins) are
 left out, because each of them adds or moves cells. ``reports/eco.rpt``
 gives the figures of section 10.1, and the setup slack at SS and the hold
-slack at FF of every end that the changed nets reach.
-The edit list takes spares with the commands below, which the stage
-defines.
+slack at FF of the paths through the changed nets to every end that they
+reach. The edit list takes spares with the commands below, which the
+stage defines.
 
 =================================  ==============================================
 Command                            Action
@@ -666,6 +670,8 @@ Command                            Action
                                    releases the spare's dont_touch
 ``move_pin NAME PIN NET``          moves a pin of the layout onto another net
 ``pin_net NAME PIN``               net on a pin of the layout
+``nearest_spare NAME KIND``        free spare of a kind (``inv``, ``nand``,
+                                   ``flop`` ...) nearest to an instance
 =================================  ==============================================
 
 A net that does not exist is made. An input that a change takes must be on
@@ -674,9 +680,11 @@ and the stage stops. A taken input leaves its tie net, which stays held,
 and the output goes onto the net of its new loads. A spare flop keeps its
 clock, scan enable and chain, so a change takes only its data input and
 joins loads to its output net with ``move_pin``. An edit list names
-registers and spares, which keep their names when a release is rebuilt,
-and finds every other net through a pin, because the names of buffers and
-their nets can change.
+registers, which keep their names when a release is rebuilt, and finds
+every other net through a pin, because the names of buffers and their
+nets can change. It takes spares by kind with ``nearest_spare``, because
+the numbers of the groups follow the placement of the build
+(eco-metal-1).
 
 The configuration of a metal-only change sets the keys below, and the
 rest as in section 10.3.
@@ -695,8 +703,8 @@ Key                  Value
 
 The ``layers`` key cannot hold M1, because the check counts the new V1
 cuts on the taken pins as M1 (eco-metal-1). ``equiv`` proves the changed
-netlist against the synthesis above. The
-``start`` must be the layout that the chip carries. It is rebuilt from the
+netlist against the synthesis above. The ``start`` must be the layout
+that the chip carries. It is rebuilt from the
 release commit by ``make tile-gds`` or ``make top-gds`` into
 ``build/LEVEL/final.def``, with the thread counts of the make files,
 because the thread count can change the layout. The rebuilt file must
@@ -715,19 +723,19 @@ changes the frozen flow.
 
 ``eco/spare_inv_tile`` and ``eco/spare_inv_top`` are metal-only changes
 that keep the function. Each passes the output of one register through the
-inverter pair of the spare group beside it, as given below. Each register
+two free inverters nearest to it, as given below. Each register
 belongs to a bank that ends its level's worst setup paths at SS (the
 tile's R3 index, the top's FIFO head), while the paths that it starts have
 setup slack to spare. Each change reroutes four nets: the
 register's old output net, the two new nets and the tie net that the
 inverters leave (eco-metal-1).
 
-=========  ===========================  =========================
-Change     Register                     Inverter pair
-=========  ===========================  =========================
-tile       ``r3_index[35]``             ``spare_slot_009_inv0/1``
-top        ``u_fifo.head_entry[12]``    ``spare_north_013_inv0/1``
-=========  ===========================  =========================
+=========  ===========================  ==========================================
+Change     Register                     Worst setup at SS of the paths it starts
+=========  ===========================  ==========================================
+tile       ``r3_index[35]``             over 300 ps
+top        ``u_fifo.head_entry[12]``    over 350 ps
+=========  ===========================  ==========================================
 
 10.6 Limits
 -----------
