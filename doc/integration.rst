@@ -660,7 +660,9 @@ registers, input hold cells and input buffers moved to their pins) are
 left out, because each of them adds or moves cells. ``reports/eco.rpt``
 gives the figures of section 10.1, and the setup slack at SS and the hold
 slack at FF of the paths through the changed nets to every end that they
-reach. The edit list takes spares with the commands below, which the
+reach. ``nets_shifted`` counts the nets whose wires the router moved to
+clear its own violations, although it was not given them, found by their
+wiring in the DEF. The edit list takes spares with the commands below, which the
 stage defines.
 
 =================================  ==============================================

@@ -396,6 +396,31 @@ if {[cell_state $block] ne $start_cells} {
 # Saved ahead of extraction, which drops the router's patches
 flow::save_stage eco
 
+# The router may also shift wires of nets that it was not given, to clear
+# its own violations. Such nets are found by their wiring in the DEF.
+proc net_wiring {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set nets [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
+    set wiring [dict create]
+    foreach entry [split [string map [list ";\n" \x1f] $nets] \x1f] {
+        if {[regexp {^\s*-\s+(\S+)} $entry -> name]} {
+            dict set wiring $name $entry
+        }
+    }
+    return $wiring
+}
+
+set start_wiring [net_wiring [flow::build_path route.def]]
+set shifted {}
+dict for {name entry} [net_wiring [flow::build_path eco.def]] {
+    if {$name ni $rerouted && [dict exists $start_wiring $name] && [dict get $start_wiring $name] ne $entry} {
+        lappend shifted $name
+    }
+}
+unset start_wiring
+
 # =============================================================================
 # Timing after the change
 # =============================================================================
@@ -467,12 +492,19 @@ foreach name {cells_added cells_resized cells_removed cells_moved} {
     lappend lines [format "%-18s %d" $name 0]
 }
 lappend lines [format "%-18s %d" nets_rerouted [llength $rerouted]]
+lappend lines [format "%-18s %d" nets_shifted [llength $shifted]]
 lappend lines [format "%-18s %d" router_violations $markers]
 lappend lines [format "%-18s %d" antenna_violations $antennas]
 lappend lines [format "%-18s %d" seconds [expr {[clock seconds] - $started}]]
 lappend lines "" nets_rerouted
 foreach name [lsort $rerouted] {
     lappend lines "    $name"
+}
+if {[llength $shifted]} {
+    lappend lines "" nets_shifted
+    foreach name [lsort $shifted] {
+        lappend lines "    $name"
+    }
 }
 lappend lines "" [format "%-64s %9s %9s" ends_reached setup_ss hold_ff]
 foreach figures [lsort -index 0 $reached] {
