@@ -191,8 +191,8 @@ on the change alike, so ``frozen`` and ``equiv`` could not run::
 
 With the net named ``spare_slot_000_tie0_net`` (``flow/lib/spares.tcl``,
 ``odb::dbNet_create $block ${name}_net``) both read. The layouts of this
-run were built with that change, which must go into the spare plan before
-release 1.3 is built. It was not committed here.
+run were built with that change, which was not committed here. The spare
+branch named the nets the same way in dee3a34.
 
 5.2 Spare flops undecided in equivalence
 ----------------------------------------
@@ -202,8 +202,18 @@ registers on the tile (``spare_slot_004_flop1``) and 58 of 10,277 at the
 top (43 in the north band, 15 in the south). Each is a spare flop with its
 data input tied low, its clock on a leaf and its scan pins in a chain. The
 rtl check, which compares the same netlists with the RTL, passed on both
-levels. The cause was not found, and no change of the procedure mends it,
-so it stays open for the spare plan.
+levels. No change of the procedure mends it, so it stays open for the
+spare plan.
+
+The undecided flops of the tile sit on leaves of the result clock gate
+(``u_gate_result``, enabled by ``adv & result_last``): in this run
+``spare_slot_004_flop1`` on the leaf of the ``res_word`` registers, and in
+the second run (section 6) ``spare_slot_003_flop0`` and ``flop1`` on
+``clock_leaf_2`` behind that gate. The spare flops behind the pipeline
+and loop gates, which ports alone enable, were decided. In the second run
+the top's spare flops took the clock of the nearest ungated register
+(1ad18b9), and the top's ``equiv`` passed. A tile spare flop kept off the
+result gate's leaves may therefore pass too, which was not tried.
 
 5.3 Record of a change
 ----------------------
@@ -249,21 +259,113 @@ first trunk node, which release 1.2 met::
 
     fail slew/func/SS: 1 pins over; worst clock_node_0_0/A 0.3607 ns (at most 0.32)
 
-Its cause was not looked into here.
+Its cause was not looked into here. The spare branch put a repeater on
+the trunk's root wire in 9391ee7, for 333 ps of slew read at its own
+sign-off, and the top of the second run passed ``electrical``
+(section 6).
 
-6. Not run or open
+6. Second run, on the spare branch of 55f3756
+=============================================
+
+The spare branch then named the tie nets apart from their cells
+(dee3a34), gave the trunk a repeater (9391ee7) and changed the ECO stages
+to time one corner a session (8f3b4af). Both levels were built again on
+it, with no local change of the flow, and the tile's views copied into
+``views/tkmu_tile/`` as before. On this build the stage of bf34d78 ran, in
+which the three changes below came from the first run.
+
+- Each scene is timed in a session of its own before and after, as the
+  ECO stage and the sign-off read it.
+- The groups were numbered anew by the new placement, and group 9 of the
+  tile stood 52 um from ``r3_index[35]``. The edit lists therefore take
+  the two free inverters nearest to their register (``nearest_spare``).
+- The tile's hold at FF read 2.98 ps before the change, under the stage's
+  3 ps floor, so a change that left it at 2.98 ps stopped. A scene that is
+  under its floor from the start and loses no more than 0.1 ps is now
+  listed in the result, and the stage goes on.
+
+The tile's change took ``spare_slot_010_inv0`` and ``inv1``, 7.3 um from
+the register, and rerouted the same four nets with the new tie net
+``spare_slot_010_tie1_net``. Its report reads::
+
+    result             metal-only, changed, under the floor as before: ff hold, shift_ff hold
+    scene       setup_before   setup_after   hold_before    hold_after  input_before   input_after
+    ss                 12.75         12.82          4.85          4.85          4.85          4.85
+    ff                 95.13         95.15          2.98          2.98          2.98          2.98
+    nets_rerouted      4
+    nets_shifted       0
+
+The paths through the changed nets read +300.3 ps of setup at SS and
++94.9 ps of hold at FF at their worst. The sign-off (eco_spare_inv_tile,
+10 min 26 s) read +13.0 ps of setup at SS and +3.1 ps of hold at FF, and
+gave the verdict below::
+
+    SIGNOFF FAIL eco_spare_inv_tile (not signed off): 27 passed; failed: equiv, record; not applicable: macros, antenna, rebuilt, levels, faults
+
+``frozen`` passed with 4 nets rerouted and no cell changed. ``equiv`` left
+two spare flops undecided this time::
+
+    error registers: 2 of 1827 registers' next states are undecided: spare_slot_003_flop0, spare_slot_003_flop1
+
+The top's change took ``spare_north_004_inv1`` and ``inv0``, 3.7 and
+5.4 um from ``u_fifo.head_entry[12]``, and its report reads::
+
+    result             metal-only, changed
+    scene       setup_before   setup_after   hold_before    hold_after  input_before   input_after
+    ss                 10.56         10.56         23.96         23.97         35.59         35.59
+    ff                174.32        174.32          3.76          3.76         12.01         12.01
+    nets_rerouted      4
+
+The router also moved one jog of ``_13088_``, a net that it was not
+given, by one M3 track (36 nm), so five nets differ from the frozen
+``final.def``, with the COMPONENTS section equal. The stage now reports
+such nets as ``nets_shifted`` (aeade57). The slack of the registers' paths
+in the flow's timing, timed as in sections 3 and 4, is given below, in
+ps.
+
+==================================================  ==========  ==========
+Figure                                              Before      After
+==================================================  ==========  ==========
+tile, setup at SS from ``r3_index[35]``             +335.5      +300.3
+tile, hold at FF from ``r3_index[35]``              +27.4       +41.7
+top, setup at SS from ``u_fifo.head_entry[12]``     +394.1      +353.8
+top, hold at FF from ``u_fifo.head_entry[12]``      +58.8       +74.5
+==================================================  ==========  ==========
+
+The pair costs the top 40 ps here against 17 ps in the first run, where
+its cells stood beside the register.
+
+The sign-off of the top (eco_spare_inv_top, 65 min) read +8.9 ps of setup
+at SS and +0.8 ps of hold at FF, and gave the verdict below::
+
+    SIGNOFF FAIL eco_spare_inv_top (not signed off): 28 passed; failed: ir, levels, record; not applicable: antenna, rebuilt, faults
+
+``frozen`` passed with 5 nets rerouted, the four of the change and
+``_13088_``, and no cell changed. ``equiv`` and ``electrical`` passed on
+this build. ``ir`` failed on ``VSS``::
+
+    fail drop/VSS: 2.0927 % (at most 2), 14.6 mV at rebuffer905 (279.828, 159.84)
+
+That cell stands in the top row of the north band, 130 um from the
+change, whose register and inverters read 0.10 to 0.20% of drop. The
+frozen top of this build was not judged for IR drop alone before this
+record was written, so whether it fails the same way is open.
+
+7. Not run or open
 ==================
 
-- ``equiv`` fails on spare flops of both frozen layouts (section 5.2).
-- The frozen top fails the clock slew at its first trunk node
-  (section 5.6), and ``levels`` fails at the top until the tile has a
-  whole passing run of its own.
-- The tie-net names need the change of the spare plan in section 5.1.
-- The dry runs were not recorded, so ``record`` fails on both.
+- ``equiv`` leaves spare flops behind the tile's result gate undecided on
+  both tile builds (section 5.2). The top passed it on the second build.
+- ``levels`` fails at the top until the tile has a whole passing run of
+  its own, which ``equiv`` prevents.
+- The dry runs were not recorded, so ``record`` fails on both levels.
+- The IR drop of the frozen top of the second build was not judged alone,
+  so the ``VSS`` failure of the top's change is not yet placed.
 - The router's stop on pins without an access point was not met, and its
   recovery was tried only with a stand-in message, whose wording may
   differ from the router's.
+- A spare flop and a NAND2 were taken only in a scratch change of the
+  tile, which the stage routed without a stop. No functional change, clock
+  gate or RTL patch was judged.
 - The change of the tile was not carried into its views, and the top was
   not timed with a changed tile.
-- No spare flop, clock gate or RTL patch was taken, and no change used a
-  spare that lies more than 8 um away.
