@@ -20,10 +20,13 @@ Each change was built by ``make eco ECO=NAME LEVEL=LEVEL`` and judged by
 ``make eco-signoff ECO=NAME SIGNOFF_CORES=6``, the whole run
 (eco_spare_inv_tile, eco_spare_inv_top). Both changes were built again
 at 5c34f2f, with the stage and the edit lists as committed, and gave the
-same ``final.def`` as the runs that were judged. The frozen layouts were judged for comparison
-by ``signoff run`` with ``--only slack`` (tile_base, and top_base with
-``equiv``), ``--only equiv`` (tile_base_equiv) and ``--only electrical``
-(top_base_electrical), each with its own ``--out`` folder.
+same ``final.def`` as the runs that were judged. The frozen layouts were
+judged for comparison by ``signoff run`` with ``--only slack`` (tile_base,
+and top_base with ``equiv``), ``--only equiv`` (tile_base_equiv) and
+``--only electrical`` (top_base_electrical), each with its own ``--out``
+folder. Sections 2 to 5 give this first run. The second, on a later flow
+of the spare branch, is given in section 6, and its sign-off runs took the
+same names, the first ones being kept with the suffix ``.5464b74``.
 
 2. Stage checks
 ===============
@@ -43,6 +46,8 @@ the pair on the input of               ``the change misses ss setup`` (-20.61 ps
 ``r3_index[11]``                       ``r3_index[11]/D``), layout kept as ``eco_missed.odb``
 ``make eco ... THREADS=4``             ``the inputs of tkmu_tile synth differ from its
                                        frozen build``, stamps restored, nothing built
+``nearest_spare`` of a kind with no    ``no free spare of kind mux`` (second run)
+spare
 =====================================  =====================================================
 
 The router's stop on pins without an access point did not occur in any
@@ -50,7 +55,7 @@ run. Its recovery was tried by a scratch edit list that put a stand-in
 ahead of the router, which stopped once with a message naming
 ``_00700_`` and then called the router. The stage destroyed that net's
 wires, routed it again with the rest and reported 5 nets rerouted, and
-the final ``final.def`` again differed from the frozen one in the four
+the change's ``final.def`` again differed from the frozen one in the four
 changed nets only. A stand-in whose message named no net stopped the
 stage with ``detailed route stopped``, as it must.
 
