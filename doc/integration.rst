@@ -662,8 +662,8 @@ gives the figures of section 10.1, and the setup slack at SS and the hold
 slack at FF of the paths through the changed nets to every end that they
 reach. ``nets_shifted`` counts the nets whose wires the router moved to
 clear its own violations, although it was not given them, found by their
-wiring in the DEF. The edit list takes spares with the commands below, which the
-stage defines.
+wiring in the DEF. The edit list takes spares with the commands below,
+which the stage defines.
 
 =================================  ==============================================
 Command                            Action
@@ -705,12 +705,11 @@ Key                  Value
 
 The ``layers`` key cannot hold M1, because the check counts the new V1
 cuts on the taken pins as M1 (eco-metal-1). ``equiv`` proves the changed
-netlist against the synthesis above. The ``start`` must be the layout
-that the chip carries. It is rebuilt from the
-release commit by ``make tile-gds`` or ``make top-gds`` into
-``build/LEVEL/final.def``, with the thread counts of the make files,
-because the thread count can change the layout. The rebuilt file must
-match the SHA-256 that the release record gives.
+netlist against the synthesis above. The ``start`` must be the layout that
+the chip carries. It is rebuilt from the release commit by ``make tile-
+gds`` or ``make top-gds`` into ``build/LEVEL/final.def``, with the thread
+counts of the make files, because the thread count can change the layout.
+The rebuilt file must match the SHA-256 that the release record gives.
 
 10.5 Worked examples
 --------------------
@@ -725,12 +724,11 @@ changes the frozen flow.
 
 ``eco/spare_inv_tile`` and ``eco/spare_inv_top`` are metal-only changes
 that keep the function. Each passes the output of one register through the
-two free inverters nearest to it, as given below. Each register
-belongs to a bank that ends its level's worst setup paths at SS (the
-tile's R3 index, the top's FIFO head), while the paths that it starts have
-setup slack to spare. Each change reroutes four nets: the
-register's old output net, the two new nets and the tie net that the
-inverters leave (eco-metal-1).
+two free inverters nearest to it, as given below. Each register belongs to
+a bank that ends its level's worst setup paths at SS (the tile's R3 index,
+the top's FIFO head), while the paths that it starts have setup slack to
+spare. Each change reroutes four nets: the register's old output net, the
+two new nets and the tie net that the inverters leave (eco-metal-1).
 
 =========  ===========================  ==========================================
 Change     Register                     Worst setup at SS of the paths it starts
