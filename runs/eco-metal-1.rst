@@ -22,9 +22,9 @@ Each change was built by ``make eco ECO=NAME LEVEL=LEVEL`` and judged by
 at 5c34f2f, with the stage and the edit lists as committed, and gave the
 same ``final.def`` as the runs that were judged. The frozen layouts were
 judged for comparison by ``signoff run`` with ``--only slack`` (tile_base,
-and top_base with ``equiv``), ``--only equiv`` (tile_base_equiv) and
-``--only electrical`` (top_base_electrical), each with its own ``--out``
-folder. Sections 2 to 5 give this first run. The second, on a later flow
+and top_base with ``equiv``), ``--only equiv`` (tile_base_equiv),
+``--only electrical`` (top_base_electrical) and, in the second run,
+``--only ir`` (top_base_ir), each with its own ``--out`` folder. Sections 2 to 5 give this first run. The second, on a later flow
 of the spare branch, is given in section 6, and its sign-off runs took the
 same names, the first ones being kept with the suffix ``.5464b74``.
 
@@ -353,8 +353,8 @@ this build. ``ir`` failed on ``VSS``::
 
 That cell stands in the top row of the north band, 130 um from the
 change, whose register and inverters read 0.10 to 0.20% of drop. The
-frozen top of this build was not judged for IR drop alone before this
-record was written, so whether it fails the same way is open.
+frozen top of this build fails the same item with the same figures
+(top_base_ir), so the failure belongs to the build, not to the change.
 
 7. Not run or open
 ==================
@@ -364,8 +364,9 @@ record was written, so whether it fails the same way is open.
 - ``levels`` fails at the top until the tile has a whole passing run of
   its own, which ``equiv`` prevents.
 - The dry runs were not recorded, so ``record`` fails on both levels.
-- The IR drop of the frozen top of the second build was not judged alone,
-  so the ``VSS`` failure of the top's change is not yet placed.
+- The frozen top of the second build fails IR drop on ``VSS`` (2.09%
+  against 2%, at ``rebuffer905`` in the top row of the north band), which
+  the change inherits.
 - The router's stop on pins without an access point was not met, and its
   recovery was tried only with a stand-in message, whose wording may
   differ from the router's.
