@@ -176,12 +176,16 @@ def damage(arguments):
 
     elif arguments.damage == "ninth_load":
         index, name = pick(groups, "tie", "1")
-        full = f"spare_{name.split('_')[1]}_{index:03d}_tie0"
-        loads = level.loads(full, skip=(full, "L"))
+        first = f"spare_{name.split('_')[1]}_{index:03d}_tie0"
+        full = design.net_of(first, "L")
+        spare_net = design.net_of(name, "L")
+        if full is None or spare_net is None:
+            raise ValueError(f"tie cells {first} and {name} must each drive a net")
+        loads = level.loads(full, skip=(first, "L"))
         if len(loads) != plan.fanout():
             raise ValueError(f"tie net {full} has {len(loads)} loads, not {plan.fanout()}")
-        owner, pin = level.loads(name, skip=(name, "L"))[0]
-        copy.drop_connection(name, owner, pin)
+        owner, pin = level.loads(spare_net, skip=(name, "L"))[0]
+        copy.drop_connection(spare_net, owner, pin)
         copy.add_connection(full, owner, pin)
         expected = f"tie net {full} has {plan.fanout() + 1} loads, more than {plan.fanout()}"
 
