@@ -554,12 +554,25 @@ def run(arguments):
             failures.append(f"{spare.name} is named in band {spare.band}, which {arguments.level} does not have")
     groups, complete = check_groups(level, plan, spares, sites, failures)
     check_connections(level, plan, spares, failures)
-    worst = check_reach(level, complete, arguments.reach, failures)
+    misses = []
+    worst = check_reach(level, complete, arguments.reach, misses)
     lines = census(level, plan, spares, groups, bands, worst, arguments.reach, failures)
 
     print(f"spare check of {arguments.level}: {arguments.def_file}, {len(groups)} groups, {len(sites)} sites")
     print("\n".join(lines))
-    return failures
+    return failures, misses
+
+
+def listed(pending, key):
+    """The reason of the pending row for key, or None."""
+    if not pending:
+        return None
+    with open(pending) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0] == key:
+                return fields[1].strip() if len(fields) > 1 else ""
+    return None
 
 
 def main():
@@ -571,13 +584,26 @@ def main():
     parser.add_argument("--sites", required=True, help="group sites that the flow wrote")
     parser.add_argument("--reach", type=float, required=True, help="largest register distance to a group, um")
     parser.add_argument("--show", type=int, default=40, help="failures listed before the rest are counted, 0 for all")
+    parser.add_argument("--pending", help="pending list, whose row under --key leaves a missed reach open")
+    parser.add_argument("--key", help="key of this level's reach in the pending list")
     arguments = parser.parse_args()
 
     try:
-        failures = run(arguments)
+        failures, misses = run(arguments)
+        reason = listed(arguments.pending, arguments.key) if arguments.key else None
     except (OSError, LayoutError, CheckError, KeyError, ValueError) as error:
         print(f"SPARE CHECK FAIL: cannot run: {error}")
         return 1
+
+    # A missed reach stays open while the pending list names it, and a
+    # row under which nothing is missed must go.
+    if reason is not None and not misses:
+        failures.append(f"{arguments.pending} lists {arguments.key}, but every register is within reach")
+    if reason is None:
+        failures.extend(misses)
+    else:
+        for miss in misses:
+            print(f"OPEN  {miss} (listed as {arguments.key})")
 
     shown = failures[:arguments.show] if arguments.show else failures
     for failure in shown:
@@ -587,6 +613,9 @@ def main():
     if failures:
         print(f"SPARE CHECK FAIL: {failures[0]}")
         return 1
+    if misses:
+        print(f"SPARE CHECK OPEN: {misses[0]}")
+        return 0
     print("SPARE CHECK PASS")
     return 0
 

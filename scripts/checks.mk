@@ -208,8 +208,11 @@ SPARE_DAMAGES    := input_off_tie output_load resized cell_removed ninth_load gr
 spare_run = python3 scripts/check_spares.py --level $(1) --def $(2) --sites $(3) --reach $(4) \
     --plan $(SPARE_PLAN) $(SPARE_LEFS) $(6) > $(5) 2>&1
 
-spare_level = $(call spare_run,$(1),$(2)/final.def,$(2)/spare_sites.txt,$(3),$(SPARE_CHECK)/$(1).log); \
-    cat $(SPARE_CHECK)/$(1).log; grep -q '^SPARE CHECK PASS' $(SPARE_CHECK)/$(1).log
+# A level's missed reach stays open while signoff/pending lists it under
+# spare_reach_LEVEL.
+spare_level = $(call spare_run,$(1),$(2)/final.def,$(2)/spare_sites.txt,$(3),$(SPARE_CHECK)/$(1).log,\
+    --pending signoff/pending --key spare_reach_$(1)); \
+    cat $(SPARE_CHECK)/$(1).log; grep -q -e '^SPARE CHECK PASS' -e '^SPARE CHECK OPEN' $(SPARE_CHECK)/$(1).log
 
 tile-spare-check:
 	@mkdir -p $(SPARE_CHECK)
@@ -251,6 +254,16 @@ spare-check-test:
 	        echo "pass  $$damage fails: $$(grep '^FAIL  ' $(SPARE_TEST)/$$damage.log | grep -m 1 -F -- "$$reason")"; \
 	    else echo "TEST FAIL: $$damage was not caught (exit $$result, expected '$$reason')"; status=1; fi; \
 	done; \
+	printf 'spare_reach_tkmu_tile  test row\n' > $(SPARE_TEST)/pending; \
+	$(call spare_run,tkmu_tile,$(SPARE_TEST)/group_far.def,$(TILE_BUILD)/spare_sites.txt,$(TILE_SPARE_REACH),$(SPARE_TEST)/open.log,\
+	    --pending $(SPARE_TEST)/pending --key spare_reach_tkmu_tile); \
+	if [ $$? -eq 0 ] && grep -q '^SPARE CHECK OPEN' $(SPARE_TEST)/open.log; then echo "pass  a listed reach miss is open"; \
+	else echo "TEST FAIL: a listed reach miss is not open"; status=1; fi; \
+	$(call spare_run,tkmu_tile,$(TILE_BUILD)/final.def,$(TILE_BUILD)/spare_sites.txt,$(TILE_SPARE_REACH),$(SPARE_TEST)/stale.log,\
+	    --pending $(SPARE_TEST)/pending --key spare_reach_tkmu_tile); \
+	if [ $$? -ne 0 ] && grep -q '^SPARE CHECK FAIL: .* but every register is within reach' $(SPARE_TEST)/stale.log; then \
+	    echo "pass  a listed reach that is met fails"; \
+	else echo "TEST FAIL: a listed reach that is met does not fail"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "SPARE CHECK TEST PASS"; fi; \
 	exit $$status
 
