@@ -49,7 +49,8 @@ SRAM ``s`` lies under tiles 2s and 2s + 1. SRAMs 0 to 3 are mirrored (MY)
 at x = 10.368 + 78.624 s um, and SRAMs 4 to 7 are in R0 at x = 384.608 +
 78.624 (s - 4) um, so the pin edge of every SRAM faces the centre of the
 strip. The channels carry only the few top nets that cross the tile row, on
-M5 and M7. The first cell row along the south edge is left empty.
+M5 and M7. The first cell row along the south edge and the last along
+the north edge are left empty.
 
 2. Pins
 =======

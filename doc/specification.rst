@@ -138,7 +138,11 @@ once on the routed layout, and its chains are ordered by clock tap after
 the tree (tkmu-route-16, sections 8.1 and 8.2). Both levels extract with
 wire factors fitted to the sign-off's extraction (extraction-1), and the
 functional constraints cut the lockup latches' data pins (latch-cut-1,
-section 10.6). The frozen
+section 10.6). Release 1.3 adds the spare groups of section 9.6 to both
+levels, puts a repeater on the trunk's root wire again, removes the top's
+last row along the north edge (section 9.2) and reads one corner a
+session in the routed repair and the ECO stage (input-hold-1), and leaves
+the RTL, the outlines, the pins and the tile's LEF as they were. The frozen
 floorplans are the tile at 28.836 x 97.2 um (2,802.9 um2, 68% by the
 synthesized area) and the top at 639.36 x 159.84 um (102,195 um2), a 4:1
 strip.
@@ -1035,17 +1039,19 @@ more than its margin (input-hold-1).
 The insertion is set by the strip. Every sink lies about 640 um of trunk
 from the port at the west end, 320 um to the centre and up to 320 um more
 to its column. The stages at SS in the flow's final timing of
-tkmu-route-16 are given below (``make top-clock-paths``, to ``u_tile_0``).
+tkmu-route-21, the layout of release 1.3, are given below (``make
+top-clock-paths``, to ``u_tile_0``).
 
 ======================  ======================  =======  ========  ==========
 Stage                   Drives                  Wire     Cell      Arrival at
                                                                    next input
 ======================  ======================  =======  ========  ==========
 port to root            root                    3 um               3 ps
-root                    centre node             326 um   31 ps     139 ps
-centre node             two half-strip nodes    449 um   75 ps     248 ps
-half-strip node         four column nodes       246 um   55 ps     328 ps
-column node             2 tiles, 6 taps         208 um   49 ps     385 ps
+root                    repeater                165 um   30 ps     67 ps
+repeater                centre node             171 um   47 ps     149 ps
+centre node             two half-strip nodes    461 um   54 ps     240 ps
+half-strip node         four column nodes       248 um   55 ps     324 ps
+column node             2 tiles, 6 taps         218 um   50 ps     382 ps
 ======================  ======================  =======  ========  ==========
 
 In release 1.2 the root drove the 326 um of M6 and M7 to the centre node
@@ -1053,11 +1059,14 @@ itself, whose 106 ps of wire made it the longest stage, and the slew at the
 centre node was 315 ps at SS in the sign-off against the cells' 320 ps.
 The spare groups of release 1.3 (section 9.6) brought neighbours whose
 coupling made that wire 12% heavier, and the sign-off read 333 ps there
-with three times the spacing, so the wire is cut in two by a repeater. A top register
-leaf lies three or four cells and 130 to 200 ps behind its column node,
-and the tile's own tree adds 116 ps behind its pin (section 8.1.1), so the
-top's leaves, not the tiles, set the target of the balance. Three quarters
-of them arrive by 548 ps, and the budget below allows that. The target of
+with three times the spacing, so the wire is cut in two by a repeater,
+which puts the centre node 10 ps later than in release 1.2 (149 ps
+against 139 ps).
+A top register leaf lies three or four cells and 130 to 200 ps behind its
+column node, and the tile's own tree adds 116 ps behind its pin (section
+8.1.1), so the top's leaves, not the tiles, set the target of the
+balance. Three quarters of them arrive by 536 ps in release 1.3 (548 ps in
+release 1.2), and the budget below allows that. The target of
 480 ps for the tiles' registers is not met. A wider trunk wire on M6 and
 M7 (0.16 um) read a third of the resistance in the flow's extraction, and
 the flow then put the tiles' registers at 473 ps, but the sign-off's
@@ -1091,21 +1100,25 @@ skew across the hierarchy, SS and FF          80 ps
 registers of one port group, from their mean  30 ps
 ============================================  =========
 
-The layout of tkmu-route-16 meets them, as the flow's final timing gives
-them below (SS, midway between early and late arrival). The spread of the
-top's registers is 59.9 ps against a target of 50 ps, set by the far
-leaves of ``u_merge.u_compare_gate``, whose 170 registers spread over
-322 um behind one gate driver.
+The layout of release 1.3 (tkmu-route-21) meets them, as the flow's final
+timing gives them below (SS, midway between early and late arrival). The
+spread of the top's registers is 38.8 ps, within the target of 50 ps that
+release 1.2 missed with 59.9 ps (tkmu-route-16).
 
 ============================================  ===============
 Figure                                        ps
 ============================================  ===============
-tile registers, mean                          541.6
-top registers, mean                           547.9
-top registers, earliest to latest             527.9 to 587.8
-output registers, from the top's mean         +2.5
-skew across the hierarchy, SS and FF          74.2, 62.4
+tile registers, mean                          546.4
+top registers, mean                           534.6
+top registers, earliest to latest             514.9 to 553.7
+output registers, from the top's mean         -12.3
+skew across the hierarchy, SS and FF          63.1, 55.5
 ============================================  ===============
+
+The trunk's stages read 10 to 35 ps apart between layouts that differ
+only in the cells beside the trunk, because half of the root wire's
+capacitance is coupling (spares-1). The figures above are therefore those
+of one layout, not bounds.
 
 8.1.1 Tile clock tree
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1264,7 +1277,9 @@ between the SRAM and the replay controller. The SRAM pins need about 50 ps
 of hold at every corner, so that space also holds their hold buffers. Rows
 stop 2 um beside every macro and four rows (1.08 um) above and below it.
 The first row along the south edge is left out, because the sector pins
-there keep the grid's vias off its ground rail beside each SRAM.
+there keep the grid's vias off its ground rail beside each SRAM, and so is
+the last row along the north edge, under the muon and output pins, where
+cells of release 1.3's first build dropped 2.4% on that rail.
 
 9.3 Pins
 --------
@@ -1368,6 +1383,19 @@ about 2 um for legalization and repair. The reach sets the number of
 groups, and the area follows from it. Both levels must carry at least 1% of
 their standard-cell area in spares, so that a change of a few gates finds
 every cell type within reach of the registers that it touches.
+
+The release 1.3 layouts carry the spares below (``make spare-check``,
+release-1.3). The tile's placed utilization is 68.8% without its spares
+and 70.2% with them, against the 68% that set its outline (``make
+floorplan-check``). One top register lies 22.54 um from a complete group,
+2.54 um beyond the target, which is listed as open.
+
+=====  ======  =====  ===========  ==================  =========================
+Level  Groups  Cells  Area (um2)   Share of the cells  Worst register distance
+=====  ======  =====  ===========  ==================  =========================
+tile   18      316    39.1         1.93%               13.99 um (target 15 um)
+top    83      1,453  179.5        2.32%               22.54 um (target 20 um)
+=====  ======  =====  ===========  ==================  =========================
 
 A group belongs to a band by its place. The tile has one band (``slot``),
 along its slot pipeline. The top has three: ``west`` (west of the first

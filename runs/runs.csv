@@ -97,3 +97,10 @@ tkmu-route-18,1ad18b9,tkmu,final,25.9,0.0,3.8,0,0,,,,trunk spacing x3; spare flo
 tkmu-route-19,55f3756,tkmu,final,10.6,0.0,3.8,0,0,46670,7675.3,7.7,repeater on the root wire; routed repair and ECO one corner a session (input-hold-1); centre-node slew 114 ps; skew 61.5/55.6 ps; top registers 529.0 to 567.1 ps; tkmu-signoff-19 (slack electrical parasitics clocks) passes with setup SS +8.9 and hold FF +0.76
 tkmu-route-20,a4403de,tkmu,final,19.5,0.0,4.6,0,0,46650,,7.6,routed repair to 20 ps of setup; tkmu-signoff-20 (--only slack) setup SS +16.5 FF +181.0 hold SS +23.1 FF +1.1; flat adv +250.5 R2-R3 +21.4 all +19.5 ps at SS; skew 51.5/52.8 ps; final.def 5c6de1e81636
 tkmu_tile-signoff-13,a4403de,tkmu_tile,signoff,,,,,,,,,release build of a4403de; SIGNOFF FAIL: equiv left the next state of spare_slot_003_flop0 and flop1 (on the result gate's leaf) undecided; the top's run of that build was stopped
+tkmu_tile-signoff-14,f7ca204,tkmu_tile,signoff,13.7,,2.6,0,0,14554,2029.0,,release build of f7ca204; SIGNOFF PASS; 28 passed; tile spare flops on the pipeline gates' leaves; tkmu_tile-release-4 passed (29)
+tkmu-signoff-21,f7ca204,tkmu,signoff,,,,0,0,,,,release build of f7ca204; SIGNOFF FAIL: ir on VSS 2.40% (2.0) at the top ground rail under the muon and output pins; 28 passed
+tkmu_tile-route-4,7642af7,tkmu_tile,final,11.7,0.0,3.4,0,0,14554,2029.0,,18 spare groups; spare flops on the pipeline gates' leaves; final.def c17ecf782692
+tkmu-route-21,7642af7,tkmu,final,26.9,0.0,5.2,0,0,46396,7720.5,,release 1.3 layout; last north row removed; 83 spare groups; skew 63.1/55.5 ps; top registers 514.9 to 553.7 ps; tile registers 546.4 ps; 1741 hold and 830 delay cells; final.def 398066f7a5c4
+tkmu_tile-signoff-15,7642af7,tkmu_tile,signoff,13.7,,2.6,0,0,14554,2029.0,,release 1.3 make signoff on a clean checkout with --record; SIGNOFF PASS; 28 passed; port skew 22.2 ps; IR 0.34%; 3.889 mW
+tkmu-signoff-22,7642af7,tkmu,signoff,24.5,,2.6,0,0,46396,7720.5,,release 1.3 make signoff on a clean checkout with --record; SIGNOFF PASS; 29 passed; hold SS +25.1; port skew 27.9 ps; clock slew 29.1 ps TT; IR 1.43%; 166.6 mW
+tkmu_tile-release-5,7642af7,tkmu_tile,release,13.7,,2.6,0,0,14554,,,signoff run --release after release 1.3 make signoff; SIGNOFF PASS; 29 passed

@@ -12,72 +12,76 @@ controller, the broadcast and the merge. The specification is
 `doc/specification.rst`, and the integration notes for the chip are
 `doc/integration.rst`.
 
-![Routed top level of release 1.2 (layout of tkmu-signoff-17, drawn at 5ea456b): sixteen tiles (yellow), eight SRAMs (green), the clock trunk (red)](doc/tkmu_placed.png)
+![Routed top level of release 1.3 (layout of tkmu-signoff-22, drawn at 7642af7): sixteen tiles (yellow), eight SRAMs (green), the clock trunk (red)](doc/tkmu_placed.png)
 
-Release 1.2 is commit 5ea456b. It changes the clock structure, flow and
-constraints of release 1.1 (271c642), with the RTL frozen at c73d7ea and
-the outline, pins and port contract unchanged. The top's hold buffers and
-clock delay cells fell from 9,598 to 2,750 at their causes: hold is
-repaired once, on the routed and extracted layout, at the ends that miss
-its margin, the leaves are balanced again after routing, and the chains are
-ordered by clock tap after the tree (tkmu-route-16). The trunk runs on M6
-and M7 without its repeater, and the tile's tree is two cells shorter
-(tkmu_tile-clock-1). The flow's extraction is fitted to the sign-off's
-(extraction-1), and the lockup latches are cut in `func`, so the reports
-show the setup slack between flip-flops (latch-cut-1).
+Release 1.3 is commit 7642af7. It keeps the RTL (frozen at c73d7ea), the
+outlines, the pins and the port contract of release 1.2 (5ea456b), and
+adds groups of spare cells to both levels, so that a later fix can be made
+in the metal layers only: 18 groups in each tile and 83 at the top, every
+input tied and every output free, the spare flops on clock leaves and in
+the scan chains (specification, section 9.6; spares-1). `make
+spare-check` judges them on both final layouts in `make signoff`, and the
+hand-off views list them. A metal-only change is made by `make eco` on a
+change folder that holds `metal_only` (integration notes, section 10.4;
+eco-metal-1). The routed repair and the ECO stage read one corner a
+session, as the sign-off does, and the blanket margin on input hold is
+replaced by a 12 ps target on input paths at FF, whose cause is stated
+(input-hold-1). The trunk's root wire has a repeater again, the trunk three
+times the spacing, and each tile is aimed with its earliest register.
 
-A clean checkout of release 1.2, with an empty build folder, was rebuilt
-and judged by `make signoff` once, and then by `signoff run --release` on
-each level (runs/release-1.2.rst). The tile (tkmu_tile-signoff-11) and the
-top with the tile as a hardened block (tkmu-signoff-17) give SIGNOFF PASS,
-and so do both release runs (tkmu_tile-release-3, tkmu-release-3). Every
-own check that `make signoff` runs passes, and `signoff/pending` is empty.
-Two clock targets of the release are missed and listed under Open. The
-five mutants of the top that the sign-off's mutation check leaves
-alive are each proved to change no output (`make mutant-proofs`,
-mutants-8), which `make signoff` does not run.
+A clean checkout of release 1.3, with an empty build folder, was rebuilt
+and judged by `make signoff` once (runs/release-1.3.rst). The tile
+(tkmu_tile-signoff-15) and the top with the tile as a hardened block
+(tkmu-signoff-22) give SIGNOFF PASS, and so does the tile's release run
+(tkmu_tile-release-5). Every own check passes but one: one top register
+lies 22.54 um from a complete spare group against the 20 um of the plan,
+which `signoff/pending` lists (`spare_reach_tkmu`). The five mutants of
+the top that the sign-off's mutation check leaves alive are each proved
+to change no output (`make mutant-proofs`, mutants-8), which `make
+signoff` does not run.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in
 `runs/runs.csv`) and the commit of that run. The tile's figures come from
-tkmu_tile-signoff-11 and the top's from tkmu-signoff-17, both runs of
-release 1.2 at 5ea456b, unless the row says otherwise. Release 1.1's figure follows in
-brackets where it moved.
+tkmu_tile-signoff-15 and the top's from tkmu-signoff-22, both runs of
+release 1.3 at 7642af7, unless the row says otherwise. Release 1.2's
+figure follows in brackets where it moved.
 
 | Target | Limit | Tile | Top | Runs, commits |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 693 ps, between flip-flops | 0 ps | +13.7 ps (+95.0 at FF) (+4.8) | +14.2 ps (+201.8 at FF) (+5.3 with the latches cut, latch-cut-1) | tkmu_tile-signoff-11, tkmu-signoff-17, 5ea456b |
-| Hold at SS and FF, both modes | 0 ps | +3.0 ps (FF), +4.5 ps (SS) (+6.9, +27.2) | +0.7 ps (FF), +23.8 ps (SS), in both modes (+3.3 shift and +11.1 function at FF) | same |
-| Port registers from the mean clock arrival | 34.65 ps | 21.1 ps (4.3) | 18.1 ps (28.0) | same |
-| Clock slew at TT | 60 ps | 31.4 ps (41.8) | 26.2 ps (57.5) | same |
-| Hold buffers and clock delay cells at the top | 3,000 | 656 hold cells (688) | 1,889 hold and 861 delay cells, 2,750 in all (9,598) | `make hold-cells`, tkmu-route-16 5ea456b |
-| Top registers, earliest to latest at SS, flow's timing | 50 ps | | 59.9 ps (105.4), missed | tkmu-route-16 |
-| Tile registers' mean clock insertion at SS, flow's timing | 480 ps | 116 ps behind the pin (157) | 541.6 ps (529.8 with the kit's rules, about 7% optimistic), missed | tkmu-route-16, tkmu_tile-clock-1 |
-| Skew across the hierarchy at SS and FF | 80 ps | | 71.2 ps SS, 60.2 ps FF (105.1, 86.4) | release-1.2 5ea456b |
-| Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +174.2 ps, R2 to R3 +19.7 ps at SS (+143.8, +12.0); +409.2 and +317.6 ps at FF | release-1.2 |
-| Flat timing, all paths at SS and FF | 0 ps | | setup +12.5 ps at SS, +180.6 ps at FF; hold +27.1 ps SS, +5.1 ps FF (+29.0, +4.6) | release-1.2 |
-| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.27% (0.22%) | 1.56% (1.41%) | tkmu_tile-signoff-11, tkmu-signoff-17 |
+| Setup at SS 0.63 V 100 C, 693 ps, between flip-flops | 0 ps | +13.7 ps (+95.0 at FF) | +24.5 ps (+14.2), +186.8 at FF (+201.8) | tkmu_tile-signoff-15, tkmu-signoff-22, 7642af7 |
+| Hold at SS and FF, both modes | 0 ps | +2.6 ps (FF) (+3.0), +5.3 ps (SS) (+4.5) | +2.6 ps (FF) (+0.7), +25.1 ps (SS) (+23.8) | same |
+| Port registers from the mean clock arrival | 34.65 ps | 22.2 ps (21.1) | 27.9 ps (18.1) | same |
+| Clock slew at TT | 60 ps | 31.3 ps (31.4) | 29.1 ps (26.2) | same |
+| Hold buffers and clock delay cells at the top | 3,000 | 667 hold cells (656) | 1,741 hold and 830 delay cells, 2,571 in all (2,750) | `make hold-cells`, release-1.3 |
+| Top registers, earliest to latest at SS, flow's timing | 50 ps | | 38.8 ps (59.9), met | tkmu-route-21 |
+| Tile registers' mean clock insertion at SS, flow's timing | 480 ps | 141 ps behind the pin | 546.4 ps (541.6), missed | tkmu-route-21 |
+| Skew across the hierarchy at SS and FF, flow's timing | 80 ps | | 63.1 ps SS, 55.5 ps FF (74.2, 62.4) | tkmu-route-21 |
+| Spare groups, register within reach of a complete group | tile 15 um, top 20 um | 18 groups, 13.99 um | 83 groups, 22.54 um on one register, listed | `make spare-check`, release-1.3 |
+| Spare area, share of the standard-cell area | 1% | 39.1 um2, 1.93% | 179.5 um2, 2.32% | same |
+| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.34% (0.27%) | 1.43% (1.56%) | tkmu_tile-signoff-15, tkmu-signoff-22 |
+| Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +218.1 ps, R2 to R3 +25.2 ps at SS (+174.2, +19.7); +447.3 and +306.6 ps at FF | release-1.3 |
+| Flat timing, all paths at SS and FF | 0 ps | | setup +11.7 ps at SS (+12.5), +184.6 ps at FF; hold +22.2 ps SS, +5.2 ps FF (+27.1, +5.1) | release-1.3 |
+| Flat timing, skew across the hierarchy | 80 ps | | 55.0 ps SS, 57.9 ps FF (71.2, 60.2) | release-1.3 |
 | Router and DRC violations | none | 0, 0 | 0, 0 | same |
-| Equivalence of the final netlist with the RTL | proved | proved by the own check and the sign-off | proved by the own check (`make equiv-top`) and the sign-off | release-1.2 |
+| Equivalence of the final netlist with the RTL | proved | proved by the own check and the sign-off | proved by the own check (`make equiv-top`) and the sign-off | release-1.3 |
 | Die area | 2,775 to 2,830 um2; 101,900 to 102,300 um2 | 2,802.9 um2 | 102,195 um2 (639.36 x 159.84 um, 4:1) | same |
-| Channels between tiles | 12 um | | 10.476 um, even | tkmu-route-16 |
-| SLVT share | 25% | 0% | 0% | `make check-vt`, release-1.2 |
-| Scan chains | under 1,500 flops | 901, 902 | 40 ports, 905 to 1,274, 141 lockup latches (934) | `make scan-sim`, release-1.2 |
+| Channels between tiles | 12 um | | 10.476 um, even | tkmu-route-21 |
+| SLVT share | 25% | 0% | 0% | `make check-vt`, release-1.3 |
+| Scan chains | under 1,500 flops | 2 chains, longest 920 | 40 ports, longest 1,288, 140 lockup latches (141) | `make floorplan-check`, `make lockup-check`, release-1.3 |
 | Latency, last track beat to first output beat | 320 cycles | | 308 (muon frame 8 cycles late), 297 | bench `workload` |
 | Cycles per event, back to back | 648 | | 330 | bench `throughput` |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 17 of 20; the five survivors proved to change no output | tkmu_tile-signoff-11, tkmu-signoff-17, mutants-8 |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% | tkmu_tile-signoff-11, tkmu-signoff-17 |
-| Placed cells, sixteen tiles and top | about 318,000 | 14,230 | 45,562 (54,124); 273,242 in all | same |
-| Power at the workload | | 3.85 mW | 164.8 mW with the tiles and the SRAMs' estimate of 75.3 mW (165.2); the top's own 27.9 mW, of which the clock 10.4 mW (7.4) | same |
-| Liberty views against the layout, most optimistic slack | 5 ps | 2.7 ps (hold, against flat timing) | 0.5 ps (input hold, against the sign-off), 0.6 ps setup | release-1.2 |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 17 of 20; the five survivors proved to change no output | tkmu_tile-signoff-15, tkmu-signoff-22, mutants-8 |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% | tkmu_tile-signoff-15, tkmu-signoff-22 |
+| Placed cells, sixteen tiles and top | about 318,000 | 14,554 (14,230) | 46,396 (45,562); 279,260 in all (273,242) | same |
+| Power at the workload | | 3.89 mW (3.85) | 166.6 mW with the tiles and the SRAMs' estimate of 75.3 mW (164.8); the top's own 29.0 mW, of which the clock 10.5 mW (10.4) | same |
 
-The clock figures in the flow's timing come from its calibrated extraction
-(extraction-1). On the layout of release 1.2 it reads the mean clock
-arrival within 0.2% of the sign-off's, but the worst setup path between
-flip-flops at SS 7.4 ps better (release-1.2).
-The specification derives the clock budget from the trunk's stages in
-section 8.1.
+The flow's clock figures come from its calibrated extraction
+(extraction-1). The clock budgets are derived in the specification,
+section 8.1. The trunk reads 10 to 35 ps apart between layouts that
+differ only in their neighbours, because half of the root wire's
+capacitance is coupling (spares-1).
 
 ## Status
 
@@ -91,9 +95,23 @@ Closed:
 - reference model and sixteen generated bench cases in twelve runs; all
   pass on the RTL, in Verilator and in the team simulator
 - the top on the 4:1 strip with evenly spread tiles
-- release 1.2: both levels rebuilt from a clean checkout and signed off
-  (release-1.2); every own check passing
-- the top's hold cells recovered at their causes (tkmu-route-16): hold
+- release 1.3: both levels rebuilt from a clean checkout and signed off
+  (release-1.3); every own check passing but the spare reach of one top
+  register, which is listed
+- spare cell groups in both levels, placed over the registers, tied off,
+  held against repair, with their flops on clock leaves and in the scan
+  chains; their check in `make signoff` (`make spare-check`, failing on
+  eight damaged copies in `make spare-check-test`), their area, leakage
+  and clock power (`make spare-power`) and the spare lists in the hand-off
+  views (spares-1)
+- the metal-only change procedure (`make eco` on a folder with
+  `metal_only`, integration notes section 10.4), tried on both levels of a
+  layout with spares (eco-metal-1)
+- the routed repair and the ECO stage one corner a session; the input
+  hold margin of release 1.2 replaced by a 12 ps target on input paths at
+  FF, whose cause is the sign-off's slower clock in the west half at FF
+  (input-hold-1)
+- release 1.2's top hold cells recovered at their causes (tkmu-route-16): hold
   repaired once on the routed and extracted layout, only at ends that miss
   its margin and with the kit's delay cells, the leaves balanced again on
   the extracted wires, the SRAMs clocked with the lanes that write them,
@@ -121,25 +139,30 @@ Closed:
   check
 
 Open:
-- two clock targets of release 1.2 are missed (tkmu-route-16). The tiles'
-  registers sit at 541.6 ps at SS against 480: the trunk reaches its
-  column nodes at 385 ps, and the balance delays the tiles to the top's
-  leaves, which lie three or four cells behind those nodes. The top's
-  registers lie 59.9 ps apart against 50, set by the far leaves of one
-  clock gate whose 170 registers spread over 322 um. A wider trunk wire,
-  which the flow's extraction read as a third of the resistance, met both
-  in the flow but failed hold in the sign-off, which reads it as thin
-  (tkmu-route-15, tkmu-signoff-16), and a repeater on the root wire made
-  the tiles 16 ps later (tkmu-route-16).
-- the flow's setup slack at SS lies 7.4 ps above the sign-off's on
-  `u_collect.bank_tag[1]` to `u_fifo.head_entry[12]` (+21.6 against
-  +14.2 ps), against the 3 ps that the calibration aimed at, and its input
-  hold at FF up to 8 ps above, through the choice of port reference; the
-  ECO stage keeps 8 ps on input hold at FF for that (release-1.2).
-- thin margins: hold at FF is +0.7 ps (an input, `sec1_data[57]`) at the
-  top's sign-off and +3.0 ps at the tile's, since hold is no longer padded
-  past its margin; IR drop at the top is 1.56% of 2.0%; the slew at the
-  trunk's centre node is 310 ps at SS against the cells' 320 ps.
+- the spare reach at the top: `g_sector[6].u_lane.sram_waddr[2]` lies
+  22.54 um from the nearest complete group against 20 um (release-1.3),
+  listed in `signoff/pending` as `spare_reach_tkmu`. The sites are taken
+  2 um inside the reach, which legalization and repair exceeded there.
+- the metal-only dry run was judged on the layouts of 55f3756 and of
+  5464b74, not yet on release 1.3's (eco-metal-1). On those, `frozen`
+  with `base_layers` kept passed on both levels, but neither change gave
+  SIGNOFF PASS: the tile failed `equiv` on undecided spare flops (the
+  cause fixed in release 1.3, SP9), and both failed `record`, which a
+  change that is kept out of the release does not write.
+- the tiles' registers sit at 546.4 ps at SS against the 480 ps target
+  (tkmu-route-21). The trunk's stages read 10 to 35 ps apart between
+  layouts that differ only in their neighbours, because half of the root
+  wire's capacitance is coupling (spares-1).
+- the flow reads input hold at FF up to 11.6 ps better than the sign-off
+  in the west half of the strip, whose clock the sign-off's extraction
+  puts up to 10 ps later; the ECO stage repairs input paths to 12 ps for
+  that (input-hold-1), a margin fitted to the layout, not removed.
+- figures that moved against release 1.2 (release-1.3): port skew 27.9 ps
+  at the top (18.1) against 34.65, top setup at FF +186.8 ps (+201.8),
+  tile hold at FF +2.6 ps (+3.0), flat setup at SS +11.7 ps (+12.5),
+  tile IR drop 0.34% (0.27%); the record gives the reasons.
+- thin margins: hold at FF is +2.6 ps at both levels' sign-off, since hold
+  is repaired only to its margin.
 - the mutant proofs take `scan_en` at 0, resets of 16 cycles as the
   specification gives them (95 needs 8, 102 needs 7), and registers with a
   reset, the reset pipe among them, at 0 at power-up. With the reset pipe
@@ -163,7 +186,7 @@ tool runs each step, and their versions, are in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage; both levels through detailed routing; early sign-off; floorplan, route, SLVT, lockup, flat timing and scan checks; equivalence of both final netlists |
+| `make ci` | the test command: lock, design, bench, mutants and coverage; both levels through detailed routing; early sign-off; floorplan, route, SLVT, lockup, spare, flat timing and scan checks; equivalence of both final netlists |
 | `make sim`, `make sim-verilator` | the sixteen bench cases in the team simulator or in Verilator |
 | `make cases`, `make cases-check` | regenerate the bench cases from the reference model, or check them |
 | `make model` | the protocol models |
@@ -176,6 +199,10 @@ tool runs each step, and their versions, are in
 | `make flat-timing`, `make scan-sim`, `make equiv-top` | the own checks of the layout: flat timing and skew across the hierarchy, scan shift through every chain, equivalence of the top's final netlist |
 | `make hold-cells` | census of the hold buffers of both routed levels (`make top-hold-cells`, `make tile-hold-cells`): each chain of `hold*` cells traced from its driver to its loads, sorted into classes, and the scene that calls for it, in `reports/hold_cells.txt` and `hold_cells.figures` of each level's build folder; fails only when it cannot run or a hold cell cannot be traced |
 | `make hold-cells-test` | the census on copies of the tile with one hold cell cut off, each of which must fail |
+| `make spare-check` | the spare groups of both final layouts against their plan (`make tile-spare-check`, `make top-spare-check`): kinds, masters, bands, tie nets, free outputs, flops on clock leaves, the scan enable and the chains, complete groups and the reach of every register, with the census; a level's missed reach is open while `signoff/pending` lists it |
+| `make spare-check-test` | the spare check on eight damaged copies of the tile, each of which must fail with its own reason, and on a listed reach |
+| `make spare-power` | area, leakage and clock power of each level's spares at TT |
+| `make eco ECO=NAME LEVEL=LEVEL` with `eco/NAME/metal_only` | a metal-only change: spares taken in the edit list, touched nets routed again, no cell added, moved or resized, every scene timed alone before and after (integration notes, section 10.4) |
 | `make mutant-proofs` | the tile's input rules, boot and result-bus rule on the top (`make input-rules`, `make tile-boot`, `make request-rule`), the tile rules (`make tile-rules`), then the proofs that the top's five surviving mutants change no output; fails when a proof fails or gives no verdict, and is not part of `make signoff` |
 | `make views` | hand-off views of both levels in `build/views/`; the top's Liberty and SPEF need a sign-off run of the same layout |
 | `make tile-views` | copy the tile's rebuilt LEF and Liberty into `views/tkmu_tile/` for commit |
