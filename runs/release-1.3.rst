@@ -22,7 +22,7 @@ a hardened block (tkmu-signoff-22), each writing its figures to
 ``runs/signoff.csv``, then built the hand-off views and ran every own
 check. ``signoff run --release`` then judged the tile again
 (tkmu_tile-release-5, ``-j 4``, 17:46 to 18:01) and the top
-(tkmu-release-5, ``-j 8``, from 18:21).
+(tkmu-release-5, ``-j 8``, 18:21 to 19:03).
 
 Two earlier clean builds were stopped. The build of a4403de failed the
 tile's ``equiv``: the sign-off left the next state of two spare flops on
@@ -52,9 +52,10 @@ is not applicable in a run that writes the record::
     SIGNOFF PASS tkmu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
     SIGNOFF PASS tkmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The tile's release run gave::
+The release runs, which check the record too, gave::
 
     SIGNOFF PASS tkmu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS tkmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The own checks that ``make signoff`` ran after them are listed below.
 ``make signoff`` ended with exit 2, because ``spare-check`` failed at the
@@ -202,7 +203,6 @@ release layout are recorded in eco-metal-1 as they end.
 ==============
 
 - ``make mutant-proofs`` was not run, as ``make signoff`` does not run it.
-- The top's release run had not ended when this record was written.
 - The metal-only changes were not carried into the tile's views, so the
   top was not timed with a changed tile.
 - The spare flops' power is an estimate at the timer's default activity,

@@ -104,3 +104,4 @@ tkmu-route-21,7642af7,tkmu,final,26.9,0.0,5.2,0,0,46396,7720.5,,release 1.3 layo
 tkmu_tile-signoff-15,7642af7,tkmu_tile,signoff,13.7,,2.6,0,0,14554,2029.0,,release 1.3 make signoff on a clean checkout with --record; SIGNOFF PASS; 28 passed; port skew 22.2 ps; IR 0.34%; 3.889 mW
 tkmu-signoff-22,7642af7,tkmu,signoff,24.5,,2.6,0,0,46396,7720.5,,release 1.3 make signoff on a clean checkout with --record; SIGNOFF PASS; 29 passed; hold SS +25.1; port skew 27.9 ps; clock slew 29.1 ps TT; IR 1.43%; 166.6 mW
 tkmu_tile-release-5,7642af7,tkmu_tile,release,13.7,,2.6,0,0,14554,,,signoff run --release after release 1.3 make signoff; SIGNOFF PASS; 29 passed
+tkmu-release-5,7642af7,tkmu,release,24.5,,2.6,0,0,46396,,,signoff run --release after release 1.3 make signoff; SIGNOFF PASS; 30 passed (record included)

@@ -32,8 +32,8 @@ times the spacing, and each tile is aimed with its earliest register.
 A clean checkout of release 1.3, with an empty build folder, was rebuilt
 and judged by `make signoff` once (runs/release-1.3.rst). The tile
 (tkmu_tile-signoff-15) and the top with the tile as a hardened block
-(tkmu-signoff-22) give SIGNOFF PASS, and so does the tile's release run
-(tkmu_tile-release-5). Every own check passes but one: one top register
+(tkmu-signoff-22) give SIGNOFF PASS, and so do both release runs
+(tkmu_tile-release-5, tkmu-release-5). Every own check passes but one: one top register
 lies 22.54 um from a complete spare group against the 20 um of the plan,
 which `signoff/pending` lists (`spare_reach_tkmu`). The five mutants of
 the top that the sign-off's mutation check leaves alive are each proved
