@@ -356,7 +356,41 @@ change, whose register and inverters read 0.10 to 0.20% of drop. The
 frozen top of this build fails the same item with the same figures
 (top_base_ir), so the failure belongs to the build, not to the change.
 
-7. Not run or open
+7. Release 1.3
+==============
+
+Both changes were built again on copies of the release 1.3 layouts
+(7642af7, tkmu_tile-route-4 and tkmu-route-21) with ``make eco`` at
+bd2a181, and judged by ``make eco-signoff`` with ``SIGNOFF_RECORD=--record``
+in a scratch clone, whose record was not committed, so that the record
+check is not applicable and the changes stay out of the release. A first
+judgement of the tile without the record failed only ``record`` (28
+passed), and a first judgement of the top was stopped by the machine's
+memory while the top's release run ran beside it.
+
+=============================  =====================  =====================
+Figure                         tile (group 010)       top (group north 002)
+=============================  =====================  =====================
+register passed through pair   ``r3_index[35]``       ``u_fifo.head_entry[12]``
+cells added, moved, resized    0, 0, 0                0, 0, 0
+nets rerouted, shifted         4, 0                   4, 0
+flow setup at SS, before/after +11.70 / +11.70 ps     +26.94 / +26.94 ps
+flow hold at FF, before/after  +3.37 / +3.40 ps       +5.18 / +5.18 ps
+sign-off setup SS, hold FF     +13.7, +2.6 ps         TOP_FIGURES
+verdict                        SIGNOFF PASS, 28       TOP_VERDICT
+=============================  =====================  =====================
+
+The tile's verdict line::
+
+    SIGNOFF PASS eco_spare_inv_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+``frozen`` passed on the tile with ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``base_layers`` kept and no ``except``, and ``equiv``
+passed, since the tile's spare flops now sit on the pipeline gates' leaves
+(review row SP9). The setup and hold of the change equal the frozen tile's
+sign-off (tkmu_tile-signoff-15).
+
+8. Not run or open
 ==================
 
 - ``equiv`` leaves spare flops behind the tile's result gate undecided on
