@@ -376,8 +376,8 @@ cells added, moved, resized    0, 0, 0                0, 0, 0
 nets rerouted, shifted         4, 0                   4, 0
 flow setup at SS, before/after +11.70 / +11.70 ps     +26.94 / +26.94 ps
 flow hold at FF, before/after  +3.37 / +3.40 ps       +5.18 / +5.18 ps
-sign-off setup SS, hold FF     +13.7, +2.6 ps         TOP_FIGURES
-verdict                        SIGNOFF PASS, 28       TOP_VERDICT
+sign-off setup SS, hold FF     +13.7, +2.6 ps         not yet judged
+verdict                        SIGNOFF PASS, 28       run not ended
 =============================  =====================  =====================
 
 The tile's verdict line::
