@@ -376,8 +376,9 @@ cells added, moved, resized    0, 0, 0                0, 0, 0
 nets rerouted, shifted         4, 0                   4, 0
 flow setup at SS, before/after +11.70 / +11.70 ps     +26.94 / +26.94 ps
 flow hold at FF, before/after  +3.37 / +3.40 ps       +5.18 / +5.18 ps
-sign-off setup SS, hold FF     +13.7, +2.6 ps         not yet judged
-verdict                        SIGNOFF PASS, 28       run not ended
+sign-off setup SS, hold FF     +13.7, +2.6 ps         +24.4, +2.6 ps
+verdict                        SIGNOFF PASS, 28       29 passed, ``levels``
+                                                      failed (see below)
 =============================  =====================  =====================
 
 The tile's verdict line::
@@ -389,6 +390,18 @@ The tile's verdict line::
 passed, since the tile's spare flops now sit on the pipeline gates' leaves
 (review row SP9). The setup and hold of the change equal the frozen tile's
 sign-off (tkmu_tile-signoff-15).
+
+The top's judgement passed 29 checks, ``frozen`` and ``equiv`` among
+them, with setup at SS 0.1 ps under the frozen top's (+24.35 against
++24.46 ps) and hold at FF equal (+2.57 ps). It failed ``levels``::
+
+    fail tkmu_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+The scratch build held a copy of the release build without its sign-off
+folders, and ``make eco`` streamed the frozen tile's GDS again, which
+differs from the release's in bytes, so no run of the tile had judged
+that GDS. The tile was then judged in the scratch build and the top
+judged again; the result is given below as it ends.
 
 8. Not run or open
 ==================
