@@ -143,12 +143,12 @@ Open:
   22.54 um from the nearest complete group against 20 um (release-1.3),
   listed in `signoff/pending` as `spare_reach_tkmu`. The sites are taken
   2 um inside the reach, which legalization and repair exceeded there.
-- the metal-only dry run was judged on the layouts of 55f3756 and of
-  5464b74, not yet on release 1.3's (eco-metal-1). On those, `frozen`
-  with `base_layers` kept passed on both levels, but neither change gave
-  SIGNOFF PASS: the tile failed `equiv` on undecided spare flops (the
-  cause fixed in release 1.3, SP9), and both failed `record`, which a
-  change that is kept out of the release does not write.
+- the metal-only dry run on the release layouts (eco-metal-1, section 7):
+  the tile's change gives SIGNOFF PASS with the base layers kept; the
+  top's passed 29 checks, `frozen` and `equiv` among them, and failed
+  `levels`, because its scratch build held no run of the tile on the
+  re-streamed tile GDS. The tile was then judged there and the top judged
+  again; eco-metal-1 gives the result.
 - the tiles' registers sit at 546.4 ps at SS against the 480 ps target
   (tkmu-route-21). The trunk's stages read 10 to 35 ps apart between
   layouts that differ only in their neighbours, because half of the root
