@@ -400,8 +400,17 @@ them, with setup at SS 0.1 ps under the frozen top's (+24.35 against
 The scratch build held a copy of the release build without its sign-off
 folders, and ``make eco`` streamed the frozen tile's GDS again, which
 differs from the release's in bytes, so no run of the tile had judged
-that GDS. The tile was then judged in the scratch build and the top
-judged again; the result is given below as it ends.
+that GDS. The tile was then judged in the scratch build (``SIGNOFF PASS
+tkmu_tile: 28 passed``, 19:53 to 20:08, with ``--record``), and the top
+judged again beside it (19:53 to 20:30). The second judgement gave the
+same 29 passes and the same failure::
+
+    SIGNOFF FAIL eco_spare_inv_top (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Why the tile's passing run in the same build folder was not taken for
+that GDS was not found, so the top's dry run is not signed off. Its
+layout checks, ``frozen`` with the base layers kept, ``equiv``, timing,
+power and drop all passed.
 
 8. Not run or open
 ==================

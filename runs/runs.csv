@@ -107,4 +107,4 @@ tkmu_tile-release-5,7642af7,tkmu_tile,release,13.7,,2.6,0,0,14554,,,signoff run 
 tkmu-release-5,7642af7,tkmu,release,24.5,,2.6,0,0,46396,,,signoff run --release after release 1.3 make signoff; SIGNOFF PASS; 30 passed (record included)
 release-1.3,7642af7,both,release,,,,,,,,,clean checkout; make signoff with --record 58 min; both levels SIGNOFF PASS; every own check passes but the top's spare reach (22.54 um against 20; listed as spare_reach_tkmu); release runs pass; 18 and 83 spare groups; 2571 hold and delay cells; skew 55.0/57.9 ps; top spread 38.8 ps met; tile insertion 546.4 ps missed
 eco_spare_inv_tile,bd2a181,tkmu_tile,eco,13.7,,2.6,,0,,,,metal-only change on the release 1.3 tile: r3_index[35] through the inverter pair of spare group 010; 0 cells added moved resized; 4 nets rerouted; SIGNOFF PASS 28 passed with base_layers kept (recording run in a scratch clone)
-eco_spare_inv_top,bd2a181,tkmu,eco,24.4,,2.6,,0,,,,metal-only change on the release 1.3 top: u_fifo.head_entry[12] through the inverter pair of spare group north 002; 0 cells added moved resized; 4 nets rerouted; 29 passed; levels failed: no tile run of its own on the scratch build's re-streamed tile GDS
+eco_spare_inv_top,bd2a181,tkmu,eco,24.4,,2.6,,0,,,,metal-only change on the release 1.3 top: u_fifo.head_entry[12] through the inverter pair of spare group north 002; 0 cells added moved resized; 4 nets rerouted; 29 passed; levels failed: no tile run of its own on the scratch build's re-streamed tile GDS; again after a passing tile run in that build (cause not found)

@@ -147,8 +147,9 @@ Open:
   the tile's change gives SIGNOFF PASS with the base layers kept; the
   top's passed 29 checks, `frozen` and `equiv` among them, and failed
   `levels`, because its scratch build held no run of the tile on the
-  re-streamed tile GDS. The tile was then judged there and the top judged
-  again; eco-metal-1 gives the result.
+  re-streamed tile GDS. A passing tile run in that build and a second
+  judgement of the top gave the same failure, whose cause was not found,
+  so the top's dry run is not signed off.
 - the tiles' registers sit at 546.4 ps at SS against the 480 ps target
   (tkmu-route-21). The trunk's stages read 10 to 35 ps apart between
   layouts that differ only in their neighbours, because half of the root
