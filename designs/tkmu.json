@@ -58,9 +58,9 @@
       "+test=lost_frame",
       "+test=muon_counts",
       "+test=nogap",
-      "+test=reset_idle,reset_isolation",
-      "+test=reset_traffic",
-      "+test=lane_order,restart_back,restart_overtaken,restart_overtaken_owner"
+      "+test=reset_idle,reset_isolation,reset_traffic",
+      "+test=lane_order,restart_back,restart_overtaken,restart_overtaken_owner",
+      "+test=late_restart,fifo_overlong,fifo_redrop"
     ]
   },
   "spec": "doc/specification.rst",

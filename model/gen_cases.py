@@ -1364,6 +1364,158 @@ def case_lane_order(rng):
 
 
 # -----------------------------------------------------------------------------
+# Muon FIFO fill
+# -----------------------------------------------------------------------------
+def rising_muons(rng, count):
+    return [tm.muon_word(pt=gev(6 + 2 * index), charge=rng.randint(0, 1),
+                         phi=rng.randrange(tm.PHI_TURN), eta=rng.randint(-1100, 1100),
+                         quality=rng.randint(0, 15))
+            for index in range(count)]
+
+
+def single_track_event(rng, muons, tracks_per_sector=1):
+    content = workload_event(rng, muon_count=0, tracks_per_sector=tracks_per_sector)
+    content.muons = muons
+    return content
+
+
+def shows_lost_word(content, tag):
+    must_show(content, tag, Content(content.sectors, content.muons[1:], content.config),
+              "a lost muon word")
+
+
+# -----------------------------------------------------------------------------
+# Case: fifo_overlong
+# -----------------------------------------------------------------------------
+def overlong_wait(stim, rng, tag, base, overlong, second_start, third_start, second_end,
+                  third_end):
+    full = tm.MUONS_PER_EVENT
+
+    # Tag a loses sector 7 and owns next with a whole frame loaded
+    first = single_track_event(rng, rising_muons(rng, full))
+    send_event(stim, tag, first, base, base, skip_sectors=(7,))
+
+    # Tag a + 1 waits whole in the FIFO, its marker word included, because
+    # its sector 7 frame ends only after tag a + 2 has started
+    second = single_track_event(rng, rising_muons(rng, overlong))
+    second.sectors[7] = single_track_event(rng, [], tracks_per_sector=2).sectors[7]
+    must_show(Content(second.sectors, second.muons[:full], WORKLOAD_CONFIG), tag + 1,
+              Content(second.sectors, second.muons[-full:], WORKLOAD_CONFIG),
+              "the muons past 16")
+    send_event(stim, tag + 1, second, base + second_start, base + second_start,
+               gaps={7: {1: second_end - second_start - 1}})
+
+    # Tag a + 2 drops tag a on its first beats and must keep every word
+    third = single_track_event(rng, rising_muons(rng, full))
+    shows_lost_word(third, tag + 2)
+    send_event(stim, tag + 2, third, base + third_start, base + third_start,
+               sector_starts={7: base + third_end})
+
+
+def case_fifo_overlong(rng):
+    stim = Stimulus()
+    stim.config(8, WORKLOAD_CONFIG)
+
+    # One event every 648 cycles on every lane
+    overlong_wait(stim, rng, 0, 40, 17, 648, 1296, 1326, 1336)
+
+    # The overlong frame straight after tag a's, tag a + 2's 70 cycles after it
+    local_zero = stim.reset(2040)
+    accept = local_zero + tm.RESET_ACCEPT_CYCLE
+    stim.config(accept, WORKLOAD_CONFIG)
+    overlong_wait(stim, rng, 6, accept + 32, 20, 16, 70, 110, 120)
+    return stim, [1, 2, 7, 8], (1 << tm.ERR_MUON_OVERLONG) | (1 << tm.ERR_EVENT_DROPPED)
+
+
+# -----------------------------------------------------------------------------
+# Case: fifo_redrop
+# -----------------------------------------------------------------------------
+def redrop(stim, rng, tag, base, short):
+    full = tm.MUONS_PER_EVENT
+
+    # Tags a and a + 1 lose sector 7. Tag a owns next, tag a + 1 waits whole.
+    for offset, sector_start in ((0, 0), (1, 2)):
+        content = single_track_event(rng, rising_muons(rng, full))
+        send_event(stim, tag + offset, content, base + sector_start, base + full * offset,
+                   skip_sectors=(7,))
+
+    # Tag a + 2 drops tag a, and tag a + 3 drops tag a + 1 while its words
+    # still fill the FIFO
+    third = single_track_event(rng, rising_muons(rng, short))
+    fourth = single_track_event(rng, rising_muons(rng, full))
+    shows_lost_word(fourth, tag + 3)
+    stim.frame(MUON_LANE, base + 60, frame_words(third.muons, tag + 2))
+    stim.frame(MUON_LANE, base + 60 + short, frame_words(fourth.muons, tag + 3))
+    send_event(stim, tag + 2, third, base + 120, muons=False)
+    send_event(stim, tag + 3, fourth, base + 130, muons=False)
+
+
+def case_fifo_redrop(rng):
+    stim = Stimulus()
+    stim.config(8, WORKLOAD_CONFIG)
+    tags = []
+    cycle = 8
+    for tag, short in ((0, 2), (4, 4)):
+        if tag:
+            local_zero = stim.reset(cycle + 800)
+            cycle = local_zero + tm.RESET_ACCEPT_CYCLE
+            stim.config(cycle, WORKLOAD_CONFIG)
+        redrop(stim, rng, tag, cycle + 32, short)
+        tags += [tag + 2, tag + 3]
+
+    # Muon frames of 1 to 20 muons back to back, each event without sector
+    # 7, then two legal events whose first muon beats drop the last two
+    local_zero = stim.reset(cycle + 800)
+    cycle = local_zero + tm.RESET_ACCEPT_CYCLE
+    stim.config(cycle, WORKLOAD_CONFIG)
+    start = cycle + 32
+    for tag in range(12):
+        count = rng.randint(1, 20)
+        content = single_track_event(rng, rising_muons(rng, count))
+        send_event(stim, tag, content, start, start, skip_sectors=(7,))
+        start += count
+    for tag in (12, 13):
+        content = single_track_event(rng, rising_muons(rng, tm.MUONS_PER_EVENT))
+        shows_lost_word(content, tag)
+        send_event(stim, tag, content, start + 40, start)
+        start += tm.MUONS_PER_EVENT
+        tags.append(tag)
+
+    # Two events 324 cycles apart
+    for tag in (14, 15):
+        start += WORKLOAD_SPACING // 2
+        send_event(stim, tag, workload_event(rng), start, start)
+        tags.append(tag)
+    return stim, tags, (1 << tm.ERR_MUON_OVERLONG) | (1 << tm.ERR_EVENT_DROPPED)
+
+
+# -----------------------------------------------------------------------------
+# Case: late_restart
+# -----------------------------------------------------------------------------
+def case_late_restart(rng):
+    stim = Stimulus()
+    stim.config(8, WORKLOAD_CONFIG)
+
+    # Tag a waits for its muons, and a single-beat muon frame of tag a + 2
+    # restarts the bank. The three restarts share one run without a reset,
+    # because the bench reads sts_err only at the end.
+    base = 40
+    for tag, delay, muon_count, sector in ((0, 30, 0, None), (4, 45, 1, None), (8, 60, 1, 5)):
+        waiting = single_track_event(rng, [])
+        send_event(stim, tag, waiting, base, muons=False)
+        restart = base + delay
+        content = workload_event(rng, muon_count=muon_count, tracks_per_sector=4)
+        stim.frame(MUON_LANE, restart, frame_words(content.muons, tag + 2))
+        skipped = ()
+        if sector is not None:
+            stim.frame(sector, restart, frame_words(content.sectors[sector], tag + 2))
+            skipped = (sector,)
+        send_event(stim, tag + 2, content, restart + 40, muons=False, skip_sectors=skipped)
+        base += 500
+    return stim, [2, 6, 10], 1 << tm.ERR_EVENT_DROPPED
+
+
+# -----------------------------------------------------------------------------
 # Case table
 # -----------------------------------------------------------------------------
 CASES = {
@@ -1455,6 +1607,29 @@ CASES = {
                    "starts tag 12 and sector 3 resends tag 10 in one cycle, after sector 3's "
                    "first tag 10 frame, so the resent frame opens a fresh tag 10 and is no "
                    "second frame. Two legal events follow each."),
+    "fifo_overlong": (case_fifo_overlong, 118,
+                      "Tag 0 loses a sector frame and owns next with 16 muons, and the 17-muon "
+                      "frame of tag 1 waits whole in the FIFO because its sector 7 frame pauses "
+                      "for 677 cycles. The first beats of tag 2 drop tag 0, and tag 2's 16 "
+                      "muons must all reach next while tag 1 replays with its first 16. Events "
+                      "are 648 cycles apart on every lane. After a reset, the same with a "
+                      "20-muon frame straight after tag 6's and the tag 8 frame 70 cycles "
+                      "after tag 6's."),
+    "fifo_redrop": (case_fifo_redrop, 119,
+                    "Two 16-muon frames back to back whose events lose a sector frame. A "
+                    "2-muon frame of tag a + 2 drops tag a, and a 16-muon frame of tag a + 3 "
+                    "straight after it drops tag a + 1 while its words fill the FIFO. Tags a + "
+                    "2 and a + 3 then complete and replay with exactly their muons. After a "
+                    "reset the same with a 4-muon frame. Last, twelve back-to-back frames of "
+                    "1 to 20 muons whose events lose a sector frame, two legal 16-muon events "
+                    "straight behind them, and two events 324 cycles apart."),
+    "late_restart": (case_late_restart, 120,
+                     "An event with all eight sector frames waits for its muons, and a "
+                     "single-beat muon frame of tag a + 2 restarts its bank 30, 45 and 60 "
+                     "cycles after the last track beat: an empty frame, a one-muon frame, and a "
+                     "one-muon frame with sector 5's first beat of tag a + 2 in the same cycle. "
+                     "Only the drop bit is set, and each tag a + 2 replays. No reset stands "
+                     "between the three, so a late bit from any of them stays set."),
 }
 
 

@@ -96,8 +96,9 @@ Closed:
   to K3 are fixed in the RTL (91f54c0) and covered by the bench cases
   `restart_back`, `restart_overtaken`, `restart_overtaken_owner` and
   `lane_order`, each followed by legal events with no reset
-- reference model and sixteen generated bench cases in twelve runs; all
-  pass on the RTL, in Verilator and in the team simulator
+- reference model and nineteen generated bench cases in twelve runs; all
+  but `fifo_overlong`, `fifo_redrop` and `late_restart` pass on the RTL, in
+  Verilator and in the team simulator
 - the top on the 4:1 strip with evenly spread tiles
 - release 1.3: both levels rebuilt from a clean checkout and signed off,
   every own check passing (release-1.3)
@@ -148,6 +149,14 @@ Closed:
   check
 
 Open:
+- the bench cases `fifo_overlong` and `fifo_redrop` fail on the RTL. The
+  muon FIFO overflows when an overlong muon frame waits whole while a new
+  frame drops the owner of `next`, and when the owner is dropped again
+  before the loader has refilled `next`, so a replayed event loses a muon
+  word. `late_restart` fails because a single-beat muon frame that
+  restarts a bank sets `sts_err[4]`. The sign-off's bench, coverage,
+  mutant and netlist runs are listed in signoff/pending until the RTL is
+  mended.
 - the tiles' registers sit at 546.9 ps at SS against the 480 ps target
   (tkmu-route-22). The trunk's stages read 10 to 35 ps apart between
   layouts that differ only in their neighbours, because half of the root
