@@ -1497,8 +1497,8 @@ def case_late_restart(rng):
     stim.config(8, WORKLOAD_CONFIG)
 
     # Tag a waits for its muons, and a single-beat muon frame of tag a + 2
-    # restarts the bank. The three restarts share one run without a reset,
-    # because the bench reads sts_err only at the end.
+    # restarts the bank. All restarts share one run without a reset, because
+    # the bench reads sts_err only at the end.
     base = 40
     for tag, delay, muon_count, sector in ((0, 30, 0, None), (4, 45, 1, None), (8, 60, 1, 5)):
         waiting = single_track_event(rng, [])
@@ -1512,7 +1512,16 @@ def case_late_restart(rng):
             skipped = (sector,)
         send_event(stim, tag + 2, content, restart + 40, muons=False, skip_sectors=skipped)
         base += 500
-    return stim, [2, 6, 10], 1 << tm.ERR_EVENT_DROPPED
+
+    # The eight sector lanes restart the bank instead, and their one-track
+    # frames of tag a + 2 all end in the restart cycle. The muon frame of
+    # tag a + 2 ends 2 cycles later, so it is not late.
+    waiting = single_track_event(rng, [])
+    send_event(stim, 12, waiting, base, muons=False)
+    restart = base + 40
+    content = workload_event(rng, muon_count=1, tracks_per_sector=1)
+    send_event(stim, 14, content, restart, restart + 2)
+    return stim, [2, 6, 10, 14], 1 << tm.ERR_EVENT_DROPPED
 
 
 # -----------------------------------------------------------------------------
@@ -1628,8 +1637,11 @@ CASES = {
                      "single-beat muon frame of tag a + 2 restarts its bank 30, 45 and 60 "
                      "cycles after the last track beat: an empty frame, a one-muon frame, and a "
                      "one-muon frame with sector 5's first beat of tag a + 2 in the same cycle. "
-                     "Only the drop bit is set, and each tag a + 2 replays. No reset stands "
-                     "between the three, so a late bit from any of them stays set."),
+                     "Then the eight sector lanes restart the bank 40 cycles after the last "
+                     "track beat with one-track frames of tag a + 2 in one cycle, and its "
+                     "one-muon frame follows 2 cycles later. Only the drop bit is set, and "
+                     "each tag a + 2 replays. No reset stands between the four, so a late bit "
+                     "from any of them stays set."),
 }
 
 

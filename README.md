@@ -153,8 +153,8 @@ Open:
   muon FIFO overflows when an overlong muon frame waits whole while a new
   frame drops the owner of `next`, and when the owner is dropped again
   before the loader has refilled `next`, so a replayed event loses a muon
-  word. `late_restart` fails because a single-beat muon frame that
-  restarts a bank sets `sts_err[4]`. The sign-off's bench, coverage,
+  word. `late_restart` fails because a timely muon frame sets
+  `sts_err[4]` when it ends in or after the cycle that restarts its bank. The sign-off's bench, coverage,
   mutant and netlist runs are listed in signoff/pending until the RTL is
   mended.
 - the tiles' registers sit at 546.9 ps at SS against the 480 ps target
