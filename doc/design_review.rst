@@ -208,9 +208,12 @@ the faults below.
      - medium
      - The bank rules bound the FIFO. The third frame either drops the
        first event, whose words are marked dead, or meets a READY or REPLAY
-       bank and is dropped as early (rules C1 and C4). The FIFO holds a
-       whole frame and two words (rule C6).
-     - ``+test=fifo_drops``, ``+test=errors``
+       bank and is dropped as early (rules C1 and C4). A frame takes at
+       most 16 x ``SLOTS`` words and the loader discards dead words in
+       every cycle, so the FIFO holds at most a whole frame and one word
+       of its 16 x ``SLOTS`` + 2 (rule C6).
+     - ``+test=fifo_drops``, ``+test=errors``, ``+test=fifo_overlong``,
+       ``+test=fifo_redrop``, ``make stress``
    * - S6
      - A tile chain ending in tile 15 drove ``scan_out`` across 600 um
        against the 350 ps output delay in ``func``.

@@ -513,13 +513,24 @@ C5. A bank becomes REPLAY(t) when its replay starts (rule C8) and FREE in
 C6. The muon FIFO holds 16 x ``SLOTS`` + 2 words. The muon words of a frame
     enter it as the bank takes them, and an empty muon frame enters as one
     marker word. Configuration words never enter it. Each word carries its
-    tag, a marker flag, a last flag and a dead flag. One whole frame can
-    wait in the FIFO while ``next`` belongs to the previous event. The two
-    extra words arrive when the first beat of a new muon frame drops the
-    owner of ``next`` while a whole frame waits, between the drop and the
-    loader's first pop. This assumes that the loader pops in the second
-    cycle after the drop is decided, and every further cycle of latency
-    needs one more word. The RTL must assert that the FIFO never overflows.
+    tag, a marker flag, a last flag and a dead flag. A frame takes at most
+    16 x ``SLOTS`` words, because the muon that fills the last slot waits
+    at the lane until the frame ends, and an overlong frame then pushes it
+    with its last flag set. The loader discards a dead word in every cycle,
+    also while it sends ``ld_clr``, ``ld_cfg`` or ``ld_swap``, and pops a
+    live word only for the owner of ``next``.
+
+    One whole frame can wait in the FIFO while ``next`` belongs to a
+    complete earlier event. Any later frame either drops the waiting event
+    or that owner, or is dropped by its bank (rules C1 and C4), so no other
+    live words stand in the FIFO. When the owner is dropped, the loader
+    sends ``ld_clr`` and takes the waiting frame in the next cycle, and one
+    word of the new frame arrives in between. The FIFO therefore holds at
+    most 16 x ``SLOTS`` + 1 words for any traffic, and the last word is
+    margin. Each further cycle of loader latency would need one more word.
+    The RTL asserts that the FIFO never overflows, and the stress runs of
+    the testbench (``make stress``), with random traffic that breaks the
+    lane rules, hold it to 16 x ``SLOTS`` + 1 words.
 
 C7. The ``next`` registers belong to one tag at a time. They are free after
     reset and in the cycle after ``ld_swap`` or ``ld_clr``. When ``next`` is
@@ -906,7 +917,7 @@ The model leaves out the items below:
 - overlong frames (``sts_err[0]`` and ``sts_err[1]``)
 - the SRAM contents and the tiles
 
-The testbench cases cover these items.
+The testbench cases and its stress runs cover these items.
 
 6. Status
 =========

@@ -217,7 +217,7 @@ module tkmu_collect
           tracks_seen[bank] <= &done_next[bank][MUON-1:0];
         end
 
-        if (!tracks_seen[bank] || done[bank][MUON]) begin
+        if (!tracks_seen[bank] || done[bank][MUON] || restart[bank]) begin
           wait_count[bank] <= '0;
         end else if (wait_count[bank] != '1) begin
           wait_count[bank] <= wait_count[bank] + 4'd1;
@@ -284,6 +284,8 @@ module tkmu_collect
     end
   end
 
+  // The track count and the wait belong to the event held when the cycle
+  // began, so a muon frame that ends in the cycle of a restart is never late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_dropped <= 1'b0;
@@ -293,7 +295,7 @@ module tkmu_collect
     end else begin
       error_dropped <= |dropped | (|lost);
       error_early   <= |early;
-      error_late    <= |({end_ok[1][MUON], end_ok[0][MUON]} & tracks_seen & {wait_count[1] >= 4'd8, wait_count[0] >= 4'd8});
+      error_late    <= |({end_ok[1][MUON], end_ok[0][MUON]} & ~restart & tracks_seen & {wait_count[1] >= 4'd8, wait_count[0] >= 4'd8});
       error_frame   <= |repeat_frame;
     end
   end

@@ -125,14 +125,22 @@ module tkmu_muon_lane
   // Event register
   // ------------------------------------------------------------------------
 
+  // The muon that fills the last slot waits in the event register until its
+  // frame ends, and an overlong frame pushes it then with its last flag.
+  // A frame therefore never takes more FIFO words than it has slots.
+  logic                   fill_beat;
+  logic                   holding;
   logic                   event_push;
   logic [QUEUE_WIDTH-1:0] event_entry;
+
+  assign fill_beat = more & (position == 7'(CAPACITY - 1)) & ~pin_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_start    <= 1'b0;
       event_end      <= 1'b0;
       event_push     <= 1'b0;
+      holding        <= 1'b0;
       error_overlong <= 1'b0;
       error_frame    <= 1'b0;
       error_config   <= 1'b0;
@@ -141,23 +149,28 @@ module tkmu_muon_lane
       event_start    <= start;
       event_end      <= (start & (pin_last | empty)) | (more & pin_last);
       // An empty frame pushes a marker that claims the next registers for
-      // its event, and an overlong frame a marker that ends it
-      event_push     <= start | (more & (~overlong | pin_last));
+      // its event
+      event_push     <= start | (more & ~overlong & ~fill_beat) | (holding & more & pin_last);
       error_overlong <= overlong;
       error_frame    <= stray | ((start | config_start) & (in_frame | in_packet));
       error_config   <= config_inside;
       cfg_write      <= config_start | config_more;
+      if (start || (more && pin_last)) begin
+        holding <= 1'b0;
+      end else if (fill_beat) begin
+        holding <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     event_tag   <= start ? pin_data[TAG_LSB +: TAG_WIDTH] : frame_tag;
-    event_entry <= {pin_last | (start & empty),
-                    (start & empty) | overlong,
-                    start,
-                    start ? pin_data[TAG_LSB +: TAG_WIDTH] : frame_tag,
-                    pin_data[QUALITY_LSB +: QUALITY_WIDTH],
-                    pin_data[MUON-1:0]};
+    event_entry[QUEUE_WIDTH-1 -: 3] <= {pin_last | (start & empty), start & empty, start};
+    if (start || !holding) begin
+      event_entry[QUEUE_WIDTH-4:0] <= {start ? pin_data[TAG_LSB +: TAG_WIDTH] : frame_tag,
+                                       pin_data[QUALITY_LSB +: QUALITY_WIDTH],
+                                       pin_data[MUON-1:0]};
+    end
     cfg_address <= pin_data[CFG_ADDRESS_LSB +: CFG_ADDRESS_WIDTH];
     cfg_value   <= pin_data[CFG_MATCH_WIDTH-1:0];
     if (start) begin

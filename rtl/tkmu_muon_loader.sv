@@ -62,7 +62,9 @@ module tkmu_muon_loader
   // ------------------------------------------------------------------------
 
   // The replay sends its commands only while the owner is complete and
-  // ready, so they never meet a load or a drop of the owner
+  // ready, so they never meet a load or a drop of the owner. A dead word
+  // needs no bus cycle and is discarded in every cycle, so that a drop of
+  // the owner costs the queue at most one cycle.
   logic idle;
   logic take;
   logic more;
@@ -70,7 +72,7 @@ module tkmu_muon_loader
   logic discard;
 
   assign idle    = ~command_cfg & ~command_swap & ~owner_gone;
-  assign discard = idle & head_valid & head_dead;
+  assign discard = head_valid & head_dead;
   assign take    = idle & head_valid & ~head_dead & ~owner_valid;
   assign more    = idle & head_valid & ~head_dead & owner_valid & ~owner_complete & (head_tag == owner_tag);
   assign load    = (take | more) & ~head_marker;

@@ -19,6 +19,7 @@ ci-function:
 	python3 model/test_model.py
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory stress
 	$(MAKE) --no-print-directory rcx-rules-test
 	$(SIGNOFF) run signoff/tkmu.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_tkmu
 
@@ -73,7 +74,7 @@ SIGNOFF_RECORD   ?=
 
 SIGNOFF_OWN_CHECKS := views check-views-lef check-views-flat check-views-ports:views_ports \
                       floorplan-check route-check check-vt checks lockup-check flat-timing:flat_timing_routed \
-                      scan-sim xcheck equiv-tile equiv-top:equiv_top hold-cells spare-check
+                      scan-sim xcheck stress equiv-tile equiv-top:equiv_top hold-cells spare-check
 
 signoff: tile-gds top-gds $(addprefix $(TILE_BUILD)/,$(TILE_VIEW_FILES))
 	@status=0; \

@@ -104,3 +104,28 @@ xcheck: $(XCHECK_SOURCES)
 	fi
 
 .PHONY: xcheck
+
+# =============================================================================
+# Rule-breaking traffic
+# =============================================================================
+
+STRESS_BUILD   := $(SIM_BUILD)/stress
+STRESS_SOURCES := $(filter-out tb/tkmu_tb.sv,$(SIM_SOURCES)) tb/tkmu_stress_tb.sv
+STRESS_RUNS    ?= rising:1 rising:2 mixed:3 spaced:4 chaos:5
+STRESS_CYCLES  ?= 200000
+
+# Each run passes when neither the RTL's assertions nor the bench's FIFO
+# bound fail, and ends with BENCH PASS.
+stress: $(STRESS_SOURCES)
+	@mkdir -p $(STRESS_BUILD)
+	@total=$$(date +%s%N); failed=0; \
+	for run in $(STRESS_RUNS); do \
+	  traffic=$${run%%:*}; seed=$${run##*:}; log=$(STRESS_BUILD)/$$traffic-$$seed.log; \
+	  start=$$(date +%s%N); \
+	  $(SIM_RUN) --top tkmu_stress_tb --timescale 1ns/1ps $(STRESS_SOURCES) \
+	    +traffic=$$traffic +seed=$$seed +cycles=$(STRESS_CYCLES) > $$log 2>&1; \
+	  $(call sim_verdict,stress-$$traffic-$$seed,$$log); \
+	done; \
+	$(sim_total)
+
+.PHONY: stress

@@ -97,8 +97,10 @@ Closed:
   `restart_back`, `restart_overtaken`, `restart_overtaken_owner` and
   `lane_order`, each followed by legal events with no reset
 - reference model and nineteen generated bench cases in twelve runs; all
-  but `fifo_overlong`, `fifo_redrop` and `late_restart` pass on the RTL, in
-  Verilator and in the team simulator
+  pass on the RTL, in Verilator and in the team simulator
+- stress runs of random traffic that breaks the lane rules (`make
+  stress`), which hold the muon FIFO to one whole frame and one word and
+  pass the RTL's assertions (muon-fifo-1)
 - the top on the 4:1 strip with evenly spread tiles
 - release 1.3: both levels rebuilt from a clean checkout and signed off,
   every own check passing (release-1.3)
@@ -149,14 +151,6 @@ Closed:
   check
 
 Open:
-- the bench cases `fifo_overlong` and `fifo_redrop` fail on the RTL. The
-  muon FIFO overflows when an overlong muon frame waits whole while a new
-  frame drops the owner of `next`, and when the owner is dropped again
-  before the loader has refilled `next`, so a replayed event loses a muon
-  word. `late_restart` fails because a timely muon frame sets
-  `sts_err[4]` when it ends in or after the cycle that restarts its bank. The sign-off's bench, coverage,
-  mutant and netlist runs are listed in signoff/pending until the RTL is
-  mended.
 - the tiles' registers sit at 546.9 ps at SS against the 480 ps target
   (tkmu-route-22). The trunk's stages read 10 to 35 ps apart between
   layouts that differ only in their neighbours, because half of the root
@@ -204,8 +198,9 @@ tool runs each step, and their versions, are in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage; both levels through detailed routing; early sign-off; floorplan, route, SLVT, lockup, spare, flat timing and scan checks; equivalence of both final netlists |
-| `make sim`, `make sim-verilator` | the sixteen bench cases in the team simulator or in Verilator |
+| `make ci` | the test command: lock, design, bench, mutants and coverage; the stress runs; both levels through detailed routing; early sign-off; floorplan, route, SLVT, lockup, spare, flat timing and scan checks; equivalence of both final netlists |
+| `make sim`, `make sim-verilator` | the nineteen bench cases in the team simulator or in Verilator |
+| `make stress` | five runs of 200,000 cycles of random traffic that breaks the lane rules, judged by the RTL's assertions and the muon FIFO's bound of one whole frame and one word |
 | `make cases`, `make cases-check` | regenerate the bench cases from the reference model, or check them |
 | `make model` | the protocol models |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then the hand-off views, their checks and every own check; an own check that fails counts only while `signoff/pending` lists it; `SIGNOFF_RECORD=--record` has both sign-off runs write their figures to `runs/signoff.csv`, for commit after a change that moves them |
