@@ -6,8 +6,9 @@ SORACTE-TKMU interface
 ================
 
 Every port is synchronous to the rising edge of ``clk``, and no lane has back
-pressure. The ports of the top are given below. Word formats are those of the
-SORACTE-TKMU specification, section 2.
+pressure. The value of a port in cycle ``n`` is the one sampled at rising edge
+``n``, for outputs as for inputs. The ports of the top are given below. Word
+formats are those of the SORACTE-TKMU specification, section 2.
 
 ==========================  ======  =====  =====  ===================================================
 Port                        Dir     Width  Edge   Description
@@ -49,7 +50,8 @@ Port                        Dir  Width        Edge   Description
 ``scan_out``                out  2            south  chain outputs
 ``adv``                     in   1            south  advance enable, used in the same cycle
 ``grp_data``                in   256          south  four broadcast lanes
-``grp_pass``                in   1            south  0 in the match pass, 1 in the isolation pass
+``grp_pass``                in   1            south  0 in the match pass, 1 in the isolation
+                                                     pass, free in a group with no valid lane
 ``grp_last``                in   1            south  1 with the last isolation group
 ``ld_data``                 in   64           north  muon word or configuration word
 ``ld_we``                   in   ``SLOTS``    north  load ``ld_data`` into slot s's ``next``
@@ -64,8 +66,9 @@ Broadcast lane ``l`` is ``grp_data[64*l +: 64]`` = {valid, index[8:0],
 track word [53:0]}. The result word of slot ``s`` is
 ``res_word[48*s +: 48]`` = {present, iso_rel, iso_abs, matched,
 quality[3:0], eta[11:0], phi[12:0], charge, pt[13:0]}, with pt at the least
-significant bit. The configuration word on ``ld_data`` carries the address
-in [53:52] and the value in [29:0].
+significant bit. A slot with no muon gives an all-zero word. The
+configuration word on ``ld_data`` carries the address in [53:52] and the
+value in [29:0].
 
 3. Lanes
 ========
@@ -155,7 +158,8 @@ Input               Effect at the end of the cycle
 ==================  ==========================================================================
 
 The top drives ``ld_cfg`` and ``ld_swap`` only while ``adv`` is 0 and the
-array is empty. R3 captures the first match group at least two cycles after
+array is empty, and the three ``ld_cfg`` writes of a replay come before its
+``ld_swap``. R3 captures the first match group at least two cycles after
 ``ld_swap``. A group captured by R3 at the end of cycle ``c`` reaches the
 loop registers at the end of ``c + 6``. The result words change two cycles
 after the last isolation group's loop update, and ``res_done`` is 1 in the
@@ -246,9 +250,9 @@ address or resource.
        follow the swap in load bus order.
    * - ``next`` registers
      - a drop of the owner and a load
-     - The loader sends ``ld_clr`` once, and ``next`` is free from the
-       following cycle. ``ld_clr`` and ``ld_we`` are never driven in one
-       cycle.
+     - The loader sends ``ld_clr`` once, in the cycle after the drop, and
+       ``next`` is free from the cycle after that. ``ld_clr`` and ``ld_we``
+       are never driven in one cycle.
    * - ``next`` registers
      - an event without muons and the next event's muon frame
      - The empty frame's marker word takes ``next``, so the next frame

@@ -285,7 +285,8 @@ in order of arrival, and a track's index is 64 x sector + position (9 bits).
 A muon frame holds 1 to 16 x ``SLOTS`` muon beats (16). Muon ``j`` of the
 frame has index ``j`` and goes to tile ``j / SLOTS``, slot ``j mod SLOTS``,
 which is tile ``j`` at ``SLOTS`` = 1. A configuration packet is a frame of
-one to three configuration words on the muon lane.
+one to three configuration words on the muon lane. A longer packet is
+applied word by word, with no status.
 
 A sector with no track, and an event with no muon, send an empty frame. That
 is one beat with ``first``, ``empty`` and ``last`` set and the event's tag.
@@ -326,8 +327,9 @@ the matched track in the isolation pass) to the track.
   complement value (-4096 to 4095).
 - dz0 = z0(track) - z0(reference), signed.
 
-Every window is at most 511, so a difference whose magnitude exceeds 511
-never passes a window.
+The eta and phi windows are at most 511, so a dEta or dPhi whose magnitude
+exceeds 511 never passes them. ``z0_win`` reaches 1023, the largest
+magnitude of dz0.
 
 4.1 Match pass
 --------------
@@ -452,8 +454,13 @@ C2. A lane input in TAKE(t) stores each beat without ``first`` under tag
     the input to IDLE. A beat with ``first`` that arrives in TAKE abandons
     the open frame, whose done bit stays clear, sets ``sts_err[7]`` and
     starts a frame by rule C1. In IDLE a beat without ``first`` is dropped,
-    sets ``sts_err[7]`` and moves the input to DROP. In DROP every beat
-    without ``first`` is dropped with no further status.
+    sets ``sts_err[7]`` and moves the input to DROP. In DROP the rest of the
+    frame is discarded up to its ``last`` beat, which returns the input to
+    IDLE. This sets no further status except ``sts_err[0]`` or
+    ``sts_err[1]`` for an overlong frame. A beat with ``first`` before that
+    ``last`` beat sets ``sts_err[7]`` and starts a frame by rule C1, as in
+    TAKE. A configuration word before it is ignored and sets
+    ``sts_err[5]``.
 
     An abandoned muon frame is also removed from the muon path. Its FIFO
     words are marked dead, and if its tag owns ``next``, the loader sends
@@ -487,12 +494,13 @@ C4. An event is dropped only by rules C1 and C3, and a REPLAY bank is
 
     - the bank becomes FREE, or COLLECT of the new tag
     - every lane input in TAKE(t) moves to DROP, so the rest of its frame
-      is discarded with no further status
+      is discarded with no further status except ``sts_err[0]`` or
+      ``sts_err[1]`` for an overlong frame
     - every muon FIFO word with tag ``t`` taken before the drop is marked
       dead wherever it stands, and the loader discards dead words without
       loading them
-    - if ``t`` owns ``next``, the loader sends ``ld_clr`` once, and ``next``
-      is free from the following cycle
+    - if ``t`` owns ``next``, the loader sends ``ld_clr`` once, in the
+      cycle after the drop, and ``next`` is free from the cycle after that
     - ``sts_err[2]`` is set
 
     Dead words can stand behind the frame of a live event, because an early
@@ -929,8 +937,10 @@ below.
 ===  =========================  ================================================================
 Bit  Condition                  Outcome
 ===  =========================  ================================================================
-0    overlong sector frame      beats past 64 dropped, frame kept
-1    overlong muon frame        muons past 16 x ``SLOTS`` dropped, frame kept
+0    overlong sector frame      beats past 64 dropped, frame kept, also set for a discarded
+                                frame of more than 64 beats
+1    overlong muon frame        muons past 16 x ``SLOTS`` dropped, frame kept, also set for a
+                                discarded frame of more than 16 x ``SLOTS`` muons
 2    dropped event              an incomplete event replaced or overtaken, or a complete event
                                 dropped behind a newer owner of ``next`` (rules C1, C3, C4),
                                 no output for it
