@@ -26,9 +26,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Mode
 # =============================================================================
 
-# Shift holds scan_en high for the whole mode. Every scan mux selects its scan
-# input and the clock gates stay open through their test enables.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode rather than held at 1. It is then a timed
+# input within the shift budget below, so its path to every SE pin, clock
+# gate test enable and tile scan_en pin is checked against the shift clock.
+# The functional paths are timed at the shift period too, which they meet
+# with room.
 
 # =============================================================================
 # Port environment

@@ -17,8 +17,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# Scan shift holds scan_en high, so every flop loads its SI pin.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode rather than held at 1. It is then a
+# timed input like the others, so its path to every SE pin and clock gate
+# test enable is checked against the shift clock. The functional paths are
+# timed at the shift period too, which they meet with room.
 
 # =============================================================================
 # Ports

@@ -89,8 +89,8 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 
-# scan_en is held constant in both modes, so repair would leave it as one
-# net to every scan flop. It is buffered here with the constant lifted.
+# The functional constraints hold scan_en at 0, so repair would leave it as
+# one net to every scan flop. It is buffered here with the constant lifted.
 unset_case_analysis [get_ports scan_en]
 flow::hold_spare_flops 1
 repair_design

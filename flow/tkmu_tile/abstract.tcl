@@ -12,11 +12,14 @@ set spef [flow::build_path final.spef]
 read_spef $spef
 
 # The model is written without the outside driver, which would otherwise
-# count into every arc, and the top gives the tile its own drivers.
+# count into every arc, and the top gives the tile its own drivers. The
+# case analysis on scan_en is dropped too, so that the model carries its
+# setup and hold arcs, against which the top times the enable in shift.
 set file [open $func_sdc]
 set text [read $file]
 close $file
 regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
+regsub -all -line {^\s*set_case_analysis\M.*\mscan_en\M.*$} $text {} text
 set model_sdc [flow::build_path abstract_$corner.sdc]
 set file [open $model_sdc w]
 puts -nonewline $file $text

@@ -185,8 +185,9 @@ estimate_parasitics -placement
 # Repair at SS and FF
 # =============================================================================
 
-# scan_en is left free so that the shift paths from QN to SI get their
-# hold cells too. Each mode holds it by case analysis at sign-off.
+# scan_en is left free so that the shift paths from QN to SI, and the
+# enable's own paths to SE and TE, get their hold cells too. At sign-off
+# the functional mode holds it at 0 and the shift mode times it.
 unset_case_analysis [get_ports scan_en]
 
 flow::hold_spare_flops 1
