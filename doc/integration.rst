@@ -513,14 +513,17 @@ is extracted again for the next round. The repair margins are given below.
 Margin                      Value   Applies to
 ==========================  ======  ====================================
 setup                       2 ps    both levels
-hold                        3 ps    both levels
+hold                        3 ps    tile
+hold                        8 ps    top
 input hold at FF            12 ps   top, ends of paths from input ports
 ==========================  ======  ====================================
 
-The top's margin on input hold at FF covers the sign-off's extraction,
-which clocks the west half of the strip up to 10 ps later at FF than the
-flow's (the specification, section 8.1). A slack of -0.0 ps on a lockup
-latch that borrows is not a miss. The stage writes ``reports/eco.rpt``,
+The top's hold margin covers the sign-off's extraction, which reads hold
+at FF up to 6.6 ps below the flow's where launch and capture hang on
+different trunk branches. Its margin on input hold at FF covers the west
+half of the strip, which that extraction clocks up to 10 ps later at FF
+than the flow's (the specification, section 8.1). A slack of -0.0 ps on a
+lockup latch that borrows is not a miss. The stage writes ``reports/eco.rpt``,
 which contains the figures below.
 
 ====================  ================================================

@@ -1033,11 +1033,14 @@ SS. Every earlier leaf, tile pin and SRAM buffer
 gets delay cells beside its loads in two rounds, and a cell that pushes its
 leaf more than 20 ps past the target is taken out again. Only then is hold
 repaired, on the extracted layout, at the ends that miss a margin of 5 ps
-(3 ps in the ECO stage). The margin covers the 0.8 ps by which the flow's
+(8 ps in the ECO stage). The margin covers the 0.8 ps by which the flow's
 hold and the sign-off's differed on release 1.1 once the flow's extraction
-was calibrated (extraction-1). Hold repair may use the kit's delay cells
-(``HB1xp67`` to ``HB4xp67``, RVT), which give an ``HB4xp67`` about 35 ps at
-FF for the area of a ``BUFx4``, which gives 18. The ECO stage still gives a
+was calibrated (extraction-1). The ECO stage's wider margin covers the
+sign-off's extraction, which reads hold at FF up to 6.6 ps below the
+flow's where launch and capture hang on different trunk branches. Hold
+repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT),
+which give an ``HB4xp67`` about 35 ps at FF for the area of a ``BUFx4``,
+which gives 18. The ECO stage still gives a
 delay cell to any port register that leads the mean clock arrival by over
 20 ps at SS.
 

@@ -14,8 +14,11 @@ file mkdir $reports
 set modes  [list [list func $func_sdc] [list shift $shift_sdc]]
 set scenes {ss ff shift_ss shift_ff}
 
+# The sign-off's extraction reads hold at FF up to 6.6 ps below the flow's
+# where launch and capture hang on different trunk branches, so the top
+# repairs hold to 8 ps where the tile takes 3.
 set eco_setup_margin 2
-set eco_hold_margin  3
+set eco_hold_margin  8
 
 # =============================================================================
 # Parasitics of the routed layout
@@ -217,8 +220,7 @@ proc slacks {scenes} {
 }
 
 # Scenes with negative slack, read unrounded: the report's -0.0 is a miss.
-# Hold counts as missed below eco_hold_margin, which covers what the
-# flow's extraction and the sign-off's still differ by (extraction-1).
+# Hold counts as missed below eco_hold_margin.
 proc misses {scenes kind} {
     set path [dict get {setup max hold min} $kind]
     set floor [expr {$kind eq "hold" ? $::eco_hold_margin : 0}]
@@ -340,7 +342,7 @@ if {$round == 1} {
 # plus input_hold_extra therefore take input_hold_extra more than the
 # constraints' 8 ps of hold uncertainty, so that hold repair gives their
 # paths that much more.
-set input_hold_extra 9.0
+set input_hold_extra 4.0
 if {$corner eq "ff"} {
     set input_clock_pins {}
     foreach mode {func shift} {
