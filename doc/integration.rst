@@ -190,10 +190,10 @@ load on every output           5 fF
 
 ``scan_en`` and ``scan_in`` carry the muon lane's budget in ``func``, but
 ``scan_en`` is held at 0 there and the scan data paths are cut, because
-they change no register in that mode. They are timed in ``shift``, with
-``scan_en`` held at 1. In ``shift`` every input and output has a maximum
-delay of 3,000 ps (30% of the 10 ns period) and a minimum delay of 0, from
-the same reference.
+they change no register in that mode. They are timed in ``shift``, where
+``scan_en`` is a timed input too (section 7). In ``shift`` every input and
+output has a maximum delay of 3,000 ps (30% of the 10 ns period) and a
+minimum delay of 0, from the same reference.
 
 The sector inputs are the top's tightest paths at SS (tkmu-signoff-7,
 flat-timing-2), so a change of their budget or of the block's insertion
@@ -325,10 +325,48 @@ A shift runs as follows.
 4. ``scan_en`` is set to 0 for capture. The capture paths are the
    functional paths, which ``func`` times at 693 ps.
 
-``scan_en`` is held constant in both modes, so its own path to the scan
-flops and clock gates is not timed. The chip's test timing must cover its
-change, or the change must be made with ``clk`` stopped. ``rst_n`` takes
-no part in the shift, and the shift simulations held it low.
+``scan_en`` is held at 0 in ``func`` and is a timed input in ``shift``,
+where its paths to the test enable (``SE``) of every scan flop and clock
+gate, and to the ``scan_en`` pin of every tile, are checked against the
+10 ns clock. At the block's port it has the budget of every input in that
+mode. It must be stable from 3,000 ps after the reference edge of
+section 4 until that edge in the next cycle (maximum delay 3,000 ps,
+minimum delay 0). It is not timed against the 693 ps clock, so it must
+change in a cycle at the shift period. The tile's Liberty views carry
+setup and hold arcs on ``scan_en`` against ``clk``, by which the top times
+the enable into the tiles. The top's views give ``scan_en`` no arc
+(section 9.1), so the chip must meet the budget above at the block's port.
+At SS the enable takes about 1.9 ns from the port to the far end of the
+strip.
+
+The slack of the paths from ``scan_en`` in the sign-off's timing of
+``shift`` on the layout of commit e59273f is given below, in ps. The
+tile's rows are those of the tile timed alone, with the same budget at its
+own pins.
+
+=====  ===========================  =========  =========  ========  ========
+Level  Ends                         Setup, SS  Setup, FF  Hold, SS  Hold, FF
+=====  ===========================  =========  =========  ========  ========
+tile   1,839 scan flops             +6,621.6   +6,782.4   +27.5     +11.5
+tile   10 clock gates               +6,613.7   +6,778.0   +125.6    +68.3
+top    10,103 scan flops            +4,825.1   +5,892.9   +44.4     +8.6
+top    77 clock gates               +4,791.3   +5,879.4   +618.0    +319.6
+top    16 tile ``scan_en`` pins     +4,804.5   +5,873.7   +85.5     +21.7
+=====  ===========================  =========  =========  ========  ========
+
+The worst ends of each level are given below.
+
+=====  =====  ============================================================  ==========================================
+Level  Check  Scan flop                                                     Clock gate
+=====  =====  ============================================================  ==========================================
+tile   setup  ``g_slot[0].u_slot.g_lane[0].u_lane.s1_charge_term[5]`` (SS)  ``g_slot[0].u_slot.u_gate_pipeline.u_icg``
+tile   hold   ``spare_slot_007_flop0``                                      ``u_gate_thr_cfg.u_icg``
+top    setup  ``g_chain[10].u_stage.wins_out[0]`` (SS)                      ``g_chain[10].u_stage.u_list_gate.u_icg``
+top    hold   ``g_sector[0].u_lane.sram_wdata[47]`` (FF)                    ``u_broadcast.g_r1[3].u_gate.u_icg``
+=====  =====  ============================================================  ==========================================
+
+``rst_n`` takes no part in the shift, and the shift simulations held it
+low.
 
 8. Estimates from the SRAM model
 ================================
@@ -400,7 +438,10 @@ tile's views are written from the flow's extraction.
 Each Liberty view is written in a session with one corner loaded, from the
 functional constraints without their driving cells. With several corners
 loaded, the fast model would take the slow clock to output, and a driving
-cell would be counted into every arc. The SDC files source the sign-off's
+cell would be counted into every arc. The tile's views are also written
+without the case analysis on ``scan_en``, so that they carry its setup and
+hold arcs (section 7). The top's views keep it, and give ``scan_en`` a pin
+capacitance and no arc. The SDC files source the sign-off's
 procedure that finds the reference register of section 4. They must be read
 after the parasitics, because the reference moves with the clock arrival
 (tkmu-route-4). The SRAM layouts are empty in the GDS.

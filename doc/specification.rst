@@ -47,7 +47,7 @@ Module         Instances                             Contents
 =============  ====================================  ===========================================
 
 The modes are ``func`` (693 ps) and ``shift`` (scan shift at 10 ns on the
-same ``clk`` port, with ``scan_en`` held at 1). The locked limits of both
+same ``clk`` port, with ``scan_en`` a timed input). The locked limits of both
 levels stand in ``signoff/tkmu.limits.toml`` and
 ``signoff/tkmu_tile.limits.toml``.
 
