@@ -84,14 +84,18 @@ foreach length $lengths {
 # =============================================================================
 
 # Every switching port meets its own buffer, which the sign-off asks for.
-# The chains are stitched by now, so scan_in and scan_out get one too.
+# The chains are stitched by now, so scan_in and scan_out get one too. The
+# functional constraints hold scan_en at 0, and an input under case
+# analysis gets no port buffer. Without one, a tile's scan_en pin hung on
+# the port net, where hold repair adds no cell, and missed hold in shift
+# by 32 ps. The constant is lifted first.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 
-# The functional constraints hold scan_en at 0, so repair would leave it as
-# one net to every scan flop. It is buffered here with the constant lifted.
-unset_case_analysis [get_ports scan_en]
+# Repair would leave scan_en as one net to every scan flop, so it is
+# buffered here with the constant still lifted.
 flow::hold_spare_flops 1
 repair_design
 set_case_analysis 0 [get_ports scan_en]
