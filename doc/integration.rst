@@ -12,18 +12,15 @@ places as a macro. It contains sixteen copies of the hardened tile
 (1.443 GHz), and one supply pair, ``VDD`` and ``VSS``. It uses the routing
 layers M1 to M7, and the chip may route over it on M8 and above.
 
-These notes describe release 1.3, commit dd617cf, whose sign-off is
-recorded in run release-1.3. Release 1.3 keeps the RTL, outline, pins and
-port contract of release 1.2 (5ea456b) and adds groups of spare cells to
-both levels, so that a later fix can be made in the metal layers only
-(section 10.4 and the specification, section 9.6). The trunk's root wire
-has a repeater again and three times the spacing, each tile is aimed with
-its earliest register, the routed repair and the ECO stage read one
-corner a session, and no repair moves a cell after the top's tree
-(section 3). The block's placement, clock insertion,
-chain order and hold cells therefore differ from release 1.2, and a chip
-that takes release 1.3 must take its views, netlist and spare lists as a
-set.
+These notes describe release 1.4, commit 2e1e7d2, whose sign-off is
+recorded in run release-1.4. Release 1.4 keeps the outline, pins, port
+contract, spare groups and tile layout of release 1.3 (dd617cf), changes
+the top's muon lane, loader and collection (the specification, rule C6
+and section 6), and times ``scan_en`` in the shift mode (section 7). The
+top is laid out again, so its placement, clock insertion, chain order,
+hold cells and spare sites differ from release 1.3, and a chip that takes
+release 1.4 must take its views, netlist and spare lists as a set. Its
+clock insertion lies about 60 ps later than in release 1.3 (section 3).
 
 The block is a strip of 4:1. The tracker link layer on the south edge and
 the global-trigger interface on the north edge set its height, and its
@@ -126,26 +123,28 @@ The chip's clock tree sees ``clk`` as one pin with the insertion given
 below. The chip must balance that pin so that the mean arrival at the top's
 registers lines up with the clock of the chip's own registers on the
 sector, muon and output interfaces, because every port budget of section 4
-counts from that mean. The figures are those of run tkmu-route-22, the
-layout of release 1.3, from ``clk`` to the clock pins, in the flow's own
+counts from that mean. The figures are those of run tkmu-route-23, the
+layout of release 1.4, from ``clk`` to the clock pins, in the flow's own
 timing of its extraction, midway between early and late arrival. The
 flow's extraction is calibrated to the sign-off's (extraction-1), and the
 sign-off's mean over all clock sinks is given in section 9.
 
 =================================  ===========================  ===========================
-Sinks (run tkmu-route-22)          SS, mean (range)             FF, mean (range)
+Sinks (run tkmu-route-23)          SS, mean (range)             FF, mean (range)
 =================================  ===========================  ===========================
-top registers                      536.6 ps (515.8 to 558.8)    369.6 ps (337.7 to 392.8)
-tile registers                     546.9 ps (519.9 to 576.7)    381.2 ps (362.1 to 399.7)
-SRAM clock pins                    537.4 ps (526.5 to 546.5)    365.2 ps (362.1 to 373.4)
-output registers                   528.6 ps (515.8 to 548.7)    345.7 ps (337.7 to 358.6)
-skew across the hierarchy          57.6 ps (60.9 with the       46.9 ps (62.1 with the
+top registers                      605.1 ps (586.4 to 670.1)    423.1 ps (399.0 to 488.7)
+tile registers                     612.1 ps (583.3 to 644.3)    431.4 ps (415.2 to 458.0)
+SRAM clock pins                    603.8 ps (595.7 to 613.2)    416.0 ps (408.7 to 422.1)
+output registers                   605.6 ps (597.3 to 612.0)    403.4 ps (399.0 to 410.7)
+skew across the hierarchy          86.8 ps (86.8 with the       89.5 ps (89.6 with the
                                    output registers)            output registers)
 =================================  ===========================  ===========================
 
-Release 1.2 put the top's registers at 547.9 ps (527.9 to 587.8) and the
-tiles' at 541.6 ps at SS (tkmu-route-16). The Liberty views carry the insertion on ``clk`` in their arcs,
-so a chip that times the block with them needs no separate latency for it.
+Release 1.3 put the top's registers at 536.6 ps (515.8 to 558.8) and the
+tiles' at 546.9 ps at SS (tkmu-route-22). The latest top registers of
+release 1.4 are those of the merge's compare gate (``u_merge.west_held``).
+The Liberty views carry the insertion on ``clk`` in their arcs, so a chip
+that times the block with them needs no separate latency for it.
 
 4. Port timing
 ==============
@@ -336,34 +335,29 @@ change in a cycle at the shift period. The tile's Liberty views carry
 setup and hold arcs on ``scan_en`` against ``clk``, by which the top times
 the enable into the tiles. The top's views give ``scan_en`` no arc
 (section 9.1), so the chip must meet the budget above at the block's port.
-At SS the enable takes about 1.9 ns from the port to the far end of the
+At SS the enable takes about 2 ns from the port to the far end of the
 strip.
 
-The slack of the paths from ``scan_en`` in the sign-off's timing of
-``shift`` on the layout of commit e59273f is given below, in ps. The
-tile's rows are those of the tile timed alone, with the same budget at its
-own pins.
+The table below gives the slack of the paths from ``scan_en`` in ``shift``
+on the release layout, read flat across both levels from the top's port
+(``make scan-enable-timing``, with the flow's extraction of each level), in
+ps. The sign-off times the same paths in its ``shift`` mode, with the tiles
+as blocks.
 
-=====  ===========================  =========  =========  ========  ========
-Level  Ends                         Setup, SS  Setup, FF  Hold, SS  Hold, FF
-=====  ===========================  =========  =========  ========  ========
-tile   1,839 scan flops             +6,621.6   +6,782.4   +27.5     +11.5
-tile   10 clock gates               +6,613.7   +6,778.0   +125.6    +68.3
-top    10,103 scan flops            +4,825.1   +5,892.9   +44.4     +8.6
-top    77 clock gates               +4,791.3   +5,879.4   +618.0    +319.6
-top    16 tile ``scan_en`` pins     +4,804.5   +5,873.7   +85.5     +21.7
-=====  ===========================  =========  =========  ========  ========
+============  ======  =========  =========  ========  ========
+Ends          Count   Setup, SS  Setup, FF  Hold, SS  Hold, FF
+============  ======  =========  =========  ========  ========
+top flops     10,102  +4,841.8   +5,911.4   +49.3     +11.8
+top gates     98      +4,809.4   +5,899.7   +539.6    +254.8
+tile flops    29,424  +4,772.5   +5,844.9   +659.9    +327.2
+tile gates    240     +4,756.8   +5,840.5   +757.4    +375.5
+============  ======  =========  =========  ========  ========
 
-The worst ends of each level are given below.
-
-=====  =====  ============================================================  ==========================================
-Level  Check  Scan flop                                                     Clock gate
-=====  =====  ============================================================  ==========================================
-tile   setup  ``g_slot[0].u_slot.g_lane[0].u_lane.s1_charge_term[5]`` (SS)  ``g_slot[0].u_slot.u_gate_pipeline.u_icg``
-tile   hold   ``spare_slot_007_flop0``                                      ``u_gate_thr_cfg.u_icg``
-top    setup  ``g_chain[10].u_stage.wins_out[0]`` (SS)                      ``g_chain[10].u_stage.u_list_gate.u_icg``
-top    hold   ``g_sector[0].u_lane.sram_wdata[47]`` (FF)                    ``u_broadcast.g_r1[3].u_gate.u_icg``
-=====  =====  ============================================================  ==========================================
+The worst hold end at both corners is the top's spare flop
+``spare_south_040_flop0``, and the worst setup ends lie in the broadcast
+registers and in tile 9. Within a tile, the tile's
+views give ``scan_en`` a hold of 31 to 112 ps and a setup of 178 to 251
+ps against ``clk`` at SS, over their slew table.
 
 ``rst_n`` takes no part in the shift, and the shift simulations held it
 low.

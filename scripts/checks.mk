@@ -305,3 +305,27 @@ rcx-rules-test:
 	@python3 scripts/test_scale_rcx_rules.py --rules $(KIT_RCX_RULES) --factors $(FLOW_RC_FACTORS)
 
 .PHONY: flat-timing flat-timing-placed check-vt checks rcx-rules-test
+
+# =============================================================================
+# Scan enable in shift
+# =============================================================================
+
+# Worst setup and hold from scan_en to the scan flops and clock gates of the
+# top and of the tiles, read flat at SS and FF with the shift constraints.
+# A report for the integration notes, which fails only when it cannot run.
+scan_enable_session = SCAN_CORNER=$(1) \
+    SCAN_TOP_NETLIST=$(word 1,$(FINAL_VIEWS)) SCAN_TOP_SPEF=$(word 2,$(FINAL_VIEWS)) \
+    SCAN_TILE_NETLIST=$(word 3,$(FINAL_VIEWS)) SCAN_TILE_SPEF=$(word 4,$(FINAL_VIEWS)) \
+    SCAN_SDC=$(TOP_SHIFT_SDC) SCAN_LIBS="$(CHECK_LIBS_$(1))" \
+    SCAN_FIGURES=$(CHECK_BUILD)/scan_enable/scan_enable_$(1).figures \
+    $(call pnr_run,$(CHECK_THREADS)) scripts/scan_enable_timing.tcl > $(CHECK_BUILD)/scan_enable/scan_enable_$(1).log 2>&1
+
+scan-enable-timing:
+	@mkdir -p $(CHECK_BUILD)/scan_enable
+	@status=0; \
+	$(call scan_enable_session,ss); grep -q '^SCAN ENABLE TIMING DONE' $(CHECK_BUILD)/scan_enable/scan_enable_ss.log || status=1; \
+	$(call scan_enable_session,ff); grep -q '^SCAN ENABLE TIMING DONE' $(CHECK_BUILD)/scan_enable/scan_enable_ff.log || status=1; \
+	grep -h -e '^top_' -e '^tile_' -e 'FAIL' $(CHECK_BUILD)/scan_enable/scan_enable_ss.log $(CHECK_BUILD)/scan_enable/scan_enable_ff.log; \
+	exit $$status
+
+.PHONY: scan-enable-timing
