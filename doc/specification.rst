@@ -111,7 +111,7 @@ together in under a minute.
 1.4 RTL freeze
 --------------
 
-The RTL is frozen at commit c73d7ea. Its last changes each answered a
+The RTL was frozen at commit c73d7ea, and release 1.4 changes it once. Its last changes each answered a
 finding: the abandoned muon frame of the protocol model (9c37cf9), the
 insertion chain's key compare on the top's worst placed path (17177ad),
 the deadlock of out-of-order muon frames found by the protocol model
@@ -143,7 +143,13 @@ levels, puts a repeater on the trunk's root wire again, removes the top's
 last row along the north edge (section 9.2) and reads one corner a
 session in the routed repair and the ECO stage (input-hold-1), lets no
 repair move a cell after the top's tree (spare-reach-1), and leaves the
-RTL, the outlines, the pins and the tile's LEF as they were. The frozen
+RTL, the outlines, the pins and the tile's LEF as they were. Release 1.4
+changes the top's muon lane, loader and collection (af4387d), so that the
+muon FIFO keeps the bound of rule C6 and the late bit of section 6 ignores
+a restarted bank (muon-fifo-1), and times ``scan_en`` in the shift mode of
+both levels, with its arcs in the tile's views (db3e8ca). The change needs
+new flops, so both levels are laid out again rather than changed by an
+ECO, and the tile's RTL, outlines, pins and LEF stay as they were. The frozen
 floorplans are the tile at 28.836 x 97.2 um (2,802.9 um2, 68% by the
 synthesized area) and the top at 639.36 x 159.84 um (102,195 um2), a 4:1
 strip.
@@ -1125,20 +1131,22 @@ skew across the hierarchy, SS and FF          80 ps
 registers of one port group, from their mean  30 ps
 ============================================  =========
 
-The layout of release 1.3 (tkmu-route-22) meets them, as the flow's final
-timing gives them below (SS, midway between early and late arrival). The
-spread of the top's registers is 43.0 ps, within the target of 50 ps that
-release 1.2 missed with 59.9 ps (tkmu-route-16).
+The layout of release 1.4 (tkmu-route-23) misses three of them, as the
+flow's final timing gives them below (SS, midway between early and late
+arrival). Its whole tree lies about 60 ps later than in release 1.3,
+whose layout met every budget with its top registers at 536.6 ps (515.8 to
+558.8) and a skew of 57.6 and 46.9 ps (tkmu-route-22). The leaf of the
+merge's compare gate sets the latest top registers.
 
-============================================  ===============
+============================================  =====================
 Figure                                        ps
-============================================  ===============
-tile registers, mean                          546.9
-top registers, mean                           536.6
-top registers, earliest to latest             515.8 to 558.8
-output registers, from the top's mean         -8.0
-skew across the hierarchy, SS and FF          57.6, 46.9
-============================================  ===============
+============================================  =====================
+tile registers, mean                          612.1
+top registers, mean                           605.1, missed
+top registers, earliest to latest             586.4 to 670.1, missed
+output registers, from the top's mean         +0.5
+skew across the hierarchy, SS and FF          86.8, 89.5, missed
+============================================  =====================
 
 The trunk's stages read 10 to 35 ps apart between layouts that differ
 only in the cells beside the trunk, because half of the root wire's
@@ -1411,8 +1419,9 @@ groups, and the area follows from it. Both levels must carry at least 1% of
 their standard-cell area in spares, so that a change of a few gates finds
 every cell type within reach of the registers that it touches.
 
-The release 1.3 layouts carry the spares below (``make spare-check``,
-release-1.3). The tile's placed utilization is 68.8% without its spares
+The release 1.4 layouts carry the spares below (``make spare-check``,
+release-1.4). The tile's are those of release 1.3, and the top, laid out
+again, has one group fewer than there. The tile's placed utilization is 68.8% without its spares
 and 70.2% with them, against the 68% that set its outline (``make
 floorplan-check``). In the first build of release 1.3 (7642af7) one top
 register lay 22.54 um from a complete group, because the setup repair after
@@ -1422,7 +1431,7 @@ the tree had moved it (spare-reach-1).
 Level  Groups  Cells  Area (um2)   Share of the cells  Worst register distance
 =====  ======  =====  ===========  ==================  =========================
 tile   18      316    39.1         1.93%               13.99 um (target 15 um)
-top    83      1,453  179.5        2.31%               18.58 um (target 20 um)
+top    82      1,436  177.4        2.27%               18.17 um (target 20 um)
 =====  ======  =====  ===========  ==================  =========================
 
 A group belongs to a band by its place. The tile has one band (``slot``),

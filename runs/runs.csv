@@ -115,3 +115,12 @@ tkmu_tile-release-6,dd617cf,tkmu_tile,release,13.7,,2.6,0,0,14554,,,signoff run 
 tkmu-release-6,dd617cf,tkmu,release,29.6,,0.8,0,0,46571,,,signoff run --release after release 1.3 make signoff; SIGNOFF PASS; 30 passed (record included)
 release-1.3,dd617cf,both,release,,,,,,,,,clean checkout; make signoff with --record 48 min; both levels SIGNOFF PASS; every own check passes and signoff/pending is empty; release runs pass; 18 and 83 spare groups; worst register 13.99 and 18.58 um from a group; 2691 hold and delay cells; skew 53.8/58.2 ps; top spread 43.0 ps met; tile insertion 546.9 ps missed
 eco_spare_inv_top-2,dd617cf,tkmu,eco,29.6,,0.8,,0,,,,metal-only change on the release 1.3 top at dd617cf: u_fifo.head_entry[12] through the inverter pair of spare group north 002; 0 cells added moved resized; 4 nets rerouted; the tile judged first on the change's build (29 passed); SIGNOFF PASS 30 passed with base_layers kept (recording run in a scratch clone)
+muon-fifo-1,af4387d,tkmu,rtl,,,,,,,,,bench cases fifo_overlong fifo_redrop late_restart fail on the release 1.3 RTL and pass after the mend; make stress five runs pass with the FIFO at most 17 words (18 and failing on the release 1.3 RTL); sixteen runs of 1000000 cycles pass
+mutants-9,2e1e7d2,tkmu,mutants,,,,,,,,,make mutant-proofs on the RTL of release 1.4 (af4387d): every tile rule and input rule and the five survivors 2 22 95 100 102 proved; exit 0 in 42 min 42 s
+scan-enable-1,3c779d0,tkmu,route,,,-33.9,0,0,,,,scan_en timed in shift; u_tile_0/scan_en on the port net without a port buffer; flow hold in shift -33.9 ps SS and -29.7 ps FF; build stopped; the port buffer at placement (2e1e7d2) closes it
+tkmu-route-23,2e1e7d2,tkmu,final,8.0,0.0,8.1,0,0,47023,7799.6,,release 1.4 layout; scan_en with a port buffer; ECO hold margin 8 ps; shift hold equal to func hold; top registers 586.4 to 670.1 ps; tile registers 612.1 ps; skew 86.8/89.5 ps; 2049 hold and 963 delay cells; final.def 70b645f8f39f
+tkmu_tile-signoff-17,2e1e7d2,tkmu_tile,signoff,13.7,,2.6,0,0,14554,2029.0,,release 1.4 make signoff on a clean checkout with --record; SIGNOFF PASS; 28 passed; final.def c17ecf782692 as in release 1.3; scan_en timed in shift with setup 6.61/6.78 ns; IR 0.34%; 3.889 mW
+tkmu-signoff-24,2e1e7d2,tkmu,signoff,11.9,,3.2,0,0,47023,7799.6,,release 1.4 make signoff on a clean checkout with --record; SIGNOFF PASS; 29 passed; setup SS on mu_data[13]; hold FF on sec7_data[9]; hold SS +10.7; port skew 28.0 ps; clock slew 58.7 ps TT; IR 1.56%; 166.5 mW
+tkmu_tile-release-7,2e1e7d2,tkmu_tile,release,13.7,,2.6,0,0,14554,,,signoff run --release after release 1.4 make signoff; SIGNOFF PASS; 29 passed
+tkmu-release-7,2e1e7d2,tkmu,release,11.9,,3.2,0,0,47023,,,signoff run --release after release 1.4 make signoff; SIGNOFF PASS; 30 passed (record included)
+release-1.4,2e1e7d2,both,release,,,,,,,,,clean checkout; make signoff with --record 48 min 46 s; both levels SIGNOFF PASS; every own check passes with stress; signoff/pending empty; release runs pass; tile layout of release 1.3; top 82 spare groups; 3012 hold and delay cells missed; skew 86.8/89.5 ps missed; top spread 83.7 ps missed

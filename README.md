@@ -12,80 +12,96 @@ controller, the broadcast and the merge. The specification is
 `doc/specification.rst`, and the integration notes for the chip are
 `doc/integration.rst`.
 
-![Routed top level of release 1.3 (layout of tkmu-signoff-23, drawn at dd617cf): sixteen tiles (yellow), eight SRAMs (green), the clock trunk (red)](doc/tkmu_placed.png)
+![Routed top level of release 1.4 (layout of tkmu-signoff-24, drawn at 2e1e7d2): sixteen tiles (yellow), eight SRAMs (green), the clock trunk (red)](doc/tkmu_placed.png)
 
-Release 1.3 is commit dd617cf. It keeps the RTL (frozen at c73d7ea), the
-outlines, the pins and the port contract of release 1.2 (5ea456b), and
-adds groups of spare cells to both levels, so that a later fix can be made
-in the metal layers only: 18 groups in each tile and 83 at the top, every
-input tied and every output free, the spare flops on clock leaves and in
-the scan chains (specification, section 9.6; spares-1). `make
-spare-check` judges them on both final layouts in `make signoff`, and the
-hand-off views list them. A metal-only change is made by `make eco` on a
-change folder that holds `metal_only` (integration notes, section 10.4;
-eco-metal-1). The routed repair and the ECO stage read one corner a
-session, as the sign-off does, and the blanket margin on input hold is
-replaced by a 12 ps target on input paths at FF, whose cause is stated
-(input-hold-1). The trunk's root wire has a repeater again, the trunk three
-times the spacing, and each tile is aimed with its earliest register.
-After the top's tree no repair moves a cell, so that registers keep their
-leaves and their spare groups (spare-reach-1).
+Release 1.4 is commit 2e1e7d2. It mends three faults of the top's RTL
+and times the scan enable, and keeps the outlines, the pins, the port
+contract, the tile's layout and the spare groups of release 1.3 (dd617cf).
+The muon FIFO can no longer overflow: a frame takes at most 16 words, the
+loader discards dead words in every cycle, and the FIFO holds at most one
+whole frame and one word of its 18 for any traffic (specification, rule
+C6). An overlong waiting frame and repeated drops of the owner of `next`
+had overflowed it, so that a replayed event lost a muon. The late-frame
+bit no longer fires on a muon frame that ends in or after the cycle that
+restarts its bank (muon-fifo-1). The bench cases `fifo_overlong`,
+`fifo_redrop` and `late_restart` fail on the release 1.3 RTL and pass on
+this one, and `make stress` runs random traffic that breaks the lane
+rules against the FIFO's bound and the RTL's assertions. `scan_en` is
+timed in the shift mode of both levels, the tile's views carry its setup
+and hold arcs, and the integration notes give the chip its budget and
+slack (section 7, scan-enable-1). The RTL change needs new flops, so both
+levels were laid out again rather than changed by an ECO. The tile's
+layout came out as that of release 1.3.
 
-A clean checkout of release 1.3, with an empty build folder, was rebuilt
-and judged by `make signoff` once (runs/release-1.3.rst). The tile
-(tkmu_tile-signoff-16) and the top with the tile as a hardened block
-(tkmu-signoff-23) give SIGNOFF PASS, and so do both release runs
-(tkmu_tile-release-6, tkmu-release-6). Every own check passes, and
-`signoff/pending` is empty. The metal-only dry run of each level, a
-register's output passed through a pair of spare inverters on a copy of
-the release layout, gives SIGNOFF PASS with the base layers kept
-(eco-metal-1). The five mutants of
-the top that the sign-off's mutation check leaves alive are each proved
-to change no output (`make mutant-proofs`, mutants-8), which `make
-signoff` does not run.
+A clean checkout of release 1.4, with an empty build folder, was rebuilt
+and judged by `make signoff` once (runs/release-1.4.rst). The tile
+(tkmu_tile-signoff-17) and the top with the tile as a hardened block
+(tkmu-signoff-24) give SIGNOFF PASS, and so do both release runs
+(tkmu_tile-release-7, tkmu-release-7). Every own check passes, the stress
+runs among them, and `signoff/pending` is empty. The five mutants of the
+top that the sign-off's mutation check leaves alive are each proved to
+change no output of this RTL (`make mutant-proofs`, mutants-9), which
+`make signoff` does not run. Some of the project's own targets, which
+the sign-off does not judge, are missed on this layout: the top's hold and
+delay cells by 12 cells (3,012 against 3,000), the spread of the top's
+registers (83.7 ps against 50), the skew across the hierarchy (86.8 and
+89.5 ps in the flow, 84.0 and 89.7 ps flat, against 80) and the mean
+insertion of the registers (605.1 ps against the 550 ps budget of the
+specification, section 8.1). The trunk came out about 60 ps slower than
+in release 1.3, and the leaf of the merge's compare gate 65 ps behind the
+mean. The tiles' 480 ps target stays missed.
+
+The change folders of earlier ECOs stay in `eco/`, outside the build and
+CI: `eco/input_upsize` runs on the tile at 662f78a (eco-1), and the
+metal-only dry runs `eco/spare_inv_tile` and `eco/spare_inv_top` on the
+release 1.3 layouts at dd617cf (eco-metal-1). The tile's layout of
+release 1.4 is the same as there. The top's is new, and neither top change
+was tried on it.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in
 `runs/runs.csv`) and the commit of that run. The tile's figures come from
-tkmu_tile-signoff-16 and the top's from tkmu-signoff-23, both runs of
-release 1.3 at dd617cf, unless the row says otherwise. Release 1.2's
-figure follows in brackets where it moved.
+tkmu_tile-signoff-17 and the top's from tkmu-signoff-24, both runs of
+release 1.4 at 2e1e7d2, and the flow's from its build tkmu-route-23,
+unless the row says otherwise. Release 1.3's figure follows in brackets
+where it moved.
 
 | Target | Limit | Tile | Top | Runs, commits |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 693 ps, between flip-flops | 0 ps | +13.7 ps (+95.0 at FF) | +29.6 ps (+14.2), +179.6 at FF (+201.8) | tkmu_tile-signoff-16, tkmu-signoff-23, dd617cf |
-| Hold at SS and FF, both modes | 0 ps | +2.6 ps (FF) (+3.0), +5.3 ps (SS) (+4.5) | +0.8 ps (FF) (+0.7), +15.9 ps (SS) (+23.8) | same |
-| Port registers from the mean clock arrival | 34.65 ps | 22.2 ps (21.1) | 30.5 ps (18.1) | same |
-| Clock slew at TT | 60 ps | 31.3 ps (31.4) | 28.8 ps (26.2) | same |
-| Hold buffers and clock delay cells at the top | 3,000 | 667 hold cells (656) | 1,811 hold and 880 delay cells, 2,691 in all (2,750) | `make hold-cells`, release-1.3 |
-| Top registers, earliest to latest at SS, flow's timing | 50 ps | | 43.0 ps (59.9), met | tkmu-route-22 |
-| Tile registers' mean clock insertion at SS, flow's timing | 480 ps | 141 ps behind the pin | 546.9 ps (541.6), missed | tkmu-route-22 |
-| Skew across the hierarchy at SS and FF, flow's timing | 80 ps | | 57.6 ps SS, 46.9 ps FF (74.2, 62.4) | tkmu-route-22 |
-| Spare groups, register within reach of a complete group | tile 15 um, top 20 um | 18 groups, 13.99 um | 83 groups, 18.58 um | `make spare-check`, release-1.3 |
-| Spare area, share of the standard-cell area | 1% | 39.1 um2, 1.93% | 179.5 um2, 2.31% | same |
-| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.34% (0.27%) | 1.43% (1.56%) | tkmu_tile-signoff-16, tkmu-signoff-23 |
-| Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +216.4 ps, R2 to R3 +31.4 ps at SS (+174.2, +19.7); +444.5 and +322.5 ps at FF (+409.2, +317.6) | release-1.3 |
-| Flat timing, all paths at SS and FF | 0 ps | | setup +11.7 ps at SS (+12.5), +167.7 ps at FF (+180.6); hold +11.6 ps SS, +5.0 ps FF (+27.1, +5.1) | release-1.3 |
-| Flat timing, skew across the hierarchy | 80 ps | | 53.8 ps SS, 58.2 ps FF (71.2, 60.2) | release-1.3 |
+| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +13.7 ps (+95.0 at FF) | +11.9 ps (+29.6), on an input path; +189.0 at FF (+179.6) | tkmu_tile-signoff-17, tkmu-signoff-24, 2e1e7d2 |
+| Hold at SS and FF, both modes | 0 ps | +2.6 ps (FF), +5.3 ps (SS) | +3.2 ps (FF) (+0.8), +10.7 ps (SS) (+15.9) | same |
+| Setup in shift, 10 ns, SS and FF | 0 ps | 6.61 and 6.78 ns | 3.83 and 4.38 ns (3.76 and 4.38) | same |
+| Port registers from the mean clock arrival, `func` | 34.65 ps | 22.2 ps | 28.0 ps (30.5) | same |
+| Clock slew at TT | 60 ps | 31.3 ps | 58.7 ps (28.8), at a spare flop | same |
+| Hold buffers and clock delay cells at the top | 3,000 | 667 hold cells | 2,049 hold and 963 delay cells, 3,012 in all (2,691), missed | `make hold-cells`, release-1.4 |
+| Top registers, earliest to latest at SS, flow's timing | 50 ps | | 83.7 ps (43.0), missed | tkmu-route-23 |
+| Tile registers' mean clock insertion at SS, flow's timing | 480 ps | 141 ps behind the pin | 612.1 ps (546.9), missed | tkmu-route-23 |
+| Skew across the hierarchy at SS and FF, flow's timing | 80 ps | | 86.8 ps SS, 89.5 ps FF (57.6, 46.9), missed | tkmu-route-23 |
+| Spare groups, register within reach of a complete group | tile 15 um, top 20 um | 18 groups, 13.99 um | 82 groups (83), 18.17 um (18.58) | `make spare-check`, release-1.4 |
+| Spare area, share of the standard-cell area | 1% | 39.1 um2, 1.93% | 177.4 um2, 2.27% (2.31%) | same |
+| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.34% | 1.56% (1.43%) | tkmu_tile-signoff-17, tkmu-signoff-24 |
+| Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +237.2 ps, R2 to R3 +29.7 ps at SS (+216.4, +31.4); +442.3 and +320.8 ps at FF (+444.5, +322.5) | release-1.4 |
+| Flat timing, all paths at SS and FF | 0 ps | | setup +7.9 ps at SS (+11.7), +169.5 ps at FF (+167.7); hold +9.1 ps SS, +6.3 ps FF (+11.6, +5.0) | release-1.4 |
+| Flat timing, skew across the hierarchy | 80 ps | | 84.0 ps SS, 89.7 ps FF (53.8, 58.2), missed | release-1.4 |
 | Router and DRC violations | none | 0, 0 | 0, 0 | same |
-| Equivalence of the final netlist with the RTL | proved | proved by the own check and the sign-off | proved by the own check (`make equiv-top`) and the sign-off | release-1.3 |
+| Equivalence of the final netlist with the RTL | proved | proved by the own check and the sign-off | proved by the own check (`make equiv-top`) and the sign-off | release-1.4 |
 | Die area | 2,775 to 2,830 um2; 101,900 to 102,300 um2 | 2,802.9 um2 | 102,195 um2 (639.36 x 159.84 um, 4:1) | same |
-| Channels between tiles | 12 um | | 10.476 um, even | tkmu-route-22 |
-| SLVT share | 25% | 0% | 0% | `make check-vt`, release-1.3 |
-| Scan chains | under 1,500 flops | 2 chains, longest 920 | 40 ports, longest 1,288, 140 lockup latches (141) | `make floorplan-check`, `make lockup-check`, release-1.3 |
+| Channels between tiles | 12 um | | 10.476 um, even | tkmu-route-23 |
+| SLVT share | 25% | 0% | 0% | `make check-vt`, release-1.4 |
+| Scan chains | under 1,500 flops | 2 chains, longest 920 | 40 ports, longest 1,290 (1,288), 153 lockup latches (140) | `make floorplan-check`, `make lockup-check`, release-1.4 |
 | Latency, last track beat to first output beat | 320 cycles | | 308 (muon frame 8 cycles late), 297 | bench `workload` |
 | Cycles per event, back to back | 648 | | 330 | bench `throughput` |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 17 of 20; the five survivors proved to change no output | tkmu_tile-signoff-16, tkmu-signoff-23, mutants-8 |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% | tkmu_tile-signoff-16, tkmu-signoff-23 |
-| Placed cells, sixteen tiles and top | about 318,000 | 14,554 (14,230) | 46,571 (45,562); 279,435 in all (273,242) | same |
-| Power at the workload | | 3.89 mW (3.85) | 166.9 mW with the tiles and the SRAMs' estimate of 75.3 mW (164.8); the top's own 29.4 mW, of which the clock 10.4 mW (10.4) | same |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 17 of 20; the five survivors proved to change no output | tkmu_tile-signoff-17, tkmu-signoff-24, mutants-9 |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% | tkmu_tile-signoff-17, tkmu-signoff-24 |
+| Placed cells, sixteen tiles and top | about 318,000 | 14,554 | 47,023 (46,571); 279,887 in all (279,435) | same |
+| Power at the workload | | 3.89 mW | 166.5 mW with the tiles and the SRAMs' estimate of 75.3 mW (166.9); the top's own 29.0 mW (29.4), of which the clock 10.4 mW | same |
 
 The flow's clock figures come from its calibrated extraction
 (extraction-1). The clock budgets are derived in the specification,
-section 8.1. The trunk reads 10 to 35 ps apart between layouts that
-differ only in their neighbours, because half of the root wire's
-capacitance is coupling (spares-1).
+section 8.1. The trunk reads 10 to 60 ps apart between layouts that
+differ only in their neighbours, because half of its wires' capacitance
+is coupling (spares-1, release-1.4).
 
 ## Status
 
@@ -102,8 +118,16 @@ Closed:
   stress`), which hold the muon FIFO to one whole frame and one word and
   pass the RTL's assertions (muon-fifo-1)
 - the top on the 4:1 strip with evenly spread tiles
-- release 1.3: both levels rebuilt from a clean checkout and signed off,
-  every own check passing (release-1.3)
+- release 1.4: both levels rebuilt from a clean checkout and signed off,
+  every own check passing (release-1.4)
+- the muon FIFO held to one whole frame and one word for any traffic, and
+  the late-frame bit kept off a restarted bank; the bench cases
+  `fifo_overlong`, `fifo_redrop` and `late_restart` fail on the release
+  1.3 RTL and pass on this one (muon-fifo-1)
+- `scan_en` timed in the shift mode of both levels, with its setup and
+  hold arcs in the tile's views and its budget and slack in the
+  integration notes, section 7 (`make scan-enable-timing`,
+  scan-enable-1)
 - spare cell groups in both levels, placed over the registers, tied off,
   held against repair, with their flops on clock leaves and in the scan
   chains; their check in `make signoff` (`make spare-check`, failing on
@@ -118,7 +142,8 @@ Closed:
   sections 7 and 8)
 - the spare reach at the top: the setup repair after the tree moved
   registers and held spare flops up to 28 um; it now moves no cell, and
-  the worst register lies 18.58 um from a complete group (spare-reach-1)
+  the worst register lies 18.17 um from a complete group (spare-reach-1,
+  release-1.4)
 - the routed repair and the ECO stage one corner a session; the input
   hold margin of release 1.2 replaced by a 12 ps target on input paths at
   FF, whose cause is the sign-off's slower clock in the west half at FF
@@ -142,35 +167,45 @@ Closed:
   top as committed; hand-off views of both levels (`make views`) and their
   checks
 - the five surviving mutants of the top (2, 22, 95, 100, 102), each proved
-  to change no output of the frozen RTL under the input rules that the
+  to change no output of the RTL under the input rules that the
   specification gives and the top is proved to keep (`make
-  mutant-proofs`, mutants-8)
+  mutant-proofs`, mutants-8, and mutants-9 on the RTL of release 1.4)
 - a scripted ECO stage on both levels and the post-freeze ECO procedure
   with a worked example (eco-1, integration notes section 10)
 - scan shift through every chain of both final netlists; four-state reset
   check
 
 Open:
-- the tiles' registers sit at 546.9 ps at SS against the 480 ps target
-  (tkmu-route-22). The trunk's stages read 10 to 35 ps apart between
-  layouts that differ only in their neighbours, because half of the root
-  wire's capacitance is coupling (spares-1).
-- the flow reads input hold at FF up to 11.6 ps better than the sign-off
-  in the west half of the strip, whose clock the sign-off's extraction
-  puts up to 10 ps later; the ECO stage repairs input paths to 12 ps for
-  that (input-hold-1), a margin fitted to the layout, not removed.
-- figures that moved against release 1.2 (release-1.3, section 4): port
-  skew 30.5 ps at the top (18.1) against 34.65, top setup at FF +179.6 ps
-  (+201.8), top hold at SS +15.9 ps (+23.8), top setup in shift mode
-  3.76 and 4.38 ns (3.94 and 4.43), tile hold at FF +2.6 ps (+3.0), flat
-  setup +11.7 ps at SS (+12.5) and +167.7 ps at FF (+180.6), flat hold
-  +11.6 ps at SS (+27.1) and +5.0 ps at FF (+5.1), tile IR drop 0.34%
-  (0.27%). The record gives a reason for each, and says where it was not
-  traced.
-- thin margins: hold at FF is +0.8 ps at the top's sign-off
-  (`g_chain[8].u_stage.list_out[138]` into `u_merge.east_held[138]`,
-  which the flow read at +5.0 ps or more) and +2.6 ps at the tile's,
-  since hold is repaired only to its margin.
+- the clock budgets of the specification, section 8.1, on the layout of
+  release 1.4 (tkmu-route-23): the top's registers spread over 83.7 ps
+  (586.4 to 670.1 ps) against 50, the skew across the hierarchy is 86.8
+  and 89.5 ps against 80 (84.0 and 89.7 ps flat), and the registers' mean
+  lies at 605.1 ps against 550. The trunk's root wire carries a third
+  more coupling, from the broadcast buses beside it, than in the build of
+  3c779d0 (26.0 against 19.4 fF), and the whole tree came out about 60 ps
+  later than in that build. The leaf of the merge's compare gate
+  (`u_merge.west_held`) lies 65 ps behind the mean. The tiles' registers
+  sit at 612.1 ps against the 480 ps target, missed since release 1.2.
+  The trunk read 10 to 35 ps apart between the layouts of release 1.3
+  (spares-1), and 60 ps here (release-1.4, section 4).
+- the top's hold and delay cells: 2,049 and 963, 3,012 against 3,000.
+  The ECO stage now repairs hold to 8 ps where it took 3 (scan-enable-1).
+- the flow reads input hold at FF better than the sign-off in the west
+  half of the strip; the ECO stage repairs input paths to 12 ps for that
+  (input-hold-1), and the sign-off's worst hold at FF is +3.2 ps on
+  `sec7_data[9]`, an input path.
+- figures that moved against release 1.3 (release-1.4, section 4): top
+  setup at SS +11.9 ps (+29.6), on a muon lane input, top hold at SS
+  +10.7 ps (+15.9), clock slew at TT 58.7 ps (28.8) of 60 at the spare
+  flop `spare_north_002_flop0`, flat setup at SS +7.9 ps (+11.7), top IR
+  drop 1.56% (1.43%). The record gives a reason where one was traced.
+- thin margins: hold at FF is +3.2 ps at the top's sign-off and +2.6 ps at
+  the tile's, since hold is repaired only to its margin.
+- the top's own Liberty views give `scan_en` a capacitance and no arc;
+  the integration notes give the chip its budget and slack instead.
+- the muon FIFO's bound of rule C6 is argued from the bank rules and held
+  by the stress runs, not proved; the Murphi model leaves out overlong
+  frames and the loader's cycle timing.
 - a level's GDS is streamed again when its DEF or the stream script is
   newer, not when their content changes, and the stream differs in bytes
   from run to run; a top change's sign-off therefore needs the tile judged
@@ -210,6 +245,7 @@ tool runs each step, and their versions, are in
 | `make top-clock-paths` | the clock path to the tiles, an output register and two SRAMs, stage by stage |
 | `make lockup-check`, `make lockup-check-test` | the lockup latches of the routed top take scan data alone (the proof of their cut in `func`), and the check fails on three damaged netlists |
 | `make flat-timing`, `make scan-sim`, `make equiv-top` | the own checks of the layout: flat timing and skew across the hierarchy, scan shift through every chain, equivalence of the top's final netlist |
+| `make scan-enable-timing` | slack from `scan_en` to the scan flops and clock gates of the top and the tiles in `shift`, read flat at SS and FF (integration notes, section 7) |
 | `make hold-cells` | census of the hold buffers of both routed levels (`make top-hold-cells`, `make tile-hold-cells`): each chain of `hold*` cells traced from its driver to its loads, sorted into classes, and the scene that calls for it, in `reports/hold_cells.txt` and `hold_cells.figures` of each level's build folder; fails only when it cannot run or a hold cell cannot be traced |
 | `make hold-cells-test` | the census on copies of the tile with one hold cell cut off, each of which must fail |
 | `make spare-check` | the spare groups of both final layouts against their plan (`make tile-spare-check`, `make top-spare-check`): kinds, masters, bands, tie nets, free outputs, flops on clock leaves, the scan enable and the chains, complete groups and the reach of every register, with the census; a level's missed reach is open while `signoff/pending` lists it |
