@@ -16,7 +16,7 @@ controller, the broadcast and the merge. The specification is
 
 Release 1.4 is commit 2e1e7d2. It mends three faults of the top's RTL
 and times the scan enable, and keeps the outlines, the pins, the port
-contract, the tile's layout and the spare groups of release 1.3 (dd617cf).
+contract, the tile's layout and the spare plan of release 1.3 (dd617cf).
 The muon FIFO can no longer overflow: a frame takes at most 16 words, the
 loader discards dead words in every cycle, and the FIFO holds at most one
 whole frame and one word of its 18 for any traffic (specification, rule
