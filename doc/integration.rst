@@ -444,9 +444,9 @@ after the parasitics, because the reference moves with the clock arrival
 ---------------
 
 Timed under the sign-off's port constraints, the top's Liberty view of
-release 1.2 reads at most 0.6 ps more setup slack than the sign-off at any
-port, and at most 0.5 ps more input hold slack (release-1.2). Release 1.1
-read 0.5 and 0.9 ps (views-4). The model gives each input the whole load of its routed net as
+release 1.4 reads at most 0.5 ps more setup slack than the sign-off at any
+port, and at most 0.2 ps more input hold slack (release-1.4). Release 1.2
+read 0.6 and 0.5 ps, and release 1.1 0.5 and 0.9 ps (views-4). The model gives each input the whole load of its routed net as
 pin capacitance, so an outside driver reads slower on a long port net than
 on the resistive wire, and the data arrives later. In release 1.0 this
 read up to 6.6 ps more input hold on ``sec5_data[54]``, whose port net had
@@ -474,18 +474,19 @@ Target                   Check
 ``check-views-test``     each check above run on a damaged input, where it must fail
 =======================  ===================================================================
 
-The ``make signoff`` of release 1.2 made these checks on its layouts, with
+The ``make signoff`` of release 1.4 made these checks on its layouts, with
 the results given below.
 
 =====================  ==========================================================
-Check                  Result (release-1.2)
+Check                  Result (release-1.4)
 =====================  ==========================================================
 LEF                    pass on both levels (32 items on the tile, 35 on the top)
-flat                   pass, the tile's model at most 2.0 ps better on setup and
-                       2.7 ps on hold, over 6,112 tile pins at SS and FF
-ports, setup           pass, the model at most 0.6 ps better
-ports, input hold      pass, the model at most 0.5 ps better
-damaged inputs         each check failed as it must (views-1)
+flat                   pass, the tile's model at most 1.7 ps better on setup and
+                       2.2 ps on hold, over 6,112 tile pins at SS and FF
+ports, setup           pass, the model at most 0.5 ps better
+ports, input hold      pass, the model at most 0.2 ps better
+damaged inputs         each check failed as it must (``make check-views-test`` on
+                       the release build, views-1)
 =====================  ==========================================================
 
 The items below were not checked.

@@ -66,6 +66,9 @@ hold-cells               2,049 hold cells at the top, 667 in the tile
 spare-check              pass, worst registers 13.99 and 18.17 um
 =======================  ======================================================
 
+``make check-views-test``, which ``make signoff`` does not run, was run on
+the release build afterwards, and each damaged view failed as it must.
+
 3. Against release 1.3
 ======================
 
