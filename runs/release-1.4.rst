@@ -112,8 +112,15 @@ coupling from the broadcast buses beside them: the root wire has 39.3 fF
 in all, of which 26.0 fF coupling, against 31.7 and 19.4 fF in that
 build, and the first node's net rose from 67.4 to 90.7 fF. The latest top
 registers, ``u_merge.west_held``, hang behind the merge's compare gate,
-whose tree takes 97.5 ps on its last wire at SS. The clock slew of
-58.7 ps at TT is on ``spare_north_002_flop0``. Neither was traced further.
+whose tree takes 97.5 ps on its last wire at SS. Why the tree came out
+later as a whole was not traced further.
+
+The clock slew of 58.7 ps at TT is on ``spare_north_002_flop0``, at the
+west end of a leaf (``clock_pad_route1_325350``, a ``BUFx12f``) whose 33
+clock pins run from x = 83.1 to 169.6 um in the north band: the
+``mark_out`` registers of chains 0 to 4, three load-stage registers, four
+of the result bus and the spare flops of the north groups 002 to 010. The
+flop lies 45.5 um from the leaf's driver.
 
 The top has 12 hold and delay cells more than the 3,000 of the
 hold-cells target. The ECO stage, which now repairs hold to 8 ps, added
@@ -124,5 +131,6 @@ inputs.
 ==============
 
 The metal-only dry runs of eco-metal-1 were not repeated on this layout.
-The top's Liberty views give ``scan_en`` no arc. The cause of the clock
-slew on the spare flop and of the merge leaf's delay were not traced.
+The top's Liberty views give ``scan_en`` no arc. Why the tree as a whole
+came out later, and why the tree builder made the wide leaf above, were
+not traced.

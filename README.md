@@ -197,7 +197,8 @@ Open:
 - figures that moved against release 1.3 (release-1.4, section 4): top
   setup at SS +11.9 ps (+29.6), on a muon lane input, top hold at SS
   +10.7 ps (+15.9), clock slew at TT 58.7 ps (28.8) of 60 at the spare
-  flop `spare_north_002_flop0`, flat setup at SS +7.9 ps (+11.7), top IR
+  flop `spare_north_002_flop0`, 45.5 um from its leaf's driver on a leaf
+  86.5 um wide, flat setup at SS +7.9 ps (+11.7), top IR
   drop 1.56% (1.43%). The record gives a reason where one was traced.
 - thin margins: hold at FF is +3.2 ps at the top's sign-off and +2.6 ps at
   the tile's, since hold is repaired only to its margin.
