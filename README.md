@@ -17,10 +17,10 @@ controller, the broadcast and the merge. The specification is
 Release 1.4 is commit 2e1e7d2. It mends three faults of the top's RTL
 and times the scan enable, and keeps the outlines, the pins, the port
 contract, the tile's layout and the spare plan of release 1.3 (dd617cf).
-The muon FIFO can no longer overflow: a frame takes at most 16 words, the
-loader discards dead words in every cycle, and the FIFO holds at most one
-whole frame and one word of its 18 for any traffic (specification, rule
-C6). An overlong waiting frame and repeated drops of the owner of `next`
+The muon FIFO no longer overflows: a frame takes at most 16 words, the
+loader discards dead words in every cycle, and rule C6 of the
+specification argues that the FIFO then holds at most one whole frame and
+one word of its 18 for any traffic, which the stress runs bear out. An overlong waiting frame and repeated drops of the owner of `next`
 had overflowed it, so that a replayed event lost a muon. The late-frame
 bit no longer fires on a muon frame that ends in or after the cycle that
 restarts its bank (muon-fifo-1). The bench cases `fifo_overlong`,
@@ -120,8 +120,9 @@ Closed:
 - the top on the 4:1 strip with evenly spread tiles
 - release 1.4: both levels rebuilt from a clean checkout and signed off,
   every own check passing (release-1.4)
-- the muon FIFO held to one whole frame and one word for any traffic, and
-  the late-frame bit kept off a restarted bank; the bench cases
+- the muon FIFO held to one whole frame and one word (the bound of rule
+  C6, argued there and held by the stress runs), and the late-frame bit
+  kept off a restarted bank; the bench cases
   `fifo_overlong`, `fifo_redrop` and `late_restart` fail on the release
   1.3 RTL and pass on this one (muon-fifo-1)
 - `scan_en` timed in the shift mode of both levels, with its setup and
