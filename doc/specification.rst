@@ -459,9 +459,9 @@ C2. A lane input in TAKE(t) stores each beat without ``first`` under tag
     ``t``. The frame's ``last`` beat sets the lane's done bit and returns
     the input to IDLE. A beat with ``first`` that arrives in TAKE abandons
     the open frame, whose done bit stays clear, sets ``sts_err[7]`` and
-    starts a frame by rule C1. In IDLE a beat without ``first`` is dropped,
-    sets ``sts_err[7]`` and moves the input to DROP. In DROP the rest of the
-    frame is discarded up to its ``last`` beat, which returns the input to
+    starts a frame by rule C1. In IDLE a beat without ``first`` is dropped
+    and sets ``sts_err[7]``, and the input stays in IDLE. In DROP the rest of
+    the frame is discarded up to its ``last`` beat, which returns the input to
     IDLE. This sets no further status except ``sts_err[0]`` or
     ``sts_err[1]`` for an overlong frame. A beat with ``first`` before that
     ``last`` beat sets ``sts_err[7]`` and starts a frame by rule C1, as in
