@@ -1384,22 +1384,22 @@ registers and tied off. Every spare is of a type that the design already
 uses, in the flavour and size that a change of a few gates takes. A group
 contains the cells below (``flow/lib/spares.tsv``).
 
-=====  ======================  ===========================================
-Kind   Cell                    Count in a group
-=====  ======================  ===========================================
-flop   ``SDFHx1_ASAP7_75t_R``  2
-gate   ``ICGx2_ASAP7_75t_L``   1, in every fourth group (index 0, 4, 8 ...)
-nand   ``NAND2x1_ASAP7_75t_R`` 2
-nor    ``NOR2x1_ASAP7_75t_R``  2
-inv    ``INVx2_ASAP7_75t_R``   2
-aoi    ``AOI21x1_ASAP7_75t_R`` 1
-oai    ``OAI21x1_ASAP7_75t_R`` 1
-xor    ``XOR2x1_ASAP7_75t_R``  1
-xnor   ``XNOR2x1_ASAP7_75t_R`` 1
-buf    ``BUFx4_ASAP7_75t_R``   1
-delay  ``HB2xp67_ASAP7_75t_R`` 1
-tie    ``TIELOx1_ASAP7_75t_R`` one for every 8 tied pins of the group
-=====  ======================  ===========================================
+=====  =======================  ===========================================
+Kind   Cell                     Count in a group
+=====  =======================  ===========================================
+flop   ``SDFHx1_ASAP7_75t_R``   2
+gate   ``ICGx2_ASAP7_75t_L``    1, in every fourth group (index 0, 4, 8 ...)
+nand   ``NAND2x1_ASAP7_75t_R``  2
+nor    ``NOR2x1_ASAP7_75t_R``   2
+inv    ``INVx2_ASAP7_75t_R``    2
+aoi    ``AOI21x1_ASAP7_75t_R``  1
+oai    ``OAI21x1_ASAP7_75t_R``  1
+xor    ``XOR2x1_ASAP7_75t_R``   1
+xnor   ``XNOR2x1_ASAP7_75t_R``  1
+buf    ``BUFx4_ASAP7_75t_R``    1
+delay  ``HB2xp67_ASAP7_75t_R``  1
+tie    ``TIELOx1_ASAP7_75t_R``  one for every 8 tied pins of the group
+=====  =======================  ===========================================
 
 The kit has no multiplexer cell. A 2:1 multiplexer is built from one group
 as INV(AOI21(a, s, NOR2(s, INV(b)))). The inverter pair also serves as a
