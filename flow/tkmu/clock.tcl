@@ -129,17 +129,18 @@ foreach tile $tiles {
 }
 branch 0 [expr {[llength $tiles] - 1}] $feed 0
 
-# The trunk spans up to 330 um between cells, so its nets take twice the
-# width and three times the spacing. Half of the root wire's capacitance
-# is coupling, and with twice the spacing the neighbours that the spare
-# groups brought made it 12% heavier and the centre node 21 ps later.
-# Wider M6 wire (0.16 um) read a third of the thin
-# wire's resistance in the flow's extraction, but the sign-off's
-# extraction reads it as thin, and the tree balanced on the flow's figure
-# then missed hold by 26 ps at FF in the sign-off (tkmu-signoff-16). The rule is
-# given here, ahead of the leaf balance, so that the estimate of the trunk
-# and of its risers to the north band is made for the wires it will have.
-create_ndr -name clock_trunk -width *2 -spacing *3
+# The trunk spans up to 330 um between cells, so its nets take three times
+# the spacing, at the default width. Half of the root wire's capacitance
+# was coupling while neighbours could sit on the next track. Twice the
+# width (0.064 um) is not in the kit's width table on M6 and M7, and the
+# router then tapered every segment to the default rule, spacing included.
+# A legal wide wire (0.16 um) read a third of the thin wire's resistance in
+# the flow's extraction, but the sign-off's extraction reads it as thin,
+# and the tree balanced on the flow's figure then missed hold by 26 ps at
+# FF in the sign-off (tkmu-signoff-16). The rule is given here, ahead of
+# the leaf balance, so that the estimate of the trunk and of its risers to
+# the north band is made for the wires it will have.
+create_ndr -name clock_trunk -spacing *3
 foreach net [$block_db getNets] {
     if {[regexp {^clock_(trunk|branch)_} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
