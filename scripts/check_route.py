@@ -31,6 +31,55 @@ def read_pending(path):
     return keys
 
 
+# Straight segments of the clock trunk's nets, by net: routed to the rule
+# and tapered to the default rule, in um. Only runs of min_run or more
+# count, since the router tapers the short pieces at the pins.
+def trunk_segments(def_path, rule, min_run=5.0):
+    pattern = re.compile(r"(?:ROUTED|NEW)\s+(M\d+)\s+(TAPER\s+)?\(\s*(\d+)\s+(\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)")
+    units = None
+    segments = {}
+    rules = {}
+    net = None
+    in_nets = False
+    with open(def_path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = float(match.group(1))
+            if line.startswith("NETS"):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                net = match.group(1) if re.match(r"clock_(trunk|branch)_", match.group(1)) else None
+                if net:
+                    segments[net] = [0.0, 0.0]
+                    rules[net] = None
+            if not net:
+                continue
+            match = re.search(r"NONDEFAULTRULE\s+(\S+)", line)
+            if match:
+                rules[net] = match.group(1)
+            for segment in pattern.finditer(line):
+                _, taper, x0, y0, x1, y1 = segment.groups()
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                if units is None:
+                    raise ValueError(f"{def_path} gives no distance units ahead of its nets")
+                length = (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / units
+                if length >= min_run:
+                    segments[net][1 if taper else 0] += length
+    for net, rule_name in rules.items():
+        if rule_name != rule:
+            segments[net] = None
+    return segments
+
+
 def listed(keys, level, check, item):
     wanted = [f"{level}:{check}", f"{level}:{check}:{item}"]
     return any(fnmatch.fnmatchcase(name, key) or fnmatch.fnmatchcase(key, name) for key in keys for name in wanted)
@@ -40,9 +89,11 @@ def main():
     parser = argparse.ArgumentParser(description="Fail on router markers or negative slack that the pending list lacks.")
     parser.add_argument("--level", action="append", required=True, help="NAME=BUILD_FOLDER")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--trunk", action="append", default=[], help="LEVEL=RULE: the trunk nets of LEVEL are routed to RULE")
     arguments = parser.parse_args()
 
     keys = read_pending(arguments.pending)
+    trunk_rules = dict(entry.split("=", 1) for entry in arguments.trunk)
     failures, lines = 0, []
     for entry in arguments.level:
         level, folder = entry.split("=", 1)
@@ -92,6 +143,27 @@ def main():
                 items.append(("slack", item, None, f"{check} slack of {mode} at {corner.upper()} missing"))
             elif value < 0:
                 items.append(("slack", item, value, f"{check} {value:.1f} ps in {mode} at {corner.upper()}"))
+        # A rule whose width the kit does not allow is tapered away whole
+        if level in trunk_rules:
+            rule = trunk_rules[level]
+            try:
+                segments = trunk_segments(os.path.join(folder, "final.def"), rule)
+            except (OSError, ValueError) as error:
+                segments = {}
+                items.append(("clock_rule", "final.def", None, f"cannot read the trunk: {error}"))
+            on_rule = {net: runs for net, runs in segments.items() if runs is not None}
+            if not on_rule:
+                items.append(("clock_rule", rule, None, f"no trunk net carries the rule {rule}"))
+            for net, runs in sorted(segments.items()):
+                if runs is None:
+                    items.append(("clock_rule", net, None, f"trunk net {net} has no rule {rule}"))
+                elif runs[1] > 0 or runs[0] == 0:
+                    items.append(("clock_rule", net, runs[1],
+                                  f"trunk net {net}: {runs[0]:.1f} um on rule {rule}, {runs[1]:.1f} um tapered"))
+            if on_rule and not any(item[0] == "clock_rule" for item in items):
+                total = sum(runs[0] for runs in on_rule.values())
+                lines.append(f"pass  {level:10s} {len(on_rule)} trunk nets on rule {rule}, {total:.1f} um, none tapered")
+
         if not items:
             lines.append(f"pass  {level:10s} no router markers, no negative slack")
         for check, item, value, text in items:

@@ -43,8 +43,8 @@ listed = { grep -q '^$(1) ' signoff/pending && echo "$(1): failed, listed in sig
 # =============================================================================
 
 route-check: $(TILE_BUILD)/final.odb $(TOP_BUILD)/final.odb
-	python3 scripts/check_route.py --level tkmu_tile=$(TILE_BUILD) --level tkmu=$(TOP_BUILD)
-	python3 scripts/test_check_route.py $(TILE_BUILD)
+	python3 scripts/check_route.py --level tkmu_tile=$(TILE_BUILD) --level tkmu=$(TOP_BUILD) --trunk tkmu=clock_trunk
+	python3 scripts/test_check_route.py $(TILE_BUILD) $(TOP_BUILD)
 
 floorplan-check: $(TILE_BUILD)/place.def $(TOP_BUILD)/place.def
 	python3 scripts/check_floorplan.py --tile $(TILE_BUILD)/place.def --tile-chains $(TILE_CHAINS) \
