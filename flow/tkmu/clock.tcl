@@ -398,11 +398,13 @@ clock_tree_synthesis -clk_nets $tree_nets \
 # period (34.65 ps). Port budgets count from that mean for the minimum
 # output delay too, so an early tap only moves the data back behind hold
 # buffers. An aim at the mean of the leaves, which the many small gated
-# leaves pull early, left them 41 ps ahead. The sign-off's extraction puts
-# them 20 to 30 ps further ahead than the flow's final timing does, 28 ps
-# at SS and 37 ps at FF on tkmu-route-8 (tkmu-signoff-9), where they were
-# aimed 15 ps behind. They are therefore aimed output_lag behind the mean.
-set output_lag 35.0
+# leaves pull early, left them 41 ps ahead. While the router tapered the
+# trunk to the default rule, an aim 35 ps behind the mean put them at the
+# mean of the routed layout (+0.5 ps in release 1.4). With the trunk on its
+# rule the same aim put them 29.2 ps behind it in the flow's final timing
+# and 33.5 ps in the sign-off, against the port skew limit of 34.65 ps
+# (clock-rule-1), so they are now aimed output_lag behind the mean.
+set output_lag 5.0
 
 set pad_cell  BUFx4_ASAP7_75t_L
 set pad_delay 30.0

@@ -24,6 +24,85 @@ flow::spare_clocks_off
 source [file join [file dirname [info script]] clock.tcl]
 puts "cts: [flow::spare_clocks_to_leaves] spare flops on their registers' leaves"
 
+# =============================================================================
+# Wide leaves
+# =============================================================================
+
+# Where a band has few registers, their leaf takes the spare flops of a
+# long stretch of it. One north-band leaf of tkmu-route-24 drove 15
+# registers and 18 spare flops over 86.5 um from its middle, and the
+# sign-off read 66.6 ps of clock slew at TT on its west end against the
+# 60 ps limit. A leaf is therefore cut where its sinks, taken along the
+# strip, run further than leaf_span, and each further part gets a copy of
+# the leaf's driver at its centre, fed from the same net.
+set leaf_span 50.0
+set split_leaves 0
+set split_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $buffer} {
+            continue
+        }
+        if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+        lappend sinks [list [lindex [flow::pin_place $iterm] 0] $iterm]
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+        continue
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    if {[lindex $sinks end 0] - [lindex $sinks 0 0] <= $leaf_span} {
+        continue
+    }
+    set parts {}
+    set part {}
+    foreach entry $sinks {
+        lassign $entry x iterm
+        if {[llength $part] && $x - $part_x > $leaf_span} {
+            lappend parts $part
+            set part {}
+        }
+        if {![llength $part]} {
+            set part_x $x
+        }
+        lappend part $iterm
+    }
+    lappend parts $part
+    set feed [[$buffer findITerm A] getNet]
+    set master [[$buffer getMaster] getName]
+    lassign [pins_centre [lindex $parts 0]] x y
+    lassign [flow::site_size [flow::setting KIT_SITE]] site_width row_height
+    $buffer setLocation [ord::microns_to_dbu [expr {round($x / $site_width) * $site_width}]] \
+        [ord::microns_to_dbu [expr {round($y / $row_height) * $row_height}]]
+    foreach part [lrange $parts 1 end] {
+        incr split_buffers
+        lassign [pins_centre $part] x y
+        set inst [flow::clock_buffer clock_split_$split_buffers $master $x $y]
+        [$inst findITerm A] connect $feed
+        flow::move_pins $part [flow::buffer_output $inst clock_split_${split_buffers}_net]
+    }
+    incr split_leaves
+    puts [format "cts: leaf %s of %d sinks over %.1f um cut in %d" [$net getName] [llength $sinks] \
+        [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}] [llength $parts]]
+}
+puts "cts: $split_leaves wide leaves cut, $split_buffers buffers added"
+detailed_placement
+
 # The chains were stitched by place before the tree existed. Each is now
 # ordered by tap and leaf, so that a shift hop rarely leaves its leaf.
 source [file join [file dirname [info script]] scan_chains.tcl]
