@@ -34,7 +34,9 @@ puts "cts: [flow::spare_clocks_to_leaves] spare flops on their registers' leaves
 # sign-off read 66.6 ps of clock slew at TT on its west end against the
 # 60 ps limit. A leaf is therefore cut where its sinks, taken along the
 # strip, run further than leaf_span, and each further part gets a copy of
-# the leaf's driver at its centre, fed from the same net.
+# the leaf's driver at its centre, fed from the same net. A part of spare
+# flops alone stays with its neighbour, since a spare flop must share its
+# leaf with functional registers (section 9.6 of the specification).
 set leaf_span 50.0
 set split_leaves 0
 set split_buffers 0
@@ -71,6 +73,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
     set parts {}
     set part {}
+    set kinds {}
     foreach entry $sinks {
         lassign $entry x iterm
         if {[llength $part] && $x - $part_x > $leaf_span} {
@@ -83,6 +86,29 @@ foreach net [[ord::get_db_block] getNets] {
         lappend part $iterm
     }
     lappend parts $part
+    set joined {}
+    foreach part $parts {
+        set functional 0
+        foreach iterm $part {
+            if {![string match spare_* [[$iterm getInst] getName]]} {
+                set functional 1
+                break
+            }
+        }
+        if {!$functional && [llength $joined]} {
+            lset joined end [concat [lindex $joined end] $part]
+        } elseif {[llength $joined] && ![lindex $kinds end]} {
+            lset joined end [concat [lindex $joined end] $part]
+            lset kinds end $functional
+        } else {
+            lappend joined $part
+            lappend kinds $functional
+        }
+    }
+    set parts $joined
+    if {[llength $parts] < 2} {
+        continue
+    }
     set feed [[$buffer findITerm A] getNet]
     set master [[$buffer getMaster] getName]
     lassign [pins_centre [lindex $parts 0]] x y
