@@ -428,9 +428,11 @@ through it. The faults found, and their fixes, are given below.
        sign-off's, so the tree balanced on the flow's figures missed hold
        by 26 ps at FF on 123 endpoints (tkmu-signoff-16).
      - high
-     - The trunk keeps the double-width rule, which both extractions read
-       alike.
-     - sign-off ``slack`` (hold)
+     - The trunk's wires keep the default width, which both extractions
+       read alike. Its rule asks three times the spacing only, because the
+       kit has no width of twice the default on M6 and M7, and the router
+       tapered a rule with it to the default rule (clock-rule-1).
+     - sign-off ``slack`` (hold), ``make route-check`` (trunk rule)
    * - CK9
      - A lockup latch launched by a tile stayed on the column node's net
        when delay cells went in front of the tile pin, and its clock slew

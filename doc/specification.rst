@@ -149,7 +149,10 @@ muon FIFO keeps the bound of rule C6 and the late bit of section 6 ignores
 a restarted bank (muon-fifo-1), and times ``scan_en`` in the shift mode of
 both levels, with its arcs in the tile's views (db3e8ca). The change needs
 new flops, so both levels are laid out again rather than changed by an
-ECO, and the tile's RTL, outlines, pins and LEF stay as they were. The frozen
+ECO, and the tile's RTL, outlines, pins and LEF stay as they were. Release
+1.5 keeps the RTL, the tile's layout and the spare plan, and gives the
+top's clock trunk a rule that the router keeps (clock-rule-1), so the top
+is laid out again. The frozen
 floorplans are the tile at 28.836 x 97.2 um (2,802.9 um2, 68% by the
 synthesized area) and the top at 639.36 x 159.84 um (102,195 um2), a 4:1
 strip.
@@ -1019,14 +1022,19 @@ gates are ``tkmu_clock_gate`` on the ASAP7 integrated clock gate, with
 The trunk is an H-tree of ``BUFx24`` cells: the root at the port, a
 repeater halfway to the centre, the centre node, two half-strip nodes and
 eight column nodes. Its nets reach no register, and are held to M6 and M7
-at twice the width and three times the spacing.
+at the default width and three times the spacing, so that a neighbour on
+M6 or M7 lies at least one free track away.
 Each column node drives the clock
 pins of its two tiles and the taps of its column. A register or lane tap
 (``BUFx16f``) drives a tree from the tree builder. A gate tap (``BUFx24``)
 drives the clock gates of its column and band, each moved to the centre of
 its registers, and each gate drives one level of ``BUFx16f`` buffers on at
 most 16 registers within 20 um, through a ``BUFx24`` beside the gate where
-it needs more than one.
+it needs more than one. The spare flops then join the leaves of their
+nearest registers (section 9.6). Where a band has few registers, such a
+leaf can reach far along the strip, so a leaf whose sinks run more than
+50 um along it is cut there, and each further part gets a copy of the
+leaf's driver at its centre, fed from the same net.
 
 The leaves are balanced twice. After the tree is built, delay cells bring
 them towards the tiles on placed estimates. After routing, they are
@@ -1070,35 +1078,45 @@ more than its margin (input-hold-1).
 The insertion is set by the strip. Every sink lies about 640 um of trunk
 from the port at the west end, 320 um to the centre and up to 320 um more
 to its column. The stages at SS in the flow's final timing of
-tkmu-route-22, the layout of release 1.3, are given below (``make
+tkmu-route-26, the layout of release 1.5, are given below (``make
 top-clock-paths``, to ``u_tile_0``).
 
 ======================  ======================  =======  ========  ==========
 Stage                   Drives                  Wire     Cell      Arrival at
                                                                    next input
 ======================  ======================  =======  ========  ==========
-port to root            root                    3 um               3 ps
-root                    repeater                166 um   30 ps     70 ps
-repeater                centre node             169 um   48 ps     152 ps
-centre node             two half-strip nodes    458 um   54 ps     248 ps
-half-strip node         four column nodes       254 um   57 ps     332 ps
-column node             2 tiles, 6 taps         231 um   49 ps     392 ps
+port to root            root                    3 um               6 ps
+root                    repeater                164 um   30 ps     65 ps
+repeater                centre node             167 um   46 ps     142 ps
+centre node             two half-strip nodes    449 um   52 ps     231 ps
+half-strip node         four column nodes       248 um   53 ps     311 ps
+column node             2 tiles, 6 taps         217 um   49 ps     369 ps
 ======================  ======================  =======  ========  ==========
 
 In release 1.2 the root drove the 326 um of M6 and M7 to the centre node
 itself, whose 106 ps of wire made it the longest stage, and the slew at the
 centre node was 315 ps at SS in the sign-off against the cells' 320 ps.
 The spare groups of release 1.3 (section 9.6) brought neighbours whose
-coupling made that wire 12% heavier, and the sign-off read 333 ps there
-with three times the spacing, so the wire is cut in two by a repeater,
-which puts the centre node 13 ps later than in release 1.2 (152 ps
-against 139 ps).
+coupling made that wire 12% heavier, and the sign-off read 333 ps there,
+so the wire is cut in two by a repeater.
+
+Up to release 1.4 the trunk's rule also asked for twice the width. The
+kit's width table on M6 and M7 has no width of 0.064 um, so the router
+tapered every segment of the trunk to the default rule, its spacing
+included, and signal wires ran on the next track beside it. Coupling was
+then two thirds of the root wire's capacitance, and the trunk read 10 to
+60 ps apart between layouts that differed only in the wires beside it
+(clock-rule-1). The rule now keeps the default width, the route check
+fails on a tapered run of the trunk, and coupling is 5.7 of the root
+wire's 24.5 fF. The column nodes' loads are reached 82 ps earlier than in
+release 1.4 and 23 ps earlier than in release 1.3.
+
 A top register leaf lies three or four cells and 130 to 200 ps behind its
 column node, and the tile's own tree adds 116 ps behind its pin (section
 8.1.1), so the top's leaves, not the tiles, set the target of the
-balance. Three quarters of them arrive by 536 ps in release 1.3 (548 ps in
-release 1.2), and the budget below allows that. The target of
-480 ps for the tiles' registers is not met. A wider trunk wire on M6 and
+balance. Three quarters of them arrive by 519 ps in release 1.5 (536 ps
+in release 1.3), and the budget below allows that. The target of 480 ps
+for the tiles' registers is not met. A wider trunk wire on M6 and
 M7 (0.16 um) read a third of the resistance in the flow's extraction, and
 the flow then put the tiles' registers at 473 ps, but the sign-off's
 extraction reads that wire as thin, and its timing failed hold by 26 ps at
@@ -1131,27 +1149,23 @@ skew across the hierarchy, SS and FF          80 ps
 registers of one port group, from their mean  30 ps
 ============================================  =========
 
-The layout of release 1.4 (tkmu-route-23) misses three of them, as the
-flow's final timing gives them below (SS, midway between early and late
-arrival). Its whole tree lies about 60 ps later than in release 1.3,
-whose layout met every budget with its top registers at 536.6 ps (515.8 to
-558.8) and a skew of 57.6 and 46.9 ps (tkmu-route-22). The leaf of the
-merge's compare gate sets the latest top registers.
+The layout of release 1.5 (tkmu-route-26) meets all but the spread of the
+top's registers, as the flow's final timing gives them below (SS, midway
+between early and late arrival). The latest top registers are those of
+the merge's compare gate (``u_merge.west_held``), 55.9 ps behind the mean.
+That gate's 170 registers spread over 322 um behind one gate, and its
+enable had 38 ps of setup slack in the first build of release 1.5, so it
+cannot take an earlier clock (clock-rule-1).
 
 ============================================  =====================
 Figure                                        ps
 ============================================  =====================
-tile registers, mean                          612.1
-top registers, mean                           605.1, missed
-top registers, earliest to latest             586.4 to 670.1, missed
-output registers, from the top's mean         +0.5
-skew across the hierarchy, SS and FF          86.8, 89.5, missed
+tile registers, mean                          530.5
+top registers, mean                           520.5
+top registers, earliest to latest             504.8 to 576.4, missed
+output registers, from the top's mean         +1.4
+skew across the hierarchy, SS and FF          77.6, 73.6
 ============================================  =====================
-
-The trunk's stages read 10 to 35 ps apart between layouts that differ
-only in the cells beside the trunk, because half of the root wire's
-capacitance is coupling (spares-1). The figures above are therefore those
-of one layout, not bounds.
 
 8.1.1 Tile clock tree
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1419,9 +1433,9 @@ groups, and the area follows from it. Both levels must carry at least 1% of
 their standard-cell area in spares, so that a change of a few gates finds
 every cell type within reach of the registers that it touches.
 
-The release 1.4 layouts carry the spares below (``make spare-check``,
-release-1.4). The tile's are those of release 1.3, and the top, laid out
-again, has one group fewer than there. The tile's placed utilization is 68.8% without its spares
+The release 1.5 layouts carry the spares below (``make spare-check``,
+release-1.5). The tile's are those of release 1.3, and the top, laid out
+again, has as many groups as in release 1.4. The tile's placed utilization is 68.8% without its spares
 and 70.2% with them, against the 68% that set its outline (``make
 floorplan-check``). In the first build of release 1.3 (7642af7) one top
 register lay 22.54 um from a complete group, because the setup repair after
@@ -1431,7 +1445,7 @@ the tree had moved it (spare-reach-1).
 Level  Groups  Cells  Area (um2)   Share of the cells  Worst register distance
 =====  ======  =====  ===========  ==================  =========================
 tile   18      316    39.1         1.93%               13.99 um (target 15 um)
-top    82      1,436  177.4        2.27%               18.17 um (target 20 um)
+top    82      1,436  177.4        2.30%               18.20 um (target 20 um)
 =====  ======  =====  ===========  ==================  =========================
 
 A group belongs to a band by its place. The tile has one band (``slot``),
@@ -1560,9 +1574,9 @@ output registers' offset from the mean, at most            -30
 margin                                                     182
 =========================================================  ========
 
-The output registers are aimed 15 ps behind the mean, because a delay cell
-is a 30 ps step and the routed layout puts them about 11 ps earlier than
-the placed estimate. A transfer register on the balanced tree feeds them,
+The output registers are aimed 5 ps behind the mean on the placed
+estimate, because a delay cell is a 30 ps step, and the routed layout of
+release 1.5 puts them 1.4 ps behind it at SS (clock-rule-1). A transfer register on the balanced tree feeds them,
 and its leg to the output registers is short.
 
 10.5 Tile port budgets
