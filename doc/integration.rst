@@ -12,15 +12,15 @@ places as a macro. It contains sixteen copies of the hardened tile
 (1.443 GHz), and one supply pair, ``VDD`` and ``VSS``. It uses the routing
 layers M1 to M7, and the chip may route over it on M8 and above.
 
-These notes describe release 1.4, commit 2e1e7d2, whose sign-off is
-recorded in run release-1.4. Release 1.4 keeps the outline, pins, port
-contract, spare groups and tile layout of release 1.3 (dd617cf), changes
-the top's muon lane, loader and collection (the specification, rule C6
-and section 6), and times ``scan_en`` in the shift mode (section 7). The
-top is laid out again, so its placement, clock insertion, chain order,
-hold cells and spare sites differ from release 1.3, and a chip that takes
-release 1.4 must take its views, netlist and spare lists as a set. Its
-clock insertion lies about 60 ps later than in release 1.3 (section 3).
+These notes describe release 1.5, commit bd3e967, whose sign-off is
+recorded in run release-1.5. Release 1.5 keeps the RTL, outline, pins,
+port contract, spare plan and tile layout of release 1.4 (2e1e7d2), and
+lays the top out again with its clock trunk on a routing rule that the
+router keeps (the specification, section 8.1). Its placement, clock
+insertion, chain order, hold cells and spare sites therefore differ from
+release 1.4, and a chip that takes release 1.5 must take its views,
+netlist and spare lists as a set. Its clock insertion lies about 85 ps
+earlier than in release 1.4 (section 3).
 
 The block is a strip of 4:1. The tracker link layer on the south edge and
 the global-trigger interface on the north edge set its height, and its
@@ -123,26 +123,26 @@ The chip's clock tree sees ``clk`` as one pin with the insertion given
 below. The chip must balance that pin so that the mean arrival at the top's
 registers lines up with the clock of the chip's own registers on the
 sector, muon and output interfaces, because every port budget of section 4
-counts from that mean. The figures are those of run tkmu-route-23, the
-layout of release 1.4, from ``clk`` to the clock pins, in the flow's own
+counts from that mean. The figures are those of run tkmu-route-26, the
+layout of release 1.5, from ``clk`` to the clock pins, in the flow's own
 timing of its extraction, midway between early and late arrival. The
 flow's extraction is calibrated to the sign-off's (extraction-1), and the
 sign-off's mean over all clock sinks is given in section 9.
 
 =================================  ===========================  ===========================
-Sinks (run tkmu-route-23)          SS, mean (range)             FF, mean (range)
+Sinks (run tkmu-route-26)          SS, mean (range)             FF, mean (range)
 =================================  ===========================  ===========================
-top registers                      605.1 ps (586.4 to 670.1)    423.1 ps (399.0 to 488.7)
-tile registers                     612.1 ps (583.3 to 644.3)    431.4 ps (415.2 to 458.0)
-SRAM clock pins                    603.8 ps (595.7 to 613.2)    416.0 ps (408.7 to 422.1)
-output registers                   605.6 ps (597.3 to 612.0)    403.4 ps (399.0 to 410.7)
-skew across the hierarchy          86.8 ps (86.8 with the       89.5 ps (89.6 with the
+top registers                      520.5 ps (504.8 to 576.4)    359.4 ps (341.9 to 415.5)
+tile registers                     530.5 ps (498.8 to 562.3)    368.9 ps (348.9 to 393.3)
+SRAM clock pins                    516.8 ps (508.4 to 522.7)    351.1 ps (343.2 to 362.5)
+output registers                   521.9 ps (519.0 to 524.1)    344.3 ps (342.9 to 349.1)
+skew across the hierarchy          77.6 ps (77.6 with the       73.6 ps (73.6 with the
                                    output registers)            output registers)
 =================================  ===========================  ===========================
 
-Release 1.3 put the top's registers at 536.6 ps (515.8 to 558.8) and the
-tiles' at 546.9 ps at SS (tkmu-route-22). The latest top registers of
-release 1.4 are those of the merge's compare gate (``u_merge.west_held``).
+Release 1.4 put the top's registers at 605.1 ps (586.4 to 670.1) and the
+tiles' at 612.1 ps at SS (tkmu-route-23). The latest top registers of
+release 1.5 are those of the merge's compare gate (``u_merge.west_held``).
 The Liberty views carry the insertion on ``clk`` in their arcs, so a chip
 that times the block with them needs no separate latency for it.
 
@@ -347,15 +347,15 @@ as blocks.
 ============  ======  =========  =========  ========  ========
 Ends          Count   Setup, SS  Setup, FF  Hold, SS  Hold, FF
 ============  ======  =========  =========  ========  ========
-top flops     10,102  +4,841.8   +5,911.4   +49.3     +11.8
-top gates     98      +4,809.4   +5,899.7   +539.6    +254.8
-tile flops    29,424  +4,772.5   +5,844.9   +659.9    +327.2
-tile gates    240     +4,756.8   +5,840.5   +757.4    +375.5
+top flops     10,102  +5,025.5   +5,957.4   +71.3     +20.9
+top gates     98      +4,999.1   +5,993.3   +417.8    +203.8
+tile flops    29,424  +4,950.7   +5,928.2   +472.6    +241.9
+tile gates    240     +4,935.2   +5,923.7   +570.5    +294.3
 ============  ======  =========  =========  ========  ========
 
 The worst hold end at both corners is the top's spare flop
-``spare_south_040_flop0``, and the worst setup ends lie in the broadcast
-registers and in tile 9. Within a tile, the tile's
+``spare_south_040_flop1``, and the worst setup ends lie in the spare
+groups of the south band, the broadcast registers and tile 9. Within a tile, the tile's
 views give ``scan_en`` a hold of 31 to 112 ps and a setup of 178 to 251
 ps against ``clk`` at SS, over their slew table.
 
@@ -444,9 +444,10 @@ after the parasitics, because the reference moves with the clock arrival
 ---------------
 
 Timed under the sign-off's port constraints, the top's Liberty view of
-release 1.4 reads at most 0.5 ps more setup slack than the sign-off at any
-port, and at most 0.2 ps more input hold slack (release-1.4). Release 1.2
-read 0.6 and 0.5 ps, and release 1.1 0.5 and 0.9 ps (views-4). The model gives each input the whole load of its routed net as
+release 1.5 reads at most 0.5 ps more setup slack than the sign-off at any
+port, and at most 0.3 ps more input hold slack (release-1.5). Release 1.4
+read 0.5 and 0.2 ps, release 1.2 0.6 and 0.5 ps, and release 1.1 0.5 and
+0.9 ps (views-4). The model gives each input the whole load of its routed net as
 pin capacitance, so an outside driver reads slower on a long port net than
 on the resistive wire, and the data arrives later. In release 1.0 this
 read up to 6.6 ps more input hold on ``sec5_data[54]``, whose port net had
@@ -474,17 +475,17 @@ Target                   Check
 ``check-views-test``     each check above run on a damaged input, where it must fail
 =======================  ===================================================================
 
-The ``make signoff`` of release 1.4 made these checks on its layouts, with
+The ``make signoff`` of release 1.5 made these checks on its layouts, with
 the results given below.
 
 =====================  ==========================================================
-Check                  Result (release-1.4)
+Check                  Result (release-1.5)
 =====================  ==========================================================
 LEF                    pass on both levels (32 items on the tile, 35 on the top)
-flat                   pass, the tile's model at most 1.7 ps better on setup and
-                       2.2 ps on hold, over 6,112 tile pins at SS and FF
+flat                   pass, the tile's model at most 1.9 ps better on setup and
+                       2.4 ps on hold, over 6,112 tile pins at SS and FF
 ports, setup           pass, the model at most 0.5 ps better
-ports, input hold      pass, the model at most 0.2 ps better
+ports, input hold      pass, the model at most 0.3 ps better
 damaged inputs         each check failed as it must (``make check-views-test`` on
                        the release build, views-1)
 =====================  ==========================================================

@@ -124,3 +124,16 @@ tkmu-signoff-24,2e1e7d2,tkmu,signoff,11.9,,3.2,0,0,47023,7799.6,,release 1.4 mak
 tkmu_tile-release-7,2e1e7d2,tkmu_tile,release,13.7,,2.6,0,0,14554,,,signoff run --release after release 1.4 make signoff; SIGNOFF PASS; 29 passed
 tkmu-release-7,2e1e7d2,tkmu,release,11.9,,3.2,0,0,47023,,,signoff run --release after release 1.4 make signoff; SIGNOFF PASS; 30 passed (record included)
 release-1.4,2e1e7d2,both,release,,,,,,,,,clean checkout; make signoff with --record 48 min 46 s; both levels SIGNOFF PASS; every own check passes with stress; signoff/pending empty; release runs pass; tile layout of release 1.3; top 82 spare groups; 3012 hold and delay cells missed; skew 86.8/89.5 ps missed; top spread 83.7 ps missed
+clock-rule-1,2e1e7d2,tkmu,final,10.0,0.0,6.5,0,0,47023,7799.6,,rebuild of the release 1.4 top (final.def 70b645f8f39f); every segment of the 13 trunk nets tapered to the default rule; root wire 39.3 fF of which 26.0 coupling; route stage clock report 145.5 ps earlier than the final
+tkmu-route-24,24a85fc,tkmu,final,8.5,0.0,8.2,0,0,46965,7690.6,,trunk rule of three times the spacing at the default width kept by the router; top registers 497.3 to 569.6 ps; tile registers 524.1 ps; skew 77.5/72.2 ps; 1929 hold and 832 delay cells; final.def 4df92c7b2b12
+tkmu_tile-signoff-18,24a85fc,tkmu_tile,signoff,13.7,,2.6,0,0,14554,2029.0,,clean checkout make signoff with --record; SIGNOFF PASS; 28 passed; final.def c17ecf782692
+tkmu-signoff-25,24a85fc,tkmu,signoff,11.8,,5.9,0,0,46965,7690.6,,clean checkout make signoff; SIGNOFF FAIL on clocks: slew 66.6 ps at TT on spare_north_002_flop0 (9 pins over 60); port skew 33.5 ps at SS; every own check passed
+tkmu-route-25,008831d,tkmu,final,22.8,0.0,7.5,0,0,47311,7761.1,,wide clock leaves cut at 50 um (3 leaves); output registers aimed 5 ps behind the mean; top registers 504.6 to 581.6 ps; skew 79.2/73.6 ps; 2050 hold and 896 delay cells; final.def 3b009b6bfa69
+tkmu_tile-signoff-19,008831d,tkmu_tile,signoff,13.7,,2.6,0,0,14554,2029.0,,clean checkout make signoff with --record; SIGNOFF PASS; 28 passed
+tkmu-signoff-26,008831d,tkmu,signoff,23.9,,4.1,0,0,47311,7761.1,,SIGNOFF PASS; 29 passed; slew 27.3 ps TT; port skew 17.8 ps; make signoff failed its spare check: 4 spare flops of north_035 and north_036 on a leaf of their own
+tkmu-route-26,bd3e967,tkmu,final,11.2,0.0,8.2,0,0,47074,7725.5,,release 1.5 layout; 2 wide leaves cut and a part of spare flops alone joined to its neighbour; top registers 504.8 to 576.4 ps; tile registers 530.5 ps; skew 77.6/73.6 ps; 1949 hold and 843 delay cells; final.def 4e0b98608a26
+tkmu_tile-signoff-20,bd3e967,tkmu_tile,signoff,13.7,,2.6,0,0,14554,2029.0,,release 1.5 make signoff on a clean checkout with --record; SIGNOFF PASS; 28 passed; final.def c17ecf782692 as in releases 1.3 and 1.4
+tkmu-signoff-27,bd3e967,tkmu,signoff,10.2,,6.3,0,0,47074,7725.5,,release 1.5 make signoff on a clean checkout with --record; SIGNOFF PASS; 29 passed; setup SS on mu_data[58]; hold FF on sec5_data[14]; hold SS +17.1; port skew 17.3 ps; clock slew 34.9 ps TT; IR 1.41%; 165.7 mW
+tkmu_tile-release-8,bd3e967,tkmu_tile,release,13.7,,2.6,0,0,14554,,,signoff run --release after release 1.5 make signoff; SIGNOFF PASS; 29 passed
+tkmu-release-8,bd3e967,tkmu,release,10.2,,6.3,0,0,47074,,,signoff run --release after release 1.5 make signoff; SIGNOFF PASS; 30 passed (record included)
+release-1.5,bd3e967,both,release,,,,,,,,,clean checkout; make signoff with --record 44 min 30 s; both levels SIGNOFF PASS; every own check passes with stress; signoff/pending empty; release runs pass; tile layout of release 1.3; trunk on its rule; 2792 hold and delay cells; skew 77.6/73.6 ps; top spread 71.6 ps missed; tile insertion 530.5 ps missed

@@ -1,18 +1,18 @@
 name,figure,value
 tkmu,bench_event_cycles,330
 tkmu,bench_latency_cycles,308
-tkmu,cell_area_um2,7799.64
+tkmu,cell_area_um2,7725.53
 tkmu,core_area_um2,101850
 tkmu,die_area_um2,102195
 tkmu,excepted_endpoints,10287
 tkmu,exceptions,4
-tkmu,hold_slack_ns,0.00319
+tkmu,hold_slack_ns,0.006261
 tkmu,period_ns,0.693
-tkmu,power_mw,166.523
-tkmu,setup_slack_ns,0.011864
+tkmu,power_mw,165.747
+tkmu,setup_slack_ns,0.010244
 tkmu,synth_cells,31503
 tkmu,timed_endpoints,50332
-tkmu,wire_length_um,766877
+tkmu,wire_length_um,770842
 tkmu_tile,bench_event_cycles,330
 tkmu_tile,bench_latency_cycles,308
 tkmu_tile,cell_area_um2,2028.97

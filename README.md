@@ -12,96 +12,91 @@ controller, the broadcast and the merge. The specification is
 `doc/specification.rst`, and the integration notes for the chip are
 `doc/integration.rst`.
 
-![Routed top level of release 1.4 (layout of tkmu-signoff-24, drawn at 2e1e7d2): sixteen tiles (yellow), eight SRAMs (green), the clock trunk (red)](doc/tkmu_placed.png)
+![Routed top level of release 1.5 (layout of tkmu-signoff-27, drawn at bd3e967): sixteen tiles (yellow), eight SRAMs (green), the clock trunk (red)](doc/tkmu_placed.png)
 
-Release 1.4 is commit 2e1e7d2. It mends three faults of the top's RTL
-and times the scan enable, and keeps the outlines, the pins, the port
-contract, the tile's layout and the spare plan of release 1.3 (dd617cf).
-The muon FIFO no longer overflows: a frame takes at most 16 words, the
-loader discards dead words in every cycle, and rule C6 of the
-specification argues that the FIFO then holds at most one whole frame and
-one word of its 18 for any traffic, which the stress runs bear out. An overlong waiting frame and repeated drops of the owner of `next`
-had overflowed it, so that a replayed event lost a muon. The late-frame
-bit no longer fires on a muon frame that ends in or after the cycle that
-restarts its bank (muon-fifo-1). The bench cases `fifo_overlong`,
-`fifo_redrop` and `late_restart` fail on the release 1.3 RTL and pass on
-this one, and `make stress` runs random traffic that breaks the lane
-rules against the FIFO's bound and the RTL's assertions. `scan_en` is
-timed in the shift mode of both levels, the tile's views carry its setup
-and hold arcs, and the integration notes give the chip its budget and
-slack (section 7, scan-enable-1). The RTL change needs new flops, so both
-levels were laid out again rather than changed by an ECO. The tile's
-layout came out as that of release 1.3.
+Release 1.5 is commit bd3e967. It keeps the RTL, the outlines, the pins,
+the port contract, the tile's layout and the spare plan of release 1.4
+(2e1e7d2), and lays the top out again with a clock trunk that the router
+keeps on its rule. Up to release 1.4 that rule asked for twice the
+default width, which the kit's width table does not allow on M6 and M7,
+so the router tapered every trunk wire to the default rule and signal
+wires ran on the next track beside it. The trunk then read 10 to 60 ps
+apart between layouts that differed only in their neighbours, and the
+tree of release 1.4 came out about 60 ps late (clock-rule-1). The rule
+now keeps the default width and three times the spacing, and the route
+check fails on a tapered run of the trunk. The column nodes' loads are
+reached 82 ps earlier than in release 1.4, the top's registers average
+520.5 ps at SS (605.1 ps), and the skew across the hierarchy is 77.6 and
+73.6 ps (86.8 and 89.5 ps). Leaves that run more than 50 um along the
+strip are cut, which cured a clock slew of 66.6 ps at TT in the first
+sign-off of the new trunk, and the output registers are aimed 5 ps
+behind the registers' mean, where the tapered trunk had needed 35 ps.
 
-A clean checkout of release 1.4, with an empty build folder, was rebuilt
-and judged by `make signoff` once (runs/release-1.4.rst). The tile
-(tkmu_tile-signoff-17) and the top with the tile as a hardened block
-(tkmu-signoff-24) give SIGNOFF PASS, and so do both release runs
-(tkmu_tile-release-7, tkmu-release-7). Every own check passes, the stress
-runs among them, and `signoff/pending` is empty. The five mutants of the
-top that the sign-off's mutation check leaves alive are each proved to
-change no output of this RTL (`make mutant-proofs`, mutants-9), which
-`make signoff` does not run. Some of the project's own targets, which
-the sign-off does not judge, are missed on this layout: the top's hold and
-delay cells by 12 cells (3,012 against 3,000), the spread of the top's
-registers (83.7 ps against 50), the skew across the hierarchy (86.8 and
-89.5 ps in the flow, 84.0 and 89.7 ps flat, against 80) and the mean
-insertion of the registers (605.1 ps against the 550 ps budget of the
-specification, section 8.1). The trunk came out about 60 ps slower than
-in release 1.3, and the leaf of the merge's compare gate 65 ps behind the
-mean. The tiles' 480 ps target stays missed.
+A clean checkout of release 1.5, with an empty build folder, was rebuilt
+and judged by `make signoff` once (runs/release-1.5.rst). The tile
+(tkmu_tile-signoff-20) and the top with the tile as a hardened block
+(tkmu-signoff-27) give SIGNOFF PASS, and so do both release runs
+(tkmu_tile-release-8, tkmu-release-8). Every own check passes, and
+`signoff/pending` is empty. The RTL is that of release 1.4, so the proofs
+of mutants-9 stand for the five mutants of the top that the sign-off's
+mutation check leaves alive. Two of the project's own targets, which the
+sign-off does not judge, are missed on this layout: the spread of the
+top's registers (71.6 ps against 50, and against the 60 ps budget of the
+specification, section 8.1), set by the leaf of the merge's compare gate
+56 ps behind the mean, and the tiles' 480 ps insertion target (530.5 ps).
 
 The change folders of earlier ECOs stay in `eco/`, outside the build and
 CI: `eco/input_upsize` runs on the tile at 662f78a (eco-1), and the
 metal-only dry runs `eco/spare_inv_tile` and `eco/spare_inv_top` on the
 release 1.3 layouts at dd617cf (eco-metal-1). The tile's layout of
-release 1.4 is the same as there. The top's is new, and neither top change
+release 1.5 is the same as there. The top's is new, and neither top change
 was tried on it.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`, table in
 `runs/runs.csv`) and the commit of that run. The tile's figures come from
-tkmu_tile-signoff-17 and the top's from tkmu-signoff-24, both runs of
-release 1.4 at 2e1e7d2, and the flow's from its build tkmu-route-23,
-unless the row says otherwise. Release 1.3's figure follows in brackets
+tkmu_tile-signoff-20 and the top's from tkmu-signoff-27, both runs of
+release 1.5 at bd3e967, and the flow's from its build tkmu-route-26,
+unless the row says otherwise. Release 1.4's figure follows in brackets
 where it moved.
 
 | Target | Limit | Tile | Top | Runs, commits |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +13.7 ps (+95.0 at FF) | +11.9 ps (+29.6), on an input path; +189.0 at FF (+179.6) | tkmu_tile-signoff-17, tkmu-signoff-24, 2e1e7d2 |
-| Hold at SS and FF, both modes | 0 ps | +2.6 ps (FF), +5.3 ps (SS) | +3.2 ps (FF) (+0.8), +10.7 ps (SS) (+15.9) | same |
-| Setup in shift, 10 ns, SS and FF | 0 ps | 6.61 and 6.78 ns | 3.83 and 4.38 ns (3.76 and 4.38) | same |
-| Port registers from the mean clock arrival, `func` | 34.65 ps | 22.2 ps | 28.0 ps (30.5) | same |
-| Clock slew at TT | 60 ps | 31.3 ps | 58.7 ps (28.8), at a spare flop | same |
-| Hold buffers and clock delay cells at the top | 3,000 | 667 hold cells | 2,049 hold and 963 delay cells, 3,012 in all (2,691), missed | `make hold-cells`, release-1.4 |
-| Top registers, earliest to latest at SS, flow's timing | 50 ps | | 83.7 ps (43.0), missed | tkmu-route-23 |
-| Tile registers' mean clock insertion at SS, flow's timing | 480 ps | 141 ps behind the pin | 612.1 ps (546.9), missed | tkmu-route-23 |
-| Skew across the hierarchy at SS and FF, flow's timing | 80 ps | | 86.8 ps SS, 89.5 ps FF (57.6, 46.9), missed | tkmu-route-23 |
-| Spare groups, register within reach of a complete group | tile 15 um, top 20 um | 18 groups, 13.99 um | 82 groups (83), 18.17 um (18.58) | `make spare-check`, release-1.4 |
-| Spare area, share of the standard-cell area | 1% | 39.1 um2, 1.93% | 177.4 um2, 2.27% (2.31%) | same |
-| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.34% | 1.56% (1.43%) | tkmu_tile-signoff-17, tkmu-signoff-24 |
-| Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +237.2 ps, R2 to R3 +29.7 ps at SS (+216.4, +31.4); +442.3 and +320.8 ps at FF (+444.5, +322.5) | release-1.4 |
-| Flat timing, all paths at SS and FF | 0 ps | | setup +7.9 ps at SS (+11.7), +169.5 ps at FF (+167.7); hold +9.1 ps SS, +6.3 ps FF (+11.6, +5.0) | release-1.4 |
-| Flat timing, skew across the hierarchy | 80 ps | | 84.0 ps SS, 89.7 ps FF (53.8, 58.2), missed | release-1.4 |
+| Setup at SS 0.63 V 100 C, 693 ps | 0 ps | +13.7 ps (+95.0 at FF) | +10.2 ps (+11.9), on an input path; +194.5 at FF (+189.0) | tkmu_tile-signoff-20, tkmu-signoff-27, bd3e967 |
+| Hold at SS and FF, both modes | 0 ps | +2.6 ps (FF), +5.3 ps (SS) | +6.3 ps (FF) (+3.2), +17.1 ps (SS) (+10.7) | same |
+| Setup in shift, 10 ns, SS and FF | 0 ps | 6.61 and 6.78 ns | 3.71 and 4.35 ns (3.83 and 4.38) | same |
+| Port registers from the mean clock arrival, `func` | 34.65 ps | 22.2 ps | 17.3 ps (28.0) | same |
+| Clock slew at TT | 60 ps | 31.3 ps | 34.9 ps (58.7) | same |
+| Hold buffers and clock delay cells at the top | 3,000 | 667 hold cells | 1,949 hold and 843 delay cells, 2,792 in all (3,012) | `make hold-cells`, release-1.5 |
+| Top registers, earliest to latest at SS, flow's timing | 50 ps | | 71.6 ps (83.7), missed | tkmu-route-26 |
+| Top registers' mean clock insertion at SS, flow's timing | 550 ps | | 520.5 ps (605.1) | tkmu-route-26 |
+| Tile registers' mean clock insertion at SS, flow's timing | 480 ps | 141 ps behind the pin | 530.5 ps (612.1), missed | tkmu-route-26 |
+| Skew across the hierarchy at SS and FF, flow's timing | 80 ps | | 77.6 ps SS, 73.6 ps FF (86.8, 89.5) | tkmu-route-26 |
+| Spare groups, register within reach of a complete group | tile 15 um, top 20 um | 18 groups, 13.99 um | 82 groups, 18.20 um (18.17) | `make spare-check`, release-1.5 |
+| Spare area, share of the standard-cell area | 1% | 39.1 um2, 1.93% | 177.4 um2, 2.30% (2.27%) | same |
+| Static IR drop, each rail | tile 1.0%, top 2.0% | 0.34% | 1.41% (1.56%) | tkmu_tile-signoff-20, tkmu-signoff-27 |
+| Flat timing, adv and broadcast paths, SS and FF | 0 ps, no exception | | adv +235.3 ps, R2 to R3 +27.8 ps at SS (+237.2, +29.7); +444.4 and +299.7 ps at FF (+442.3, +320.8) | release-1.5 |
+| Flat timing, all paths at SS and FF | 0 ps | | setup +6.6 ps at SS (+7.9), +175.7 ps at FF (+169.5); hold +17.9 ps SS, +8.2 ps FF (+9.1, +6.3) | release-1.5 |
+| Flat timing, skew across the hierarchy | 80 ps | | 74.4 ps SS, 73.6 ps FF (84.0, 89.7) | release-1.5 |
 | Router and DRC violations | none | 0, 0 | 0, 0 | same |
-| Equivalence of the final netlist with the RTL | proved | proved by the own check and the sign-off | proved by the own check (`make equiv-top`) and the sign-off | release-1.4 |
+| Equivalence of the final netlist with the RTL | proved | proved by the own check and the sign-off | proved by the own check (`make equiv-top`) and the sign-off | release-1.5 |
 | Die area | 2,775 to 2,830 um2; 101,900 to 102,300 um2 | 2,802.9 um2 | 102,195 um2 (639.36 x 159.84 um, 4:1) | same |
-| Channels between tiles | 12 um | | 10.476 um, even | tkmu-route-23 |
-| SLVT share | 25% | 0% | 0% | `make check-vt`, release-1.4 |
-| Scan chains | under 1,500 flops | 2 chains, longest 920 | 40 ports, longest 1,290 (1,288), 153 lockup latches (140) | `make floorplan-check`, `make lockup-check`, release-1.4 |
+| Channels between tiles | 12 um | | 10.476 um, even | tkmu-route-26 |
+| SLVT share | 25% | 0% | 0% | `make check-vt`, release-1.5 |
+| Scan chains | under 1,500 flops | 2 chains, longest 920 | 40 ports, longest 1,290, 153 lockup latches | `make floorplan-check`, `make lockup-check`, release-1.5 |
 | Latency, last track beat to first output beat | 320 cycles | | 308 (muon frame 8 cycles late), 297 | bench `workload` |
 | Cycles per event, back to back | 648 | | 330 | bench `throughput` |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 17 of 20; the five survivors proved to change no output | tkmu_tile-signoff-17, tkmu-signoff-24, mutants-9 |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% | tkmu_tile-signoff-17, tkmu-signoff-24 |
-| Placed cells, sixteen tiles and top | about 318,000 | 14,554 | 47,023 (46,571); 279,887 in all (279,435) | same |
-| Power at the workload | | 3.89 mW | 166.5 mW with the tiles and the SRAMs' estimate of 75.3 mW (166.9); the top's own 29.0 mW (29.4), of which the clock 10.4 mW | same |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 28 of 30, 17 of 20; the five survivors proved to change no output | tkmu_tile-signoff-20, tkmu-signoff-27, mutants-9 |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.7% | tkmu_tile-signoff-20, tkmu-signoff-27 |
+| Placed cells, sixteen tiles and top | about 318,000 | 14,554 | 47,074 (47,023); 279,938 in all (279,887) | same |
+| Power at the workload | | 3.89 mW | 165.7 mW with the tiles and the SRAMs' estimate of 75.3 mW (166.5); the top's own 28.2 mW (29.0), of which the clock 9.9 mW (10.4) | same |
 
 The flow's clock figures come from its calibrated extraction
 (extraction-1). The clock budgets are derived in the specification,
-section 8.1. The trunk reads 10 to 60 ps apart between layouts that
-differ only in their neighbours, because half of its wires' capacitance
-is coupling (spares-1, release-1.4).
+section 8.1. Up to release 1.4 the trunk read 10 to 60 ps apart between
+layouts that differed only in their neighbours, because the router had
+tapered it to the default rule (clock-rule-1).
 
 ## Status
 
@@ -118,8 +113,14 @@ Closed:
   stress`), which hold the muon FIFO to one whole frame and one word and
   pass the RTL's assertions (muon-fifo-1)
 - the top on the 4:1 strip with evenly spread tiles
-- release 1.4: both levels rebuilt from a clean checkout and signed off,
-  every own check passing (release-1.4)
+- release 1.5: both levels rebuilt from a clean checkout and signed off,
+  every own check passing (release-1.5)
+- the top's clock trunk routed to its rule, three times the spacing at
+  the default width, with the route check failing on a tapered trunk run;
+  the top's mean insertion (520.5 ps against 550), the skew across the
+  hierarchy (77.6 and 73.6 ps against 80, 74.4 and 73.6 ps flat) and the
+  top's hold and delay cells (2,792 against 3,000) met again, and wide
+  clock leaves cut at 50 um (clock-rule-1, release-1.5)
 - the muon FIFO held to one whole frame and one word (the bound of rule
   C6, argued there and held by the stress runs), and the late-frame bit
   kept off a restarted bank; the bench cases
@@ -143,8 +144,8 @@ Closed:
   sections 7 and 8)
 - the spare reach at the top: the setup repair after the tree moved
   registers and held spare flops up to 28 um; it now moves no cell, and
-  the worst register lies 18.17 um from a complete group (spare-reach-1,
-  release-1.4)
+  the worst register lies 18.20 um from a complete group (spare-reach-1,
+  release-1.5)
 - the routed repair and the ECO stage one corner a session; the input
   hold margin of release 1.2 replaced by a 12 ps target on input paths at
   FF, whose cause is the sign-off's slower clock in the west half at FF
@@ -177,32 +178,25 @@ Closed:
   check
 
 Open:
-- the clock budgets of the specification, section 8.1, on the layout of
-  release 1.4 (tkmu-route-23): the top's registers spread over 83.7 ps
-  (586.4 to 670.1 ps) against 50, the skew across the hierarchy is 86.8
-  and 89.5 ps against 80 (84.0 and 89.7 ps flat), and the registers' mean
-  lies at 605.1 ps against 550. The trunk's root wire carries a third
-  more coupling, from the broadcast buses beside it, than in the build of
-  3c779d0 (26.0 against 19.4 fF), and the whole tree came out about 60 ps
-  later than in that build. The leaf of the merge's compare gate
-  (`u_merge.west_held`) lies 65 ps behind the mean. The tiles' registers
-  sit at 612.1 ps against the 480 ps target, missed since release 1.2.
-  The trunk read 10 to 35 ps apart between the layouts of release 1.3
-  (spares-1), and 60 ps here (release-1.4, section 4).
-- the top's hold and delay cells: 2,049 and 963, 3,012 against 3,000.
-  The ECO stage now repairs hold to 8 ps where it took 3 (scan-enable-1).
+- two clock targets on the layout of release 1.5 (tkmu-route-26): the
+  top's registers spread over 71.6 ps (504.8 to 576.4 ps) against 50, and
+  against the 60 ps budget of the specification, section 8.1, and the
+  tiles' registers sit at 530.5 ps against the 480 ps target, missed
+  since release 1.2. The latest registers are those of the merge's
+  compare gate (`u_merge.west_held`), 55.9 ps behind the mean. That
+  gate's 170 registers spread over 322 um behind one gate, and its enable
+  had 38.4 ps of setup slack in tkmu-route-24, so it cannot take an
+  earlier clock. Copies of the gate nearer its registers were not tried
+  (clock-rule-1).
 - the flow reads input hold at FF better than the sign-off in the west
   half of the strip; the ECO stage repairs input paths to 12 ps for that
-  (input-hold-1), and the sign-off's worst hold at FF is +3.2 ps on
-  `sec7_data[9]`, an input path.
-- figures that moved against release 1.3 (release-1.4, section 4): top
-  setup at SS +11.9 ps (+29.6), on a muon lane input, top hold at SS
-  +10.7 ps (+15.9), clock slew at TT 58.7 ps (28.8) of 60 at the spare
-  flop `spare_north_002_flop0`, 45.5 um from its leaf's driver on a leaf
-  86.5 um wide, flat setup at SS +7.9 ps (+11.7), top IR
-  drop 1.56% (1.43%). The record gives a reason where one was traced.
-- thin margins: hold at FF is +3.2 ps at the top's sign-off and +2.6 ps at
-  the tile's, since hold is repaired only to its margin.
+  (input-hold-1), and the sign-off's worst hold at FF is +6.3 ps on
+  `sec5_data[14]`, an input path.
+- figures that moved against release 1.4 (release-1.5, section 3): top
+  setup at SS +10.2 ps (+11.9), on a muon lane input, and flat setup at
+  SS +6.6 ps (+7.9). The record gives a reason where one was traced.
+- thin margins: hold at FF is +6.3 ps at the top's sign-off and +2.6 ps
+  at the tile's, since hold is repaired only to its margin.
 - the top's own Liberty views give `scan_en` a capacitance and no arc;
   the integration notes give the chip its budget and slack instead.
 - the muon FIFO's bound of rule C6 is argued from the bank rules and held
